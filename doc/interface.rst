@@ -1,0 +1,661 @@
+ECA interface
+=============
+
+This note specifies everything that is seen at the ports and registers of the
+echo canceller coefficient adaptation engine (``eca``) and of its partition
+(``eca_port``). It is written to verify from. Cycle numbers count rising edges
+of the named clock. "Cycle t" is the period that begins with edge t, and a
+signal "in cycle t" is the value that edge t+1 samples.
+
+Normal operation
+----------------
+
+The reference source sends two complex samples per beat on ``ref_data``. The
+top keeps the power estimate of each subband, computes the step of each new
+sample and broadcasts sample and step to the four partitions. Each partition
+accepts error samples on its ``err<p>`` port, updates the 16 taps of the
+subband with normalized LMS and streams the two new coefficients of every
+cycle to the echo filter on ``coef<p>``. Software configures the engine over
+AHB-Lite. Memory BIST and test mode are run through the TAP only.
+
+Block ports
+-----------
+
+All ports are synchronous to the clock given. Budgets are those of the
+specification's timing limits and are measured from the mean clock arrival at
+the registers, except the TAP and scan ports, which count from the pin.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - 136.53 MHz engine clock (7.3244 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - engine reset, active low, asynchronous assert
+   * - ``ref_valid``
+     - in
+     - 1
+     - clk
+     - reference beat valid, input delay 2.9 ns
+   * - ``ref_data``
+     - in
+     - 48
+     - clk
+     - two samples; sample 0 in bits 23:0, sample 1 in bits 47:24, each I in
+       the upper 12 bits and Q in the lower 12 bits
+
+.. list-table:: South edge (p = 0 to 3)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``err<p>_valid``
+     - in
+     - 1
+     - error sample valid, input delay 3.3 ns
+   * - ``err<p>_i``, ``err<p>_q``
+     - in
+     - 12 each
+     - error sample, signed
+   * - ``err<p>_subband``
+     - in
+     - 5
+     - subband of the error sample
+   * - ``err<p>_ready``
+     - out
+     - 1
+     - partition accepts the sample, output delay 3.7 ns, driven from a
+       register
+
+.. list-table:: East edge (p = 0 to 3)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``coef<p>_valid``
+     - out
+     - 1
+     - two coefficient words are valid, output delay 3.7 ns
+   * - ``coef<p>_data``
+     - out
+     - 64
+     - word 0 in bits 31:0, word 1 in bits 63:32, each I in the upper 16 bits
+       and Q in the lower 16 bits
+   * - ``coef<p>_addr``
+     - out
+     - 18
+     - address of word 0 in bits 8:0, of word 1 in bits 17:9, each
+       {subband[4:0], tap[3:0]}
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - AHB-Lite clock, 100 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - bus reset, active low, asynchronous assert
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1 each
+     - hclk
+     - AHB-Lite slave select, direction, bus ready; 4.5 ns each way
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1 each
+     - hclk
+     - slave ready and response (1 is ERROR)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - read data
+   * - ``tck``
+     - in
+     - 1
+     - 
+     - TAP clock, 20 MHz at most
+   * - ``trst_n``
+     - in
+     - 1
+     - tck
+     - TAP reset, active low, asynchronous
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - tck
+     - sampled on the rising edge, 40% of the period before it at the pin
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - changes on the falling edge, valid at the pin 40% of the period before
+       the next rising edge; 0 outside Shift-IR and Shift-DR
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable, honoured only in test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - clk
+     - scan chain data, 16 ns each way at the pin in scan shift; ``scan_out``
+       is 0 outside test mode
+
+Reference input
+---------------
+
+A beat is a cycle with ``ref_valid`` high. The source sends at most three
+beats in any four consecutive cycles. Samples arrive in subband order, so beat
+k of a sweep carries subbands 2k (sample 0) and 2k+1 (sample 1), and a sweep
+is 16 beats. The top counts beats after reset. The first beat after the clk
+domain leaves reset carries subbands 0 and 1 and history slot 0; every
+following sweep uses the next slot, modulo 16.
+
+Integration rules for the source:
+
+- The source is reset with ``rst_n`` and keeps ``ref_valid`` low in the
+  cycles of the first four rising edges of ``clk`` after ``rst_n`` rises. Its
+  first beat after that carries subbands 0 and 1.
+- Beats while the clk domain is in reset are ignored. A source that breaks
+  either rule leaves every later sample stored under the wrong subband until
+  the next reset. The block can't detect this because the bus has no sweep
+  marker.
+
+Error input and the reference window
+------------------------------------
+
+``err<p>`` is a valid/ready port. A sample is accepted at a rising edge where
+``err<p>_valid`` and ``err<p>_ready`` are both high. The source keeps the
+sample and ``err<p>_valid`` unchanged until it is accepted.
+
+The first valid cycle of a sample is the cycle in which ``err<p>_valid`` is
+high and either was low in the cycle before or the previous sample was
+accepted at the edge that began this cycle. The update pairs the sample with
+the reference window of its subband s that ends at the newest sample of s
+carried by a beat on ``ref_data`` in cycle t - 12 or earlier, where t is the
+first valid cycle. We call that sample's slot the stamp n. The wait for ready
+does not move the window: the stamp is taken in the first valid cycle and kept
+through the wait, and the window is protected from then on.
+
+Tap k (0 to 15) of the update uses x(n - k), the sample of subband s in slot
+n - k. A sample that has not been received since the last restart of the
+partition (reset, end of BIST, end of test mode) reads as zero. The step used
+is the one computed with the stamped sample n (see Step).
+
+When adaptation of a port is disabled, ``err<p>_ready`` is high and samples
+are accepted and discarded. While the partition restarts (clear, reset, BIST)
+``err<p>_ready`` is low.
+
+Update and coefficient stream
+-----------------------------
+
+For an update of subband s with stamp n and scaled error g (see Fixed-point
+formats), each tap becomes
+
+  w_k <- sat16(w_k + rnd11(Re/Im of g * conj(x(n - k))))
+
+The partition issues the 16 taps as eight pairs, pair 7 (taps 14 and 15)
+first and pair 0 (taps 0 and 1) last, one pair a cycle. Each pair appears on
+``coef<p>`` in one cycle: word 0 is the even tap, word 1 the odd tap. An
+update occupies eight consecutive cycles of the stream and back-to-back
+updates leave no gap. Updates are processed in acceptance order.
+
+Latency is counted from the accepting edge of the error sample to the edge
+that samples the last pair (taps 0 and 1) of its update at the east edge. With
+an idle engine it is 17 cycles; the limit is 20.
+
+Clear. A clear of port p writes zero to all 512 coefficients and streams
+them: 256 cycles, one per bank address a = 0 to 255, each carrying word 0
+{subband = a[7:3], tap = {a[2:0], 0}} and word 1 {subband = a[7:3], tap =
+{a[2:0], 1}}, both zero. A clear starts after the last update already
+accepted has left the stream; ``err<p>_ready`` is low from the request to the
+end of the clear. A clear runs after every reset of the clk domain, at the
+end of every BIST run and when software writes 1 to the port's bit of CLEAR.
+
+Throughput. With errors always waiting, a round of 32 updates (one per
+subband, any order) takes 256 cycles on the stream: the engine issues a pair
+every cycle and no order of subbands stalls it (see Ordering and shared
+resources). The worst order for the hazard logic is one subband repeated 32
+times, because every update then reads the coefficients that the one before
+has just written and protects the same reference addresses. It also takes
+256 cycles.
+
+Fixed-point formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - reference x, error e
+     - 12-bit signed I and Q, LSB 2^-11
+     -
+   * - coefficient w
+     - 16-bit signed I and Q, LSB 2^-15
+     - reset and clear value 0
+   * - power P
+     - 28-bit unsigned, LSB 2^-26
+     - |x|^2 has LSB 2^-22, so P carries four extra fraction bits
+   * - MU
+     - 12-bit unsigned, mu = MU / 2^11
+     - register MU
+   * - DELTA
+     - 28-bit unsigned, same LSB as P
+     - register DELTA
+   * - step
+     - mantissa m (10-bit unsigned) and exponent E (5-bit unsigned), step =
+       m * 2^-E
+     - 
+   * - scaled error g
+     - 16-bit signed I and Q, LSB 2^-15
+     - saturated
+   * - update term
+     - 29-bit signed product sum, rounded to the coefficient LSB
+     - 
+
+Power. For each sample x of subband s, with X2 = xI^2 + xQ^2 (24-bit
+unsigned):
+
+  P_s <- P_s + ((X2 * 16 - P_s) >>> PAVG)
+
+in 29-bit two's complement, where >>> is an arithmetic shift (rounding toward
+minus infinity) and PAVG is 0 to 15. Every P starts at 0 after reset.
+
+Step. After the power update of sample x of subband s, with P the new P_s:
+
+1. D = P + DELTA (29-bit unsigned). If D is 0, D is taken as 1.
+2. L is the position of the leading one of D (0 to 28). dn is the eight bits
+   that start at the leading one (D shifted left by 7 - L when L < 7).
+3. R = min(1023, (floor(2^18 / dn) + 1) >> 1), the reciprocal 2^17 / dn
+   rounded to 10 bits, for dn = 128 to 255.
+4. Q = MU * R (22-bit unsigned). If Q is 0, the step is m = 0, E = 31.
+5. K is the position of the leading one of Q. m is the ten bits that start at
+   the leading one (Q shifted left when K < 9, low bits dropped when K > 9).
+6. E = L + 4 - K. If E < 0 the step saturates to m = 1023, E = 0. If E > 31,
+   then m = 0 and E = 31.
+
+So step = m * 2^-E approximates mu / (P + delta) in the units above (the real
+quotient with x and P in their real scale). The model in ``model/`` is the
+exact statement; this list is its summary.
+
+Scaled error. With the error e of the update and its step (m, E):
+
+  p = e * m (22-bit signed, for I and Q alike)
+  g = sat16((p * 2^4 + 2^(E-1)) >> E) for E >= 1, and sat16(p * 16) for E = 0
+
+that is, p scaled by 2^(4 - E) and rounded half up, then saturated to
+[-32768, 32767].
+
+Update term. For tap k with r = x(n - k):
+
+  re = gI * rI + gQ * rQ
+  im = gQ * rI - gI * rQ
+  w_k.I <- sat16(w_k.I + ((re + 2^10) >>> 11))
+  w_k.Q <- sat16(w_k.Q + ((im + 2^10) >>> 11))
+
+Ordering and shared resources
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - the same subband back to back
+     - each update reads the coefficients written by the one before. A
+       coefficient is read three cycles before it is written and updates of
+       one subband are eight cycles apart, so the read always follows the
+       write. No forwarding is needed and the lane never stalls.
+   * - a reference write against an update's window
+     - the window is protected from the stamp's first valid cycle until the
+       cycle after the read of each protected sample. A beat that would
+       overwrite a protected sample is held in the bank's hold buffer and
+       written in a later cycle without a beat, after that read. A held sample
+       is forwarded only to reads whose stamped window contains it.
+   * - two reads of one update
+     - always in different reference banks (bank = s[0] xor slot[0]) and
+       different coefficient banks (even and odd taps)
+   * - per-port clear during traffic
+     - ``err<p>_ready`` falls in the cycle after the write; updates already
+       accepted complete and stream, then the 256-cycle clear streams zeros.
+       Samples offered meanwhile wait.
+   * - AHB access during a clk-domain reset
+     - ends with an ERROR response; a write is lost. An access in flight
+       when ``rst_n`` falls ends with ERROR, unless its acknowledge had
+       already reached the hclk side, in which case it ends with OKAY. Either
+       way every configuration register then returns to its reset value.
+   * - BIST start during traffic
+     - the BIST takes the memories at once. Updates in flight are dropped
+       and words not yet streamed are lost; accepted samples are discarded.
+       After the run each port restarts: its history is empty and the clear
+       streams zeros.
+   * - test-mode request during traffic
+     - see Test mode; functional state is cleared before the first shift
+       is possible
+   * - MU, DELTA or PAVG written during traffic
+     - takes effect for samples whose power update comes after the write's
+       acknowledge; which sample is first is not specified
+
+Registers (AHB-Lite)
+--------------------
+
+The slave decodes ``ahb_haddr[11:0]``. Every access is a word access and
+``ahb_hsize`` is ignored. ID and SYS answer in hclk without wait states.
+The configuration registers live in the clk domain under ``rst_n`` and are
+reached by request and acknowledge with wait states. While the clk domain is
+in reset (SYS.CLK_READY = 0) an access to them ends with a two-cycle ERROR
+response. Other addresses read 0 and ignore writes, without wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x0ECA0100
+     - block identifier
+   * - 0x004
+     - SYS
+     - RO
+     - 0
+     - bit 0 CLK_READY: the clk domain is out of reset (synchronized to hclk)
+   * - 0x010
+     - CTRL
+     - RW
+     - 0
+     - bits 3:0 ADAPT_EN, one per port
+   * - 0x014
+     - CLEAR
+     - RW1S
+     - 0
+     - write: bit p set starts a clear of port p. read: bit p is 1 while
+       port p restarts (clear pending or running)
+   * - 0x018
+     - MU
+     - RW
+     - 0x040
+     - bits 11:0 MU
+   * - 0x01C
+     - DELTA
+     - RW
+     - 0x0000100
+     - bits 27:0 DELTA
+   * - 0x020
+     - PAVG
+     - RW
+     - 4
+     - bits 3:0 PAVG
+
+No register or bit reaches test mode, scan or BIST.
+
+TAP
+---
+
+IEEE 1149.1 controller with a 4-bit instruction register. Test-Logic-Reset
+loads IDCODE. Capture-IR loads 0101. The block has no boundary-scan register,
+so EXTEST, SAMPLE and PRELOAD are not provided. ``trst_n`` resets the
+controller directly, without a synchronizer; TMS must be 1 around its rising
+edge, so the controller stays in Test-Logic-Reset until the first rising edge
+of ``tck`` with TMS = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IR
+     - instruction
+     - data register
+     - length
+     - capture
+     - update
+   * - 0001
+     - IDCODE
+     - IDCODE
+     - 32
+     - 0x1ECA0001
+     -
+   * - 1000
+     - BIST
+     - BIST
+     - 18
+     - bit 0 done, bit 1 pass, bits 17:2 fail map
+     - bit 0 = 1 starts a run, unless one is running
+   * - 1001
+     - SCAN_CTRL
+     - SCAN_CTRL
+     - 2
+     - bit 0 test-mode request, bit 1 done
+     - bit 0 sets the request
+   * - 1111
+     - BYPASS
+     - BYPASS
+     - 1
+     - 0
+     -
+   * - others
+     - BYPASS
+     - BYPASS
+     - 1
+     - 0
+     -
+
+IDCODE: version 1, part number 0xECA0, manufacturer field 0, bit 0 = 1.
+The block has no JEDEC manufacturer code of its own; a chip that chains this
+TAP behind its own reports the chip's code there.
+
+BIST register. The fail map bit 4p + b is macro b of port p, with b = 0
+``coef0``, 1 ``coef1``, 2 ``ref0``, 3 ``ref1``. done is 1 from the end of a
+run until the next start, and pass is 1 when done is 1 and no bit of the fail
+map is set. A run is March C- over all 16 macros at once, 2,560 clk cycles,
+writing through port B and reading through port A of each macro. Its status
+reaches the TAP through a synchronizer, so read it back at least three tck
+cycles after done could have risen.
+
+SCAN_CTRL register. done is 1 when the block's test mode equals the request
+and no change is in progress.
+
+Test mode
+---------
+
+Only the TAP can change test mode. Writing the request starts this sequence
+in the clk domain, under logic that is not scanned and is reset by
+``trst_n``:
+
+On entry:
+
+1. done falls and adaptation stops: the clk and hclk domains are held in
+   reset.
+2. All 16 macros are written with zeros through their BIST ports, one pass of
+   256 cycles, while test mode is still 0.
+3. Test mode rises. Scan flops now take their resets from the pins.
+4. done rises, and only then is ``scan_en`` honoured.
+
+On exit:
+
+1. done falls, so ``scan_en`` is ignored, and test mode falls.
+2. The clk and hclk domains are held in reset and the 16 macros are zeroed
+   as on entry.
+3. done rises. The clk and hclk domains stay in reset until ``rst_n`` is
+   pulsed low, so the reference counter and the source start together and no
+   scanned state reaches functional operation. Meanwhile AHB-Lite transfers
+   complete with OKAY, read 0 and have no effect.
+
+A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
+the request. In Test-Logic-Reset the exit sequence runs as above. A
+``trst_n`` pulse ends test mode at once, without the zero pass; the macros
+still hold the zeros written on entry, because their enables are held low in
+test mode, and the clk and hclk domains stay in reset until ``rst_n`` is
+pulsed low, as after a normal exit.
+
+While test mode is 1, macro enables (functional and BIST) are held low,
+``scan_en`` is honoured only once done is 1, and ``scan_out`` is driven from
+the chains. Outside test mode ``scan_out`` is 0 and ``scan_en`` is ignored.
+The tester gives at least 400 clk cycles between the update of the request
+and the capture of done (the sequence itself takes about 275).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock (the TAP controller aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - meanwhile
+     - minimum low time
+   * - ``rst_n``
+     - every clk-domain flop: power estimates, steps, configuration,
+       partitions, coefficient pipes. Then each port clears its coefficients
+       (256 cycles, streamed as zeros). The BIST sequencer and collars are
+       test logic under ``trst_n``
+     - ``err<p>_ready`` and ``coef<p>_valid`` low, beats ignored, AHB
+       configuration accesses end with ERROR, ID and SYS answer, TAP works
+     - 8 clk cycles and 40 ns
+   * - ``hresetn``
+     - the AHB-Lite slave and the hclk side of the request handshake
+     - the clk domain runs on with its configuration; an access cut short
+       is lost; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
+     - 4 hclk cycles
+   * - ``trst_n``
+     - TAP controller and registers, test-mode control, BIST sequencer and
+       collars
+     - a BIST run in progress stops and the ports restart; test mode ends as
+       described in Test mode; functional operation outside test mode goes
+       on undisturbed
+     - one tck cycle and 8 clk cycles
+
+These minimum times let every synchronizer, pipeline and handshake that the
+reset touches settle. An access in the first cycle after any reset's release
+is handled as in normal operation, except that configuration accesses end
+with ERROR until CLK_READY is 1 and errors wait until the clear is done.
+
+Partition ports
+---------------
+
+``eca_port`` is hardened once and placed four times. Its ports, by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock, at the foot of the east column
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronized engine reset from the top
+   * - ``test_rst_n``
+     - in
+     - 1
+     - south
+     - synchronized test-logic reset, for the BIST collar
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - holds the macro enables low
+   * - ``beat_valid``, ``beat_pair``, ``beat_slot``, ``beat_data``, ``beat_step``
+     - in
+     - 1, 4, 5, 48, 30
+     - south
+     - reference broadcast: subband pair, 5-bit history slot, two samples and
+       their steps ({E1, m1, E0, m0})
+   * - ``err_valid``, ``err_i``, ``err_q``, ``err_subband``, ``err_ready``
+     - in/out
+     - 1, 12, 12, 5, 1
+     - south
+     - error port, as at the block
+   * - ``coef_valid``, ``coef_data``, ``coef_addr``
+     - out
+     - 1, 64, 18
+     - south
+     - coefficient stream, to the top's pipeline
+   * - ``adapt_en``, ``clear_req``, ``clear_busy``
+     - in, in, out
+     - 1 each
+     - south
+     - configuration: enable, clear request pulse, restart in progress
+   * - ``bist_hold``, ``bist_cmd``, ``bist_fail``
+     - in, in, out
+     - 1, 14, 4
+     - south
+     - BIST hand-over and command, sticky fail bit per macro
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan enable
+   * - ``scan_in``
+     - in
+     - 4
+     - north
+     - chain inputs of segments 0 to 3
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - chain outputs of segments 0 to 3

@@ -1,0 +1,374 @@
+ECA design plan
+===============
+
+ECA adapts the echo canceller coefficients of a four-port full-duplex cable
+node in IHP SG13G2. Four identical partitions (``eca_port``, instances
+``u_port0`` in the west to ``u_port3`` in the east) each serve one RF port with
+32 subbands of 16 complex taps, adapted by normalized LMS. The top (``eca``)
+takes in the downstream reference, computes the power and the step of each
+sample and broadcasts both to the partitions. It also holds the AHB-Lite
+registers, the TAP and the memory BIST sequencer. Ports, registers, formats
+and ordering rules are given in the interface specification and are not
+restated here.
+
+Design
+------
+
+Top
+~~~
+
+- ``eca_ref_in`` registers each beat and gives it its subband pair and a 5-bit
+  slot from a beat counter that starts when the clk domain leaves reset. The
+  low four slot bits address the history. The fifth tells a sample from the
+  one 16 sweeps older at the same address.
+- ``eca_power`` updates the power of both subbands of a beat, and two
+  ``eca_step`` units, one per sample, compute m and E from the new values. So
+  each sample carries the step computed with it, whatever the timing.
+- ``eca_bcast`` carries beats, slots, samples and steps, with the BIST hold
+  and command, to the four partitions at equal depth. A beat on the reference
+  pins in cycle c is on the beat ports of all partitions in cycle c + 10.
+- ``eca_coef_pipe`` adds two register stages from each partition to the
+  east-edge pins. ``eca_ahb``, ``eca_tap``, ``eca_bist`` and
+  ``eca_test_ctrl`` are the control units.
+
+Partition
+~~~~~~~~~
+
+- ``eca_err_queue`` is a two-entry valid/ready queue that stamps each sample.
+- ``eca_sched`` takes one entry at a time, scales its error by the stamped
+  step and issues the 16 taps as eight pairs on consecutive cycles. It holds
+  the step table (one entry per subband, written in the same cycle as the
+  beat's samples, whether they go to a bank or a hold buffer), the reference
+  hold buffers, the coefficient clear and the hand-over to BIST.
+- Two ``eca_lane`` units multiply the scaled error by the conjugate
+  reference, round, and add to the coefficient with saturation. Lane 0 takes
+  the even taps and lane 1 the odd taps.
+- Four ``eca_bank`` wrappers (``coef0``, ``coef1``, ``ref0``, ``ref1``) each
+  hold one ``RM_IHPSG13_2P_256x32_c2_bm_bist``. Port A reads, port B writes.
+- ``eca_coef_out`` registers both words and their addresses onto the stream,
+  and a BIST collar drives the macros' BIST ports.
+
+``LANES`` is 2, which the 16 macros and the throughput require.
+
+Stamp
+~~~~~
+
+In the first valid cycle t of an error sample the queue takes the newest slot
+n of its subband s, and that sample's step, from the beats that were on the
+beat ports in cycle t - 2 or earlier. Beats need those two cycles to reach the
+history and the step table. With the broadcast depth of 10 cycles this gives
+the pin rule of t - 12 in the interface specification. The stamp is taken
+before the wait for ready, so a sample that waits across a beat of its
+subband keeps its window.
+
+Bank mapping
+~~~~~~~~~~~~
+
+- Tap k of subband s is in ``coef0`` (k even) or ``coef1`` (k odd) at address
+  {s, k[3:1]}.
+- Sample n of subband s is in reference bank s[0] xor n[0] at address
+  {s, n[3:1]}. The two samples of a beat share a slot and differ in s[0], and
+  the two taps of a pair read adjacent slots, so both the writes of a beat and
+  the reads of a pair go to different banks (the reads through a 2x2 swap).
+
+Each bank serves one read and one write per cycle, and no order of subbands
+causes a bank conflict.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+With an idle engine the sample is accepted at edge A and is the queue head in
+cycle A. Pair 7 is read from the reference banks at edge A + 1 and pair 0 at
+edge A + 8. The error is scaled in cycles A to A + 2 (multiply by m, then
+shift, round and saturate) and is ready for the first multiply. For a pair read
+at edge r:
+
+======  =========================================================
+edge    result registered
+======  =========================================================
+r + 1   reference data, beside the macro
+r + 2   reference transport to the lanes and 2x2 swap
+r + 3   first multiply stage (the coefficient is read at this edge)
+r + 4   second multiply stage (coefficient data beside the macro)
+r + 5   round, add and saturate
+r + 6   partition output register and coefficient write
+r + 7   first top stage
+r + 8   second top stage, driving the east-edge pins
+======  =========================================================
+
+Pair 0 (r = A + 8) is sampled at the east edge by edge r + 9 = A + 17, the idle
+latency. SRAM read data goes straight into a register because only about 1.5 ns
+of the period is left after the macro's 5.3 ns clock to output at the slow
+corner.
+
+Throughput
+~~~~~~~~~~
+
+A round of 32 updates issues one pair per cycle and takes 256 cycles. No order
+of subbands stalls issue, because the bank mapping has no conflicts, the
+coefficient read-modify-write is shorter than the update spacing, and the
+hold buffers keep reference writes off the read path. The worst order for
+this logic, one subband 32 times, also takes 256 cycles. Each subband then
+adapts on one sample in twelve.
+
+Coefficient read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient is read at edge r + 3 and written back at r + 6, three cycles
+later. Updates of one subband are eight cycles apart, so the next read of a
+word comes five cycles after its write. No write in flight can match a read,
+and the add stage has neither an address compare nor a forwarding path. An RTL
+assertion checks that no coefficient bank sees a read and a write of one
+address in the same cycle.
+
+Reference window protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window stamped n reads slots n - 15 to n. Samples n + 1 and n + 2 of the
+same subband go to the addresses of n - 15 and n - 14, which pair 7 reads.
+Pair 7 is issued first.
+
+- A sample still needed by a pending window (the stamp of the sample
+  presented, either queue entry, or the update issuing) is protected from the
+  stamp until the cycle after its last read.
+- A beat that would overwrite a protected sample goes into the bank's hold
+  buffer. It is written to the bank after that read, in a cycle without a
+  beat.
+- A held sample is forwarded only to reads whose stamped window contains it.
+  Old and new samples share an address, so the compare uses the subband and
+  the full 5-bit slot (modulo 32).
+
+Depth. From its stamp to the read of pair 7 a window waits at most for the
+update issuing and two queue entries, under 32 cycles. Samples of one subband
+are at least 21 cycles apart (16 beats at three in four cycles), so only
+n + 1 and n + 2 can arrive in that time, one in each bank. A window therefore
+holds at most one write per bank, and four pending windows need four entries
+per bank. A bank drains one entry in each cycle without a beat, which is at
+least one cycle in four. An RTL assertion checks that no buffer overflows.
+
+Restart
+~~~~~~~
+
+After a clk-domain reset, a BIST run or test mode, the history is empty. The
+partition counts sweeps since the restart and reads a slot not written since
+then as zero. The coefficient clear writes zeros through port B and streams
+them with their addresses, so the echo filter is cleared with the banks. A
+BIST run takes the macros at once, and the partition drops its work and
+restarts when the run ends.
+
+Clocks, resets and modes
+------------------------
+
+=====  =====  =========  ========  ==========================================
+clock  pin    period     in shift  contents
+=====  =====  =========  ========  ==========================================
+clk    west   7.3244 ns  40 ns     partitions, top datapath, configuration,
+                                   BIST and test-mode sequencers
+hclk   north  10 ns      40 ns     AHB-Lite slave
+tck    north  50 ns      50 ns     TAP controller and its registers
+=====  =====  =========  ========  ==========================================
+
+The three clocks are asynchronous to each other. Each crossing is a level, a
+toggle or a request and acknowledge pair passed through ``eca_sync``, and
+multi-bit status is read in the other domain only while it is stable.
+
+============  =======  ===============================  ============
+reset of      pin      release                          in test mode
+============  =======  ===============================  ============
+clk domain    rst_n    synchronizer, sequencer hold     rst_n pin
+hclk domain   hresetn  synchronizer, sequencer hold     hresetn pin
+test logic    trst_n   synchronizer in clk              rst_n pin 
+TAP           trst_n   direct                           trst_n pin
+============  =======  ===============================  ============
+
+Synchronizers have two stages. In test mode each scanned flop takes its reset
+from the pin through a mux after the synchronizer, so no scanned flop can
+reset a chain during shift. The TAP needs no synchronizer, because TMS is 1
+around the release and the controller stays in Test-Logic-Reset whichever
+edge first sees it.
+
+============  ==============================================================
+mode          test controls
+============  ==============================================================
+func          test_mode 0, BIST idle
+scan_shift    test_mode 1, done 1, scan_en 1, shift periods
+scan_capture  test_mode 1, scan_en 0, clocks at speed
+mbist         test_mode 0, BIST running, clocks at speed
+============  ==============================================================
+
+Floorplan
+---------
+
+Size
+~~~~
+
+Utilization is standard cells plus macros over the partition core on the
+final layout, and is set to 52%.
+
+- Macros: 4 x 702.83 um x 136.97 um = 385,067 um2.
+- Standard cells: 350,000 um2, an estimate until the first synthesis.
+- Core: (350,000 + 385,067) / 0.52 = 1,413,590 um2, which at 1.4:1 is
+  1,005 um wide and 1,407 um tall. Each 10,000 um2 of cells that synthesis
+  adds or removes moves these by about 7 um and 9 um.
+- Block width: 20 + 4 x 1,005 + 3 x 30 + 20 = 4,150 um, with 30 um channels
+  and 20 um west and east margins.
+- Block height: 4,150 / 2 = 2,075 um.
+- North margin: about 60 um, for the supply buses that feed the north ends of
+  the partition straps and for the TAP beside its pins.
+- South strip: 2,075 - 60 - 1,407 = 608 um.
+
+The outline, not the logic, sets the strip's height. The top's 12,000 cells at
+the partition's average of about 19.4 um2 per cell take about 233,000 um2,
+under 10% of the strip's 2.52 mm2, which leaves room for the clock trunk, the
+broadcast repeaters and the coefficient pipelines.
+
+Partition bands
+~~~~~~~~~~~~~~~
+
+The macros have all signal pins on one long edge in Metal2, facing south in
+orientation R0. They lie flat against the partition's west edge, which leaves
+an east column of about 300 um for the traffic between bands and the clock
+root.
+
+====================  ============  ===========================================
+band, south to north  height        contents
+====================  ============  ===========================================
+control               about 200 um  queue, scheduler, step table, BIST collar,
+                                    output registers
+``coef1``             137 um        MX, pins facing north
+lane band             shared        lanes, coefficient data registers
+``coef0``             137 um        R0, pins facing south
+``ref1``              137 um        MX, pins facing north
+reference read band   shared        data registers, swap, hold buffers
+``ref0``              137 um        R0, pins facing south
+====================  ============  ===========================================
+
+The lane band and the reference read band share the remaining 659 um, split
+by their cell areas after the first synthesis. All partition pins are on the
+south edge except ``scan_en`` and ``scan_in`` on the north edge. The clock pin
+sits at the foot of the east column.
+
+Top strip and block pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eca_ref_in``, ``eca_power`` and the step units sit at the strip's west end.
+The broadcast runs east along the strip's north side and taps each
+partition's south edge at equal depth. The coefficient pipelines run east in
+the strip to the east edge. ``eca_ahb`` sits in the middle of the strip.
+
+=====  =========================  ====  ======================================
+edge   signals                    pins  placement
+=====  =========================  ====  ======================================
+west   clk, rst_n, reference bus  51    strip's west end
+south  error ports                124   below their partition
+east   coefficient streams        332   strip's part of the east edge
+north  AHB-Lite, TAP, scan        126   ``scan_in`` above each partition's
+                                        inputs, TAP pins next to the TAP, the
+                                        rest over the channels
+=====  =========================  ====  ======================================
+
+Clock
+~~~~~
+
+The clk trunk is built by script from the west pin along the strip, with large
+buffers about every 500 um on Metal4 and Metal5. It ends at the root of a
+balanced H-tree to the four partition clock pins. These pins are 1,035 um
+apart at the foot of each east column, so the root lies at their centre
+(x of about 2,427 um), about 350 um east of the strip's centre, where both
+levels of the H-tree are symmetric.
+
+Inside a partition the tree is rooted at mid-height in the east column,
+because the farthest sinks are the reference macros about 1.2 mm north of the
+clock pin. The top's own sinks tap the H-tree at the depth of the partition
+pins, through a delay equal to the partition's internal insertion taken from
+its timing view. Insertion and skew are measured flat against the budgets.
+
+Power
+~~~~~
+
+- A partition's grid is vertical TopMetal1 straps, about 70 um of width per
+  rail across the partition, sized for a feed from both ends. Its supply pins
+  are TopMetal1 stubs at the north and south ends of the straps, where the top
+  joins them, so the partition's IR run sees the drop along the straps.
+- Metal5 straps cross each SRAM and meet its Metal4 supply pins.
+- The top grid uses Metal5 and TopMetal1 up to the block edge. TopMetal2 is
+  left to the chip.
+- Supply enters at six taps per rail, three on the north edge and three on the
+  south edge. The top's IR run is fed at these points.
+
+The static IR budget is 2% at 1.25 times the heavier of full-load adaptation
+and all-memory BIST. The top carries the current of all partitions from the
+taps, so it gets the larger share, 1.25% against 0.75% for a partition. Static
+drop is proportional to current and sign-off runs the workload at 1.0 times its
+power, so the per-level limits are 1.25 / 1.25 = 1.0% and 0.75 / 1.25 = 0.6%. A
+flat IR run of our own checks the sum from the six taps at 1.25 times the
+heavier load.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is mux-D with ``sg13g2_sdfrbpq_1`` in 16 chains, inserted after
+synthesis by our script. Chain c runs as follows:
+
+1. ``scan_in[c]`` enters the partition of port c div 4 at its north edge.
+2. It runs south through that partition's segment c mod 4.
+3. It leaves at the partition's south edge through a lockup latch.
+4. It runs through a top segment placed directly below the partition.
+5. It ends on a rising-edge top flop that drives ``scan_out[c]``.
+
+Ending on a latch would launch ``scan_out`` half a period late and miss its
+budget. Lockup latches are ``sg13g2_dllrq_1`` (transparent while the clock is
+low), at the partition exit and at each clk and hclk boundary. The four
+segments of a partition are equal, and the top is cut into 16 equal segments,
+so chains differ by a few flops and stay within 5% of each other. Chains are
+ordered by placement at each level with no hop over 150 um. The TAP and the
+test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,
+transparent in shift.
+
+Memory BIST
+~~~~~~~~~~~
+
+``eca_bist`` runs March C- on all 16 macros at once, writing through port B and
+reading through port A, never both in one cycle. At 10 operations per address a
+run is 10 x 256 = 2,560 cycles. One command per cycle reaches the collars
+through the broadcast. Each collar compares read data when it returns and keeps
+a sticky fail bit per macro. The same sequencer runs the zero pass (256 cycles)
+of the test-mode sequence.
+
+TAP and test mode
+~~~~~~~~~~~~~~~~~
+
+Scan exposes internal state (VLSI Test and Hardware Security, section
+2.2.8.1), so only the TAP can change test mode. ``eca_test_ctrl`` runs the
+sequence given in the interface specification (section Test mode), reset by
+``trst_n``. Its order is what makes it safe:
+
+- On entry the domains are reset and the macros zeroed while test mode is
+  still 0. The resets then reach their flops, and the macro enables are not
+  yet held low.
+- ``scan_en`` is honoured only when test mode and done are both 1, so no shift
+  can start before the zero pass ends.
+- On exit test mode falls before the reset and zero pass. The clk domain stays
+  in reset until ``rst_n`` pulses, so the reference counter and the reference
+  source restart together.
+
+Budgets
+-------
+
+=================  ==========================================================
+item               budget
+=================  ==========================================================
+uncertainty        setup 3% of each period (0.22 ns for clk), hold 0.05 ns
+OCV                5%
+port budgets       as given per port in the interface specification
+clk insertion      5.1 ns to any flop or macro pin, measured flat
+clk skew           0.7 ns across the hierarchy, measured flat
+hold-fix buffers   under 8% of cell area in a partition, 10% at the top
+static IR drop     1.0% top, 0.6% partition, at 1.0 times the workload
+cells              partition 18,000 (limit 36,000), top 12,000 (limit 24,000)
+=================  ==========================================================
+
+The cell counts are estimates, to be corrected after the first synthesis.

@@ -1,0 +1,165 @@
+// Test-mode sequencer and domain reset generation, kept out of the scan chains.
+module eca_test_ctrl (
+  input  logic        clk,
+  input  logic        hclk,
+  input  logic        rst_n,
+  input  logic        hresetn,
+  input  logic        trst_n,
+  input  logic        tm_request,
+  input  logic        clear_done,
+  input  logic        scan_en,
+  input  logic [15:0] scan_tail,
+  output logic        clear_start,
+  output logic        clk_rst_n,
+  output logic        hclk_rst_n,
+  output logic        test_rst_n,
+  output logic        test_mode,
+  output logic        tm_done,
+  output logic        scan_en_int,
+  output logic [15:0] scan_out
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ENTER_CLEAR,
+    ENTER_DONE,
+    EXIT_RESET,
+    EXIT_CLEAR
+  } state_t;
+
+  state_t     state;
+  logic       control_rst_n;
+  logic       request_sync;
+  logic       pin_hold;
+  logic       clk_hold;
+  logic       hclk_hold;
+  logic       test_hold;
+  logic [1:0] wait_count;
+
+  // CONTROL RESET
+  // This logic keeps its state through test mode, so its reset is never
+  // bypassed to a pin.
+  eca_reset_sync u_control_reset (
+    .clk        (clk),
+    .arst_n     (trst_n),
+    .test_mode  (1'b0),
+    .test_rst_n (1'b1),
+    .rst_n      (control_rst_n)
+  );
+
+  eca_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (control_rst_n),
+    .d     (tm_request),
+    .q     (request_sync)
+  );
+
+  // TEST-MODE SEQUENCE
+  // Exit pulses the test-logic reset because the BIST flops hold scanned data.
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      state <= IDLE;
+      test_mode <= 1'b0;
+      tm_done <= 1'b1;
+      clk_hold <= 1'b0;
+      hclk_hold <= 1'b0;
+      test_hold <= 1'b0;
+      clear_start <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      clear_start <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (request_sync && !test_mode) begin
+            state <= ENTER_CLEAR;
+            tm_done <= 1'b0;
+            clk_hold <= 1'b1;
+            hclk_hold <= 1'b1;
+            clear_start <= 1'b1;
+          end else if (!request_sync && test_mode) begin
+            state <= EXIT_RESET;
+            tm_done <= 1'b0;
+            test_mode <= 1'b0;
+            test_hold <= 1'b1;
+            wait_count <= '0;
+          end
+        end
+
+        ENTER_CLEAR: begin
+          if (clear_done) begin
+            state <= ENTER_DONE;
+            test_mode <= 1'b1;
+          end
+        end
+
+        ENTER_DONE: begin
+          state <= IDLE;
+          tm_done <= 1'b1;
+        end
+
+        EXIT_RESET: begin
+          test_hold <= 1'b0;
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd2) begin
+            state <= EXIT_CLEAR;
+            clear_start <= 1'b1;
+          end
+        end
+
+        EXIT_CLEAR: begin
+          if (clear_done) begin
+            state <= IDLE;
+            tm_done <= 1'b1;
+            clk_hold <= 1'b0;
+            hclk_hold <= 1'b0;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // HOLD UNTIL THE PIN RESET
+  // Set in test mode and cleared only by the rst_n pin, not by trst_n, so that
+  // scanned state never reaches functional operation, even when a TAP reset
+  // ends test mode without the exit sequence.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_hold <= 1'b0;
+    end else if (test_mode) begin
+      pin_hold <= 1'b1;
+    end
+  end
+
+  // DOMAIN RESETS
+  eca_reset_sync u_clk_reset (
+    .clk        (clk),
+    .arst_n     (rst_n & !clk_hold & !pin_hold),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (clk_rst_n)
+  );
+
+  eca_reset_sync u_hclk_reset (
+    .clk        (hclk),
+    .arst_n     (hresetn & !hclk_hold & !pin_hold),
+    .test_mode  (test_mode),
+    .test_rst_n (hresetn),
+    .rst_n      (hclk_rst_n)
+  );
+
+  eca_reset_sync u_test_reset (
+    .clk        (clk),
+    .arst_n     (trst_n & !test_hold),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (test_rst_n)
+  );
+
+  // SCAN GATING
+  assign scan_en_int = scan_en & test_mode & tm_done;
+  assign scan_out = scan_tail & {16{test_mode}};
+
+endmodule
