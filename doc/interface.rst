@@ -622,8 +622,9 @@ Partition ports
      - in
      - 1, 4, 5, 48, 30
      - south
-     - reference broadcast: subband pair, 5-bit history slot, two samples and
-       their steps ({E1, m1, E0, m0})
+     - reference broadcast: subband pair, sweep count modulo 32 (its low four
+       bits are the history slot), two samples and their steps
+       ({E1, m1, E0, m0})
    * - ``err_valid``, ``err_i``, ``err_q``, ``err_subband``, ``err_ready``
      - in/out
      - 1, 12, 12, 5, 1
