@@ -30,7 +30,7 @@ each with the case behind it. A check marked planned has not been written yet.
      - A beat writes the slot an update reads in that cycle. Holding the write
        one cycle collides with the next beats, because port B of both
        reference banks is busy three cycles in four.
-     - Per-bank hold buffer of four entries, drained in cycles without a beat
+     - Per-bank hold buffer of five entries, drained in cycles without a beat
        (derived in the design plan, section Reference window protection).
      - bench run test=hazards, overflow assertion
    * - R3

@@ -229,9 +229,16 @@ n - k. A sample that has not been received since the last restart of the
 partition (reset, end of BIST, end of test mode) reads as zero. The step used
 is the one computed with the stamped sample n (see Step).
 
-When adaptation of a port is disabled, ``err<p>_ready`` is high and samples
-are accepted and discarded. While the partition restarts (clear, reset, BIST)
+When adaptation of a port is disabled, and while a software clear of the
+port is pending or running, ``err<p>_ready`` is high and samples are accepted
+and discarded: during a clear they were measured against coefficients that
+are being removed. While the partition restarts after a reset or a BIST run
 ``err<p>_ready`` is low.
+
+A write of CTRL or CLEAR takes effect between two acceptances. Samples
+accepted before the address phase of the AHB-Lite write are handled under the
+old setting, samples accepted after its last data-phase cycle under the new
+one, and those in between under either.
 
 Update and coefficient stream
 -----------------------------
@@ -255,9 +262,10 @@ Clear. A clear of port p writes zero to all 512 coefficients and streams
 them: 256 cycles, one per bank address a = 0 to 255, each carrying word 0
 {subband = a[7:3], tap = {a[2:0], 0}} and word 1 {subband = a[7:3], tap =
 {a[2:0], 1}}, both zero. A clear starts after the last update already
-accepted has left the stream; ``err<p>_ready`` is low from the request to the
-end of the clear. A clear runs after every reset of the clk domain, at the
-end of every BIST run and when software writes 1 to the port's bit of CLEAR.
+accepted has left the stream, so its zeros follow that update. A clear runs
+after every reset of the clk domain, at the end of every BIST run and when
+software writes 1 to the port's bit of CLEAR. A CLEAR write while the port
+already restarts is merged with that restart.
 
 Throughput. With errors always waiting, a round of 32 updates (one per
 subband, any order) takes 256 cycles on the stream: the engine issues a pair
@@ -365,9 +373,9 @@ Ordering and shared resources
      - always in different reference banks (bank = s[0] xor slot[0]) and
        different coefficient banks (even and odd taps)
    * - per-port clear during traffic
-     - ``err<p>_ready`` falls in the cycle after the write; updates already
-       accepted complete and stream, then the 256-cycle clear streams zeros.
-       Samples offered meanwhile wait.
+     - updates already accepted complete and stream, then the 256-cycle
+       clear streams zeros. Samples offered from the write until the clear
+       ends are accepted and discarded.
    * - AHB access during a clk-domain reset
      - ends with an ERROR response; a write is lost. An access in flight
        when ``rst_n`` falls ends with ERROR, unless its acknowledge had

@@ -138,13 +138,18 @@ Pair 7 is issued first.
   Old and new samples share an address, so the compare uses the subband and
   the full 5-bit slot (modulo 32).
 
-Depth. From its stamp to the read of pair 7 a window waits at most for the
-update issuing and two queue entries, under 32 cycles. Samples of one subband
-are at least 21 cycles apart (16 beats at three in four cycles), so only
-n + 1 and n + 2 can arrive in that time, one in each bank. A window therefore
-holds at most one write per bank, and four pending windows need four entries
-per bank. A bank drains one entry in each cycle without a beat, which is at
-least one cycle in four. An RTL assertion checks that no buffer overflows.
+Depth. From its first valid cycle to the read of pair 7 a window waits at
+most for the update issuing, two queue entries and the ready latency, about
+27 cycles. Samples of one subband are at least 21 cycles apart (16 beats at
+three in four cycles), and sample n + 2 can't arrive until about 40 cycles
+after the stamp, so a window holds at most one write. Four pending windows
+can put four writes into one bank, and one more can wait there for a cycle
+without a beat, which comes at least once in four cycles. The depth is
+therefore five entries per bank, and an RTL assertion checks that no buffer
+overflows. Longer waits can't protect anything: during a software clear the
+port accepts and discards samples, and during a restart after reset or BIST
+fewer than 16 samples of a subband exist, so no write reaches a sample that
+a window still needs.
 
 Restart
 ~~~~~~~
