@@ -557,8 +557,12 @@ and the capture of done (the sequence itself takes about 275).
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock (the TAP controller aside).
+Each reset is asserted asynchronously. ``rst_n`` and the test-logic reset
+are released through a two-stage synchronizer in clk. ``hresetn`` is used as
+AHB-Lite defines it, asserted asynchronously and released synchronously to
+hclk by the system, so it reaches the slave directly and a transfer that
+starts in the first hclk cycle after its release is served. ``trst_n``
+resets the TAP controller directly (see TAP).
 
 .. list-table::
    :header-rows: 1

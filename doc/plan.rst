@@ -181,7 +181,7 @@ multi-bit status is read in the other domain only while it is stable.
 reset of      pin      release                          in test mode
 ============  =======  ===============================  ============
 clk domain    rst_n    synchronizer, sequencer hold     rst_n pin
-hclk domain   hresetn  synchronizer, sequencer hold     hresetn pin
+hclk domain   hresetn  direct, sequencer hold           hresetn pin
 test logic    trst_n   synchronizer in clk              rst_n pin 
 TAP           trst_n   direct                           trst_n pin
 ============  =======  ===============================  ============

@@ -31,6 +31,7 @@ module eca_test_ctrl (
   logic       control_rst_n;
   logic       request_sync;
   logic       pin_hold;
+  logic       hclk_release;
   logic       clk_hold;
   logic       hclk_hold;
   logic       test_hold;
@@ -142,13 +143,18 @@ module eca_test_ctrl (
     .rst_n      (clk_rst_n)
   );
 
-  eca_reset_sync u_hclk_reset (
+  // The AHB-Lite system releases hresetn synchronously to hclk, so the pin goes straight to the
+  // slave and a transfer in the first cycle after its release is served. Only the holds of the
+  // test-mode sequence, which come from the clk domain, pass through a synchronizer.
+  eca_reset_sync u_hclk_hold_sync (
     .clk        (hclk),
-    .arst_n     (hresetn & !hclk_hold & !pin_hold),
+    .arst_n     (!hclk_hold & !pin_hold),
     .test_mode  (test_mode),
-    .test_rst_n (hresetn),
-    .rst_n      (hclk_rst_n)
+    .test_rst_n (1'b1),
+    .rst_n      (hclk_release)
   );
+
+  assign hclk_rst_n = hresetn & hclk_release;
 
   eca_reset_sync u_test_reset (
     .clk        (clk),
