@@ -1,0 +1,1352 @@
+  // CONTROL TEST CONSTANTS
+  localparam logic [3:0]  IR_IDCODE = 4'b0001;
+  localparam logic [3:0]  IR_BIST = 4'b1000;
+  localparam logic [3:0]  IR_SCAN_CTRL = 4'b1001;
+  localparam logic [3:0]  IR_BYPASS = 4'b1111;
+  localparam logic [3:0]  IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1ECA0001;
+  localparam logic [31:0] ID_VALUE = 32'h0ECA0100;
+  localparam int          BIST_CYCLES = 2560;
+  localparam int          MODE_CYCLES = 400;
+  localparam real         TCK_NS = 50.0;
+  localparam real         HCLK_NS = 10.0;
+
+  localparam logic [11:0] CONFIG_ADDR [4] = '{ADDR_CTRL, ADDR_MU, ADDR_DELTA, ADDR_PAVG};
+  localparam logic [31:0] CONFIG_MASK [4] = '{32'h0000000F, 32'h00000FFF, 32'h0FFFFFFF, 32'h0000000F};
+  localparam logic [31:0] CONFIG_RESET [4] = '{32'h0, 32'h040, 32'h0000100, 32'h4};
+
+  // TAP DRIVER
+  int unsigned jtag_capture_cycle = 0;   // clk cycle of the last Capture-DR edge
+  int unsigned jtag_update_cycle = 0;    // clk cycle of the last Update-DR edge
+  event        jtag_exit_event;          // edge into Exit1-DR
+  bit          scan_request = 1'b0;      // SCAN_CTRL request last written
+
+  // TMS and TDI change on the falling edge. TDO is read 40% of the period
+  // before the rising edge that shifts it, as the pin budget allows.
+  task automatic jtag_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    #(TCK_NS / 10.0);
+    tdo_value = tdo;
+    @(posedge tck);
+  endtask
+
+  // trst_n is released with TMS at 1 and TMS falls before the next rising
+  // edge, so the controller must leave Test-Logic-Reset at the first edge.
+  task automatic jtag_reset_to_idle(input int low_tck);
+    @(negedge tck);
+    tms = 1'b1;
+    #(TCK_NS / 10.0);
+    trst_n = 1'b0;
+    repeat (low_tck) @(negedge tck);
+    #(TCK_NS / 10.0);
+    trst_n = 1'b1;
+    #(TCK_NS / 5.0);
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Test-Logic-Reset or Run-Test/Idle to Run-Test/Idle.
+  task automatic jtag_idle();
+    bit out;
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic jtag_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    bit out;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      jtag_step(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  // From Run-Test/Idle through Update-DR back to Run-Test/Idle, length up to 64.
+  task automatic jtag_dr(input int length, input logic [63:0] data, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_capture_cycle = clk_cycle;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data[i], out);
+      captured[i] = out;
+    end
+    -> jtag_exit_event;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_update_cycle = clk_cycle;
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic jtag_load(input logic [3:0] instruction, input string where);
+    logic [3:0] captured;
+    jtag_ir(instruction, captured);
+    if (captured !== IR_CAPTURE)
+      bench_fail($sformatf("%s: Capture-IR shifted out %b, expected %b (TAP)", where, captured, IR_CAPTURE));
+  endtask
+
+  task automatic jtag_check_idcode(input string where);
+    logic [63:0] captured;
+    jtag_load(IR_IDCODE, where);
+    jtag_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      bench_fail($sformatf("%s: IDCODE 0x%08h, expected 0x%08h (TAP)", where, captured[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic bist_access(input bit start, output bit done, output bit pass, output logic [15:0] fail_map);
+    logic [63:0] captured;
+    jtag_load(IR_BIST, "BIST access");
+    jtag_dr(18, {63'h0, start}, captured);
+    done = captured[0];
+    pass = captured[1];
+    fail_map = captured[17:2];
+  endtask
+
+  // BIST status with the BIST instruction already loaded, shifting 0 into bit 0.
+  task automatic bist_poll(output bit done, output bit pass, output logic [15:0] fail_map);
+    logic [63:0] captured;
+    jtag_dr(18, 64'h0, captured);
+    done = captured[0];
+    pass = captured[1];
+    fail_map = captured[17:2];
+  endtask
+
+  task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
+    logic [63:0] captured;
+    jtag_load(IR_SCAN_CTRL, "SCAN_CTRL access");
+    jtag_dr(2, {62'h0, 1'b0, request}, captured);
+    scan_request = request;
+    request_seen = captured[0];
+    done = captured[1];
+  endtask
+
+  task automatic expect_scan_ctrl(input bit request, input bit done, input string where);
+    bit request_seen;
+    bit done_seen;
+    scan_ctrl_access(scan_request, request_seen, done_seen);
+    if (request_seen !== request || done_seen !== done)
+      bench_fail($sformatf("%s: SCAN_CTRL captured at cycle %0d request %b done %b, expected request %b done %b",
+                           where, jtag_capture_cycle, request_seen, done_seen, request, done));
+  endtask
+
+  // TDO MONITOR
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  realtime    tck_fall_time = 0;
+  int         tdo_changes = 0;
+  int         tdo_faults = 0;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // R11 TDO is launched on the falling edge of tck, and it is 0 outside
+  // Shift-IR and Shift-DR.
+  task automatic tdo_edge_monitor();
+    fork
+      forever begin
+        @(posedge tck or negedge trst_n);
+        if (trst_n !== 1'b1)
+          tap_state = TAP_RESET;
+        else
+          tap_state = tap_next(tap_state, tms);
+      end
+      forever begin
+        @(negedge tck);
+        tck_fall_time = $realtime;
+        #(TCK_NS / 10.0);
+        if (trst_n === 1'b1 && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0
+            && tdo_faults < 4) begin
+          tdo_faults++;
+          bench_fail($sformatf("tdo = %b in TAP state %s, expected 0 outside Shift-IR and Shift-DR", tdo,
+                               tap_state.name()));
+        end
+      end
+      forever begin
+        @(tdo);
+        if (trst_n === 1'b1) begin
+          tdo_changes++;
+          if ($realtime != tck_fall_time && tdo_faults < 4) begin
+            tdo_faults++;
+            bench_fail($sformatf("tdo changed at %0.3f ns, not on the falling edge of tck (last at %0.3f ns)",
+                                 $realtime, tck_fall_time));
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // AHB RESPONSE MONITOR
+  // Records the data phase of each transfer, sampled mid-cycle like the
+  // master. An ERROR must be one cycle with HREADYOUT low and HRESP high
+  // followed by one with both high, after OKAY wait states only.
+  int ahb_seen_count = 0;
+  int ahb_seen_cycles = 0;
+  bit ahb_seen_error = 1'b0;
+  bit ahb_seen_shape = 1'b1;
+  int ahb_reset_faults = 0;
+
+  task automatic ahb_response_monitor();
+    bit in_data;
+    bit error_wait;
+    bit shape;
+    int cycles;
+    in_data = 1'b0;
+    error_wait = 1'b0;
+    shape = 1'b1;
+    cycles = 0;
+    forever begin
+      @(negedge hclk);
+      if (hresetn !== 1'b1) begin
+        in_data = 1'b0;
+        if ((ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && ahb_reset_faults < 4) begin
+          ahb_reset_faults++;
+          bench_fail($sformatf("hresetn low: hreadyout %b hresp %b, expected 1 and 0 (Resets)", ahb_hreadyout,
+                               ahb_hresp));
+        end
+        continue;
+      end
+      if (in_data) begin
+        cycles++;
+        if (ahb_hreadyout === 1'b1) begin
+          if (ahb_hresp === 1'b1 && !error_wait)
+            shape = 1'b0;
+          ahb_seen_cycles = cycles;
+          ahb_seen_error = ahb_hresp;
+          ahb_seen_shape = shape;
+          ahb_seen_count++;
+          in_data = 1'b0;
+        end
+        else begin
+          if (error_wait)
+            shape = 1'b0;
+          error_wait = ahb_hresp;
+        end
+      end
+      if (!in_data && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1) begin
+        in_data = 1'b1;
+        error_wait = 1'b0;
+        shape = 1'b1;
+        cycles = 0;
+      end
+    end
+  endtask
+
+  // String literals of different lengths in a conditional are padded, so
+  // names are picked through string arguments.
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
+  function automatic string access_name(input bit write);
+    return choose(write, "write", "read");
+  endfunction
+
+  task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic resp, output int cycles);
+    int count;
+    count = ahb_seen_count;
+    rdata = '0;
+    if (write)
+      ahb_write(addr, wdata, resp);
+    else
+      ahb_read(addr, rdata, resp);
+    cycles = (ahb_seen_count == count + 1) ? ahb_seen_cycles : -1;
+    if (cycles > 0 && !ahb_seen_shape)
+      bench_fail($sformatf("AHB %s 0x%03h: illegal response sequence over %0d data-phase cycles",
+                           access_name(write), addr, cycles));
+  endtask
+
+  // Expects OKAY and, for a read, the data. no_wait asks for a single data-phase cycle.
+  task automatic ahb_expect_ok(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                               input logic [31:0] expected, input bit no_wait, input string where);
+    logic [31:0] data;
+    logic resp;
+    int cycles;
+    ahb_access(write, addr, wdata, data, resp, cycles);
+    if (resp !== 1'b0)
+      bench_fail($sformatf("%s: AHB %s 0x%03h ended with ERROR, expected OKAY", where, access_name(write),
+                           addr));
+    else if (!write && data !== expected)
+      bench_fail($sformatf("%s: AHB read 0x%03h = 0x%08h, expected 0x%08h", where, addr, data, expected));
+    if (no_wait && cycles != 1)
+      bench_fail($sformatf("%s: AHB %s 0x%03h took %0d data-phase cycles, expected no wait state", where,
+                           access_name(write), addr, cycles));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input string where);
+    logic [31:0] data;
+    logic resp;
+    int cycles;
+    ahb_access(write, addr, wdata, data, resp, cycles);
+    if (resp !== 1'b1 || cycles < 2)
+      bench_fail($sformatf("%s: AHB %s 0x%03h response %s in %0d cycles, expected a two-cycle ERROR", where,
+                           access_name(write), addr, choose(resp === 1'b1, "ERROR", "OKAY"), cycles));
+  endtask
+
+  task automatic expect_config(input logic [31:0] values [4], input string where);
+    for (int r = 0; r < 4; r++)
+      ahb_expect_ok(1'b0, CONFIG_ADDR[r], 32'h0, values[r], 1'b0, where);
+  endtask
+
+  task automatic read_clk_ready(output bit ready);
+    logic [31:0] data;
+    logic resp;
+    int cycles;
+    ahb_access(1'b0, ADDR_SYS, 32'h0, data, resp, cycles);
+    if (resp !== 1'b0 || cycles != 1)
+      bench_fail($sformatf("SYS read: response %b in %0d cycles, expected OKAY without wait state", resp, cycles));
+    ready = data[0];
+  endtask
+
+  // SCAN PINS
+  // Drives scan_en and scan_in at random and checks that scan_out stays 0
+  // wherever the check is enabled.
+  bit scan_drive = 1'b0;
+  bit scan_zero_check = 1'b0;
+  int scan_faults = 0;
+
+  task automatic scan_pin_process();
+    forever begin
+      @(negedge clk);
+      if (scan_zero_check && scan_out !== 16'h0 && scan_faults < 4) begin
+        scan_faults++;
+        bench_fail($sformatf("scan_out = 0x%04h, expected 0 outside test mode or before done (Test mode)", scan_out));
+      end
+      if (scan_drive) begin
+        scan_en = ($urandom_range(0, 3) != 0);
+        scan_in = 16'($urandom);
+      end
+      else begin
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+    end
+  endtask
+
+  task automatic control_monitors();
+    tdo_edge_monitor();
+    fork
+      ahb_response_monitor();
+      scan_pin_process();
+    join_none
+  endtask
+
+  // PORT CHECKS
+  task automatic expect_ports_idle(input int cycles, input string where);
+    int faults;
+    faults = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if ((err_ready_v !== 4'h0 || coef_valid_v !== 4'h0) && faults < 3) begin
+        faults++;
+        bench_fail($sformatf("%s: err_ready %b coef_valid %b, expected both 0", where, err_ready_v, coef_valid_v));
+      end
+    end
+  endtask
+
+  task automatic expect_words_checked(input int unsigned start_count, input string where);
+    if (u_scoreboard.words_checked <= start_count)
+      bench_fail($sformatf("%s: scoreboard checked no coefficient word (%0d before, %0d now)", where, start_count,
+                           u_scoreboard.words_checked));
+  endtask
+
+  // Every port must accept samples again within max_cycles.
+  task automatic expect_ports_serve(input int max_cycles, input string where);
+    int unsigned accepted [4];
+    int waited;
+    logic [3:0] served;
+    for (int p = 0; p < 4; p++)
+      accepted[p] = err_accepted[p];
+    waited = 0;
+    served = '0;
+    while (served != 4'hF && waited < max_cycles) begin
+      @(posedge clk);
+      waited++;
+      for (int p = 0; p < 4; p++)
+        if (err_accepted[p] != accepted[p])
+          served[p] = 1'b1;
+    end
+    if (served != 4'hF)
+      bench_fail($sformatf("%s: ports %b accepted no sample within %0d cycles", where, ~served, max_cycles));
+  endtask
+
+  task automatic wait_until_cycle(input int unsigned cycle);
+    while (clk_cycle < cycle)
+      @(posedge clk);
+  endtask
+
+  // TAP TEST
+  task automatic check_bypass(input logic [3:0] instruction, input string where);
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    pattern = {$urandom, $urandom};
+    jtag_load(instruction, where);
+    jtag_dr(24, pattern, captured);
+    if (captured[0] !== 1'b0 || captured[23:1] !== pattern[22:0])
+      bench_fail($sformatf("%s: IR %b shifted out 0x%06h for 0x%06h in, expected a one-bit BYPASS (0x%06h)", where,
+                           instruction, captured[23:0], pattern[23:0], {pattern[22:0], 1'b0}));
+  endtask
+
+  // Shifts eight bits more than the register holds and checks its length
+  // and capture. The bit that lands in bit 0 is 0, so no update acts.
+  task automatic check_dr_length(input logic [3:0] instruction, input int length, input logic [31:0] capture,
+                                 input logic [31:0] capture_mask, input string where);
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    logic [31:0] expected_tail;
+    pattern = {$urandom, $urandom};
+    pattern[8] = 1'b0;
+    jtag_load(instruction, where);
+    jtag_dr(length + 8, pattern, captured);
+    if (((captured[31:0] ^ capture) & capture_mask & ((length >= 32) ? 32'hFFFFFFFF : ((32'h1 << length) - 1))) != 0)
+      bench_fail($sformatf("%s: captured 0x%08h, expected 0x%08h under mask 0x%08h", where, captured[31:0], capture,
+                           capture_mask));
+    expected_tail = {24'h0, pattern[7:0]};
+    if (((captured >> length) & 64'hFF) != 64'(expected_tail))
+      bench_fail($sformatf("%s: data register is not %0d bits long (bits after it 0x%02h, expected 0x%02h)", where,
+                           length, (captured >> length) & 64'hFF, expected_tail[7:0]));
+  endtask
+
+  task automatic run_tap();
+    logic [3:0]  captured_ir;
+    logic [63:0] captured;
+    logic [3:0]  unused_codes [12] = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1010,
+                                       4'b1011, 4'b1100, 4'b1101, 4'b1110};
+    bit out;
+
+    control_monitors();
+    reset_all();
+
+    // trst_n, then straight to Shift-IR with TMS 0, 1, 1, 0, 0 from the first edge
+    jtag_reset_to_idle(2);
+    jtag_ir(IR_BYPASS, captured_ir);
+    if (captured_ir !== IR_CAPTURE)
+      bench_fail($sformatf("IR capture right after trst_n release %b, expected %b: the controller did not follow TMS from the first tck edge",
+                           captured_ir, IR_CAPTURE));
+    jtag_dr(24, 64'hA5C3F0, captured);
+    if (captured[23:0] !== 24'h4B87E0)
+      bench_fail($sformatf("BYPASS after trst_n release shifted out 0x%06h, expected 0x4b87e0", captured[23:0]));
+
+    // IDCODE after Test-Logic-Reset by trst_n, Shift-DR from the first edge
+    jtag_reset_to_idle(2);
+    jtag_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      bench_fail($sformatf("IDCODE after trst_n 0x%08h, expected 0x%08h", captured[31:0], IDCODE_VALUE));
+
+    // IDCODE after Test-Logic-Reset by five TMS ones
+    jtag_load(IR_BYPASS, "BYPASS before TMS reset");
+    repeat (5)
+      jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      bench_fail($sformatf("IDCODE after TMS reset 0x%08h, expected 0x%08h", captured[31:0], IDCODE_VALUE));
+
+    // IDCODE by instruction and register lengths
+    jtag_load(IR_BYPASS, "BYPASS before IDCODE");
+    jtag_check_idcode("IDCODE by instruction");
+    check_dr_length(IR_IDCODE, 32, IDCODE_VALUE, 32'hFFFFFFFF, "IDCODE length");
+    check_dr_length(IR_SCAN_CTRL, 2, 32'h2, 32'h3, "SCAN_CTRL length");
+    check_dr_length(IR_BIST, 18, 32'h0, 32'h3, "BIST length");
+
+    // BYPASS for 1111 and for every code without a register
+    check_bypass(IR_BYPASS, "BYPASS 1111");
+    foreach (unused_codes[i])
+      check_bypass(unused_codes[i], $sformatf("unused code %b", unused_codes[i]));
+
+    // the same after Test-Logic-Reset with the bypass loaded
+    jtag_reset_to_idle(2);
+    check_bypass(4'b0000, "unused code after trst_n");
+    jtag_check_idcode("IDCODE at end");
+
+    if (tdo_changes < 20)
+      bench_fail($sformatf("tdo changed only %0d times: the falling-edge check saw no traffic", tdo_changes));
+  endtask
+
+  // AHB TEST
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+    logic [31:0] values [4];
+    logic resp;
+    int cycles;
+    int unsigned words_before;
+    int unsigned accepted_before [4];
+    int unsigned coef_seen [4];
+    bit done;
+    bit pass;
+    bit request_seen;
+    logic [15:0] fail_map;
+
+    control_monitors();
+
+    // bus and TAP out of reset, clk domain held in reset
+    wait_hclk(3);
+    #(HCLK_NS * 0.3);
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    jtag_idle();
+    wait_hclk(4);
+
+    // R12 configuration accesses end with ERROR while the clk domain is in reset
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID with rst_n low");
+    ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h0, 1'b1, "SYS with rst_n low");
+    for (int r = 0; r < 4; r++) begin
+      ahb_expect_error(1'b0, CONFIG_ADDR[r], 32'h0, "config read with rst_n low");
+      ahb_expect_error(1'b1, CONFIG_ADDR[r], 32'hFFFFFFFF, "config write with rst_n low");
+    end
+    ahb_expect_error(1'b0, ADDR_CLEAR, 32'h0, "CLEAR read with rst_n low");
+    ahb_expect_error(1'b1, ADDR_CLEAR, 32'hF, "CLEAR write with rst_n low");
+    ahb_expect_ok(1'b0, 12'h100, 32'h0, 32'h0, 1'b1, "unmapped read with rst_n low");
+    ahb_expect_ok(1'b1, 12'h100, 32'hFFFFFFFF, 32'h0, 1'b1, "unmapped write with rst_n low");
+
+    // reset values, the writes made in reset are lost
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk_ready();
+    ahb_expect_ok(1'b0, ADDR_CLEAR, 32'h0, 32'hF, 1'b0, "CLEAR during the clear after reset");
+    expect_config(CONFIG_RESET, "reset value");
+    wait_clear_done();
+    wait_clk(40);
+    ahb_expect_ok(1'b0, ADDR_CLEAR, 32'h0, 32'h0, 1'b0, "CLEAR after the clears");
+    ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h1, 1'b1, "SYS after reset");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after reset");
+
+    // write and read back
+    for (int r = 0; r < 4; r++)
+      foreach (patterns[i]) begin
+        ahb_expect_ok(1'b1, CONFIG_ADDR[r], patterns[i], 32'h0, 1'b0, "config write");
+        ahb_expect_ok(1'b0, CONFIG_ADDR[r], 32'h0, patterns[i] & CONFIG_MASK[r], 1'b0, "config read back");
+      end
+    ahb_expect_ok(1'b1, ADDR_ID, 32'hFFFFFFFF, 32'h0, 1'b1, "ID write");
+    ahb_expect_ok(1'b1, ADDR_SYS, 32'hFFFFFFFF, 32'h0, 1'b1, "SYS write");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after write");
+    ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h1, 1'b1, "SYS after write");
+
+    // CLEAR is write-one-to-set and reads 1 while the port restarts
+    ahb_expect_ok(1'b1, ADDR_CLEAR, 32'h0, 32'h0, 1'b0, "CLEAR write 0");
+    ahb_expect_ok(1'b0, ADDR_CLEAR, 32'h0, 32'h0, 1'b0, "CLEAR after write 0");
+    ahb_expect_ok(1'b1, ADDR_CLEAR, 32'h4, 32'h0, 1'b0, "CLEAR write port 2");
+    ahb_expect_ok(1'b0, ADDR_CLEAR, 32'h0, 32'h4, 1'b0, "CLEAR while port 2 restarts");
+    wait_clear_done();
+    wait_clk(300);
+    ahb_expect_ok(1'b0, ADDR_CLEAR, 32'h0, 32'h0, 1'b0, "CLEAR after port 2 clear");
+
+    // Only the TAP may enter test mode or start BIST, so every word address is
+    // written with ones, scan pins toggling. The beats stop meanwhile, so
+    // the new settings apply to known samples.
+    config_write(ADDR_CTRL, 32'hF);
+    start_traffic();
+    wait_clk(600);
+    stop_traffic();
+    drain(400);
+    scan_drive = 1'b1;
+    scan_zero_check = 1'b1;
+    for (int address = 0; address < 4096; address += 4) begin
+      ahb_access(1'b1, 12'(address), 32'hFFFFFFFF, data, resp, cycles);
+      if (resp !== 1'b0)
+        bench_fail($sformatf("all-ones write to 0x%03h ended with ERROR", address));
+    end
+
+    values = '{32'hF, 32'hFFF, 32'hFFFFFFF, 32'hF};
+    expect_config(values, "after all-ones writes");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after all-ones writes");
+    ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h1, 1'b1, "SYS after all-ones writes");
+    for (int address = 0; address < 4096; address += 4) begin
+      if (address == int'(ADDR_ID) || address == int'(ADDR_SYS) || (address >= int'(ADDR_CTRL) && address <= int'(ADDR_PAVG)))
+        continue;
+      ahb_expect_ok(1'b0, 12'(address), 32'h0, 32'h0, 1'b1, "unmapped read");
+    end
+
+    // no test-mode request and no BIST run
+    scan_ctrl_access(1'b0, request_seen, done);
+    if (request_seen !== 1'b0 || done !== 1'b1)
+      bench_fail($sformatf("SCAN_CTRL after all-ones AHB writes: request %b done %b, expected 0 and 1", request_seen,
+                           done));
+    bist_access(1'b0, done, pass, fail_map);
+    if (done !== 1'b0 || pass !== 1'b0)
+      bench_fail($sformatf("BIST register after all-ones AHB writes: done %b pass %b, expected no run", done, pass));
+
+    // adaptation still runs on every port
+    start_traffic();
+    words_before = u_scoreboard.words_checked;
+    for (int p = 0; p < 4; p++) begin
+      accepted_before[p] = err_accepted[p];
+      coef_seen[p] = 0;
+    end
+    repeat (1500) begin
+      @(negedge clk);
+      for (int p = 0; p < 4; p++)
+        coef_seen[p] += coef_valid_v[p];
+    end
+    for (int p = 0; p < 4; p++)
+      if (err_accepted[p] == accepted_before[p] || coef_seen[p] == 0)
+        bench_fail($sformatf("port %0d after all-ones writes: %0d samples accepted, %0d coefficient cycles", p,
+                             err_accepted[p] - accepted_before[p], coef_seen[p]));
+    expect_words_checked(words_before, "after all-ones writes");
+    stop_traffic();
+    drain(600);
+    scan_drive = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b0;
+  endtask
+
+  // BIST TEST
+  // Starts a run and checks the status over it: done low from the start,
+  // not before 2,560 cycles and set soon after, then the fail map.
+  task automatic bist_run_checked(input logic [15:0] expected_map, input bit second_start, input bit traffic,
+                                  input string where);
+    bit done;
+    bit pass;
+    logic [15:0] fail_map;
+    int unsigned start_cycle;
+    int unsigned capture_lead;
+
+    bist_access(1'b1, done, pass, fail_map);
+    start_cycle = jtag_update_cycle;
+
+    fork
+      begin
+        if (traffic) begin
+          wait_until_cycle(start_cycle + 20);
+          expect_ports_idle(BIST_CYCLES - 60, {where, ": ports during the run"});
+        end
+      end
+      begin
+        bist_poll(done, pass, fail_map);
+        if (done !== 1'b0 || pass !== 1'b0)
+          bench_fail($sformatf("%s: status captured %0d cycles after the start: done %b pass %b, expected 0 and 0",
+                               where, jtag_capture_cycle - start_cycle, done, pass));
+        if (second_start) begin
+          wait_until_cycle(start_cycle + 1000);
+          bist_access(1'b1, done, pass, fail_map);
+        end
+
+        // Capture-DR is three tck edges after the scan starts.
+        capture_lead = int'(3.0 * TCK_NS / clk_period_ns);
+        wait_until_cycle(start_cycle + BIST_CYCLES - 15 - capture_lead);
+        bist_poll(done, pass, fail_map);
+        if (done !== 1'b0)
+          bench_fail($sformatf("%s: done captured %0d cycles after the start, a run takes %0d", where,
+                               jtag_capture_cycle - start_cycle, BIST_CYCLES));
+        bist_poll(done, pass, fail_map);
+        if (done !== 1'b1)
+          bench_fail($sformatf("%s: done still 0 when captured %0d cycles after the start (run %0d cycles)", where,
+                               jtag_capture_cycle - start_cycle, BIST_CYCLES));
+        if (pass !== (expected_map == 16'h0) || fail_map !== expected_map)
+          bench_fail($sformatf("%s: pass %b fail map 0x%04h, expected pass %b map 0x%04h", where, pass, fail_map,
+                               expected_map == 16'h0, expected_map));
+      end
+    join
+  endtask
+
+  task automatic run_bist();
+    bit done;
+    bit pass;
+    logic [15:0] fail_map;
+    int port;
+    int bank;
+    string bank_names [4] = '{"coef0", "coef1", "ref0", "ref1"};
+
+    control_monitors();
+    start_engine(4'hF, MU_RESET, DELTA_RESET, PAVG_RESET);
+    jtag_idle();
+    bist_access(1'b0, done, pass, fail_map);
+    if (done !== 1'b0 || pass !== 1'b0)
+      bench_fail($sformatf("BIST status before any run: done %b pass %b, expected 0 and 0", done, pass));
+
+    // idle engine, a second start during the run is ignored
+    bist_run_checked(16'h0, 1'b1, 1'b0, "BIST on an idle engine");
+    wait_clear_done();
+
+    // one data bit stuck in port 2 ref1, fail map bit 4p+b = 11
+    eca_mem_pkg::stuck_matches = 0;
+    eca_mem_pkg::stuck_bit = $urandom_range(0, 31);
+    eca_mem_pkg::stuck_value = 1'($urandom);
+    eca_mem_pkg::stuck_instance = "u_port2.u_bank_ref1.u_sram";
+    bist_run_checked(16'h0800, 1'b0, 1'b0, $sformatf("BIST with port 2 ref1 bit %0d stuck at %0d",
+                                                     eca_mem_pkg::stuck_bit, eca_mem_pkg::stuck_value));
+    if (eca_mem_pkg::stuck_matches != 1)
+      bench_fail($sformatf("stuck-bit model: %0d macros took the fault, expected 1", eca_mem_pkg::stuck_matches));
+    wait_clear_done();
+
+    // one data bit stuck in a random macro
+    port = $urandom_range(0, 3);
+    bank = $urandom_range(0, 3);
+    eca_mem_pkg::stuck_matches = 0;
+    eca_mem_pkg::stuck_bit = $urandom_range(0, 31);
+    eca_mem_pkg::stuck_value = 1'($urandom);
+    eca_mem_pkg::stuck_instance = $sformatf("u_port%0d.u_bank_%s.u_sram", port, bank_names[bank]);
+    bist_run_checked(16'h1 << (4 * port + bank), 1'b0, 1'b0, $sformatf("BIST with port %0d %s bit %0d stuck at %0d",
+                     port, bank_names[bank], eca_mem_pkg::stuck_bit, eca_mem_pkg::stuck_value));
+    eca_mem_pkg::stuck_instance = "";
+    wait_clear_done();
+
+    // start during traffic, then the clear and adaptation again
+    start_traffic();
+    wait_clk(800);
+    bist_run_checked(16'h0, 1'b0, 1'b1, "BIST during traffic");
+    expect_ports_serve(600, "after BIST during traffic");
+    begin
+      int unsigned words_before;
+      words_before = u_scoreboard.words_checked;
+      wait_clk(800);
+      expect_words_checked(words_before, "after BIST during traffic");
+    end
+    stop_traffic();
+    drain(600);
+  endtask
+
+  // TEST MODE TEST
+  // Requests test mode with traffic running and scan pins toggling, checks
+  // the entry, and returns once done has been captured at 1.
+  task automatic test_mode_enter(input string where);
+    bit request_seen;
+    bit done;
+    int unsigned request_cycle;
+
+    scan_drive = 1'b1;
+    scan_zero_check = 1'b1;
+    wait_clk(20);
+    scan_ctrl_access(1'b1, request_seen, done);
+    request_cycle = jtag_update_cycle;
+    if (request_seen !== 1'b0 || done !== 1'b1)
+      bench_fail($sformatf("%s: SCAN_CTRL before the request: request %b done %b, expected 0 and 1", where,
+                           request_seen, done));
+
+    // test mode stays 0 through the zero pass, so scan_out is 0 there
+    fork
+      begin
+        wait_until_cycle(request_cycle + 12);
+        expect_ports_idle(240, {where, ": entry"});
+        scan_zero_check = 1'b0;
+      end
+      begin
+        wait_clk(20);
+        expect_scan_ctrl(1'b1, 1'b0, {where, ": entry in progress"});
+      end
+    join
+
+    // done is captured only after the wait the tester gives
+    wait_until_cycle(request_cycle + MODE_CYCLES);
+    expect_scan_ctrl(1'b1, 1'b1, {where, ": entered"});
+    if (jtag_capture_cycle < request_cycle + MODE_CYCLES)
+      bench_fail($sformatf("%s: done captured %0d cycles after the request, before the tester's wait", where,
+                           jtag_capture_cycle - request_cycle));
+  endtask
+
+  // After an exit both domains stay in reset until rst_n is pulsed. Then
+  // adaptation restarts from zero coefficients, compared word for word.
+  task automatic test_mode_restart(input string where);
+    int unsigned words_before;
+
+    fork
+      expect_ports_idle(500, {where, ", before rst_n"});
+      begin
+        ahb_expect_ok(1'b0, ADDR_ID, 32'h0, 32'h0, 1'b0, {where, ", before rst_n: ID"});
+        ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h0, 1'b0, {where, ", before rst_n: SYS"});
+        ahb_expect_ok(1'b0, ADDR_CTRL, 32'h0, 32'h0, 1'b0, {where, ", before rst_n: CTRL"});
+        ahb_expect_ok(1'b1, ADDR_MU, 32'h123, 32'h0, 1'b0, {where, ", before rst_n: MU write"});
+        ahb_expect_ok(1'b0, ADDR_MU, 32'h0, 32'h0, 1'b0, {where, ", before rst_n: MU"});
+      end
+    join
+
+    clk_reset(8);
+    wait_clk_ready();
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, {where, ", after rst_n: ID"});
+    expect_config(CONFIG_RESET, {where, ", after rst_n"});
+    config_write(ADDR_CTRL, 32'hF);
+    expect_ports_serve(256 + 200, {where, ", after rst_n"});
+    words_before = u_scoreboard.words_checked;
+    wait_clk(1200);
+    expect_words_checked(words_before, {where, ", adaptation after rst_n"});
+  endtask
+
+  // R4 functional state must not reach the scan chains. Test mode is entered
+  // after traffic and left again, and adaptation must restart from zero.
+  task automatic run_test_mode();
+    bit request_seen;
+    bit done;
+    bit out;
+    int unsigned exit_cycle;
+
+    control_monitors();
+    start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
+    jtag_idle();
+    start_traffic();
+    wait_clk(1500);
+
+    // exit by writing the request to 0
+    test_mode_enter("test mode");
+    wait_clk(200);
+    scan_ctrl_access(1'b0, request_seen, done);
+    exit_cycle = jtag_update_cycle;
+    fork
+      begin
+        wait_until_cycle(exit_cycle + 12);
+        scan_zero_check = 1'b1;
+      end
+      begin
+        wait_clk(20);
+        expect_scan_ctrl(1'b0, 1'b0, "test mode exit in progress");
+      end
+    join
+    wait_until_cycle(exit_cycle + MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, "test mode left");
+    test_mode_restart("after test mode");
+
+    // exit through Test-Logic-Reset reached by TMS, which clears the request
+    // and runs the exit sequence
+    wait_clk(300);
+    test_mode_enter("second test mode");
+    wait_clk(100);
+    repeat (5)
+      jtag_step(1'b1, 1'b0, out);
+    jtag_idle();
+    scan_request = 1'b0;
+    exit_cycle = clk_cycle;
+    fork
+      begin
+        wait_clk(12);
+        scan_zero_check = 1'b1;
+      end
+      begin
+        wait_clk(20);
+        expect_scan_ctrl(1'b0, 1'b0, "test mode exit by Test-Logic-Reset in progress");
+      end
+    join
+    wait_until_cycle(exit_cycle + MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, "test mode left by Test-Logic-Reset");
+    test_mode_restart("after Test-Logic-Reset in test mode");
+
+    stop_traffic();
+    drain(600);
+    scan_drive = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b0;
+  endtask
+
+  // RESETS TEST
+  task automatic run_resets();
+    logic [31:0] config_values [4] = '{32'hF, 32'h0A0, 32'h0000400, 32'h3};
+    logic [31:0] data;
+    logic resp;
+    bit done;
+    bit pass;
+    bit request_seen;
+    logic [15:0] fail_map;
+    int unsigned words_before;
+    int unsigned release_cycle;
+
+    control_monitors();
+    start_engine(4'hF, 12'h0A0, 28'h0000400, 4'd3);
+    jtag_idle();
+    start_traffic();
+    wait_clk(1200);
+
+    // rst_n ALONE
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    fork
+      expect_ports_idle(450, "rst_n low");
+      begin
+        wait_hclk(4);
+        ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID with rst_n low");
+        ahb_expect_ok(1'b0, ADDR_SYS, 32'h0, 32'h0, 1'b1, "SYS with rst_n low");
+        ahb_expect_error(1'b0, ADDR_CTRL, 32'h0, "CTRL read with rst_n low");
+        ahb_expect_error(1'b1, ADDR_MU, 32'h7FF, "MU write with rst_n low");
+      end
+      jtag_check_idcode("TAP with rst_n low");
+    join
+
+    // an error sample, a configuration access and a TAP step in the first cycle after release
+    @(posedge clk);
+    #(0.4);
+    rst_n = 1'b1;
+    release_cycle = clk_cycle;
+    fork
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        if (err_valid_v !== 4'hF)
+          bench_fail($sformatf("no error sample offered in the first cycle after rst_n (valid %b)", err_valid_v));
+      end
+      ahb_expect_error(1'b0, ADDR_CTRL, 32'h0, "CTRL read in the first cycle after rst_n");
+      jtag_check_idcode("TAP in the first cycle after rst_n");
+    join
+
+    // R12 the configuration returns to its reset values and the write in reset is lost
+    wait_clk_ready();
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after rst_n");
+    expect_config(CONFIG_RESET, "after rst_n alone");
+
+    // R3 samples offered from the first cycle wait for the clear and read
+    // the history not yet received as zero.
+    // R8 the reference source follows the integration rule after rst_n.
+    config_write(ADDR_CTRL, 32'hF);
+    expect_ports_serve(256 + 200, "after rst_n alone");
+    words_before = u_scoreboard.words_checked;
+    wait_clk(1200);
+    expect_words_checked(words_before, "after rst_n alone");
+
+    // hresetn ALONE, cutting a configuration read
+    stop_traffic();
+    drain(400);
+    config_write(ADDR_MU, 32'h0A0);
+    config_write(ADDR_DELTA, 32'h0000400);
+    config_write(ADDR_PAVG, 32'h3);
+    wait_clk(40);
+    start_traffic();
+    wait_clk(400);
+    words_before = u_scoreboard.words_checked;
+    fork
+      ahb_read(ADDR_DELTA, data, resp);
+      begin
+        wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+        wait_hclk($urandom_range(1, 3));
+        #(HCLK_NS * 0.25);
+        hresetn = 1'b0;
+      end
+    join
+
+    // R12 the clk domain runs on with its configuration meanwhile
+    fork
+      jtag_check_idcode("TAP with hresetn low");
+      wait_hclk(300);
+    join
+    expect_words_checked(words_before, "hresetn low");
+    @(posedge hclk);
+    #(0.4);
+    hresetn = 1'b1;
+    ahb_expect_ok(1'b0, ADDR_MU, 32'h0, 32'h0A0, 1'b0, "MU read in the first cycle after hresetn");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after hresetn");
+    expect_config(config_values, "after hresetn alone");
+    words_before = u_scoreboard.words_checked;
+    wait_clk(400);
+    expect_words_checked(words_before, "after hresetn alone");
+
+    // trst_n ALONE, the engine runs on and the TAP answers from the first edge
+    words_before = u_scoreboard.words_checked;
+    fork
+      jtag_reset_to_idle(12);
+      begin
+        @(negedge trst_n);
+        wait_hclk(5);
+        ahb_expect_ok(1'b0, ADDR_MU, 32'h0, 32'h0A0, 1'b0, "MU read with trst_n low");
+      end
+    join
+    begin
+      logic [63:0] captured;
+      jtag_dr(32, 64'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE)
+        bench_fail($sformatf("IDCODE from the first tck edge after trst_n: 0x%08h", captured[31:0]));
+    end
+    wait_clk(300);
+    expect_words_checked(words_before, "trst_n alone");
+
+    // trst_n during a BIST run stops it and the ports restart
+    bist_access(1'b1, done, pass, fail_map);
+    wait_until_cycle(jtag_update_cycle + 1000);
+    jtag_reset_to_idle(2);
+    release_cycle = clk_cycle;
+    expect_ports_serve(256 + 150, "trst_n during BIST");
+    words_before = u_scoreboard.words_checked;
+    wait_clk(800);
+    expect_words_checked(words_before, "after trst_n during BIST");
+
+    // trst_n in test mode ends it at once without the zero pass, and both
+    // domains then stay in reset until rst_n is pulsed
+    test_mode_enter("test mode before trst_n");
+    wait_clk(100);
+    jtag_reset_to_idle(2);
+    scan_request = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b1;
+    wait_clk(18);
+    expect_scan_ctrl(1'b0, 1'b1, "test mode ended by trst_n");
+    test_mode_restart("after trst_n in test mode");
+    stop_traffic();
+    drain(600);
+    scan_drive = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b0;
+  endtask
+
+  // MINIMUM RESETS TEST
+  logic [31:0] min_config [4];
+
+  task automatic random_config();
+    min_config[0] = 32'hF;
+    min_config[1] = 32'($urandom_range(32'h020, 32'h3FF));
+    min_config[2] = 32'($urandom_range(0, 32'h3FFF));
+    min_config[3] = 32'($urandom_range(0, 15));
+  endtask
+
+  task automatic write_config();
+    config_write(ADDR_MU, min_config[1]);
+    config_write(ADDR_DELTA, min_config[2]);
+    config_write(ADDR_PAVG, min_config[3]);
+    config_write(ADDR_CTRL, min_config[0]);
+  endtask
+
+  task automatic random_traffic();
+    ref_pattern = 1;
+    ref_enable = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      err_order[p] = $urandom_range(0, 2);
+      err_gap[p] = $urandom_range(0, 3);
+    end
+    err_enable = 4'hF;
+  endtask
+
+  // Asserts the chosen resets together at a random phase and releases
+  // each after exactly its minimum, which is 8 clk cycles for rst_n (more
+  // than 40 ns), 4 hclk cycles for hresetn and 8 clk cycles for trst_n (more
+  // than one tck cycle).
+  task automatic pulse_min_resets(input bit clk_domain, input bit bus, input bit tap);
+    real clk_low;
+    real tap_low;
+    clk_low = 8.0 * clk_period_ns;
+    if (clk_low < 40.0)
+      clk_low = 40.0;
+    tap_low = 8.0 * clk_period_ns;
+    if (tap_low < TCK_NS)
+      tap_low = TCK_NS;
+    if (tap)
+      tms = 1'b1;
+    if (clk_domain)
+      rst_n = 1'b0;
+    if (bus)
+      hresetn = 1'b0;
+    if (tap)
+      trst_n = 1'b0;
+    fork
+      if (clk_domain) begin
+        #(clk_low);
+        rst_n = 1'b1;
+      end
+      if (bus) begin
+        #(4.0 * HCLK_NS);
+        hresetn = 1'b1;
+      end
+      if (tap) begin
+        #(tap_low);
+        trst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // After a reset the configuration must read as expected, the TAP must
+  // answer and adaptation is checked word for word over a burst of traffic.
+  task automatic check_block_after(input bit clk_domain, input int burst, input string where);
+    int unsigned words_before;
+    bit out;
+    if (clk_domain) begin
+      wait_clk_ready();
+      expect_config(CONFIG_RESET, where);
+      write_config();
+      wait_clear_done();
+    end
+    else begin
+      expect_config(min_config, where);
+    end
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, where);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_check_idcode(where);
+    if (burst > 0) begin
+      words_before = u_scoreboard.words_checked;
+      random_traffic();
+      wait_clk(burst);
+      stop_traffic();
+      drain(400);
+      expect_words_checked(words_before, where);
+    end
+  endtask
+
+  // R12 a reset in any cycle of the configuration handshake. Sweeps the
+  // assertion in clk-period steps from one hclk cycle before the address
+  // phase to well after the response.
+  task automatic sweep_config_access(input bit write, input bit clk_domain, input int burst);
+    realtime drive_time;
+    realtime end_time;
+    realtime reset_time;
+    realtime span;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic resp;
+    int steps;
+    int errors;
+    string what;
+
+    errors = 0;
+    what = $sformatf("%s cut by %s", choose(write, "MU write", "MU read"), choose(clk_domain, "rst_n", "hresetn"));
+
+    // nominal length of the handshake
+    fork
+      ahb_read(ADDR_MU, data, resp);
+      begin
+        wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+        drive_time = $realtime;
+      end
+    join
+    span = $realtime - drive_time;
+    steps = int'((2.0 * span + 2.0 * HCLK_NS) / clk_period_ns) + 1;
+
+    for (int step = 0; step <= steps; step++) begin
+      old_value = min_config[1];
+      new_value = old_value ^ 32'($urandom_range(1, 32'hFFF));
+      fork
+        begin
+          if (write)
+            ahb_write(ADDR_MU, new_value, resp);
+          else
+            ahb_read(ADDR_MU, data, resp);
+          end_time = $realtime;
+        end
+        begin
+          wait (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1);
+          drive_time = $realtime;
+          #(step * clk_period_ns + $urandom_range(0, 99) * clk_period_ns / 100.0);
+          reset_time = $realtime;
+          pulse_min_resets(clk_domain, !clk_domain, 1'b0);
+        end
+      join
+
+      errors += (resp === 1'b1);
+      if (clk_domain) begin
+        // Before the address phase no acknowledge can exist, so ERROR. Later
+        // the access may end with OKAY if its acknowledge had reached the
+        // hclk side, and a read then returns the value before the reset.
+        if (reset_time <= drive_time + HCLK_NS && resp !== 1'b1)
+          bench_fail($sformatf("%s: rst_n fell %0.1f ns before the address phase, response OKAY, expected ERROR",
+                               what, drive_time + HCLK_NS - reset_time));
+        if (reset_time >= end_time && resp !== 1'b0)
+          bench_fail($sformatf("%s: access ended before rst_n fell but with ERROR", what));
+        if (!write && resp === 1'b0 && data !== old_value)
+          bench_fail($sformatf("%s at %0.1f ns: read ended OKAY with 0x%08h, expected 0x%08h", what,
+                               reset_time - drive_time, data, old_value));
+        min_config[1] = 32'h040;
+        wait_clk_ready();
+        expect_config(CONFIG_RESET, what);
+        random_config();
+        write_config();
+      end
+      else begin
+        wait_hclk(1);
+        ahb_read(ADDR_MU, data, resp);
+        if (resp !== 1'b0)
+          bench_fail($sformatf("%s: MU read after release ended with ERROR", what));
+        else if (write && reset_time >= end_time && data !== new_value)
+          bench_fail($sformatf("%s: completed write lost: MU 0x%08h, expected 0x%08h", what, data, new_value));
+        else if (write && data !== old_value && data !== new_value)
+          bench_fail($sformatf("%s at %0.1f ns: MU 0x%08h, expected old 0x%08h or new 0x%08h", what,
+                               reset_time - drive_time, data, old_value, new_value));
+        else if (!write && data !== old_value)
+          bench_fail($sformatf("%s at %0.1f ns: MU 0x%08h, expected 0x%08h", what, reset_time - drive_time, data,
+                               old_value));
+        if (!write && resp === 1'b0 && reset_time >= end_time && data !== old_value)
+          bench_fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, old_value));
+        min_config[1] = 32'($urandom_range(32'h020, 32'h3FF));
+        min_config[2] = 32'($urandom_range(0, 32'h3FFF));
+        config_write(ADDR_MU, min_config[1]);
+        config_write(ADDR_DELTA, min_config[2]);
+        expect_config(min_config, what);
+      end
+      if (burst > 0)
+        check_block_after(1'b0, burst, what);
+    end
+    $display("bench: %s swept over %0d points, %0d ended with ERROR", what, steps + 1, errors);
+  endtask
+
+  // A reset in each cycle of the BIST start crossing from tck to clk.
+  task automatic sweep_bist_start(input bit tap, input int burst);
+    logic [63:0] captured;
+    bit done;
+    bit pass;
+    logic [15:0] fail_map;
+    int steps;
+    int waited;
+    string what;
+
+    steps = int'((2.0 * TCK_NS) / clk_period_ns) + 4;
+    for (int step = 0; step <= steps; step++) begin
+      what = $sformatf("BIST start cut by %s %0d clk after Exit1-DR", choose(tap, "trst_n", "rst_n"), step);
+      jtag_load(IR_BIST, what);
+      fork
+        jtag_dr(18, 64'h1, captured);
+        begin
+          @(jtag_exit_event);
+          #(step * clk_period_ns + $urandom_range(0, 99) * clk_period_ns / 100.0);
+          pulse_min_resets(!tap, 1'b0, tap);
+        end
+      join
+      jtag_idle();
+
+      if (!tap) begin
+        // The BIST logic is under trst_n only, so the start must survive
+        // rst_n. The run is then stopped by trst_n to save time.
+        wait_until_cycle(jtag_update_cycle + 400);
+        if (err_ready_v !== 4'h0)
+          bench_fail($sformatf("%s: no run 400 cycles after the start (err_ready %b)", what, err_ready_v));
+        bist_access(1'b0, done, pass, fail_map);
+        if (done !== 1'b0)
+          bench_fail($sformatf("%s: done %b during the run", what, done));
+        jtag_reset_to_idle(2);
+      end
+
+      // A run stopped by trst_n, or never started, gives the ports back
+      // after the clear and none starts later.
+      waited = 0;
+      while (err_ready_v !== 4'hF && waited < 256 + 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (err_ready_v !== 4'hF)
+        bench_fail($sformatf("%s: ports still held %0d cycles after trst_n (err_ready %b)", what, waited,
+                             err_ready_v));
+      wait_clk(150);
+      if (err_ready_v !== 4'hF)
+        bench_fail($sformatf("%s: ports taken again after they were given back (err_ready %b)", what, err_ready_v));
+
+      // rst_n brings the scoreboard and the engine to a known state
+      pulse_min_resets(1'b1, 1'b0, 1'b0);
+      check_block_after(1'b1, burst, what);
+    end
+  endtask
+
+  // A reset in each cycle of the test-mode request crossing from tck to clk.
+  task automatic sweep_mode_request(input bit tap, input int burst);
+    logic [63:0] captured;
+    int steps;
+    int unsigned update_cycle;
+    string what;
+
+    steps = int'((2.0 * TCK_NS) / clk_period_ns) + 4;
+    for (int step = 0; step <= steps; step++) begin
+      what = $sformatf("test-mode request cut by %s %0d clk after Exit1-DR", choose(tap, "trst_n", "rst_n"), step);
+      scan_zero_check = 1'b0;
+      jtag_load(IR_SCAN_CTRL, what);
+      fork
+        jtag_dr(2, 64'h1, captured);
+        begin
+          @(jtag_exit_event);
+          #(step * clk_period_ns + $urandom_range(0, 99) * clk_period_ns / 100.0);
+          pulse_min_resets(!tap, 1'b0, tap);
+        end
+      join
+      jtag_idle();
+      update_cycle = jtag_update_cycle;
+
+      // trst_n clears the request and ends any entry at once. rst_n leaves
+      // the test-mode control alone, so the entry completes and trst_n
+      // then ends test mode.
+      scan_request = !tap;
+      wait_until_cycle(update_cycle + MODE_CYCLES);
+      expect_scan_ctrl(!tap, 1'b1, what);
+      if (!tap) begin
+        jtag_reset_to_idle(2);
+        scan_request = 1'b0;
+        wait_clk(20);
+        expect_scan_ctrl(1'b0, 1'b1, {what, ", ended by trst_n"});
+      end
+      scan_zero_check = 1'b1;
+      pulse_min_resets(1'b1, 1'b0, 1'b0);
+      check_block_after(1'b1, burst, what);
+    end
+  endtask
+
+  task automatic run_reset_min();
+    int seed;
+    int unsigned words_before;
+    string names [4] = '{"rst_n", "hresetn", "trst_n", "all three resets"};
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    $display("reset_min: seed %0d", seed);
+    control_monitors();
+
+    // random start state
+    random_config();
+    start_engine(4'hF, min_config[1][11:0], min_config[2][27:0], min_config[3][3:0]);
+    jtag_idle();
+    ref_amp = $urandom_range(0, 2);
+
+    // each reset alone at its minimum, then all together, in random traffic
+    for (int kind = 0; kind < 4; kind++) begin
+      bit clk_domain;
+      bit bus;
+      bit tap;
+      clk_domain = (kind == 0 || kind == 3);
+      bus = (kind == 1 || kind == 3);
+      tap = (kind == 2 || kind == 3);
+      random_traffic();
+      wait_clk($urandom_range(200, 1200));
+      #($urandom_range(0, 99) * clk_period_ns / 100.0);
+      words_before = u_scoreboard.words_checked;
+      if (clk_domain) begin
+        ref_enable = 1'b0;
+        err_enable = '0;
+      end
+      pulse_min_resets(clk_domain, bus, tap);
+      if (clk_domain) begin
+        check_block_after(1'b1, 600, {names[kind], " at its minimum"});
+      end
+      else begin
+        fork
+          check_block_after(1'b0, 0, {names[kind], " at its minimum"});
+          wait_clk(400);
+        join
+        expect_words_checked(words_before, {names[kind], " at its minimum"});
+        stop_traffic();
+        drain(400);
+      end
+    end
+
+    // resets across the transfers between clocks
+    scan_zero_check = 1'b1;
+    sweep_config_access(1'b1, 1'b1, 0);
+    sweep_config_access(1'b0, 1'b1, 0);
+    sweep_config_access(1'b1, 1'b0, 0);
+    sweep_config_access(1'b0, 1'b0, 0);
+    check_block_after(1'b0, 600, "after the configuration sweeps");
+    sweep_bist_start(1'b1, 0);
+    sweep_bist_start(1'b0, 0);
+    sweep_mode_request(1'b1, 0);
+    sweep_mode_request(1'b0, 0);
+    scan_zero_check = 1'b0;
+    check_block_after(1'b0, 800, "after the crossing sweeps");
+  endtask
