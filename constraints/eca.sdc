@@ -1,0 +1,172 @@
+# MODE
+# ECA_MODE is func, scan_shift, scan_capture or mbist. The flow sets flow,
+# which keeps the functional clocks and leaves the test controls free, so that
+# repair also sees the shift paths.
+set mode func
+if {[info exists ::env(ECA_MODE)]} {
+  set mode $::env(ECA_MODE)
+}
+if {$mode ni {func scan_shift scan_capture mbist flow}} {
+  error "ECA_MODE $mode is no mode of eca"
+}
+
+# CLOCKS
+if {$mode eq "scan_shift"} {
+  set clk_period 40.0
+  set clk_setup 1.2
+  set hclk_period 40.0
+  set hclk_setup 1.2
+} else {
+  set clk_period 7.3244
+  set clk_setup 0.22
+  set hclk_period 10.0
+  set hclk_setup 0.3
+}
+
+# Engine clock, west edge
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup $clk_setup [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# AHB-Lite clock, north edge
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup $hclk_setup [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# TAP clock, north edge
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 1.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+# TEST CONTROL
+# Both controls come from the test-mode sequencer, which is not scanned, so
+# they are held at the output of the register or gate that makes them.
+proc driver_of {net} {
+  return [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+}
+
+if {$mode in {func mbist}} {
+  # Functional and BIST modes: test mode is off, so the domain resets come
+  # from their synchronizers, the macros are enabled and scan_en_int and
+  # scan_out are held at 0.
+  set_case_analysis 0 [driver_of test_mode]
+}
+if {$mode eq "scan_shift"} {
+  # Shift: test mode takes the resets from the pins and the sequencer has
+  # finished its entry, so every scan flop and clock gate sees scan_en.
+  set_case_analysis 1 [driver_of test_mode]
+  set_case_analysis 1 [driver_of scan_en_int]
+}
+if {$mode eq "scan_capture"} {
+  # Capture: test mode stays on and the scan flops take their functional data.
+  # The tester holds rst_n and hresetn inactive in capture cycles and pulses
+  # them only at shift speed, where scan_shift times them.
+  set_case_analysis 1 [driver_of test_mode]
+  set_case_analysis 0 [driver_of scan_en_int]
+  set_case_analysis 1 [get_ports {rst_n hresetn}]
+}
+
+# PARTITION OUTPUTS
+# Word 0 of a coefficient pair is always the even tap, so each partition ties
+# coef_addr[0] low and its timing view has no arc from it. The top's pipeline
+# register behind that pin is held at the same constant.
+set_case_analysis 0 [get_pins {u_port*/coef_addr[0]}]
+
+# DERATES
+# Every cell has slow and fast views, the SRAMs and the partition included, so
+# no instance needs the typical-only derate.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside_clk [at_mean_arrival clk]
+set outside_hclk [at_mean_arrival hclk]
+
+# Reference input, west edge
+set_input_delay {*}$outside_clk -max 2.9 [get_ports {ref_valid ref_data[*]}]
+set_input_delay {*}$outside_clk -min 0.0 [get_ports {ref_valid ref_data[*]}]
+
+# Error inputs, south edge
+set error_inputs [get_ports {err*_valid err*_i[*] err*_q[*] err*_subband[*]}]
+set_input_delay {*}$outside_clk -max 3.3 $error_inputs
+set_input_delay {*}$outside_clk -min 0.0 $error_inputs
+set_output_delay {*}$outside_clk -max 3.7 [get_ports {err*_ready}]
+set_output_delay {*}$outside_clk -min 0.0 [get_ports {err*_ready}]
+
+# Coefficient streams, east edge
+set_output_delay {*}$outside_clk -max 3.7 [get_ports {coef*}]
+set_output_delay {*}$outside_clk -min 0.0 [get_ports {coef*}]
+
+# AHB-Lite, north edge
+set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hwdata[*]}]
+set_input_delay {*}$outside_hclk -max 4.5 $ahb_inputs
+set_input_delay {*}$outside_hclk -min 0.0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_output_delay {*}$outside_hclk -max 4.5 $ahb_outputs
+set_output_delay {*}$outside_hclk -min 0.0 $ahb_outputs
+
+# TAP, north edge
+# These budgets count from the tck pin. TMS and TDI are at the pin 40% of the
+# period before the rising edge that samples them. TDO is launched on the
+# falling edge and must be valid 40% of the period before the next rising edge.
+set_input_delay -clock tck -max 30.0 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0.0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 20.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
+
+# Scan, north edge
+# In shift the scan inputs count from the mean arrival, later than the clk pin
+# that the 16 ns refers to, so their budget is kept with margin. The scan
+# outputs count from the pin.
+if {$mode eq "scan_shift"} {
+  set_input_delay {*}$outside_clk -max 16.0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
+  set_output_delay -clock clk -max 16.0 [get_ports {scan_out[*]}]
+  set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+} else {
+  set_input_delay {*}$outside_clk -max 2.9 [get_ports {scan_en scan_in[*]}]
+  set_input_delay {*}$outside_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
+  set_output_delay {*}$outside_clk -max 3.7 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside_clk -min 0.0 [get_ports {scan_out[*]}]
+}
+
+# Resets
+# Each reset is timed against its own clock. In shift rst_n and hresetn reach
+# the flops through the bypass and are timed as they stand, and so they are in
+# the flow, where repair must see the bypass's removal paths.
+set_input_delay {*}$outside_clk -max 2.9 [get_ports rst_n]
+set_input_delay {*}$outside_clk -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside_hclk -max 2.9 [get_ports hresetn]
+set_input_delay {*}$outside_hclk -min 0.0 [get_ports hresetn]
+set_input_delay -clock tck -max 2.9 [get_ports trst_n]
+set_input_delay -clock tck -min 0.0 [get_ports trst_n]
+
+if {$mode in {func mbist}} {
+  # Outside test mode rst_n and hresetn only assert the reset synchronizers
+  # and the hold that waits for the pin reset, so they are asynchronous and
+  # bounded.
+  set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+  set_false_path -hold -from [get_ports {rst_n hresetn}] ;# asynchronous assert, synchronized release
+}
+# trst_n resets the TAP directly and asserts the control and test-logic reset
+# synchronizers in clk, in every mode. TMS is held at 1 around its release.
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n] ;# asynchronous assert in every mode
+
+# CLOCK CROSSINGS
+# clk, hclk and tck are asynchronous in every mode. Each crossing goes through
+# a two-flop synchronizer, or is held data qualified by one, so its delay is
+# bounded to one clk period and it has no hold check. hclk and tck never meet.
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] ;# acknowledge, read data and reset to the bus
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# asynchronous clocks, no common edge
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] ;# request and held write from the bus
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# asynchronous clocks, no common edge
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# BIST status and test-mode done to the TAP
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks, no common edge
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# BIST start and test-mode request from the TAP
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# asynchronous clocks, no common edge

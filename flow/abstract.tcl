@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(RESULTS)/3_place.odb
+set top $::env(TOP)
+set corner $::env(CORNER)
+
+# LAYOUT VIEW
+# Every layer that the partition uses is blocked whole, so the top routes
+# nothing across it.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/$top.lef.tmp
+  file rename -force $::env(RESULTS)/$top.lef.tmp $::env(RESULTS)/$top.lef
+}
+
+# TIMING VIEW
+# One corner per session: with both loaded, the fast view would take the
+# slow clock-to-output and hide hold misses at the top.
+read_constraints $::env(SDC)
+set_parasitics_estimate
+estimate_parasitics -placement
+write_timing_model -library_name ${top}_$corner $::env(RESULTS)/${top}_$corner.lib.tmp
+file rename -force $::env(RESULTS)/${top}_$corner.lib.tmp $::env(RESULTS)/${top}_$corner.lib

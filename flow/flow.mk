@@ -1,0 +1,170 @@
+# LEVELS
+# eca_port is hardened once and placed four times in eca. eca_port_lanes1 is
+# the one-lane sizing of the partition, synthesized for its count only.
+THREADS ?= 6
+UNCONSTRAINED ?= error
+FLOW_DIR := flow
+BUILD ?= build
+RTL_DIR ?= rtl
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_slow = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+SRAM_LIB_fast = $(KIT)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
+SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(1).lef
+CLOCK_PERIOD_NS := 7.3244
+PORT_DRIVER := sg13g2_buf_4
+PORT_LOAD_PF := 0.020
+TOP_CHANNEL := 30.0
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+# Each level's scan chains, lowest and highest signal layer and supply grid
+# layer are read by the placement and by the floorplan check.
+eca_port_TOP := eca_port
+eca_port_SCAN_CHAINS := 4
+eca_port_ROUTING_LAYERS := Metal1 Metal5
+eca_port_GRID_LAYER := TopMetal1
+eca_port_PARAMS := LANES=2
+eca_port_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist
+eca_port_BLACKBOXES :=
+eca_port_FLOORPLAN := floorplan_port
+eca_port_PDN := pdn_port
+eca_port_IMAGE_WIDTH := 320
+
+eca_port_lanes1_TOP := eca_port
+eca_port_lanes1_PARAMS := LANES=1
+eca_port_lanes1_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
+eca_port_lanes1_BLACKBOXES :=
+
+eca_TOP := eca
+eca_SCAN_CHAINS := 16
+eca_ROUTING_LAYERS := Metal1 Metal5
+eca_GRID_LAYER := TopMetal1
+eca_PARAMS :=
+eca_SRAMS :=
+eca_BLACKBOXES := eca_port
+eca_PARSE_SRAMS := $(eca_port_SRAMS)
+eca_FLOORPLAN := floorplan_top
+eca_PDN := pdn_top
+eca_IMAGE_WIDTH := 560
+eca_ABSTRACT_LEFS := $(BUILD)/eca_port/eca_port.lef
+eca_ABSTRACT_LIBS_slow := $(BUILD)/eca_port/eca_port_slow.lib
+eca_ABSTRACT_LIBS_fast := $(BUILD)/eca_port/eca_port_fast.lib
+
+# The constraints of a level, or a scratch SDC until they exist
+level_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/flow/$(1).sdc)
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES OF A LEVEL
+# Each stage's stamp holds the hash of its inputs and settings, and is
+# rewritten only when that changes, so results survive a fresh checkout.
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL := $$(shell tclsh $(FLOW_DIR)/rtl_files.tcl $(RTL_DIR) $$($(1)_TOP))
+$(1)_SDC := $$(call level_sdc,$$($(1)_TOP))
+$(1)_SRAM_LIBS_slow := $$(foreach m,$$($(1)_SRAMS),$$(call SRAM_LIB_slow,$$(m)))
+$(1)_MACRO_LIBS_slow := $$($(1)_SRAM_LIBS_slow) $$($(1)_ABSTRACT_LIBS_slow)
+$(1)_MACRO_LIBS_fast := $$(foreach m,$$($(1)_SRAMS),$$(call SRAM_LIB_fast,$$(m))) $$($(1)_ABSTRACT_LIBS_fast)
+$(1)_MACRO_LEFS := $$(foreach m,$$($(1)_SRAMS),$$(call SRAM_LEF,$$(m))) $$($(1)_ABSTRACT_LEFS)
+$(1)_ENV = TMPDIR=/tmp THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) TOP=$$($(1)_TOP) \
+  RESULTS=$$($(1)_DIR) LIB_SLOW=$(STD_LIB_slow) SDC=$$($(1)_SDC) ECA_MODE=flow TOP_CHANNEL=$(TOP_CHANNEL) UNCONSTRAINED=$(UNCONSTRAINED) \
+  SRAMS="$$($(1)_SRAMS)" MACRO_LIBS="$$($(1)_MACRO_LIBS_slow)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+  LIBS="$(STD_LIB_slow) $$($(1)_MACRO_LIBS_slow)" ROUTING_LAYERS="$$($(1)_ROUTING_LAYERS)"
+$(1)_OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+$$($(1)_DIR)/logs:
+	mkdir -p $$@
+
+$$($(1)_DIR)/1_synth.stamp: FORCE | $$($(1)_DIR)/logs
+	@$(FLOW_DIR)/stamp.sh $$@ "$(YOSYS_VERSION) $$($(1)_PARAMS) $$($(1)_BLACKBOXES) $$($(1)_PARSE_SRAMS) \
+	  $$($(1)_SRAM_LIBS_slow) $(STD_LIB_slow) $(CLOCK_PERIOD_NS) $(PORT_DRIVER) $(PORT_LOAD_PF)" \
+	  $(FLOW_DIR)/synth.tcl $$($(1)_RTL)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
+	$$($(1)_ENV) PARAMS="$$($(1)_PARAMS)" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	  PARSE_LIBS="$$(foreach m,$$($(1)_PARSE_SRAMS),$$(call SRAM_LIB_slow,$$(m)))" MACRO_LIBS="$$($(1)_SRAM_LIBS_slow)" \
+	  CLOCK_PERIOD_NS=$(CLOCK_PERIOD_NS) PORT_DRIVER=$(PORT_DRIVER) PORT_LOAD_PF=$(PORT_LOAD_PF) \
+	  yosys -q -l $$($(1)_DIR)/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+$$($(1)_DIR)/1_scan.stamp: $$($(1)_DIR)/1_synth.v FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(YOSYS_VERSION)" $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_map.v \
+	  $$($(1)_DIR)/1_synth.v $$($(1)_DIR)/1_synth_blackboxes.v
+
+$$($(1)_DIR)/1_scan.v: $$($(1)_DIR)/1_scan.stamp
+	$$($(1)_ENV) MACRO_LIBS="$$($(1)_SRAM_LIBS_slow)" yosys -q -l $$($(1)_DIR)/logs/1_scan.log -c $(FLOW_DIR)/scan.tcl
+
+$$($(1)_DIR)/2_1_floorplan.stamp: $$($(1)_DIR)/1_scan.v $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_slow) FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_slow)" $(FLOW_DIR)/common.tcl \
+	  $(FLOW_DIR)/$$($(1)_FLOORPLAN).tcl $$($(1)_SDC) $$< $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_slow)
+
+$$($(1)_DIR)/2_1_floorplan.odb: $$($(1)_DIR)/2_1_floorplan.stamp
+	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_1_floorplan.log $(FLOW_DIR)/$$($(1)_FLOORPLAN).tcl
+
+$$($(1)_DIR)/2_floorplan.stamp: $$($(1)_DIR)/2_1_floorplan.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(TOP_CHANNEL)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$$($(1)_PDN).tcl $$<
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
+	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_2_pdn.log $(FLOW_DIR)/$$($(1)_PDN).tcl
+
+$$($(1)_DIR)/3_1_place_gp.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl \
+	  $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
+
+$$($(1)_DIR)/3_1_place_gp.odb: $$($(1)_DIR)/3_1_place_gp.stamp
+	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_1_place_gp.log $(FLOW_DIR)/place_global.tcl
+
+$$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_1_place_gp.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_detail.tcl \
+	  $$($(1)_SDC) $$<
+
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
+	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_place.log $(FLOW_DIR)/place_detail.tcl
+
+$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/3_place.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_slow) $(STD_LIB_fast)" $(FLOW_DIR)/common.tcl \
+	  $(FLOW_DIR)/abstract.tcl $$($(1)_SDC) $$<
+
+$$($(1)_DIR)/$$($(1)_TOP)_slow.lib: $$($(1)_DIR)/abstract.stamp
+	$$($(1)_ENV) CORNER=slow $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/abstract_slow.log $(FLOW_DIR)/abstract.tcl
+
+$$($(1)_DIR)/$$($(1)_TOP).lef: $$($(1)_DIR)/$$($(1)_TOP)_slow.lib
+
+$$($(1)_DIR)/$$($(1)_TOP)_fast.lib: $$($(1)_DIR)/abstract.stamp
+	$$($(1)_ENV) CORNER=fast LIBS="$(STD_LIB_fast) $$($(1)_MACRO_LIBS_fast)" \
+	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/abstract_fast.log $(FLOW_DIR)/abstract.tcl
+
+$$($(1)_DIR)/image.stamp: $$($(1)_DIR)/3_place.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_IMAGE_WIDTH)" $(FLOW_DIR)/image.tcl $$<
+
+runs/$(1)_place.png: $$($(1)_DIR)/image.stamp
+	mkdir -p runs
+	IMAGE_ODB=$$($(1)_DIR)/3_place.odb IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/image.log $(FLOW_DIR)/image.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) place-gp-$(1) place-$(1) abstract-$(1) image-$(1)
+abstract-$(1): $$($(1)_DIR)/$$($(1)_TOP).lef $$($(1)_DIR)/$$($(1)_TOP)_slow.lib $$($(1)_DIR)/$$($(1)_TOP)_fast.lib
+image-$(1): runs/$(1)_place.png
+synth-$(1): $$($(1)_DIR)/1_scan.v
+floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
+place-gp-$(1): $$($(1)_DIR)/3_1_place_gp.odb
+place-$(1): $$($(1)_DIR)/3_place.odb
+endef
+
+$(foreach level,eca_port eca_port_lanes1 eca,$(eval $(call level_rules,$(level))))
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement on four threads. Each stage fails
+# on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply.
+.PHONY: flow-ci
+flow-ci:
+	$(MAKE) THREADS=4 place-gp-eca_port
+
+# WHOLE FLOW SO FAR
+# Both levels through detailed placement, the partition's views, the
+# one-lane count and the pictures
+.PHONY: flow
+flow: place-eca_port abstract-eca_port image-eca_port synth-eca_port_lanes1 place-eca image-eca

@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+
+# PARTITIONS AND CHANNELS
+set partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eca_port" && [regexp {u_port(\d)} [$inst getName] match index]} {
+    dict set partitions $index $inst
+  }
+}
+proc span {inst} {
+  upvar dbu dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set channels [list]
+for {set index 0} {$index < 3} {incr index} {
+  lassign [span [dict get $partitions $index]] left right
+  lassign [span [dict get $partitions [expr {$index + 1}]]] next_left
+  lappend channels [list $right $next_left]
+}
+lassign [span [dict get $partitions 0]] left right strip_top
+
+# SCAN INPUTS
+# Each scan input stands directly above the scan input of its partition's
+# segment, chain c entering u_port<c/4> at scan_in[c mod 4].
+for {set chain 0} {$chain < 16} {incr chain} {
+  set inst [dict get $partitions [expr {$chain / 4}]]
+  set iterm [$inst findITerm "scan_in\[[expr {$chain % 4}]\]"]
+  set box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+  set box [lindex $box 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
+  set size [list [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $layer -location [list $x $die_top] -pin_size $size -force_to_die_boundary
+}
+
+# EDGES
+# West: clock, reset and reference, at the strip where their logic sits.
+# South: each error port below its partition. East: the coefficient streams.
+# North: AHB-Lite over the middle channel, the scan outputs of the western
+# and eastern partitions over the outer channels with the scan enable and
+# the TAP.
+set west [lmap port [get_ports {clk rst_n ref_*}] {get_full_name $port}]
+set_io_pin_constraint -pin_names $west -region left:[expr {[$core yMin] / double($dbu)}]-$strip_top
+for {set port 0} {$port < 4} {incr port} {
+  lassign [span [dict get $partitions $port]] left right
+  set_io_pin_constraint -pin_names [lmap p [get_ports err${port}_*] {get_full_name $p}] -region bottom:$left-$right
+}
+set_io_pin_constraint -pin_names [lmap p [get_ports coef*] {get_full_name $p}] -region right:*
+set ahb [lmap p [get_ports {hclk hresetn ahb_*}] {get_full_name $p}]
+lassign [lindex $channels 1] left right
+set_io_pin_constraint -pin_names $ahb -region top:$left-$right
+set west_scan [lmap p [get_ports {scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] {get_full_name $p}]
+lassign [lindex $channels 0] left right
+set_io_pin_constraint -pin_names $west_scan -region top:$left-$right
+set east_scan [lmap p [get_ports {tck trst_n tms tdi tdo scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] {get_full_name $p}]
+lassign [lindex $channels 2] left right
+set_io_pin_constraint -pin_names $east_scan -region top:$left-$right
