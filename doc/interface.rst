@@ -582,12 +582,15 @@ resets the TAP controller directly (see TAP).
    * - ``hresetn``
      - the AHB-Lite slave and the hclk side of the request handshake
      - the clk domain runs on with its configuration; an access cut short
-       is lost; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
+       gets no response, and a write whose request had already reached the
+       clk domain may still take effect; ``ahb_hreadyout`` is 1 and
+       ``ahb_hresp`` 0
      - 4 hclk cycles
    * - ``trst_n``
      - TAP controller and registers, test-mode control, BIST sequencer and
        collars
-     - a BIST run in progress stops and the ports restart; test mode ends as
+     - a BIST run in progress stops and the ports restart, and the BIST
+       register then reads done 0 and pass 0; test mode ends as
        described in Test mode; functional operation outside test mode goes
        on undisturbed
      - one tck cycle and 8 clk cycles

@@ -211,20 +211,25 @@ Utilization is standard cells plus macros over the partition core on the
 final layout, and is set to 52%.
 
 - Macros: 4 x 702.83 um x 136.97 um = 385,067 um2.
-- Standard cells: 350,000 um2, an estimate until the first synthesis.
-- Core: (350,000 + 385,067) / 0.52 = 1,413,590 um2, which at 1.4:1 is
-  1,005 um wide and 1,407 um tall. Each 10,000 um2 of cells that synthesis
-  adds or removes moves these by about 7 um and 9 um.
-- Block width: 20 + 4 x 1,005 + 3 x 30 + 20 = 4,150 um, with 30 um channels
-  and 20 um west and east margins.
-- Block height: 4,150 / 2 = 2,075 um.
-- North margin: about 60 um, for the supply buses that feed the north ends of
+- Standard cells: 386,003 um2 after synthesis and the scan swap (the first
+  synthesis with LANES = 2, buffers from mapping removed), grown by 1.20 for
+  the clock tree, timing repair and hold buffers: 463,200 um2.
+- Core: (463,200 + 385,067) / 0.52 = 1,631,300 um2, which at 1.4:1 is about
+  1,078 um wide and 1,516 um tall. The flow rounds it to rows and sites:
+  1,077.60 um by 1,515.78 um, in a die of 1,092.96 um by 1,530.90 um.
+- Block width: 4,500 um, with the partitions 1,122.24 um apart, which leaves
+  29.28 um channels and about 20 um west and east margins.
+- Block height: 4,500 / 2 = 2,249.1 um on the row grid.
+- North margin: 60.48 um, for the supply buses that feed the north ends of
   the partition straps and for the TAP beside its pins.
-- South strip: 2,075 - 60 - 1,407 = 608 um.
+- South strip: 657.72 um.
 
-The outline, not the logic, sets the strip's height. The top's 12,000 cells at
-the partition's average of about 19.4 um2 per cell take about 233,000 um2,
-under 10% of the strip's 2.52 mm2, which leaves room for the clock trunk, the
+Before synthesis the plan assumed 350,000 um2 of cells and a 1,005 um by
+1,407 um partition. Synthesis gave about 10% more, mostly the hold buffers
+and the slot tracker, so every outline above grew with it.
+
+The outline, not the logic, sets the strip's height. The top's own 13,300
+synthesized cells take about 245,000 um2, under 9% of the strip's 2.96 mm2, which leaves room for the clock trunk, the
 broadcast repeaters and the coefficient pipelines.
 
 Partition bands
@@ -373,7 +378,9 @@ clk insertion      5.1 ns to any flop or macro pin, measured flat
 clk skew           0.7 ns across the hierarchy, measured flat
 hold-fix buffers   under 8% of cell area in a partition, 10% at the top
 static IR drop     1.0% top, 0.6% partition, at 1.0 times the workload
-cells              partition 18,000 (limit 36,000), top 12,000 (limit 24,000)
+cells              partition 26,000 (limit 36,000), top 13,000 (limit 24,000)
 =================  ==========================================================
 
-The cell counts are estimates, to be corrected after the first synthesis.
+The cell counts are those of the first synthesis with LANES = 2, without the
+buffers and ties that mapping adds (runs, section Synthesis). The plan had
+estimated 18,000 and 12,000 before synthesis.

@@ -633,7 +633,7 @@
     bit pass;
     logic [15:0] fail_map;
     int unsigned start_cycle;
-    int unsigned capture_lead;
+    int unsigned capture_delay;
 
     bist_access(1'b1, done, pass, fail_map);
     start_cycle = jtag_update_cycle;
@@ -656,8 +656,8 @@
         end
 
         // Capture-DR is three tck edges after the scan starts.
-        capture_lead = int'(3.0 * TCK_NS / clk_period_ns);
-        wait_until_cycle(start_cycle + BIST_CYCLES - 15 - capture_lead);
+        capture_delay = int'(3.0 * TCK_NS / clk_period_ns);
+        wait_until_cycle(start_cycle + BIST_CYCLES - 15 - capture_delay);
         bist_poll(done, pass, fail_map);
         if (done !== 1'b0)
           bench_fail($sformatf("%s: done captured %0d cycles after the start, a run takes %0d", where,
@@ -961,19 +961,21 @@
     // trst_n ALONE, the engine runs on and the TAP answers from the first edge
     words_before = u_scoreboard.words_checked;
     fork
-      jtag_reset_to_idle(12);
+      begin
+        logic [63:0] captured;
+        jtag_reset_to_idle(12);
+        jtag_dr(32, 64'h0, captured);
+        if (captured[31:0] !== IDCODE_VALUE)
+          bench_fail($sformatf("IDCODE from the first tck edge after trst_n: 0x%08h", captured[31:0]));
+      end
       begin
         @(negedge trst_n);
         wait_hclk(5);
         ahb_expect_ok(1'b0, ADDR_MU, 32'h0, 32'h0A0, 1'b0, "MU read with trst_n low");
+        @(posedge trst_n);
+        ahb_expect_ok(1'b0, ADDR_MU, 32'h0, 32'h0A0, 1'b0, "MU read in the first cycle after trst_n");
       end
     join
-    begin
-      logic [63:0] captured;
-      jtag_dr(32, 64'h0, captured);
-      if (captured[31:0] !== IDCODE_VALUE)
-        bench_fail($sformatf("IDCODE from the first tck edge after trst_n: 0x%08h", captured[31:0]));
-    end
     wait_clk(300);
     expect_words_checked(words_before, "trst_n alone");
 
