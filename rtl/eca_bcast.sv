@@ -26,7 +26,6 @@ module eca_bcast #(
   logic [4:0]  central_slot;
   logic [47:0] central_data;
   logic [29:0] central_step;
-  logic        central_bist_hold;
   logic [13:0] central_bist_cmd;
 
   // CENTRAL STAGE
@@ -51,10 +50,8 @@ module eca_bcast #(
   // working while the engine is held in reset around a test-mode change.
   always_ff @(posedge clk or negedge test_rst_n) begin
     if (!test_rst_n) begin
-      central_bist_hold <= 1'b0;
       central_bist_cmd <= '0;
     end else begin
-      central_bist_hold <= in_bist_hold;
       central_bist_cmd <= in_bist_cmd;
     end
   end
@@ -78,12 +75,14 @@ module eca_bcast #(
       beat_step[port] <= central_step;
     end
 
+    // bist_hold skips the central stage because each partition registers it once more before its
+    // wide fanout, so the partition's units still act on it two stages after the sequencer.
     always_ff @(posedge clk or negedge test_rst_n) begin
       if (!test_rst_n) begin
         bist_hold[port] <= 1'b0;
         bist_cmd[port] <= '0;
       end else begin
-        bist_hold[port] <= central_bist_hold;
+        bist_hold[port] <= in_bist_hold;
         bist_cmd[port] <= central_bist_cmd;
       end
     end

@@ -11,7 +11,6 @@ module eca_err_queue (
   input  logic             flush,
   input  logic             block,
   input  logic             discard,
-  output logic [4:0]       lookup_subband,
   input  logic [4:0]       lookup_slot,
   input  logic [4:0]       lookup_depth,
   input  logic [14:0]      lookup_step,
@@ -85,8 +84,8 @@ module eca_err_queue (
   assign keep = arrive & ~discard_seen & ~flush;
 
   // PRESENTATION STAMP
-  // Taken in the first valid cycle of a sample and kept while it waits for ready.
-  assign lookup_subband = input_subband;
+  // Taken in the first valid cycle of a sample and kept while it waits for ready. The slot tracker
+  // looks up the subband of the pin register.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -48,9 +48,19 @@ module eca_hold_buffer #(
   logic [4:0]             next_subband;
   logic [4:0]             next_slot;
   logic [23:0]            next_data;
+  logic [DEPTH-1:0]       entry_fresh;
+  logic                   stage_drained;
+  logic                   written_valid;
+  logic [4:0]             written_subband;
+  logic [4:0]             written_slot;
+  logic [23:0]            written_data;
+  logic                   lookup_valid;
+  logic [4:0]             lookup_subband;
+  logic [4:0]             lookup_slot;
   logic [DEPTH-1:0]       entry_match;
   logic                   stage_match;
-  logic [DEPTH:0]         match_vector;
+  logic                   written_match;
+  logic [DEPTH+1:0]       match_vector;
 
   // PROTECTION
   // A write of slot m replaces slot m - 16 of its subband. It must wait while a pending window
@@ -175,31 +185,61 @@ module eca_hold_buffer #(
   assign write_data = {8'd0, stage_data};
 
   // FORWARDING
-  // Compare the full slot, because the sample being replaced and the held one share an address.
+  // The read is compared in the cycle after it is issued, against the writes that were still
+  // pending when it was issued: entries that were not allocated at the last edge, the stage if an
+  // entry drained into it, and the write that the bank has just taken. The result is ready in the
+  // same cycle as the bank's read data register. Compare the full slot, because the sample being
+  // replaced and the held one share an address.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      written_valid <= 1'b0;
+      entry_fresh <= '0;
+      stage_drained <= 1'b0;
+    end else begin
+      lookup_valid <= read_valid;
+      written_valid <= stage_valid;
+      entry_fresh <= allocated;
+      stage_drained <= ~port_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_subband <= read_subband;
+    lookup_slot <= read_slot;
+    written_subband <= stage_subband;
+    written_slot <= stage_slot;
+    written_data <= stage_data;
+  end
+
   always_comb begin
     forward_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_match[entry] = entry_valid[entry] & entry_subband[entry] == read_subband & entry_slot[entry] == read_slot;
+      entry_match[entry] = entry_valid[entry] & ~entry_fresh[entry] & entry_subband[entry] == lookup_subband & entry_slot[entry] == lookup_slot;
       if (entry_match[entry]) begin
         forward_data = entry_data[entry];
       end
     end
-    stage_match = stage_valid & stage_subband == read_subband & stage_slot == read_slot;
+    stage_match = stage_valid & stage_drained & stage_subband == lookup_subband & stage_slot == lookup_slot;
     if (stage_match) begin
       forward_data = stage_data;
     end
+    written_match = written_valid & written_subband == lookup_subband & written_slot == lookup_slot;
+    if (written_match) begin
+      forward_data = written_data;
+    end
   end
 
-  assign forward_hit = read_valid & ((|entry_match) | stage_match);
+  assign forward_hit = lookup_valid & ((|entry_match) | stage_match | written_match);
 
   // CHECKS
   for (genvar request = 0; request < REQUESTS; request++) begin : overflow_check
     assert property (@(posedge clk) disable iff (!rst_n) !hold[request] || allocate[request] != '0);
   end
 
-  assign match_vector = {entry_match, stage_match};
+  assign match_vector = {entry_match, stage_match, written_match};
 
-  assert property (@(posedge clk) disable iff (!rst_n) !read_valid || (match_vector & (match_vector - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || (match_vector & (match_vector - 1'b1)) == '0);
 
   // A held entry and a later write of the same address would need sixteen more sweeps of the
   // subband while one window waits, which the restart rules exclude.
@@ -210,6 +250,6 @@ module eca_hold_buffer #(
   end
 
   // A read that meets the write of its own address in one cycle must take the forwarded sample.
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && stage_valid && {read_subband, read_slot[3:LANES-1]} == write_address) || stage_match);
+  assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && written_valid && {lookup_subband, lookup_slot[3:LANES-1]} == {written_subband, written_slot[3:LANES-1]}) || written_match);
 
 endmodule

@@ -38,7 +38,6 @@ module eca_port #(
   // cycle without a beat.
   localparam int HOLD_DEPTH = 5;
 
-  logic [4:0]             lookup_subband;
   logic [4:0]             lookup_slot;
   logic [4:0]             lookup_depth;
   logic [14:0]            lookup_step;
@@ -63,6 +62,7 @@ module eca_port #(
   logic [3:0][4:0]        window_depth;
   logic [3:0][4:0]        window_limit;
   logic [LANES-1:0]       ref_read_enable;
+  logic [LANES-1:0]       ref_read_needed;
   logic [LANES-1:0][ADDR_WIDTH-1:0] ref_read_address;
   logic [LANES-1:0][4:0]  ref_read_subband;
   logic [LANES-1:0][4:0]  ref_read_slot;
@@ -72,8 +72,9 @@ module eca_port #(
   logic [LANES-1:0]       ref_write_enable;
   logic [LANES-1:0][ADDR_WIDTH-1:0] ref_write_address;
   logic [LANES-1:0][31:0] ref_write_data;
-  logic [15:0]            scaled_i;
-  logic [15:0]            scaled_q;
+  logic                   scaled_load;
+  logic [15:0]            scaled_next_i;
+  logic [15:0]            scaled_next_q;
   logic [LANES-1:0][11:0] sample_i;
   logic [LANES-1:0][11:0] sample_q;
   logic                   coef_read_enable;
@@ -90,22 +91,56 @@ module eca_port #(
   logic                   bist_data;
   logic [2*LANES-1:0][31:0] bist_read_data;
   logic [2*LANES-1:0]     bank_fail;
+  logic                   port_rst_n;
+  logic                   port_test_rst_n;
+  logic                   flush;
 
   // SCAN
   // Chains are stitched after placement.
   assign scan_out = 4'd0;
 
+  // RESET RELEASE
+  // Both resets are released by a local stage, so that the reset trees start at a register inside
+  // the partition. The partition leaves reset two cycles after the top, well before the first beat
+  // or error sample can reach it.
+  eca_reset_sync u_engine_reset (
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_n      (port_rst_n)
+  );
+
+  eca_reset_sync u_test_reset (
+    .clk        (clk),
+    .arst_n     (test_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (test_rst_n),
+    .rst_n      (port_test_rst_n)
+  );
+
+  // BIST HAND-OVER
+  // bist_hold reaches every unit through this register. The broadcast gives bist_hold one stage
+  // less than the beats and the command to make up for it.
+  always_ff @(posedge clk or negedge port_test_rst_n) begin
+    if (!port_test_rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= bist_hold;
+    end
+  end
+
   // REFERENCE HISTORY TRACKING
   eca_slot_track u_slot_track (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .restart        (bist_hold),
+    .rst_n          (port_rst_n),
+    .restart        (flush),
     .beat_valid     (beat_valid),
     .beat_pair      (beat_pair),
     .beat_slot      (beat_slot),
     .beat_data      (beat_data),
     .beat_step      (beat_step),
-    .lookup_subband (lookup_subband),
+    .error_subband  (err_subband),
     .lookup_slot    (lookup_slot),
     .lookup_depth   (lookup_depth),
     .lookup_step    (lookup_step),
@@ -118,17 +153,16 @@ module eca_port #(
   // ERROR INPUT
   eca_err_queue u_err_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (port_rst_n),
     .err_valid      (err_valid),
     .err_i          (err_i),
     .err_q          (err_q),
     .err_subband    (err_subband),
     .err_ready      (err_ready),
     .adapt_en       (adapt_en),
-    .flush          (bist_hold),
+    .flush          (flush),
     .block          (block),
     .discard        (discard),
-    .lookup_subband (lookup_subband),
     .lookup_slot    (lookup_slot),
     .lookup_depth   (lookup_depth),
     .lookup_step    (lookup_step),
@@ -156,8 +190,8 @@ module eca_port #(
     .LANES (LANES)
   ) u_sched (
     .clk                (clk),
-    .rst_n              (rst_n),
-    .flush              (bist_hold),
+    .rst_n              (port_rst_n),
+    .flush              (flush),
     .clear_req          (clear_req),
     .clear_busy         (clear_busy),
     .block              (block),
@@ -177,14 +211,16 @@ module eca_port #(
     .window_depth       (window_depth[3]),
     .window_limit       (window_limit[3]),
     .ref_read_enable    (ref_read_enable),
+    .ref_read_needed    (ref_read_needed),
     .ref_read_address   (ref_read_address),
     .ref_read_subband   (ref_read_subband),
     .ref_read_slot      (ref_read_slot),
     .forward_hit        (forward_hit),
     .forward_data       (forward_data),
     .ref_read_data      (ref_read_data),
-    .scaled_i           (scaled_i),
-    .scaled_q           (scaled_q),
+    .scaled_load        (scaled_load),
+    .scaled_next_i      (scaled_next_i),
+    .scaled_next_q      (scaled_next_q),
     .sample_i           (sample_i),
     .sample_q           (sample_q),
     .coef_read_enable   (coef_read_enable),
@@ -219,8 +255,8 @@ module eca_port #(
       .WINDOWS  (4)
     ) u_hold_buffer (
       .clk             (clk),
-      .rst_n           (rst_n),
-      .flush           (bist_hold),
+      .rst_n           (port_rst_n),
+      .flush           (flush),
       .request_valid   (request_valid),
       .request_subband (request_subband),
       .request_slot    (request_slot),
@@ -230,7 +266,7 @@ module eca_port #(
       .window_slot     (window_slot),
       .window_depth    (window_depth),
       .window_limit    (window_limit),
-      .read_valid      (ref_read_enable[bank]),
+      .read_valid      (ref_read_needed[bank]),
       .read_subband    (ref_read_subband[bank]),
       .read_slot       (ref_read_slot[bank]),
       .forward_hit     (forward_hit[bank]),
@@ -244,14 +280,15 @@ module eca_port #(
   // UPDATE LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : update
     eca_lane u_lane (
-      .clk         (clk),
-      .clear       (clear_zero),
-      .scaled_i    (scaled_i),
-      .scaled_q    (scaled_q),
-      .sample_i    (sample_i[lane]),
-      .sample_q    (sample_q[lane]),
-      .coefficient (coef_read_data[lane]),
-      .result      (lane_result[lane])
+      .clk           (clk),
+      .clear         (clear_zero),
+      .scaled_load   (scaled_load),
+      .scaled_next_i (scaled_next_i),
+      .scaled_next_q (scaled_next_q),
+      .sample_i      (sample_i[lane]),
+      .sample_q      (sample_q[lane]),
+      .coefficient   (coef_read_data[lane]),
+      .result        (lane_result[lane])
     );
   end
 
@@ -260,8 +297,8 @@ module eca_port #(
     .LANES (LANES)
   ) u_coef_out (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .valid      (coef_write_enable & ~bist_hold),
+    .rst_n      (port_rst_n),
+    .valid      (coef_write_enable & ~flush),
     .address    (coef_write_address),
     .word       (lane_result),
     .coef_valid (coef_valid),
@@ -355,7 +392,7 @@ module eca_port #(
     .BANKS (2 * LANES)
   ) u_bist_collar (
     .clk          (clk),
-    .test_rst_n   (test_rst_n),
+    .test_rst_n   (port_test_rst_n),
     .bist_cmd     (bist_cmd),
     .read_data    (bist_read_data),
     .bist_enable  (bist_enable),

@@ -22,8 +22,12 @@ module eca_power (
   logic [STAGES-1:0][3:0]  pair_line;
   logic [STAGES-1:0][4:0]  slot_line;
   logic [STAGES-1:0][47:0] data_line;
-  logic [1:0][22:0]        square_i;
-  logic [1:0][22:0]        square_q;
+  logic [1:0][10:0]        square_high_i;  // h * h, with x = 64 * h + l
+  logic [1:0][10:0]        square_high_q;
+  logic [1:0][11:0]        square_cross_i;  // h * l, signed
+  logic [1:0][11:0]        square_cross_q;
+  logic [1:0][11:0]        square_low_i;    // l * l
+  logic [1:0][11:0]        square_low_q;
   logic [1:0][27:0]        power_read;
   logic [1:0][27:0]        power_old;
   logic [1:0][28:0]        difference;
@@ -31,6 +35,7 @@ module eca_power (
   logic [PAIRS-1:0]        entry_write;
   logic [PAIRS-1:0]        entry_clock;
   logic [3:0]              pavg_local;
+  logic [1:0]              pavg_fine;
 
   // BEAT ALONGSIDE THE UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,6 +63,7 @@ module eca_power (
   // value is copied next to the shifter.
   always_ff @(posedge clk) begin
     pavg_local <= pavg;
+    pavg_fine <= pavg_local[1:0];
   end
 
   // TABLE READ
@@ -68,34 +74,49 @@ module eca_power (
   end
 
   for (genvar sample = 0; sample < 2; sample++) begin : g_sample
-    logic signed [11:0] value_i;
-    logic signed [11:0] value_q;
-    logic [22:0]        product_i;
-    logic [22:0]        product_q;
-    logic [23:0]        energy;
+    logic signed [5:0]  high_i;
+    logic signed [5:0]  high_q;
+    logic signed [6:0]  low_i;
+    logic signed [6:0]  low_q;
+    logic [28:0]        difference_full;
     logic signed [28:0] correction;
 
     // SQUARES
-    assign value_i = in_data[24 * sample + 12 +: 12];
-    assign value_q = in_data[24 * sample +: 12];
-    assign product_i = value_i * value_i;
-    assign product_q = value_q * value_q;
+    // Each value x is split as 64 * h + l with l unsigned, so x * x = 4096 h h + 128 h l + l l is
+    // formed from 6-bit products here and summed in the difference stage.
+    assign high_i = in_data[24 * sample + 18 +: 6];
+    assign high_q = in_data[24 * sample + 6 +: 6];
+    assign low_i = {1'b0, in_data[24 * sample + 12 +: 6]};
+    assign low_q = {1'b0, in_data[24 * sample +: 6]};
 
     always_ff @(posedge clk) begin
-      square_i[sample] <= product_i;
-      square_q[sample] <= product_q;
+      square_high_i[sample] <= high_i * high_i;
+      square_high_q[sample] <= high_q * high_q;
+      square_cross_i[sample] <= high_i * low_i;
+      square_cross_q[sample] <= high_q * low_q;
+      square_low_i[sample] <= low_i * low_i;
+      square_low_q[sample] <= low_q * low_q;
     end
 
     // DIFFERENCE
-    assign energy = {1'b0, square_i[sample]} + {1'b0, square_q[sample]};
+    // (xI^2 + xQ^2) * 16 - P in one carry-save sum, modulo 2^29. The shift by PAVG is split: this
+    // stage shifts by the multiple of four and the next by the rest, which follows the sample in
+    // its own register, so a PAVG write never mixes two settings in one update.
+    assign difference_full = {2'b00, square_high_i[sample], 16'd0}
+                           + {2'b00, square_high_q[sample], 16'd0}
+                           + {{6{square_cross_i[sample][11]}}, square_cross_i[sample], 11'd0}
+                           + {{6{square_cross_q[sample][11]}}, square_cross_q[sample], 11'd0}
+                           + {13'd0, square_low_i[sample], 4'd0}
+                           + {13'd0, square_low_q[sample], 4'd0}
+                           - {1'b0, power_read[sample]};
 
     always_ff @(posedge clk) begin
-      difference[sample] <= {1'b0, energy, 4'b0000} - {1'b0, power_read[sample]};
+      difference[sample] <= signed'(difference_full) >>> {pavg_local[3:2], 2'b00};
       power_old[sample] <= power_read[sample];
     end
 
     // LEAKY AVERAGE
-    assign correction = signed'(difference[sample]) >>> pavg_local;
+    assign correction = signed'(difference[sample]) >>> pavg_fine;
 
     always_ff @(posedge clk) begin
       out_power[sample] <= 28'({1'b0, power_old[sample]} + correction);

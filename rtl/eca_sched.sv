@@ -27,14 +27,16 @@ module eca_sched #(
   output logic [4:0]                    window_depth,
   output logic [4:0]                    window_limit,
   output logic [LANES-1:0]              ref_read_enable,
+  output logic [LANES-1:0]              ref_read_needed,
   output logic [LANES-1:0][ADDR_WIDTH-1:0] ref_read_address,
   output logic [LANES-1:0][4:0]         ref_read_subband,
   output logic [LANES-1:0][4:0]         ref_read_slot,
   input  logic [LANES-1:0]              forward_hit,
   input  logic [LANES-1:0][23:0]        forward_data,
   input  logic [LANES-1:0][31:0]        ref_read_data,
-  output logic [15:0]                   scaled_i,
-  output logic [15:0]                   scaled_q,
+  output logic                          scaled_load,
+  output logic [15:0]                   scaled_next_i,
+  output logic [15:0]                   scaled_next_q,
   output logic [LANES-1:0][11:0]        sample_i,
   output logic [LANES-1:0][11:0]        sample_q,
   output logic                          coef_read_enable,
@@ -66,8 +68,6 @@ module eca_sched #(
   logic [GROUP_BITS-1:0] read_group;
   logic                  read_swap;
   logic [LANES-1:0]      read_zero;
-  logic [LANES-1:0]      read_hit;
-  logic [LANES-1:0][23:0] read_forward;
   logic                  fetch_valid;
   logic [4:0]            fetch_subband;
   logic [GROUP_BITS-1:0] fetch_group;
@@ -90,9 +90,8 @@ module eca_sched #(
   logic [1:0]            scale_phase;
   logic signed [21:0]    scale_product_i;
   logic signed [21:0]    scale_product_q;
-  logic [4:0]            scale_exponent;
-  logic signed [15:0]    scaled_next_i;
-  logic signed [15:0]    scaled_next_q;
+  logic                  scale_left;
+  logic [4:0]            scale_shift;
   logic                  clear_pending;
   logic                  clear_running;
   logic                  clear_software;
@@ -101,13 +100,15 @@ module eca_sched #(
 
   // ISSUE
   // The head issues the first tap group itself, so an idle engine reads one cycle after accepting.
+  // The issue fields follow the head whenever no update is in progress, so that start only gates
+  // the enables and not the address path.
   assign start = head_valid & ~current_valid & ~clear_running & ~flush;
   assign head_take = start;
   assign issue_valid = start | current_valid;
-  assign issue_subband = start ? head_subband : current_subband;
-  assign issue_slot = start ? head_slot : current_slot;
-  assign issue_depth = start ? head_depth : current_depth;
-  assign issue_group = start ? GROUP_BITS'(GROUPS - 1) : current_group;
+  assign issue_subband = current_valid ? current_subband : head_subband;
+  assign issue_slot = current_valid ? current_slot : head_slot;
+  assign issue_depth = current_valid ? current_depth : head_depth;
+  assign issue_group = current_valid ? current_group : GROUP_BITS'(GROUPS - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,8 +125,9 @@ module eca_sched #(
     end
   end
 
+  // Loaded in every idle cycle, so the fields hold the started sample from the cycle after start.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!current_valid) begin
       current_subband <= head_subband;
       current_slot <= head_slot;
       current_depth <= head_depth;
@@ -143,7 +145,8 @@ module eca_sched #(
 
   // REFERENCE ADDRESSING
   // Lane l takes tap LANES * group + l, the sample of slot n - tap. Taps at or beyond the stamped
-  // depth read as zero. With two lanes, sample (s, n) lives in bank s[0] ^ n[0] at {s, n[3:1]},
+  // depth read as zero: they are read anyway and zeroed at the swap, so that the macro enable does
+  // not wait for the depth compare. Only the needed reads look for a held sample. With two lanes, sample (s, n) lives in bank s[0] ^ n[0] at {s, n[3:1]},
   // so the two taps of a group always use different banks.
   for (genvar lane = 0; lane < LANES; lane++) begin : tap_select
     logic [4:0] tap;
@@ -161,7 +164,8 @@ module eca_sched #(
   for (genvar bank = 0; bank < LANES; bank++) begin : ref_read
     logic lane;
     assign lane = bank[0] ^ issue_swap;
-    assign ref_read_enable[bank] = issue_valid & ~lane_zero[lane];
+    assign ref_read_enable[bank] = issue_valid;
+    assign ref_read_needed[bank] = issue_valid & ~lane_zero[lane];
     assign ref_read_subband[bank] = issue_subband;
     assign ref_read_slot[bank] = lane_slot[lane];
     assign ref_read_address[bank] = {issue_subband, ref_read_slot[bank][3:LANES-1]};
@@ -189,14 +193,12 @@ module eca_sched #(
     read_group <= issue_group;
     read_swap <= issue_swap;
     read_zero <= lane_zero;
-    read_hit <= forward_hit;
-    read_forward <= forward_data;
     fetch_subband <= read_subband;
     fetch_group <= read_group;
     fetch_swap <= read_swap;
     fetch_zero <= read_zero;
-    fetch_hit <= read_hit;
-    fetch_forward <= read_forward;
+    fetch_hit <= forward_hit;
+    fetch_forward <= forward_data;
     sample_subband <= fetch_subband;
     sample_group <= fetch_group;
     product_subband <= sample_subband;
@@ -246,8 +248,8 @@ module eca_sched #(
   assert property (@(posedge clk) disable iff (!rst_n) !(coef_read_enable && coef_write_enable && coef_read_address == coef_write_address));
 
   // STEP SCALING
-  // The product is taken from the issuing entry in its second cycle and the scaled error is loaded
-  // in its third, in time for the first tap group at the multiplier.
+  // The product is taken from the issuing entry in its second cycle and the lanes load the scaled
+  // error in its third, in time for the first tap group at the multiplier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_phase <= '0;
@@ -259,34 +261,37 @@ module eca_sched #(
   always_ff @(posedge clk) begin
     scale_product_i <= 22'($signed(current_error_i) * $signed({1'b0, current_step[9:0]}));
     scale_product_q <= 22'($signed(current_error_q) * $signed({1'b0, current_step[9:0]}));
-    scale_exponent <= current_step[14:10];
+    scale_left <= current_step[14:10] == 5'd0;
+    scale_shift <= current_step[14:10] - 5'd1;
   end
 
-  function automatic logic signed [15:0] scale(input logic signed [21:0] product, input logic [4:0] exponent);
+  // The value is rounded half up from the bit below the result. The limits are tested before the
+  // rounding increment, so that the increment covers only the 16 bits that are kept.
+  function automatic logic signed [15:0] scale(input logic signed [21:0] product, input logic left, input logic [4:0] shift);
     logic signed [26:0] widened;
     logic signed [26:0] shifted;
-    logic signed [26:0] rounded;
+    logic signed [25:0] half;
+    logic               round;
+    logic               above;
+    logic               below;
     widened = {product[21], product, 4'd0};
-    shifted = (exponent == 5'd0) ? (widened <<< 1) : (widened >>> (exponent - 5'd1));
-    rounded = (shifted + 27'sd1) >>> 1;
-    if (rounded > 27'sd32767) begin
+    shifted = left ? (widened <<< 1) : (widened >>> shift);
+    half = shifted[26:1];
+    round = shifted[0];
+    above = !half[25] && (half[24:15] != '0 || (half[14:0] == '1 && round));
+    below = half[25] && half[24:15] != '1 && !(half[24:15] == 10'h3fe && half[14:0] == '1 && round);
+    if (above) begin
       return 16'sh7fff;
     end
-    if (rounded < -27'sd32768) begin
+    if (below) begin
       return 16'sh8000;
     end
-    return rounded[15:0];
+    return half[15:0] + {15'd0, round};
   endfunction
 
-  assign scaled_next_i = scale(scale_product_i, scale_exponent);
-  assign scaled_next_q = scale(scale_product_q, scale_exponent);
-
-  always_ff @(posedge clk) begin
-    if (scale_phase[1]) begin
-      scaled_i <= scaled_next_i;
-      scaled_q <= scaled_next_q;
-    end
-  end
+  assign scaled_next_i = scale(scale_product_i, scale_left, scale_shift);
+  assign scaled_next_q = scale(scale_product_q, scale_left, scale_shift);
+  assign scaled_load = scale_phase[1];
 
   // COEFFICIENT CLEAR
   // A clear waits until the updates already accepted have passed the add stage, so its zeros follow

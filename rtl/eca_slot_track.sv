@@ -8,7 +8,7 @@ module eca_slot_track (
   input  logic [4:0]  beat_slot,
   input  logic [47:0] beat_data,
   input  logic [29:0] beat_step,
-  input  logic [4:0]  lookup_subband,
+  input  logic [4:0]  error_subband,
   output logic [4:0]  lookup_slot,
   output logic [4:0]  lookup_depth,
   output logic [14:0] lookup_step,
@@ -27,6 +27,7 @@ module eca_slot_track (
   logic [15:0][4:0] newest_slot;
   logic [15:0][4:0] depth;
   logic [31:0][14:0] step_table;
+  logic [4:0]        lookup_subband;
 
   // BEAT PIPELINE
   // Two register stages, so the tables seen by an error whose first valid cycle is t hold exactly
@@ -74,6 +75,12 @@ module eca_slot_track (
   end
 
   // LOOKUP
+  // The tracker registers the error pins' subband itself, in the same cycle as the error queue,
+  // because its lookup multiplexers alone are a wide load.
+  always_ff @(posedge clk) begin
+    lookup_subband <= error_subband;
+  end
+
   assign lookup_slot = newest_slot[lookup_subband[4:1]];
   assign lookup_depth = depth[lookup_subband[4:1]];
   assign lookup_step = step_table[lookup_subband];
