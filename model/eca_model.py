@@ -76,12 +76,30 @@ def unpack_sample(bits24):
 
 # ENGINE
 
+def clear_words():
+    words = []
+    for a in range(256):
+        s, pair = a >> 3, a & 7
+        words.append(((s << 4 | 2 * pair + 1) << 9 | (s << 4 | 2 * pair), 0))
+    return words
+
+
 class Engine:
     """Stream of one block from the first cycle after rst_n rises.
 
     Cycle 0 is the cycle of the first clk edge after the release. beats maps
     a cycle to its 48-bit ref_data. errors[p] lists (first_valid, subband, i, q)
-    in acceptance order; acceptance timing doesn't change the words.
+    in acceptance order, optionally with the accepting cycle as a fifth item
+    (first_valid when absent). Acceptance timing doesn't change the words.
+
+    writes[p] lists the CTRL and CLEAR writes that reach port p, each taking
+    effect between two acceptances: ("adapt", cycle, enable) or
+    ("clear", cycle, end). A sample accepted at or after the cycle of a write
+    is handled under it. A clear streams its zeros after the updates of the
+    samples accepted before it and discards every sample accepted until its
+    end (the cycle after its last pair, given by the caller because it
+    depends on the stream). A clear written while another runs is merged
+    with it.
     """
 
     def __init__(self, mu=MU_RESET, delta=DELTA_RESET, pavg=PAVG_RESET, adapt=0xF):
@@ -102,17 +120,30 @@ class Engine:
                 samples[s].append((cycle, x, step_of(power[s], self.delta, self.mu)))
         return samples
 
-    def run(self, beats, errors):
+    def run(self, beats, errors, writes=None):
         samples = self.history(beats)
         streams = []
         for p in range(4):
             coef = [[(0, 0)] * TAPS for _ in range(SUBBANDS)]
-            words = []
-            for a in range(256):
-                s, pair = a >> 3, a & 7
-                words.append(((s << 4 | 2 * pair + 1) << 9 | (s << 4 | 2 * pair), 0))
-            if self.adapt >> p & 1:
-                for first_valid, s, ei, eq in errors[p]:
+            words = clear_words()
+            timeline = []
+            for order, error in enumerate(errors[p]):
+                accept = error[4] if len(error) > 4 else error[0]
+                timeline.append((accept, 1, order, error[:4]))
+            for order, write in enumerate(writes[p] if writes else []):
+                timeline.append((write[1], 0, order, write))
+            adapt = self.adapt >> p & 1
+            clear_end = -1
+            for cycle, kind, _, item in sorted(timeline):
+                if kind == 0 and item[0] == "adapt":
+                    adapt = item[2]
+                elif kind == 0 and item[0] == "clear":
+                    if cycle >= clear_end:
+                        words.extend(clear_words())
+                        coef = [[(0, 0)] * TAPS for _ in range(SUBBANDS)]
+                        clear_end = item[2]
+                elif adapt and cycle >= clear_end:
+                    first_valid, s, ei, eq = item
                     words.extend(self.update(coef[s], samples[s], s, first_valid, ei, eq))
             streams.append(words)
         return streams
@@ -183,6 +214,24 @@ def selftest():
             failed += 1
     if streams[1][:3] != [(1 << 9, 0), (3 << 9 | 2, 0), (5 << 9 | 4, 0)]:
         print("selftest FAIL clear stream addresses")
+        failed += 1
+
+    # software clear: the update accepted before the write streams first, the
+    # sample accepted during the clear is discarded, the one after starts
+    # from zero coefficients, and a second CLEAR during the clear is merged
+    error_a = (30, 1, 512, 0, 40)
+    error_b = (30, 1, -300, 77, 60)
+    error_c = (30, 1, 512, 0, 400)
+    writes = [[("clear", 50, 320), ("clear", 200, 470)], [("adapt", 50, 0), ("adapt", 100, 1)], [], []]
+    streams = Engine().run(beats, [[error_a, error_b, error_c], [error_a, error_b, error_c], [], []], writes)
+    first = Engine().run(beats, [[error_a], [], [], []])[0][256:]
+    expected = clear_words() + first + clear_words() + first
+    if streams[0] != expected:
+        print(f"selftest FAIL software clear stream, {len(streams[0])} words")
+        failed += 1
+    first_two = Engine().run(beats, [[error_a, error_c], [], [], []])[0]
+    if streams[1] != first_two:
+        print("selftest FAIL adaptation off discards, on resumes")
         failed += 1
 
     print("selftest PASS" if failed == 0 else f"selftest FAIL {failed} checks")

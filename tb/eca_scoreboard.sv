@@ -67,6 +67,7 @@ module eca_scoreboard
   bit          busy = 1'b0;
   bit          measure = 1'b0;
   bit          offline = 1'b0;
+  bit          restart_optional = 1'b0;  // set by a test: restarts and dropped words are allowed
   bit [3:0]    clear_pending = '0;
   int unsigned update_first_edge [4][$];
   int unsigned update_last_edge [4][$];
@@ -124,9 +125,17 @@ module eca_scoreboard
   bit          config_window = 1'b0;
   bit          config_pavg = 1'b0;
   int unsigned config_start = 0;
-  bit          ctrl_window = 1'b0;
   int unsigned ctrl_settle = 0;
-  logic [3:0]  ctrl_changed = '0;
+
+  // A CTRL or CLEAR write takes effect between two acceptances somewhere
+  // from the start of its address phase to the end of its last data-phase
+  // cycle. Samples accepted in that window are expected under either setting.
+  bit          window_open = 1'b0;
+  bit          window_ctrl = 1'b0;
+  realtime     window_start = 0;
+  realtime     previous_hclk_time = 0;
+  realtime     reset_time = -1.0;
+  int unsigned window_resolved = 0;
 
   // HISTORY
   // Per subband, every sample since the last reset, by sweep number.
@@ -144,22 +153,61 @@ module eca_scoreboard
   int unsigned released = 0;
 
   // Per port, samples older than restart_low read as zero, those from
-  // restart_low up to restart_high are unknown (a BIST run), newer ones
-  // are received.
+  // restart_low up to restart_high are unknown, newer ones are received.
+  // After a BIST run restart_high is the first pair of its clear, and only
+  // the last RESTART_MARGIN edges before it are unknown, because the pins
+  // don't show the cycle in which the partition takes beats again.
   int unsigned restart_low [4];
   int unsigned restart_high [4];
   int          restart_index [4][32];
+  localparam int RESTART_MARGIN = 24;
   localparam int unsigned NEVER = 32'hFFFF_FFFF;
 
   // EXPECTED STREAM
+  // maybe: the sample may have been discarded. base_maybe is the part of
+  // maybe that an open write window does not decide. software: a clear
+  // written over AHB, which discards samples until it ends.
   typedef struct {
     bit          clear;
+    bit          software;
     bit          maybe;
+    bit          base_maybe;
     bit          optional;
+    bit          in_window;
+    bit          old_update;
     err_item_t   item;
     int          stamp;
     int unsigned accept_edge;
+    realtime     accept_time;
   } expected_t;
+
+  // Samples of the last few edges, so that a write window opened at the end
+  // of an address phase reaches back to its start.
+  typedef struct {
+    err_item_t   item;
+    int          stamp;
+    int unsigned accept_edge;
+    realtime     accept_time;
+    bit          optional;
+  } accepted_t;
+
+  accepted_t   recent [4][$];
+
+  // Pin view of the clear's end: samples accepted while the clear still has
+  // more than CLEAR_END_MARGIN pairs to stream are discarded, later ones may
+  // start a new update. A CLEAR written that close to the end of a clear may
+  // or may not be merged with it.
+  localparam int CLEAR_END_MARGIN = 8;
+  localparam int READY_MARGIN = 2;
+  localparam int MAYBE_EXPIRY = 24;
+  int unsigned clear_ready_from [4];
+  int          clear_ready_low_cycles [4];
+  int unsigned clear_ready_low_first [4];
+  int unsigned clear_end_edge [4] = '{0, 0, 0, 0};
+  int          clear_discarded [4] = '{0, 0, 0, 0};
+  int          clear_preceding [4] = '{0, 0, 0, 0};
+  int          software_clears [4] = '{0, 0, 0, 0};
+  int          window_updates = 0;
 
   expected_t   expected [4][$];
   int          word_index [4];
@@ -176,7 +224,6 @@ module eca_scoreboard
   int          ready_high_cycles [4];
   int unsigned ready_high_first [4];
   int unsigned ready_settle [4];
-  int unsigned clear_request_edge [4];
 
   // ERROR PORTS
   logic [3:0]  previous_valid = '0;
@@ -255,6 +302,7 @@ module eca_scoreboard
   logic        data_write;
   logic [11:0] data_addr;
   int unsigned data_start;
+  realtime     data_start_time = 0;
 
   function automatic bit is_config(logic [11:0] addr);
     return addr == ADDR_MU || addr == ADDR_DELTA || addr == ADDR_PAVG;
@@ -296,19 +344,162 @@ module eca_scoreboard
     end
   endfunction
 
+  // WRITE WINDOW
+  function automatic bit software_clear_queued(int p);
+    foreach (expected[p][i])
+      if (expected[p][i].clear && expected[p][i].software && !expected[p][i].optional)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit optional_clear_queued(int p);
+    foreach (expected[p][i])
+      if (expected[p][i].clear && expected[p][i].software && expected[p][i].optional)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit restart_clear_queued(int p);
+    foreach (expected[p][i])
+      if (expected[p][i].clear && !expected[p][i].software && !expected[p][i].optional)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // pairs of the software clear at the head still to stream, 256 if it has not started
+  function automatic int clear_left(int p);
+    if (expected[p].size() > 0 && expected[p][0].clear && expected[p][0].software && !expected[p][0].optional)
+      return 256 - word_index[p];
+    return 256;
+  endfunction
+
+  // Handling of a sample under the current setting: 0 discarded, 1 update,
+  // 2 either (the end of a clear, or a clear that may have been merged).
+  function automatic int accept_state(int p);
+    bit discarding;
+    bit near_end;
+    discarding = software_clear_queued(p);
+    near_end = discarding && clear_left(p) <= CLEAR_END_MARGIN;
+    if (!adapt[p] || (discarding && !near_end))
+      return 0;
+    if (near_end || optional_clear_queued(p))
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic void take_accept(int p, accepted_t sample);
+    int state;
+    bit in_window;
+    bit could_new;
+    expected_t entry;
+    state = accept_state(p);
+    in_window = window_open && sample.accept_time >= window_start;
+    could_new = (state != 0);
+    if (in_window && window_ctrl)
+      could_new = !software_clear_queued(p) || clear_left(p) <= CLEAR_END_MARGIN;
+    entry.clear = 1'b0;
+    entry.software = 1'b0;
+    entry.optional = sample.optional;
+    entry.item = sample.item;
+    entry.stamp = sample.stamp;
+    entry.accept_edge = sample.accept_edge;
+    entry.accept_time = sample.accept_time;
+    entry.old_update = (state == 1);
+    entry.base_maybe = (state == 2);
+    entry.in_window = in_window;
+    entry.maybe = in_window || state == 2;
+    if (in_window)
+      window_updates++;
+    if (state != 0 || (in_window && could_new))
+      expected[p].push_back(entry);
+    else if (software_clear_queued(p))
+      clear_discarded[p]++;
+  endfunction
+
+  // The window reaches back to the start of the address phase, so samples
+  // accepted since then are taken again.
+  function automatic void open_write_window(bit ctrl);
+    window_open = 1'b1;
+    window_ctrl = ctrl;
+    window_start = previous_hclk_time;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = expected[p].size() - 1; i >= 0; i--)
+        if (!expected[p][i].clear && expected[p][i].accept_time >= window_start
+            && !(i == 0 && word_index[p] > 0))
+          expected[p].delete(i);
+      foreach (recent[p][i])
+        if (recent[p][i].accept_time >= window_start)
+          take_accept(p, recent[p][i]);
+    end
+  endfunction
+
+  // changed[p]: the write may have changed how port p handles a sample.
+  function automatic void close_write_window(logic [3:0] changed);
+    window_open = 1'b0;
+    for (int p = 0; p < 4; p++)
+      for (int i = expected[p].size() - 1; i >= 0; i--)
+        if (expected[p][i].in_window) begin
+          expected[p][i].in_window = 1'b0;
+          if (changed[p])
+            continue;
+          if (!expected[p][i].old_update && !expected[p][i].base_maybe)
+            expected[p].delete(i);
+          else
+            expected[p][i].maybe = expected[p][i].base_maybe;
+        end
+  endfunction
+
+  // A CLEAR bit for a port that already restarts is merged with the restart,
+  // and one written at the very end of a software clear may be either.
+  function automatic bit start_software_clear(int p);
+    expected_t entry;
+    int window_edges;
+    window_edges = int'(($realtime - window_start) / 7.0) + 2;
+    entry.clear = 1'b1;
+    entry.software = 1'b1;
+    entry.maybe = 1'b0;
+    entry.base_maybe = 1'b0;
+    entry.in_window = 1'b0;
+    entry.old_update = 1'b0;
+    entry.optional = 1'b0;
+    entry.accept_edge = edge_count;
+    entry.accept_time = $realtime;
+    if (bist_pending[p] || restart_clear_queued(p))
+      return 1'b0;
+    if (software_clear_queued(p) && clear_left(p) > CLEAR_END_MARGIN + window_edges)
+      return 1'b0;
+    if (software_clear_queued(p) || edge_count <= clear_end_edge[p] + CLEAR_END_MARGIN + window_edges) begin
+      entry.optional = 1'b1;
+      expected[p].push_back(entry);
+      $display("bench: port %0d CLEAR written at the end of a clear, a second clear is optional", p);
+      return 1'b1;
+    end
+    clear_preceding[p] = 0;
+    foreach (expected[p][i])
+      if (!expected[p][i].clear && !expected[p][i].maybe)
+        clear_preceding[p]++;
+    expected[p].push_back(entry);
+    clear_pending[p] = 1'b1;
+    software_clears[p]++;
+    clear_ready_from[p] = edge_count + READY_MARGIN;
+    clear_ready_low_cycles[p] = 0;
+    return 1'b1;
+  endfunction
+
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       if (data_phase && data_write && is_config(data_addr))
         close_config_window(1'b0);
-      if (data_phase && data_write && data_addr == ADDR_CTRL)
-        ctrl_window = 1'b0;
+      if (window_open)
+        close_write_window('0);
       data_phase = 1'b0;
     end
     else begin
       if (data_phase && ahb_hreadyout) begin
         if (data_write) begin
           bit okay;
-          okay = !ahb_hresp && rst_n;
+          // a clk-domain reset during the transfer returns the registers to reset values
+          okay = !ahb_hresp && rst_n && reset_time < data_start_time;
           case (data_addr)
             ADDR_MU: begin
               close_config_window(okay && ahb_hwdata[11:0] != mu);
@@ -326,35 +517,23 @@ module eca_scoreboard
                 pavg = ahb_hwdata[3:0];
             end
             ADDR_CTRL: begin
-              ctrl_window = 1'b0;
-              ctrl_settle = edge_count + 8;
+              ctrl_settle = edge_count;
               if (okay) begin
-                ctrl_changed = adapt ^ ahb_hwdata[3:0];
-                for (int p = 0; p < 4; p++)
-                  if (!ctrl_changed[p])
-                    foreach (expected[p][i])
-                      if (expected[p][i].accept_edge >= data_start)
-                        expected[p][i].maybe = 1'b0;
-                for (int p = 0; p < 4; p++)
-                  if (adapt[p] && !ahb_hwdata[p])
-                    foreach (expected[p][i])
-                      if (!expected[p][i].clear && !(i == 0 && word_index[p] > 0))
-                        expected[p][i].maybe = 1'b1;
+                close_write_window(adapt ^ ahb_hwdata[3:0]);
                 adapt = ahb_hwdata[3:0];
+              end
+              else begin
+                close_write_window('0);
               end
             end
             ADDR_CLEAR: begin
-              if (okay)
+              logic [3:0] started;
+              started = '0;
+              if (okay && !offline)
                 for (int p = 0; p < 4; p++)
-                  if (ahb_hwdata[p] && !offline) begin
-                    if (!clear_pending[p])
-                      clear_request_edge[p] = data_start;
-                    clear_pending[p] = 1'b1;
-                    if (!ready_low[p]) begin
-                      ready_low[p] = 1'b1;
-                      ready_low_from[p] = edge_count + 2;
-                    end
-                  end
+                  if (ahb_hwdata[p])
+                    started[p] = start_software_clear(p);
+              close_write_window(started);
             end
             default: ;
           endcase
@@ -366,14 +545,14 @@ module eca_scoreboard
         data_write = ahb_hwrite;
         data_addr = ahb_haddr;
         data_start = edge_count;
+        data_start_time = previous_hclk_time;
         if (ahb_hwrite && is_config(ahb_haddr))
           open_config_window(ahb_haddr);
-        if (ahb_hwrite && ahb_haddr == ADDR_CTRL) begin
-          ctrl_window = 1'b1;
-          ctrl_changed = '1;
-        end
+        if (ahb_hwrite && (ahb_haddr == ADDR_CTRL || ahb_haddr == ADDR_CLEAR))
+          open_write_window(ahb_haddr == ADDR_CTRL);
       end
     end
+    previous_hclk_time = $realtime;
   end
 
   // UPDATE OF ONE SUBBAND
@@ -480,25 +659,29 @@ module eca_scoreboard
           void'(expected[p].pop_front());
         bist_pending[p] = 1'b0;
         restart_high[p] = edge_count;
+        if (edge_count > restart_low[p] + RESTART_MARGIN)
+          restart_low[p] = edge_count - RESTART_MARGIN;
         word_index[p] = 0;
         entry.clear = 1'b1;
+        entry.software = 1'b0;
         entry.maybe = 1'b0;
         entry.optional = 1'b0;
+        entry.in_window = 1'b0;
         expected[p].push_front(entry);
       end
-      else if (word_index[p] == 0 && is_clear_start(addr, data) && clear_pending[p]
-               && !(expected[p].size() > 0 && expected[p][0].clear)) begin
+      if (restart_optional && word_index[p] == 0 && is_clear_start(addr, data)
+          && !(expected[p].size() > 0 && expected[p][0].clear)) begin
         entry.clear = 1'b1;
+        entry.software = 1'b0;
         entry.maybe = 1'b0;
-        entry.optional = 1'b0;
-        clear_pending[p] = 1'b0;
-        if (expected[p].size() > 0 && expected[p][0].accept_edge + 2 < clear_request_edge[p])
-          fail($sformatf("port %0d: clear started before the update accepted at edge %0d streamed", p,
-                         expected[p][0].accept_edge));
+        entry.optional = 1'b1;
+        entry.in_window = 1'b0;
         expected[p].push_front(entry);
       end
       if (expected[p].size() == 0) begin
-        fail($sformatf("port %0d: word addr %05h data %016h with none expected", p, addr, data));
+        if (!restart_optional)
+          fail($sformatf("port %0d: word addr %05h data %016h with none expected", p, addr, data));
+        word_index[p] = 0;
         return;
       end
       entry = expected[p][0];
@@ -516,6 +699,9 @@ module eca_scoreboard
                  p, entry.item.subband, 7 - word_index[p], addr, data, pair_addr[p][word_index[p]],
                  pair_data[p][word_index[p]]);
       if ((entry.maybe || entry.optional) && !word_matches(p, word_index[p], addr, data)) begin
+        if (entry.base_maybe && !entry.optional)
+          $display("bench: port %0d sample accepted at edge %0d, %0d pairs before the end of its clear, discarded", p,
+                   entry.accept_edge, clear_end_edge[p] - entry.accept_edge);
         void'(expected[p].pop_front());
         word_index[p] = 0;
         continue;
@@ -523,7 +709,7 @@ module eca_scoreboard
       break;
     end
 
-    if (word_index[p] > 0 && last_word_edge[p] + 1 != edge_count)
+    if (word_index[p] > 0 && last_word_edge[p] + 1 != edge_count && !(restart_optional && entry.optional))
       fail($sformatf("port %0d: gap of %0d cycles inside %s", p, edge_count - last_word_edge[p] - 1,
                      entry.clear ? "the clear stream" : "an update"));
     if (word_index[p] == 0)
@@ -540,7 +726,7 @@ module eca_scoreboard
         fail($sformatf("port %0d: clear word %0d addr %05h data %016h, expected addr %05h data 0", p,
                        word_index[p], addr, data, want));
       words_checked++;
-      if (word_index[p] == 250 && !clear_pending[p] && !bist_pending[p]) begin
+      if (word_index[p] == 250 && !entry.software && !bist_pending[p]) begin
         ready_low[p] = 1'b0;
         if (ready_high_cycles[p] > 0)
           fail($sformatf("port %0d: err_ready high in %0d cycles while the port restarted, first at edge %0d", p,
@@ -553,12 +739,24 @@ module eca_scoreboard
       if (word_index[p] == 256) begin
         word_index[p] = 0;
         void'(expected[p].pop_front());
+        if (entry.software && !entry.optional) begin
+          clear_end_edge[p] = edge_count;
+          clear_pending[p] = software_clear_queued(p);
+          if (clear_ready_low_cycles[p] > 0)
+            fail($sformatf("port %0d: err_ready low in %0d cycles during the software clear, first at edge %0d", p,
+                           clear_ready_low_cycles[p], clear_ready_low_first[p]));
+          clear_ready_low_cycles[p] = 0;
+        end
       end
       return;
     end
 
-    if (word_index[p] == 0)
+    if (word_index[p] == 0) begin
       commit_update(p, entry);
+      if (entry.base_maybe)
+        $display("bench: port %0d sample accepted at edge %0d, %0d pairs before the end of its clear, updated", p,
+                 entry.accept_edge, clear_end_edge[p] - entry.accept_edge);
+    end
     if (addr != pair_addr[p][word_index[p]])
       fail($sformatf("port %0d: subband %0d pair %0d addr %05h, expected %05h", p, entry.item.subband,
                      7 - word_index[p], addr, pair_addr[p][word_index[p]]));
@@ -597,7 +795,7 @@ module eca_scoreboard
     pavg = PAVG_RESET;
     adapt = '0;
     config_window = 1'b0;
-    ctrl_window = 1'b0;
+    reset_time = $realtime;
     beats = 0;
     released = 0;
     for (int s = 0; s < 32; s++) begin
@@ -613,10 +811,14 @@ module eca_scoreboard
     for (int p = 0; p < 4; p++) begin
       expected_t entry;
       expected[p].delete();
+      recent[p].delete();
       entry.clear = 1'b1;
+      entry.software = 1'b0;
       entry.maybe = 1'b0;
       entry.optional = 1'b0;
+      entry.in_window = 1'b0;
       expected[p].push_back(entry);
+      clear_ready_low_cycles[p] = 0;
       word_index[p] = 0;
       restart_low[p] = 0;
       restart_high[p] = 0;
@@ -743,24 +945,48 @@ module eca_scoreboard
               ready_high_first[p] = edge_count;
             ready_high_cycles[p]++;
           end
-          if (!ready_low[p] && !adapt[p] && !ctrl_window && edge_count > ctrl_settle + 24
+          if (!ready_low[p] && !adapt[p] && !window_open && edge_count > ctrl_settle + 24
               && edge_count > ready_settle[p] && expected[p].size() == 0 && !err_ready[p])
             fail($sformatf("port %0d: err_ready low with adaptation off", p));
 
+          if (restart_optional) begin
+            foreach (expected[p][i])
+              expected[p][i].optional = 1'b1;
+            ready_high_cycles[p] = 0;
+            clear_ready_low_cycles[p] = 0;
+            ctrl_settle = edge_count;
+          end
+
+          // err_ready high while a software clear is pending or running
+          if (software_clear_queued(p) && !ready_low[p] && edge_count >= clear_ready_from[p]
+              && clear_left(p) > CLEAR_END_MARGIN && !err_ready[p]) begin
+            if (clear_ready_low_cycles[p] == 0)
+              clear_ready_low_first[p] = edge_count;
+            clear_ready_low_cycles[p]++;
+          end
+
           if (accept) begin
-            bit adapting;
-            bit uncertain;
-            expected_t entry;
-            uncertain = (ctrl_window || edge_count <= ctrl_settle) && ctrl_changed[p];
-            adapting = adapt[p];
-            entry.clear = 1'b0;
-            entry.maybe = uncertain;
-            entry.optional = bist_pending[p];
-            entry.item = err_item[p];
-            entry.stamp = presented_stamp[p];
-            entry.accept_edge = edge_count;
-            if (adapting || uncertain)
-              expected[p].push_back(entry);
+            accepted_t sample;
+            sample.item = err_item[p];
+            sample.stamp = presented_stamp[p];
+            sample.accept_edge = edge_count;
+            sample.accept_time = $realtime;
+            sample.optional = bist_pending[p] || restart_optional;
+            take_accept(p, sample);
+            recent[p].push_back(sample);
+          end
+          while (recent[p].size() > 0 && recent[p][0].accept_time + 40.0 < $realtime)
+            void'(recent[p].pop_front());
+
+          // a sample that may have been discarded and has not started in time was
+          if (expected[p].size() > 0 && expected[p][0].maybe && !expected[p][0].optional
+              && !expected[p][0].clear && word_index[p] == 0 && !coef_valid[p]
+              && edge_count > expected[p][0].accept_edge + MAYBE_EXPIRY
+              && edge_count > last_word_edge[p] + MAYBE_EXPIRY) begin
+            if (expected[p][0].base_maybe)
+              $display("bench: port %0d sample accepted at edge %0d, %0d pairs before the end of its clear, discarded", p,
+                       expected[p][0].accept_edge, clear_end_edge[p] - expected[p][0].accept_edge);
+            void'(expected[p].pop_front());
           end
 
           if (coef_valid[p])
@@ -778,9 +1004,13 @@ module eca_scoreboard
 
       busy = 1'b0;
       if (!offline)
-        for (int p = 0; p < 4; p++)
-          if (expected[p].size() > 0 || clear_pending[p] || bist_pending[p])
+        for (int p = 0; p < 4; p++) begin
+          foreach (expected[p][i])
+            if (!(restart_optional && expected[p][i].optional))
+              busy = 1'b1;
+          if (clear_pending[p] || bist_pending[p])
             busy = 1'b1;
+        end
     end
   end
 
@@ -805,8 +1035,8 @@ module eca_scoreboard
                         p, edge_count, expected[p].size(), word_index[p], last_word_edge[p], err_valid[p],
                         err_ready[p]);
       if (expected[p].size() > 0)
-        state = {state, $sformatf(", head %s accepted at edge %0d", expected[p][0].clear ? "clear" : "update",
-                                  expected[p][0].accept_edge)};
+        state = {state, $sformatf(", head %s%s at edge %0d", expected[p][0].software ? "software " : "",
+                                  expected[p][0].clear ? "clear" : "update", expected[p][0].accept_edge)};
       if (clear_pending[p])
         state = {state, ", clear pending"};
       if (bist_pending[p])

@@ -763,6 +763,14 @@ module eca_tb;
     stop_errors();
     drain(100);
 
+    // the same subbands again after more than 16 sweeps without errors, so
+    // their history has wrapped behind the windows of the last updates
+    wait_clk(480);
+    err_enable = 4'hF;
+    wait_updates(32 * 3 + 56, 300);
+    stop_errors();
+    drain(100);
+
     // R2 update issue against every beat phase, errors while a beat overwrites the oldest slot
     for (int p = 0; p < 4; p++)
       err_kind[p] = 0;
@@ -826,45 +834,103 @@ module eca_tb;
   endtask
 
   // CLEAR AND ADAPT ENABLE
+  // Writes CLEAR for the given ports during traffic and waits for the
+  // clears to stream. Every port cleared must have discarded samples
+  // accepted meanwhile, and one with a full queue must have had updates
+  // expected ahead of its clear.
+  task automatic clear_during_traffic(input logic [3:0] ports, input logic [3:0] full_ports);
+    int discarded_before [4];
+    int clears_before [4];
+    int waited;
+    for (int p = 0; p < 4; p++) begin
+      discarded_before[p] = u_scoreboard.clear_discarded[p];
+      clears_before[p] = u_scoreboard.software_clears[p];
+    end
+    config_write(ADDR_CLEAR, {28'h0, ports});
+    wait_clk(1);
+    waited = 0;
+    while ((u_scoreboard.clear_pending & ports) != 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!ports[p])
+        continue;
+      if (u_scoreboard.software_clears[p] != clears_before[p] + 1)
+        bench_fail($sformatf("clear: port %0d expected one clear stream, the scoreboard took %0d", p,
+                             u_scoreboard.software_clears[p] - clears_before[p]));
+      if (u_scoreboard.clear_pending[p])
+        bench_fail($sformatf("clear: port %0d clear not streamed after %0d cycles", p, waited));
+      if (u_scoreboard.clear_discarded[p] - discarded_before[p] < 200 / (err_gap[p] + 1))
+        bench_fail($sformatf("clear: port %0d discarded only %0d samples during its clear", p,
+                             u_scoreboard.clear_discarded[p] - discarded_before[p]));
+      if (full_ports[p] && u_scoreboard.clear_preceding[p] == 0)
+        bench_fail($sformatf("clear: port %0d had no update accepted ahead of its clear", p));
+      $display("bench: port %0d clear, %0d updates ahead of it, %0d samples discarded", p,
+               u_scoreboard.clear_preceding[p], u_scoreboard.clear_discarded[p] - discarded_before[p]);
+    end
+  endtask
+
+  task automatic expect_discarding(input int p, input int cycles);
+    int unsigned accepted_before;
+    accepted_before = err_accepted[p];
+    wait_clk(cycles);
+    if (err_accepted[p] - accepted_before < cycles / 4)
+      bench_fail($sformatf("port %0d with adaptation off accepted only %0d samples in %0d cycles", p,
+                           err_accepted[p] - accepted_before, cycles));
+  endtask
+
   task automatic run_clear();
+    int unsigned checked_before;
     start_engine(4'hF, 12'h300, DELTA_RESET, 4'd3);
     ref_enable = 1'b1;
     wait_clk(300);
     for (int p = 0; p < 4; p++)
-      err_gap[p] = p;
+      err_gap[p] = (p == 2) ? 2 : 0;
     err_enable = 4'hF;
     wait_clk(300);
 
-    // clear during traffic, samples offered meanwhile wait
-    config_write(ADDR_CLEAR, 32'h2);
-    wait_clk(400);
-    config_write(ADDR_CLEAR, 32'h9);
-    wait_clk(600);
+    // clear of one port with its queue full, then of two ports
+    clear_during_traffic(4'h2, 4'h2);
+    checked_before = u_scoreboard.words_checked;
+    wait_clk(300);
+    if (u_scoreboard.words_checked - checked_before < 1000)
+      bench_fail("clear: adaptation did not resume after the clear of port 1");
+    clear_during_traffic(4'h9, 4'h9);
+    wait_clk(200);
 
-    // adaptation off: samples accepted and discarded
-    err_enable[2] = 1'b0;
-    while (src_valid[2])
-      @(posedge clk);
-    drain(100);
+    // a second CLEAR while the clear runs is merged with it
+    fork
+      clear_during_traffic(4'h8, 4'h8);
+      begin
+        wait_clk(120);
+        config_write(ADDR_CLEAR, 32'h8);
+      end
+    join
+    wait_clk(300);
+
+    // adaptation off: samples accepted and discarded, then a clear meanwhile
     config_write(ADDR_CTRL, 32'hB);
-    begin
-      int unsigned start_count;
-      start_count = err_accepted[2];
-      err_enable[2] = 1'b1;
-      wait_clk(200);
-      if (err_accepted[2] - start_count < 50)
-        bench_fail($sformatf("port 2 with adaptation off accepted only %0d samples in 200 cycles",
-                             err_accepted[2] - start_count));
-    end
-    err_enable[2] = 1'b0;
-    while (src_valid[2])
-      @(posedge clk);
-    wait_clk(20);
+    expect_discarding(2, 200);
+    clear_during_traffic(4'h4, 4'h0);
+    expect_discarding(2, 100);
     config_write(ADDR_CTRL, 32'hF);
-    err_enable[2] = 1'b1;
+    checked_before = u_scoreboard.words_checked;
     wait_clk(400);
+    if (u_scoreboard.words_checked - checked_before < 1000)
+      bench_fail("clear: adaptation did not resume on port 2");
+
+    // enables changed under traffic, each write between two acceptances
+    err_gap[2] = 0;
+    for (int value = 0; value < 16; value++) begin
+      config_write(ADDR_CTRL, 32'(value ^ 5));
+      wait_clk(20 + 7 * value);
+    end
+    config_write(ADDR_CTRL, 32'hF);
+    wait_clk(200);
     stop_traffic();
     drain(300);
+    $display("bench: %0d samples accepted during CTRL and CLEAR writes", u_scoreboard.window_updates);
   endtask
 
   `include "eca_tb_control.svh"
