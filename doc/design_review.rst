@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each fault was shown with
-a concrete case, and the plan was corrected. Rows R1 to R12 come from that
-review and S1 to S6 from a second review of the corrected plan. D1 and D2
-record the two changes of architecture made in the interface specification,
-each with the case behind it. A check marked planned has not been written yet.
+The plan was reviewed before design work against the requirements. Each
+fault was shown with a concrete case, and the plan was corrected. Rows R1 to
+R12 come from that review and S1 to S6 from a second review of the corrected
+plan. D1 to D5 record changes of architecture and faults found later, in the
+specification, the bench and the runs, each with the case behind it. A check
+marked planned has not been written yet.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,29 @@ each with the case behind it. A check marked planned has not been written yet.
      - No forwarding path. An assertion checks that no coefficient bank sees a
        read and a write of one address in one cycle.
      - bench run test=worst_order, the assertion
+   * - D3
+     - change
+     - A sample waiting for ready through a 256-cycle software clear kept its
+       window protected, so up to 15 later samples of its subband had to be
+       held and the hold buffer needed nine entries per bank.
+     - During a software clear the port accepts and discards samples, as
+       when adaptation is off, because they were measured against
+       coefficients that are being removed. Five entries per bank suffice.
+     - bench run test=clear, overflow assertion
+   * - D4
+     - medium
+     - With ``hresetn`` released through a two-stage synchronizer, a transfer
+       in the first cycle after release met a slave still in reset and
+       completed with OKAY and no effect (MU read 0).
+     - AHB-Lite releases ``hresetn`` synchronously to hclk, so the slave
+       takes the pin directly.
+     - bench runs test=resets, test=reset_min
+   * - D5
+     - medium
+     - A ``trst_n`` pulse in test mode reset the test-mode control, which
+       then forgot that test mode was on, and scanned state stayed in the
+       clk and hclk flops.
+     - A hold flop outside the TAP's reset is set in test mode and cleared
+       only by ``rst_n``. Both domains stay in reset until ``rst_n`` is
+       pulsed, after any exit.
+     - bench run test=test_mode
