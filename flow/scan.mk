@@ -1,0 +1,67 @@
+# SCAN STITCHING
+# Chains are stitched on the placed database of each level, the partition
+# first, since the top's definition takes the partition's segments. The clock
+# tree starts from the stitched database.
+SCAN_LEVELS := eca_port eca
+CTS_INPUT := 3_scan
+eca_port_SCAN_INPUTS :=
+eca_SCAN_INPUTS := $(BUILD)/eca_port/scan_chains.txt
+
+define scan_rules
+$$(BUILD)/$(1)/3_scan.stamp: $$(BUILD)/$(1)/3_place.odb $$($(1)_SCAN_INPUTS) FORCE
+	@$$(FLOW_DIR)/stamp.sh $$@ "$$(OPENROAD_VERSION)" $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/scan_stitch.tcl \
+	  $$($(1)_SDC) $$< $$($(1)_SCAN_INPUTS)
+
+$$(BUILD)/$(1)/3_scan.odb: $$(BUILD)/$(1)/3_scan.stamp
+	$$($(1)_ENV) PARTITION_CHAINS=$$(BUILD)/eca_port/scan_chains.txt \
+	  $$($(1)_OPENROAD) -log $$(BUILD)/$(1)/logs/3_scan.log $$(FLOW_DIR)/scan_stitch.tcl
+
+$$(BUILD)/$(1)/scan_chains.txt: $$(BUILD)/$(1)/3_scan.odb
+
+CTS_INPUT_$(1) := $$(BUILD)/$(1)/3_scan.odb
+
+.PHONY: scan-$(1)
+scan-$(1): $$(BUILD)/$(1)/3_scan.odb
+endef
+
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# SCAN CHECKS
+# Chains, hops and lockups are traced in each level's database. The shift
+# simulation drives the partition's pins directly.
+SCAN_CHECK_DIR := $(BUILD)/scan_check
+SCAN_CHECK_OPENROAD = openroad -no_init -exit -threads 1
+SCAN_SIM_THREADS ?= 3
+scan_chain_check = CHECK_LEVEL=$(1) SCAN_CHAINS=$($(1)_SCAN_CHAINS) CHECK_ODB=$(2) CHECK_CHAINS=$(3) \
+  PARTITION_CHAINS=$(4) MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/$(5).log checks/scan_chains.tcl
+scan_shift_check = SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/$(1) LIB_SLOW=$(STD_LIB_slow) SRAM_LIBS="$(eca_port_SRAM_LIBS_slow)" \
+  THREADS=$(SCAN_SIM_THREADS) checks/scan_shift.sh $(2) $(3) $(4) $(5)
+
+.PHONY: check-scan check-scan-chains check-scan-shift check-scan-bad
+
+check-scan: check-scan-chains check-scan-shift
+
+check-scan-chains: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
+	mkdir -p $(SCAN_CHECK_DIR)
+	$(call scan_chain_check,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,,chains_eca_port)
+	$(call scan_chain_check,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_eca)
+
+check-scan-shift: $(BUILD)/eca_port/3_scan.odb
+	$(call scan_shift_check,eca_port,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,)
+
+# The same checks on a copy of the stitched partition in which segment 0
+# skips one flop and segment 1 has lost its exit latch. Each check must fail.
+SCAN_BAD_ODB := $(SCAN_CHECK_DIR)/bad/3_scan.odb
+
+$(SCAN_BAD_ODB): $(BUILD)/eca_port/3_scan.odb checks/scan_break.tcl
+	mkdir -p $(dir $@)
+	CHECK_ODB=$< BAD_ODB=$@ CHECK_CHAINS=$(BUILD)/eca_port/scan_chains.txt MACRO_LEFS="$(eca_port_MACRO_LEFS)" \
+	  $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/bad/break.log checks/scan_break.tcl
+
+check-scan-bad: $(SCAN_BAD_ODB)
+	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
+	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
+	grep -q "no lockup latch at the exit" $(SCAN_CHECK_DIR)/chains_bad.log
+	! $(call scan_shift_check,bad,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,)
+	grep -q "SCAN SHIFT FAIL" $(SCAN_CHECK_DIR)/bad/shift.log
