@@ -375,7 +375,8 @@ Ordering and shared resources
    * - per-port clear during traffic
      - updates already accepted complete and stream, then the 256-cycle
        clear streams zeros. Samples offered from the write until the clear
-       ends are accepted and discarded.
+       ends are accepted and discarded; those accepted while the last eight
+       pairs of the clear are on the stream may be discarded or adapted.
    * - AHB access during a clk-domain reset
      - ends with an ERROR response; a write is lost. An access in flight
        when ``rst_n`` falls ends with ERROR, unless its acknowledge had

@@ -60,6 +60,7 @@ module eca_scoreboard
   int          fail_count = 0;
   int          words_checked = 0;
   int          words_seen = 0;
+  int          update_words_checked [4] = '{0, 0, 0, 0};
   int          unknown_words = 0;
   int          saturated_scaled = 0;
   int          saturated_coef = 0;
@@ -67,7 +68,6 @@ module eca_scoreboard
   bit          busy = 1'b0;
   bit          measure = 1'b0;
   bit          offline = 1'b0;
-  bit          restart_optional = 1'b0;  // set by a test: restarts and dropped words are allowed
   bit [3:0]    clear_pending = '0;
   int unsigned update_first_edge [4][$];
   int unsigned update_last_edge [4][$];
@@ -135,7 +135,6 @@ module eca_scoreboard
   realtime     window_start = 0;
   realtime     previous_hclk_time = 0;
   realtime     reset_time = -1.0;
-  int unsigned window_resolved = 0;
 
   // HISTORY
   // Per subband, every sample since the last reset, by sweep number.
@@ -669,19 +668,8 @@ module eca_scoreboard
         entry.in_window = 1'b0;
         expected[p].push_front(entry);
       end
-      if (restart_optional && word_index[p] == 0 && is_clear_start(addr, data)
-          && !(expected[p].size() > 0 && expected[p][0].clear)) begin
-        entry.clear = 1'b1;
-        entry.software = 1'b0;
-        entry.maybe = 1'b0;
-        entry.optional = 1'b1;
-        entry.in_window = 1'b0;
-        expected[p].push_front(entry);
-      end
       if (expected[p].size() == 0) begin
-        if (!restart_optional)
-          fail($sformatf("port %0d: word addr %05h data %016h with none expected", p, addr, data));
-        word_index[p] = 0;
+        fail($sformatf("port %0d: word addr %05h data %016h with none expected", p, addr, data));
         return;
       end
       entry = expected[p][0];
@@ -709,7 +697,7 @@ module eca_scoreboard
       break;
     end
 
-    if (word_index[p] > 0 && last_word_edge[p] + 1 != edge_count && !(restart_optional && entry.optional))
+    if (word_index[p] > 0 && last_word_edge[p] + 1 != edge_count)
       fail($sformatf("port %0d: gap of %0d cycles inside %s", p, edge_count - last_word_edge[p] - 1,
                      entry.clear ? "the clear stream" : "an update"));
     if (word_index[p] == 0)
@@ -771,8 +759,10 @@ module eca_scoreboard
         fail($sformatf("port %0d: subband %0d tap %0d (accepted at edge %0d, stamp %0d) got %08h expected %08h",
                        p, entry.item.subband, 2 * (7 - word_index[p]) + half, entry.accept_edge, entry.stamp,
                        got, want));
-      else
+      else begin
         words_checked++;
+        update_words_checked[p]++;
+      end
       if (got[31:16] == 16'h7FFF || got[31:16] == 16'h8000 || got[15:0] == 16'h7FFF || got[15:0] == 16'h8000)
         saturated_coef++;
     end
@@ -949,14 +939,6 @@ module eca_scoreboard
               && edge_count > ready_settle[p] && expected[p].size() == 0 && !err_ready[p])
             fail($sformatf("port %0d: err_ready low with adaptation off", p));
 
-          if (restart_optional) begin
-            foreach (expected[p][i])
-              expected[p][i].optional = 1'b1;
-            ready_high_cycles[p] = 0;
-            clear_ready_low_cycles[p] = 0;
-            ctrl_settle = edge_count;
-          end
-
           // err_ready high while a software clear is pending or running
           if (software_clear_queued(p) && !ready_low[p] && edge_count >= clear_ready_from[p]
               && clear_left(p) > CLEAR_END_MARGIN && !err_ready[p]) begin
@@ -971,7 +953,7 @@ module eca_scoreboard
             sample.stamp = presented_stamp[p];
             sample.accept_edge = edge_count;
             sample.accept_time = $realtime;
-            sample.optional = bist_pending[p] || restart_optional;
+            sample.optional = bist_pending[p];
             take_accept(p, sample);
             recent[p].push_back(sample);
           end
@@ -1004,13 +986,9 @@ module eca_scoreboard
 
       busy = 1'b0;
       if (!offline)
-        for (int p = 0; p < 4; p++) begin
-          foreach (expected[p][i])
-            if (!(restart_optional && expected[p][i].optional))
-              busy = 1'b1;
-          if (clear_pending[p] || bist_pending[p])
+        for (int p = 0; p < 4; p++)
+          if (expected[p].size() > 0 || clear_pending[p] || bist_pending[p])
             busy = 1'b1;
-        end
     end
   end
 

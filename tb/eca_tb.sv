@@ -892,10 +892,11 @@ module eca_tb;
 
     // clear of one port with its queue full, then of two ports
     clear_during_traffic(4'h2, 4'h2);
-    checked_before = u_scoreboard.words_checked;
+    checked_before = u_scoreboard.update_words_checked[1];
     wait_clk(300);
-    if (u_scoreboard.words_checked - checked_before < 1000)
-      bench_fail("clear: adaptation did not resume after the clear of port 1");
+    if (u_scoreboard.update_words_checked[1] - checked_before < 400)
+      bench_fail($sformatf("clear: port 1 adaptation after its clear gave only %0d words",
+                           u_scoreboard.update_words_checked[1] - checked_before));
     clear_during_traffic(4'h9, 4'h9);
     wait_clk(200);
 
@@ -915,10 +916,11 @@ module eca_tb;
     clear_during_traffic(4'h4, 4'h0);
     expect_discarding(2, 100);
     config_write(ADDR_CTRL, 32'hF);
-    checked_before = u_scoreboard.words_checked;
+    checked_before = u_scoreboard.update_words_checked[2];
     wait_clk(400);
-    if (u_scoreboard.words_checked - checked_before < 1000)
-      bench_fail("clear: adaptation did not resume on port 2");
+    if (u_scoreboard.update_words_checked[2] - checked_before < 200)
+      bench_fail($sformatf("clear: port 2 adaptation after ADAPT_EN set again gave only %0d words",
+                           u_scoreboard.update_words_checked[2] - checked_before));
 
     // enables changed under traffic, each write between two acceptances
     err_gap[2] = 0;
@@ -946,9 +948,11 @@ module eca_tb;
   initial begin
     string test;
     int seed;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    trst_n = 1'b0;
+    // Every reset falls just after time 0, so a flop behind a clock gate
+    // that is off still sees a reset event from a random start.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
     scan_en = 1'b0;
@@ -959,6 +963,10 @@ module eca_tb;
     ahb_htrans = 2'b00;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test))
