@@ -17,6 +17,7 @@ module eca_power (
 
   localparam int PAIRS = 16;
   localparam int STAGES = 3;
+  localparam int WIDE = 43;  // P * 2^PAVG + 16 * X2 - P, below 2^43
 
   logic [STAGES-1:0]       valid_line;
   logic [STAGES-1:0][3:0]  pair_line;
@@ -29,13 +30,36 @@ module eca_power (
   logic [1:0][11:0]        square_low_i;    // l * l
   logic [1:0][11:0]        square_low_q;
   logic [1:0][27:0]        power_read;
-  logic [1:0][27:0]        power_old;
-  logic [1:0][28:0]        difference;
+  logic [1:0][WIDE-1:0]    power_scaled;   // P * 2^PAVG
+  logic [1:0][27:0]        shifted_sum;
+  logic [1:0][27:0]        shifted_carry;
+  logic [1:0]              carry_in;
   logic [1:0][27:0]        power_table [PAIRS];
   logic [PAIRS-1:0]        entry_write;
   logic [PAIRS-1:0]        entry_clock;
-  logic [3:0]              pavg_local;
-  logic [1:0]              pavg_fine;
+  logic [3:0]              pavg_read;
+  logic [14:0]             pavg_mask;      // ones below bit PAVG
+
+  // Carries of a 3:2 compressor, moved to their weight
+  function automatic logic [WIDE-1:0] majority(logic [WIDE-1:0] a, logic [WIDE-1:0] b, logic [WIDE-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Sum of two words and a carry, in four blocks of seven bits. Each block is
+  // added for both carries in and the carries select the results, so no carry
+  // runs through more than seven bits.
+  function automatic logic [27:0] select_sum(logic [27:0] a, logic [27:0] b, logic carry);
+    logic [27:0] result;
+    logic [7:0]  zero;
+    logic [7:0]  one;
+    for (int block = 0; block < 4; block++) begin
+      zero = {1'b0, a[7 * block +: 7]} + {1'b0, b[7 * block +: 7]};
+      one = {1'b0, a[7 * block +: 7]} + {1'b0, b[7 * block +: 7]} + 8'd1;
+      result[7 * block +: 7] = carry ? one[6:0] : zero[6:0];
+      carry = carry ? one[7] : zero[7];
+    end
+    return result;
+  endfunction
 
   // BEAT ALONGSIDE THE UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,31 +83,38 @@ module eca_power (
   assign out_slot = slot_line[STAGES-1];
   assign out_data = data_line[STAGES-1];
 
-  // The configuration register sits in another part of the strip, so its
-  // value is copied next to the shifter.
-  always_ff @(posedge clk) begin
-    pavg_local <= pavg;
-    pavg_fine <= pavg_local[1:0];
-  end
-
-  // TABLE READ
+  // TABLE READ AND SCALING
   // An entry is written three cycles after it is read, and the next beat of
   // the same pair comes at least 21 cycles later, so no forwarding is needed.
+  // PAVG is taken once here and follows the sample, so a write never mixes
+  // two settings in one update.
   always_ff @(posedge clk) begin
-    power_read <= power_table[in_pair];
+    pavg_read <= pavg;
+    for (int sample = 0; sample < 2; sample++) begin
+      power_read[sample] <= power_table[in_pair][sample];
+      power_scaled[sample] <= WIDE'(power_table[in_pair][sample]) << pavg;
+    end
+  end
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      pavg_mask[bit_index] = (bit_index < int'(pavg_read));
+    end
   end
 
   for (genvar sample = 0; sample < 2; sample++) begin : g_sample
-    logic signed [5:0]  high_i;
-    logic signed [5:0]  high_q;
-    logic signed [6:0]  low_i;
-    logic signed [6:0]  low_q;
-    logic [28:0]        difference_full;
-    logic signed [28:0] correction;
+    logic signed [5:0]      high_i;
+    logic signed [5:0]      high_q;
+    logic signed [6:0]      low_i;
+    logic signed [6:0]      low_q;
+    logic [5:0][WIDE-1:0]   term;
+    logic [3:0][WIDE-1:0]   level_sum;
+    logic [3:0][WIDE-1:0]   level_carry;
+    logic [15:0]            low_total;
 
     // SQUARES
     // Each value x is split as 64 * h + l with l unsigned, so x * x = 4096 h h + 128 h l + l l is
-    // formed from 6-bit products here and summed in the difference stage.
+    // formed from 6-bit products. l l is below 4096, so h h and l l share one term.
     assign high_i = in_data[24 * sample + 18 +: 6];
     assign high_q = in_data[24 * sample + 6 +: 6];
     assign low_i = {1'b0, in_data[24 * sample + 12 +: 6]};
@@ -98,28 +129,39 @@ module eca_power (
       square_low_q[sample] <= low_q * low_q;
     end
 
-    // DIFFERENCE
-    // (xI^2 + xQ^2) * 16 - P in one carry-save sum, modulo 2^29. The shift by PAVG is split: this
-    // stage shifts by the multiple of four and the next by the rest, which follows the sample in
-    // its own register, so a PAVG write never mixes two settings in one update.
-    assign difference_full = {2'b00, square_high_i[sample], 16'd0}
-                           + {2'b00, square_high_q[sample], 16'd0}
-                           + {{6{square_cross_i[sample][11]}}, square_cross_i[sample], 11'd0}
-                           + {{6{square_cross_q[sample][11]}}, square_cross_q[sample], 11'd0}
-                           + {13'd0, square_low_i[sample], 4'd0}
-                           + {13'd0, square_low_q[sample], 4'd0}
-                           - {1'b0, power_read[sample]};
+    // LEAKY AVERAGE IN CARRY-SAVE FORM
+    // P + ((X2 * 16 - P) >>> PAVG) equals N >> PAVG with N = P * 2^PAVG + X2 * 16 - P, which is
+    // never negative. N is left as a sum and a carry word, -P as the complement plus one in the
+    // free low bit of the first square term. N >> PAVG is then the sum of both words shifted
+    // plus the carry into bit PAVG, which is found by forcing the bits at and above PAVG to
+    // propagate.
+    assign term[0] = WIDE'({square_high_i[sample], square_low_i[sample], 4'b0001});
+    assign term[1] = WIDE'({square_high_q[sample], square_low_q[sample], 4'b0000});
+    assign term[2] = WIDE'({{(WIDE - 23){square_cross_i[sample][11]}}, square_cross_i[sample], 11'd0});
+    assign term[3] = WIDE'({{(WIDE - 23){square_cross_q[sample][11]}}, square_cross_q[sample], 11'd0});
+    assign term[4] = power_scaled[sample];
+    assign term[5] = ~WIDE'(power_read[sample]);
+
+    assign level_sum[0] = term[0] ^ term[1] ^ term[2];
+    assign level_carry[0] = majority(term[0], term[1], term[2]);
+    assign level_sum[1] = term[3] ^ term[4] ^ term[5];
+    assign level_carry[1] = majority(term[3], term[4], term[5]);
+    assign level_sum[2] = level_sum[0] ^ level_carry[0] ^ level_sum[1];
+    assign level_carry[2] = majority(level_sum[0], level_carry[0], level_sum[1]);
+    assign level_sum[3] = level_sum[2] ^ level_carry[2] ^ level_carry[1];
+    assign level_carry[3] = majority(level_sum[2], level_carry[2], level_carry[1]);
+
+    assign low_total = {1'b0, level_sum[3][14:0] | ~pavg_mask} + {1'b0, level_carry[3][14:0] & pavg_mask};
 
     always_ff @(posedge clk) begin
-      difference[sample] <= signed'(difference_full) >>> {pavg_local[3:2], 2'b00};
-      power_old[sample] <= power_read[sample];
+      shifted_sum[sample] <= 28'(level_sum[3] >> pavg_read);
+      shifted_carry[sample] <= 28'(level_carry[3] >> pavg_read);
+      carry_in[sample] <= low_total[15];
     end
 
-    // LEAKY AVERAGE
-    assign correction = signed'(difference[sample]) >>> pavg_fine;
-
+    // NEW POWER
     always_ff @(posedge clk) begin
-      out_power[sample] <= 28'({1'b0, power_old[sample]} + correction);
+      out_power[sample] <= select_sum(shifted_sum[sample], shifted_carry[sample], carry_in[sample]);
     end
   end
 
