@@ -8,36 +8,54 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
 # SKIPPED FLOP
-# The 101st flop of segment 0 takes the 100th flop's scan input, and the
-# 100th is left out of the chain.
+# Flop SKIP + 1 of chain BREAK_CHAIN, counted in this level's own cells,
+# takes the scan input of flop SKIP, which is left out of the chain.
 set channel [open $::env(CHECK_CHAINS)]
 set flops [list]
+set chain ""
 foreach line [split [read $channel] "\n"] {
   set words [regexp -all -inline {\S+} $line]
-  if {[lindex $words 0] eq "chain" && [llength $flops] > 0} {
-    break
-  }
-  if {[lindex $words 1] eq "flop"} {
+  if {[lindex $words 0] eq "chain"} {
+    set chain [lindex $words 1]
+  } elseif {[lindex $words 1] eq "flop" && $chain eq $::env(BREAK_CHAIN)} {
     lappend flops [lindex $words 2]
   }
 }
 close $channel
-set skipped [$block findInst [lindex $flops 99]]
-set follower [$block findInst [lindex $flops 100]]
+set skip $::env(SKIP)
+set skipped [$block findInst [lindex $flops $skip]]
+set follower [$block findInst [lindex $flops [expr {$skip + 1}]]]
 set input [[$skipped findITerm SCD] getNet]
 [$skipped findITerm SCD] disconnect
 [$follower findITerm SCD] disconnect
 [$follower findITerm SCD] connect $input
 puts "[$follower getName] skips [$skipped getName]"
 
-# MISSING EXIT LATCH
-# scan_out[1] is taken straight from the latch's input.
+# MISSING LOCKUP LATCH
+# In the partition, scan_out[1] is taken straight from its exit latch's
+# input. In the top, the flop after the clock-change latch takes the
+# latch's input.
 set latch [$block findInst scan_lockup_exit_1]
-set data [[$latch findITerm D] getNet]
-[$latch findITerm D] disconnect
-set bterm [$block findBTerm "scan_out\[1\]"]
-$bterm disconnect
-$bterm connect $data
-puts "scan_out\[1\] bypasses [$latch getName]"
+if {$latch ne "NULL"} {
+  set data [[$latch findITerm D] getNet]
+  [$latch findITerm D] disconnect
+  set bterm [$block findBTerm "scan_out\[1\]"]
+  $bterm disconnect
+  $bterm connect $data
+  puts "scan_out\[1\] bypasses [$latch getName]"
+} else {
+  set latch [lindex [lmap inst [$block getInsts] {
+    expr {[string match scan_lockup_clock_* [$inst getName]] && [string match sg13g2_dllrq_* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }] 0]
+  set data [[$latch findITerm D] getNet]
+  [$latch findITerm D] disconnect
+  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $data
+    }
+  }
+  puts "[$latch getName] bypassed"
+}
 
 write_db $::env(BAD_ODB)

@@ -9,7 +9,7 @@ eca_SCAN_INPUTS := $(BUILD)/eca_port/scan_chains.txt
 
 define scan_rules
 $$(BUILD)/$(1)/3_scan.stamp: $$(BUILD)/$(1)/3_place.odb $$($(1)_SCAN_INPUTS) FORCE
-	@$$(FLOW_DIR)/stamp.sh $$@ "$$(OPENROAD_VERSION)" $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/scan_stitch.tcl \
+	@$$(FLOW_DIR)/stamp.sh $$@ "$$(OPENROAD_VERSION)" $$(FLOW_DIR)/common.tcl $$(FLOW_DIR)/scan_stitch.tcl $$(FLOW_DIR)/scan_order.py \
 	  $$($(1)_SDC) $$< $$($(1)_SCAN_INPUTS)
 
 $$(BUILD)/$(1)/3_scan.odb: $$(BUILD)/$(1)/3_scan.stamp
@@ -28,7 +28,8 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
 
 # SCAN CHECKS
 # Chains, hops and lockups are traced in each level's database. The shift
-# simulation drives the partition's pins directly.
+# simulations drive the partition's pins, and the block's pins with the
+# partitions as their stitched netlists.
 SCAN_CHECK_DIR := $(BUILD)/scan_check
 SCAN_CHECK_OPENROAD = openroad -no_init -exit -threads 1
 SCAN_SIM_THREADS ?= 3
@@ -37,6 +38,8 @@ scan_chain_check = CHECK_LEVEL=$(1) SCAN_CHAINS=$($(1)_SCAN_CHAINS) CHECK_ODB=$(
   $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/$(5).log checks/scan_chains.tcl
 scan_shift_check = SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/$(1) LIB_SLOW=$(STD_LIB_slow) SRAM_LIBS="$(eca_port_SRAM_LIBS_slow)" \
   THREADS=$(SCAN_SIM_THREADS) checks/scan_shift.sh $(2) $(3) $(4) $(5)
+scan_break = CHECK_ODB=$(1) BAD_ODB=$(2) CHECK_CHAINS=$(3) BREAK_CHAIN=$(4) SKIP=$(5) MACRO_LEFS="$(6)" \
+  $(SCAN_CHECK_OPENROAD) -log $(dir $(2))/break.log checks/scan_break.tcl
 
 .PHONY: check-scan check-scan-chains check-scan-shift check-scan-bad
 
@@ -47,21 +50,33 @@ check-scan-chains: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
 	$(call scan_chain_check,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,,chains_eca_port)
 	$(call scan_chain_check,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_eca)
 
-check-scan-shift: $(BUILD)/eca_port/3_scan.odb
+check-scan-shift: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
 	$(call scan_shift_check,eca_port,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,)
+	$(call scan_shift_check,eca,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
 
-# The same checks on a copy of the stitched partition in which segment 0
-# skips one flop and segment 1 has lost its exit latch. Each check must fail.
+# The same checks on broken copies. In the partition, segment 0 skips its
+# 100th flop and segment 1 has lost its exit latch. In the top, chain 5
+# skips its 10th top flop and the chain that changes clock has lost its
+# lockup latch. Each check must fail on its own fault.
 SCAN_BAD_ODB := $(SCAN_CHECK_DIR)/bad/3_scan.odb
+SCAN_BAD_TOP_ODB := $(SCAN_CHECK_DIR)/bad_top/3_scan.odb
 
 $(SCAN_BAD_ODB): $(BUILD)/eca_port/3_scan.odb checks/scan_break.tcl
 	mkdir -p $(dir $@)
-	CHECK_ODB=$< BAD_ODB=$@ CHECK_CHAINS=$(BUILD)/eca_port/scan_chains.txt MACRO_LEFS="$(eca_port_MACRO_LEFS)" \
-	  $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/bad/break.log checks/scan_break.tcl
+	$(call scan_break,$<,$@,$(BUILD)/eca_port/scan_chains.txt,0,99,$(eca_port_MACRO_LEFS))
 
-check-scan-bad: $(SCAN_BAD_ODB)
+$(SCAN_BAD_TOP_ODB): $(BUILD)/eca/3_scan.odb checks/scan_break.tcl
+	mkdir -p $(dir $@)
+	$(call scan_break,$<,$@,$(BUILD)/eca/scan_chains.txt,5,9,$(eca_MACRO_LEFS))
+
+check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB)
 	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
 	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
 	grep -q "no lockup latch at the exit" $(SCAN_CHECK_DIR)/chains_bad.log
 	! $(call scan_shift_check,bad,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,)
 	grep -q "SCAN SHIFT FAIL" $(SCAN_CHECK_DIR)/bad/shift.log
+	! $(call scan_chain_check,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_bad_top)
+	grep -q "chain 5: the definition gives length" $(SCAN_CHECK_DIR)/chains_bad_top.log
+	grep -q "without a lockup latch" $(SCAN_CHECK_DIR)/chains_bad_top.log
+	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
+	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_top/shift.log

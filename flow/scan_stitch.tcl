@@ -16,7 +16,7 @@ set tie_master [$db findMaster sg13g2_tiehi]
 # The specification's longest hop, and the target of the ordering, which
 # leaves room for legalization and later moves
 set hop_limit [expr {150.0 * $dbu}]
-set hop_target [expr {100.0 * $dbu}]
+set hop_target [expr {80.0 * $dbu}]
 
 # CLOCK OF A REGISTER
 # The clock pin's net is followed back through buffers, inverters and clock
@@ -85,267 +85,63 @@ foreach inst [$block getInsts] {
   }
   dict lappend flops_by_clock $clock [concat [list $inst] [center $inst]]
 }
+set clock_names [dict create]
 dict for {clock items} $flops_by_clock {
   puts "scan flops on $clock: [llength $items]"
+  foreach item $items {
+    dict set clock_names [lindex $item 0] $clock
+  }
 }
 
 # ORDERING
-# A path through the flops from a start point, built nearest neighbour
-# first and then shortened by 2-opt and by moving single flops. A hop over
-# the limit costs five times its excess, so that the path crosses sparse
-# regions where they are narrowest. An end point, if given, stays last.
-proc hop_cost {a b} {
-  set d [expr {abs([lindex $::px $a] - [lindex $::px $b]) + abs([lindex $::py $a] - [lindex $::py $b])}]
-  if {$d <= $::hop_target} {
-    return $d
-  }
-  return [expr {$d + 5 * ($d - $::hop_target)}]
+# flow/scan_order.py orders the flops from a job file, which lists the flops
+# with their clocks and centres in um and the pins that the chains start
+# from. It returns each chain's cells in shift order, a lockup latch where
+# the clock changes, and prints its hop figures.
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
-proc order_path {items start end} {
-  set ::flop_count [llength $items]
-  set ::px [lmap item $items {lindex $item 1}]
-  set ::py [lmap item $items {lindex $item 2}]
-  lappend ::px [lindex $start 0]
-  lappend ::py [lindex $start 1]
-  set start_node $::flop_count
-  set end_node ""
-  if {$end ne ""} {
-    lappend ::px [lindex $end 0]
-    lappend ::py [lindex $end 1]
-    set end_node [expr {$::flop_count + 1}]
-  }
-
-  # Flops in bins of 50 um for the neighbour searches
-  set bin [expr {50.0 * $::dbu}]
-  set grid [dict create]
-  for {set node 0} {$node < $::flop_count} {incr node} {
-    dict lappend grid "[expr {int([lindex $::px $node] / $bin)}] [expr {int([lindex $::py $node] / $bin)}]" $node
-  }
-
-  # Eight nearest flops of each node
-  set neighbours [dict create]
-  for {set node 0} {$node < [llength $::px]} {incr node} {
-    set gx [expr {int([lindex $::px $node] / $bin)}]
-    set gy [expr {int([lindex $::py $node] / $bin)}]
-    set found [list]
-    for {set ring 1} {[llength $found] < 9 && $ring < 8} {incr ring} {
-      set found [list]
-      for {set x [expr {$gx - $ring}]} {$x <= $gx + $ring} {incr x} {
-        for {set y [expr {$gy - $ring}]} {$y <= $gy + $ring} {incr y} {
-          if {[dict exists $grid "$x $y"]} {
-            foreach other [dict get $grid "$x $y"] {
-              if {$other != $node} {
-                lappend found [list $other [expr {abs([lindex $::px $other] - [lindex $::px $node]) + abs([lindex $::py $other] - [lindex $::py $node])}]]
-              }
-            }
-          }
-        }
+proc run_order {job_lines} {
+  set job_path $::env(RESULTS)/scan_order.job
+  set order_path $::env(RESULTS)/scan_order.txt
+  set channel [open $job_path w]
+  puts $channel [join $job_lines "\n"]
+  close $channel
+  puts [exec python3 $::env(FLOW_DIR)/scan_order.py $job_path $order_path]
+  set chains [list]
+  set channel [open $order_path]
+  foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch [lindex $words 0] {
+      chain {
+        set items [list]
+      }
+      flop {
+        lappend items [list flop [dict get $::flop_items [lindex $words 1]]]
+      }
+      lockup {
+        lappend items [list lockup {}]
+      }
+      end {
+        lappend chains $items
       }
     }
-    dict set neighbours $node [lmap pair [lrange [lsort -real -index 1 $found] 0 7] {lindex $pair 0}]
   }
-
-  # Rows of one bin from the start's side, alternating in direction and
-  # beginning on the start's side, as the first path
-  set flops [list]
-  for {set node 0} {$node < $::flop_count} {incr node} {
-    lappend flops [list $node [lindex $::px $node] [lindex $::py $node]]
-  }
-  set from_north [expr {[lindex $start 1] > [tcl::mathfunc::max {*}$::py] - $bin}]
-  set x_middle [expr {([tcl::mathfunc::min {*}$::px] + [tcl::mathfunc::max {*}$::px]) / 2.0}]
-  set westward [expr {[lindex $start 0] > $x_middle}]
-  set rows [dict create]
-  foreach flop $flops {
-    dict lappend rows [expr {int([lindex $flop 2] / $bin)}] $flop
-  }
-  set path [list $start_node]
-  foreach row [lsort -integer -[expr {$from_north ? "decreasing" : "increasing"}] [dict keys $rows]] {
-    foreach flop [lsort -real -index 1 -[expr {$westward ? "decreasing" : "increasing"}] [dict get $rows $row]] {
-      lappend path [lindex $flop 0]
-    }
-    set westward [expr {!$westward}]
-  }
-  if {$end_node ne ""} {
-    lappend path $end_node
-  }
-
-  # 2-opt and single moves until a pass gains nothing
-  for {set pass 0} {$pass < 40} {incr pass} {
-    set gained 0
-    set last [expr {[llength $path] - 1}]
-    set position [dict create]
-    set index 0
-    foreach node $path {
-      dict set position $node $index
-      incr index
-    }
-
-    for {set i 0} {$i < $last} {incr i} {
-      set a [lindex $path $i]
-      set b [lindex $path [expr {$i + 1}]]
-      foreach c [dict get $neighbours $a] {
-        set j [dict get $position $c]
-        if {$j <= $i + 1} {
-          continue
-        }
-        if {$j < $last} {
-          set d [lindex $path [expr {$j + 1}]]
-          set gain [expr {[hop_cost $a $b] + [hop_cost $c $d] - [hop_cost $a $c] - [hop_cost $b $d]}]
-        } elseif {$end_node eq ""} {
-          set gain [expr {[hop_cost $a $b] - [hop_cost $a $c]}]
-        } else {
-          continue
-        }
-        if {$gain > 0} {
-          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
-          for {set k [expr {$i + 1}]} {$k <= $j} {incr k} {
-            dict set position [lindex $path $k] $k
-          }
-          set gained 1
-          break
-        }
-      }
-      # The same move seen from the far end of the hop: a flop near b that
-      # comes earlier in the path
-      set a [lindex $path $i]
-      set b [lindex $path [expr {$i + 1}]]
-      foreach c [dict get $neighbours $b] {
-        set j [dict get $position $c]
-        if {$j >= $i || $j < 1} {
-          continue
-        }
-        set e [lindex $path [expr {$j - 1}]]
-        set gain [expr {[hop_cost $e $c] + [hop_cost $a $b] - [hop_cost $e $a] - [hop_cost $c $b]}]
-        if {$gain > 0} {
-          set path [lreplace $path $j $i {*}[lreverse [lrange $path $j $i]]]
-          for {set k $j} {$k <= $i} {incr k} {
-            dict set position [lindex $path $k] $k
-          }
-          set gained 1
-          break
-        }
-      }
-    }
-
-    for {set k 1} {$k < $last} {incr k} {
-      set v [lindex $path $k]
-      set p [lindex $path [expr {$k - 1}]]
-      set q [lindex $path [expr {$k + 1}]]
-      set removal [expr {[hop_cost $p $v] + [hop_cost $v $q] - [hop_cost $p $q]}]
-      foreach u [dict get $neighbours $v] {
-        set i [dict get $position $u]
-        if {$i == $k - 1 || $i >= $last} {
-          continue
-        }
-        set w [lindex $path [expr {$i + 1}]]
-        if {$w == $v} {
-          continue
-        }
-        if {$removal - ([hop_cost $u $v] + [hop_cost $v $w] - [hop_cost $u $w]) > 0} {
-          set path [lreplace $path $k $k]
-          if {$i > $k} {
-            incr i -1
-          }
-          set path [linsert $path [expr {$i + 1}] $v]
-          set low [expr {min($i + 1, $k)}]
-          set high [expr {max($i + 1, $k)}]
-          for {set m $low} {$m <= $high} {incr m} {
-            dict set position [lindex $path $m] $m
-          }
-          set gained 1
-          break
-        }
-      }
-    }
-    if {!$gained} {
-      break
-    }
-  }
-
-  set order [list]
-  foreach node $path {
-    if {$node < $::flop_count} {
-      lappend order [lindex $items $node]
-    }
-  }
-  return $order
+  close $channel
+  return $chains
 }
 
-# Deals a path to the segments, which move along it side by side. Each
-# window of as many flops as segments is shared out one flop each, in the
-# assignment that costs the least hop length from the segments' previous
-# flops. A segment whose quota is full takes no more.
-proc permutations {values} {
-  if {[llength $values] <= 1} {
-    return [list $values]
+set flop_items [dict create]
+set flop_lines [list]
+dict for {clock items} $flops_by_clock {
+  foreach item $items {
+    lassign $item inst x y
+    dict set flop_items [$inst getName] $item
+    lappend flop_lines "flop [$inst getName] [um $x] [um $y] $clock"
   }
-  set result [list]
-  foreach value $values {
-    foreach rest [permutations [lsearch -all -inline -not -exact $values $value]] {
-      lappend result [concat [list $value] $rest]
-    }
-  }
-  return $result
 }
-
-proc deal {order quotas start} {
-  set count [llength $quotas]
-  set segments [lrepeat $count {}]
-  set here [lrepeat $count $start]
-  set first 0
-  while {$first < [llength $order]} {
-    set open [list]
-    for {set segment 0} {$segment < $count} {incr segment} {
-      if {[llength [lindex $segments $segment]] < [lindex $quotas $segment]} {
-        lappend open $segment
-      }
-    }
-    set window [lrange $order $first [expr {$first + [llength $open] - 1}]]
-    incr first [llength $open]
-    set best inf
-    foreach assignment [permutations $open] {
-      set cost 0
-      foreach item $window segment [lrange $assignment 0 [expr {[llength $window] - 1}]] {
-        set d [distance [lindex $here $segment] [lrange $item 1 2]]
-        set cost [expr {$cost + $d + ($d > $::hop_target ? 5 * ($d - $::hop_target) : 0)}]
-      }
-      if {$cost < $best} {
-        set best $cost
-        set chosen $assignment
-      }
-    }
-    foreach item $window segment [lrange $chosen 0 [expr {[llength $window] - 1}]] {
-      lset segments $segment [concat [lindex $segments $segment] [list $item]]
-      lset here $segment [lrange $item 1 2]
-    }
-  }
-  return $segments
-}
-
-# Nearest neighbour from a start point, for a small group of flops
-proc order_nearest {items start} {
-  set order [list]
-  set here $start
-  while {[llength $items] > 0} {
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach item $items {
-      set d [distance $here [lrange $item 1 2]]
-      if {$d < $best_distance} {
-        set best $index
-        set best_distance $d
-      }
-      incr index
-    }
-    set item [lindex $items $best]
-    lappend order $item
-    set here [lrange $item 1 2]
-    set items [lreplace $items $best $best]
-  }
-  return $order
-}
+set hop_line "hop [um $hop_target] [um $hop_limit]"
 
 # NETLIST EDITS
 set tie_nets [dict create]
@@ -437,23 +233,20 @@ proc define_cell {position kind inst clock edge} {
 
 if {$top eq "eca_port"} {
   # PARTITION SEGMENTS
-  # One path runs from the scan inputs at the north-east corner to the scan
-  # outputs on the south edge, and is dealt round robin to the four
-  # segments, so that each starts and ends at its pins.
-  set items [dict get $flops_by_clock clk]
+  # One path runs over every flop from the scan inputs at the north-east
+  # corner to the scan outputs on the south edge, and is cut into four
+  # consecutive segments, so that each segment's hops are the path's own.
   if {[dict size $flops_by_clock] != 1} {
     error "partition scan flops on more than one clock: [dict keys $flops_by_clock]"
   }
   set segment_count 4
   set enable_net [[$block findBTerm scan_en] getNet]
-  set order [order_path $items [pin_location [$block findBTerm "scan_in\[0\]"]] \
-    [pin_location [$block findBTerm "scan_out\[0\]"]]]
-  set total [llength $order]
-  set quotas [list]
-  for {set segment 0} {$segment < $segment_count} {incr segment} {
-    lappend quotas [expr {$total / $segment_count + ($segment < $total % $segment_count)}]
-  }
-  set segments [deal $order $quotas [pin_location [$block findBTerm "scan_in\[0\]"]]]
+  lassign [pin_location [$block findBTerm "scan_in\[0\]"]] entry_x entry_y
+  lassign [pin_location [$block findBTerm "scan_out\[0\]"]] exit_x exit_y
+  set segments [lmap chain [run_order [concat [list "level partition" $hop_line "segments $segment_count" \
+    "entry [um $entry_x] [um $entry_y]" "exit [um $exit_x] [um $exit_y]"] $flop_lines]] {
+    lmap item $chain {lindex $item 1}
+  }]
 
   for {set segment 0} {$segment < $segment_count} {incr segment} {
     set items [lindex $segments $segment]
@@ -491,12 +284,10 @@ if {$top eq "eca_port"} {
   }
 } else {
   # TOP SEGMENTS
-  # Sixteen segments of equal length. The clk flops are cut by position
-  # from west to east into four groups, one for each partition, and each
-  # group's path from its partition's exit is dealt round robin to that
-  # partition's four chains. The hclk flops, which sit
-  # together, end one chain behind a lockup latch, so no chain crosses
-  # between clocks more than once.
+  # Chain c runs on from segment c mod 4 of partition c div 4 through top
+  # flops near that partition's scan outputs. The flops of the second
+  # clock end one chain behind a lockup latch, so no chain crosses between
+  # clocks more than once.
   set enable_net [$block findNet scan_en_int]
   if {$enable_net eq "NULL"} {
     error "no net scan_en_int"
@@ -504,16 +295,10 @@ if {$top eq "eca_port"} {
   set partition_names [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
   }]]
-  set partition_count [llength $partition_names]
-  set chain_count [expr {4 * $partition_count}]
-  set clk_items [dict get $flops_by_clock clk]
-  set hclk_items {}
-  if {[dict exists $flops_by_clock hclk]} {
-    set hclk_items [dict get $flops_by_clock hclk]
-  }
-  if {[dict size $flops_by_clock] > 2} {
+  if {[dict size $flops_by_clock] > 2 || ![dict exists $flops_by_clock clk]} {
     error "top scan flops on unexpected clocks: [dict keys $flops_by_clock]"
   }
+  set job_lines [list "level top" $hop_line "main_clock clk"]
 
   # Partition segment lengths from the partition's own definition
   set partition_lengths [dict create]
@@ -521,12 +306,12 @@ if {$top eq "eca_port"} {
   foreach line [split [read $channel] "\n"] {
     if {[lindex $line 0] eq "chain"} {
       dict set partition_lengths [lindex $line 1] [lindex $line end]
+      lappend job_lines "segment_length [lindex $line end]"
     }
   }
   close $channel
 
-  # Exit of each partition: the scan_out pins on its south edge
-  set exits [dict create]
+  # Each partition's column and its scan outputs on the south edge
   foreach name $partition_names {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -539,127 +324,74 @@ if {$top eq "eca_port"} {
         incr pins
       }
     }
-    dict set exits $name [list [expr {$exit_x / $pins}] [$box yMin]]
+    lappend job_lines "partition $name [um [$box xMin]] [um [$box xMax]] [um [expr {$exit_x / $pins}]] [um [$box yMin]]"
   }
 
-  # Chain lengths and the clk flops of each chain
-  set total [expr {[llength $clk_items] + [llength $hclk_items]}]
-  set hclk_chain ""
-  if {[llength $hclk_items] > 0} {
-    set hclk_x [expr {[tcl::mathop::+ {*}[lmap item $hclk_items {lindex $item 1}]] / [llength $hclk_items]}]
-  }
-  set quotas [list]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend quotas [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-  }
-  set sorted [lsort -real -index 1 $clk_items]
-  set groups [list]
-  set first 0
-  for {set partition 0} {$partition < $partition_count} {incr partition} {
-    set group_quotas [lrange $quotas [expr {4 * $partition}] [expr {4 * $partition + 3}]]
-    lappend groups [list $first [tcl::mathop::+ {*}$group_quotas]]
-    incr first [tcl::mathop::+ {*}$group_quotas]
-  }
-  if {[llength $hclk_items] > 0} {
-    # The group whose flops lie nearest in x to the hclk flops gives up
-    # room in its last chain
-    set best_distance inf
-    for {set partition 0} {$partition < $partition_count} {incr partition} {
-      lassign [lindex $groups $partition] start size
-      set group_x [lindex $sorted [expr {$start + $size / 2}] 1]
-      if {abs($group_x - $hclk_x) < $best_distance} {
-        set best_distance [expr {abs($group_x - $hclk_x)}]
-        set hclk_chain [expr {4 * $partition + 3}]
-      }
-    }
-    lset quotas $hclk_chain [expr {[lindex $quotas $hclk_chain] - [llength $hclk_items]}]
-    set first 0
-    set groups [list]
-    for {set partition 0} {$partition < $partition_count} {incr partition} {
-      set size [tcl::mathop::+ {*}[lrange $quotas [expr {4 * $partition}] [expr {4 * $partition + 3}]]]
-      lappend groups [list $first $size]
-      incr first $size
-    }
-  }
-
-  for {set partition 0} {$partition < $partition_count} {incr partition} {
-    set name [lindex $partition_names $partition]
+  set chains [run_order [concat $job_lines $flop_lines]]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set name [lindex $partition_names [expr {$chain / 4}]]
+    set segment [expr {$chain % 4}]
     set inst [$block findInst $name]
-    lassign [lindex $groups $partition] start size
-    set group [lrange $sorted $start [expr {$start + $size - 1}]]
-    set order [order_path $group [dict get $exits $name] ""]
-    set segments [deal $order [lrange $quotas [expr {4 * $partition}] [expr {4 * $partition + 3}]] [dict get $exits $name]]
+    set items [lindex $chains $chain]
+    set flop_count [llength [lsearch -all -index 0 $items flop]]
+    set length [expr {[dict get $partition_lengths $segment] + $flop_count}]
+    define chain $chain scan_in\[$chain\] scan_out\[$chain\] enable [$enable_net getName] length $length
+    define "  segment $name scan_in\[$segment\] scan_out\[$segment\] length [dict get $partition_lengths $segment]"
 
-    for {set segment 0} {$segment < 4} {incr segment} {
-      set chain [expr {4 * $partition + $segment}]
-      set items [lindex $segments $segment]
-      set tail_items {}
-      if {$chain eq $hclk_chain} {
-        set tail_items $hclk_items
+    # The partition's exit latch is the lockup between its tree and the
+    # top's, so the segment starts on a flop.
+    set last_net [odb::dbNet_create $block "${name}_scan_out_$segment"]
+    [$inst findITerm "scan_out\[$segment\]"] connect $last_net
+    set position [expr {[dict get $partition_lengths $segment] + 1}]
+    set last ""
+    foreach item $items {
+      lassign $item kind flop
+      if {$kind eq "lockup"} {
+        set latch [lockup scan_lockup_clock_$chain [clock_net $last] $last_net [center $last]]
+        define_cell - lockup $latch [dict get $clock_names $last] low
+        set last_net [output_net $latch Q]
+        continue
       }
-      set length [expr {[dict get $partition_lengths $segment] + [llength $items] + [llength $tail_items]}]
-      define chain $chain scan_in\[$chain\] scan_out\[$chain\] enable [$enable_net getName] length $length
-      define "  segment $name scan_in\[$segment\] scan_out\[$segment\] length [dict get $partition_lengths $segment]"
+      set last [lindex $flop 0]
+      set last_net [stitch $last_net [list $flop] $enable_net]
+      define_cell $position flop $last [dict get $clock_names $last] rise
+      incr position
+    }
 
-      # The partition's exit latch is the lockup between its tree and the
-      # top's, so the segment starts on a flop.
-      set link [odb::dbNet_create $block "${name}_scan_out_$segment"]
-      [$inst findITerm "scan_out\[$segment\]"] connect $link
-      set last_net [stitch $link $items $enable_net]
-      set position [expr {[dict get $partition_lengths $segment] + 1}]
-      foreach item $items {
-        define_cell $position flop [lindex $item 0] clk rise
-        incr position
+    # The chain's last flop replaces the tied tail at the test-mode gate
+    # of scan_out: the first two-input cell behind the port, past buffers
+    # and inverters.
+    set inversions 0
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {1} {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set gate [$driver getInst]
+      set master [[$gate getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        incr inversions
+      } elseif {![string match sg13g2_buf_* $master]} {
+        break
       }
-      set last [lindex $items end 0]
-
-      if {[llength $tail_items] > 0} {
-        set latch [lockup scan_lockup_hclk_$chain [clock_net $last] $last_net [center $last]]
-        define_cell - lockup $latch clk low
-        set tail_items [order_nearest $tail_items [center $last]]
-        set last_net [stitch [output_net $latch Q] $tail_items $enable_net]
-        foreach item $tail_items {
-          define_cell $position flop [lindex $item 0] hclk rise
-          incr position
-        }
-        set last [lindex $tail_items end 0]
-      }
-
-      # The chain's last flop replaces the tied tail at the test-mode gate
-      # of scan_out: the first two-input cell behind the port, past buffers
-      # and inverters.
-      set inversions 0
-      set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-      while {1} {
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        set gate [$driver getInst]
-        set master [[$gate getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-          incr inversions
-        } elseif {![string match sg13g2_buf_* $master]} {
-          break
-        }
-        set net [[$gate findITerm A] getNet]
-      }
-      set tail_pin ""
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          foreach source [[$iterm getNet] getITerms] {
-            if {[$source isOutputSignal] && [string match sg13g2_tielo* [[[$source getInst] getMaster] getName]]} {
-              set tail_pin $iterm
-            }
+      set net [[$gate findITerm A] getNet]
+    }
+    set tail_pin ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal] && [string match sg13g2_tielo* [[[$source getInst] getMaster] getName]]} {
+            set tail_pin $iterm
           }
         }
       }
-      set gating [expr {[string match sg13g2_and2_* $master] && $inversions % 2 == 0 ||
-                        [string match sg13g2_nand2_* $master] && $inversions % 2 == 1}]
-      if {$tail_pin eq "" || !$gating} {
-        error "scan_out\[$chain\]: no tied AND input behind the port ($master, $inversions inversions)"
-      }
-      release_tie $tail_pin
-      $tail_pin connect $last_net
-      define end
     }
+    set gating [expr {[string match sg13g2_and2_* $master] && $inversions % 2 == 0 ||
+                      [string match sg13g2_nand2_* $master] && $inversions % 2 == 1}]
+    if {$tail_pin eq "" || !$gating} {
+      error "scan_out\[$chain\]: no tied AND input behind the port ($master, $inversions inversions)"
+    }
+    release_tie $tail_pin
+    $tail_pin connect $last_net
+    define end
   }
 }
 close $definition
