@@ -331,10 +331,17 @@ synthesis by our script. Chain c runs as follows:
 
 Ending on a latch would launch ``scan_out`` half a period late and miss its
 budget. Lockup latches are ``sg13g2_dllrq_1`` (transparent while the clock is
-low), at the partition exit and at each clk and hclk boundary. The four
-segments of a partition are equal, and the top is cut into 16 equal segments,
-so chains differ by a few flops and stay within 5% of each other. Chains are
-ordered by placement at each level with no hop over 150 um. The TAP and the
+low), at each partition entry and exit and at the one clk to hclk boundary,
+where the 68 hclk flops form the tail of one chain.
+
+Chains are ordered by placement at each level with no hop over 150 um. In the
+partition one path runs over all flops from the north edge to the south edge
+and is cut into four consecutive segments of equal length, so three segments
+start and three end inside the partition, behind their entry and exit
+latches. At the top each partition's four chains take the top flops in the
+column below it, two loops out from its scan outputs and back. Equal chain
+lengths then need about 740 top flops in each column, which the top's
+placement has to provide. The TAP and the
 test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,
 transparent in shift.
 
