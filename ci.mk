@@ -12,8 +12,8 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 ci: ci-sources ci-flow ci-early ci-floorplan
 
-# Mutants join once the bench passes, and coverage from RTL freeze on.
-CI_SOURCE_CHECKS := lock,design,bench
+# The bench passes, so mutants and coverage run with it.
+CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources

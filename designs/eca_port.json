@@ -1,6 +1,7 @@
 {
   "top": "eca_port",
   "files": [
+    "rtl/eca_reset_sync.sv",
     "rtl/eca_slot_track.sv",
     "rtl/eca_err_queue.sv",
     "rtl/eca_hold_buffer.sv",

@@ -173,9 +173,11 @@ module eca_power (
 
     assign entry_write[pair] = out_valid && (out_pair == 4'(pair));
 
+    // The gate stays open during reset, so the entries also clear on a clock
+    // edge and not only on the falling edge of the reset.
     eca_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (entry_write[pair]),
+      .enable      (entry_write[pair] | ~rst_n),
       .test_enable (scan_en),
       .gclk        (entry_clock[pair])
     );

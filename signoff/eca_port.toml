@@ -1,5 +1,6 @@
 include = "signoff/eca_port.limits.toml"
 design = "designs/eca_port.json"
+patience = 3
 
 [files]
 synth = "build/eca_port/1_synth.v"
