@@ -542,6 +542,9 @@ On exit:
    scanned state reaches functional operation. Meanwhile AHB-Lite transfers
    complete with OKAY, read 0 and have no effect.
 
+Scan overwrites the BIST sequencer, so after test mode the BIST register's
+content is not defined until a run started afterwards has completed.
+
 A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
 the request. In Test-Logic-Reset the exit sequence runs as above. A
 ``trst_n`` pulse ends test mode at once, without the zero pass; the macros

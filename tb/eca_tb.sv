@@ -368,6 +368,7 @@ module eca_tb;
   int          perm [4][32];
   int          perm_index [4] = '{32, 32, 32, 32};
   int          seq_subband [4] = '{0, 0, 0, 0};
+  bit          err_idle_random = 1'b0;   // sample pins change at random while valid is low
 
   assign err0_valid = src_valid[0];
   assign err0_subband = src_item[0].subband;
@@ -485,6 +486,8 @@ module eca_tb;
           end
           else begin
             src_valid[p] <= 1'b0;
+            if (err_idle_random)
+              src_item[p] <= {5'($urandom), 12'($urandom), 12'($urandom)};
           end
         end
       end
@@ -799,6 +802,25 @@ module eca_tb;
     wait_clk(800);
     stop_errors();
     drain(200);
+
+    // Short gaps with the subband pins changing while valid is low, on
+    // random and on repeated subbands, at full and at random beat rate. The
+    // pins of an idle port must not protect any reference sample.
+    err_idle_random = 1'b1;
+    for (int rate = 0; rate < 2; rate++) begin
+      ref_pattern = rate;
+      for (int p = 0; p < 4; p++) begin
+        err_order[p] = (p < 2) ? 2 : 1;
+        err_fixed_subband[p] = 6 * p + 3 + rate;
+        err_gap[p] = 1 + (p + rate) % 3;
+      end
+      err_enable = 4'hF;
+      wait_clk(900);
+      stop_errors();
+      drain(200);
+    end
+    err_idle_random = 1'b0;
+    ref_pattern = 0;
     ref_enable = 1'b0;
   endtask
 

@@ -85,6 +85,53 @@
     jtag_step(1'b0, 1'b0, out);
   endtask
 
+  // Shift with a stop in Pause after bit pause_at - 1, held for pause_cycles
+  // edges, and back to Shift through Exit2. The scan then ends through
+  // Exit1, Pause, Exit2 and Update to Run-Test/Idle.
+  task automatic jtag_shift_paused(input int length, input logic [63:0] data, input int pause_at,
+                                   input int pause_cycles, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == pause_at - 1 || i == length - 1, data[i], out);
+      captured[i] = out;
+      if (i == pause_at - 1 && i != length - 1) begin
+        repeat (pause_cycles)
+          jtag_step(1'b0, 1'b1, out);
+        jtag_step(1'b1, 1'b1, out);
+        jtag_step(1'b0, 1'b1, out);
+      end
+    end
+    jtag_step(1'b0, 1'b1, out);
+    jtag_step(1'b1, 1'b1, out);
+    -> jtag_exit_event;
+    jtag_step(1'b1, 1'b1, out);
+    jtag_update_cycle = clk_cycle;
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  task automatic jtag_ir_paused(input logic [3:0] instruction, input int pause_at, input int pause_cycles,
+                                output logic [3:0] captured);
+    logic [63:0] shifted;
+    bit out;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_shift_paused(4, {60'h0, instruction}, pause_at, pause_cycles, shifted);
+    captured = shifted[3:0];
+  endtask
+
+  task automatic jtag_dr_paused(input int length, input logic [63:0] data, input int pause_at, input int pause_cycles,
+                                output logic [63:0] captured);
+    bit out;
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_capture_cycle = clk_cycle;
+    jtag_shift_paused(length, data, pause_at, pause_cycles, captured);
+  endtask
+
   task automatic jtag_load(input logic [3:0] instruction, input string where);
     logic [3:0] captured;
     jtag_ir(instruction, captured);
@@ -487,6 +534,54 @@
     foreach (unused_codes[i])
       check_bypass(unused_codes[i], $sformatf("unused code %b", unused_codes[i]));
 
+    // Scans that stop in Pause-IR and Pause-DR must neither shift nor
+    // capture there, and must resume from Exit2 and update from it. TDI is 1
+    // while paused, so a stray shift shows in the data.
+    for (int pause_at = 1; pause_at < 4; pause_at++) begin
+      logic [63:0] pattern;
+      pattern = {$urandom, $urandom};
+      jtag_ir_paused(IR_IDCODE, pause_at, pause_at + 1, captured_ir);
+      if (captured_ir !== IR_CAPTURE)
+        bench_fail($sformatf("IR scan paused after %0d bits: Capture-IR shifted out %b, expected %b", pause_at,
+                             captured_ir, IR_CAPTURE));
+      jtag_dr_paused(40, pattern, 8 * pause_at + 3, 3, captured);
+      if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== pattern[7:0])
+        bench_fail($sformatf("IDCODE scan paused after %0d bits: 0x%02h_%08h, expected 0x%02h_%08h", 8 * pause_at + 3,
+                             captured[39:32], captured[31:0], pattern[7:0], IDCODE_VALUE));
+      jtag_ir_paused(IR_BYPASS, 4 - pause_at, 1, captured_ir);
+      if (captured_ir !== IR_CAPTURE)
+        bench_fail($sformatf("IR scan paused after %0d bits: Capture-IR shifted out %b, expected %b", 4 - pause_at,
+                             captured_ir, IR_CAPTURE));
+      jtag_dr_paused(24, pattern, 5 * pause_at, 2, captured);
+      if (captured[23:0] !== {pattern[22:0], 1'b0})
+        bench_fail($sformatf("BYPASS scan paused after %0d bits shifted out 0x%06h, expected 0x%06h", 5 * pause_at,
+                             captured[23:0], {pattern[22:0], 1'b0}));
+    end
+
+    // Scans without a shift, from Capture straight to Exit1. Update-DR then
+    // leaves IDCODE selected, and Update-IR loads the captured 0101, which
+    // selects BYPASS.
+    jtag_load(IR_IDCODE, "IDCODE before scans without a shift");
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b1, 1'b1, out);
+    jtag_step(1'b1, 1'b1, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      bench_fail($sformatf("IDCODE after a DR scan without a shift 0x%08h, expected 0x%08h", captured[31:0],
+                           IDCODE_VALUE));
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b1, 1'b1, out);
+    jtag_step(1'b1, 1'b1, out);
+    jtag_step(1'b0, 1'b0, out);
+    jtag_dr(24, 64'h6C35A9, captured);
+    if (captured[23:0] !== 24'hD86B52)
+      bench_fail($sformatf("IR scan without a shift: DR shifted out 0x%06h, expected a one-bit BYPASS (0xd86b52)",
+                           captured[23:0]));
+
     // the same after Test-Logic-Reset with the bypass loaded
     jtag_reset_to_idle(2);
     check_bypass(4'b0000, "unused code after trst_n");
@@ -619,6 +714,33 @@
     expect_words_checked(words_before, "after all-ones writes");
     stop_traffic();
     drain(600);
+
+    // Long averages from a power of zero, small samples and no DELTA, where
+    // a power one LSB off changes the step. Errors of a few LSB keep the
+    // scaled error below saturation.
+    ref_amp = 1;
+    for (int pavg = 9; pavg <= 12; pavg++) begin
+      clk_reset(8);
+      wait_clk_ready();
+      config_write(ADDR_MU, 32'h1);
+      config_write(ADDR_DELTA, 32'h0);
+      config_write(ADDR_PAVG, 32'(pavg));
+      config_write(ADDR_CTRL, 32'hF);
+      wait_clear_done();
+      words_before = u_scoreboard.words_checked;
+      ref_enable = 1'b1;
+      wait_clk(100);
+      for (int p = 0; p < 4; p++)
+        repeat (80)
+          err_fifo[p].push_back({5'($urandom), 12'($urandom_range(0, 4)) - 12'd2, 12'($urandom_range(0, 4)) - 12'd2});
+      for (int waited = 0; waited < 2000 && err_fifo[0].size() + err_fifo[1].size() + err_fifo[2].size()
+                                             + err_fifo[3].size() > 0; waited++)
+        @(posedge clk);
+      ref_enable = 1'b0;
+      drain(600);
+      expect_words_checked(words_before, $sformatf("PAVG %0d", pavg));
+    end
+    ref_amp = 0;
     scan_drive = 1'b0;
     wait_clk(2);
     scan_zero_check = 1'b0;
@@ -795,6 +917,60 @@
     expect_words_checked(words_before, {where, ", adaptation after rst_n"});
   endtask
 
+  // A test-mode request that meets the end of a BIST run. The run is cut or
+  // has ended, and the entry must still hold both domains in reset through
+  // its own zero pass before test mode and done rise. offset counts tck
+  // cycles between the two Update-DR states.
+  localparam int BIST_REQUEST_FIRST = 372;
+  localparam int BIST_REQUEST_LAST = 379;
+
+  task automatic test_mode_after_bist(input int offset);
+    bit done;
+    bit pass;
+    logic [15:0] fail_map;
+    logic [63:0] captured;
+    int unsigned request_cycle;
+    string where;
+
+    where = $sformatf("test-mode request %0d tck after a BIST start", offset);
+    bist_access(1'b1, done, pass, fail_map);
+    jtag_load(IR_SCAN_CTRL, where);
+    repeat (offset - 17)
+      jtag_idle();
+    jtag_dr(2, 64'h1, captured);
+    scan_request = 1'b1;
+    request_cycle = jtag_update_cycle;
+
+    fork
+      begin
+        wait_until_cycle(request_cycle + 12);
+        expect_ports_idle(240, {where, ": entry"});
+        scan_zero_check = 1'b0;
+      end
+      begin
+        wait_until_cycle(request_cycle + 95);
+        expect_scan_ctrl(1'b1, 1'b0, {where, ": zero pass"});
+        if (jtag_capture_cycle >= request_cycle + 256)
+          bench_fail($sformatf("%s: done captured %0d cycles after the request, after the zero pass", where,
+                               jtag_capture_cycle - request_cycle));
+      end
+    join
+    wait_until_cycle(request_cycle + MODE_CYCLES);
+    expect_scan_ctrl(1'b1, 1'b1, {where, ": entered"});
+
+    // trst_n ends test mode at once, and rst_n then releases both domains
+    jtag_reset_to_idle(2);
+    scan_request = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b1;
+    wait_clk(18);
+    expect_scan_ctrl(1'b0, 1'b1, {where, ", ended by trst_n"});
+    clk_reset(8);
+    wait_clk_ready();
+    config_write(ADDR_CTRL, 32'hF);
+    expect_ports_serve(256 + 200, {where, ", after rst_n"});
+  endtask
+
   // R4 functional state must not reach the scan chains. Test mode is entered
   // after traffic and left again, and adaptation must restart from zero.
   task automatic run_test_mode();
@@ -851,6 +1027,11 @@
     wait_until_cycle(exit_cycle + MODE_CYCLES);
     expect_scan_ctrl(1'b0, 1'b1, "test mode left by Test-Logic-Reset");
     test_mode_restart("after Test-Logic-Reset in test mode");
+
+    // requests placed one tck apart across the end of a BIST run
+    wait_clk(300);
+    for (int offset = BIST_REQUEST_FIRST; offset <= BIST_REQUEST_LAST; offset++)
+      test_mode_after_bist(offset);
 
     stop_traffic();
     drain(600);
