@@ -159,13 +159,19 @@ set_max_delay 7.3 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n] ;# asynchronous assert in every mode
 
 # CLOCK CROSSINGS
-# clk, hclk and tck are asynchronous in every mode. Each crossing goes through
-# a two-flop synchronizer, or is held data qualified by one, so its delay is
-# bounded to one clk period and it has no hold check. hclk and tck never meet.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] ;# acknowledge, read data and reset to the bus
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# asynchronous clocks, no common edge
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] ;# request and held write from the bus
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# asynchronous clocks, no common edge
+# clk, hclk and tck are asynchronous outside scan shift. Each crossing goes
+# through a two-flop synchronizer, or is held data qualified by one, so its
+# delay is bounded to one clk period and it has no hold check. hclk and tck
+# never meet. In scan shift the tester drives clk and hclk from one 40 ns shift
+# clock, so the two are timed together there: the chain that passes from clk
+# to hclk flops through its lockup latch, and its end on an hclk flop that
+# drives scan_out, are then ordinary timed paths.
+if {$mode ne "scan_shift"} {
+  set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] ;# acknowledge, read data and reset to the bus
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# asynchronous clocks, no common edge
+  set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] ;# request and held write from the bus
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# asynchronous clocks, no common edge
+}
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# BIST status and test-mode done to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks, no common edge
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] ;# BIST start and test-mode request from the TAP

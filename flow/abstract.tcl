@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/$::env(ABSTRACT_SOURCE).odb
 set top $::env(TOP)
 set corner $::env(CORNER)
 
@@ -13,10 +13,19 @@ if {$corner eq "slow"} {
 }
 
 # TIMING VIEW
-# One corner per session: with both loaded, the fast view would take the
-# slow clock-to-output and hide hold misses at the top.
+# One corner per session: with several loaded, the fast view would take the
+# slow clock-to-output and hide hold misses at the top. Once the tree is
+# built the port budgets count from its mean arrival, and a routed partition
+# is timed on its extracted wires.
+if {[lindex [split $::env(ABSTRACT_SOURCE) _] 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC)
-set_parasitics_estimate
-estimate_parasitics -placement
+if {[lindex [split $::env(ABSTRACT_SOURCE) _] 0] >= 5} {
+  read_spef $::env(RESULTS)/$::env(ABSTRACT_SOURCE).spef
+} else {
+  set_parasitics_estimate
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_$corner $::env(RESULTS)/${top}_$corner.lib.tmp
 file rename -force $::env(RESULTS)/${top}_$corner.lib.tmp $::env(RESULTS)/${top}_$corner.lib

@@ -9,8 +9,11 @@ RTL_DIR ?= rtl
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STD_LIB_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STD_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LIB_slow = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
 SRAM_LIB_fast = $(KIT)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
+SRAM_LIB_typ = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
+SRAM_GDS = $(KIT)/sg13g2_sram/gds/$(1).gds
 SRAM_LEF = $(KIT)/sg13g2_sram/lef/$(1).lef
 CLOCK_PERIOD_NS := 7.3244
 PORT_DRIVER := sg13g2_buf_4
@@ -31,6 +34,9 @@ eca_port_BLACKBOXES :=
 eca_port_FLOORPLAN := floorplan_port
 eca_port_PDN := pdn_port
 eca_port_IMAGE_WIDTH := 320
+eca_port_CTS := cts_port
+eca_port_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+eca_port_GDS := $(foreach m,$(eca_port_SRAMS),$(call SRAM_GDS,$(m)))
 
 eca_port_lanes1_TOP := eca_port
 eca_port_lanes1_PARAMS := LANES=1
@@ -39,7 +45,7 @@ eca_port_lanes1_BLACKBOXES :=
 
 eca_TOP := eca
 eca_SCAN_CHAINS := 16
-eca_ROUTING_LAYERS := Metal1 Metal5
+eca_ROUTING_LAYERS := Metal1 TopMetal1
 eca_GRID_LAYER := TopMetal1
 eca_PARAMS :=
 eca_SRAMS :=
@@ -48,9 +54,13 @@ eca_PARSE_SRAMS := $(eca_port_SRAMS)
 eca_FLOORPLAN := floorplan_top
 eca_PDN := pdn_top
 eca_IMAGE_WIDTH := 560
+eca_CTS := cts_top
+eca_ROUTE_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+eca_GDS := $(BUILD)/eca_port/6_final.gds
 eca_ABSTRACT_LEFS := $(BUILD)/eca_port/eca_port.lef
 eca_ABSTRACT_LIBS_slow := $(BUILD)/eca_port/eca_port_slow.lib
 eca_ABSTRACT_LIBS_fast := $(BUILD)/eca_port/eca_port_fast.lib
+eca_ABSTRACT_LIBS_typ := $(BUILD)/eca_port/eca_port_typ.lib
 
 # The constraints of a level, or a scratch SDC until they exist
 level_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/flow/$(1).sdc)
@@ -123,19 +133,6 @@ $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_1_place_gp.odb FORCE
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.stamp
 	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_place.log $(FLOW_DIR)/place_detail.tcl
 
-$$($(1)_DIR)/abstract.stamp: $$($(1)_DIR)/3_place.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_slow) $(STD_LIB_fast)" $(FLOW_DIR)/common.tcl \
-	  $(FLOW_DIR)/abstract.tcl $$($(1)_SDC) $$<
-
-$$($(1)_DIR)/$$($(1)_TOP)_slow.lib: $$($(1)_DIR)/abstract.stamp
-	$$($(1)_ENV) CORNER=slow $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/abstract_slow.log $(FLOW_DIR)/abstract.tcl
-
-$$($(1)_DIR)/$$($(1)_TOP).lef: $$($(1)_DIR)/$$($(1)_TOP)_slow.lib
-
-$$($(1)_DIR)/$$($(1)_TOP)_fast.lib: $$($(1)_DIR)/abstract.stamp
-	$$($(1)_ENV) CORNER=fast LIBS="$(STD_LIB_fast) $$($(1)_MACRO_LIBS_fast)" \
-	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/abstract_fast.log $(FLOW_DIR)/abstract.tcl
-
 $$($(1)_DIR)/image.stamp: $$($(1)_DIR)/3_place.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_IMAGE_WIDTH)" $(FLOW_DIR)/image.tcl $$<
 
@@ -144,8 +141,7 @@ runs/$(1)_place.png: $$($(1)_DIR)/image.stamp
 	IMAGE_ODB=$$($(1)_DIR)/3_place.odb IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/image.log $(FLOW_DIR)/image.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-gp-$(1) place-$(1) abstract-$(1) image-$(1)
-abstract-$(1): $$($(1)_DIR)/$$($(1)_TOP).lef $$($(1)_DIR)/$$($(1)_TOP)_slow.lib $$($(1)_DIR)/$$($(1)_TOP)_fast.lib
+.PHONY: synth-$(1) floorplan-$(1) place-gp-$(1) place-$(1) image-$(1)
 image-$(1): runs/$(1)_place.png
 synth-$(1): $$($(1)_DIR)/1_scan.v
 floorplan-$(1): $$($(1)_DIR)/2_floorplan.odb
@@ -154,6 +150,122 @@ place-$(1): $$($(1)_DIR)/3_place.odb
 endef
 
 $(foreach level,eca_port eca_port_lanes1 eca,$(eval $(call level_rules,$(level))))
+
+# SCAN STITCHING
+# The stitching fragment, once present, sets CTS_INPUT to its own database.
+CTS_INPUT ?= 3_place
+-include $(FLOW_DIR)/scan.mk
+
+# BACK HALF OF A LEVEL
+# From the clock tree on, every stage loads the slow and the fast corner. A
+# partition's views are written from ABSTRACT_SOURCE, its final database
+# unless a top run must start before the partition is routed (4_cts).
+# A detailed route that has not converged after DETAIL_ROUTE_LIMIT is
+# stopped.
+ABSTRACT_SOURCE ?= 6_final
+# The repair on extracted wires (5_2_hold) fixes hold but lengthens the
+# nets that it routes again, so the final stage starts from the detailed
+# route until that is solved.
+FINAL_INPUT ?= 5_route
+DETAIL_ROUTE_LIMIT ?= 150m
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STD_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+define back_rules
+$(1)_BACK_ENV = $$($(1)_ENV) LIBS_FAST="$(STD_LIB_fast) $$($(1)_MACRO_LIBS_fast)" \
+  ROUTE_ADJUSTMENTS="$$($(1)_ROUTE_ADJUSTMENTS)"
+$(1)_BACK_INPUTS := $(FLOW_DIR)/common.tcl $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_slow) $$($(1)_MACRO_LIBS_fast)
+
+$$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/$(CTS_INPUT).odb $$($(1)_MACRO_LIBS_fast) FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_fast) $(CTS_INPUT)" $(FLOW_DIR)/$$($(1)_CTS).tcl \
+	  $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp
+	$$($(1)_BACK_ENV) CTS_INPUT=$(CTS_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/4_cts.log $(FLOW_DIR)/$$($(1)_CTS).tcl
+
+$$($(1)_DIR)/5_1_grt.stamp: $$($(1)_DIR)/4_cts.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTE_ADJUSTMENTS)" $(FLOW_DIR)/route_global.tcl \
+	  $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/5_1_grt.stamp
+	$$($(1)_BACK_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_1_grt.log $(FLOW_DIR)/route_global.tcl
+
+$$($(1)_DIR)/5_route.stamp: $$($(1)_DIR)/5_1_grt.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION)" $(FLOW_DIR)/route_detail.tcl $$($(1)_BACK_INPUTS) $$< $$($(1)_DIR)/5_1_grt.guide
+
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.stamp
+	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_route.log $(FLOW_DIR)/route_detail.tcl
+
+$$($(1)_DIR)/5_2_hold.stamp: $$($(1)_DIR)/5_route.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_hold.tcl \
+	  $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/5_2_hold.odb: $$($(1)_DIR)/5_2_hold.stamp
+	$$($(1)_BACK_ENV) EXTRACT_INPUT=5_route $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
+	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_2_hold.log \
+	  $(FLOW_DIR)/route_hold.tcl
+
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$(FINAL_INPUT).odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(FINAL_INPUT)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl \
+	  $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
+	$$($(1)_BACK_ENV) EXTRACT_INPUT=$(FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_extract.log $(FLOW_DIR)/extract.tcl
+	$$($(1)_BACK_ENV) FINAL_INPUT=$(FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log $(FLOW_DIR)/final.tcl
+
+$$($(1)_DIR)/6_final.def: $$($(1)_DIR)/6_final.odb
+
+$$($(1)_DIR)/6_final_gds.stamp: $$($(1)_DIR)/6_final.def $$($(1)_GDS) FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(KLAYOUT_TECH) $(KLAYOUT_MAP)" $(FLOW_DIR)/stream.py $$< $(STD_GDS) $$($(1)_GDS) $$($(1)_MACRO_LEFS)
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final_gds.stamp
+	klayout -b -zz -r $(FLOW_DIR)/stream.py -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(KLAYOUT_MAP) \
+	  -rd def_file=$$($(1)_DIR)/6_final.def -rd top=$$($(1)_TOP) -rd output=$$@ \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$($(1)_MACRO_LEFS)" \
+	  -rd gds="$(STD_GDS) $$($(1)_GDS)" > $$($(1)_DIR)/logs/6_stream.log 2>&1 || { tail $$($(1)_DIR)/logs/6_stream.log; false; }
+
+$$($(1)_DIR)/final_image.stamp: $$($(1)_DIR)/6_final.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_IMAGE_WIDTH)" $(FLOW_DIR)/image.tcl $$<
+
+runs/$(1)_final.png: $$($(1)_DIR)/final_image.stamp
+	mkdir -p runs
+	IMAGE_ODB=$$($(1)_DIR)/6_final.odb IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/final_image.log $(FLOW_DIR)/image.tcl
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) hold-$(1) final-$(1) gds-$(1)
+cts-$(1): $$($(1)_DIR)/4_cts.odb
+grt-$(1): $$($(1)_DIR)/5_1_grt.odb
+route-$(1): $$($(1)_DIR)/5_route.odb
+hold-$(1): $$($(1)_DIR)/5_2_hold.odb
+final-$(1): $$($(1)_DIR)/6_final.odb
+gds-$(1): $$($(1)_DIR)/6_final.gds runs/$(1)_final.png
+endef
+
+$(foreach level,eca_port eca,$(eval $(call back_rules,$(level))))
+
+# PARTITION VIEWS
+# Each timing view is written in a session of its own with only its corner
+# loaded, from the constraints without port drivers.
+define view_rules
+$(1)_VIEW_LIBS_$(2) := $(STD_LIB_$(2)) $$(foreach m,$$($(1)_SRAMS),$$(call SRAM_LIB_$(2),$$(m)))
+
+$$($(1)_DIR)/$$($(1)_TOP)_$(2).stamp: $$($(1)_DIR)/$(ABSTRACT_SOURCE).odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(ABSTRACT_SOURCE) $$($(1)_VIEW_LIBS_$(2))" $(FLOW_DIR)/common.tcl \
+	  $(FLOW_DIR)/abstract.tcl $$($(1)_SDC) $$<
+
+$$($(1)_DIR)/$$($(1)_TOP)_$(2).lib: $$($(1)_DIR)/$$($(1)_TOP)_$(2).stamp
+	$$($(1)_ENV) ECA_MODE=abstract CORNER=$(2) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) LIBS="$$($(1)_VIEW_LIBS_$(2))" \
+	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/abstract_$(2).log $(FLOW_DIR)/abstract.tcl
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call view_rules,eca_port,$(corner))))
+
+$(eca_port_DIR)/eca_port.lef: $(eca_port_DIR)/eca_port_slow.lib
+
+.PHONY: abstract-eca_port
+abstract-eca_port: $(eca_port_DIR)/eca_port.lef $(eca_port_DIR)/eca_port_slow.lib $(eca_port_DIR)/eca_port_typ.lib \
+  $(eca_port_DIR)/eca_port_fast.lib
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement on four threads. Each stage fails
@@ -164,7 +276,13 @@ flow-ci:
 	$(MAKE) THREADS=4 place-gp-eca_port
 
 # WHOLE FLOW SO FAR
-# Both levels through detailed placement, the partition's views, the
-# one-lane count and the pictures
+# Both levels through detailed placement, the partition's views (from its
+# final layout unless ABSTRACT_SOURCE names an earlier stage), the one-lane
+# count and the pictures
 .PHONY: flow
 flow: place-eca_port abstract-eca_port image-eca_port synth-eca_port_lanes1 place-eca image-eca
+
+# BOTH LEVELS TO GDS
+# The partition to its final layout and views, then the top on those views
+.PHONY: signoff-flow
+signoff-flow: gds-eca_port abstract-eca_port gds-eca

@@ -51,7 +51,10 @@ for {set port 0} {$port < 4} {incr port} {
   lassign [span [dict get $partitions $port]] left right
   set_io_pin_constraint -pin_names [lmap p [get_ports err${port}_*] {get_full_name $p}] -region bottom:$left-$right
 }
-set_io_pin_constraint -pin_names [lmap p [get_ports coef*] {get_full_name $p}] -region right:*
+# The coefficient pins stay on the strip's part of the east edge: beside
+# u_port3 only the 20 um edge margin is left for their nets.
+set_io_pin_constraint -pin_names [lmap p [get_ports coef*] {get_full_name $p}] \
+  -region right:[expr {[$core yMin] / double($dbu)}]-$strip_top
 set ahb [lmap p [get_ports {hclk hresetn ahb_*}] {get_full_name $p}]
 lassign [lindex $channels 1] left right
 set_io_pin_constraint -pin_names $ahb -region top:$left-$right

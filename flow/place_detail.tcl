@@ -64,6 +64,9 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# COLUMN REPEATERS
+puts "column repeaters: [add_column_repeaters SIGNAL column]"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

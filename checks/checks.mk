@@ -1,0 +1,90 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure, on the final layouts.
+# Flat timing and the clock tree run one sta session for each mode and
+# corner at OWN_LEVEL: eca, the four partitions linked into the top, or
+# eca_port for the partition alone. make -j2 runs two sessions at once.
+# Included after flow/flow.mk, whose kit paths it reads.
+OWN_LEVEL ?= eca
+OWN_DIR = $(BUILD)/own_checks/$(OWN_LEVEL)
+OWN_BAD_DIR = $(BUILD)/own_checks/bad
+OWN_MODES := func scan_shift scan_capture mbist
+OWN_CORNERS := slow fast
+OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
+OWN_STA = sta -no_init -exit -threads 1
+OWN_OPENROAD = openroad -no_init -exit -threads 1
+own_libs = $(STD_LIB_$(1)) $(foreach m,$(eca_port_SRAMS),$(call SRAM_LIB_$(1),$(m)))
+OWN_ENV = CHECK_LEVEL=$(OWN_LEVEL) CHECK_SDC=constraints/$(OWN_LEVEL).sdc \
+  PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(BUILD)/eca_port/6_final.spef \
+  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(BUILD)/eca/6_final.spef
+
+.PHONY: check-own check-flat-timing check-clock-tree check-area check-own-bad
+
+check-own: check-flat-timing check-clock-tree check-area
+
+# One session of one check. A session that fails still leaves its log, so
+# that the others run; the summary below fails on it, and on a log without
+# its PASS line (a crash or a time-out).
+define own_session
+$(OWN_DIR)/$(1)_$(2)_$(3).log: FORCE
+	mkdir -p $(OWN_DIR)
+	-$(OWN_ENV) ECA_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$$(call own_libs,$(3))" \
+	  timeout 30m $(OWN_STA) checks/$(1).tcl > $$@ 2>&1
+endef
+$(foreach check,flat_timing clock_tree,$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),\
+  $(eval $(call own_session,$(check),$(mode),$(corner))))))
+
+own_summary = failed=0; \
+  for log in $(2); do \
+    grep -h -E '^(pass|FAIL|info) ' $$log; \
+    grep -q '^$(1) PASS' $$log || { echo "FAIL  see $$log"; failed=1; }; \
+  done; \
+  if [ $$failed = 0 ]; then echo "$(1) PASS"; else echo "$(1) FAIL"; false; fi
+
+check-flat-timing: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/flat_timing_$(session).log)
+	@$(call own_summary,FLAT TIMING,$^)
+
+check-clock-tree: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/clock_tree_$(session).log)
+	@$(call own_summary,CLOCK TREE,$^)
+
+# Utilization and hold buffers of the partition, and at the top its channels
+# and hold buffers
+OWN_AREA_LEVELS = eca_port $(filter eca,$(OWN_LEVEL))
+
+check-area:
+	mkdir -p $(OWN_DIR)
+	@failed=0; \
+	for level in $(OWN_AREA_LEVELS); do \
+	  log=$(OWN_DIR)/area_$$level.log; \
+	  CHECK_ODB=$(BUILD)/$$level/6_final.odb CHECK_LEVEL=$$level $(OWN_OPENROAD) checks/area_targets.tcl > $$log 2>&1 || failed=1; \
+	  grep -h -E '^(pass|FAIL|cells) ' $$log; \
+	  grep -q '^AREA TARGETS PASS' $$log || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "AREA TARGETS PASS"; else echo "AREA TARGETS FAIL"; false; fi
+
+# BAD INPUTS
+# Each check on a broken copy of the partition must fail on its own rule:
+#   flat timing   the netlist with every hold buffer swapped for sg13g2_buf_1,
+#                 which must miss hold in scan shift at the fast corner
+#   clock tree    the netlist with every buffer of the clock tree swapped
+#                 for sg13g2_buf_1, which must miss the insertion limit
+#   area          the database with 3,000 more delay cells named as hold
+#                 repair names them, which must miss the hold buffer share
+OWN_BAD_ENV = CHECK_LEVEL=eca_port CHECK_SDC=constraints/eca_port.sdc PORT_SPEF=$(BUILD)/eca_port/6_final.spef
+
+check-own-bad:
+	mkdir -p $(OWN_BAD_DIR)
+	sed -E 's/^( *)sg13g2_dlygate4sd3_1 (hold[0-9]+ )/\1sg13g2_buf_1 \2/' $(BUILD)/eca_port/6_final.v \
+	  > $(OWN_BAD_DIR)/no_hold_buffers.v
+	! $(OWN_BAD_ENV) PORT_NETLIST=$(OWN_BAD_DIR)/no_hold_buffers.v ECA_MODE=scan_shift CHECK_CORNER=fast CHECK_LIBS="$(call own_libs,fast)" \
+	  $(OWN_STA) checks/flat_timing.tcl > $(OWN_BAD_DIR)/flat_timing.log 2>&1
+	grep '^FAIL  hold .* scan_shift fast' $(OWN_BAD_DIR)/flat_timing.log
+	sed -E 's/^( *)sg13g2_buf_[0-9]+ (clk[A-Za-z0-9_]*) /\1sg13g2_buf_1 \2 /' $(BUILD)/eca_port/6_final.v \
+	  > $(OWN_BAD_DIR)/weak_clock_tree.v
+	! $(OWN_BAD_ENV) PORT_NETLIST=$(OWN_BAD_DIR)/weak_clock_tree.v ECA_MODE=func CHECK_CORNER=slow CHECK_LIBS="$(call own_libs,slow)" \
+	  $(OWN_STA) checks/clock_tree.tcl > $(OWN_BAD_DIR)/clock_tree.log 2>&1
+	grep '^FAIL  insertion ' $(OWN_BAD_DIR)/clock_tree.log
+	CHECK_ODB=$(BUILD)/eca_port/6_final.odb BAD_ODB=$(OWN_BAD_DIR)/hold_cells.odb BAD_CELLS=3000 \
+	  $(OWN_OPENROAD) checks/hold_cells_bad.tcl > $(OWN_BAD_DIR)/hold_cells_build.log 2>&1
+	! CHECK_ODB=$(OWN_BAD_DIR)/hold_cells.odb CHECK_LEVEL=eca_port \
+	  $(OWN_OPENROAD) checks/area_targets.tcl > $(OWN_BAD_DIR)/area.log 2>&1
+	grep '^FAIL  hold_buffers ' $(OWN_BAD_DIR)/area.log

@@ -1,0 +1,260 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(RESULTS)/$::env(CTS_INPUT).odb
+set_dont_use $dont_use
+read_constraints $::env(SDC)
+set_parasitics_estimate
+set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc place_buffer {name master net_in net_out x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm X] connect $net_out
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# PARTITION CLOCK PINS
+# Each partition's clock pin sits at the foot of its east column, on the
+# partition's south edge.
+set partitions [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eca_port"} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+set pin_x [list]
+foreach inst $partitions {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend pin_x $x
+  set pin_y $y
+}
+
+# TOP SINKS
+# Every register and clock gate of the top is served by the tap of the
+# partition pin nearest to it in x, so each quarter of the strip has a tree
+# of its own.
+set clock_net [[$block findBTerm clk] getNet]
+set quarter_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "eca_port"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set nearest 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {abs($x - [lindex $pin_x $index]) < abs($x - [lindex $pin_x $nearest])} {
+      set nearest $index
+    }
+  }
+  dict lappend quarter_sinks $nearest $iterm
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# CLOCK TRUNK
+# The trunk runs from the west pin along the strip's north side to the root
+# of the H-tree, with a 16x buffer about every 500 um. The H-tree has three
+# levels of 561 um, one buffer each: root, middle and branch buffers, then a
+# leaf buffer below each partition pin. Every partition pin is thus 1,683 um
+# of wire and the same buffers from the root.
+set trunk_y [expr {$pin_y - 50 * $dbu}]
+set tree_y [expr {$pin_y - 18 * $dbu}]
+set root_x [expr {([lindex $pin_x 0] + [lindex $pin_x 3]) / 2.0}]
+set spacing [expr {([lindex $pin_x 1] - [lindex $pin_x 0]) / 2.0}]
+set segments [expr {int(ceil(($root_x - 20 * $dbu) / (500.0 * $dbu)))}]
+set net $clock_net
+for {set index 0} {$index < $segments} {incr index} {
+  set next [clock_net clk_trunk_$index]
+  set x [expr {20 * $dbu + $index * ($root_x - 20 * $dbu) / $segments}]
+  place_buffer clk_trunk_buffer_$index sg13g2_buf_16 $net $next $x $trunk_y
+  set net $next
+}
+set root_net [clock_net clk_tree_root]
+place_buffer clk_tree_root_buffer sg13g2_buf_16 $net $root_net $root_x $tree_y
+
+foreach {side sign} {west -1 east 1} {
+  set middle_net [clock_net clk_tree_$side]
+  place_buffer clk_tree_${side}_buffer sg13g2_buf_16 $root_net $middle_net [expr {$root_x + $sign * $spacing}] $tree_y
+  set branch_net [clock_net clk_tree_${side}_branch]
+  place_buffer clk_tree_${side}_branch_buffer sg13g2_buf_16 $middle_net $branch_net [expr {$root_x + 2 * $sign * $spacing}] $tree_y
+  set branch($side) $branch_net
+}
+
+set leaf_nets [list]
+foreach inst $partitions x $pin_x index {0 1 2 3} {
+  set side [expr {$index < 2 ? "west" : "east"}]
+  set leaf_net [clock_net clk_leaf_$index]
+  place_buffer clk_leaf_buffer_$index sg13g2_buf_16 $branch($side) $leaf_net $x $tree_y
+  [$inst findITerm clk] connect $leaf_net
+  lappend leaf_nets $leaf_net
+}
+
+# TOP TAPS
+# Each quarter's registers hang below a tap buffer on the leaf net, so they
+# start at the depth of the partition pins. A delay chain ahead of the tap,
+# sized once the trees are built, adds the partition's internal latency.
+set tap_nets [list]
+foreach leaf_net $leaf_nets index {0 1 2 3} {
+  set tap_net [clock_net clk_top_$index]
+  place_buffer clk_top_buffer_$index sg13g2_buf_16 $leaf_net $tap_net [expr {[lindex $pin_x $index] - 30 * $dbu}] [expr {$tree_y - 20 * $dbu}]
+  foreach iterm [dict get $quarter_sinks $index] {
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+}
+detailed_placement
+
+# CLOCK TREES
+# The trees are built below the taps, behind the clock gates, and on hclk
+# and tck. The fanout limit of 8 binds the leaves, and non-default rules
+# stay off (ODB-0445 in repair otherwise).
+set gated_nets [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set other_nets [list [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
+set_wire_rc -clock -layers {Metal3 Metal4}
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets $other_nets]] -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+detailed_placement
+
+# TAP DELAY
+# The partition's internal latency is the mean of the slow view's shortest
+# and longest clock tree paths. Each quarter's mean register arrival is
+# brought to its partition pin's arrival plus that latency by delay cells
+# ahead of the tap, at the slow corner. The leaf buffer's output stands
+# for the partition pin, 18 um away. A cell stays only if it brings the
+# quarter closer.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+set view [open [lindex $::env(MACRO_LIBS) end]]
+set text [read $view]
+close $view
+regexp {pin\("?clk"?\).*?min_clock_tree_path.*?cell_rise[^"]*"([0-9.]+)".*?max_clock_tree_path.*?cell_rise[^"]*"([0-9.]+)"} $text match shortest longest
+set internal [expr {($shortest + $longest) / 2.0 * 1e-9}]
+
+proc quarter_offset {index internal} {
+  set block [ord::get_db_block]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set pin [sta::find_pin clk_leaf_buffer_$index/X]
+  set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $latencies {
+    set inst [$block findInst [sta::get_full_name [$pin instance]]]
+    if {[info exists ::quarter($inst)] && $::quarter($inst) == $index} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$sum / $count - $pin_arrival - $internal}]
+}
+
+# Registers are matched to their quarter through the buffers and clock
+# gates above them.
+foreach index {0 1 2 3} {
+  set pending [list [$block findNet clk_top_$index]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set ::quarter($inst) $index
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set channel [open $::env(RESULTS)/4_cts_taps.rpt w]
+puts $channel [format "partition internal latency %.3f ns" [expr {$internal * 1e9}]]
+foreach index {0 1 2 3} {
+  set offset [quarter_offset $index $internal]
+  puts $channel [format "quarter %d before delay %7.3f ns" $index [expr {$offset * 1e9}]]
+  set tap [$block findInst clk_top_buffer_$index]
+  set count 0
+  foreach master $delay_cells {
+    while {$offset < 0} {
+      set input [$tap findITerm A]
+      set feed [$input getNet]
+      set net [clock_net clk_top_delay_${index}_$count]
+      lassign [$input getAvgXY] found x y
+      set cell [place_buffer clk_top_delay_${index}_$count $master $feed $net [expr {$x - 10 * $dbu}] $y]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set trial [quarter_offset $index $internal]
+      if {abs($trial) < abs($offset)} {
+        set offset $trial
+        set tap $cell
+        incr count
+      } else {
+        [$cell findITerm A] disconnect
+        [$cell findITerm X] disconnect
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        break
+      }
+    }
+  }
+  puts $channel [format "quarter %d after %d cells %7.3f ns" $index $count [expr {$offset * 1e9}]]
+}
+close $channel
+detailed_placement
+
+# TIMING REPAIR
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report $::env(RESULTS)/4_cts_timing.rpt
+file delete $report
+report_corners $report
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner >> $report
+  report_clock_latency -scenes $corner >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+
+save_stage 4_cts

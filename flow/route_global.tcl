@@ -1,0 +1,124 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(RESULTS)/4_cts.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_parasitics_estimate
+set block [ord::get_db_block]
+
+# The platform's estimates stop at Metal5. TopMetal1, which the top may
+# route, is taken from the technology LEF: 0.021 ohm per square at 1.64 um,
+# and 5.64e-6 pF per um2 plus 5.08e-5 pF per um of edge.
+set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
+
+# LAYERS
+# Metal1 carries the cells' pins and rails only. In a partition the
+# adjustments keep Metal2, where every pin is reached, and Metal3 lightly
+# loaded, which shortens detailed routing on this kit. The top's cells are
+# sparse, and its channels between partitions need the capacity.
+set top_layer [lindex $::env(ROUTING_LAYERS) end]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PARTITION ANTENNAS
+# The partition's abstract has no antenna values, so each of its inputs and
+# each gate that it drives gets a diode beside its pin before routing.
+set antenna_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "eca_port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set gates [list]
+    if {[$iterm isInputSignal]} {
+      lappend gates $iterm
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend gates $load
+        }
+      }
+    }
+    foreach gate $gates {
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] partition_antenna_$antenna_count]
+      [$diode findITerm A] connect $net
+      lassign [$gate getAvgXY] found x y
+      $diode setLocation $x [expr {$gate eq $iterm ? $y - 4000 : $y}]
+      $diode setPlacementStatus PLACED
+      incr antenna_count
+    }
+  }
+}
+if {$antenna_count > 0} {
+  global_connect
+  detailed_placement
+  puts "partition antennas: $antenna_count diodes"
+}
+
+# COLUMN REPEATERS
+# Clock and repair buffers added since placement can leave nets across a
+# macro again.
+puts "column repeaters: [add_column_repeaters {SIGNAL CLOCK} route]"
+detailed_placement
+
+# GLOBAL ROUTE
+foreach file [glob -nocomplain $::env(RESULTS)/5_1_grt_congestion*.rpt] {
+  file delete $file
+}
+set report $::env(RESULTS)/5_1_grt_timing.rpt
+file delete $report
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $::env(RESULTS)/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners $report
+
+# REPAIR ON GLOBAL ROUTES
+# Slack and slew read on the routed estimates. Cells that move are routed
+# again incrementally.
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(RESULTS)/5_1_grt_congestion_repair.rpt
+
+# ANTENNAS
+# Diodes go where the ratio is within 30% of its limit, so that detailed
+# routing, which moves wires, does not cross it.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+set channel [open $report a]
+puts $channel "\nAFTER REPAIR"
+close $channel
+report_corners $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+
+# The router writes its congestion report only where overflow remains, and
+# overflow stops the stage: detailed routing starts only from a clean global
+# route.
+set congestion [glob -nocomplain $::env(RESULTS)/5_1_grt_congestion*.rpt]
+set congested [list]
+foreach file $congestion {
+  if {[file size $file] > 0} {
+    lappend congested $file
+  }
+}
+if {[llength $congested] > 0} {
+  save_stage 5_1_grt_overflow
+  error "global route overflow, see $congested"
+}
+write_guides $::env(RESULTS)/5_1_grt.guide
+save_stage 5_1_grt

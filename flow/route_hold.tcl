@@ -1,0 +1,80 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(RESULTS)/5_route.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+set top_layer [lindex $::env(ROUTING_LAYERS) end]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set block [ord::get_db_block]
+set_parasitics_estimate
+
+# EXTRACTED WIRES
+# Routed wires differ from their global routes by up to 2 ns on the long
+# nets between bands, and hold at the SRAM inputs (0.8 ns of hold time at
+# the slow corner) fails where repair had left margin. Setup and hold are
+# repaired again on the routed database's own parasitics, with new nets
+# estimated.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS)/5_route.spef
+}
+read_constraints $::env(SDC)
+set report $::env(RESULTS)/5_2_hold_timing.rpt
+file delete $report
+report_corners $report
+
+# REPAIR
+# Every net of a new or moved cell loses its wires and is routed again.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(RESULTS)/5_2_hold_drc.rpt -verbose 1
+
+# ANTENNAS
+# The nets routed again can break the ratio anew (20 nets on the partition).
+for {set round 0} {$round < 3} {incr round} {
+  check_antennas -report_file $::env(RESULTS)/5_2_hold_antenna.rpt
+  if {[ant::antenna_violation_count] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $::env(RESULTS)/5_2_hold_drc.rpt -verbose 1
+}
+
+set channel [open $report a]
+puts $channel "\nAFTER REPAIR, WIRES OF THE REPAIRED NETS ESTIMATED"
+close $channel
+report_corners $report
+
+set channel [open $::env(RESULTS)/5_2_hold.rpt w]
+puts $channel "nets routed again [dict size $changed]"
+puts $channel "router violations [drt::detailed_route_num_drvs]"
+puts $channel "antenna violations [ant::antenna_violation_count]"
+close $channel
+
+save_stage 5_2_hold

@@ -1,0 +1,17 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+port_cts_a,eca_port,4_cts,-0.004,-0.004,0.054,,,435983,"tree under a mid-height root, buffers every 100 um (10 to 11 deep), macro feeds from the nearest leaf; latency 1.58 to 2.26 ns at slow"
+port_cts_b,eca_port,4_cts,0.001,0.000,0.048,,,435519,"buffers every 200 um (6 to 7 deep), macro feeds matched to the mean register arrival; latency 1.30 to 1.91 ns at slow"
+port_grt_a,eca_port,5_1_grt,-2.617,-508.771,-0.013,665,,435519,"first global route: nets across coef1, coef0 and ref1 not detoured; lanes placed on both sides of coef1; stopped in repair"
+port_grt_b,eca_port,5_1_grt,-2.114,-567.784,-0.052,2223,,436804,"lanes and reference registers fenced into their bands during global placement; overflow moves to coef0 and ref1"
+port_grt_c,eca_port,5_1_grt,-1.889,-586.673,-0.129,1691,,436804,"as b with adjustments 0.3 on Metal2 and Metal3 and none on Metal4: overflow stays, so capacity is not the cause"
+port_grt_d,eca_port,5_1_grt,-2.043,-187.607,-0.098,798,,441684,"as b with 301 column repeaters after placement repair; the rest are clock and repair nets added later"
+port_grt_e,eca_port,5_1_grt,-0.582,-23.731,0.000,0,,447512,"as d with 70 more repeaters (clock nets too) before global route, then repair on global routes; 393 hold buffers"
+port_route_a,eca_port,5_route,0.969,0.000,-0.531,0,0,447567,"detailed route 21 min on 4 threads, 1 antenna diode; timing from extraction inside the final session, which later proved unreliable"
+port_route_b,eca_port,5_route,-2.737,-174.788,-0.095,0,0,447567,"same wires, timed from the extracted SPEF read back: long nets between bands up to 2.25 ns on one nand2_1; post-route repair added"
+port_hold_a,eca_port,5_2_hold,-0.886,-3.722,0.051,,0,448000,"post-route repair on the read-back SPEF (15 buffers, 109 resized, 30 hold buffers), 1746 nets routed again to 0 violations; repaired nets estimated; 20 antenna violations left, so antenna rounds added"
+top_cts_a,eca,4_cts,-2.296,-363.928,0.053,,,,"views after the partition's tree; quarter 2 unbalanced; worst paths from rst_n only"
+top_cts_b,eca,4_cts,-1.687,-227.881,0.055,,,,"views from the routed partition (in-session extraction); top registers 2.73 to 3.46 ns; worst paths from rst_n only"
+top_grt_a,eca,5_1_grt,-22.407,-2022.870,-9.673,21,,,"column repeaters set into the channels, which have no rows, were legalized far away (1.4 pF on one buf_4); TopMetal1 had no estimate; stopped"
+port_hold_b,eca_port,5_2_hold,-4.840,-799.440,-0.167,,0,448830,"same repair, timed on its own extraction: the 1746 nets routed again got longer, so the stage is left out of the default chain; its antenna round stopped on DRT-0352 (congested guides)"
+port_final_a,eca_port,6_final,-2.737,-174.788,-0.095,0,0,447567,"final from the detailed route, fill, SPEF read back at both corners; utilization 51.0%; views and GDS written"
+top_grt_b,eca,5_1_grt,-4.659,-52.659,-0.935,25,,332133,"no repeaters at the top, TopMetal1 estimated, coefficient pins held to the strip; 25 overflow cells at the east edge on coef0 nets; stopped after 15 min in antenna repair, before the reports; area is the placed standard cells"
