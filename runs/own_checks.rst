@@ -26,7 +26,7 @@ partition alone (``make -f Makefile -f checks/checks.mk OWN_LEVEL=eca_port
 -j2 -k check-flat-timing check-clock-tree check-area``). Database: the
 partition's final stage written from ``5_route`` (``6_final.odb`` md5
 3755707..., ``6_final.v`` 07a1ebf..., ``6_final.spef`` 23f9e73...), at
-commit 4f8bd18 with the flow changes then uncommitted in the checkout.
+commit 4f8bd18 with the flow scripts that commit ecd2bff holds.
 
 Flat timing, worst slack in ns:
 

@@ -10,8 +10,7 @@ and the targets in ``checks/own2.mk`` (``check-fourstate``,
 ``check-bist-netlist``, ``check-ir``, ``check-own2-bad``).
 
 The runs below were made at commit 4f8bd18 (RTL, ``tb/eca_mem_pkg.sv`` and
-``tb/eca_sram_model.sv`` as committed, flow changes uncommitted in the
-checkout). The partition's final stage was written at 07:53 from
+``tb/eca_sram_model.sv`` as committed, flow scripts as commit ecd2bff holds them). The partition's final stage was written at 07:53 from
 ``5_route.odb`` (sha256 32f6cee...): ``6_final.v`` sha256 9046dc68...,
 ``6_final.odb`` ded15ec9.... An earlier export of the same ``5_route.odb``
 by the sign-off run gave the same results. The top was not routed, so its

@@ -70,7 +70,7 @@ r4'          table read after the index register             -0.41     -2.00
 r5           table written as decoded terms                   0.00      0.00
 ===========  ============================================  ========  =========
 
-Run r5 is the RTL of the commit that follows 95b5d6b; its worst setup slack
+Run r5 is commit 9820133; its worst setup slack
 is +0.49 ns and its worst hold +0.23 ns, before the clock tree.
 
 Not checked here: congestion (no global route in these trials), the clock
