@@ -15,3 +15,4 @@ top_grt_a,eca,5_1_grt,-22.407,-2022.870,-9.673,21,,,"column repeaters set into t
 port_hold_b,eca_port,5_2_hold,-4.840,-799.440,-0.167,,0,448830,"same repair, timed on its own extraction: the 1746 nets routed again got longer, so the stage is left out of the default chain; its antenna round stopped on DRT-0352 (congested guides)"
 port_final_a,eca_port,6_final,-2.737,-174.788,-0.095,0,0,447567,"final from the detailed route, fill, SPEF read back at both corners; utilization 51.0%; views and GDS written"
 top_grt_b,eca,5_1_grt,-4.659,-52.659,-0.935,25,,332133,"no repeaters at the top, TopMetal1 estimated, coefficient pins held to the strip; 25 overflow cells at the east edge on coef0 nets; stopped after 15 min in antenna repair, before the reports; area is the placed standard cells"
+port_final_scan,eca_port,6_final,-2.362,-168.258,-0.425,0,,,"make from commit ecd2bff on a fresh build folder: scan stitched before the tree (3_scan), detailed route and fill; flow-mode report, which times shift paths at speed too"
