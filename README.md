@@ -37,7 +37,7 @@ top's own logic to 13,337 (12,729); the partition outline is
 | placement at both levels within 5% of the period | closed | `runs/placement.rst` (runs r4, r5) |
 | scan chains, partition | stitched, no hop over 150 um, shift simulation passes | `make check-scan` (run at a00e7d3) |
 | scan chains, top | 13 hops over 150 um: the top's flops are not placed below their partitions | same |
-| partition routed to GDS | open: setup, clock skew, DRC, LVS, IR | whole sign-off run at ecd2bff |
+| partition routed to GDS, scan stitched | open: setup, hold on the scan entry, clock-pin slew, electrical, DRC, LVS | whole sign-off run on the partition made from ecd2bff (20 checks pass) |
 | top routed to GDS | open: stopped at global route | `runs/eca_grt.rst` |
 | own flat checks at the top | not run: no routed top | `runs/own_checks.rst` |
 
@@ -53,22 +53,22 @@ figure that rests on estimated power or on the partition's timing view.
 | idle latency (`latency_cycles`) | 20 | 17 | bench test=latency, 41bba16 |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.0% | signoff coverage, 41bba16 |
 | mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 26 / 17 | signoff mutants, 41bba16 |
-| mutants caught, all (partition draw) | 26 of 30 | 21 | partition sign-off run, ecd2bff |
+| mutants caught, all (partition draw) | 26 of 30 | 21 | partition sign-off run, layout made from ecd2bff |
 | placed WNS, func, slow corner (partition / top) | -0.37 ns | -0.17 / 0.00 ns | `runs/placement.rst` r4 at 95b5d6b, r5 at 9820133 |
-| routed setup WNS, slow corner, partition | 0 ns | -3.48 ns (305 endpoints) | partition sign-off run, ecd2bff |
-| routed hold WNS, fast corner, partition | 0 ns | -0.073 ns | same |
+| routed setup WNS, slow corner, func, partition | 0 ns | -3.07 ns (356 endpoints) | partition sign-off run, layout made from ecd2bff |
+| routed hold WNS, func, partition | 0 ns | -0.39 ns (scan_in[0] to its entry latch) | same |
 | clk insertion, partition, flat | 5.1 ns | 2.35 ns | `runs/own_checks.rst`, 4f8bd18 |
 | clk skew, partition | 0.7 ns | 0.95 ns | same |
 | partition utilization | 52% | 50.9% | same |
 | channels between partitions | 30 um | 29.28 um | top floorplan, ecd2bff |
 | hold buffers, partition | 8% of cell area | 0.64% | `runs/own_checks.rst` |
-| IR drop, partition (signoff, 1.0 x workload) | 0.6% | VDD within, VSS 0.613% | partition sign-off run, ecd2bff |
+| IR drop, partition (signoff, 1.0 x workload, 52.0 mW) | 0.6% | both rails within | same |
 | IR drop, flat at 1.25 x the heavier load | 2% per rail | VDD 2.18%, VSS 2.64% (estimate) | `runs/own_checks_2.rst`, 4f8bd18 |
 | scan chains / balance | 16 / longest within 5% of shortest | 16; top chains 667 to 967 cells, because the top's flops are not placed below their partitions | `make check-scan`, a00e7d3 |
 | scan hops | 150 um | partition 128 um, top 3,015 um | same |
 | memory BIST on the final partition netlist | pass on 16 macros | pass, and the stuck macro reported | `runs/own_checks_2.rst` |
 | four-state reset simulation | no unknown control output | pass | same |
-| DRC, partition | clean | 60,524 M1.b and 6,336 M1.e markers at the macros' west edges | partition sign-off run, ecd2bff |
+| DRC, partition | clean | 60,524 M1.b and 6,336 M1.e markers, most on each macro's centre line | partition sign-off run, layout made from ecd2bff |
 | LVS, partition | clean | faults where wires touch the macros' inner Metal1 | same |
 | synthesized cells (partition / top) | 36,000 / 24,000 (size check 1.5 times) | 27,806 / 13,337 | `runs/synthesis.rst` |
 
