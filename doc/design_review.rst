@@ -6,7 +6,7 @@ fault was shown with a concrete case, and the plan was corrected. Rows R1 to
 R12 come from that review and S1 to S6 from a second review of the corrected
 plan. D1 to D5 record changes of architecture and faults found later, in the
 specification, the bench and the runs, each with the case behind it. A check
-marked planned has not been written yet.
+named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ marked planned has not been written yet.
        coefficient clear also collided with write-back on port B.
      - Slots not written since the restart read as zero. The coefficients are
        cleared before ``err<p>_ready`` rises (see S5).
-     - bench runs test=resets, test=reset_min, four-state run (planned)
+     - bench runs test=resets, test=reset_min, ``make check-fourstate``
    * - R4
      - high
      - After traffic, test mode is entered and a capture loads ``A_DOUT`` into
@@ -48,14 +48,14 @@ marked planned has not been written yet.
        patterns read out every coefficient and sample.
      - Each change of test mode zeroes the 16 macros before ``scan_en`` is
        honoured. ``MEN`` and ``BIST_MEN`` are low in test mode (see S2).
-     - bench run test=test_mode, scan shift simulation (planned)
+     - bench run test=test_mode, ``make check-scan-shift``
    * - R5
      - high
      - In shift the second stage of the ``rst_n`` synchronizer is a scan flop.
        The first 0 shifted into it clears the clk domain and all chains. The
        ``hresetn`` synchronizer does the same.
      - In test mode resets come from the pins, muxed after the synchronizers.
-     - scan shift simulation with 0011 on the final netlist (planned)
+     - ``make check-scan-shift`` (0011 through all 16 chains of the stitched netlists)
    * - R6
      - high
      - With the top segment first, a chain ended on the exit lockup latch,
@@ -85,7 +85,7 @@ marked planned has not been written yet.
        by full-length strap pins. A 9 um north bar adds 12 mV.
      - End-stub supply pins, straps of about 70 um per rail, a 60 um north
        margin for the buses, top IR run fed at the six taps.
-     - signoff ir at both levels, own flat IR script (planned)
+     - signoff ir at both levels, ``make check-ir`` (fails: 2.18% and 2.64%, an estimate)
    * - R10
      - medium
      - The clock route to the reference macros of ``u_port3`` is about 6 mm,
@@ -93,7 +93,7 @@ marked planned has not been written yet.
        partition pins' depth would be 1.5 to 2 ns early.
      - Scripted trunk buffered about every 500 um, partition trees rooted at
        mid-height, top leaves delayed by the partition's insertion.
-     - signoff clocks, own insertion and skew script (planned)
+     - signoff clocks, ``make check-clock-tree`` (partition skew 0.95 ns fails)
    * - R11
      - medium
      - TDO launches on the falling edge of ``tck`` and has about 3.5 ns to its
