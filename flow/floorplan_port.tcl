@@ -139,6 +139,11 @@ foreach inst $macros {
     [expr {[$box xMax] + round($side_halo * $dbu)}] [expr {[$box yMax] + round($north * $dbu)}]
 }
 
+# Rows are removed under the macros and their side keep-outs. The grid's
+# Metal1 rails follow the rows, and over a macro they would touch its own
+# Metal1.
+cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
+
 check_macros
 
 save_stage 2_1_floorplan

@@ -89,6 +89,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The SRAM obstructs all of its Metal1, and a rail over it touches its
+# inner wiring, which neither the grid check nor the router sees.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $metal1} {
+          continue
+        }
+        if {[$wire xMin] < [$box xMax] && [$box xMin] < [$wire xMax] && [$wire yMin] < [$box yMax] && [$box yMin] < [$wire yMax]} {
+          error "$name Metal1 wire ([$wire xMin] [$wire yMin]) ([$wire xMax] [$wire yMax]) crosses macro [$inst getName]"
+        }
+      }
+    }
+  }
+}
 # Cells are not placed yet, so the grid is checked alone here and with the
 # cells after detailed placement.
 foreach name {VDD VSS} {
