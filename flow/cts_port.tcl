@@ -5,6 +5,20 @@ set_dont_use $dont_use
 read_constraints $::env(SDC)
 set_parasitics_estimate
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
+
+# EXTRACTED WIRE LOAD
+# The platform's estimates give Metal5 0.086 fF/um, and the extracted
+# partition 0.195, so the nets between bands, which run on Metal4 and Metal5
+# through the east column, read up to 2 ns fast before routing. The layers
+# take the extracted partition's values, with capacitance scaled by 1.12 at
+# the slow corner and 0.88 at the fast one, as sign-off scales it. Signal
+# wires before global routing take the Metal4 and Metal5 mean.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} {Metal2 2.5e-3 1.40e-4 Metal3 1.55e-3 1.63e-4 Metal4 0.77e-3 1.56e-4 Metal5 0.85e-3 1.95e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 0.81e-3 -capacitance [expr {1.75e-4 * $scale}]
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -70,6 +84,22 @@ set_wire_rc -clock -layers {Metal3 Metal4}
 clock_tree_synthesis -clk_nets clk_root -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+# TREE NETS ACROSS MACROS
+# The builder clusters sinks by distance, and some nets of the tree reach
+# across a macro, which the router can pass only through the east column.
+# Each gets its column repeater here, before the macro feeds are chosen and
+# timing is repaired, so that both see its delay. The repeater is a 16x
+# buffer: a 4x one, added at global route, put 0.4 to 0.6 ns on its branch.
+set tree_repeaters [add_column_repeaters CLOCK tree]
+set tree_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [$block getInsts] {
+  if {[string match *tree_repeater_* [$inst getName]]} {
+    $inst swapMaster $tree_master
+    [[$inst findITerm X] getNet] setSigType CLOCK
+  }
+}
+puts "tree repeaters: $tree_repeaters"
 
 # MACRO CLOCK PINS
 # Each macro gets a buffer of its own beside its clock pins. It shares the
@@ -148,6 +178,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 repair_design
+
+# Nets that repair and the tree have left across a macro are estimated
+# straight over it, about 500 um short of their route through the column,
+# so each gets its column repeater before setup repair sees it.
+puts "column repeaters: [add_column_repeaters SIGNAL cts]"
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement

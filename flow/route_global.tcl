@@ -12,6 +12,20 @@ set block [ord::get_db_block]
 # and 5.64e-6 pF per um2 plus 5.08e-5 pF per um of edge.
 set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
 
+# Metal2 to Metal5 take the extracted partition's values, since the
+# platform's Metal5 (0.086 fF/um against 0.195 extracted) made the long nets
+# between bands read up to 2 ns fast. Capacitance is scaled by 1.12 at the
+# slow corner and 0.88 at the fast one, as sign-off scales it, and each cut
+# has the technology's 20 ohm.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} {Metal2 2.5e-3 1.40e-4 Metal3 1.55e-3 1.63e-4 Metal4 0.77e-3 1.56e-4 Metal5 0.85e-3 1.95e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -corner $corner -via $via -resistance 20e-3
+  }
+}
+
 # LAYERS
 # Metal1 carries the cells' pins and rails only. In a partition the
 # adjustments keep Metal2, where every pin is reached, and Metal3 lightly
@@ -81,8 +95,10 @@ report_corners $report
 
 # REPAIR ON GLOBAL ROUTES
 # Slack and slew read on the routed estimates. Cells that move are routed
-# again incrementally.
-repair_design
+# again incrementally. Slew and capacitance keep 20% below their limits,
+# since the SRAM pins' slew limit at the typical corner (0.476 ns), which
+# the flow does not load, is 20% under the slow corner's.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental

@@ -8,6 +8,15 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set block [ord::get_db_block]
 set_parasitics_estimate
 
+# New nets are estimated with the extracted partition's layer values, each
+# corner scaled as sign-off scales extracted capacitance.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} {Metal2 2.5e-3 1.40e-4 Metal3 1.55e-3 1.63e-4 Metal4 0.77e-3 1.56e-4 Metal5 0.85e-3 1.95e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 0.81e-3 -capacitance [expr {1.75e-4 * $scale}]
+}
+
 # EXTRACTED WIRES
 # Routed wires differ from their global routes by up to 2 ns on the long
 # nets between bands, and hold at the SRAM inputs (0.8 ns of hold time at
@@ -15,7 +24,7 @@ set_parasitics_estimate
 # repaired again on the routed database's own parasitics, with new nets
 # estimated.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/5_route.spef
+  read_spef -corner $corner $::env(RESULTS)/5_route_$corner.spef
 }
 read_constraints $::env(SDC)
 set report $::env(RESULTS)/5_2_hold_timing.rpt

@@ -212,6 +212,18 @@ proc stitch {first_net items enable_net} {
   return $net
 }
 
+# A buffer or delay cell at location from net_in to net_out, which is
+# returned
+proc port_buffer {name master net_in location net_out} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm X] connect $net_out
+  lassign $location x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net_out
+}
+
 proc clock_net {inst} {
   return [[$inst findITerm CLK] getNet]
 }
@@ -255,10 +267,20 @@ if {$top eq "eca_port"} {
     set in_net [$in_bterm getNet]
     define chain $segment scan_in\[$segment\] scan_out\[$segment\] enable [$enable_net getName] length [llength $items]
 
+    # The pin gets a buffer of its own, as every other port has. The bit
+    # then passes a delay cell beside the entry cell, because scan_in may
+    # change at the mean clock arrival, and the entry cell is clocked up to
+    # 0.45 ns after it. Hold repair at global route left this path 0.44 ns
+    # short on the latch.
+    set first [lindex $items 0 0]
+    set in_net [port_buffer scan_in_buffer_$segment sg13g2_buf_4 $in_net [pin_location $in_bterm] \
+      [odb::dbNet_create $block scan_in_buffered_$segment]]
+    set in_net [port_buffer scan_in_delay_$segment sg13g2_dlygate4sd3_1 $in_net [center $first] \
+      [odb::dbNet_create $block scan_in_delayed_$segment]]
+
     # The first flop takes the pin straight when it is within a hop of it.
     # Otherwise a lockup latch beside the flop takes the bit at the end of
     # the port wire and holds it while the clock is high.
-    set first [lindex $items 0 0]
     if {[distance [pin_location $in_bterm] [center $first]] > $hop_limit} {
       set latch [lockup scan_lockup_entry_$segment [clock_net $first] $in_net [center $first]]
       set in_net [output_net $latch Q]
@@ -272,13 +294,15 @@ if {$top eq "eca_port"} {
     }
 
     # The exit latch keeps the last bit until the top's flop below has
-    # taken it, whatever the skew between the two trees.
+    # taken it, whatever the skew between the two trees. It opens half a
+    # period after the flops, so an 8x buffer beside it drives the wire to
+    # the south edge, up to 1 mm from segments that end mid-partition.
     set last [lindex $items end 0]
     set latch [lockup scan_lockup_exit_$segment [clock_net $last] $last_net [center $last]]
     set out_net [odb::dbNet_create $block "scan_out\[$segment\]"]
     release_tie_bterm $out_bterm
     $out_bterm connect $out_net
-    [$latch findITerm Q] connect $out_net
+    port_buffer scan_out_buffer_$segment sg13g2_buf_8 [output_net $latch Q] [center $latch] $out_net
     define_cell - lockup $latch clk low
     define end
   }
