@@ -149,8 +149,18 @@ set_input_delay -clock tck -min 0.0 [get_ports trst_n]
 if {$mode in {func mbist}} {
   # Outside test mode rst_n and hresetn only assert the reset synchronizers
   # and the hold that waits for the pin reset, so they are asynchronous and
-  # bounded.
-  set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+  # bounded: one clk period from the pin. Their input delays count from the
+  # mean clock arrival at the registers, which -ignore_clock_latency does not
+  # take off, so the bound adds that arrival and the 2.9 ns budget. With both
+  # corners loaded (the flow) the slow corner's arrival serves.
+  if {[catch {mean_clock_arrival clk} clk_arrival]} {
+    set clk_arrival [mean_clock_arrival clk slow]
+  }
+  if {[catch {mean_clock_arrival hclk} hclk_arrival]} {
+    set hclk_arrival [mean_clock_arrival hclk slow]
+  }
+  set_max_delay [expr {7.3 + 2.9 + $clk_arrival}] -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay [expr {7.3 + 2.9 + $hclk_arrival}] -ignore_clock_latency -from [get_ports hresetn]
   set_false_path -hold -from [get_ports {rst_n hresetn}] ;# asynchronous assert, synchronized release
 }
 # trst_n resets the TAP directly and asserts the control and test-logic reset

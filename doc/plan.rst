@@ -261,10 +261,22 @@ sits at the foot of the east column.
 Top strip and block pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eca_ref_in``, ``eca_power`` and the step units sit at the strip's west end.
-The broadcast runs east along the strip's north side and taps each
-partition's south edge at equal depth. The coefficient pipelines run east in
-the strip to the east edge. ``eca_ahb`` sits in the middle of the strip.
+The data flow runs west to east: ``eca_ref_in`` at the west end, then
+``eca_power``, the step units and the broadcast, which taps each partition's
+south edge at equal depth. The coefficient pipelines run east in the strip to
+the east edge. ``eca_ahb`` sits in the middle of the strip, below its pins.
+
+Left to itself the placer gathers the top's logic at the west end: in the
+first placement about two thirds of the 3,134 scanned top flops stood below
+``u_port0`` and 103 below ``u_port2``. Each chain's top segment must stand
+below its partition, with hops of at most 150 um and equal lengths, so every
+column needs a quarter of those flops. After global placement the strip's
+cells therefore move along x through the distribution of the scan flops
+(``flow/place_columns.tcl``): each column then holds a quarter of them, and
+the west-to-east order of the data flow stays. The power table, the largest
+register group, then stands in the two middle columns. Cells that global
+placement left over a partition or in the north margin, the TAP's aside, are
+lowered into the strip at their x, so the bus slave stands below its pins.
 
 =====  =========================  ====  ======================================
 edge   signals                    pins  placement

@@ -159,7 +159,9 @@ proc quarter_offset {index internal} {
   set sum 0.0
   set count 0
   dict for {pin corners} $latencies {
-    set inst [$block findInst [sta::get_full_name [$pin instance]]]
+    # By object, not by name: findInst wants the escaped names of bus
+    # registers, and by name every register with brackets was missed.
+    set inst [sta::sta_to_db_inst [$pin instance]]
     if {[info exists ::quarter($inst)] && $::quarter($inst) == $index} {
       set sum [expr {$sum + [dict get $corners slow]}]
       incr count

@@ -120,7 +120,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_2_pdn.log $(FLOW_DIR)/$$($(1)_PDN).tcl
 
 $$($(1)_DIR)/3_1_place_gp.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_columns.tcl \
 	  $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
 
 $$($(1)_DIR)/3_1_place_gp.odb: $$($(1)_DIR)/3_1_place_gp.stamp

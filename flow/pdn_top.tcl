@@ -110,6 +110,11 @@ foreach {name type} {VDD POWER VSS GROUND} {
   $bterm setSigType $type
   $bterm setIoType INOUT
   $net setSpecial
+  # pdngen gives every strap that reaches the die edge a pin of its own;
+  # only the six taps stay.
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
   set straps [list]
   foreach wire [[lindex [$net getSWires] 0] getWires] {
     if {![$wire isVia] && [$wire getTechLayer] eq $top_metal && [$wire yMin] == [$die yMin] || \

@@ -52,9 +52,34 @@ for {set port 0} {$port < 4} {incr port} {
   set_io_pin_constraint -pin_names [lmap p [get_ports err${port}_*] {get_full_name $p}] -region bottom:$left-$right
 }
 # The coefficient pins stay on the strip's part of the east edge: beside
-# u_port3 only the 20 um edge margin is left for their nets.
-set_io_pin_constraint -pin_names [lmap p [get_ports coef*] {get_full_name $p}] \
-  -region right:[expr {[$core yMin] / double($dbu)}]-$strip_top
+# u_port3 only the 20 um edge margin is left for their nets. Left to the pin
+# placer, all 332 of them gathered within 70 um below the partitions, where
+# the pipelines' last registers stand, and global routing overflowed there.
+# They are spread evenly over the strip's part of the edge instead, port 0
+# lowest and port 3 highest, alternating between Metal3 and Metal5, each
+# port's valid, address and data in that order.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set coef_pins [list]
+for {set port 0} {$port < 4} {incr port} {
+  foreach pattern [list coef${port}_valid coef${port}_addr* coef${port}_data*] {
+    set names [lmap p [get_ports $pattern] {get_full_name $p}]
+    set names [lsort -command {apply {{a b} {
+      regexp {\[(\d+)\]} $a match index_a
+      regexp {\[(\d+)\]} $b match index_b
+      expr {[info exists index_a] ? $index_a - $index_b : 0}
+    }}} $names]
+    lappend coef_pins {*}$names
+  }
+}
+set coef_bottom [expr {[$core yMin] / double($dbu)}]
+set coef_pitch [expr {($strip_top - $coef_bottom) / [llength $coef_pins]}]
+set index 0
+foreach name $coef_pins {
+  set layer [expr {$index % 2 == 0 ? "Metal3" : "Metal5"}]
+  place_pin -pin_name $name -layer $layer -location [list $die_right [expr {$coef_bottom + ($index + 0.5) * $coef_pitch}]] \
+    -pin_size {0.8 0.2} -force_to_die_boundary
+  incr index
+}
 set ahb [lmap p [get_ports {hclk hresetn ahb_*}] {get_full_name $p}]
 lassign [lindex $channels 1] left right
 set_io_pin_constraint -pin_names $ahb -region top:$left-$right

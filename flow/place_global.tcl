@@ -75,6 +75,12 @@ source $::env(FLOW_DIR)/pins_$::env(TOP).tcl
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
 global_placement -density $density -timing_driven
 
+# At the top the cells are then spread along the strip by partition column
+# (place_columns.tcl), and legalized from there.
+if {$::env(TOP) eq "eca"} {
+  source $::env(FLOW_DIR)/place_columns.tcl
+}
+
 foreach box $keep_outs {
   odb::dbBlockage_create $block {*}$box
 }

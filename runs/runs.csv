@@ -16,3 +16,9 @@ port_hold_b,eca_port,5_2_hold,-4.840,-799.440,-0.167,,0,448830,"same repair, tim
 port_final_a,eca_port,6_final,-2.737,-174.788,-0.095,0,0,447567,"final from the detailed route, fill, SPEF read back at both corners; utilization 51.0%; views and GDS written"
 top_grt_b,eca,5_1_grt,-4.659,-52.659,-0.935,25,,332133,"no repeaters at the top, TopMetal1 estimated, coefficient pins held to the strip; 25 overflow cells at the east edge on coef0 nets; stopped after 15 min in antenna repair, before the reports; area is the placed standard cells"
 port_final_scan,eca_port,6_final,-2.362,-168.258,-0.425,0,,,"make from commit ecd2bff on a fresh build folder: scan stitched before the tree (3_scan), detailed route and fill; flow-mode report, which times shift paths at speed too"
+top_place_c,eca,3_place,-109.610,-65361.450,,,,,"scan flops fenced by partition column and placed again: the placer spread them evenly over each column and packed the rest against the partitions; 28,588 buffers in repair; abandoned"
+top_place_d,eca,3_place,-4.890,-2902.620,,,,338758,"cells moved along x through the scan flops' distribution, 783 to 785 scan flops a column but 770 in the last; 8 flops left over the partitions were legalized into the north margin (hops of 1,548 um)"
+top_grt_c,eca,5_1_grt,-3.718,-5090.705,0.085,0,,,"as d with the tap delays by object (bracketed register names were missed, so quarter 0 had none), coefficient pins spread over the east edge, only six supply taps; AHB slave lowered below its pins; no overflow; flow-mode report"
+top_grt_d,eca,5_1_grt,-3.813,-4819.451,0.071,0,,331366,"as c with the placer's buffers removed after the move and the reset bounds counted from the pin; func alone at global route -2.72 ns (power and step datapaths), hold fast -0.107 ns; chains 6 and 14 each keep one hop over 150 um (383, 182 um); area is the placed standard cells"
+port_timing_a,eca_port,6_final,-0.737,,0.035,0,0,,"make final-eca_port from 7f39d7f with extracted wire values in repair, column repeaters before repair and scan port buffers; sign-off timing (--only timing): 101 endpoints miss, no slew or capacitance miss, one clock pin at 262 ps"
+port_drc_a,eca_port,6_final,,,,0,0,,"make gds-eca_port from 7f39d7f with the rows cut under the macros; sign-off drc and lvs: 0 markers, LVS clean (was 66,860 markers and 125,398 faults)"
