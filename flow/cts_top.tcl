@@ -210,7 +210,7 @@ foreach index {0 1 2 3} {
     while {$offset < 0} {
       set input [$tap findITerm A]
       set feed [$input getNet]
-      set net [clock_net clk_top_delay_${index}_$count]
+      set net [clock_net clk_top_delay_net_${index}_$count]
       lassign [$input getAvgXY] found x y
       set cell [place_buffer clk_top_delay_${index}_$count $master $feed $net [expr {$x - 10 * $dbu}] $y]
       $input disconnect
