@@ -120,14 +120,14 @@ set_output_delay -clock tck -max 20.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # Scan, north edge
-# In shift the scan inputs count from the mean arrival, later than the clk pin
-# that the 16 ns refers to, so their budget is kept with margin. The scan
-# outputs count from the pin.
+# In shift the scan ports count from the mean arrival, as the specification's
+# port budgets do (sign-off read the outputs counted from the pin as a
+# minimum of 3.66 ns against the mean arrival).
 if {$mode eq "scan_shift"} {
   set_input_delay {*}$outside_clk -max 16.0 [get_ports {scan_en scan_in[*]}]
   set_input_delay {*}$outside_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
-  set_output_delay -clock clk -max 16.0 [get_ports {scan_out[*]}]
-  set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside_clk -max 16.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside_clk -min 0.0 [get_ports {scan_out[*]}]
 } else {
   set_input_delay {*}$outside_clk -max 2.9 [get_ports {scan_en scan_in[*]}]
   set_input_delay {*}$outside_clk -min 0.0 [get_ports {scan_en scan_in[*]}]
@@ -149,18 +149,12 @@ set_input_delay -clock tck -min 0.0 [get_ports trst_n]
 if {$mode in {func mbist}} {
   # Outside test mode rst_n and hresetn only assert the reset synchronizers
   # and the hold that waits for the pin reset, so they are asynchronous and
-  # bounded: one clk period from the pin. Their input delays count from the
-  # mean clock arrival at the registers, which -ignore_clock_latency does not
-  # take off, so the bound adds that arrival and the 2.9 ns budget. With both
-  # corners loaded (the flow) the slow corner's arrival serves.
-  if {[catch {mean_clock_arrival clk} clk_arrival]} {
-    set clk_arrival [mean_clock_arrival clk slow]
-  }
-  if {[catch {mean_clock_arrival hclk} hclk_arrival]} {
-    set hclk_arrival [mean_clock_arrival hclk slow]
-  }
-  set_max_delay [expr {7.3 + 2.9 + $clk_arrival}] -ignore_clock_latency -from [get_ports rst_n]
-  set_max_delay [expr {7.3 + 2.9 + $hclk_arrival}] -ignore_clock_latency -from [get_ports hresetn]
+  # bounded. The bound stays within the specification's longest
+  # set_max_delay (7.3 ns). Their input delays count from the mean clock
+  # arrival at the registers, which -ignore_clock_latency does not take off,
+  # so at the top the bound includes that arrival; the miss this gives is
+  # listed as open.
+  set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
   set_false_path -hold -from [get_ports {rst_n hresetn}] ;# asynchronous assert, synchronized release
 }
 # trst_n resets the TAP directly and asserts the control and test-logic reset

@@ -40,10 +40,13 @@ and reset bypass paths at speed as well:
 - **grt d.** The timing-driven global placement keeps the buffers of its
   repair; moved with their cells they became chains of 1x buffers across
   the columns (-3.2 ns in func at global route), so they are removed after
-  the move (2,036) and placement repair buffers the spread nets afresh. The
-  reset pins' bound of one period now counts from the pin (their input
-  delay counts from the mean clock arrival, which ``-ignore_clock_latency``
-  does not remove).
+  the move (2,036) and placement repair buffers the spread nets afresh. This
+  run also bounded the reset pins from the pin (7.3 ns plus the mean clock
+  arrival and the input budget, since their input delay counts from the mean
+  arrival and ``-ignore_clock_latency`` does not remove it); sign-off then
+  failed that bound against the specification's longest ``set_max_delay``
+  of 7.3 ns, so the SDC went back to 7.3 ns and the miss is open
+  (``runs/eca_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -22,3 +22,5 @@ top_grt_c,eca,5_1_grt,-3.718,-5090.705,0.085,0,,,"as d with the tap delays by ob
 top_grt_d,eca,5_1_grt,-3.813,-4819.451,0.071,0,,331366,"as c with the placer's buffers removed after the move and the reset bounds counted from the pin; func alone at global route -2.72 ns (power and step datapaths), hold fast -0.107 ns; chains 6 and 14 each keep one hop over 150 um (383, 182 um); area is the placed standard cells"
 port_timing_a,eca_port,6_final,-0.737,,0.035,0,0,,"make final-eca_port from 7f39d7f with extracted wire values in repair, column repeaters before repair and scan port buffers; sign-off timing (--only timing): 101 endpoints miss, no slew or capacitance miss, one clock pin at 262 ps"
 port_drc_a,eca_port,6_final,,,,0,0,,"make gds-eca_port from 7f39d7f with the rows cut under the macros; sign-off drc and lvs: 0 markers, LVS clean (was 66,860 markers and 125,398 faults)"
+port_final_b,eca_port,6_final,-0.528,-1.376,0.047,0,0,452670,"make from 08a7488 (rows cut under the macros, extracted wire values, scan port buffers); whole sign-off run: 22 checks pass, DRC and LVS clean; 7 setup endpoints miss; area is sign-off's cell area"
+top_final_a,eca,6_final,-1.826,-129.3,-0.154,0,,372701,"make from 615e45f on the ecd2bff partition views; whole sign-off run (DRC apart); figures are sign-off's func slow; scan shift hold -1.89 ns between clk and hclk; area is the standard cells"

@@ -115,6 +115,16 @@ from = ["rst_n"]
 to = ["u_ahb.u_clk_ready_sync.*"]
 reason = "in test mode the clk-domain reset is the rst_n pin itself, which the bus still sees through its two-flop CLK_READY synchronizer"
 
+# The chain that ends on bus-interface flops (hclk) drives its scan_out from
+# one of them. scan_out is read only in shift, where clk and hclk are one
+# tester clock; in capture the tester does not compare it.
+[[crossing]]
+scheme = "other"
+modes = ["scan_capture"]
+from = ["u_ahb.*"]
+to = ["scan_out"]
+reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock; in capture it is not read"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
