@@ -22,7 +22,9 @@ all checks and modes). Flow's own final report: setup -0.432 ns slow, hold
    figures: synth_cells=27823 power_mw=51.884 setup_slack_ns=-0.52815 hold_slack_ns=0.046527
 
 The pending rows for DRC and LVS were then removed and the others rewritten
-with these figures.
+with these figures. A second whole run with ``--record`` wrote the figures
+to ``runs/signoff.csv``: 24 checks pass, open are mutants, slack, clocks and
+electrical, and the record row was removed from the open items.
 
 Top
 ---

@@ -24,10 +24,12 @@ on the views of the partition made from ecd2bff. Each level has been through
 a whole `signoff run` (every mode and check). Every open item stands in
 `signoff/pending` with its figure.
 
-- Partition (run of 08a7488): 22 checks pass, among them DRC, LVS, equiv,
-  gatesim, crossings, antenna, grid, IR and power. Open: setup -0.53 ns on 7
-  endpoints, one clock pin at 258 ps slew (typical corner), slew on two SRAM
-  BIST address pins, the partition draw of mutants (21 of 30) and the record.
+- Partition (run of 08a7488): 24 checks pass, among them DRC, LVS, equiv,
+  gatesim, crossings, antenna, grid, IR, power and the record of its figures
+  in `runs/signoff.csv` (written by `signoff run --record`). Open: setup
+  -0.53 ns on 7 endpoints, one clock pin at 258 ps slew (typical corner),
+  slew on two SRAM BIST address pins and the partition draw of mutants (21
+  of 30).
 - Top (first run): open: setup -1.83 ns in func, hold in scan shift between
   clk and hclk, the final netlist's gate simulation (test=resets and
   test=test_mode), a reset-synchronizer crossing in the bus interface, one
@@ -48,7 +50,7 @@ top's own logic to 13,337 (12,729); the partition outline is
 | placement at both levels | the top's cells spread by partition column | `runs/placement.rst`, `runs/eca_columns.rst` |
 | scan chains, partition | stitched, no hop over 150 um | `make check-scan` (run at a00e7d3) |
 | scan chains, top | 16 chains equal within 1%; 2 hops over 150 um (383 and 182 um) | stitch report of the run in `runs/eca_columns.rst` (grt d) |
-| partition routed to GDS | 22 checks pass; open: setup, one clock-pin slew, two SRAM pin slews, mutants | whole sign-off run, make from 08a7488 |
+| partition routed to GDS | 24 checks pass; open: setup, one clock-pin slew, two SRAM pin slews, mutants | whole sign-off run, make from 08a7488 |
 | top routed to GDS | first whole sign-off run; open items in `signoff/pending` | `runs/eca_signoff.rst` |
 | own flat checks at the top | not run on the routed top | `runs/own_checks.rst` (partition and earlier top databases) |
 
