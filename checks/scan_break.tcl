@@ -59,3 +59,31 @@ if {$latch ne "NULL"} {
 }
 
 write_db $::env(BAD_ODB)
+
+# HCLK TO CLK
+# In the top, the first flop of the chain after the one that ends on hclk
+# flops takes its scan input from that chain's last flop.
+if {[$block findInst scan_lockup_exit_1] eq "NULL"} {
+  set channel [open $::env(CHECK_CHAINS)]
+  set chain ""
+  set last_hclk ""
+  set follower ""
+  foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "chain"} {
+      set chain [lindex $words 1]
+    } elseif {[lindex $words 1] eq "flop"} {
+      if {[lindex $words 3] eq "hclk"} {
+        set last_hclk [lindex $words 2]
+        set hclk_chain $chain
+      } elseif {$last_hclk ne "" && $chain ne $hclk_chain && $follower eq ""} {
+        set follower [lindex $words 2]
+      }
+    }
+  }
+  close $channel
+  set follower [$block findInst $follower]
+  [$follower findITerm SCD] disconnect
+  [$follower findITerm SCD] connect [[[$block findInst $last_hclk] findITerm Q] getNet]
+  puts "[$follower getName] follows $last_hclk"
+}

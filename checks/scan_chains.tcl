@@ -204,6 +204,7 @@ proc check_elements {label elements start} {
   set flops 0
   set previous $start
   set previous_clock ""
+  set after_hclk 0
   foreach element $elements {
     lassign $element kind name clock inversions x y
     if {$kind eq "error"} {
@@ -233,6 +234,13 @@ proc check_elements {label elements start} {
         fail "$label: $name on $clock follows $previous_clock without a lockup latch"
       }
       set previous_clock $clock
+      # Scan shift timing takes no hclk to clk path for a chain (the
+      # constraints' shift mode): hclk flops only end a chain.
+      if {$clock eq "hclk"} {
+        set after_hclk 1
+      } elseif {$after_hclk} {
+        fail "$label: $name on $clock follows an hclk flop"
+      }
     } else {
       incr ::lockups
       if {$inversions % 2 != 0} {

@@ -82,6 +82,15 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# FLOW SLEW TARGET
+# The kit's own transition limits let a small gate drive a long strip wire
+# (an xor2_1 gave 1.9 ns on 146 fF in the power datapath), so the flow's
+# repair buffers every net whose slew passes 0.75 ns. Sign-off keeps the
+# kit's limits.
+if {$mode eq "flow"} {
+  set_max_transition 0.75 [current_design]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside_clk [at_mean_arrival clk]
@@ -147,15 +156,18 @@ set_input_delay -clock tck -max 2.9 [get_ports trst_n]
 set_input_delay -clock tck -min 0.0 [get_ports trst_n]
 
 if {$mode in {func mbist}} {
-  # Outside test mode rst_n and hresetn only assert the reset synchronizers
-  # and the hold that waits for the pin reset, so they are asynchronous and
-  # bounded. The bound stays within the specification's longest
+  # Outside test mode rst_n only asserts the reset synchronizer and the hold
+  # that waits for the pin reset, so it is asynchronous and bounded. hresetn
+  # is released synchronously to hclk by the system, as AHB-Lite defines
+  # it, and reaches the bus interface directly: it is timed as a synchronous
+  # input of hclk, recovery and removal alike. The bound stays within the specification's longest
   # set_max_delay (7.3 ns). Their input delays count from the mean clock
-  # arrival at the registers, which -ignore_clock_latency does not take off,
-  # so at the top the bound includes that arrival; the miss this gives is
-  # listed as open.
-  set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-  set_false_path -hold -from [get_ports {rst_n hresetn}] ;# asynchronous assert, synchronized release
+  # arrival at the registers, so the launch already carries the clock's
+  # latency; the capture keeps its own latency too (no
+  # -ignore_clock_latency, which would take it off the capture alone), and
+  # the bound is one period of 7.3 ns between the two arrivals.
+  set_max_delay 7.3 -from [get_ports rst_n] ;# asynchronous assert, release through two flops
+  set_false_path -hold -from [get_ports rst_n] ;# asynchronous assert, synchronized release
 }
 # trst_n resets the TAP directly and asserts the control and test-logic reset
 # synchronizers in clk, in every mode. TMS is held at 1 around its release.
@@ -175,6 +187,14 @@ if {$mode ne "scan_shift"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# asynchronous clocks, no common edge
   set_max_delay 7.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] ;# request and held write from the bus
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# asynchronous clocks, no common edge
+}
+if {$mode eq "scan_shift"} {
+  # No chain runs from an hclk flop to a clk flop: the hclk flops end their
+  # chain at its scan output. Every hclk to clk path in shift is thus a
+  # functional crossing, into a synchronizer's first stage (not scanned) or
+  # into the D pin of a scan flop that takes its scan input in shift, so no
+  # shift data rides on it.
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# functional crossings only, no shift data
 }
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# BIST status and test-mode done to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks, no common edge

@@ -65,6 +65,15 @@ if {$mode ne "abstract"} {
 }
 set_load 0.020 [all_outputs]
 
+# FLOW SLEW TARGET
+# The kit's own transition limits let a small gate drive a long wire (an
+# xor2_1 in the scheduler gave 1.74 ns on 135 fF across the east column), so
+# the flow's repair buffers every net whose slew passes 0.75 ns. Sign-off
+# keeps the kit's limits.
+if {$mode eq "flow"} {
+  set_max_transition 0.75 [current_design]
+}
+
 # PORT BUDGETS
 # Every port is reached through the top, so its budget is the top's budget
 # carried through the top's wiring, against the partition's mean clock

@@ -118,6 +118,27 @@ foreach leaf_net $leaf_nets index {0 1 2 3} {
 }
 detailed_placement
 
+# HCLK AND TCK ROOTS
+# hclk and tck enter through a 16x buffer beside their pins, so the port's
+# driver sees one short wire (hclk's pin drove 510 fF of wire without it).
+# hclk's buffer is later delayed to the engine clock's mean arrival.
+foreach port {hclk tck} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set root_net [clock_net ${port}_root]
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  place_buffer ${port}_root_buffer sg13g2_buf_16 $port_net $root_net $x $y
+}
+detailed_placement
+
 # CLOCK TREES
 # The trees are built below the taps, behind the clock gates, and on hclk
 # and tck. The fanout limit of 8 binds the leaves, and non-default rules
@@ -128,11 +149,65 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set other_nets [list [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
+set other_nets [list hclk_root tck_root]
 set_wire_rc -clock -layers {Metal3 Metal4}
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets $other_nets]] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 200 -apply_ndr none -repair_clock_nets
+
+# CLOCK FANOUT
+# The kit's fanout limit of 8 binds clock nets too, and the tree builder
+# left the tck root with 16 loads. A clock net with more loads than that
+# has them split in x into equal groups, each behind a buffer of its own,
+# so every load of the net gains the same buffer.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set driver ""
+    set loads [list]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    if {$groups > $limit} {
+      error "clock net [$net getName] has [llength $loads] loads, more than one level of buffers can split"
+    }
+    set placed [list]
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set name [$net getName]_split_$group
+      set group_net [clock_net $name]
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      place_buffer ${name}_buffer sg13g2_buf_8 $net $group_net \
+        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    }
+    puts "split_clock_fanout: [$net getName] had [llength $loads] loads, now $groups buffers"
+  }
+}
+split_clock_fanout 8
 detailed_placement
 
 # TAP DELAY
@@ -234,12 +309,63 @@ foreach index {0 1 2 3} {
   }
   puts $channel [format "quarter %d after %d cells %7.3f ns" $index $count [expr {$offset * 1e9}]]
 }
+
+# HCLK DELAY
+# In scan shift the tester drives clk and hclk from one shift clock. The
+# chain that passes from clk to hclk flops, the scan output that an hclk flop
+# drives, and every clk and hclk crossing then see the two trees' difference,
+# about 2 ns before this delay. Delay cells ahead of hclk's root buffer bring
+# hclk's mean register arrival to clk's at the slow corner; a cell stays only
+# if it brings the two closer.
+proc hclk_offset {} {
+  estimate_parasitics -placement
+  return [expr {[mean_clock_arrival hclk slow] - [mean_clock_arrival clk slow]}]
+}
+set offset [hclk_offset]
+puts $channel [format "hclk before delay %7.3f ns" $offset]
+set root_input [[$block findInst hclk_root_buffer] findITerm A]
+set count 0
+foreach master $delay_cells {
+  while {$offset < 0} {
+    set feed [$root_input getNet]
+    set net [clock_net hclk_delay_net_$count]
+    lassign [$root_input getAvgXY] found x y
+    set cell [place_buffer hclk_delay_$count $master $feed $net [expr {$x - 10 * $dbu}] $y]
+    $root_input disconnect
+    $root_input connect $net
+    set trial [hclk_offset]
+    if {abs($trial) < abs($offset)} {
+      set offset $trial
+      set root_input [$cell findITerm A]
+      incr count
+    } else {
+      [$cell findITerm A] disconnect
+      [$cell findITerm X] disconnect
+      $root_input disconnect
+      $root_input connect $feed
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+puts $channel [format "hclk after %d cells %7.3f ns" $count [hclk_offset]]
 close $channel
 detailed_placement
 
 # TIMING REPAIR
+# The trees' own cells and nets stay as built and balanced: repair once
+# cloned hclk's root buffer and hung three registers on the clone, ahead
+# of the delay cells.
 read_constraints $::env(SDC)
 estimate_parasitics -placement
+set tree_cells [list]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_|hclk_|tck_|clkbuf_|clknet_)} [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $tree_cells]
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

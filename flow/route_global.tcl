@@ -110,6 +110,16 @@ global_route -end_incremental -allow_congestion \
 # Diodes go where the ratio is within 30% of its limit, so that detailed
 # routing, which moves wires, does not cross it.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# The diodes load their nets (four on one SRAM address net took its slew
+# from within the limit to 0.69 ns against 0.595), so slew and capacitance
+# are repaired once more on the routes with the diodes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(RESULTS)/5_1_grt_congestion_antenna.rpt
 check_placement -verbose
 
 # REPORTS

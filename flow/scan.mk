@@ -78,5 +78,6 @@ check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB)
 	! $(call scan_chain_check,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_bad_top)
 	grep -q "chain 5: the definition gives length" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "without a lockup latch" $(SCAN_CHECK_DIR)/chains_bad_top.log
+	grep -q "follows an hclk flop" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
 	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_top/shift.log

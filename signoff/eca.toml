@@ -106,8 +106,8 @@ reason = "the hold that keeps scanned state out of functional operation is clear
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
-from = ["rst_n", "hresetn", "u_test_ctrl.u_clk_reset.second_stage_reg"]
-reason = "domain resets, and the clk-domain reset seen by the bus, asserted at once and released through two flops in the receiving clock"
+from = ["rst_n", "u_test_ctrl.u_clk_reset.second_stage_reg"]
+reason = "the engine reset, and the clk-domain reset seen by the bus, asserted at once and released through two flops in the receiving clock; hresetn is released synchronously to hclk by the system, as AHB-Lite defines it, and is timed against hclk as a synchronous input"
 [[crossing]]
 scheme = "reset"
 modes = ["scan_shift", "scan_capture"]
