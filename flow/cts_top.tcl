@@ -24,6 +24,31 @@ proc clock_net {name} {
   return $net
 }
 
+# PORT NET BUFFERS
+# Repair before the tree may have buffered a clock port's net as a long
+# wire; those buffers would stand above the trees' roots and delays, so they
+# go, found from each clock port through buffers alone.
+set port_buffers [list]
+foreach port {clk hclk tck} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && \
+          ![regexp {^clk_} [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  puts "clock port net buffers removed: $port_buffers"
+  remove_buffers {*}$port_buffers
+}
+
 # PARTITION CLOCK PINS
 # Each partition's clock pin sits at the foot of its east column, on the
 # partition's south edge.
@@ -273,6 +298,117 @@ foreach index {0 1 2 3} {
   }
 }
 
+# GATED BRANCHES
+# Each clock gate starts a tree of its own below a leaf of its quarter's
+# tree, so its registers arrived up to 1.25 ns after the quarter's other
+# registers. Each gate's clock pin moves up its quarter's tree, to the net
+# whose arrival best takes that difference off at the slow corner; nets
+# that then drive more than eight loads are split as above.
+proc register_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_inst [$pin instance]] [dict get $corners slow]
+  }
+  return $arrivals
+}
+proc registers_below {net arrivals} {
+  set found [list]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[dict exists $arrivals $inst]} {
+        lappend found [dict get $arrivals $inst]
+      }
+    }
+  }
+  return $found
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    }
+  }
+  error "no driver on [$net getName]"
+}
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set gate_moves 0
+foreach index {0 1 2 3} {
+  set ungated [mean [registers_below [$block findNet clk_top_$index] $arrivals]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![info exists ::quarter($inst)] || $::quarter($inst) != $index} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    if {$gated_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set gated [registers_below $gated_net $arrivals]
+    if {[llength $gated] == 0} {
+      continue
+    }
+    set excess [expr {[mean $gated] - $ungated}]
+    set net [$clock_pin getNet]
+    set here [driver_arrival $net]
+    set best $net
+    set best_error [expr {abs($excess)}]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set upper [$net getITerms]
+      set net_driver [lindex [lmap iterm $upper {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$net_driver eq "" || ![string match clkbuf_* [$net_driver getName]]} {
+        break
+      }
+      set error [expr {abs($excess - ($here - [driver_arrival $net]))}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne [$clock_pin getNet]} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr gate_moves
+    }
+  }
+}
+puts "gated branches: $gate_moves clock gates moved up their trees"
+split_clock_fanout 8
+detailed_placement
+estimate_parasitics -placement
+
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set channel [open $::env(RESULTS)/4_cts_taps.rpt w]
 puts $channel [format "partition internal latency %.3f ns" [expr {$internal * 1e9}]]
@@ -323,27 +459,33 @@ proc hclk_offset {} {
 }
 set offset [hclk_offset]
 puts $channel [format "hclk before delay %7.3f ns" $offset]
-set root_input [[$block findInst hclk_root_buffer] findITerm A]
+# The cells go between the port and all its loads, so that every branch of
+# hclk's tree, wire repeaters and clones included, is delayed alike.
+set port_net [[$block findBTerm hclk] getNet]
+set root_box [[$block findInst hclk_root_buffer] getBBox]
 set count 0
 foreach master $delay_cells {
   while {$offset < 0} {
-    set feed [$root_input getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set net [clock_net hclk_delay_net_$count]
-    lassign [$root_input getAvgXY] found x y
-    set cell [place_buffer hclk_delay_$count $master $feed $net [expr {$x - 10 * $dbu}] $y]
-    $root_input disconnect
-    $root_input connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set cell [place_buffer hclk_delay_$count $master $port_net $net \
+      [expr {[$root_box xMin] - (10 + 10 * $count) * $dbu}] [$root_box yMin]]
     set trial [hclk_offset]
     if {abs($trial) < abs($offset)} {
       set offset $trial
-      set root_input [$cell findITerm A]
       incr count
     } else {
       [$cell findITerm A] disconnect
       [$cell findITerm X] disconnect
-      $root_input disconnect
-      $root_input connect $feed
       odb::dbInst_destroy $cell
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
       odb::dbNet_destroy $net
       break
     }
@@ -354,20 +496,42 @@ close $channel
 detailed_placement
 
 # TIMING REPAIR
-# The trees' own cells and nets stay as built and balanced: repair once
-# cloned hclk's root buffer and hung three registers on the clone, ahead
-# of the delay cells.
+# The trees' own cells, from each clock port through buffers, delay cells,
+# inverters and clock gates, stay as built and balanced: repair neither
+# sizes nor clones them. The clock gates themselves stay free, since repair
+# buffers their enable pins.
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 set tree_cells [list]
-foreach inst [$block getInsts] {
-  if {[regexp {^(clk_|hclk_|tck_|clkbuf_|clknet_)} [$inst getName]]} {
-    lappend tree_cells [$inst getName]
+set pending [lmap port {clk hclk tck} {[$block findBTerm $port] getNet}]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate|inv|slgcp)} $master]} {
+      # Clock gates stay free: repair buffers their enables.
+      if {![string match sg13g2_slgcp* $master]} {
+        lappend tree_cells $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
   }
 }
-set_dont_touch [get_cells $tree_cells]
+puts "clock tree cells kept from repair: [llength $tree_cells]"
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Setup repair rebuffers recovery paths with small cells (a reset net of
+# 188 fF on an sg13g2_buf_1 gave 2.5 ns of slew), so slew is repaired again.
+repair_design
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

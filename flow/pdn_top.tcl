@@ -1,5 +1,64 @@
 source $::env(FLOW_DIR)/common.tcl
 
+# Every shape of a net's special wiring as {layer x1 y1 x2 y2 wire}, a via
+# once for each of its layers
+proc supply_shapes {net} {
+  set shapes [list]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend shapes [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire]
+        continue
+      }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      lassign [$wire getViaXY] x y
+      foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $wire]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Pairs of a VDD and a VSS shape that overlap or touch on one layer, found
+# through 50 um bins
+proc supply_overlaps {block} {
+  set bin [expr {50 * [$block getDefUnits]}]
+  set bins [dict create]
+  foreach shape [supply_shapes [$block findNet VSS]] {
+    lassign $shape layer x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend bins $layer,$i,$j $shape
+      }
+    }
+  }
+  set pairs [list]
+  foreach shape [supply_shapes [$block findNet VDD]] {
+    lassign $shape layer x1 y1 x2 y2
+    set found [dict create]
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        if {![dict exists $bins $layer,$i,$j]} {
+          continue
+        }
+        foreach other [dict get $bins $layer,$i,$j] {
+          lassign $other - a1 b1 a2 b2
+          if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2 && ![dict exists $found $other]} {
+            dict set found $other 1
+            lappend pairs [list $shape $other]
+          }
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
 read_db $::env(RESULTS)/2_1_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -62,16 +121,89 @@ set strap_offset [expr {round(fmod($first_center, $strap_pitch) / 0.005) * 0.005
 # south edges, and the strip's cells hang on Metal1 rails under them. Metal5
 # stripes across the strip and the north margin tie the straps together.
 # They form a grid of their own, because pdngen takes the bands between
-# Metal5 stripes of the cell grid for rails without supply.
+# Metal5 stripes of the cell grid for rails without supply. The stripes are
+# 10 um wide and cover half of Metal5, because the partition without a tap
+# of its own on a rail is fed sideways through them.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -starts_with GROUND \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 define_pdn_grid -name bus -voltage_domains CORE
-add_pdn_stripe -grid bus -layer Metal5 -width 5.0 -pitch 40.0 -offset 5.0 -spacing 15.0
+add_pdn_stripe -grid bus -layer Metal5 -width 10.0 -pitch 40.0 -offset 7.5 -spacing 10.0
 add_pdn_connect -grid bus -layers {Metal5 TopMetal1}
 pdngen
+
+# STACKS
+# The core grid stacks vias from a rail to its strap without seeing the bus
+# stripes, so a stack on a rail under another net's stripe would short its
+# Metal5 pad to that stripe. Such a stripe is rebuilt with a hole around
+# each of these pads, 0.6 um clear (the spacing of wide Metal5), and keeps
+# its full width elsewhere.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set space [expr {round(0.6 * $dbu)}]
+set holes [dict create]
+foreach pair [supply_overlaps $block] {
+  foreach {pad stripe} [concat $pair [lreverse $pair]] {
+    set wire [lindex $stripe 5]
+    if {[lindex $stripe 0] eq "Metal5" && ![$wire isVia] && [$wire getWireShapeType] eq "STRIPE"} {
+      lassign $pad - x1 y1 x2 y2
+      dict lappend holes $wire [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+    }
+  }
+}
+set owners [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      dict set owners $wire $swire
+    }
+  }
+}
+dict for {wire boxes} $holes {
+  set swire [dict get $owners $wire]
+  set stripe_x1 [$wire xMin]
+  set stripe_y1 [$wire yMin]
+  set stripe_x2 [$wire xMax]
+  set stripe_y2 [$wire yMax]
+  odb::dbSBox_destroy $wire
+
+  # Holes that share columns are merged, then the stripe is laid column by
+  # column: whole between holes, in bands around them.
+  set columns [list]
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x1 y1 x2 y2
+    lassign [lindex $columns end] column_x1 column_x2 spans
+    if {[llength $columns] > 0 && $x1 <= $column_x2} {
+      lset columns end [list $column_x1 [expr {max($x2, $column_x2)}] [concat $spans [list [list $y1 $y2]]]]
+    } else {
+      lappend columns [list $x1 $x2 [list [list $y1 $y2]]]
+    }
+  }
+  set x $stripe_x1
+  foreach column $columns {
+    lassign $column x1 x2 spans
+    if {$x1 > $x} {
+      odb::dbSBox_create $swire $metal5 $x $stripe_y1 $x1 $stripe_y2 STRIPE
+    }
+    set y $stripe_y1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$y1 - $y >= $dbu} {
+        odb::dbSBox_create $swire $metal5 $x1 $y $x2 $y1 STRIPE
+      }
+      set y [expr {max($y, $y2)}]
+    }
+    if {$stripe_y2 - $y >= $dbu} {
+      odb::dbSBox_create $swire $metal5 $x1 $y $x2 $stripe_y2 STRIPE
+    }
+    set x $x2
+  }
+  if {$stripe_x2 > $x} {
+    odb::dbSBox_create $swire $metal5 $x $stripe_y1 $stripe_x2 $stripe_y2 STRIPE
+  }
+}
+puts "pdn: [dict size $holes] bus stripes cut around the via stacks of the other net"
 
 # JOINS
 # At each end of a partition strap, a TopMetal1 jog outside the partition
@@ -82,43 +214,33 @@ set shift [expr {round($strap_shift * $dbu)}]
 set width [expr {round($strap_width * $dbu)}]
 set gap [expr {round(1.64 * $dbu)}]
 set jog [expr {round(10.0 * $dbu)}]
+set strip_top [$core yMax]
+set margin_bottom [$core yMin]
 foreach {name x1 y1 x2 y2} $stubs {
   set swire [lindex [[$block findNet $name] getSWires] 0]
   if {$y1 > ([$core yMin] + [$core yMax]) / 2} {
     set edge $y2
     odb::dbSBox_create $swire $top_metal [expr {$x1 + $shift}] [expr {$edge + $gap}] $x2 [expr {$edge + $gap + $jog}] STRIPE
     odb::dbSBox_create $swire $top_metal $x1 $y1 $x2 [expr {$edge + $gap + $jog}] STRIPE
+    set margin_bottom [expr {max($margin_bottom, $edge + $gap + $jog)}]
   } else {
     set edge $y1
     odb::dbSBox_create $swire $top_metal [expr {$x1 + $shift}] [expr {$edge - $gap - $jog}] $x2 [expr {$edge - $gap}] STRIPE
     odb::dbSBox_create $swire $top_metal $x1 [expr {$edge - $gap - $jog}] $x2 $y2 STRIPE
+    set strip_top [expr {min($strip_top, $edge - $gap - $jog)}]
   }
 }
 
-# SUPPLY PINS
+# TAPS
 # Supply enters through three taps per rail on the north edge and three on
 # the south edge, from the chip's TopMetal2 straps above. Each tap is the end
-# of the strap nearest to a sixth, a half and five sixths of the width, from
-# the block edge to the core.
-set width [expr {[$die xMax] - [$die xMin]}]
-foreach {name type} {VDD POWER VSS GROUND} {
-  set net [$block findNet $name]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $name]
-  }
-  $bterm setSigType $type
-  $bterm setIoType INOUT
-  $net setSpecial
-  # pdngen gives every strap that reaches the die edge a pin of its own;
-  # only the six taps stay.
-  foreach pin [$bterm getBPins] {
-    odb::dbBPin_destroy $pin
-  }
+# of the strap nearest to a sixth, a half and five sixths of the width.
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set taps [list]
+foreach name {VDD VSS} {
   set straps [list]
-  foreach wire [[lindex [$net getSWires] 0] getWires] {
-    if {![$wire isVia] && [$wire getTechLayer] eq $top_metal && [$wire yMin] == [$die yMin] || \
-        ![$wire isVia] && [$wire getTechLayer] eq $top_metal && [$wire yMax] == [$die yMax]} {
+  foreach wire [[lindex [[$block findNet $name] getSWires] 0] getWires] {
+    if {![$wire isVia] && [$wire getTechLayer] eq $top_metal && ([$wire yMin] == [$die yMin] || [$wire yMax] == [$die yMax])} {
       lappend straps $wire
     }
   }
@@ -128,20 +250,97 @@ foreach {name type} {VDD POWER VSS GROUND} {
       set best_distance 1e12
       foreach wire $straps {
         set at_edge [expr {$edge eq "south" ? [$wire yMin] == [$die yMin] : [$wire yMax] == [$die yMax]}]
-        set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2.0 - $fraction * $width)}]
+        set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2.0 - $fraction * $die_width)}]
         if {$at_edge && $distance < $best_distance} {
           set best $wire
           set best_distance $distance
         }
       }
-      set pin [odb::dbBPin_create $bterm]
-      if {$edge eq "south"} {
-        odb::dbBox_create $pin $top_metal [$best xMin] [$die yMin] [$best xMax] [$core yMin]
-      } else {
-        odb::dbBox_create $pin $top_metal [$best xMin] [$core yMax] [$best xMax] [$die yMax]
-      }
-      $pin setPlacementStatus FIRM
+      lappend taps $name $edge [$best xMin] [$best xMax]
     }
+  }
+}
+
+# TAP SLABS
+# Each tap strap widens to a TopMetal1 slab across the strip or the north
+# margin, 5 um clear of the neighbouring straps and short of the jogs. A tap
+# then feeds the strap of its partition and the bus stripes of its rail
+# along the whole slab, rather than through one 8 um strap, 650 um long in
+# the strip. Where the other rail's tap is the next strap, the two slabs
+# share the gap between them. Copies of the bus via at the strap tie the
+# slab to every stripe of its net that it covers.
+set reach [expr {round(($strap_pitch / 2 - $strap_width / 2 - 5.0) * $dbu)}]
+set clearance [expr {round(5.0 * $dbu)}]
+foreach {name edge x1 x2} $taps {
+  set swire [lindex [[$block findNet $name] getSWires] 0]
+  set center [expr {($x1 + $x2) / 2}]
+  set west [expr {$center - $reach}]
+  set east [expr {$center + $reach}]
+  foreach {other other_edge other_x1 other_x2} $taps {
+    set other_center [expr {($other_x1 + $other_x2) / 2}]
+    if {$other eq $name || $other_edge ne $edge || abs($other_center - $center) > $strap_pitch * $dbu} {
+      continue
+    }
+    if {$other_center > $center} {
+      set east [expr {($center + $other_center - $clearance) / 2}]
+    } else {
+      set west [expr {($center + $other_center + $clearance) / 2}]
+    }
+  }
+  if {$edge eq "south"} {
+    set y1 [$core yMin]
+    set y2 [expr {$strip_top - $clearance}]
+  } else {
+    set y1 [expr {$margin_bottom + $clearance}]
+    set y2 [$core yMax]
+  }
+  odb::dbSBox_create $swire $top_metal $west $y1 $east $y2 STRIPE
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} {
+      continue
+    }
+    set via [$wire getBlockVia]
+    lassign [$wire getViaXY] x y
+    set box [$via getBBox]
+    if {$x != $center || $y < $y1 || $y > $y2 || [$via getTopLayer] ne $top_metal || [$box getDY] < 4 * $dbu} {
+      continue
+    }
+    set step [expr {[$box getDX] + $dbu}]
+    for {set copy [expr {$x - $step}]} {$copy - [$box getDX] / 2 >= $west} {incr copy -$step} {
+      odb::dbSBox_create $swire $via $copy $y STRIPE
+    }
+    for {set copy [expr {$x + $step}]} {$copy + [$box getDX] / 2 <= $east} {incr copy $step} {
+      odb::dbSBox_create $swire $via $copy $y STRIPE
+    }
+  }
+}
+
+# SUPPLY PINS
+# Only the six taps per rail are pins, from the block edge to the core.
+foreach {name type} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $net setSpecial
+  # pdngen gives every strap that reaches the die edge a pin of its own.
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach {tap_name edge x1 x2} $taps {
+    if {$tap_name ne $name} {
+      continue
+    }
+    set pin [odb::dbBPin_create $bterm]
+    if {$edge eq "south"} {
+      odb::dbBox_create $pin $top_metal $x1 [$die yMin] $x2 [$core yMin]
+    } else {
+      odb::dbBox_create $pin $top_metal $x1 [$core yMax] $x2 [$die yMax]
+    }
+    $pin setPlacementStatus FIRM
   }
 }
 
@@ -152,6 +351,15 @@ foreach inst [$block getInsts] {
       error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
     }
   }
+}
+set shorts [supply_overlaps $block]
+foreach pair [lrange $shorts 0 9] {
+  lassign $pair power ground
+  puts [format "pdn: short on %s, VDD (%.3f %.3f) (%.3f %.3f) and VSS (%.3f %.3f) (%.3f %.3f)" [lindex $power 0] \
+    {*}[lmap value [concat [lrange $power 1 4] [lrange $ground 1 4]] {expr {$value / double($dbu)}}]]
+}
+if {[llength $shorts] > 0} {
+  error "[llength $shorts] VDD shapes overlap VSS shapes on the same layer"
 }
 foreach name {VDD VSS} {
   check_power_grid -net $name -floorplanning -error_file $::env(RESULTS)/2_floorplan_grid_$name.rpt
