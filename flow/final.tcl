@@ -20,9 +20,10 @@ check_placement -verbose
 # EXTRACTED TIMING
 # Parasitics come from a session of their own on the same wires (fill adds
 # none). Extraction in this session would leave the database unwritable.
+# Each corner reads the copy scaled as sign-off scales it.
 set spef $::env(RESULTS)/$source.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
 read_constraints $::env(SDC)
 set report $::env(RESULTS)/6_final_timing.rpt

@@ -163,10 +163,11 @@ CTS_INPUT ?= 3_place
 # A detailed route that has not converged after DETAIL_ROUTE_LIMIT is
 # stopped.
 ABSTRACT_SOURCE ?= 6_final
-# The repair on extracted wires (5_2_hold) fixes hold but lengthens the
-# nets that it routes again, so the final stage starts from the detailed
-# route until that is solved.
-FINAL_INPUT ?= 5_route
+# The partition's last misses are mended by a scripted ECO on its routed
+# database (5_2_hold: long clock-sink wires and hold on extracted wires);
+# the top's final stage starts from the detailed route.
+eca_port_FINAL_INPUT ?= 5_2_hold
+eca_FINAL_INPUT ?= 5_route
 DETAIL_ROUTE_LIMIT ?= 150m
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
@@ -206,13 +207,13 @@ $$($(1)_DIR)/5_2_hold.odb: $$($(1)_DIR)/5_2_hold.stamp
 	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_2_hold.log \
 	  $(FLOW_DIR)/route_hold.tcl
 
-$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$(FINAL_INPUT).odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(FINAL_INPUT)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl \
+$$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_FINAL_INPUT)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl \
 	  $$($(1)_BACK_INPUTS) $$<
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.stamp
-	$$($(1)_BACK_ENV) EXTRACT_INPUT=$(FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_extract.log $(FLOW_DIR)/extract.tcl
-	$$($(1)_BACK_ENV) FINAL_INPUT=$(FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log $(FLOW_DIR)/final.tcl
+	$$($(1)_BACK_ENV) EXTRACT_INPUT=$$($(1)_FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_extract.log $(FLOW_DIR)/extract.tcl
+	$$($(1)_BACK_ENV) FINAL_INPUT=$$($(1)_FINAL_INPUT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/6_final.log $(FLOW_DIR)/final.tcl
 
 $$($(1)_DIR)/6_final.def: $$($(1)_DIR)/6_final.odb
 

@@ -100,6 +100,9 @@ report_corners $report
 # the flow does not load, is 20% under the slow corner's.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Setup repair rebuffers recovery paths with small cells, so slew is
+# repaired again before hold.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

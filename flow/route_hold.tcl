@@ -20,9 +20,8 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 # EXTRACTED WIRES
 # Routed wires differ from their global routes by up to 2 ns on the long
 # nets between bands, and hold at the SRAM inputs (0.8 ns of hold time at
-# the slow corner) fails where repair had left margin. Setup and hold are
-# repaired again on the routed database's own parasitics, with new nets
-# estimated.
+# the slow corner) fails where repair had left margin. Hold is repaired
+# again on the routed database's own parasitics, with new nets estimated.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS)/5_route_$corner.spef
 }
@@ -31,16 +30,62 @@ set report $::env(RESULTS)/5_2_hold_timing.rpt
 file delete $report
 report_corners $report
 
-# REPAIR
-# Every net of a new or moved cell loses its wires and is routed again.
+# ECO
+# Only what sign-off still found is mended, so that few nets are routed
+# again: every net of a new or moved cell loses its wires and is routed
+# again.
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+
+# Clock sinks far from their driver: the tree's repeaters across the
+# macros left a register on a repeater's net 550 um away, whose clock pin
+# then had 204 ps of slew at the typical corner (150 allowed). Each
+# register more than 150 um from its clock driver gets a buffer of its own
+# beside it.
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match tree_net_* [$net getName]] && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * [$block getDefUnits]} {
+      continue
+    }
+    set local [odb::dbNet_create $block clock_sink_net_$sink_buffers]
+    $local setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_buffer_$sink_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local
+    $iterm disconnect
+    $iterm connect $local
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock sink [$sink getName]: buffer beside it, [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDefUnits]}] um from [$driver getName]"
+    incr sink_buffers
+  }
+}
+global_connect
+
+# Hold on the extracted wires, with a small margin
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -81,6 +126,7 @@ close $channel
 report_corners $report
 
 set channel [open $::env(RESULTS)/5_2_hold.rpt w]
+puts $channel "clock sink buffers $sink_buffers"
 puts $channel "nets routed again [dict size $changed]"
 puts $channel "router violations [drt::detailed_route_num_drvs]"
 puts $channel "antenna violations [ant::antenna_violation_count]"
