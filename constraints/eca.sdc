@@ -174,6 +174,19 @@ if {$mode in {func mbist}} {
 set_max_delay 7.3 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n] ;# asynchronous assert in every mode
 
+# FLOW MODE
+# The flow's one mode stands for all four, with the test controls free. In
+# it, rst_n and hresetn reach every flop through the test-mode bypass and
+# scan_en reaches every scan flop, all at the functional period; sign-off
+# times those paths in shift at 40 ns, and functional mode bounds rst_n to
+# its synchronizer by the set_max_delay above. Setup repair at 7.3 ns only
+# rebuffered them with small cells (2.1 to 3.3 ns of slack it could not
+# mend), so the flow leaves their setup to sign-off and keeps their hold
+# (removal) checks, which the bypass needs.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {rst_n hresetn scan_en}] ;# shift-speed paths, timed by sign-off's modes
+}
+
 # CLOCK CROSSINGS
 # clk, hclk and tck are asynchronous outside scan shift. Each crossing goes
 # through a two-flop synchronizer, or is held data qualified by one, so its
