@@ -182,9 +182,11 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets $other_nets]]
 
 # CLOCK FANOUT
 # The kit's fanout limit of 8 binds clock nets too, and the tree builder
-# left the tck root with 16 loads. A clock net with more loads than that
+# left the tck root with 16 loads (and once skipped tck's tree, leaving 65
+# loads on its root buffer). A clock net with more loads than that
 # has them split in x into equal groups, each behind a buffer of its own,
 # so every load of the net gains the same buffer.
+set ::clock_split_serial 0
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
@@ -197,13 +199,10 @@ proc split_clock_fanout {limit} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || [llength $loads] <= $limit || ![string match clkbuf_* [$driver getName]]} {
+    if {$driver eq "" || [llength $loads] <= $limit || ![regexp {^clkbuf_|_root_buffer$|_split_[0-9]+_buffer$} [$driver getName]]} {
       continue
     }
     set groups [expr {int(ceil([llength $loads] / double($limit)))}]
-    if {$groups > $limit} {
-      error "clock net [$net getName] has [llength $loads] loads, more than one level of buffers can split"
-    }
     set placed [list]
     foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
@@ -219,7 +218,7 @@ proc split_clock_fanout {limit} {
         set sum_x [expr {$sum_x + [lindex $member 0]}]
         set sum_y [expr {$sum_y + [lindex $member 1]}]
       }
-      set name [$net getName]_split_$group
+      set name [$net getName]_split_[incr ::clock_split_serial]
       set group_net [clock_net $name]
       foreach member $members {
         set iterm [lindex $member 2]
@@ -230,9 +229,21 @@ proc split_clock_fanout {limit} {
         [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     }
     puts "split_clock_fanout: [$net getName] had [llength $loads] loads, now $groups buffers"
+    incr ::clock_splits
   }
 }
-split_clock_fanout 8
+# A net with more than 64 loads needs a second round on its new buffers.
+proc split_clock_fanouts {limit} {
+  for {set round 0} {$round < 4} {incr round} {
+    set ::clock_splits 0
+    split_clock_fanout $limit
+    if {$::clock_splits == 0} {
+      return
+    }
+  }
+  error "clock fanout still over $limit after four rounds of splitting"
+}
+split_clock_fanouts 8
 detailed_placement
 
 # TAP DELAY
@@ -405,7 +416,7 @@ foreach index {0 1 2 3} {
   }
 }
 puts "gated branches: $gate_moves clock gates moved up their trees"
-split_clock_fanout 8
+split_clock_fanouts 8
 detailed_placement
 estimate_parasitics -placement
 
@@ -528,7 +539,8 @@ foreach inst $tree_cells {
   $inst setDoNotTouch 1
 }
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Gate cloning once copied the tck root buffer past its dont_touch.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
 # Setup repair rebuffers recovery paths with small cells (a reset net of
 # 188 fF on an sg13g2_buf_1 gave 2.5 ns of slew), so slew is repaired again.
 repair_design
