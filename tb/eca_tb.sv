@@ -273,6 +273,7 @@ module eca_tb;
   int unsigned ref_phase = 0;
   logic [2:0]  ref_recent = '0;
   logic [23:0] ref_last [32][6];
+  int unsigned ref_cycle [64];   // pin cycle of each beat, by beat count modulo 64
 
   function automatic logic [11:0] amp_value(int amp);
     logic [11:0] value;
@@ -348,6 +349,7 @@ module eca_tb;
         end
         ref_last[2 * pair][0] = sample0;
         ref_last[2 * pair + 1][0] = sample1;
+        ref_cycle[ref_beats % 64] = clk_cycle;
         ref_beats++;
       end
     end
@@ -368,6 +370,8 @@ module eca_tb;
   int          perm [4][32];
   int          perm_index [4] = '{32, 32, 32, 32};
   int          seq_subband [4] = '{0, 0, 0, 0};
+  int          hold_bank [4] = '{0, 0, 0, 0};
+  int          hold_lead = 11;
   bit          err_idle_random = 1'b0;   // sample pins change at random while valid is low
 
   assign err0_valid = src_valid[0];
@@ -387,6 +391,23 @@ module eca_tb;
   assign err3_i = src_item[3].i;
   assign err3_q = src_item[3].q;
 
+  // The subband of the oldest beat sent at most hold_lead cycles ago. Its
+  // sample is not in the stamp of an error presented now, so the window
+  // protects the sample that it replaces. Of the pair, the subband whose
+  // sample goes to reference bank hold_bank[p] (s[0] xor slot[0]) is taken.
+  function automatic int held_subband(int p);
+    int beat;
+    beat = -1;
+    for (int i = int'(ref_beats) - 1; i >= 0 && int'(ref_beats) - i <= 16; i--) begin
+      if (clk_cycle - ref_cycle[i % 64] > hold_lead)
+        break;
+      beat = i;
+    end
+    if (beat < 0)
+      beat = (ref_beats > 0) ? int'(ref_beats) - 1 : 0;
+    return 2 * (beat % 16) + (hold_bank[p] ^ ((beat / 16) % 2));
+  endfunction
+
   function automatic int next_subband(int p);
     int value;
     case (err_order[p])
@@ -396,6 +417,7 @@ module eca_tb;
         value = seq_subband[p];
         seq_subband[p] = (seq_subband[p] + 1) % 32;
       end
+      4: value = held_subband(p);
       default: begin
         if (perm_index[p] >= 32) begin
           for (int i = 0; i < 32; i++)
@@ -741,19 +763,50 @@ module eca_tb;
 
   // HAZARDS
   task automatic run_hazards();
+    int waiting_before;
     start_engine(4'hF, 12'h200, DELTA_RESET, 4'd2);
     ref_enable = 1'b1;
     wait_clk(600);
 
+    // Hold buffer fill. Every error names the subband of the oldest beat
+    // that its stamp does not yet hold, so each pending window keeps one write
+    // held in the same bank. The fill stops at several phases, more than 32
+    // sweeps pass without errors, so every address of the history is written
+    // twice, and then every subband is adapted again. A held write that
+    // reached its bank after a newer write of the same address would show
+    // in those updates.
+    for (int p = 0; p < 4; p++)
+      hold_bank[p] = p % 2;
+    for (int skip = 0; skip < 4; skip++) begin
+      ref_skip = skip;
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int p = 0; p < 4; p++)
+          err_order[p] = 4;
+        err_enable = 4'hF;
+        wait_clk(150 + 7 * trial);
+        stop_errors();
+        drain(200);
+        wait_clk(770);
+        for (int p = 0; p < 4; p++)
+          err_order[p] = 0;
+        err_enable = 4'hF;
+        wait_clk(400);
+        stop_errors();
+        drain(200);
+      end
+    end
+    ref_skip = 3;
+
     // R1 queue full, single tap echo
     for (int p = 0; p < 4; p++)
       err_kind[p] = 2;
+    waiting_before = u_scoreboard.waiting_cycles;
     u_scoreboard.measure = 1'b1;
     start_traffic();
     wait_updates(32 * 3, 1500);
-    if (u_scoreboard.waiting_cycles < 200)
+    if (u_scoreboard.waiting_cycles - waiting_before < 200)
       bench_fail($sformatf("queue-full phase: errors waited for ready in only %0d port cycles",
-                           u_scoreboard.waiting_cycles));
+                           u_scoreboard.waiting_cycles - waiting_before));
 
     // R1 same subband queued back to back
     err_enable = '0;
