@@ -380,7 +380,11 @@
 
   // SCAN PINS
   // Drives scan_en and scan_in at random and checks that scan_out stays 0
-  // wherever the check is enabled.
+  // wherever the check is enabled. scan_en toggles only where the
+  // specification says it is ignored (outside test mode, and in test mode
+  // before done); from done until the exit it stays 0, since the scanned
+  // netlist then shifts, and shifting is the scan shift simulation's to
+  // check, not this bench's.
   bit scan_drive = 1'b0;
   bit scan_zero_check = 1'b0;
   int scan_faults = 0;
@@ -394,6 +398,7 @@
       end
       if (scan_drive) begin
         scan_en = ($urandom_range(0, 3) != 0);
+        scan_en = scan_en && scan_zero_check;
         scan_in = 16'($urandom);
       end
       else begin
