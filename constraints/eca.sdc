@@ -206,8 +206,8 @@ if {$mode eq "scan_shift"} {
   # chain at its scan output. Every hclk to clk path in shift is thus a
   # functional crossing, into a synchronizer's first stage (not scanned) or
   # into the D pin of a scan flop that takes its scan input in shift, so no
-  # shift data rides on it.
-  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# functional crossings only, no shift data
+  # shift data rides on it. The scan outputs keep their hold checks.
+  set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk] ;# functional crossings only, no shift data
 }
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# BIST status and test-mode done to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks, no common edge

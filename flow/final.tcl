@@ -14,8 +14,21 @@ set dbu [$block getDefUnits]
 # FILL
 # Plain fill only: the kit's decap cells break M1.b beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The top's clock tree cells were kept dont_touch through repair, and
+# global_connect passes such cells by: 949 of them had supply pins on no
+# net. Nothing is repaired from here on.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 global_connect
 check_placement -verbose
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
 
 # EXTRACTED TIMING
 # Parasitics come from a session of their own on the same wires (fill adds
