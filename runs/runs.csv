@@ -24,3 +24,8 @@ port_timing_a,eca_port,6_final,-0.737,,0.035,0,0,,"make final-eca_port from 7f39
 port_drc_a,eca_port,6_final,,,,0,0,,"make gds-eca_port from 7f39d7f with the rows cut under the macros; sign-off drc and lvs: 0 markers, LVS clean (was 66,860 markers and 125,398 faults)"
 port_final_b,eca_port,6_final,-0.528,-1.376,0.047,0,0,452670,"make from 08a7488 (rows cut under the macros, extracted wire values, scan port buffers); whole sign-off run: 22 checks pass, DRC and LVS clean; 7 setup endpoints miss; area is sign-off's cell area"
 top_final_a,eca,6_final,-1.826,-129.3,-0.154,0,,372701,"make from 615e45f on the ecd2bff partition views; whole sign-off run (DRC apart); figures are sign-off's func slow; scan shift hold -1.89 ns between clk and hclk; area is the standard cells"
+port_final_c,eca_port,6_final,0.000,0.000,-0.004,0,0,461670,"make from 707b0da (flow slew target 0.75 ns, repair after the diodes); whole sign-off run: setup met, SRAM pin slews pass; hold -0.004 ns on one scan path, two clock pins at 204 ps (typical)"
+port_eco_a,eca_port,6_final,0.000,0.000,0.038,0,0,461890,"ECO stage of c9c15a3 on the 707b0da route: 8 clock-sink buffers, hold repair, 84 nets routed again; whole sign-off run with --record: 27 checks pass, open only the mutant draw (22 of 30)"
+top_cts_e,eca,4_cts,-4.070,-4606.1,-0.145,,,,"scratch tree-stage runs on the first top's placement: hclk delayed to clk's arrival (-2.2 to +0.1 ns), tck and hclk roots split from 16 loads; a repair clone of hclk's root found and stopped"
+top_grt_e,eca,5_1_grt,-2.837,-90.4,0.044,0,,,"make from 0968dd0: flow mode without the shift-speed setup paths, slew target, gated branches moved up; rebuffer chains of the power-to-step wire removed in a scratch session made it worse (-2.31 to -2.53 ns estimated), not taken"
+top_final_b,eca,6_final,-2.306,-60.75,0.059,0,,421019,"make from 0968dd0, final stage again from 01a92f9; whole sign-off run with --record: open slack (power to step -2.31 ns; scan_in to partition entry latches at typical and fast), drc of the grid, levels; crossings, electrical, routing, clocks, gatesim, grid, ir, lvs pass"
