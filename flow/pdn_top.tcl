@@ -24,21 +24,22 @@ proc supply_shapes {net} {
   return $shapes
 }
 
-# Pairs of a VDD and a VSS shape that overlap or touch on one layer, found
-# through 50 um bins
-proc supply_overlaps {block} {
+# Pairs of a shape of the first list and one of the second on the same
+# layer that overlap, touch or come within a distance, found through 50 um
+# bins
+proc nearby_shapes {block shapes others {distance 0}} {
   set bin [expr {50 * [$block getDefUnits]}]
   set bins [dict create]
-  foreach shape [supply_shapes [$block findNet VSS]] {
+  foreach shape $others {
     lassign $shape layer x1 y1 x2 y2
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+    for {set i [expr {($x1 - $distance) / $bin}]} {$i <= ($x2 + $distance) / $bin} {incr i} {
+      for {set j [expr {($y1 - $distance) / $bin}]} {$j <= ($y2 + $distance) / $bin} {incr j} {
         dict lappend bins $layer,$i,$j $shape
       }
     }
   }
   set pairs [list]
-  foreach shape [supply_shapes [$block findNet VDD]] {
+  foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
     set found [dict create]
     for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
@@ -48,7 +49,8 @@ proc supply_overlaps {block} {
         }
         foreach other [dict get $bins $layer,$i,$j] {
           lassign $other - a1 b1 a2 b2
-          if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2 && ![dict exists $found $other]} {
+          if {$x1 - $distance <= $a2 && $a1 <= $x2 + $distance && $y1 - $distance <= $b2 && $b1 <= $y2 + $distance
+              && ![dict exists $found $other]} {
             dict set found $other 1
             lappend pairs [list $shape $other]
           }
@@ -57,6 +59,11 @@ proc supply_overlaps {block} {
     }
   }
   return $pairs
+}
+
+# Pairs of a VDD and a VSS shape that overlap or touch on one layer
+proc supply_overlaps {block} {
+  return [nearby_shapes $block [supply_shapes [$block findNet VDD]] [supply_shapes [$block findNet VSS]]]
 }
 
 read_db $::env(RESULTS)/2_1_floorplan.odb
@@ -136,19 +143,86 @@ pdngen
 
 # STACKS
 # The core grid stacks vias from a rail to its strap without seeing the bus
-# stripes, so a stack on a rail under another net's stripe would short its
-# Metal5 pad to that stripe. Such a stripe is rebuilt with a hole around
-# each of these pads, 0.6 um clear (the spacing of wide Metal5), and keeps
-# its full width elsewhere.
+# grid. Where a rail lies under a stripe of its own net, the TopVia1 cuts of
+# its stack fall among those of the bus via at the same crossing, off their
+# rows, and break the cut width and space rules. Such a stack loses its
+# TopVia1, since its Metal5 pad already joins the stripe under the bus via.
+foreach name {VDD VSS} {
+  set rail_cuts($name) [list]
+  set bus_cuts($name) [list]
+  foreach wire [concat {*}[lmap swire [[$block findNet $name] getSWires] {$swire getWires}]] {
+    if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} {
+      continue
+    }
+    set via [$wire getBlockVia]
+    lassign [$wire getViaXY] x y
+    set cut [list TopVia1 1e12 1e12 -1e12 -1e12 $wire]
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopVia1"} {
+        set cut [list TopVia1 [expr {min([lindex $cut 1], $x + [$box xMin])}] [expr {min([lindex $cut 2], $y + [$box yMin])}] \
+          [expr {max([lindex $cut 3], $x + [$box xMax])}] [expr {max([lindex $cut 4], $y + [$box yMax])}] $wire]
+      }
+    }
+    if {[lindex $cut 1] > [lindex $cut 3]} {
+      continue
+    }
+    if {[[$via getBBox] getDY] < 4 * $dbu} {
+      lappend rail_cuts($name) $cut
+    } else {
+      lappend bus_cuts($name) $cut
+    }
+  }
+}
+set cut_space [expr {round(0.42 * $dbu) - 1}]
+set crowded [dict create]
+foreach name {VDD VSS} {
+  foreach pair [nearby_shapes $block $rail_cuts($name) $bus_cuts($name) $cut_space] {
+    dict set crowded [lindex $pair 0 5] 1
+  }
+}
+foreach wire [dict keys $crowded] {
+  odb::dbSBox_destroy $wire
+}
+puts "pdn: [dict size $crowded] rail stacks without TopVia1 under a bus via"
+
+# A stack on a rail under or beside a stripe of the other net would short its
+# Metal5 pad to that stripe or come closer than the Metal5 space. Such a
+# stripe is rebuilt with a hole around each of these pads, 0.6 um clear (the
+# spacing of wide Metal5), and keeps its full width elsewhere. A pad just
+# beside a stripe of its own net is joined to it by a Metal5 fill box.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set space [expr {round(0.6 * $dbu)}]
+foreach name {VDD VSS} {
+  set pads($name) [list]
+  set stripes($name) [list]
+  foreach shape [supply_shapes [$block findNet $name]] {
+    if {[lindex $shape 0] ne "Metal5"} {
+      continue
+    }
+    set wire [lindex $shape 5]
+    if {![$wire isVia] && [$wire getWireShapeType] eq "STRIPE"} {
+      lappend stripes($name) $shape
+    } else {
+      lappend pads($name) $shape
+    }
+  }
+}
 set holes [dict create]
-foreach pair [supply_overlaps $block] {
-  foreach {pad stripe} [concat $pair [lreverse $pair]] {
-    set wire [lindex $stripe 5]
-    if {[lindex $stripe 0] eq "Metal5" && ![$wire isVia] && [$wire getWireShapeType] eq "STRIPE"} {
-      lassign $pad - x1 y1 x2 y2
-      dict lappend holes $wire [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+set bridges [dict create]
+foreach {name other} {VDD VSS VSS VDD} {
+  foreach pair [nearby_shapes $block $pads($name) $stripes($other) $space] {
+    lassign $pair pad stripe
+    lassign $pad - x1 y1 x2 y2
+    dict lappend holes [lindex $stripe 5] [list [expr {$x1 - $space}] [expr {$y1 - $space}] [expr {$x2 + $space}] [expr {$y2 + $space}]]
+  }
+  foreach pair [nearby_shapes $block $pads($name) $stripes($name) $space] {
+    lassign $pair pad stripe
+    lassign $pad - x1 y1 x2 y2
+    lassign $stripe - a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && ($y2 < $b1 || $b2 < $y1)} {
+      dict set bridges [list $name [expr {max($x1, $a1)}] [expr {min($y2, $b2)}] [expr {min($x2, $a2)}] [expr {max($y1, $b1)}]] 1
+    } elseif {$y1 < $b2 && $b1 < $y2 && ($x2 < $a1 || $a2 < $x1)} {
+      dict set bridges [list $name [expr {min($x2, $a2)}] [expr {max($y1, $b1)}] [expr {max($x1, $a1)}] [expr {min($y2, $b2)}]] 1
     }
   }
 }
@@ -173,8 +247,10 @@ dict for {wire boxes} $holes {
   set columns [list]
   foreach box [lsort -integer -index 0 $boxes] {
     lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, $stripe_x1)}]
+    set x2 [expr {min($x2, $stripe_x2)}]
     lassign [lindex $columns end] column_x1 column_x2 spans
-    if {[llength $columns] > 0 && $x1 <= $column_x2} {
+    if {[llength $columns] > 0 && $x1 < $column_x2 + $dbu} {
       lset columns end [list $column_x1 [expr {max($x2, $column_x2)}] [concat $spans [list [list $y1 $y2]]]]
     } else {
       lappend columns [list $x1 $x2 [list [list $y1 $y2]]]
@@ -204,6 +280,11 @@ dict for {wire boxes} $holes {
   }
 }
 puts "pdn: [dict size $holes] bus stripes cut around the via stacks of the other net"
+foreach bridge [dict keys $bridges] {
+  lassign $bridge name x1 y1 x2 y2
+  odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] $metal5 $x1 $y1 $x2 $y2 DRCFILL
+}
+puts "pdn: [dict size $bridges] via stack pads joined to a stripe of their own net"
 
 # JOINS
 # At each end of a partition strap, a TopMetal1 jog outside the partition
@@ -267,10 +348,18 @@ foreach name {VDD VSS} {
 # then feeds the strap of its partition and the bus stripes of its rail
 # along the whole slab, rather than through one 8 um strap, 650 um long in
 # the strip. Where the other rail's tap is the next strap, the two slabs
-# share the gap between them. Copies of the bus via at the strap tie the
-# slab to every stripe of its net that it covers.
+# share the gap between them.
+# TopMetal1 wider than 30 um in both directions needs slits, so a slab is a
+# comb of fingers at most 28 um wide with 2 um gaps instead, one finger
+# around the strap, joined by a 20 um bar at the tap's end. Copies of the
+# bus via at the strap tie every finger to each stripe of its net that it
+# covers, as many side by side as the finger holds.
 set reach [expr {round(($strap_pitch / 2 - $strap_width / 2 - 5.0) * $dbu)}]
 set clearance [expr {round(5.0 * $dbu)}]
+set finger_width [expr {round(28.0 * $dbu)}]
+set finger_gap [expr {round(2.0 * $dbu)}]
+set bar [expr {round(20.0 * $dbu)}]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 foreach {name edge x1 x2} $taps {
   set swire [lindex [[$block findNet $name] getSWires] 0]
   set center [expr {($x1 + $x2) / 2}]
@@ -290,11 +379,37 @@ foreach {name edge x1 x2} $taps {
   if {$edge eq "south"} {
     set y1 [$core yMin]
     set y2 [expr {$strip_top - $clearance}]
+    odb::dbSBox_create $swire $top_metal $west $y1 $east [expr {$y1 + $bar}] STRIPE
   } else {
     set y1 [expr {$margin_bottom + $clearance}]
     set y2 [$core yMax]
+    odb::dbSBox_create $swire $top_metal $west [expr {$y2 - $bar}] $east $y2 STRIPE
   }
-  odb::dbSBox_create $swire $top_metal $west $y1 $east $y2 STRIPE
+
+  # Fingers around the strap and evenly across each side
+  set middle_west [expr {max($west, $center - $finger_width / 2)}]
+  set middle_east [expr {min($east, $center + $finger_width / 2)}]
+  set fingers [list [list $middle_west $middle_east]]
+  foreach {side_west side_east} [list $west [expr {$middle_west - $finger_gap}] [expr {$middle_east + $finger_gap}] $east] {
+    set length [expr {$side_east - $side_west}]
+    if {$length < 2 * $dbu} {
+      continue
+    }
+    set count [expr {int(ceil(double($length + $finger_gap) / ($finger_width + $finger_gap)))}]
+    set width [expr {double($length - ($count - 1) * $finger_gap) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set finger_west [expr {$side_west + round($index * ($width + $finger_gap) / $grid) * $grid}]
+      set finger_east [expr {$index == $count - 1 ? $side_east : $finger_west + round($width / $grid) * $grid}]
+      lappend fingers [list $finger_west $finger_east]
+    }
+  }
+  foreach finger $fingers {
+    lassign $finger finger_west finger_east
+    odb::dbSBox_create $swire $top_metal $finger_west $y1 $finger_east $y2 STRIPE
+  }
+
+  # Bus vias copied across each finger, centred on it, or on the strap in
+  # the finger that holds the original
   foreach wire [$swire getWires] {
     if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} {
       continue
@@ -306,11 +421,22 @@ foreach {name edge x1 x2} $taps {
       continue
     }
     set step [expr {[$box getDX] + $dbu}]
-    for {set copy [expr {$x - $step}]} {$copy - [$box getDX] / 2 >= $west} {incr copy -$step} {
-      odb::dbSBox_create $swire $via $copy $y STRIPE
-    }
-    for {set copy [expr {$x + $step}]} {$copy + [$box getDX] / 2 <= $east} {incr copy $step} {
-      odb::dbSBox_create $swire $via $copy $y STRIPE
+    foreach finger $fingers {
+      lassign $finger finger_west finger_east
+      set count [expr {($finger_east - $finger_west - [$box getDX]) / $step + 1}]
+      if {$count < 1} {
+        continue
+      }
+      if {$finger_west <= $x && $x <= $finger_east} {
+        set first [expr {$x - (($x - [$box getDX] / 2 - $finger_west) / $step) * $step}]
+      } else {
+        set first [expr {($finger_west + $finger_east - ($count - 1) * $step) / 2 / $grid * $grid}]
+      }
+      for {set copy $first} {$copy + [$box getDX] / 2 <= $finger_east} {incr copy $step} {
+        if {$copy != $x} {
+          odb::dbSBox_create $swire $via $copy $y STRIPE
+        }
+      }
     }
   }
 }
