@@ -317,6 +317,13 @@ Power
   left to the chip.
 - Supply enters at six taps per rail, three on the north edge and three on the
   south edge. The top's IR run is fed at these points.
+- The top continues every partition strap on TopMetal1 to both edges. Each
+  tap strap widens into a comb of TopMetal1 fingers (at most 28 um each, the
+  slit-free width) over the strip and the north margin, and horizontal
+  Metal5 bus stripes 10 um wide at a 40 um pitch tie the straps together:
+  the partition without a tap strap of its own on a rail is fed sideways
+  through them. A bus stripe leaves a hole where the rails' via stacks of
+  the other net pass through it.
 
 The static IR budget is 2% at 1.25 times the heavier of full-load adaptation
 and all-memory BIST. The top carries the current of all partitions from the
