@@ -53,3 +53,32 @@ estimated setup worse (-2.31 to -2.53 ns): the chains were repeaters of the
 distance between the two after the strip's cells were spread by column.
 An incremental global placement after the spread was skipped by the placer
 (every cell already placed).
+
+Sign-off
+--------
+
+Two whole runs (``signoff run signoff/eca.toml``), the second with
+``--record`` after the final stage was made again; DRC took 62 and 64
+minutes. The second:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eca (not signed off): 20 passed; open: drc, slack, levels
+   (gatesim, crossings, routing, ir, lvs, clocks, electrical and record
+   failed only on open-item rows that this run closed)
+   fail setup/func/slow: -2.3058 ns, u_power/out_power[28]_reg/Q to
+     u_step/g_unit[1].divisor[8]_reg/D; 75 of 6935 endpoints miss
+   fail setup/func/typ: -0.82484 ns, scan_in[6] to u_port1/scan_in[2]
+   fail setup/func/fast: -0.36112 ns, scan_in[7] to u_port1/scan_in[3]
+   fail rule/M5.b 126, Slt.c.TM1 12, TV1.a 12384, TV1.b 11808
+   ir: VDD 0.706%, VSS 0.795% (at most 1)
+   port skew clk 0.389 ns, hclk 0.018 ns (at most 0.5)
+   figures: synth_cells=14637 cell_area_um2=4.2102e+05
+     wire_length_um=3.5041e+06 power_mw=252.98 setup_slack_ns=-2.3058
+     hold_slack_ns=0.05902
+
+The first run, before the final stage was made again, also failed grid
+(1,898 supply pins of dont_touch clock cells on no net, which global_connect
+had passed by), IR (their current could not be counted) and constrained
+(the scan output driven from hclk had its hold cut in shift); commit
+01a92f9 mends all three, and the second run passes them.

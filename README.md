@@ -99,7 +99,7 @@ figure that rests on estimated power or on the partition's timing view.
 | channels between partitions | 30 um | 29.28 um | `runs/own_checks_top.rst` |
 | hold buffers, partition / top | 8% / 10% of cell area | 0.73% / 0.41% | `runs/own_checks_top.rst` |
 | IR drop, partition (sign-off) | 0.6% | VDD 0.46%, VSS 0.42% | partition run, `runs/eca_port_eco.rst` |
-| IR drop, top (sign-off) | 1.0% | within on both rails | top run, `runs/eca_top_second.rst` |
+| IR drop, top (sign-off) | 1.0% | VDD 0.71%, VSS 0.79% | top run, `runs/eca_top_second.rst` |
 | IR drop, flat, at 1.25 x the heavier load | 2% per rail | VDD 1.46%, VSS 1.52% (top 0.92/1.02% plus partition 0.57/0.53%) | `runs/own_checks_top.rst` |
 | scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 cells each | `runs/own_checks_top.rst` |
 | scan hops | 150 um | partition within; top 539 um (chain 6) and 186 um (chain 14) | `runs/own_checks_top.rst` |
