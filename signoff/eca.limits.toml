@@ -110,3 +110,8 @@ max = 320
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: 4,500.00 um x 2,249.10 um (2:1), partitions at 52%, 30 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 10121000

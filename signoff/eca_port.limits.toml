@@ -27,3 +27,8 @@ name = "clk"
 modes = ["func", "scan_capture", "mbist"]
 period_ns = 7.3244
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 1,092.96 um x 1,530.90 um (1.4:1), 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1673300
