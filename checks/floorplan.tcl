@@ -65,10 +65,9 @@ if {$level eq "eca_port"} {
   set grid_wanted TopMetal1
   set aspect_wanted 1.4
   set edges {
-    north {scan_en scan_in}
     south {clk rst_n test_rst_n test_mode beat_valid beat_pair beat_slot beat_data beat_step
            err_valid err_i err_q err_subband err_ready coef_valid coef_data coef_addr
-           adapt_en clear_req clear_busy bist_hold bist_cmd bist_fail scan_out}
+           adapt_en clear_req clear_busy bist_hold bist_cmd bist_fail scan_en scan_in scan_out}
   }
 } else {
   set chains_wanted 16
@@ -372,7 +371,7 @@ proc reaches_scan_input {net depth} {
     if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
       return 1
     }
-    if {[string match sg13g2_buf* $cell] || [string match sg13g2_dllrq* $cell]} {
+    if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell] || [string match sg13g2_dllrq* $cell]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [reaches_scan_input [$out getNet] [expr {$depth + 1}]]} {
           return 1

@@ -31,22 +31,11 @@ set input [[$skipped findITerm SCD] getNet]
 [$follower findITerm SCD] connect $input
 puts "[$follower getName] skips [$skipped getName]"
 
-# MISSING LOCKUP LATCH
-# In the partition, scan_out[1] is taken straight from its exit latch's
-# input. In the top, the flop after the clock-change latch takes the
-# latch's input.
-set latch [$block findInst scan_lockup_exit_1]
-if {$latch ne "NULL"} {
-  set data [[$latch findITerm D] getNet]
-  [$latch findITerm D] disconnect
-  set bterm [$block findBTerm "scan_out\[1\]"]
-  $bterm disconnect
-  $bterm connect $data
-  puts "scan_out\[1\] bypasses [$latch getName]"
-} else {
-  set latch [lindex [lmap inst [$block getInsts] {
-    expr {[string match scan_lockup_clock_* [$inst getName]] && [string match sg13g2_dllrq_* [[$inst getMaster] getName]] ? $inst : [continue]}
-  }] 0]
+# LOCKUP LATCHES
+# In the partition, a latch is put in front of scan_out[1]'s port buffer.
+# In the top, the flops after chain 1's exit latch and after the first
+# clock-change latch take the latches' inputs.
+proc bypass {latch} {
   set data [[$latch findITerm D] getNet]
   [$latch findITerm D] disconnect
   foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
@@ -57,13 +46,35 @@ if {$latch ne "NULL"} {
   }
   puts "[$latch getName] bypassed"
 }
+set out_buffer [$block findInst scan_out_buffer_1]
+set partition_level [expr {$out_buffer ne "NULL"}]
+if {$partition_level} {
+  set input [$out_buffer findITerm A]
+  set data [$input getNet]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_bad_1]
+  set latched [odb::dbNet_create $block scan_lockup_bad_1_q]
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[[$block findInst [lindex $flops 0]] findITerm CLK] getNet]
+  [$latch findITerm Q] connect $latched
+  $input disconnect
+  $input connect $latched
+  lassign [$out_buffer getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  puts "scan_out\[1\] passes [$latch getName]"
+} else {
+  bypass [$block findInst scan_lockup_exit_1]
+  bypass [lindex [lmap inst [$block getInsts] {
+    expr {[string match scan_lockup_clock_* [$inst getName]] ? $inst : [continue]}
+  }] 0]
+}
 
 write_db $::env(BAD_ODB)
 
 # HCLK TO CLK
 # In the top, the first flop of the chain after the one that ends on hclk
 # flops takes its scan input from that chain's last flop.
-if {[$block findInst scan_lockup_exit_1] eq "NULL"} {
+if {!$partition_level} {
   set channel [open $::env(CHECK_CHAINS)]
   set chain ""
   set last_hclk ""

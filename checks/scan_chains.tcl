@@ -336,15 +336,27 @@ if {$level eq "eca_port"} {
     if {$kind ne "port" || $name ne "scan_out\[$chain\]"} {
       fail "$label: ends at $kind $name, not at scan_out\[$chain\]"
     }
+    # The top's lockup latches stand beside the partition's scan pins, so a
+    # segment holds flops only, and begins and ends within a hop of its pins.
     set cells [lsearch -all -inline -index 0 -regexp $elements {flop|latch}]
-    if {[lindex $cells end 0] ne "latch"} {
-      fail "$label: no lockup latch at the exit"
+    foreach cell $cells {
+      if {[lindex $cell 0] eq "latch"} {
+        fail "$label: lockup latch [lindex $cell 1] inside the partition"
+      }
     }
     set first [lindex $cells 0]
-    if {[lindex $first 0] eq "flop"} {
-      set entry_hop [expr {abs([lindex $first 4] - [lindex $pin 0]) + abs([lindex $first 5] - [lindex $pin 1])}]
-      if {$entry_hop > $hop_limit} {
-        fail "$label: first flop [format %.1f $entry_hop] um from scan_in\[$chain\] without an entry latch"
+    set entry_hop [expr {abs([lindex $first 4] - [lindex $pin 0]) + abs([lindex $first 5] - [lindex $pin 1])}]
+    if {$entry_hop > $hop_limit} {
+      fail "$label: first cell [format %.1f $entry_hop] um from scan_in\[$chain\]"
+    }
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$out_bterm ne "NULL"} {
+      lassign [$out_bterm getFirstPinLocation] found out_x out_y
+      set dbu [$block getDefUnits]
+      set last [lindex $cells end]
+      set exit_hop [expr {abs([lindex $last 4] - $out_x / double($dbu)) + abs([lindex $last 5] - $out_y / double($dbu))}]
+      if {$exit_hop > $hop_limit} {
+        fail "$label: last cell [format %.1f $exit_hop] um from scan_out\[$chain\]"
       }
     }
     compare_definition $label $definition $chain [lmap cell $cells {lindex $cell 1}] $flops
@@ -378,8 +390,22 @@ if {$level eq "eca_port"} {
     regexp {\[(\d+)\]} $partition_pin match segment
     set segment_cells [dict get $partition_definition $segment cells]
     set segment_length [dict get $partition_definition $segment length]
-    if {![string match scan_lockup* [lindex $segment_cells end]]} {
-      fail "$label: the partition's segment $segment has no exit latch"
+    if {[lsearch -glob $segment_cells scan_lockup*] >= 0} {
+      fail "$label: the partition's segment $segment holds a lockup latch"
+    }
+
+    # Into the partition through one lockup latch beside its scan input
+    set entry_cells [lsearch -all -inline -index 0 -regexp $elements {flop|latch}]
+    lassign [lindex $elements end] kind name clock inversions entry_x entry_y
+    if {[llength $entry_cells] != 1 || [lindex $entry_cells 0 0] ne "latch"} {
+      fail "$label: [llength $entry_cells] cells before $name, not one lockup latch"
+    } else {
+      check_elements $label $entry_cells ""
+      lassign [lindex $entry_cells 0] latch_kind latch_name latch_clock latch_inversions latch_x latch_y
+      set entry_hop [expr {abs($latch_x - $entry_x) + abs($latch_y - $entry_y)}]
+      if {$entry_hop > $hop_limit} {
+        fail "$label: entry latch $latch_name [format %.1f $entry_hop] um from $name"
+      }
     }
 
     # On from the partition's scan output of the same segment
@@ -395,6 +421,9 @@ if {$level eq "eca_port"} {
     set top_elements [walk $block $out_net]
     set flops [check_elements $label $top_elements $exit_location]
     set cells [lsearch -all -inline -index 0 -regexp $top_elements {flop|latch}]
+    if {[lindex $cells 0 0] ne "latch"} {
+      fail "$label: no lockup latch after the partition's segment"
+    }
     lassign [lindex $top_elements end] kind name clock inversions
     if {$kind ne "port" || $name ne "scan_out\[$chain\]"} {
       fail "$label: ends at $kind $name, not at scan_out\[$chain\]"
@@ -410,7 +439,7 @@ if {$level eq "eca_port"} {
       fail "$label: ends on a synchronizer's first stage"
     }
     set length [expr {$segment_length + $flops}]
-    compare_definition $label $definition $chain [lmap cell $cells {lindex $cell 1}] $length
+    compare_definition $label $definition $chain [lmap cell [concat $entry_cells $cells] {lindex $cell 1}] $length
     lappend lengths $length
     puts "chain $chain: $segment_length flops in $partition, $flops in the top, $length in all"
   }

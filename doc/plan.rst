@@ -255,28 +255,27 @@ reference read band   shared        data registers, swap, hold buffers
 
 The lane band and the reference read band share the remaining 659 um, split
 by their cell areas after the first synthesis. All partition pins are on the
-south edge except ``scan_en`` and ``scan_in`` on the north edge. The clock pin
-sits at the foot of the east column.
+south edge. The scan pins sit side by side in the middle of it, because ref0
+keeps every flop at least 170 um from the north edge, and the top's lockup
+latches must stand within a hop of the first and last flop of each segment.
+The clock pin sits at the foot of the east column.
 
 Top strip and block pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The data flow runs west to east: ``eca_ref_in`` at the west end, then
-``eca_power``, the step units and the broadcast, which taps each partition's
-south edge at equal depth. The coefficient pipelines run east in the strip to
-the east edge. ``eca_ahb`` sits in the middle of the strip, below its pins.
+The placement follows the data flow from west to east, and the scan chains
+follow the placement. ``eca_ref_in`` stands at the west pins. ``eca_power``
+and the step units are one placed group beside it at the west end of the
+strip (1,510 and 490 scanned flops, two thirds of the top's 3,134). The
+broadcast taps each partition's south edge. Each coefficient pipeline spreads
+over its partition's width in a 30 um band just below the partitions, and
+``eca_ahb`` stands below its pins over the middle channel. The TAP stays in the
+north margin beside its pins. ``flow/place_strip.tcl`` gives these units
+inclusive regions, found by instance name, before global placement.
 
-Left to itself the placer gathers the top's logic at the west end: in the
-first placement about two thirds of the 3,134 scanned top flops stood below
-``u_port0`` and 103 below ``u_port2``. Each chain's top segment must stand
-below its partition, with hops of at most 150 um and equal lengths, so every
-column needs a quarter of those flops. After global placement the strip's
-cells therefore move along x through the distribution of the scan flops
-(``flow/place_columns.tcl``): each column then holds a quarter of them, and
-the west-to-east order of the data flow stays. The power table, the largest
-register group, then stands in the two middle columns. Cells that global
-placement left over a partition or in the north margin, the TAP's aside, are
-lowered into the strip at their x, so the bus slave stands below its pins.
+The coefficient pipelines are spread on purpose. Left to gather by their pins
+they left two stretches of the strip, of about 250 um each, without a scan
+flop, which no chain can cross within its hop limit.
 
 =====  =========================  ====  ======================================
 edge   signals                    pins  placement
@@ -304,6 +303,23 @@ because the farthest sinks are the reference macros about 1.2 mm north of the
 clock pin. The top's own sinks tap the H-tree at the depth of the partition
 pins, through a delay equal to the partition's internal insertion taken from
 its timing view. Insertion and skew are measured flat against the budgets.
+
+The 0.7 ns of skew is shared out between the levels. A partition's own spread
+adds to the spread between the partitions and the top's registers, so:
+
+- Inside a partition, registers and macro clock pins together, the share is
+  0.35 ns. The tree is built to 0.30 ns on placement estimates, since routing
+  moved the first build's arrivals by up to 0.05 ns. After the builder and the
+  column repeaters, each clock driver whose registers all run more than
+  0.30 ns ahead of the latest register gets a buffer at its input, round by
+  round (``flow/cts_port.tcl``). The first build, balanced by the builder
+  alone, spread them over 0.61 ns: the lane band at 1.41 ns, the west ends of
+  the I/O and read bands at 1.99 ns.
+- The partitions' clock pins are balanced by the H-tree, so the four
+  partitions' registers share one window of 0.35 ns.
+- The top's registers take the remaining 0.35 ns. They are delayed to the
+  partitions' mean register arrival, so that they fall inside the partitions'
+  window, and may lie up to 0.175 ns either side of its middle.
 
 Power
 ~~~~~
@@ -342,25 +358,36 @@ Scan
 Scan is mux-D with ``sg13g2_sdfrbpq_1`` in 16 chains, inserted after
 synthesis by our script. Chain c runs as follows:
 
-1. ``scan_in[c]`` enters the partition of port c div 4 at its north edge.
-2. It runs south through that partition's segment c mod 4.
-3. It leaves at the partition's south edge through a lockup latch.
-4. It runs through a top segment placed directly below the partition.
+1. ``scan_in[c]`` enters at the north edge and runs down a channel to a lockup
+   latch beside the scan inputs of the partition of port c div 4.
+2. It runs through that partition's segment c mod 4, which begins and ends
+   within a hop of the partition's scan pins on its south edge.
+3. It leaves through a second lockup latch beside the partition's scan output.
+4. It runs through the top flops that the chain plan gives it.
 5. It ends on a rising-edge top flop that drives ``scan_out[c]``.
 
 Ending on a latch would launch ``scan_out`` half a period late and miss its
 budget. Lockup latches are ``sg13g2_dllrq_1`` (transparent while the clock is
-low), at each partition entry and exit and at the one clk to hclk boundary,
-where the 68 hclk flops form the tail of one chain.
+low), at the top on each side of every partition segment, and at the one clk
+to hclk boundary, where the 68 hclk flops form the tail of one chain. Because
+the latches at the level crossings belong to the top, the partition's scan
+ports meet rising-edge flops only, and its timing view is exact there.
 
-Chains are ordered by placement at each level with no hop over 150 um. In the
-partition one path runs over all flops from the north edge to the south edge
-and is cut into four consecutive segments of equal length, so three segments
-start and three end inside the partition, behind their entry and exit
-latches. At the top each partition's four chains take the top flops in the
-column below it, two loops out from its scan outputs and back. Equal chain
-lengths then need about 740 top flops in each column, which the top's
-placement has to provide. The TAP and the
+Chains are ordered by placement at each level with no hop over 150 um
+(``flow/scan_order.py``). In the partition one path runs over all flops from
+the scan pins and back to them, and is dealt out in turn to the four
+segments, so each segment covers the whole partition at a quarter of the
+density and starts and ends beside the pins.
+
+At the top the chain plan follows the placement. Two thirds of the top flops
+stand at the west end, so the top segments can't lie below their partitions.
+The top flops are ordered along the strip in bands of x and cut into 16 runs
+of equal count, the chains taken in the order of their partitions from west
+to east. A chain whose run lies away from its partition's scan output
+reaches it through a corridor of flops taken from the runs on its way (the
+fewest that keep each step within 112 um), and the runs are cut again around
+the corridors until both settle. The hclk flops end the chain whose run lies
+nearest them. Chain lengths are then equal within one flop. The TAP and the
 test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,
 transparent in shift.
 

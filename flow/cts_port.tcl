@@ -170,6 +170,17 @@ foreach net {clk_trunk clk_root} {
 }
 detailed_placement
 
+# LEAF BALANCE
+# The builder balances the tree on its own estimate, and the column
+# repeaters on its nets across macros come after it, so the first build
+# clocked the lane band's registers up to 0.58 ns before the west ends of
+# the I/O and read bands. The partition's share of the block's 0.7 ns is
+# 0.35 ns, and the tree is balanced to 0.30 ns here, which leaves room for
+# routing's changes.
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_clock_leaves clk 0.30e-9 clk_balance 1
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival of the built tree, so the
 # constraints are read again before repair. Hold is repaired with a margin

@@ -420,6 +420,15 @@ split_clock_fanouts 8
 detailed_placement
 estimate_parasitics -placement
 
+# TOP LEAF BALANCE
+# The top's registers take 0.35 ns of the block's skew: the quarters' trees
+# are balanced to 0.30 ns here, and the tap delay below then brings each
+# quarter's mean to its partition's mean register arrival.
+source $::env(FLOW_DIR)/clock_balance.tcl
+puts "top leaf balance: [balance_clock_leaves clk 0.30e-9 clk_top_balance] buffers"
+detailed_placement
+estimate_parasitics -placement
+
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set channel [open $::env(RESULTS)/4_cts_taps.rpt w]
 puts $channel [format "partition internal latency %.3f ns" [expr {$internal * 1e9}]]

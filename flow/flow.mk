@@ -120,7 +120,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_2_pdn.log $(FLOW_DIR)/$$($(1)_PDN).tcl
 
 $$($(1)_DIR)/3_1_place_gp.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_columns.tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_strip.tcl $(FLOW_DIR)/place_lower.tcl \
 	  $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
 
 $$($(1)_DIR)/3_1_place_gp.odb: $$($(1)_DIR)/3_1_place_gp.stamp
@@ -179,7 +179,7 @@ $(1)_BACK_ENV = $$($(1)_ENV) LIBS_FAST="$(STD_LIB_fast) $$($(1)_MACRO_LIBS_fast)
 $(1)_BACK_INPUTS := $(FLOW_DIR)/common.tcl $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_slow) $$($(1)_MACRO_LIBS_fast)
 
 $$($(1)_DIR)/4_cts.stamp: $$($(1)_DIR)/$(CTS_INPUT).odb $$($(1)_MACRO_LIBS_fast) FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_fast) $(CTS_INPUT)" $(FLOW_DIR)/$$($(1)_CTS).tcl \
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(STD_LIB_fast) $(CTS_INPUT)" $(FLOW_DIR)/$$($(1)_CTS).tcl $(FLOW_DIR)/clock_balance.tcl \
 	  $$($(1)_BACK_INPUTS) $$<
 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.stamp

@@ -1,8 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
-set die [$block getDieArea]
-set die_top [expr {[$die yMax] / double($dbu)}]
 
 # PARTITIONS AND CHANNELS
 set partitions [dict create]
@@ -25,26 +23,13 @@ for {set index 0} {$index < 3} {incr index} {
 }
 lassign [span [dict get $partitions 0]] left right strip_top
 
-# SCAN INPUTS
-# Each scan input stands directly above the scan input of its partition's
-# segment, chain c entering u_port<c/4> at scan_in[c mod 4].
-for {set chain 0} {$chain < 16} {incr chain} {
-  set inst [dict get $partitions [expr {$chain / 4}]]
-  set iterm [$inst findITerm "scan_in\[[expr {$chain % 4}]\]"]
-  set box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
-  set box [lindex $box 0]
-  set layer [[$box getTechLayer] getName]
-  set x [expr {([[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2) / double($dbu)}]
-  set size [list [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $layer -location [list $x $die_top] -pin_size $size -force_to_die_boundary
-}
-
 # EDGES
 # West: clock, reset and reference, at the strip where their logic sits.
 # South: each error port below its partition. East: the coefficient streams.
-# North: AHB-Lite over the middle channel, the scan outputs of the western
-# and eastern partitions over the outer channels with the scan enable and
-# the TAP.
+# North: AHB-Lite over the middle channel, the scan inputs and outputs of
+# the western and eastern partitions over the outer channels with the scan
+# enable and the TAP. A partition's scan pins are on its south edge, so its
+# scan nets run down the channel to the strip.
 set west [lmap port [get_ports {clk rst_n ref_*}] {get_full_name $port}]
 set_io_pin_constraint -pin_names $west -region left:[expr {[$core yMin] / double($dbu)}]-$strip_top
 for {set port 0} {$port < 4} {incr port} {
@@ -83,9 +68,11 @@ foreach name $coef_pins {
 set ahb [lmap p [get_ports {hclk hresetn ahb_*}] {get_full_name $p}]
 lassign [lindex $channels 1] left right
 set_io_pin_constraint -pin_names $ahb -region top:$left-$right
-set west_scan [lmap p [get_ports {scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] {get_full_name $p}]
+set west_scan [lmap p [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] {get_full_name $p}]
 lassign [lindex $channels 0] left right
 set_io_pin_constraint -pin_names $west_scan -region top:$left-$right
-set east_scan [lmap p [get_ports {tck trst_n tms tdi tdo scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] {get_full_name $p}]
+set east_scan [lmap p [get_ports {tck trst_n tms tdi tdo scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+  scan_in[15] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] {get_full_name $p}]
 lassign [lindex $channels 2] left right
 set_io_pin_constraint -pin_names $east_scan -region top:$left-$right

@@ -21,17 +21,25 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set clock_x [expr {floor($core_right / 0.48) * 0.48}]
 place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
 
-# NORTH AND SOUTH EDGES
-# Scan enable and scan inputs enter from the north, above the east column,
-# since ref0 fills the rest of the north edge. Every other pin is on the
-# south edge, clear of the clock.
-set north [lmap port [get_ports {scan_en scan_in[*]}] {get_full_name $port}]
+# SCAN PINS
+# Every scan pin sits on the south edge, side by side in the middle of the
+# I/O band, since ref0 keeps every flop at least 170 um from the north edge.
+# The top's lockup latches stand beside these pins in the strip, and each
+# segment begins and ends within a hop of them.
+set scan_pins [concat scan_en [lmap segment {0 1 2 3} {list "scan_in\[$segment\]" "scan_out\[$segment\]"}]]
+set scan_x [expr {floor(($core_left + $core_right) / 2.0 / 0.48) * 0.48}]
+foreach pin [join $scan_pins] {
+  place_pin -pin_name $pin -layer Metal2 -location [list $scan_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
+  set scan_x [expr {$scan_x + 1.92}]
+}
+
+# SOUTH EDGE
+# Every other pin is on the south edge too, clear of the clock.
 set south [list]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] eq "SIGNAL" && $name ni $north && $name ne "clk"} {
+  if {[$bterm getSigType] eq "SIGNAL" && $name ni [join $scan_pins] && $name ne "clk"} {
     lappend south $name
   }
 }
-set_io_pin_constraint -pin_names $north -region top:$column_left-$core_right
 set_io_pin_constraint -pin_names $south -region bottom:$core_left-[expr {$clock_x - 5.0}]

@@ -61,6 +61,11 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# At the top the strip's units get regions by data flow (place_strip.tcl).
+if {$::env(TOP) eq "eca"} {
+  source $::env(FLOW_DIR)/place_strip.tcl
+}
+
 # GLOBAL PLACEMENT
 # The placer may pack bins to 60%, so that after the tree and repair add
 # their 20% the densest bins stay near 72% and leave room for routing.
@@ -73,12 +78,19 @@ global_placement -skip_io -density $density
 # pins of the top fit over one 30 um channel.
 source $::env(FLOW_DIR)/pins_$::env(TOP).tcl
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
-global_placement -density $density -timing_driven
-
-# At the top the cells are then spread along the strip by partition column
-# (place_columns.tcl), and legalized from there.
+# At the top the timing-driven mode stops in its trial rebuffering
+# (RSZ-2008, no wire step options on a u_step net) once the data-flow regions
+# are set, so the top is placed for wire length and repaired afterwards.
 if {$::env(TOP) eq "eca"} {
-  source $::env(FLOW_DIR)/place_columns.tcl
+  global_placement -density $density
+} else {
+  global_placement -density $density -timing_driven
+}
+
+# At the top, cells left over a partition or in the north margin move down
+# into the strip (place_lower.tcl).
+if {$::env(TOP) eq "eca"} {
+  source $::env(FLOW_DIR)/place_lower.tcl
 }
 
 foreach box $keep_outs {

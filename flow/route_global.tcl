@@ -99,7 +99,15 @@ report_corners $report
 # since the SRAM pins' slew limit at the typical corner (0.476 ns), which
 # the flow does not load, is 20% under the slow corner's.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# At the top, setup repair here strung 50 sg13g2_buf_1 in series on the
+# path from u_power/out_power to a u_step divisor (6.6 ns on a path with
+# 5 ns to spare without them), so it only sizes, swaps and clones there.
+# Long wires are buffered by the design repair above.
+if {$::env(TOP) eq "eca"} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+} else {
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+}
 # Setup repair rebuffers recovery paths with small cells, so slew is
 # repaired again before hold.
 repair_design -slew_margin 20 -cap_margin 20

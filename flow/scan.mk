@@ -55,9 +55,10 @@ check-scan-shift: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
 	$(call scan_shift_check,eca,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
 
 # The same checks on broken copies. In the partition, segment 0 skips its
-# 100th flop and segment 1 has lost its exit latch. In the top, chain 5
-# skips its 10th top flop and the chain that changes clock has lost its
-# lockup latch. Each check must fail on its own fault.
+# 100th flop and segment 1 ends on a lockup latch. In the top, chain 5
+# skips its 10th top flop, chain 1 has lost the latch after its partition
+# segment and the chain that changes clock its lockup latch. Each check
+# must fail on its own fault.
 SCAN_BAD_ODB := $(SCAN_CHECK_DIR)/bad/3_scan.odb
 SCAN_BAD_TOP_ODB := $(SCAN_CHECK_DIR)/bad_top/3_scan.odb
 
@@ -72,12 +73,13 @@ $(SCAN_BAD_TOP_ODB): $(BUILD)/eca/3_scan.odb checks/scan_break.tcl
 check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB)
 	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
 	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
-	grep -q "no lockup latch at the exit" $(SCAN_CHECK_DIR)/chains_bad.log
+	grep -q "segment 1: lockup latch scan_lockup_bad_1 inside the partition" $(SCAN_CHECK_DIR)/chains_bad.log
 	! $(call scan_shift_check,bad,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,)
 	grep -q "SCAN SHIFT FAIL" $(SCAN_CHECK_DIR)/bad/shift.log
 	! $(call scan_chain_check,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_bad_top)
 	grep -q "chain 5: the definition gives length" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "without a lockup latch" $(SCAN_CHECK_DIR)/chains_bad_top.log
+	grep -q "chain 1: no lockup latch after the partition's segment" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "follows an hclk flop" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
 	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_top/shift.log

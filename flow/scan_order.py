@@ -253,42 +253,189 @@ def hops_of(points):
 
 
 # PARTITION
-# One path over all flops from the scan inputs to the scan outputs, cut into
-# consecutive segments of equal count. A segment that starts or ends away
-# from its pins gets its wire there through the entry or exit latch.
+# One path runs over all flops from the scan pins and back to them, and is
+# cut into one run per segment. Every segment must begin and end within a
+# hop of the pins, where the top's lockup latches stand, so a segment whose
+# run starts or ends away from them reaches it through corridors of flops
+# taken from the other runs, the fewest that keep each step within the
+# step, and the runs are cut again around the corridors until both settle.
 def order_partition(job, report):
     flops = job["flops"]
     points = [(x, y) for name, x, y, clock in flops]
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
     count = job["segments"]
-    order = build_path(points, job["entry"], job["exit"], job["target"])
-    segments = []
-    first = 0
-    for segment in range(count):
-        size = len(order) // count + (segment < len(order) % count)
-        segments.append(order[first:first + size])
-        first += size
+    limit = job["limit"]
+    step = 0.9 * limit
+    entry, exit_point = job["entry"], job["exit"]
+    order = build_path(points, entry, exit_point, job["target"])
+    sizes = [len(order) // count + (segment < len(order) % count) for segment in range(count)]
+    near = corridor_graph(xs, ys, step)
+
+    # The path crosses the macro rows twice, up the east column and back,
+    # and local search can leave a hop straight across a macro. Each such
+    # hop is bridged by flops moved from places that can spare them.
+    bridged = 0
+    for attempt in range(200):
+        gaps = [k for k in range(len(order) - 1) if hop(points[order[k]], points[order[k + 1]]) > step]
+        if not gaps:
+            break
+        k = gaps[0]
+        fixed = set(order[j] for j in range(1, len(order) - 1)
+                    if hop(points[order[j - 1]], points[order[j + 1]]) > step)
+        fixed |= {order[0], order[-1], order[k], order[k + 1]}
+        path = corridor(xs, ys, near, points[order[k]], {order[k + 1]}, fixed - {order[k + 1]}, step)
+        if path is None:
+            break
+        moved = set(path)
+        before = [index for index in order[:k + 1] if index not in moved]
+        after = [index for index in order[k + 1:] if index not in moved]
+        order = before + path + after
+        bridged += 1
+
+    def cut(corridors):
+        held = set(index for path in corridors.values() for index in path)
+        free = [index for index in order if index not in held]
+        runs = []
+        first = 0
+        for segment in range(count):
+            size = sizes[segment] - len(corridors[(segment, "in")]) - len(corridors[(segment, "out")])
+            runs.append(free[first:first + max(size, 0)])
+            first += max(size, 0)
+        runs[-1].extend(free[first:])
+        return runs
+
+    def reach(point, members):
+        return min((hop(point, points[i]) for i in members), default=math.inf)
+
+    corridors = {(segment, side): [] for segment in range(count) for side in ("in", "out")}
+    missing = []
+    rounds = 0
+    while True:
+        rounds += 1
+        runs = cut(corridors)
+        # A flop that a run can't spare, since its neighbours in the run
+        # would then stand more than a step apart, joins no corridor
+        spare = set()
+        for run in runs:
+            for k in range(1, len(run) - 1):
+                if hop(points[run[k - 1]], points[run[k + 1]]) > step:
+                    spare.add(run[k])
+        taken = set(spare)
+        found = {}
+        missing = []
+        for segment in range(count):
+            run = runs[segment]
+            for side, point, goal in (("in", entry, run[:1]), ("out", exit_point, run[-1:])):
+                if reach(point, goal) <= step:
+                    found[(segment, side)] = []
+                    continue
+                blocked = taken | (set(run) - set(goal))
+                path = corridor(xs, ys, near, point, set(goal) - spare, blocked - set(goal), step)
+                if path is None:
+                    missing.append("%d %s" % (segment, side))
+                    path = []
+                found[(segment, side)] = path
+                taken.update(path)
+        if found == corridors or rounds >= 12:
+            corridors = found
+            break
+        corridors = found
+    runs = cut(corridors)
+    report.append("path over %d flops, %d gaps bridged; cut into %d runs, %d corridor flops after %d rounds%s" % (
+        len(order), bridged, count, sum(len(path) for path in corridors.values()), rounds,
+        "" if not missing else "; no corridor within %.0f um for %s" % (step, ", ".join(missing))))
+
     chains = []
-    for segment, members in enumerate(segments):
-        cells = [flops[i] for i in members]
-        hops = hops_of([(x, y) for name, x, y, clock in cells])
-        report.append("segment %d: %d flops, longest hop %.1f um, from (%.0f, %.0f) to (%.0f, %.0f)" % (
-            segment, len(cells), max(hops, default=0.0), cells[0][1], cells[0][2], cells[-1][1], cells[-1][2]))
+    for segment in range(count):
+        members = corridors[(segment, "in")] + runs[segment] + corridors[(segment, "out")][::-1]
+        nodes = [points[i] for i in members] + [entry, exit_point]
+        path = Path(nodes, [len(members)] + list(range(len(members))) + [len(members) + 1], True, job["target"])
+        path.improve(4000, 600)
+        cells = [flops[members[v]] for v in path.order if v < len(members)]
+        line = [entry] + [(x, y) for name, x, y, clock in cells] + [exit_point]
+        hops = hops_of(line)
+        report.append("segment %d: %d flops (corridors %d in, %d out), longest hop %.1f um (pins included), %d over %.0f um" % (
+            segment, len(cells), len(corridors[(segment, "in")]), len(corridors[(segment, "out")]),
+            max(hops, default=0.0), sum(1 for h in hops if h > limit), limit))
         chains.append([("flop", cell[0]) for cell in cells])
     return chains
 
 
 # TOP
-# Each partition's four chains continue in top flops near its scan outputs,
-# and chain lengths are equal within one when the top flops lie where the
-# chains can reach them. A partition's flops are shared between its chains by
-# bearing from its scan outputs. Where the flops don't allow equal lengths
-# within the hop limit, the hop limit wins and the lengths differ.
+# The top's flops lie where the data flow puts them, mostly at the west end
+# with the power and step units, so the chains follow that placement. The
+# flops are ordered along the strip in bands of x, and cut into one run per
+# chain, the chains taken in the order of their partitions from west to
+# east. A chain whose run lies away from its partition's scan outputs
+# reaches it through a corridor of flops taken from the runs on its way, the
+# fewest that keep each hop within the step, and the runs are cut again
+# around the corridors until both settle.
+def corridor_graph(xs, ys, step):
+    grid = {}
+    for index in range(len(xs)):
+        grid.setdefault((int(xs[index] // step), int(ys[index] // step)), []).append(index)
+    near = []
+    for index in range(len(xs)):
+        gx, gy = int(xs[index] // step), int(ys[index] // step)
+        found = []
+        for i in (gx - 1, gx, gx + 1):
+            for j in (gy - 1, gy, gy + 1):
+                for other in grid.get((i, j), ()):
+                    d = abs(xs[other] - xs[index]) + abs(ys[other] - ys[index])
+                    if other != index and d <= step:
+                        found.append((other, d))
+        near.append(found)
+    return near
+
+
+def corridor(xs, ys, near, start, goal, blocked, step):
+    """Fewest flops from start (a point) to any flop of goal, none of them
+    blocked; ties go to the shorter wire. Returns the flops before the goal,
+    or None when no such path exists."""
+    import heapq
+    first = [(1.0 + d / (100.0 * step), index) for index in range(len(xs))
+             for d in [abs(xs[index] - start[0]) + abs(ys[index] - start[1])]
+             if d <= step and index not in blocked]
+    if not first:
+        return None
+    best = {}
+    before = {}
+    queue = []
+    for cost, index in first:
+        if cost < best.get(index, math.inf):
+            best[index] = cost
+            before[index] = None
+            heapq.heappush(queue, (cost, index))
+    while queue:
+        cost, index = heapq.heappop(queue)
+        if cost > best[index]:
+            continue
+        if index in goal:
+            path = []
+            node = before[index]
+            while node is not None:
+                path.append(node)
+                node = before[node]
+            return path[::-1]
+        for other, d in near[index]:
+            if other in blocked:
+                continue
+            value = cost + 1.0 + d / (100.0 * step)
+            if value < best.get(other, math.inf):
+                best[other] = value
+                before[other] = index
+                heapq.heappush(queue, (value, other))
+    return None
+
+
 def order_top(job, report):
     partitions = job["partitions"]
     count = len(partitions)
     segment_lengths = job["segment_lengths"]
     chain_count = 4 * count
     limit = job["limit"]
+    step = min(1.4 * job["target"], limit)
     clk = [flop for flop in job["flops"] if flop[3] == job["main_clock"]]
     other = [flop for flop in job["flops"] if flop[3] != job["main_clock"]]
     other_clocks = sorted({flop[3] for flop in other})
@@ -298,175 +445,107 @@ def order_top(job, report):
     # Chain lengths equal within one, and the top flops each chain needs
     total = count * sum(segment_lengths) + len(job["flops"])
     lengths = [total // chain_count + (chain < total % chain_count) for chain in range(chain_count)]
-    quotas = [lengths[chain] - segment_lengths[chain % 4] for chain in range(chain_count)]
+    need = [lengths[chain] - segment_lengths[chain % 4] for chain in range(chain_count)]
+    exits = [partitions[chain // 4]["exit"] for chain in range(chain_count)]
 
-    # Columns split at the middle of each channel
-    bounds = []
-    for p in range(count):
-        low = -math.inf if p == 0 else (partitions[p - 1]["xmax"] + partitions[p]["xmin"]) / 2
-        high = math.inf if p == count - 1 else (partitions[p]["xmax"] + partitions[p + 1]["xmin"]) / 2
-        bounds.append((low, high))
+    xs = [flop[1] for flop in clk]
+    ys = [flop[2] for flop in clk]
+    band = 40.0
+    strip = sorted(range(len(clk)), key=lambda i: (int(xs[i] // band), ys[i] if int(xs[i] // band) % 2 == 0 else -ys[i]))
+    chain_order = [chain for p in sorted(range(count), key=lambda p: partitions[p]["exit"][0])
+                   for chain in range(4 * p, 4 * p + 4)]
+    near = corridor_graph(xs, ys, step)
 
-    def column(x):
-        return next(p for p in range(count) if bounds[p][0] <= x < bounds[p][1])
+    def cut(corridors):
+        held = set(index for path in corridors.values() for index in path)
+        free = [index for index in strip if index not in held]
+        runs = {}
+        first = 0
+        for chain in chain_order:
+            size = max(need[chain] - len(corridors[chain]), 0)
+            runs[chain] = free[first:first + size]
+            first += size
+        runs[chain_order[-1]] = runs[chain_order[-1]] + free[first:]
+        return runs
 
-    # The flops of the second clock end a chain of the partition whose column
-    # holds most of them, on the side they lie
+    def gap(chain, runs):
+        exit_point = exits[chain]
+        return min((abs(xs[i] - exit_point[0]) + abs(ys[i] - exit_point[1]) for i in runs[chain]), default=math.inf)
+
+    # The flops of the second clock end the chain whose run lies nearest
+    # them, behind a lockup latch
     other_chain = None
+    corridors = {chain: [] for chain in range(chain_count)}
     if other:
-        columns = [column(flop[1]) for flop in other]
-        other_partition = max(range(count), key=columns.count)
-        other_x = sum(flop[1] for flop in other) / len(other)
-        other_chain = 4 * other_partition + (2 if other_x >= partitions[other_partition]["exit"][0] else 0)
-        quotas[other_chain] -= len(other)
-    demand = [sum(quotas[4 * p:4 * p + 4]) for p in range(count)]
+        centre = (sum(flop[1] for flop in other) / len(other), sum(flop[2] for flop in other) / len(other))
+        runs = cut(corridors)
+        other_chain = min(range(chain_count), key=lambda chain: min(
+            (abs(xs[i] - centre[0]) + abs(ys[i] - centre[1]) for i in runs[chain]), default=math.inf))
+        need[other_chain] -= len(other)
 
-    xs = numpy.array([flop[1] for flop in clk])
-    ys = numpy.array([flop[2] for flop in clk])
-    home = numpy.array([column(x) for x in xs], dtype=int)
-    placed = [int((home == p).sum()) for p in range(count)]
-    exits = [partitions[p]["exit"] for p in range(count)]
-
-    def from_exit(p, members):
-        return numpy.abs(xs[members] - exits[p][0]) + numpy.abs(ys[members] - exits[p][1])
-
-    # First assignment: the flops cut by x into runs as long as each
-    # partition needs, so that a partition short of flops in its own column
-    # borrows its neighbour's nearest ones. It serves when the columns are
-    # nearly balanced.
-    by_x = numpy.argsort(xs, kind="stable")
-    cut = numpy.zeros(len(clk), dtype=int)
-    first = 0
-    for p in range(count):
-        cut[by_x[first:first + demand[p]]] = p
-        first += demand[p]
-    cut[by_x[first:]] = count - 1
-
-    # Second assignment: each partition takes flops outward from its scan
-    # outputs, nearest to what it holds first, while the hop stays within the
-    # limit: its own column's flops up to its need, then its neighbours',
-    # then any left that it reaches. Those that no partition reaches stay
-    # with their column's partition.
-    grown = numpy.full(len(clk), -1)
-    reach = numpy.array([from_exit(p, numpy.arange(len(clk))) for p in range(count)])
-    held = [0] * count
-
-    def take(p, allowed, bound):
-        free = (grown < 0) & allowed
-        if not free.any():
-            return False
-        best = int(numpy.argmin(numpy.where(free, reach[p], numpy.inf)))
-        if reach[p][best] > bound:
-            return False
-        grown[best] = p
-        held[p] += 1
-        reach[p] = numpy.minimum(reach[p], numpy.abs(xs - xs[best]) + numpy.abs(ys - ys[best]))
-        return True
-
-    def share(allowed, wanted):
-        waiting = set(p for p in range(count) if wanted(p))
-        while waiting:
-            p = min(waiting, key=lambda p: (held[p] / max(demand[p], 1), p))
-            if not take(p, allowed(p), limit) or not wanted(p):
-                waiting.discard(p)
-
-    everywhere = numpy.ones(len(clk), dtype=bool)
-    for p in range(count):
-        for _ in range(min(4, len(clk))):
-            take(p, everywhere, numpy.inf)
-    share(lambda p: home == p, lambda p: held[p] < demand[p])
-    share(lambda p: numpy.abs(home - p) <= 1, lambda p: held[p] < demand[p])
-    share(lambda p: everywhere, lambda p: True)
-    grown[grown < 0] = home[grown < 0]
-
-    # Flops of a partition that no run of hops within the limit joins to its
-    # scan outputs, and the length spread
-    def stranded(owner, p):
-        members = numpy.nonzero(owner == p)[0]
-        distance = from_exit(p, members)
-        found = numpy.zeros(len(members), dtype=bool)
-        frontier = distance <= limit
-        while frontier.any():
-            found |= frontier
-            for index in numpy.nonzero(frontier)[0]:
-                distance = numpy.minimum(distance, numpy.abs(xs[members] - xs[members[index]]) +
-                                         numpy.abs(ys[members] - ys[members[index]]))
-            frontier = (distance <= limit) & ~found
-        # Both halves by bearing need flops near the outputs
-        starts = 0
-        if len(members):
-            turn = numpy.arctan2(xs[members] - exits[p][0], exits[p][1] - ys[members])
-            distance = from_exit(p, members)[numpy.argsort(turn, kind="stable")]
-            starts = sum(1 for quarter in numpy.array_split(distance, 2) if len(quarter) and quarter.min() > limit)
-        return int((~found).sum()) + starts
-
-    def score(owner):
-        lost = sum(stranded(owner, p) for p in range(count))
-        spread = max(abs(int((owner == p).sum()) - demand[p]) for p in range(count))
-        return (lost, spread)
-
-    candidates = [("cut by x", cut), ("grown from the scan outputs", grown)]
-    label, owner = min(candidates, key=lambda candidate: score(candidate[1]))
-    lost = [stranded(owner, p) for p in range(count)]
-    report.append("top flops assigned %s (out of reach: %s)" % (
-        label, ", ".join("%s %d" % (name, score(candidate)[0]) for name, candidate in candidates)))
-
-    # Every chain starts on a top flop, however far
-    for p in range(count):
-        while (owner == p).sum() < 4:
-            others = numpy.nonzero(owner != p)[0]
-            owner[others[numpy.argmin(from_exit(p, others))]] = p
-    groups = [[clk[index] for index in numpy.nonzero(owner == p)[0]] for p in range(count)]
-
-    # Each partition's chains share what it holds
-    for p in range(count):
-        excess = len(groups[p]) - demand[p]
-        chain = 0
-        while excess != 0:
-            step = 1 if excess > 0 else -1
-            target = 4 * p + chain % 4
-            if quotas[target] + step >= 0:
-                quotas[target] += step
-                excess -= step
-            chain += 1
-
-    report.append("partition  flops in its column  needed  taken  out of reach")
-    for p in range(count):
-        report.append("%-9s  %19d  %6d  %5d  %12d" % (partitions[p]["name"], placed[p], demand[p], len(groups[p]), lost[p]))
+    # Runs and corridors until they settle
+    rounds = 0
+    while True:
+        rounds += 1
+        runs = cut(corridors)
+        taken = set()
+        found = {}
+        missing = []
+        for chain in sorted(range(chain_count), key=lambda chain: -gap(chain, runs)):
+            if gap(chain, runs) <= step:
+                found[chain] = []
+                continue
+            path = corridor(xs, ys, near, exits[chain], set(runs[chain]), taken, step)
+            if path is None:
+                missing.append(chain)
+                path = []
+            found[chain] = path
+            taken.update(path)
+        if found == corridors or rounds >= 12:
+            corridors = found
+            break
+        corridors = found
+    runs = cut(corridors)
+    report.append("top flops cut into runs along the strip, %d corridor flops after %d rounds%s" % (
+        sum(len(path) for path in corridors.values()), rounds,
+        "" if not missing else "; no corridor within %.0f um for chains %s" % (step, " ".join(map(str, missing)))))
     if other:
         report.append("%d flops on %s end chain %d behind a lockup latch" % (len(other), other_clocks[0], other_chain))
 
-    # A partition's flops are halved by bearing from its scan outputs, west
-    # and east. Each half is one tour from the outputs back to them, and its
-    # two chains are the tour's halves, the second one reversed, so that both
-    # start beside the outputs.
+    # Each chain's path from the exit latch through its corridor and run
     chains = [None] * chain_count
-    for p in range(count):
-        exit_point = partitions[p]["exit"]
-        members = sorted(groups[p], key=lambda flop: math.atan2(flop[1] - exit_point[0], exit_point[1] - flop[2]))
-        first = 0
-        for pair in (0, 2):
-            outward, inward = 4 * p + pair, 4 * p + pair + 1
-            cells = members[first:first + quotas[outward] + quotas[inward]]
-            first += len(cells)
-            tour = build_path([(flop[1], flop[2]) for flop in cells], exit_point, exit_point, job["target"], around=True)
-            tour = [cells[i] for i in tour]
-            halves = {outward: tour[:quotas[outward]], inward: tour[quotas[outward]:][::-1]}
-            for chain in (outward, inward):
-                cells = halves[chain]
-                items = [("flop", cell[0]) for cell in cells]
-                points = [exit_point] + [(cell[1], cell[2]) for cell in cells]
-                if chain == other_chain:
-                    tail_path = build_path([(flop[1], flop[2]) for flop in other], points[-1], None, job["target"])
-                    tail = [other[i] for i in tail_path]
-                    items.append(("lockup", ""))
-                    items.extend(("flop", cell[0]) for cell in tail)
-                    points.extend((cell[1], cell[2]) for cell in tail)
-                chains[chain] = items
-                hops = hops_of(points)
-                report.append("chain %d: %d top flops, longest hop %.1f um, %d over %.0f um" % (
-                    chain, sum(1 for kind, name in items if kind == "flop"), max(hops, default=0.0),
-                    sum(1 for h in hops if h > limit), limit))
+    for chain in range(chain_count):
+        exit_point = exits[chain]
+        members = corridors[chain] + runs[chain]
+        if not members:
+            raise SystemExit("chain %d has no top flop" % chain)
+        points = [(xs[i], ys[i]) for i in members]
+        run_points = [(xs[i], ys[i]) for i in runs[chain]]
+        link = points[len(corridors[chain]) - 1] if corridors[chain] else exit_point
+        run_order = list(range(len(corridors[chain]), len(members)))
+        if run_order and hop(points[run_order[-1]], link) < hop(points[run_order[0]], link):
+            run_order.reverse()
+        end = None
+        if chain == other_chain:
+            end = min(((flop[1], flop[2]) for flop in other), key=lambda point: min(hop(point, q) for q in run_points or points))
+        nodes = points + [exit_point] + ([end] if end else [])
+        order = [len(points)] + list(range(len(corridors[chain]))) + run_order + ([len(points) + 1] if end else [])
+        path = Path(nodes, order, end is not None, job["target"])
+        path.improve(4000, 600)
+        cells = [clk[members[v]] for v in path.order if v < len(points)]
+        items = [("flop", cell[0]) for cell in cells]
+        line = [exit_point] + [(cell[1], cell[2]) for cell in cells]
+        if chain == other_chain:
+            tail_path = build_path([(flop[1], flop[2]) for flop in other], line[-1], None, job["target"])
+            tail = [other[i] for i in tail_path]
+            items.append(("lockup", ""))
+            items.extend(("flop", cell[0]) for cell in tail)
+            line.extend((cell[1], cell[2]) for cell in tail)
+        chains[chain] = items
+        hops = hops_of(line)
+        report.append("chain %d: %d top flops (corridor %d), longest hop %.1f um, %d over %.0f um" % (
+            chain, sum(1 for kind, name in items if kind == "flop"), len(corridors[chain]), max(hops, default=0.0),
+            sum(1 for h in hops if h > limit), limit))
     return chains
 
 

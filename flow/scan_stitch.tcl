@@ -228,6 +228,14 @@ proc clock_net {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
+# A location one row below a partition pin on the partition's south edge
+proc beside_edge {iterm} {
+  set box [$iterm getBBox]
+  set row [expr {round(3.78 * $::dbu)}]
+  set partition_box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$partition_box yMin] - 2 * $row}]]
+}
+
 # Definition file, one line per cell
 set definition [open $::env(RESULTS)/scan_chains.txt.tmp w]
 puts $definition "# Scan chains of $top, in shift order from scan input to scan output."
@@ -245,9 +253,11 @@ proc define_cell {position kind inst clock edge} {
 
 if {$top eq "eca_port"} {
   # PARTITION SEGMENTS
-  # One path runs over every flop from the scan inputs at the north-east
-  # corner to the scan outputs on the south edge, and is cut into four
-  # consecutive segments, so that each segment's hops are the path's own.
+  # One path runs over every flop from the scan pins on the south edge and
+  # back to them, and is dealt out in turn to the four segments, so that
+  # each segment begins and ends within a hop of its pins. The partition
+  # holds no lockup latch: the top's latches beside these pins take the
+  # level crossings, and the scan ports meet rising-edge flops only.
   if {[dict size $flops_by_clock] != 1} {
     error "partition scan flops on more than one clock: [dict keys $flops_by_clock]"
   }
@@ -259,51 +269,31 @@ if {$top eq "eca_port"} {
     "entry [um $entry_x] [um $entry_y]" "exit [um $exit_x] [um $exit_y]"] $flop_lines]] {
     lmap item $chain {lindex $item 1}
   }]
-
   for {set segment 0} {$segment < $segment_count} {incr segment} {
     set items [lindex $segments $segment]
     set in_bterm [$block findBTerm "scan_in\[$segment\]"]
     set out_bterm [$block findBTerm "scan_out\[$segment\]"]
     set in_net [$in_bterm getNet]
     define chain $segment scan_in\[$segment\] scan_out\[$segment\] enable [$enable_net getName] length [llength $items]
-
     # The pin gets a buffer of its own, as every other port has. The bit
-    # then passes a delay cell beside the entry cell, because scan_in may
-    # change at the mean clock arrival, and the entry cell is clocked up to
-    # 0.45 ns after it. Hold repair at global route left this path 0.44 ns
-    # short on the latch.
+    # then passes a delay cell beside the first flop, because the
+    # partition's own constraints let scan_in change at the mean clock
+    # arrival, and the first flop may be clocked up to 0.45 ns after it.
     set first [lindex $items 0 0]
     set in_net [port_buffer scan_in_buffer_$segment sg13g2_buf_4 $in_net [pin_location $in_bterm] \
       [odb::dbNet_create $block scan_in_buffered_$segment]]
     set in_net [port_buffer scan_in_delay_$segment sg13g2_dlygate4sd3_1 $in_net [center $first] \
       [odb::dbNet_create $block scan_in_delayed_$segment]]
-
-    # The first flop takes the pin straight when it is within a hop of it.
-    # Otherwise a lockup latch beside the flop takes the bit at the end of
-    # the port wire and holds it while the clock is high.
-    if {[distance [pin_location $in_bterm] [center $first]] > $hop_limit} {
-      set latch [lockup scan_lockup_entry_$segment [clock_net $first] $in_net [center $first]]
-      set in_net [output_net $latch Q]
-      define_cell - lockup $latch clk low
-    }
     set last_net [stitch $in_net $items $enable_net]
     set position 1
     foreach item $items {
       define_cell $position flop [lindex $item 0] clk rise
       incr position
     }
-
-    # The exit latch keeps the last bit until the top's flop below has
-    # taken it, whatever the skew between the two trees. It opens half a
-    # period after the flops, so an 8x buffer beside it drives the wire to
-    # the south edge, up to 1 mm from segments that end mid-partition.
-    set last [lindex $items end 0]
-    set latch [lockup scan_lockup_exit_$segment [clock_net $last] $last_net [center $last]]
     set out_net [odb::dbNet_create $block "scan_out\[$segment\]"]
     release_tie_bterm $out_bterm
     $out_bterm connect $out_net
-    port_buffer scan_out_buffer_$segment sg13g2_buf_8 [output_net $latch Q] [center $latch] $out_net
-    define_cell - lockup $latch clk low
+    port_buffer scan_out_buffer_$segment sg13g2_buf_4 $last_net [pin_location $out_bterm] $out_net
     define end
   }
 } else {
@@ -360,12 +350,25 @@ if {$top eq "eca_port"} {
     set flop_count [llength [lsearch -all -index 0 $items flop]]
     set length [expr {[dict get $partition_lengths $segment] + $flop_count}]
     define chain $chain scan_in\[$chain\] scan_out\[$chain\] enable [$enable_net getName] length $length
-    define "  segment $name scan_in\[$segment\] scan_out\[$segment\] length [dict get $partition_lengths $segment]"
 
-    # The partition's exit latch is the lockup between its tree and the
-    # top's, so the segment starts on a flop.
+    # Lockup latches at the level crossings stand at the top, beside the
+    # partition's scan pins on its south edge, so that the partition's
+    # timing view meets rising-edge flops only. Each is clocked from the
+    # partition's own clock net and opens while it is low.
+    set partition_clock [[$inst findITerm clk] getNet]
+    set in_iterm [$inst findITerm "scan_in\[$segment\]"]
+    set entry_net [$in_iterm getNet]
+    $in_iterm disconnect
+    set latch [lockup scan_lockup_entry_$chain $partition_clock $entry_net [beside_edge $in_iterm]]
+    $in_iterm connect [output_net $latch Q]
+    define_cell - lockup $latch clk low
+    define "  segment $name scan_in\[$segment\] scan_out\[$segment\] length [dict get $partition_lengths $segment]"
+    set out_iterm [$inst findITerm "scan_out\[$segment\]"]
     set last_net [odb::dbNet_create $block "${name}_scan_out_$segment"]
-    [$inst findITerm "scan_out\[$segment\]"] connect $last_net
+    $out_iterm connect $last_net
+    set latch [lockup scan_lockup_exit_$chain $partition_clock $last_net [beside_edge $out_iterm]]
+    define_cell - lockup $latch clk low
+    set last_net [output_net $latch Q]
     set position [expr {[dict get $partition_lengths $segment] + 1}]
     set last ""
     foreach item $items {
