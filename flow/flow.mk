@@ -163,11 +163,10 @@ CTS_INPUT ?= 3_place
 # A detailed route that has not converged after DETAIL_ROUTE_LIMIT is
 # stopped.
 ABSTRACT_SOURCE ?= 6_final
-# The partition's last misses are mended by a scripted ECO on its routed
-# database (5_2_hold: long clock-sink wires and hold on extracted wires);
-# the top's final stage starts from the detailed route.
+# Each level's last misses are mended by a scripted ECO on its routed
+# database (5_2_hold: long clock-sink wires and hold on extracted wires).
 eca_port_FINAL_INPUT ?= 5_2_hold
-eca_FINAL_INPUT ?= 5_route
+eca_FINAL_INPUT ?= 5_2_hold
 DETAIL_ROUTE_LIMIT ?= 150m
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map

@@ -84,8 +84,14 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# Hold on the extracted wires, with a small margin
-repair_timing -hold -hold_margin 0.02
+# Hold on the extracted wires, with a small margin. The top keeps more:
+# its flat timing, partitions included, read 0.031 ns less hold in shift
+# on an hclk synchronizer than its own sign-off passed.
+if {$::env(TOP) eq "eca"} {
+  repair_timing -hold -hold_margin 0.06
+} else {
+  repair_timing -hold -hold_margin 0.02
+}
 detailed_placement
 set changed [dict create]
 foreach inst [$block getInsts] {
