@@ -283,9 +283,9 @@ edge   signals                    pins  placement
 west   clk, rst_n, reference bus  51    strip's west end
 south  error ports                124   below their partition
 east   coefficient streams        332   strip's part of the east edge
-north  AHB-Lite, TAP, scan        126   ``scan_in`` above each partition's
-                                        inputs, TAP pins next to the TAP, the
-                                        rest over the channels
+north  AHB-Lite, TAP, scan        126   AHB-Lite over the middle channel,
+                                        scan pins over the outer channels,
+                                        TAP pins next to the TAP
 =====  =========================  ====  ======================================
 
 Clock
@@ -375,9 +375,11 @@ ports meet rising-edge flops only, and its timing view is exact there.
 
 Chains are ordered by placement at each level with no hop over 150 um
 (``flow/scan_order.py``). In the partition one path runs over all flops from
-the scan pins and back to them, and is dealt out in turn to the four
-segments, so each segment covers the whole partition at a quarter of the
-density and starts and ends beside the pins.
+the scan pins and back to them, up the east column and down again, and is cut
+into four runs of equal count. A segment whose run starts or ends away from
+the pins reaches it through a corridor of flops taken from the other runs
+(at most 135 um apart), and where the path itself jumps across a macro row,
+flops that a run can spare are moved into the jump.
 
 At the top the chain plan follows the placement. Two thirds of the top flops
 stand at the west end, so the top segments can't lie below their partitions.

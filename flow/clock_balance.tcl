@@ -4,8 +4,9 @@
 # less share (seconds, slow corner) gets an sg13g2_buf_2 at its clock input, round by round, until
 # none is early. A buffer goes in only where it would not carry the driver
 # past that latest arrival, judged by what the last round's buffers added,
-# so the window doesn't creep. The new nets are named after prefix.
-proc balance_clock_leaves {clock share prefix {macros 0}} {
+# so the window doesn't creep. Drivers whose names match keep stay as they
+# are. The new nets are named after prefix.
+proc balance_clock_leaves {clock share prefix {macros 0} {keep ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set count 0
@@ -71,7 +72,7 @@ proc balance_clock_leaves {clock share prefix {macros 0}} {
     set delayed [dict create]
     dict for {driver late} $drivers {
       set cell [[$driver getMaster] getName]
-      if {$late >= $ceiling - $share || $late + $step > $ceiling} {
+      if {$late >= $ceiling - $share || $late + $step > $ceiling || ($keep ne "" && [string match $keep [$driver getName]])} {
         continue
       } elseif {[string match sg13g2_buf_* $cell]} {
         set input [$driver findITerm A]

@@ -70,14 +70,26 @@ foreach inst $partitions {
 # Every register and clock gate of the top is served by the tap of the
 # partition pin nearest to it in x, so each quarter of the strip has a tree
 # of its own.
+# The lockup latches beside a partition's scan pins are clocked at the
+# depth of its clock pin instead, so that they close well before its
+# registers launch and open well after they capture.
 set clock_net [[$block findBTerm clk] getNet]
 set quarter_sinks [dict create]
+set crossing_latches [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "eca_port"} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
+  if {[string match scan_lockup_entry_* [$inst getName]] || [string match scan_lockup_exit_* [$inst getName]]} {
+    foreach partition $partitions index {0 1 2 3} {
+      if {$x >= [[$partition getBBox] xMin] && $x <= [[$partition getBBox] xMax]} {
+        dict lappend crossing_latches $index $iterm
+      }
+    }
+    continue
+  }
   set nearest 0
   for {set index 1} {$index < 4} {incr index} {
     if {abs($x - [lindex $pin_x $index]) < abs($x - [lindex $pin_x $nearest])} {
@@ -126,6 +138,13 @@ foreach inst $partitions x $pin_x index {0 1 2 3} {
   place_buffer clk_leaf_buffer_$index sg13g2_buf_16 $branch($side) $leaf_net $x $tree_y
   [$inst findITerm clk] connect $leaf_net
   lappend leaf_nets $leaf_net
+  if {[dict exists $crossing_latches $index]} {
+    set latch_net [clock_net clk_lockup_$index]
+    place_buffer clk_lockup_buffer_$index sg13g2_buf_4 $leaf_net $latch_net $x [expr {$tree_y - 10 * $dbu}]
+    foreach iterm [dict get $crossing_latches $index] {
+      $iterm connect $latch_net
+    }
+  }
 }
 
 # TOP TAPS
@@ -423,22 +442,26 @@ estimate_parasitics -placement
 # TOP LEAF BALANCE
 # The top's registers take 0.35 ns of the block's skew: the quarters' trees
 # are balanced to 0.30 ns here, and the tap delay below then brings each
-# quarter's mean to its partition's mean register arrival.
+# quarter's mean to its partition's mean register arrival. The lockup
+# latches at the level crossings stay at the partition pins' depth.
 source $::env(FLOW_DIR)/clock_balance.tcl
-puts "top leaf balance: [balance_clock_leaves clk 0.30e-9 clk_top_balance] buffers"
+puts "top leaf balance: [balance_clock_leaves clk 0.30e-9 clk_top_balance 0 clk_lockup_buffer_*] buffers"
 detailed_placement
 estimate_parasitics -placement
 
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set channel [open $::env(RESULTS)/4_cts_taps.rpt w]
 puts $channel [format "partition internal latency %.3f ns" [expr {$internal * 1e9}]]
+# Each step tries every delay cell and keeps the one that brings the
+# quarter closest, so a large cell doesn't overshoot where a small one fits.
 foreach index {0 1 2 3} {
   set offset [quarter_offset $index $internal]
   puts $channel [format "quarter %d before delay %7.3f ns" $index [expr {$offset * 1e9}]]
   set tap [$block findInst clk_top_buffer_$index]
   set count 0
-  foreach master $delay_cells {
-    while {$offset < 0} {
+  while {$offset < 0} {
+    set best ""
+    foreach master $delay_cells {
       set input [$tap findITerm A]
       set feed [$input getNet]
       set net [clock_net clk_top_delay_net_${index}_$count]
@@ -448,20 +471,29 @@ foreach index {0 1 2 3} {
       $input connect $net
       estimate_parasitics -placement
       set trial [quarter_offset $index $internal]
-      if {abs($trial) < abs($offset)} {
-        set offset $trial
-        set tap $cell
-        incr count
-      } else {
-        [$cell findITerm A] disconnect
-        [$cell findITerm X] disconnect
-        $input disconnect
-        $input connect $feed
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $net
-        break
+      [$cell findITerm A] disconnect
+      [$cell findITerm X] disconnect
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      if {abs($trial) < abs($offset) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+        set best [list $master $trial]
       }
     }
+    if {$best eq ""} {
+      break
+    }
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    set net [clock_net clk_top_delay_net_${index}_$count]
+    lassign [$input getAvgXY] found x y
+    set tap [place_buffer clk_top_delay_${index}_$count [lindex $best 0] $feed $net [expr {$x - 10 * $dbu}] $y]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [quarter_offset $index $internal]
+    incr count
   }
   puts $channel [format "quarter %d after %d cells %7.3f ns" $index $count [expr {$offset * 1e9}]]
 }

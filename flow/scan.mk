@@ -45,10 +45,12 @@ scan_break = CHECK_ODB=$(1) BAD_ODB=$(2) CHECK_CHAINS=$(3) BREAK_CHAIN=$(4) SKIP
 
 check-scan: check-scan-chains check-scan-shift
 
-check-scan-chains: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
+# Chains are traced in the final databases, since the tree, repair and
+# legalization still move the flops after stitching.
+check-scan-chains: $(BUILD)/eca_port/6_final.odb $(BUILD)/eca/6_final.odb
 	mkdir -p $(SCAN_CHECK_DIR)
-	$(call scan_chain_check,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,,chains_eca_port)
-	$(call scan_chain_check,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_eca)
+	$(call scan_chain_check,eca_port,$(BUILD)/eca_port/6_final.odb,$(BUILD)/eca_port/scan_chains.txt,,chains_eca_port)
+	$(call scan_chain_check,eca,$(BUILD)/eca/6_final.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_eca)
 
 check-scan-shift: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
 	$(call scan_shift_check,eca_port,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,)
