@@ -1,131 +1,649 @@
 ECA integration notes
 =====================
 
-ECA is delivered as a hardened block of 4,150 um by 2,075 um. It connects to
-the downstream reference source on the west edge, four error sources on the
-south edge, four echo filters on the east edge, and the AHB-Lite fabric, the
-TAP and the scan pins on the north edge. The interface specification gives
-the ports, registers and timing rules. These notes list what the chip must do
-around them.
+ECA is delivered as one hardened block of 4,500.00 um by 2,249.10 um in IHP
+SG13G2. Four partitions (``u_port0`` in the west to ``u_port3`` in the east)
+stand in a row along the north edge, and the top logic fills a strip along
+the south edge. The block takes the downstream reference on its west edge,
+four error streams on its south edge and the AHB-Lite bus, the TAP and the
+scan pins on its north edge, and it drives four coefficient streams on its
+east edge. The interface specification gives every port, register and
+ordering rule. These notes give what the chip must do around the block, and
+the figures of the layout it gets.
+
+The block is not signed off. Every figure below names the run it comes from.
+The records are in ``runs/``, and the open items are listed at the end.
+
+Outline and pins
+----------------
+
+The figures of this section are those of the final database of the second
+top build (``runs/eca_top_second.rst``).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - size or position (um)
+   * - die
+     - 4,500.00 by 2,249.10
+   * - core
+     - inset 7.68 at the west and east edges, 7.56 at the south and north
+       edges
+   * - partitions
+     - 1,092.96 by 1,530.90 each, south edge at y = 657.72, west edges at
+       x = 20.16, 1,142.40, 2,264.64 and 3,386.88
+   * - channels between partitions
+     - 29.28
+   * - top strip
+     - y = 0 to 657.72, the full width
+   * - north margin
+     - 60.48, above the partitions
+   * - routing
+     - Metal1 to TopMetal1. TopMetal2 is left to the chip, which may route
+       over the block.
+
+.. list-table:: Pins by edge (pins are 0.20 um by 0.72 um on the north and
+   south edges, 0.72 um by 0.20 um on the west edge and 0.80 um by 0.20 um on
+   the east edge)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+     - pins
+   * - west
+     - ``ref_data[47:0]``, ``rst_n``, ``ref_valid``, ``clk``
+     - Metal3
+     - y = 307.02 to 602.70 for ``ref_data``, 564.48 for ``rst_n``, 618.66
+       for ``ref_valid``, 657.72 for ``clk``
+     - 51
+   * - south
+     - ``err<p>_valid``, ``err<p>_i``, ``err<p>_q``, ``err<p>_subband``,
+       ``err<p>_ready``, below partition p
+     - Metal2
+     - x = 515.04 to 808.80 (port 0), 1,637.28 to 1,931.04 (port 1),
+       2,759.52 to 3,053.28 (port 2), 3,881.76 to 4,175.52 (port 3)
+     - 124
+   * - east
+     - ``coef<p>_valid``, ``coef<p>_addr``, ``coef<p>_data``, in that order
+       for each port, port 0 lowest
+     - Metal3 and Metal5, alternating
+     - y = 8.40 to 169.26 (port 0), 170.94 to 331.80 (port 1), 333.48 to
+       494.34 (port 2), 496.02 to 656.88 (port 3)
+     - 332
+   * - north
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports, over the middle channel
+     - Metal2 and Metal4
+     - x = 2,235.84 to 2,264.64
+     - 88
+   * - north
+     - ``scan_en``, ``scan_out[7:0]``, over the west channel
+     - Metal2
+     - x = 1,138.56 to 1,142.40
+     - 9
+   * - north
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_out[15:8]``,
+       over the east channel
+     - Metal2
+     - x = 3,358.08 to 3,363.84
+     - 13
+   * - north
+     - ``scan_in[c]``, above the scan input of its partition's segment
+       (chain c enters ``u_port<c/4>``)
+     - Metal2
+     - x = 1,103.52 to 1,104.96 (chains 0 to 3), 2,225.76 to 2,227.20 (4 to
+       7), 3,348.00 to 3,349.44 (8 to 11), 4,470.24 to 4,471.68 (12 to 15)
+     - 16
+
+The pins are placed by ``flow/pins_eca.tcl`` from the partitions' positions,
+so a change of the partition outline moves them. The east pins stay on the
+strip's part of the edge because beside ``u_port3`` only the 20 um edge
+margin is left for their nets.
 
 Clocks
 ------
 
-=======  ===============  ===================================================
-clock    frequency        relation
-=======  ===============  ===================================================
-clk      136.53 MHz       two thirds of the 204.8 MHz sample clock. The
-                          reference source, the error sources and the echo
-                          filters run on it.
-hclk     100 MHz          AHB-Lite fabric, asynchronous to clk
-tck      20 MHz at most   test equipment, asynchronous to both
-=======  ===============  ===================================================
+.. list-table::
+   :header-rows: 1
 
-In scan shift the tester drives clk and hclk at 25 MHz. Port budgets count
-from the mean arrival of clk at the block's registers, which is the clk pin
-plus the insertion delay in the Liberty view. The neighbours of the block
-must run balanced trees on the same clock and reach their registers at that
-arrival.
+   * - clock
+     - pin
+     - frequency
+     - relation
+   * - ``clk``
+     - west
+     - 136.53 MHz (7.3244 ns), 25 MHz in scan shift
+     - two thirds of the 204.8 MHz sample clock. The reference source, the
+       error sources and the echo filters run on it.
+   * - ``hclk``
+     - north
+     - 100 MHz, 25 MHz in scan shift
+     - AHB-Lite fabric, asynchronous to clk outside scan shift
+   * - ``tck``
+     - north
+     - 20 MHz at most
+     - tester or chip TAP, asynchronous to both
 
-Reference source
-----------------
+The clk trunk runs from the west pin along the strip to the root of an H-tree
+that reaches the four partition clock pins at equal delay. The top's own
+registers hang below tap buffers on the H-tree's leaves, with delay cells that
+bring each quarter to the partition pin plus the partition's internal latency
+(``runs/eca_cts.rst``). Delay cells at the hclk pin bring hclk's mean register
+arrival close to clk's, so that one tester clock can drive both in scan shift.
 
-- Reset the source with ``rst_n``. It must keep ``ref_valid`` low for the
-  first four rising edges of clk after ``rst_n`` rises, then send subbands 0
-  and 1 and continue in subband order, at most three beats in any four
-  cycles.
-- A source that breaks this leaves every later sample under the wrong subband
-  until the next reset, and the block can't detect it.
-- After test mode the clk domain waits in reset for a pulse on ``rst_n``.
-  Pulse the source's reset with it.
+Port budgets count from the mean arrival of each clock at the block's
+registers, so the chip must balance its tree to that arrival. The neighbours'
+registers must see clk when the block's registers do on average, which means
+that the chip's clock tree treats the ``clk`` pin as a sink with the latency
+below. The same holds for hclk and the AHB-Lite fabric. TAP and scan budgets
+count from the pin.
 
-Error sources
--------------
+.. list-table:: Clock arrival from the pin (ns)
+   :header-rows: 1
 
-- Hold the sample and ``err<p>_valid`` unchanged until ``err<p>_ready`` is
-  high at a rising edge.
+   * - figure
+     - slow
+     - typical
+     - fast
+     - run
+   * - clk, mean arrival at the top's registers (the latency to balance to)
+     - 3.762
+     - 2.457
+     - 1.708
+     - top sign-off, ``runs/eca_top_second.rst``
+   * - clk, port registers' largest distance from that mean (limit 0.5)
+     - 0.389
+     - 0.249
+     - 0.167
+     - same
+   * - hclk, mean arrival
+     - 3.595
+     - 2.257
+     - 1.519
+     - same
+   * - tck, mean arrival
+     - 0.988
+     - 0.678
+     - 0.489
+     - same
+   * - clk, earliest register, flat (``u_step/g_unit[1].product_carry[11]_reg``)
+     - 3.289
+     -
+     - 1.669
+     - own checks, ``runs/own_checks_top.rst``
+   * - clk, latest register, flat (``u_port2/u_slot_track/input_data[16]_reg``
+       at the slow corner)
+     - 4.132
+     -
+     - 2.171
+     - same
+
+.. list-table:: Clock budgets as built, measured flat across the hierarchy
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - slow
+     - fast
+     - result
+   * - clk insertion to any flop or macro pin
+     - 5.1 ns
+     - 4.132 ns
+     - 2.171 ns
+     - met
+   * - clk skew across the hierarchy
+     - 0.7 ns
+     - 0.843 ns
+     - 0.502 ns
+     - missed at the slow corner
+
+Both rows come from the own clock tree check of ``runs/own_checks_top.rst``,
+the same in every mode. The skew miss lies between the top's step registers,
+the earliest at 3.289 ns, and the latest partition register.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the chip takes outside the
+block, as input or output delay. The clk and hclk budgets count from the mean
+arrival in the table above and the TAP budgets from the ``tck`` pin. Every
+input is driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF in
+the constraints (``constraints/eca.sdc``), and the limits are those that
+``signoff/eca.limits.toml`` locks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, scan_capture, mbist
+     - scan_shift
+   * - ``ref_valid``, ``ref_data``
+     - clk
+     - input 2.9 ns
+     - input 2.9 ns
+   * - ``err<p>_valid``, ``err<p>_i``, ``err<p>_q``, ``err<p>_subband``
+     - clk
+     - input 3.3 ns
+     - input 3.3 ns
+   * - ``err<p>_ready``, ``coef<p>_*``
+     - clk
+     - output 3.7 ns
+     - output 3.7 ns
+   * - AHB-Lite inputs and outputs
+     - hclk
+     - 4.5 ns each way
+     - 4.5 ns each way
+   * - ``scan_en``, ``scan_in``
+     - clk
+     - input 2.9 ns
+     - input 16 ns
+   * - ``scan_out``
+     - clk
+     - output 3.7 ns
+     - output 16 ns
+   * - ``tms``, ``tdi``
+     - tck, rising
+     - input 30 ns, at the pin 40% of the period before the rising edge
+     - same
+   * - ``tdo``
+     - tck, falling
+     - output 20 ns, valid at the pin 40% of the period before the next
+       rising edge
+     - same
+   * - ``rst_n``, ``hresetn``, ``trst_n``
+     - clk, hclk, tck
+     - input 2.9 ns
+     - input 2.9 ns
+
+The clock periods are 7.3244 ns for clk and 10 ns for hclk, except in
+scan_shift, where both are 40 ns from one tester clock. tck is 50 ns in every
+mode. Setup uncertainty is 0.22 ns for clk, 0.3 ns for hclk, 1.2 ns for both in
+shift and 1.5 ns for tck. Hold uncertainty is 0.05 ns, and timing carries 5%
+on-chip variation.
+
+Outside test mode ``rst_n`` only asserts its synchronizer, so its path is
+bounded to 7.3 ns and has no hold check. ``hresetn`` is released
+synchronously to hclk, as AHB-Lite defines it, and is timed as a synchronous
+input of hclk. ``trst_n`` is bounded to 7.3 ns in every mode.
+
+Note that ``constraints/eca.sdc`` finds the mean arrival with the clock
+arrival procedure that the sign-off command installs. A chip session without
+it must set the same budgets against the arrivals in the table above.
+
+Neighbours in operation
+-----------------------
+
+Reference source:
+
+- It is reset with ``rst_n`` and keeps ``ref_valid`` low in the cycles of the
+  first four rising edges of clk after ``rst_n`` rises. Its first beat then
+  carries subbands 0 and 1, and it goes on in subband order, at most three
+  beats in any four cycles.
+- A source that breaks this leaves every later sample under the wrong
+  subband until the next reset, and the block can't detect it.
+
+Error sources:
+
+- Each holds the sample and ``err<p>_valid`` unchanged until
+  ``err<p>_ready`` is high at a rising edge.
 - The first valid cycle t of a sample selects its reference window, which
   ends at the newest sample of its subband carried by a beat in cycle t - 12
   or earlier. To pair an error with the sample of subband s sent in cycle b,
-  raise valid in a cycle from b + 12 to b' + 11, where b' is the next beat
-  of s. That span is at least 21 cycles. Waiting for ready does not move the
-  window.
+  valid is raised in a cycle from b + 12 to b' + 11, where b' is the next
+  beat of s. That span is at least 21 cycles, and waiting for ready does not
+  move the window.
 - ``err<p>_ready`` stays low while a port restarts (after reset, BIST or a
   clear). With adaptation disabled it is high and samples are discarded.
 
-Echo filters
-------------
+Echo filters:
 
-The coefficient stream has no ready. The filter must take the pair in each
-cycle in which ``coef<p>_valid`` is high. After each clk-domain reset, BIST
-run and software clear the stream carries zeros for all 512 coefficients,
-which the filter applies like any update.
+- The coefficient stream has no ready. The filter takes the pair in every
+  cycle in which ``coef<p>_valid`` is high.
+- After each clk-domain reset, BIST run and software clear the stream carries
+  zeros for all 512 coefficients of the port, which the filter applies like
+  any update.
+
+Supply
+------
+
+Supply enters at six taps per rail, three on the north edge and three on the
+south edge. Each tap is the end of a TopMetal1 strap, 8.00 um wide, and the
+supply pin is its last 7.56 um, from the die edge to the core. Only these
+twelve shapes per block are supply pins. The positions come from the final
+database of ``runs/eca_top_second.rst``. The grid of commit 4769cfa keeps
+them (``runs/eca_grid_drc.rst``).
+
+.. list-table:: Taps, each on the south edge (y = 0 to 7.56 um) and the north
+   edge (y = 2,241.54 to 2,249.10 um)
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - x (um)
+     - x (um)
+   * - VSS
+     - 714.86 to 722.86
+     - 2,257.93 to 2,265.93
+     - 3,801.01 to 3,809.01
+   * - VDD
+     - 785.00 to 793.00
+     - 2,187.80 to 2,195.80
+     - 3,730.88 to 3,738.88
+
+The chip feeds every tap from a TopMetal2 strap of the same rail, with TopVia2
+cuts inside the tap's pin shape. TopMetal2 runs horizontally, and the VDD and
+VSS taps of one edge lie in the same 7.56 um band, about 62 um apart at the
+nearest pair. A strap that runs along the edge may therefore pass over the
+other rail's taps but must carry no cut there, or each tap gets a strap of its
+own. The block's IR figures assume all twelve taps at the supply voltage, so
+the chip's own drop to the taps is outside the block's budget and a tap left
+unfed voids them.
+
+The block draws 253 mW at 1.08 V in the top's sign-off run, about 234 mA
+through each rail. The flat check applies 308 mW (about 285 mA) at 1.25 times
+the heavier load, which is an estimate.
+
+The 2% static IR budget at 1.25 times the heavier of full-load adaptation and
+all-memory BIST is split as 1.25% for the top and 0.75% for a partition.
+Sign-off runs each level at 1.0 times its workload, so the locked limits are
+the shares divided by 1.25.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - limit or share
+     - load
+     - VDD
+     - VSS
+     - run
+   * - partition
+     - 0.6%
+     - 52.73 mW, ``test=workload``, slow corner
+     - 0.457%
+     - 0.422%
+     - partition sign-off on the database of ``runs/eca_port_eco.rst``
+   * - top
+     - 1.0%
+     - 252.98 mW, the same workload, each partition at 52.73 mW
+     - 0.706%
+     - 0.795%
+     - top sign-off, ``runs/eca_top_second.rst``
+   * - flat, top's part
+     - 1.25%
+     - 308.18 mW: 1.25 times four partitions at 52.73 mW and 35.64 mW of top
+       cells (estimate)
+     - 0.915%
+     - 1.015%
+     - own flat IR check of ``runs/own_checks_top.rst``
+   * - flat, inside a partition
+     - 0.75%
+     - 65.91 mW: 1.25 times 52.73 mW, above the BIST estimate of 48.31 mW
+     - 0.572%
+     - 0.528%
+     - same
+   * - flat, sum
+     - 2%
+     -
+     - 1.458%
+     - 1.516%
+     - same
+
+The flat figures rest on an estimated power for the top's cells and are
+estimates. All figures are on the grid before commit 4769cfa. The new grid
+has been solved on its own only, with the project's harness at 0.229 W
+(VDD 0.58% to 0.62%, VSS 0.66% to 0.68%, ``runs/eca_grid_drc.rst``), and not
+yet on a routed top.
+
+Resets
+------
+
+The interface specification (section Resets) gives what each reset clears and
+its minimum low time. The chip must also keep these rules:
+
+- At power-up all three resets are asserted, each for at least its minimum
+  low time with its clocks running. ``trst_n`` needs clk running as well,
+  because the test logic is released through clk synchronizers.
+- The reference source is reset with ``rst_n`` and stays idle after the
+  release as given above.
+- ``hresetn`` is released synchronously to hclk by the system.
+- TMS is held at 1 from before the rising edge of ``trst_n`` until after it.
+  The TAP controller is reset without a synchronizer, so this keeps it in
+  Test-Logic-Reset whichever tck edge first sees the release.
+- After test mode the clk and hclk domains wait in reset for a pulse on
+  ``rst_n``. The reference source's reset is pulsed with it.
+
+Test
+----
+
+Only the TAP can enter test mode. AHB-Lite has no path to it. The TAP's
+instruction and register map, and the tester's sequences for test mode and
+memory BIST, are in the interface specification, sections TAP and Test mode.
+The chip either brings the block's TAP pins to its own pads or places the
+TAP behind its own controller.
 
 Test mode
----------
+~~~~~~~~~
 
-Only the TAP enters test mode. The tester holds TMS at 1 around the rising
-edge of ``trst_n``. To enter:
+To enter, the tester writes 1 to the SCAN_CTRL request, gives the clk cycles
+that the interface specification sets and checks done. The block then holds
+both domains in reset, zeroes all 16 macros and raises test mode, and only
+then honours ``scan_en``. To leave, it writes 0, waits and checks done the
+same way, and then pulses ``rst_n`` with the reference source's reset. A
+``trst_n`` pulse ends test mode at once, and ``rst_n`` must then be pulsed as
+well.
 
-1. Load the instruction register with SCAN_CTRL (1001).
-2. Shift bit 0 = 1 into the data register and pass Update-DR.
-3. Give at least 300 clk cycles, then capture SCAN_CTRL and check that done
-   (bit 1) is 1.
-4. Shift the chains with ``scan_en`` high. Keep ``rst_n`` and
-   ``hresetn`` high, because in test mode they reset the scanned flops
-   directly.
+In test mode every scanned flop takes its reset from the ``rst_n`` or
+``hresetn`` pin directly. The tester holds both high, and pulses them only at
+shift speed where a pattern needs it.
 
-To leave:
+Scan
+~~~~
 
-1. Shift bit 0 = 0 into SCAN_CTRL and pass Update-DR.
-2. Give at least 300 clk cycles and check that done is 1.
-3. Pulse ``rst_n`` low, together with the reference source's reset. The ports
-   then clear their coefficients and restart.
+The block has 16 mux-D chains. Chain c enters ``u_port<c/4>`` at its north
+edge from ``scan_in[c]``, runs through a segment of that partition, leaves
+through a lockup latch and ends in the strip on a rising-edge flop that drives
+``scan_out[c]``. The chains hold 839 flops each, 840 on chains 0 and 1 (chain
+check on the stitched databases of ``runs/eca_top_second.rst``). Chain 6
+passes from clk to hclk flops through a lockup latch and ends on the bus
+interface's hclk flops. The TAP and the test-mode sequencer are not scanned.
+The chain definition, each chain's cells in shift order with the lockup
+latches, is written by the flow as ``build/eca/scan_chains.txt`` and
+``build/eca_port/scan_chains.txt``.
 
-Asserting ``trst_n`` also leaves test mode by the same sequence, and the clk
-domain then waits for the ``rst_n`` pulse as well.
+1. Reset the block with TMS at 1 and move the TAP to Run-Test/Idle.
+2. Enter test mode as above.
+3. Shift with ``scan_en`` at 1, clk and hclk from one tester clock at 40 ns in
+   phase, for at least 840 cycles. ``scan_in`` must be valid 16 ns after the
+   clock's mean arrival (the latency in Clocks after the edge at the pin),
+   and ``scan_out`` is valid 16 ns before the next one.
+4. Capture with ``scan_en`` at 0 and the clocks at their functional periods.
+   ``rst_n`` and ``hresetn`` stay high. ``scan_out`` is compared in shift only.
+5. Leave test mode as above and pulse ``rst_n``.
+
+The macros' enables are held low in test mode, so the macros are tested by
+BIST, not by scan. No ATPG patterns have been generated. The own scan shift
+check enters test mode through the TAP and shifts a flush and a 0011 pattern
+through all 16 chains of the stitched netlists of both levels, and it passes
+(``runs/own_checks_top.rst``). Capture is not simulated.
 
 Memory BIST
------------
+~~~~~~~~~~~
 
-1. Load the instruction register with BIST (1000).
-2. Shift bit 0 = 1 into the 18-bit data register and pass Update-DR. The run
-   takes the memories at once, drops the work in progress and holds
-   ``err<p>_ready`` low.
-3. Capture the BIST register until done (bit 0) is 1, then capture it once
-   more at least three tck cycles later. Take pass (bit 1) and the fail map
-   (bits 17:2) from that last read.
-4. Each port restarts with empty history and streams a clear.
+BIST runs with test mode off and clk at 136.53 MHz (mode mbist). The tester
+loads the BIST instruction, starts a run with an Update-DR of bit 0 = 1,
+waits out the run and then reads done, pass and the fail map in one capture,
+as the interface specification gives it (section TAP, Running memory BIST).
+A set fail bit names one of the 16 macros. A run drops the work in progress,
+and every port then restarts and streams a clear of its coefficients.
 
-Power
------
+On the final netlists the run passes on all 16 macros through the TAP, and a
+stuck data bit in ``u_port2`` ref1 is reported at fail map bit 11. At the
+partition a stuck bit in each of the four macros is reported at its own bit
+(own BIST check of ``runs/own_checks_top.rst``). The bench's ``test=bist`` run
+covers the same sequence on the RTL, with a stuck bit in a random macro.
 
-- Supply enters at six taps per rail, three on the north edge and three on
-  the south edge, as TopMetal1 pins in the LEF. The chip's TopMetal2 straps
-  must reach each tap.
-- The block uses no TopMetal2. The layer belongs to the chip, which may route
-  over the block.
-- The static IR budget of the block counts from these taps. The chip's own
-  drop to the taps is outside it.
+ECO flow
+--------
+
+Scripted stage on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's last misses are mended by a stage of the flow itself,
+``flow/route_hold.tcl`` (stage ``5_2_hold``, ``make hold-eca_port``). It
+starts from the partition's detailed route and its extracted parasitics,
+scaled per corner as sign-off scales them, and then:
+
+1. gives every register more than 150 um from its clock driver a buffer of
+   its own beside it,
+2. repairs hold on the extracted wires with 0.02 ns of margin,
+3. legalizes the placement and routes again only the nets of new or moved
+   cells,
+4. repairs antennas in up to three rounds.
+
+The partition's final stage starts from this database. The top's final stage
+starts from its detailed route, so the top has no such stage. On the partition
+it added 8 clock-sink buffers and routed 84 nets again, with 0 router and 0
+antenna violations. Hold on the scaled parasitics went to +0.070 ns slow and
++0.042 ns fast (``runs/eca_port_eco.rst``). make rebuilds this stage with the
+rest of the flow, so it changes no frozen file.
+
+Changes asked for as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No such ECO has been made yet. There is no ``eco/`` folder and no sign-off
+configuration with a ``[frozen]`` table. When a change is asked for as an ECO,
+it is made as follows:
+
+1. The frozen RTL, constraints and flow scripts stay as they are, so that
+   make still rebuilds the frozen database. Sign-off's lock check holds the
+   RTL.
+2. Any change of the RTL or the bench is a patch in ``eco/``. make applies it
+   to a copy of the sources in the ECO's build folder and synthesizes the copy,
+   which gives the netlist that sign-off compares the layout with.
+3. The ECO itself is a script on the frozen routed database, like the stage
+   above. It makes only the edits asked for and routes again only the nets
+   that they touch.
+4. The ECO has its own sign-off configuration, which includes the same
+   locked limits file as its level, and its own make targets. ``make
+   signoff`` builds and signs it off with the rest.
+5. Its ``[frozen]`` table names the start database and what must not change.
+   Sign-off's frozen check compares the final layout with that start and
+   fails on any difference in what the table keeps: ports, netlist, clock
+   tree, logic (only sizes, buffers, inverter pairs, cloned gates and swaps
+   of like pins may differ, and registers keep their names), placement,
+   base layers (a metal-only change), pin shapes, pin order and outline, and
+   the wires, vias and fill on the listed layers. Exceptions are listed by
+   name with a reason. The check reports the cells added, removed, resized
+   and moved and the nets routed again.
 
 Hand-off views
 --------------
 
-=====================  =====================================================
-view                   contents
-=====================  =====================================================
-GDS                    final layout
-LEF                    abstract with pins, blockages and supply taps
-Liberty                one per sign-off corner, slow (1.08 V, 125 C) and
-                       fast (1.32 V, -40 C)
-netlist                final Verilog netlist, with scan
-SPEF                   extracted parasitics per corner
-SDC                    one per mode (func, scan_shift, scan_capture, mbist)
-scan chain definition  16 chains with their order, lengths and lockup
-                       latches, and the test-mode setup
-TAP register map       the interface specification, section TAP
-=====================  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+   * - GDS
+     - ``build/eca/6_final.gds``, streamed with the partition's GDS, which
+       holds the SRAMs
+     - ``gds-eca``
+   * - layout
+     - ``build/eca/6_final.def`` and ``6_final.odb``
+     - ``final-eca``
+   * - netlist, with scan
+     - ``build/eca/6_final.v``, with ``build/eca_port/6_final.v``
+     - ``final-eca``
+   * - parasitics
+     - ``build/eca/6_final.spef``, extracted at the nominal corner.
+       Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the
+       fast one.
+     - ``final-eca``
+   * - constraints
+     - ``constraints/eca.sdc``, one file for the four modes, chosen by
+       ``ECA_MODE``
+     - none
+   * - scan chain definition
+     - ``build/eca/scan_chains.txt`` and ``build/eca_port/scan_chains.txt``
+     - ``scan-eca``
+   * - partition abstract and timing
+     - ``build/eca_port/eca_port.lef``, ``eca_port_slow.lib``,
+       ``eca_port_typ.lib``, ``eca_port_fast.lib``
+     - ``abstract-eca_port``
+   * - TAP register map
+     - interface specification, section TAP
+     - none
+
+The block's own LEF abstract and Liberty views are not yet among the make
+targets, so the latency to balance to is taken from the table in Clocks.
+Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
 
 The IDCODE manufacturer field is 0 in the delivered block, which has no JEDEC
 code of its own. A chip that places this TAP behind its own reports the
 chip's code there.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` or in the own checks with its figure.
+Items of the sign-off command come from ``runs/eca_top_second.rst`` for the
+top and ``runs/eca_port_eco.rst`` for the partition. Items of the own checks
+come from ``runs/own_checks_top.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - run
+   * - top setup, slow corner, func, scan_capture and mbist
+     - -2.31 ns on 75 of 6,935 endpoints, ``u_power/out_power`` to
+       ``u_step/g_unit[1].divisor``, 1.5 mm apart since the strip's cells were
+       spread by partition column
+     - 0 ns
+     - top sign-off
+   * - top setup, typical and fast corners
+     - -0.82 and -0.36 ns from ``scan_in`` to a partition's scan entry
+       latch, which the partition's timing view models as a falling-edge flop
+       without time borrowing. The partition's own run and the flat timing at
+       the fast corner pass these paths.
+     - 0 ns
+     - top sign-off
+   * - top DRC, supply grid
+     - Slt.c.TM1 12, TV1.a 12,384, TV1.b 11,808, M5.b 126. Mended in commit
+       4769cfa and clean on the grid alone (``runs/eca_grid_drc.rst``), not
+       yet through a routed top.
+     - clean
+     - top sign-off
+   * - level rule
+     - the partition has no passing whole run, so the top can't rest on it
+     - pass
+     - top sign-off
+   * - partition mutant draw
+     - 22 of 30 caught (``runs/eca_port_mutants.rst``)
+     - 26 of 30
+     - partition sign-off
+   * - flat setup, slow corner, func, scan_capture and mbist
+     - -2.21 ns
+     - 0 ns
+     - own checks
+   * - flat hold, scan_shift, slow corner
+     - -0.031 ns, ``u_test_ctrl/u_hclk_hold_sync`` first to second stage
+     - 0 ns
+     - own checks
+   * - clk skew, flat, slow corner
+     - 0.843 ns
+     - 0.7 ns
+     - own checks
+   * - scan hops
+     - 539.2 um on chain 6 (to ``u_ahb/held_data[5]_reg``), 185.5 and
+       186.4 um on chain 14
+     - 150 um
+     - own checks

@@ -454,78 +454,284 @@ No register or bit reaches test mode, scan or BIST.
 TAP
 ---
 
-IEEE 1149.1 controller with a 4-bit instruction register. Test-Logic-Reset
-loads IDCODE. Capture-IR loads 0101. The block has no boundary-scan register,
-so EXTEST, SAMPLE and PRELOAD are not provided. ``trst_n`` resets the
-controller directly, without a synchronizer; TMS must be 1 around its rising
-edge, so the controller stays in Test-Logic-Reset until the first rising edge
-of ``tck`` with TMS = 0.
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and
+four data registers. The block has no boundary-scan register, so EXTEST,
+SAMPLE and PRELOAD are not provided and every code without a register of its
+own selects BYPASS. Registers shift least significant bit first, from TDI
+towards TDO, and the captured value of bit 0 is the first bit out.
 
-.. list-table::
+``trst_n`` resets the controller directly, without a synchronizer. TMS must
+be 1 around the rising edge of ``trst_n``, so the controller stays in
+Test-Logic-Reset until the first rising edge of ``tck`` that samples TMS at 0.
+
+.. list-table:: Instructions (Capture-IR loads 0101, Test-Logic-Reset selects
+   IDCODE)
    :header-rows: 1
 
-   * - IR
+   * - code
      - instruction
-     - data register
+     - register
      - length
-     - capture
-     - update
+     - Capture-DR
+     - Update-DR
    * - 0001
      - IDCODE
      - IDCODE
      - 32
      - 0x1ECA0001
-     -
+     - no effect
    * - 1000
      - BIST
      - BIST
      - 18
-     - bit 0 done, bit 1 pass, bits 17:2 fail map
-     - bit 0 = 1 starts a run, unless one is running
+     - status of the last run
+     - bit 0 = 1 starts a run
    * - 1001
      - SCAN_CTRL
      - SCAN_CTRL
      - 2
-     - bit 0 test-mode request, bit 1 done
-     - bit 0 sets the request
+     - request and done
+     - bit 0 becomes the test-mode request
    * - 1111
      - BYPASS
      - BYPASS
      - 1
      - 0
-     -
-   * - others
+     - no effect
+   * - any other
      - BYPASS
      - BYPASS
      - 1
      - 0
-     -
+     - no effect
 
-IDCODE: version 1, part number 0xECA0, manufacturer field 0, bit 0 = 1.
-The block has no JEDEC manufacturer code of its own; a chip that chains this
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xECA0
+   * - 11:1
+     - manufacturer
+     - 0x000
+   * - 0
+     - fixed
+     - 1
+
+The block has no JEDEC manufacturer code of its own. A chip that places this
 TAP behind its own reports the chip's code there.
 
-BIST register. The fail map bit 4p + b is macro b of port p, with b = 0
-``coef0``, 1 ``coef1``, 2 ``ref0``, 3 ``ref1``. done is 1 from the end of a
-run until the next start, and pass is 1 when done is 1 and no bit of the fail
-map is set. A run is March C- over all 16 macros at once, 2,560 clk cycles,
-writing through port B and reading through port A of each macro. Its status
-reaches the TAP through a synchronizer, so read it back at least three tck
-cycles after done could have risen.
+BIST register
+~~~~~~~~~~~~~
 
-SCAN_CTRL register. done is 1 when the block's test mode equals the request
-and no change is in progress.
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - Capture-DR
+     - Update-DR
+   * - 0
+     - done
+     - 1 from the end of a run until the next start
+     - 1 starts a run, unless one is in progress
+   * - 1
+     - pass
+     - 1 when done is 1 and the fail map is 0
+     - ignored
+   * - 17:2
+     - fail map
+     - one sticky bit per macro, read as 0 while done is 0
+     - ignored
+
+A run is March C- on all 16 macros at once: any(w0), up(r0,w1), up(r1,w0),
+down(r0,w1), down(r1,w0), any(r0), which is 2,560 operations, one per clk
+cycle. Each macro is written through port B and read through port A. A read
+that returns a wrong word sets the fail bit of its macro, and the bit holds
+to the end of the run. Register bit 2 + 4p + b is macro b of port p, with
+b = 0 for ``coef0``, 1 for ``coef1``, 2 for ``ref0`` and 3 for ``ref1``. The
+instance names below are those of the layout and the final netlists. In the
+RTL the hierarchy is separated by dots
+(``u_port0.lane1.u_bank_coef1.macro.u_sram``).
+
+.. list-table:: Fail map
+   :header-rows: 1
+
+   * - register bit
+     - fail map bit
+     - macro instance
+   * - 2
+     - 0
+     - ``u_port0/u_bank_coef0/macro.u_sram``
+   * - 3
+     - 1
+     - ``u_port0/lane1.u_bank_coef1/macro.u_sram``
+   * - 4
+     - 2
+     - ``u_port0/u_bank_ref0/macro.u_sram``
+   * - 5
+     - 3
+     - ``u_port0/lane1.u_bank_ref1/macro.u_sram``
+   * - 6
+     - 4
+     - ``u_port1/u_bank_coef0/macro.u_sram``
+   * - 7
+     - 5
+     - ``u_port1/lane1.u_bank_coef1/macro.u_sram``
+   * - 8
+     - 6
+     - ``u_port1/u_bank_ref0/macro.u_sram``
+   * - 9
+     - 7
+     - ``u_port1/lane1.u_bank_ref1/macro.u_sram``
+   * - 10
+     - 8
+     - ``u_port2/u_bank_coef0/macro.u_sram``
+   * - 11
+     - 9
+     - ``u_port2/lane1.u_bank_coef1/macro.u_sram``
+   * - 12
+     - 10
+     - ``u_port2/u_bank_ref0/macro.u_sram``
+   * - 13
+     - 11
+     - ``u_port2/lane1.u_bank_ref1/macro.u_sram``
+   * - 14
+     - 12
+     - ``u_port3/u_bank_coef0/macro.u_sram``
+   * - 15
+     - 13
+     - ``u_port3/lane1.u_bank_coef1/macro.u_sram``
+   * - 16
+     - 14
+     - ``u_port3/u_bank_ref0/macro.u_sram``
+   * - 17
+     - 15
+     - ``u_port3/lane1.u_bank_ref1/macro.u_sram``
+
+A run counts as in progress from its start until done is seen rising in tck,
+or until a test-mode change or ``trst_n`` ends it. A start during a run is
+ignored. A test-mode request during a run cuts it short, and the register then
+reads done 0 until a new run completes. BIST is run with test mode off.
+
+SCAN_CTRL register
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - Capture-DR
+     - Update-DR
+   * - 0
+     - request
+     - the request held in the TAP
+     - the new request (1 enters test mode, 0 leaves it)
+   * - 1
+     - done
+     - 1 when no test-mode change is in progress
+     - ignored
+
+Every Update-DR with SCAN_CTRL selected writes bit 0 to the request. A scan
+that only reads done must therefore shift in the request that is to stay.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``trst_n`` low
+     - Test-Logic-Reset through TMS
+     - end of test mode
+   * - instruction
+     - IDCODE, shift stage 0101
+     - IDCODE
+     - unchanged
+   * - BIST start, TAP side
+     - cleared
+     - unchanged
+     - unchanged
+   * - BIST done, pass and fail map (clk)
+     - 0, and a run in progress stops
+     - unchanged, a run goes on
+     - 0
+   * - SCAN_CTRL request
+     - 0
+     - 0, so test mode is left
+     - unchanged
+   * - SCAN_CTRL done
+     - 0 in the first two tck cycles after release, then 1
+     - 0 while an exit runs
+     - 1 when the exit is complete
+   * - ``tdo``
+     - 0
+     - 0
+     - 0 outside Shift-IR and Shift-DR
+
+The BIST status lives in the clk domain under the test-logic reset, which
+``trst_n`` asserts and every exit from test mode pulses, because scan loads
+those flops. In test mode it takes its reset from ``rst_n``, as every scanned
+flop does. Outside test mode neither ``rst_n`` nor ``hresetn`` touches a TAP
+or BIST register.
+
+Crossings
+~~~~~~~~~
+
+The BIST start, the request and both done bits cross between tck and clk
+through two-flop synchronizers. A start or a request reaches the clk
+sequencers within three clk cycles of the rising tck edge that ends
+Update-DR. A change of done reaches Capture-DR from the third rising tck edge
+after it. pass and the fail map are captured only while the synchronized done
+is 1, and they are held stable from the end of a run until the next start, so
+they are valid in the same capture that first shows done at 1.
+
+Note that a Capture-DR reached straight from the Update-DR that starts a run
+(Update-DR, Select-DR-Scan, Capture-DR) can still show the previous run's
+done at 1, with pass already 0 and the old fail map. The same holds for done
+in SCAN_CTRL after a new request. The waits in the sequences below keep every
+capture clear of that window.
+
+Running memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+With test mode off and clk running at its functional rate:
+
+1. From Run-Test/Idle, shift 1000 into the instruction register.
+2. Scan the BIST register with bit 0 = 1 and pass Update-DR. The status
+   captured in this scan belongs to the run before. The run takes the 16
+   macros at once, drops the work in progress and holds ``err<p>_ready`` low.
+3. Stay in Run-Test/Idle for at least 2,571 clk periods plus three tck
+   periods. done rises at most 2,571 clk periods after the rising tck edge
+   that ends Update-DR: two to synchronize the start, one to begin, 2,560
+   operations and eight to drain the last reads. At 136.53 MHz and a 20 MHz
+   tck this is 380 tck cycles (19.0 us).
+4. Scan the BIST register with bit 0 = 0. If done is 0, repeat this step.
+5. With done at 1, pass and the fail map of the same capture are the result.
+   pass at 1 means all 16 macros passed. Otherwise each fail bit that is set
+   names a failing macro in the table above.
+
+After the run each port restarts with an empty history and streams its clear
+(see Ordering and shared resources).
 
 Test mode
 ---------
 
 Only the TAP can change test mode. Writing the request starts this sequence
 in the clk domain, under logic that is not scanned and is reset by
-``trst_n``:
+``trst_n``.
 
 On entry:
 
-1. done falls and adaptation stops: the clk and hclk domains are held in
+1. done falls and adaptation stops. The clk and hclk domains are held in
    reset.
 2. All 16 macros are written with zeros through their BIST ports, one pass of
    256 cycles, while test mode is still 0.
@@ -535,19 +741,26 @@ On entry:
 On exit:
 
 1. done falls, so ``scan_en`` is ignored, and test mode falls.
-2. The clk and hclk domains are held in reset and the 16 macros are zeroed
-   as on entry.
+2. The test logic is reset, the clk and hclk domains are held in reset and
+   the 16 macros are zeroed as on entry.
 3. done rises. The clk and hclk domains stay in reset until ``rst_n`` is
    pulsed low, so the reference counter and the source start together and no
    scanned state reaches functional operation. Meanwhile AHB-Lite transfers
    complete with OKAY, read 0 and have no effect.
 
-Scan overwrites the BIST sequencer, so after test mode the BIST register's
-content is not defined until a run started afterwards has completed.
+Either sequence takes about 275 clk cycles from the request's Update-DR. The
+tester changes test mode as follows:
+
+1. Shift 1001 into the instruction register.
+2. Scan SCAN_CTRL with bit 0 = 1 to enter or 0 to leave, and pass Update-DR.
+3. Give at least 400 clk cycles, then scan SCAN_CTRL again with the same
+   bit 0. The capture must show done (bit 1) at 1 and the request (bit 0) as
+   written.
+4. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
 
 A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
 the request. In Test-Logic-Reset the exit sequence runs as above. A
-``trst_n`` pulse ends test mode at once, without the zero pass; the macros
+``trst_n`` pulse ends test mode at once, without the zero pass. The macros
 still hold the zeros written on entry, because their enables are held low in
 test mode, and the clk and hclk domains stay in reset until ``rst_n`` is
 pulsed low, as after a normal exit.
@@ -555,8 +768,8 @@ pulsed low, as after a normal exit.
 While test mode is 1, macro enables (functional and BIST) are held low,
 ``scan_en`` is honoured only once done is 1, and ``scan_out`` is driven from
 the chains. Outside test mode ``scan_out`` is 0 and ``scan_en`` is ignored.
-The tester gives at least 400 clk cycles between the update of the request
-and the capture of done (the sequence itself takes about 275).
+Scan loads the BIST sequencer, and every exit resets it, so after test mode
+the BIST register reads 0 until a new run completes.
 
 Resets
 ------
@@ -667,12 +880,12 @@ Partition ports
    * - ``scan_en``
      - in
      - 1
-     - north
+     - south
      - scan enable
    * - ``scan_in``
      - in
      - 4
-     - north
+     - south
      - chain inputs of segments 0 to 3
    * - ``scan_out``
      - out
