@@ -1,14 +1,17 @@
 # CLOCK LEAF BALANCE
 # Each clock driver (buffer or clock gate) whose registers (and macro clock
 # pins, with macros set) are all clocked earlier than the latest of them
-# less share (seconds, slow corner) gets an sg13g2_buf_2 at its clock input, round by round, until
-# none is early. A buffer goes in only where it would not carry the driver
-# past that latest arrival, judged by what the last round's buffers added,
-# so the window doesn't creep. Drivers whose names match keep stay as they
-# are. The new nets are named after prefix.
+# less share (seconds, slow corner) gets a buffer, round by round, until
+# none is early: an sg13g2_buf_2 at its clock input, or an sg13g2_buf_4
+# ahead of those pins alone where it also drives tree buffers. A buffer goes
+# in only where it would not carry the driver past that latest arrival,
+# judged by what the last round's buffers added, so the window doesn't
+# creep. Drivers whose names match keep stay as they are. The new nets are
+# named after prefix.
 proc balance_clock_leaves {clock share prefix {macros 0} {keep ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set input_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set output_master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
   set step 0.12e-9
   set delayed [dict create]
@@ -76,19 +79,46 @@ proc balance_clock_leaves {clock share prefix {macros 0} {keep ""}} {
         continue
       } elseif {[string match sg13g2_buf_* $cell]} {
         set input [$driver findITerm A]
+        set output [$driver findITerm X]
       } elseif {[string match sg13g2_*lgcp_* $cell]} {
         set input [$driver findITerm CLK]
+        set output [$driver findITerm GCLK]
       } else {
         continue
       }
-      set feed [$input getNet]
+      # A driver that also feeds further tree buffers keeps them: only its
+      # register and macro clock pins move behind the new buffer, since a
+      # buffer at its input would delay the whole subtree below it too.
+      set sinks [list]
+      set subtree 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]] || [string match sg13g2_*lgcp_* [[$load getMaster] getName]]} {
+          set subtree 1
+        } else {
+          lappend sinks $iterm
+        }
+      }
       set net [odb::dbNet_create $block ${prefix}_$count]
       $net setSigType CLOCK
-      set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$count]
-      $input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $net
-      $input connect $net
+      set buffer [odb::dbInst_create $block [expr {$subtree ? $output_master : $input_master}] ${prefix}_buffer_$count]
+      if {$subtree} {
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $net
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      } else {
+        set feed [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $input connect $net
+      }
       lassign [$driver getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
