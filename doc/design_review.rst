@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work against the requirements. Each
 fault was shown with a concrete case, and the plan was corrected. Rows R1 to
 R12 come from that review and S1 to S6 from a second review of the corrected
-plan. D1 to D5 record changes of architecture and faults found later, in the
-specification, the bench and the runs, each with the case behind it. A check
+plan. D1 to D8 record changes of architecture and faults found later, in the
+specification, the bench and the runs, each with the case behind it. F1 to F4
+come from a reading of the first full pass's records, C1 to C11 from a review
+of the reworked scan plan, and T1 from a simulation of the TAP's status
+registers. A check
 named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
@@ -193,3 +196,162 @@ named by its make target is one of the project's own scripts in ``checks/``.
        only by ``rst_n``. Both domains stay in reset until ``rst_n`` is
        pulsed, after any exit.
      - bench run test=test_mode
+   * - D6
+     - low
+     - ``coef<p>_data`` and ``coef<p>_addr`` were not specified while
+       ``coef<p>_valid`` is low, so a stream register bit that lost its value
+       between pairs went unseen by the bench.
+     - The stream holds the last pair while valid is low and reads zero after
+       a reset until the first pair. The scoreboard compares every such cycle.
+     - every bench run, partition mutant draw
+   * - D7
+     - low
+     - Test mode's block on the macro enables showed at no pin. The partition
+       leaves reset when test mode rises and runs its restart clear, so a
+       missing block let the clear write the coefficient banks in test mode.
+     - The SRAM model fails the run on any macro enable while the bench knows
+       test mode to be 1, from done after entry to the start of the exit.
+     - bench runs test=test_mode, test=resets
+   * - D8
+     - low
+     - The hold buffers' forwarding from a held entry, from the write stage
+       and from the write just taken, the fifth entry, and the hold of writes
+       that no window needs are not reached by legal traffic. A held write
+       drains at least 15 cycles before a later update reads it, and at most
+       four entries are valid. No legal test catches a fault there.
+     - None at RTL freeze. The reasons are argued from the RTL and a probe in
+       the bench. The proof of each site on the partition's pins timed out
+       at 1,500 s, so none is proved.
+     - ``make -C formal prove`` (undecided), partition mutant draw
+   * - F1
+     - high
+     - The first full pass moved the strip's cells in x so that each
+       partition column held a quarter of the top's scan flops, which put
+       ``u_power``'s output 1.5 mm from ``u_step``'s divisor (top setup
+       -2.31 ns at the slow corner, flat -2.21 ns).
+     - Placement follows the data flow (regions by unit) and the chains
+       follow the placement: runs along the strip with corridors to each
+       partition's scan output.
+     - placement and global-route timing of the top, ``check-scan-chains``
+   * - F2
+     - medium
+     - The partition's timing view turned its negative-level scan entry
+       latch into a falling-edge flop without time borrowing; the top read
+       -0.82 ns (typical) and -0.36 ns (fast) from ``scan_in``.
+     - The lockup latches at the level crossings stand at the top beside
+       the partition's scan pins, which moved to its south edge. The
+       partition's scan ports meet rising-edge flops only.
+     - top sign-off timing in ``scan_shift``; ``check-scan-chains`` (a latch
+       inside a partition fails)
+   * - F3
+     - high
+     - The partition's registers spread over 0.61 ns of clock arrival and
+       the top's step registers arrived 0.84 ns before the latest
+       partition register (flat, slow corner).
+     - The 0.7 ns is shared out (plan, section Clock). Early clock drivers
+       get buffers until all are within 0.30 ns of the latest, at both
+       levels, and each top quarter is then delayed to its partition's mean.
+     - ``check-clock-tree`` flat at every corner and mode
+   * - F4
+     - medium
+     - The hold buffer's forwarding compares and fifth entry are reached by
+       no bench run, and six of the eight surviving partition mutants sit
+       there.
+     - Formal covers of each site under the partition's pin rules (see the
+       rows above); the design is not changed to remove a mutant.
+     - ``make -C formal``, the partition's mutant draw
+   * - C1
+     - high
+     - The top's chain plan fixes no chain end: chains 0 to 12 end among
+       the power registers at the west end, up to 4.8 mm from their
+       ``scan_out`` pins, and ``scan_out[9]`` had +0.17 ns in
+       ``scan_capture`` at global route (estimated wires).
+     - None yet. The pin-to-cell distance at the top is not measured by
+       the chain check.
+     - top sign-off timing in ``scan_capture``
+   * - C2
+     - medium
+     - One top hop of 151.4 um (chain 14, coefficient band to bus-slave
+       band) in a trial stitch, and hops of up to 147.8 um there, with the
+       stitch carrying on.
+     - The corridor step is 112 um at the top and 135 um in the partition;
+       the chains are checked on the final databases, where a hop over
+       150 um fails.
+     - ``check-scan-chains``
+   * - C3
+     - medium
+     - The chain check read only the stitched databases, though the tree,
+       repair and legalization move flops afterwards.
+     - The check reads each level's final database.
+     - ``check-scan-chains``
+   * - C4
+     - medium
+     - The hop across the level boundary (partition flop to top latch) is
+       checked only as pin to cell on each side, so up to 300 um would pass.
+     - None yet; today the largest is about 140 um (125 um inside plus the
+       latch 7.6 um below the edge and its legalization).
+     - not covered
+   * - C5
+     - medium
+     - The tap step moved the crossing latches onto the top's register
+       trees, so the exit latch raced the partition's last flop on the
+       same edge (its clock up to 0.34 ns after the partition's mean).
+     - The crossing latches hang on a buffer of the partition pin's leaf
+       net, about 1.5 ns before the partition's registers.
+     - top hold in ``scan_shift`` at the fast corner
+   * - C6
+     - medium
+     - The path from ``scan_en`` to the scan flops' SCE pins is timed in no
+       mode: the scan modes hold the internal enable constant and flow
+       mode cuts setup from the pin.
+     - None yet. ``scan_en`` changes only between shift and capture, at the
+       tester's pace.
+     - not covered
+   * - C7
+     - medium
+     - In capture, clk and hclk run at their own periods and are timed as
+       asynchronous, so a scanned hclk-to-clk crossing captures by edge
+       order if both clocks pulse in one capture.
+     - None yet. Patterns must pulse one capture clock at a time; no ATPG
+       or capture simulation has been run.
+     - not covered
+   * - C8
+     - medium
+     - The leaf balance keeps its window from the first round, and the
+       partition's latest register moved from 1.985 to 2.038 ns meanwhile,
+       a spread of 0.353 ns against the 0.30 ns built for.
+     - A driver that also feeds tree buffers now gets its buffer ahead of
+       its own pins only (a buffer at its input delayed its subtree). The
+       spread is measured flat.
+     - ``check-clock-tree``
+   * - C9
+     - medium
+     - The tap delay kept its first, largest cell where it overshot:
+       quarter 1 from -0.354 to +0.338 ns.
+     - Each step tries every delay cell and keeps the closest.
+     - ``4_cts_taps.rpt`` of the top
+   * - C10
+     - low
+     - The channels have no rows, so the ``scan_out`` gates in the strip
+       drive about 1.6 mm of wire unbuffered (1.04 to 1.09 ns of slew at
+       global route against the flow's 0.75 ns).
+     - None yet; sign-off's electrical limits are the cells' own.
+     - sign-off electrical check
+   * - C11
+     - low
+     - The partition's ``scan_in`` budgets were derived for a pin on its
+       north edge; the top's latch now launches the bit at the falling edge,
+       so the partition's own check is pessimistic there, not optimistic at
+       the top.
+     - None yet.
+     - partition sign-off in ``scan_shift``
+   * - T1
+     - low
+     - A Capture-DR reached by the shortest path after the Update-DR that
+       starts a BIST run (Update-DR, Select-DR, Capture-DR) still shows the
+       previous run's done, with pass already 0 and the old fail map. The
+       SCAN_CTRL done bit has the same window after a new request.
+     - None in the RTL. The tester waits for the run's length before the
+       first capture (interface, section TAP); the bench never captures in
+       that window.
+     - not covered by a bench run

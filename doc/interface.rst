@@ -267,6 +267,18 @@ after every reset of the clk domain, at the end of every BIST run and when
 software writes 1 to the port's bit of CLEAR. A CLEAR write while the port
 already restarts is merged with that restart.
 
+Idle stream. While ``coef<p>_valid`` is low, ``coef<p>_data`` and
+``coef<p>_addr`` hold the pair of the last cycle in which it was high, so the
+echo filter may sample them in any cycle. A reset of the clk domain
+(``rst_n``, or the holds of the test-mode sequence) clears the partition's
+stream register at once and the top's two pipeline stages at the next two
+rising edges of ``clk``. In those two cycles the pins may carry pairs that
+were still in the pipeline, with valid low. From the third edge until the
+first pair after the reset, data and address read zero. At the partition's
+own pins they read zero from the assertion of its ``rst_n``. A BIST run
+leaves the last pair in place, and the clear that follows it streams zeros as
+usual. In test mode the stream follows the scan chains and is not specified.
+
 Throughput. With errors always waiting, a round of 32 updates (one per
 subband, any order) takes 256 cycles on the stream: the engine issues a pair
 every cycle and no order of subbands stalls it (see Ordering and shared
@@ -292,7 +304,7 @@ Fixed-point formats
      - reset and clear value 0
    * - power P
      - 28-bit unsigned, LSB 2^-26
-     - |x|^2 has LSB 2^-22, so P carries four extra fraction bits
+     - \|x\|^2 has LSB 2^-22, so P carries four extra fraction bits
    * - MU
      - 12-bit unsigned, mu = MU / 2^11
      - register MU

@@ -1006,6 +1006,52 @@ module eca_scoreboard
     end
   end
 
+  // IDLE STREAM
+  // While coef_valid is low, data and address hold the last pair. A reset clears the partition's
+  // stream register at once and the two top stages at the next two edges, so the pins read zero
+  // from the third edge of a reset until the first pair.
+  logic [63:0] idle_data [4];
+  logic [17:0] idle_addr [4];
+  bit [3:0]    idle_known = '0;
+  int          reset_edges = 0;
+  int          idle_faults = 0;
+  int unsigned idle_cycles_checked = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges++;
+      idle_known = '0;
+      for (int p = 0; p < 4; p++) begin
+        idle_data[p] = '0;
+        idle_addr[p] = '0;
+      end
+    end
+    else if (offline) begin
+      reset_edges = 0;
+      idle_known = '0;
+    end
+    else begin
+      if (reset_edges >= 3)
+        idle_known = '1;
+      reset_edges = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (coef_valid[p] === 1'b1) begin
+          idle_data[p] = coef_data[p];
+          idle_addr[p] = coef_addr[p];
+          idle_known[p] = 1'b1;
+        end
+        else if (idle_known[p]) begin
+          idle_cycles_checked++;
+          if ((coef_data[p] !== idle_data[p] || coef_addr[p] !== idle_addr[p]) && idle_faults < 4) begin
+            idle_faults++;
+            fail($sformatf("port %0d: coef_data %016h coef_addr %05h while coef_valid is low, expected the last pair %016h %05h",
+                           p, coef_data[p], coef_addr[p], idle_data[p], idle_addr[p]));
+          end
+        end
+      end
+    end
+  end
+
   function automatic void describe();
     for (int p = 0; p < 4; p++) begin
       string state;

@@ -177,6 +177,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   end
 
+  // TEST MODE ENABLES
+  always @(posedge A_CLK) begin
+    if (test_mode_window) begin
+      test_mode_checked++;
+      if (A_MEN !== 1'b0 || B_MEN !== 1'b0 || A_BIST_MEN !== 1'b0 || B_BIST_MEN !== 1'b0) begin
+        test_mode_enables++;
+        if (test_mode_enables <= 4)
+          $display("BENCH FAIL %0.1f ns: %s enables A_MEN %b B_MEN %b A_BIST_MEN %b B_BIST_MEN %b in test mode",
+                   $realtime, instance_name, A_MEN, B_MEN, A_BIST_MEN, B_BIST_MEN);
+      end
+    end
+  end
+
   assign A_DOUT = a_data;
   assign B_DOUT = b_data;
 

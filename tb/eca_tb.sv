@@ -138,6 +138,7 @@ module eca_tb;
 
   // RESETS
   task automatic reset_all();
+    eca_mem_pkg::test_mode_window = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
@@ -164,6 +165,7 @@ module eca_tb;
   endtask
 
   task automatic tap_reset(int cycles);
+    eca_mem_pkg::test_mode_window = 1'b0;
     tms = 1'b1;
     trst_n = 1'b0;
     wait_tck(cycles);
@@ -566,6 +568,11 @@ module eca_tb;
   task automatic finish_run();
     wait_clk(4);
     u_scoreboard.final_check();
+    if (eca_mem_pkg::test_mode_enables > 0)
+      bench_fail($sformatf("%0d macro cycles with an enable high in test mode", eca_mem_pkg::test_mode_enables));
+    if (eca_mem_pkg::test_mode_checked > 0)
+      $display("bench: %0d macro cycles checked for enables in test mode", eca_mem_pkg::test_mode_checked);
+    $display("bench: %0d idle stream cycles compared with the last pair", u_scoreboard.idle_cycles_checked);
     if (exact_run && u_scoreboard.unknown_words > 0)
       bench_fail($sformatf("%0d coefficient words were not compared bit-exactly", u_scoreboard.unknown_words));
     $display("bench: %0d words checked, %0d unchecked data, %0d failures", u_scoreboard.words_checked,

@@ -35,6 +35,7 @@
   // trst_n is released with TMS at 1 and TMS falls before the next rising
   // edge, so the controller must leave Test-Logic-Reset at the first edge.
   task automatic jtag_reset_to_idle(input int low_tck);
+    eca_mem_pkg::test_mode_window = 1'b0;
     @(negedge tck);
     tms = 1'b1;
     #(TCK_NS / 10.0);
@@ -167,6 +168,8 @@
 
   task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
     logic [63:0] captured;
+    if (!request)
+      eca_mem_pkg::test_mode_window = 1'b0;
     jtag_load(IR_SCAN_CTRL, "SCAN_CTRL access");
     jtag_dr(2, {62'h0, 1'b0, request}, captured);
     scan_request = request;
@@ -893,6 +896,9 @@
     if (jtag_capture_cycle < request_cycle + MODE_CYCLES)
       bench_fail($sformatf("%s: done captured %0d cycles after the request, before the tester's wait", where,
                            jtag_capture_cycle - request_cycle));
+
+    // done at 1 shows test mode at 1, so the macro models check their enables from here to the exit
+    eca_mem_pkg::test_mode_window = 1'b1;
   endtask
 
   // After an exit both domains stay in reset until rst_n is pulsed. Then
@@ -1014,6 +1020,7 @@
     wait_clk(300);
     test_mode_enter("second test mode");
     wait_clk(100);
+    eca_mem_pkg::test_mode_window = 1'b0;
     repeat (5)
       jtag_step(1'b1, 1'b0, out);
     jtag_idle();

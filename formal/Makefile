@@ -1,0 +1,6 @@
+OUT ?= ../build/formal
+
+prove:
+	./run_proofs.sh $(OUT)
+
+.PHONY: prove
