@@ -91,8 +91,12 @@ for {set p 0} {$p < 4} {incr p} {
   strip_group coef_pipe$p [list [$box xMin] $pipe_bottom [$box xMax] $pipe_top] [list u_coef_pipe$p/*]
 }
 
-# Bus slave below the middle channel
+# Bus slave below the middle channel, and the test-mode sequencer below it,
+# since its test mode and resets reach every partition (from the west end
+# test_mode missed u_port3's 3.0 ns budget by 1.16 ns at global route)
 set middle [expr {([[[lindex $partitions 1] getBBox] xMax] + [[[lindex $partitions 2] getBBox] xMin]) / 2}]
 set half_width [expr {round(200.0 * $dbu)}]
 strip_group bus_slave [list [expr {$middle - $half_width}] [expr {$strip_top - 2 * $band_height}] \
   [expr {$middle + $half_width}] [expr {$strip_top - $band_height}]] {u_ahb/*}
+strip_group test_control [list [expr {$middle - $half_width}] [expr {$strip_top - 3 * $band_height}] \
+  [expr {$middle + $half_width}] [expr {$strip_top - 2 * $band_height}]] {u_test_ctrl/*}
