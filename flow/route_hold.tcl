@@ -32,11 +32,11 @@ report_corners $report
 
 # ECO
 # Only what sign-off still found is mended, so that few nets are routed
-# again: every net of a new or moved cell loses its wires and is routed
-# again.
+# again: every net of a new, moved or resized cell loses its wires and is
+# routed again.
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 
@@ -84,6 +84,12 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# Setup on the extracted wires, by sizing only: the routed
+# partition kept up to 0.5 ns of setup misses in its lanes from global
+# routing, and new buffers there would need new routes through full bands.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning
+
 # Hold on the extracted wires, with a small margin. The top keeps more:
 # its flat timing, partitions included, read 0.031 ns less hold in shift
 # on an hclk synchronizer than its own sign-off passed.
@@ -96,7 +102,7 @@ detailed_placement
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
