@@ -387,7 +387,7 @@ The top flops are ordered along the strip in bands of x and cut into 16 runs
 of equal count, the chains taken in the order of their partitions from west
 to east. A chain whose run lies away from its partition's scan output
 reaches it through a corridor of flops taken from the runs on its way (the
-fewest that keep each step within 112 um), and the runs are cut again around
+fewest that keep each step within 135 um), and the runs are cut again around
 the corridors until both settle. The hclk flops end the chain whose run lies
 nearest them. Chain lengths are then equal within one flop. The TAP and the
 test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,

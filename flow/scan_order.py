@@ -435,7 +435,7 @@ def order_top(job, report):
     segment_lengths = job["segment_lengths"]
     chain_count = 4 * count
     limit = job["limit"]
-    step = min(1.4 * job["target"], limit)
+    step = 0.9 * limit
     clk = [flop for flop in job["flops"] if flop[3] == job["main_clock"]]
     other = [flop for flop in job["flops"] if flop[3] != job["main_clock"]]
     other_clocks = sorted({flop[3] for flop in other})
