@@ -98,7 +98,22 @@ if {$::env(TOP) eq "eca"} {
 } else {
   repair_timing -hold -hold_margin 0.02
 }
+# Only new and resized cells move in legalization. Left free, the
+# legalizer moved settled cells to make room, and their rerouted nets cost
+# the partition 0.65 ns of setup (+0.69 to -0.65 ns on one path).
+set locked [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
