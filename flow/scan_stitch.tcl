@@ -401,14 +401,27 @@ if {$top eq "eca_port"} {
       }
       set net [[$gate findITerm A] getNet]
     }
+    # The tie may stand behind buffers that repair put on a long tie net.
     set tail_pin ""
     foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach source [[$iterm getNet] getITerms] {
-          if {[$source isOutputSignal] && [string match sg13g2_tielo* [[[$source getInst] getMaster] getName]]} {
-            set tail_pin $iterm
+      set source_net [$iterm getNet]
+      if {![$iterm isInputSignal] || $source_net eq "NULL"} {
+        continue
+      }
+      for {set depth 0} {$depth < 4} {incr depth} {
+        set source ""
+        foreach candidate [$source_net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set source [$candidate getInst]
           }
         }
+        if {$source eq "" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+          break
+        }
+        set source_net [[$source findITerm A] getNet]
+      }
+      if {$source ne "" && [string match sg13g2_tielo* [[$source getMaster] getName]]} {
+        set tail_pin $iterm
       }
     }
     set gating [expr {[string match sg13g2_and2_* $master] && $inversions % 2 == 0 ||
@@ -416,8 +429,25 @@ if {$top eq "eca_port"} {
     if {$tail_pin eq "" || !$gating} {
       error "scan_out\[$chain\]: no tied AND input behind the port ($master, $inversions inversions)"
     }
-    release_tie $tail_pin
+    set tail_net [$tail_pin getNet]
+    $tail_pin disconnect
     $tail_pin connect $last_net
+    # Buffers left without loads on the tie's net go, back to the tie
+    while {$tail_net ne "NULL"} {
+      set loads [lmap iterm [$tail_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set driver [lindex [lmap iterm [$tail_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {[llength $loads] > 0 || $driver eq ""} {
+        break
+      }
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        dict set tie_nets [$tail_net getName] $tail_net
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tail_net
+      set tail_net $upstream
+    }
     define end
   }
 }
