@@ -8,6 +8,7 @@ include flow/flow.mk
 include ci.mk
 include checks/checks.mk
 include checks/own2.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if

@@ -1,11 +1,12 @@
 #!/bin/sh
-# Usage: scan_shift.sh LEVEL ODB CHAINS [PARTITION_ODB]
+# Usage: scan_shift.sh LEVEL ODB DEFINITION [PARTITION_ODB]
 # Writes the netlist of a stitched database, builds it with cell models from
-# the kit's Liberty and shifts a pattern through every chain.
+# the kit's Liberty and shifts a pattern through every chain of the scan
+# chain definition (flow/scan_def.tcl), checking its lengths and its cells.
 set -e
 level=$1
 odb=$2
-chains=$3
+definition=$3
 partition_odb=$4
 dir=${SCAN_CHECK_DIR:?}
 log=$dir/shift.log
@@ -34,9 +35,47 @@ else
 fi
 python3 checks/scan_models.py "$dir/netlist.v" "$LIB_SLOW" $SRAM_LIBS > "$dir/models.v" || fail "no cell models"
 
-# CHAIN LENGTHS
-parameters=$(awk '$1 == "chain" { printf " -GLENGTH%s=%s", $2, $NF }' "$chains")
-[ -n "$parameters" ] || fail "no chains in $chains"
+# CHAIN LENGTHS AND CELLS
+# Each cell of the definition becomes a check of its output in the bench,
+# by its hierarchical name in the netlist. At the top, the cells inside a
+# partition are checked only at the ends of its segment and at its latches:
+# the partition's own run checks every cell of its segments, which the top's
+# definition repeats, and 13,000 hierarchical names kept Verilator's front
+# end busy for over 15 minutes.
+[ -f "$definition" ] || fail "no definition $definition"
+grep -q "^format eca-scan 1$" "$definition" || fail "$definition is no scan chain definition"
+parameters=$(awk '$1 == "chain" { printf " -GLENGTH%s=%s", $2, $NF }' "$definition")
+[ -n "$parameters" ] || fail "no chains in $definition"
+awk '
+  function path(hierarchy, name) {
+    return (hierarchy == "-" ? "dut" : "dut." hierarchy) ".\\" name " .Q"
+  }
+  function check(position, hierarchy, name) {
+    printf "    check_cell(%d, %d, \"%s %s\", %s, last);\n", chain, position, hierarchy, name, path(hierarchy, name)
+  }
+  function release() {
+    if (held != "") {
+      split(held, words, " ")
+      check(words[1], words[3], words[4])
+      held = ""
+    }
+  }
+  BEGIN { print "  task automatic check_cells(input int last);" }
+  $1 == "chain" { release(); chain = $2; last = 0 }
+  $2 == "flop" {
+    if (top_level && $3 != "-" && $1 > 2) {
+      held = $0
+    } else {
+      release()
+      check($1, $3, $4)
+    }
+    last = $1
+  }
+  $2 == "lockup" { release(); check(last < 1 ? 1 : last, $3, $4) }
+  $1 == "end" { release() }
+  END { print "  endtask" }
+' top_level=$([ "$level" = eca ] && echo 1 || echo 0) "$definition" > "$dir/cells.svh" || fail "no cell list from $definition"
+grep -q check_cell "$dir/cells.svh" || fail "no cells in $definition"
 
 # BUILD AND RUN
 bench=checks/scan_shift_port.sv
@@ -49,7 +88,7 @@ fi
 unset LIBS
 timeout 1800 verilator --binary --timing -j "${THREADS:-3}" -O1 --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-LATCH -Wno-COMBDLY -Wno-MULTIDRIVEN \
-  --top-module $top $parameters -Mdir "$dir/obj" -o shift \
+  --top-module $top $parameters -I"$dir" -Mdir "$dir/obj" -o shift \
   "$dir/models.v" "$dir/netlist.v" $bench > "$dir/build.log" 2>&1 || fail "the bench did not build (see $dir/build.log)"
 timeout 600 "$dir/obj/shift" +verilator+rand+reset+2 +verilator+seed+7 >> "$log" 2>&1 || fail "the run stopped"
 grep -q "^SCAN SHIFT PASS" "$log" && ! grep -q "^SCAN SHIFT FAIL" "$log" || fail "see $log"

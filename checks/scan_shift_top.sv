@@ -22,6 +22,8 @@ module scan_shift_top;
   localparam int LONGEST = 2000;
   localparam int FLUSH = LONGEST + 8;
   localparam int CYCLES = FLUSH + LONGEST + 40;
+  localparam int CELL_CHECK = FLUSH + LONGEST + 8;
+  localparam int SNAPSHOTS = 8;
   localparam int REQUEST_WAIT = 400;
   localparam logic [3:0] IR_SCAN_CTRL = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
@@ -42,6 +44,9 @@ module scan_shift_top;
   logic [15:0] history [CYCLES];
   int errors;
   int ones [CHAINS];
+  int cells_checked;
+  int cell_errors;
+  logic [15:0] lfsr;
 
   eca dut (
     .clk           (clk),
@@ -119,6 +124,26 @@ module scan_shift_top;
     forever #50ns tck = !tck;
   end
 
+  // CELLS OF THE DEFINITION
+  // After the rising edge that ends cycle last, the flop at position p of a
+  // chain holds the bit shifted in at cycle last - p + 1, and a lockup latch,
+  // open while the clock is low, the bit of the flop before it.
+  task automatic check_cell(input int chain, input int position, input string name, input logic value,
+                            input int last);
+    logic expected;
+    expected = history[last - position + 1][chain];
+    cells_checked++;
+    if (value !== expected) begin
+      cell_errors++;
+      if (cell_errors <= 16) begin
+        $display("chain %0d position %0d: cell %s holds %b, expected %b", chain, position, name, value, expected);
+      end
+      errors++;
+    end
+  endtask
+
+`include "cells.svh"
+
   // TAP ACCESS
   // TMS and TDI change on the falling edge of tck, TDO is read before the
   // rising edge that shifts it.
@@ -159,8 +184,11 @@ module scan_shift_top;
   endtask
 
   // TEST-MODE ENTRY AND SHIFT
-  // Each chain gets zeros until every flop is flushed, then 0011 repeated.
-  // scan_out in cycle t must equal scan_in of cycle t - length.
+  // Each chain gets zeros until every flop is flushed, then the bits of a
+  // 16-bit LFSR. scan_out in cycle t must equal scan_in of cycle t - length,
+  // and once every chain is full each cell of the definition must hold the
+  // bit of its position, in eight cycles in a row, so that two swapped cells
+  // show with a chance of 255 in 256.
   initial begin
     logic [3:0] ir_captured;
     logic [1:0] captured;
@@ -168,6 +196,9 @@ module scan_shift_top;
     lengths = '{LENGTH0, LENGTH1, LENGTH2, LENGTH3, LENGTH4, LENGTH5, LENGTH6, LENGTH7,
                 LENGTH8, LENGTH9, LENGTH10, LENGTH11, LENGTH12, LENGTH13, LENGTH14, LENGTH15};
     errors = 0;
+    cells_checked = 0;
+    cell_errors = 0;
+    lfsr = 16'hACE1;
     ones = '{default: 0};
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -210,10 +241,17 @@ module scan_shift_top;
     scan_en = 1'b1;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
-      scan_in = (cycle < FLUSH) ? 16'h0000 : {16{(cycle - FLUSH) % 4 >= 2}};
+      if (cycle >= CELL_CHECK && cycle < CELL_CHECK + SNAPSHOTS) begin
+        #1ns;
+        check_cells(cycle - 1);
+      end
+      if (cycle >= FLUSH) begin
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      end
+      scan_in = (cycle < FLUSH) ? 16'h0000 : lfsr;
       history[cycle] = scan_in;
       // Strobe 1 ns before the rising edge, as a tester would
-      #19ns;
+      #((cycle >= CELL_CHECK && cycle < CELL_CHECK + SNAPSHOTS) ? 18ns : 19ns);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= lengths[chain]) begin
           if (scan_out[chain] !== history[cycle - lengths[chain]][chain]) begin
@@ -234,6 +272,10 @@ module scan_shift_top;
       if (ones[chain] == 0) begin
         errors++;
       end
+    end
+    $display("%0d checks of cells of the definition", cells_checked);
+    if (cells_checked == 0) begin
+      errors++;
     end
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");

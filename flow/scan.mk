@@ -52,9 +52,15 @@ check-scan-chains: $(BUILD)/eca_port/6_final.odb $(BUILD)/eca/6_final.odb
 	$(call scan_chain_check,eca_port,$(BUILD)/eca_port/6_final.odb,$(BUILD)/eca_port/scan_chains.txt,,chains_eca_port)
 	$(call scan_chain_check,eca,$(BUILD)/eca/6_final.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_eca)
 
-check-scan-shift: $(BUILD)/eca_port/3_scan.odb $(BUILD)/eca/3_scan.odb
-	$(call scan_shift_check,eca_port,eca_port,$(BUILD)/eca_port/3_scan.odb,$(BUILD)/eca_port/scan_chains.txt,)
-	$(call scan_shift_check,eca,eca,$(BUILD)/eca/3_scan.odb,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
+# The shift simulations run the final netlists against the scan chain
+# definitions of the hand-off (flow/scan_def.tcl).
+HANDOFF_DIR ?= $(BUILD)/handoff
+SCAN_DEFINITION_eca_port := $(HANDOFF_DIR)/eca_port/eca_port_scan_chains.txt
+SCAN_DEFINITION_eca := $(HANDOFF_DIR)/eca/eca_scan_chains.txt
+
+check-scan-shift: $(SCAN_DEFINITION_eca_port) $(SCAN_DEFINITION_eca)
+	$(call scan_shift_check,eca_port,eca_port,$(BUILD)/eca_port/6_final.odb,$(SCAN_DEFINITION_eca_port),)
+	$(call scan_shift_check,eca,eca,$(BUILD)/eca/6_final.odb,$(SCAN_DEFINITION_eca),$(BUILD)/eca_port/6_final.odb)
 
 # The same checks on broken copies. In the partition, segment 0 skips its
 # 100th flop and segment 1 ends on a lockup latch. In the top, chain 5
@@ -72,16 +78,37 @@ $(SCAN_BAD_TOP_ODB): $(BUILD)/eca/3_scan.odb checks/scan_break.tcl
 	mkdir -p $(dir $@)
 	$(call scan_break,$<,$@,$(BUILD)/eca/scan_chains.txt,5,9,$(eca_MACRO_LEFS))
 
-check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB)
+# A broken definition of the top swaps the top's cells at positions 700 and
+# 800 of chain 3 and gives chain 5 one flop less. The shift simulation must
+# fail on both.
+SCAN_BAD_DEFINITION := $(SCAN_CHECK_DIR)/bad_definition/eca_scan_chains.txt
+
+$(SCAN_BAD_DEFINITION): $(SCAN_DEFINITION_eca)
+	mkdir -p $(dir $@)
+	awk '$$1 == "chain" { chain = $$2; if (chain == 5) $$NF = $$NF - 1 } \
+	  chain == 3 && $$2 == "flop" && ($$1 == 700 || $$1 == 800) { cell[$$1] = $$4 } \
+	  { line[NR] = $$0; chains[NR] = chain } \
+	  END { for (i = 1; i <= NR; i++) { \
+	    n = split(line[i], words, " "); \
+	    if (chains[i] == 3 && n == 6 && words[2] == "flop" && (words[1] == 700 || words[1] == 800)) \
+	      line[i] = "  " words[1] " flop " words[3] " " cell[words[1] == 700 ? 800 : 700] " " words[5] " " words[6]; \
+	    print line[i] } }' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 3
+
+check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION)
 	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
 	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
 	grep -q "segment 1: lockup latch scan_lockup_bad_1 inside the partition" $(SCAN_CHECK_DIR)/chains_bad.log
-	! $(call scan_shift_check,bad,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,)
+	! $(call scan_shift_check,bad,eca_port,$(SCAN_BAD_ODB),$(SCAN_DEFINITION_eca_port),)
 	grep -q "SCAN SHIFT FAIL" $(SCAN_CHECK_DIR)/bad/shift.log
 	! $(call scan_chain_check,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,chains_bad_top)
 	grep -q "chain 5: the definition gives length" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "without a lockup latch" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "chain 1: no lockup latch after the partition's segment" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "follows an hclk flop" $(SCAN_CHECK_DIR)/chains_bad_top.log
-	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/3_scan.odb)
+	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(SCAN_DEFINITION_eca),$(BUILD)/eca_port/3_scan.odb)
 	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_top/shift.log
+	! $(call scan_shift_check,bad_definition,eca,$(BUILD)/eca/6_final.odb,$(SCAN_BAD_DEFINITION),$(BUILD)/eca_port/6_final.odb)
+	grep -q "^chain 3 position 700: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
+	grep -q "^chain 3 position 800: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
+	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_definition/shift.log
