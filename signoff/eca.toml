@@ -154,4 +154,4 @@ workload = "test=workload"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "negative-level lockup latches of the scan chains, at each partition entry and exit and at the clk to hclk boundary; they pass data only in scan shift"
+reason = "negative-level lockup latches of the scan chains, beside each partition's scan input and output and at the clk to hclk boundary; they pass data only in scan shift"

@@ -103,7 +103,3 @@ reason = "the chains are stitched after placement, and scan_en is 0 in functiona
 [power]
 workload = "test=workload"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "negative-level lockup latches of the scan chains, at each partition entry and exit and at the clk to hclk boundary; they pass data only in scan shift"
