@@ -443,16 +443,15 @@ shift speed where a pattern needs it.
 Scan
 ~~~~
 
-The block has 16 mux-D chains. Chain c enters ``u_port<c/4>`` at its north
-edge from ``scan_in[c]``, runs through a segment of that partition, leaves
-through a lockup latch and ends in the strip on a rising-edge flop that drives
-``scan_out[c]``. The chains hold 839 flops each, 840 on chains 0 and 1 (chain
-check on the stitched databases of ``runs/eca_top_second.rst``). Chain 6
-passes from clk to hclk flops through a lockup latch and ends on the bus
-interface's hclk flops. The TAP and the test-mode sequencer are not scanned.
-The chain definition, each chain's cells in shift order with the lockup
-latches, is written by the flow as ``build/eca/scan_chains.txt`` and
-``build/eca_port/scan_chains.txt``.
+The block has 16 mux-D chains. Chain c enters from ``scan_in[c]`` over an
+outer channel, passes a lockup latch beside the scan pins of ``u_port<c/4>``
+on its south edge, runs through segment c mod 4 of that partition, leaves
+through a second lockup latch and then runs through the top flops that the
+chain plan gives it, to a rising-edge flop that drives ``scan_out[c]``. One
+chain passes from clk to hclk flops through a lockup latch and ends on the
+bus interface's hclk flops. The TAP and the test-mode sequencer are not
+scanned. The chains and their lengths are given by the scan chain definition
+below, written from the final databases.
 
 1. Reset the block with TMS at 1 and move the TAP to Run-Test/Idle.
 2. Enter test mode as above.
@@ -543,46 +542,106 @@ it is made as follows:
 Hand-off views
 --------------
 
+``make handoff`` writes every view from the final databases of both levels
+into ``build/handoff/``, with ``MANIFEST.txt`` (each file's level, corner or
+mode, the build it comes from and its sha256) and ``NOTES.txt`` (the mean
+clock arrivals to balance to and the checks below). It rebuilds nothing and
+fails when a final database is missing.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - make target
-   * - GDS
-     - ``build/eca/6_final.gds``, streamed with the partition's GDS, which
-       holds the SRAMs
-     - ``gds-eca``
+     - files
    * - layout
-     - ``build/eca/6_final.def`` and ``6_final.odb``
-     - ``final-eca``
-   * - netlist, with scan
-     - ``build/eca/6_final.v``, with ``build/eca_port/6_final.v``
-     - ``final-eca``
+     - the block's GDS with filler cells (no metal density fill), streamed
+       with the partition's GDS, which holds the SRAMs
+   * - abstract
+     - the block's LEF, with its pins by edge and layer and the six supply
+       taps of each rail, checked on writing
+   * - timing
+     - the block's Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C), each written in a session of its own from
+       the functional constraints without the clock port's driver; each arc
+       is held to the final database's own timing within 1% or 0.5 ps
+   * - netlists
+     - both levels' final netlists, with scan
    * - parasitics
-     - ``build/eca/6_final.spef``, extracted at the nominal corner.
-       Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the
-       fast one.
-     - ``final-eca``
+     - SPEF of both levels at each corner
    * - constraints
-     - ``constraints/eca.sdc``, one file for the four modes, chosen by
-       ``ECA_MODE``
-     - none
-   * - scan chain definition
-     - ``build/eca/scan_chains.txt`` and ``build/eca_port/scan_chains.txt``
-     - ``scan-eca``
-   * - partition abstract and timing
-     - ``build/eca_port/eca_port.lef``, ``eca_port_slow.lib``,
-       ``eca_port_typ.lib``, ``eca_port_fast.lib``
-     - ``abstract-eca_port``
+     - the SDC of each mode (func, scan_shift, scan_capture, mbist) of both
+       levels, as the timer reads them
+   * - scan
+     - the scan chain definition of both levels
    * - TAP register map
      - interface specification, section TAP
-     - none
 
-The block's own LEF abstract and Liberty views are not yet among the make
-targets, so the latency to balance to is taken from the table in Clocks.
-Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C).
+Scan chain definition
+~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off holds one scan chain definition for each level:
+``eca_scan_chains.txt`` for the block and ``eca_port_scan_chains.txt`` for
+the partition. ``flow/scan_def.tcl`` writes both from the final databases
+by tracing every chain from its scan input to its scan output, so a file
+describes the layout as built. The shift simulation reads the same files
+and fails when a length or a cell disagrees with the netlist.
+
+Each line is a keyword followed by fields separated by spaces. Lines
+starting with ``#`` are comments. Instance names are those of the hand-off
+netlist, without the escape of a Verilog escaped identifier.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``format eca-scan 1``
+     - format and its version
+   * - ``design NAME``, ``chains N``
+     - level and number of chains
+   * - ``scan_enable PORT VALUE``
+     - port and value that select shift
+   * - ``shift_clock PORT EDGE PERIOD_NS``
+     - clock pins pulsed in shift, their active edge and the period; clk
+       and hclk come from one tester clock, in phase
+   * - ``capture_clock PORT EDGE PERIOD_NS``
+     - the same for capture
+   * - ``hold PORT VALUE``
+     - pins held throughout shift and capture
+   * - ``shift_input_ns``, ``shift_output_ns``
+     - scan port budgets in shift, against the mean clock arrival
+   * - ``tap_clock``, ``tap_instruction``, ``tap_register``
+     - TAP clock period, the SCAN_CTRL instruction and its register
+       (bit 0 request, bit 1 done)
+   * - ``entry STEP ...``, ``exit STEP ...``
+     - test-mode entry and exit, one step a line, in order
+
+Steps are ``tap_reset`` (``trst_n`` pulsed low with TMS at 1, then one tck
+cycle with TMS at 0 to Run-Test/Idle), ``ir BITS`` and ``dr LENGTH BITS
+[expect BITS]`` (a Shift-IR or Shift-DR from Run-Test/Idle and back; values
+are written most significant bit first and bit 0 is shifted first),
+``wait clk N`` and ``pulse PORT VALUE clk N`` (the pin held at the value
+for N clk cycles). The block honours ``scan_en`` only after the entry has
+read done as 1. After the exit the domains stay in reset until ``rst_n``
+is pulsed.
+
+Each chain follows the header:
+
+.. code-block:: text
+
+   chain C scan_in[C] scan_out[C] length N
+     - lockup - scan_lockup_entry_0 clk low
+     1 flop u_port0 u_bank_ref0/read_data[30]_reg clk rise
+     645 flop - u_step/data_line[175]_reg clk rise
+   end
+
+The length counts flops, which are numbered from the scan input. The third
+field is the partition instance holding the cell, or ``-`` for the block's
+own cells. The clock is the block's clock port, with the edge on which a
+flop shifts. A lockup latch has no position and is open while its clock is
+``low``; it adds no shift cycle. A chain carries no inversion, and the
+script stops if it finds one. After N shift cycles, the flop at position p
+holds the bit applied at scan_in in cycle N - p + 1.
 
 The IDCODE manufacturer field is 0 in the delivered block, which has no JEDEC
 code of its own. A chip that places this TAP behind its own reports the
