@@ -100,3 +100,11 @@ strip_group bus_slave [list [expr {$middle - $half_width}] [expr {$strip_top - 2
   [expr {$middle + $half_width}] [expr {$strip_top - $band_height}]] {u_ahb/*}
 strip_group test_control [list [expr {$middle - $half_width}] [expr {$strip_top - 3 * $band_height}] \
   [expr {$middle + $half_width}] [expr {$strip_top - 2 * $band_height}]] {u_test_ctrl/*}
+
+# TAP in the north margin over the eastern channel, beside its pins: TDO
+# launches on the falling edge of tck and has about 3.5 ns to its pin. Left
+# to wire length, it stood far enough off for 0.86 ns on the tck wire and
+# 0.82 ns on TDO's, and missed by 0.23 ns at global route.
+set channel [expr {([[[lindex $partitions 2] getBBox] xMax] + [[[lindex $partitions 3] getBBox] xMin]) / 2}]
+set margin_bottom [expr {[[[lindex $partitions 2] getBBox] yMax] + $row_height}]
+strip_group tap [list [expr {$channel - $half_width}] $margin_bottom [expr {$channel + $half_width}] [$core yMax]] {u_tap/*}
