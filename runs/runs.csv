@@ -29,3 +29,8 @@ port_eco_a,eca_port,6_final,0.000,0.000,0.038,0,0,461890,"ECO stage of c9c15a3 o
 top_cts_e,eca,4_cts,-4.070,-4606.1,-0.145,,,,"scratch tree-stage runs on the first top's placement: hclk delayed to clk's arrival (-2.2 to +0.1 ns), tck and hclk roots split from 16 loads; a repair clone of hclk's root found and stopped"
 top_grt_e,eca,5_1_grt,-2.837,-90.4,0.044,0,,,"make from 0968dd0: flow mode without the shift-speed setup paths, slew target, gated branches moved up; rebuffer chains of the power-to-step wire removed in a scratch session made it worse (-2.31 to -2.53 ns estimated), not taken"
 top_final_b,eca,6_final,-2.306,-60.75,0.059,0,,421019,"make from 0968dd0, final stage again from 01a92f9; whole sign-off run with --record: open slack (power to step -2.31 ns; scan_in to partition entry latches at typical and fast), drc of the grid, levels; crossings, electrical, routing, clocks, gatesim, grid, ir, lvs pass"
+port_place_c,eca_port,3_place,-1.390,-119.58,,,,,"scan pins on the south edge (2b76b67); lanes, ideal clock"
+port_cts_c,eca_port,4_cts,-0.433,-5.594,0.046,,,,"leaf balance of a6ff9a5: registers 1.685 to 1.985 ns at slow, estimated; the first balance delayed whole subtrees and gave -0.943"
+port_grt_c,eca_port,5_1_grt,-0.534,-5.5,,0,,,"after repair; -1.672 before (871 endpoints), lanes"
+port_eco_b,eca_port,5_2_hold,0.012,0.000,0.099,0,0,,"ECO of b519ae9: sizing on extracted wires (-0.060 before), 8 clock-sink buffers, unchanged cells locked, 34 nets routed again; the unlocked first try went to -0.648"
+port_final_c,eca_port,6_final,0.193,0.000,0.032,0,0,469166,"whole sign-off run with --record: 28 checks pass, open only the mutant draw (23 of 30); IR VDD 0.46%, VSS 0.43%; flow's own final report -0.008 ns"
