@@ -33,10 +33,14 @@ proc source_arrival {pin side} {
 }
 
 # CLOCK NETWORK
-# Every leaf pin that clk reaches. Sinks are the register clock pins, clock
-# gates aside, and every clock pin of a macro.
+# Every leaf pin that clk reaches. Sinks are the flops' clock pins and every
+# clock pin of a macro, the targets' own terms. The scan lockup latches
+# beside the partitions' scan pins are clocked at the partition pins' depth
+# on purpose, about 1.5 ns before the registers they sit between, so latches
+# are reported apart and held to no skew.
 set tree_pins [list]
 set sinks [list]
+set latch_pins [list]
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} {
     continue
@@ -53,7 +57,9 @@ foreach pin [get_pins -hierarchical *] {
   if {[string match *lgcp* [get_property $cell ref_name]]} {
     continue
   }
-  if {[get_property $pin is_register_clock] || ([get_property $cell is_memory] && [get_property $pin is_clock])} {
+  if {[string match sg13g2_dl* [get_property $cell ref_name]]} {
+    lappend latch_pins $pin
+  } elseif {[get_property $pin is_register_clock] || ([get_property $cell is_memory] && [get_property $pin is_clock])} {
     lappend sinks $pin
   }
 }
@@ -86,6 +92,11 @@ lassign $latest late_ns late_pin
 lassign $earliest early_ns early_pin
 set skew_ns [expr {$late_ns - $early_ns}]
 puts [format "sinks %d (%d macro clock pins), clock tree pins %d" [llength $sinks] $macro_pins [llength $tree_pins]]
+set latch_arrivals [lmap pin $latch_pins {source_arrival $pin max}]
+if {[llength $latch_arrivals] > 0} {
+  puts [format "info  latches        %d lockup latches at %.3f to %.3f ns, not sinks" [llength $latch_pins] \
+    [tcl::mathfunc::min {*}$latch_arrivals] [tcl::mathfunc::max {*}$latch_arrivals]]
+}
 result insertion [expr {$late_ns <= $insertion_limit}] \
   [format "%s %s %s %.3f ns at %s (limit %.1f)" $level $mode $corner $late_ns $late_pin $insertion_limit]
 result skew [expr {$skew_ns <= $skew_limit}] \

@@ -208,6 +208,19 @@ if {$mode eq "scan_shift"} {
   # into the D pin of a scan flop that takes its scan input in shift, so no
   # shift data rides on it. The scan outputs keep their hold checks.
   set_false_path -hold -from [get_clocks hclk] -to [all_registers -clock clk] ;# functional crossings only, no shift data
+  # The other way, shift data reaches hclk only through the chain's lockup
+  # latch into hclk scan flops. Every hclk flop outside the chains is a
+  # synchronizer stage, whose value in shift is discarded and which capture
+  # treats as an asynchronous crossing anyway, so its hold from clk is cut.
+  # With the two trees balanced to 0.14 ns, the acknowledge into its
+  # synchronizer read -0.075 ns of hold at the fast corner, flat.
+  set hclk_plain [list]
+  foreach cell [all_registers -clock hclk -cells] {
+    if {[string match sg13g2_dfrbpq* [get_property $cell ref_name]]} {
+      lappend hclk_plain $cell
+    }
+  }
+  set_false_path -hold -from [get_clocks clk] -to $hclk_plain ;# synchronizer stages, not scanned, no shift data
 }
 set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] ;# BIST status and test-mode done to the TAP
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks, no common edge
