@@ -70,9 +70,11 @@ foreach inst $partitions {
 # Every register and clock gate of the top is served by the tap of the
 # partition pin nearest to it in x, so each quarter of the strip has a tree
 # of its own.
-# The lockup latches beside a partition's scan pins are clocked at the
-# depth of its clock pin instead, so that they close well before its
-# registers launch and open well after they capture.
+# The lockup latch after each partition segment is clocked at the depth of
+# the partition's clock pin instead, so that it closes well before the
+# partition's last flop launches. The latch before the segment takes its D
+# from scan_in and stays on the top's tree: sign-off holds a port register
+# to the mean clock arrival (it read 1.51 ns of port skew at the pin depth).
 set clock_net [[$block findBTerm clk] getNet]
 set quarter_sinks [dict create]
 set crossing_latches [dict create]
@@ -82,7 +84,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  if {[string match scan_lockup_entry_* [$inst getName]] || [string match scan_lockup_exit_* [$inst getName]]} {
+  if {[string match scan_lockup_exit_* [$inst getName]]} {
     foreach partition $partitions index {0 1 2 3} {
       if {$x >= [[$partition getBBox] xMin] && $x <= [[$partition getBBox] xMax]} {
         dict lappend crossing_latches $index $iterm
@@ -140,7 +142,7 @@ foreach inst $partitions x $pin_x index {0 1 2 3} {
   lappend leaf_nets $leaf_net
   if {[dict exists $crossing_latches $index]} {
     set latch_net [clock_net clk_lockup_$index]
-    place_buffer clk_lockup_buffer_$index sg13g2_buf_4 $leaf_net $latch_net $x [expr {$tree_y - 10 * $dbu}]
+    place_buffer clk_lockup_buffer_$index sg13g2_buf_8 $leaf_net $latch_net $x [expr {$tree_y - 10 * $dbu}]
     foreach iterm [dict get $crossing_latches $index] {
       $iterm connect $latch_net
     }
