@@ -138,10 +138,10 @@ reason = "the widest register has 28 bits and ID has its top four bits at 0, so 
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and scan_en is ignored outside test mode"
+reason = "the chains are stitched after placement, and scan_en is ignored outside test mode; the lockup latches between scan_in and the partitions' scan inputs come with the stitching, and a partition's scan inputs reach only its flops' scan data pins, which its scan enable at 0 leaves unread"
 
 # POWER
 # Supply enters at six taps a rail, three on the north edge and three on the
