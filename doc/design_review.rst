@@ -296,8 +296,11 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - The tap step moved the crossing latches onto the top's register
        trees, so the exit latch raced the partition's last flop on the
        same edge (its clock up to 0.34 ns after the partition's mean).
-     - The crossing latches hang on a buffer of the partition pin's leaf
-       net, about 1.5 ns before the partition's registers.
+     - The latch after each partition segment hangs on a buffer of the
+       partition pin's leaf net, about 1.5 ns before the partition's
+       registers. The latch before it takes scan_in, a port, and stays on
+       the top's tree, where sign-off holds port registers to the mean
+       arrival.
      - top hold in ``scan_shift`` at the fast corner
    * - C6
      - medium

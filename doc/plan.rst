@@ -371,7 +371,11 @@ budget. Lockup latches are ``sg13g2_dllrq_1`` (transparent while the clock is
 low), at the top on each side of every partition segment, and at the one clk
 to hclk boundary, where the 68 hclk flops form the tail of one chain. Because
 the latches at the level crossings belong to the top, the partition's scan
-ports meet rising-edge flops only, and its timing view is exact there.
+ports meet rising-edge flops only, and its timing view is exact there. The
+latch after a segment is clocked at the depth of the partition's clock pin,
+so it closes before the partition's last flop launches. The latch before it
+takes ``scan_in``, a port, and is clocked by the top's tree at the mean
+arrival, to which port budgets count.
 
 Chains are ordered by placement at each level with no hop over 150 um
 (``flow/scan_order.py``). In the partition one path runs over all flops from
