@@ -34,3 +34,7 @@ port_cts_c,eca_port,4_cts,-0.433,-5.594,0.046,,,,"leaf balance of a6ff9a5: regis
 port_grt_c,eca_port,5_1_grt,-0.534,-5.5,,0,,,"after repair; -1.672 before (871 endpoints), lanes"
 port_eco_b,eca_port,5_2_hold,0.012,0.000,0.099,0,0,,"ECO of b519ae9: sizing on extracted wires (-0.060 before), 8 clock-sink buffers, unchanged cells locked, 34 nets routed again; the unlocked first try went to -0.648"
 port_final_c,eca_port,6_final,0.193,0.000,0.032,0,0,469166,"whole sign-off run with --record: 28 checks pass, open only the mutant draw (23 of 30); IR VDD 0.46%, VSS 0.43%; flow's own final report -0.008 ns"
+top_place_c,eca,3_place,-1.730,,,,,,"data-flow regions (95999ba), placement for wire length; third top build on the partition of port_final_c"
+top_cts_c,eca,4_cts,-0.306,-0.306,0.227,,,,"top leaf balance 485 buffers, quarters within 0.048 ns of their partition's mean; partition internal latency 1.680 ns"
+top_grt_c,eca,5_1_grt,-0.834,-31.56,0.206,0,,,"no overflow; worst clk path -0.005 ns (power), TDO -0.23 ns"
+top_final_c,eca,6_final,-0.129,-0.257,-0.039,0,,410245,"whole sign-off with --record: open slack (rst_n max_delay -0.129 ns, shift hold -0.039 ns at an hclk synchronizer), clocks (port skew and slew of the entry latches), equiv and rtl (entry latches on the partitions' scan inputs), drc and levels; flat setup passes in every mode"
