@@ -651,9 +651,9 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` or in the own checks with its figure.
-Items of the sign-off command come from ``runs/eca_top_second.rst`` for the
-top and ``runs/eca_port_eco.rst`` for the partition. Items of the own checks
-come from ``runs/own_checks_top.rst``.
+Items of the sign-off command come from ``runs/eca_fourth.rst`` for the top
+and ``runs/eca_port_third.rst`` for the partition, and those of the own
+checks from ``runs/eca_fourth.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -662,47 +662,34 @@ come from ``runs/own_checks_top.rst``.
      - figure
      - limit
      - run
-   * - top setup, slow corner, func, scan_capture and mbist
-     - -2.31 ns on 75 of 6,935 endpoints, ``u_power/out_power`` to
-       ``u_step/g_unit[1].divisor``, 1.5 mm apart since the strip's cells were
-       spread by partition column
+   * - top setup, slow corner, func and mbist
+     - -0.220 ns on 2 endpoints, ``rst_n`` to the test-mode reset gate under
+       its 7.3 ns bound; the sequencer stands in the middle of the strip
      - 0 ns
-     - top sign-off
-   * - top setup, typical and fast corners
-     - -0.82 and -0.36 ns from ``scan_in`` to a partition's scan entry
-       latch, which the partition's timing view models as a falling-edge flop
-       without time borrowing. The partition's own run and the flat timing at
-       the fast corner pass these paths.
-     - 0 ns
-     - top sign-off
-   * - top DRC, supply grid
-     - Slt.c.TM1 12, TV1.a 12,384, TV1.b 11,808, M5.b 126. Mended in commit
-       4769cfa and clean on the grid alone (``runs/eca_grid_drc.rst``), not
-       yet through a routed top.
-     - clean
      - top sign-off
    * - level rule
      - the partition has no passing whole run, so the top can't rest on it
      - pass
      - top sign-off
    * - partition mutant draw
-     - 22 of 30 caught (``runs/eca_port_mutants.rst``)
+     - 23 of 30 caught (``runs/eca_port_mutants.rst``)
      - 26 of 30
      - partition sign-off
-   * - flat setup, slow corner, func, scan_capture and mbist
-     - -2.21 ns
+   * - flat setup, slow corner, func and mbist
+     - -0.064 ns on 2 endpoints, the clk reset synchronizer to ``u_step``
      - 0 ns
      - own checks
-   * - flat hold, scan_shift, slow corner
-     - -0.031 ns, ``u_test_ctrl/u_hclk_hold_sync`` first to second stage
-     - 0 ns
-     - own checks
-   * - clk skew, flat, slow corner
-     - 0.843 ns
-     - 0.7 ns
-     - own checks
-   * - scan hops
-     - 539.2 um on chain 6 (to ``u_ahb/held_data[5]_reg``), 185.5 and
-       186.4 um on chain 14
+   * - scan hop
+     - 159.0 um on chain 14 (135 um at stitching)
      - 150 um
      - own checks
+   * - block Liberty at ``scan_in``
+     - 64 arcs disagree with the final timing: the view takes the entry
+       lockup latch as a falling-edge flop
+     - 1% or 0.5 ps
+     - ``make handoff``
+   * - stricter antenna deck
+     - 10 SRAM input gates in ``u_port0`` over a ratio of 200, the largest
+       257.5; sign-off's antenna check passes
+     - 200
+     - ``runs/eca_fourth.rst``
