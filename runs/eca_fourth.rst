@@ -67,9 +67,35 @@ Stages
 Sign-off
 --------
 
-``signoff run signoff/eca.toml --record -j 6`` on this build. Every check
-but slack, DRC and the level rule passes, among them clocks (44 of 44),
-equiv, rtl, LVS, electrical, crossings, gatesim, IR and the bench.
+``signoff run signoff/eca.toml --record -j 6`` on this build, 64 min. Every
+check but slack, DRC and the level rule passes, among them clocks (44 of 44),
+equiv, rtl, LVS, electrical, crossings, gatesim, IR (VDD 0.76%, VSS 0.82%,
+limit 1%) and the bench. The DRC deck ran its 862 rules without a marker;
+the check failed only because the open list still held a row for the grid's
+DRC, which nothing failed under (``nothing fails under the pending row
+eca:drc: remove the row``). The row is gone since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this build
+     - ``runs/eca_top_second.rst``
+   * - setup slack, worst mode and corner
+     - -0.220 ns (2 endpoints)
+     - -2.306 ns (75 endpoints)
+   * - hold slack
+     - +0.041 ns
+     - +0.059 ns
+   * - cell area
+     - 410,969 um2
+     - 421,019 um2
+   * - wire length
+     - 2.68 m
+     - 3.50 m
+   * - DRC markers
+     - 0
+     - 24,330 (grid shapes)
 
 .. code-block:: text
 
