@@ -12,15 +12,37 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if
-# any of them did, so one run shows every miss.
-.PHONY: signoff
-signoff: signoff-flow
+# any of them did, so one run shows every miss. With make -j3 the
+# partition's sign-off runs while the top is built. The own checks read the
+# partition's power figures from its sign-off run, so they follow it, and
+# each sign-off run leaves its exit status beside its folder.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-eca_port signoff-eca signoff-own
+signoff:
+	rm -f $(BUILD)/signoff/eca_port.status $(BUILD)/signoff/eca.status
 	status=0; \
-	signoff run signoff/eca_port.toml --out build/signoff/eca_port || status=1; \
-	signoff run signoff/eca.toml --out build/signoff/eca || status=1; \
-	$(MAKE) -k check-own check-own2 check-scan check-floorplan || status=1; \
+	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-scan-bad check-floorplan-bad || status=1; \
+	for level in eca_port eca; do \
+	  test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || { echo "signoff $$level did not pass"; status=1; }; \
+	done; \
 	exit $$status
+
+signoff-eca_port: gds-eca_port abstract-eca_port
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/eca_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_port; \
+	  echo $$? > $(BUILD)/signoff/eca_port.status
+
+signoff-eca: signoff-flow
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/eca.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca; \
+	  echo $$? > $(BUILD)/signoff/eca.status
+
+signoff-own: signoff-flow signoff-eca_port
+	$(MAKE) -k check-own check-own2 check-scan check-floorplan
 
 .PHONY: check-own2
 check-own2: check-fourstate check-bist-netlist check-ir

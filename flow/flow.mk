@@ -1,7 +1,7 @@
 # LEVELS
 # eca_port is hardened once and placed four times in eca. eca_port_lanes1 is
 # the one-lane sizing of the partition, synthesized for its count only.
-THREADS ?= 6
+THREADS ?= 8
 UNCONSTRAINED ?= error
 FLOW_DIR := flow
 BUILD ?= build

@@ -33,7 +33,7 @@ proc strip_group {name box patterns} {
   set area 0
   set count 0
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     foreach pattern $patterns {
@@ -72,9 +72,12 @@ proc cell_area {patterns} {
 # Power and step units
 # Sized for 45% of the region, so that the tree and repair find room. The
 # coefficient pipelines take the north band of the strip, so this region
-# stays below it.
+# stays below it. The clk domain's reset synchronizers join it beside the
+# rst_n pin: from the middle of the strip the pin reached their test bypass
+# 0.25 ns after its 7.3 ns bound, and their release reached u_step 0.06 ns
+# late in flat timing.
 set band_height [expr {round(120.0 * $dbu / $row_height) * $row_height}]
-set power_patterns {u_power/* u_step/*}
+set power_patterns {u_power/* u_step/* u_test_ctrl/u_clk_reset/* u_test_ctrl/u_test_reset/* u_test_ctrl/pin_hold_reg}
 set power_top [expr {$strip_top - $band_height}]
 set power_width [expr {round([cell_area $power_patterns] / 0.45 / ($power_top - $strip_bottom))}]
 strip_group power_step [list [$core xMin] $strip_bottom [expr {[$core xMin] + $power_width}] $power_top] $power_patterns

@@ -252,6 +252,35 @@ def hops_of(points):
     return [hop(a, b) for a, b in zip(points, points[1:])]
 
 
+def bridge(order, points, near, step):
+    """Bridges each hop of order longer than step with the fewest flops moved
+    from places that can spare them. Returns the new order and the counts of
+    hops bridged and left."""
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    bridged = 0
+    left = set()
+    for attempt in range(400):
+        gaps = [k for k in range(len(order) - 1) if hop(points[order[k]], points[order[k + 1]]) > step
+                and (order[k], order[k + 1]) not in left]
+        if not gaps:
+            break
+        k = gaps[0]
+        fixed = set(order[j] for j in range(1, len(order) - 1)
+                    if hop(points[order[j - 1]], points[order[j + 1]]) > step)
+        fixed |= {order[0], order[-1], order[k], order[k + 1]}
+        path = corridor(xs, ys, near, points[order[k]], {order[k + 1]}, fixed - {order[k + 1]}, step)
+        if path is None:
+            left.add((order[k], order[k + 1]))
+            continue
+        moved = set(path)
+        before = [index for index in order[:k + 1] if index not in moved]
+        after = [index for index in order[k + 1:] if index not in moved]
+        order = before + path + after
+        bridged += 1
+    return order, bridged, len(left)
+
+
 # PARTITION
 # One path runs over all flops from the scan pins and back to them, and is
 # cut into one run per segment. Every segment must begin and end within a
@@ -275,23 +304,7 @@ def order_partition(job, report):
     # The path crosses the macro rows twice, up the east column and back,
     # and local search can leave a hop straight across a macro. Each such
     # hop is bridged by flops moved from places that can spare them.
-    bridged = 0
-    for attempt in range(200):
-        gaps = [k for k in range(len(order) - 1) if hop(points[order[k]], points[order[k + 1]]) > step]
-        if not gaps:
-            break
-        k = gaps[0]
-        fixed = set(order[j] for j in range(1, len(order) - 1)
-                    if hop(points[order[j - 1]], points[order[j + 1]]) > step)
-        fixed |= {order[0], order[-1], order[k], order[k + 1]}
-        path = corridor(xs, ys, near, points[order[k]], {order[k + 1]}, fixed - {order[k + 1]}, step)
-        if path is None:
-            break
-        moved = set(path)
-        before = [index for index in order[:k + 1] if index not in moved]
-        after = [index for index in order[k + 1:] if index not in moved]
-        order = before + path + after
-        bridged += 1
+    order, bridged, unbridged = bridge(order, points, near, step)
 
     def cut(corridors):
         held = set(index for path in corridors.values() for index in path)
@@ -342,8 +355,8 @@ def order_partition(job, report):
             break
         corridors = found
     runs = cut(corridors)
-    report.append("path over %d flops, %d gaps bridged; cut into %d runs, %d corridor flops after %d rounds%s" % (
-        len(order), bridged, count, sum(len(path) for path in corridors.values()), rounds,
+    report.append("path over %d flops, %d gaps bridged, %d left; cut into %d runs, %d corridor flops after %d rounds%s" % (
+        len(order), bridged, unbridged, count, sum(len(path) for path in corridors.values()), rounds,
         "" if not missing else "; no corridor within %.0f um for %s" % (step, ", ".join(missing))))
 
     chains = []
@@ -456,6 +469,16 @@ def order_top(job, report):
                    for chain in range(4 * p, 4 * p + 4)]
     near = corridor_graph(xs, ys, step)
 
+    # A band of the strip that holds both the pipeline band and the bus
+    # slave below it jumps between them (159 um in chain 14 of one build),
+    # and a run cut across that jump can't avoid it, so the strip is
+    # bridged first. A flop whose removal would open a gap in the strip
+    # joins no corridor.
+    strip, bridged, unbridged = bridge(strip, list(zip(xs, ys)), near, step)
+    spare = set(strip[k] for k in range(1, len(strip) - 1)
+                if hop((xs[strip[k - 1]], ys[strip[k - 1]]), (xs[strip[k + 1]], ys[strip[k + 1]])) > step)
+    report.append("strip over %d flops, %d gaps bridged, %d left" % (len(strip), bridged, unbridged))
+
     def cut(corridors):
         held = set(index for path in corridors.values() for index in path)
         free = [index for index in strip if index not in held]
@@ -495,7 +518,7 @@ def order_top(job, report):
             if gap(chain, runs) <= step:
                 found[chain] = []
                 continue
-            path = corridor(xs, ys, near, exits[chain], set(runs[chain]), taken, step)
+            path = corridor(xs, ys, near, exits[chain], set(runs[chain]), taken | (spare - set(runs[chain])), step)
             if path is None:
                 missing.append(chain)
                 path = []
