@@ -117,11 +117,25 @@ foreach clock $clocks {
       if {$side eq "max"} {
         set value [expr {1e9 * ($data - $latency + $margin)}]
         set type setup_${edge}
+        if {[$path_end is_latch_check]} {
+          # OpenSTA takes a latch's setup at its opening edge, as write_timing_model does, but -rise_to finds the
+          # check by its closing edge, so the label comes from the check's own target edge.
+          set opening [[$path_end target_clk_edge] transition]
+          if {![dict exists {^ rise v fall} $opening]} {
+            error "latch check at $name with an opening edge of '$opening'"
+          }
+          set type setup_[dict get {^ rise v fall} $opening]
+        }
       } else {
         set value [expr {1e9 * ($latency - $data + $margin)}]
         set type hold_${edge}
       }
-      dict set reference [list $name $clock [string map {rise rising fall falling} $type] ${rf}_constraint] $value
+
+      # A latch and a falling-edge register may share an edge: the larger figure is kept, as in the view
+      set key [list $name $clock [string map {rise rising fall falling} $type] ${rf}_constraint]
+      if {![dict exists $reference $key] || $value > [dict get $reference $key]} {
+        dict set reference $key $value
+      }
     }
   }
   unset_input_delay -clock $clock $inputs
