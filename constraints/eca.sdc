@@ -165,8 +165,11 @@ if {$mode in {func mbist}} {
   # arrival at the registers, so the launch already carries the clock's
   # latency; the capture keeps its own latency too (no
   # -ignore_clock_latency, which would take it off the capture alone), and
-  # the bound is one period of 7.3 ns between the two arrivals.
-  set_max_delay 7.3 -from [get_ports rst_n] ;# asynchronous assert, release through two flops
+  # the bound is one period of 7.3 ns between the two arrivals. It ends on
+  # the reset pins of the synchronizer and of the pin-reset hold. The pin
+  # also enters the test bypass muxes, whose outputs this mode holds
+  # constant, and a bound there has no capture clock and nothing behind it.
+  set_max_delay 7.3 -from [get_ports rst_n] -to [all_registers -async_pins] ;# asynchronous assert, release through two flops
   set_false_path -hold -from [get_ports rst_n] ;# asynchronous assert, synchronized release
 }
 # trst_n resets the TAP directly and asserts the control and test-logic reset

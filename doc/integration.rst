@@ -576,6 +576,14 @@ fails when a final database is missing.
    * - TAP register map
      - interface specification, section TAP
 
+Two points on the block's Liberty. The ``scan_in`` setup arcs are those of
+the entry lockup latches, which open on the falling edge of clk. The timer
+takes a latch's setup at its opening edge without time borrowing, so the arcs
+are named ``setup_falling`` and are pessimistic by up to half a period. The
+views also carry the block's internal clock delay, so the chip should time
+them with propagated clocks. With an ideal clock the timer subtracts that
+delay once more.
+
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~
 
