@@ -269,8 +269,10 @@ and the step units are one placed group beside it at the west end of the
 strip (1,510 and 490 scanned flops, two thirds of the top's 3,134). The
 broadcast taps each partition's south edge. Each coefficient pipeline spreads
 over its partition's width in a 30 um band just below the partitions, and
-``eca_ahb`` stands below its pins over the middle channel. The TAP stays in the
-north margin beside its pins. ``flow/place_strip.tcl`` gives these units
+``eca_ahb`` stands below its pins over the middle channel, with the test-mode
+sequencer below it, since test mode reaches every partition. The clk domain's
+reset synchronizers join the west group beside ``rst_n``, whose bound ends on
+their reset pins. The TAP stays in the north margin beside its pins. ``flow/place_strip.tcl`` gives these units
 inclusive regions, found by instance name, before global placement.
 
 The coefficient pipelines are spread on purpose. Left to gather by their pins
