@@ -14,32 +14,33 @@ include flow/handoff.mk
 # Every step runs even when an earlier one fails, and the target fails if
 # any of them did, so one run shows every miss. With make -j3 the
 # partition's sign-off runs while the top is built. The own checks read the
-# partition's power figures from its sign-off run, so they follow it, and
-# each sign-off run leaves its exit status beside its folder.
+# partition's power figures from its sign-off run, so they follow it. Each
+# sign-off run leaves its output beside its folder, and only a SIGNOFF PASS
+# line counts: an OPEN verdict also exits with 0.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-eca_port signoff-eca signoff-own
 signoff:
-	rm -f $(BUILD)/signoff/eca_port.status $(BUILD)/signoff/eca.status
+	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out
 	status=0; \
 	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-scan-bad check-floorplan-bad || status=1; \
 	for level in eca_port eca; do \
-	  test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || { echo "signoff $$level did not pass"; status=1; }; \
+	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
 	exit $$status
 
 signoff-eca_port: gds-eca_port abstract-eca_port
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/eca_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_port; \
-	  echo $$? > $(BUILD)/signoff/eca_port.status
+	signoff run signoff/eca_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_port \
+	  > $(BUILD)/signoff/eca_port.out 2>&1; cat $(BUILD)/signoff/eca_port.out
 
 signoff-eca: signoff-flow
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/eca.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca; \
-	  echo $$? > $(BUILD)/signoff/eca.status
+	signoff run signoff/eca.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca \
+	  > $(BUILD)/signoff/eca.out 2>&1; cat $(BUILD)/signoff/eca.out
 
 signoff-own: signoff-flow signoff-eca_port
 	$(MAKE) -k check-own check-own2 check-scan check-floorplan
