@@ -69,8 +69,6 @@ if {$partition_level} {
   }] 0]
 }
 
-write_db $::env(BAD_ODB)
-
 # HCLK TO CLK
 # In the top, the first flop of the chain after the one that ends on hclk
 # flops takes its scan input from that chain's last flop.
@@ -94,7 +92,40 @@ if {!$partition_level} {
   }
   close $channel
   set follower [$block findInst $follower]
+  set hclk_net [[[$block findInst $last_hclk] findITerm Q] getNet]
+
+  # The scan output gate leaves the hclk flop for the follower's output, so
+  # the hclk flop keeps exactly one scan successor and the trace reaches the
+  # follower.
+  set gate_pin ""
+  set nets [list [[$block findBTerm "scan_out\[$hclk_chain\]"] getNet]]
+  for {set depth 0} {$depth < 6 && $gate_pin eq ""} {incr depth} {
+    set inputs [list]
+    foreach net $nets {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        foreach pin [[$driver getInst] getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            if {[$pin getNet] eq $hclk_net} {
+              set gate_pin $pin
+            }
+            lappend inputs [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $inputs
+  }
+  if {$gate_pin eq ""} {
+    error "no path from $last_hclk to scan_out\[$hclk_chain\]"
+  }
+  $gate_pin disconnect
+  $gate_pin connect [[$follower findITerm Q] getNet]
   [$follower findITerm SCD] disconnect
-  [$follower findITerm SCD] connect [[[$block findInst $last_hclk] findITerm Q] getNet]
-  puts "[$follower getName] follows $last_hclk"
+  [$follower findITerm SCD] connect $hclk_net
+  puts "[$follower getName] follows $last_hclk, and [[$gate_pin getInst] getName] follows [$follower getName]"
 }
+
+write_db $::env(BAD_ODB)

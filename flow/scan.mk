@@ -107,7 +107,8 @@ check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION)
 	grep -q "chain 1: no lockup latch after the partition's segment" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	grep -q "follows an hclk flop" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(SCAN_DEFINITION_eca),$(BUILD)/eca_port/3_scan.odb)
-	grep -q "^chain 5 cycle" $(SCAN_CHECK_DIR)/bad_top/shift.log
+	grep -Eq "^chain 5 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
+	grep -Eq "^chain 14 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
 	! $(call scan_shift_check,bad_definition,eca,$(BUILD)/eca/6_final.odb,$(SCAN_BAD_DEFINITION),$(BUILD)/eca_port/6_final.odb)
 	grep -q "^chain 3 position 700: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
 	grep -q "^chain 3 position 800: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
