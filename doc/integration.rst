@@ -17,8 +17,8 @@ The records are in ``runs/``, and the open items are listed at the end.
 Outline and pins
 ----------------
 
-The figures of this section are those of the final database of the second
-top build (``runs/eca_top_second.rst``).
+The figures of this section are those of the final database of the closing
+run (``runs/closing_run.rst``).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -148,36 +148,38 @@ count from the pin.
      - typical
      - fast
      - run
-   * - clk, mean arrival at the top's registers (the latency to balance to)
-     - 3.762
-     - 2.457
-     - 1.708
-     - top sign-off, ``runs/eca_top_second.rst``
-   * - clk, port registers' largest distance from that mean (limit 0.5)
-     - 0.389
-     - 0.249
-     - 0.167
-     - same
+   * - clk, mean arrival at the block's registers (the latency to balance
+       to, as the port budgets take it)
+     - 3.510
+     - 2.248
+     - 1.537
+     - hand-off notes, ``runs/release_1_0.rst``
+   * - clk, port registers' largest distance from their mean (limit 0.5)
+     - 0.190
+     - 0.152
+     - 0.110
+     - top sign-off, ``runs/closing_run.rst``
    * - hclk, mean arrival
-     - 3.595
-     - 2.257
-     - 1.519
-     - same
+     - 3.147
+     - 2.025
+     - 1.389
+     - hand-off notes
    * - tck, mean arrival
-     - 0.988
-     - 0.678
-     - 0.489
+     - 0.529
+     - 0.341
+     - 0.233
      - same
-   * - clk, earliest register, flat (``u_step/g_unit[1].product_carry[11]_reg``)
-     - 3.289
-     -
-     - 1.669
-     - own checks, ``runs/own_checks_top.rst``
-   * - clk, latest register, flat (``u_port2/u_slot_track/input_data[16]_reg``
+   * - clk, earliest register, flat (``u_port2/update[1].u_lane/high_iq[13]_reg``
        at the slow corner)
-     - 4.132
+     - 3.470
      -
-     - 2.171
+     - 1.675
+     - own checks, ``runs/closing_run.rst``
+   * - clk, latest register, flat (``u_power/g_pair[5].entry[1]_reg`` at the
+       slow corner)
+     - 3.993
+     -
+     - 1.978
      - same
 
 .. list-table:: Clock budgets as built, measured flat across the hierarchy
@@ -190,18 +192,18 @@ count from the pin.
      - result
    * - clk insertion to any flop or macro pin
      - 5.1 ns
-     - 4.132 ns
-     - 2.171 ns
+     - 3.993 ns
+     - 1.978 ns
      - met
    * - clk skew across the hierarchy
      - 0.7 ns
-     - 0.843 ns
-     - 0.502 ns
-     - missed at the slow corner
+     - 0.524 ns
+     - 0.303 ns
+     - met
 
-Both rows come from the own clock tree check of ``runs/own_checks_top.rst``,
-the same in every mode. The skew miss lies between the top's step registers,
-the earliest at 3.289 ns, and the latest partition register.
+Both rows come from the own clock tree check of ``runs/closing_run.rst``,
+the same in every mode. The 45 lockup latches are reported apart, since they
+take their data half a period away from their clock edge.
 
 Port budgets
 ------------
@@ -342,9 +344,10 @@ own. The block's IR figures assume all twelve taps at the supply voltage, so
 the chip's own drop to the taps is outside the block's budget and a tap left
 unfed voids them.
 
-The block draws 253 mW at 1.08 V in the top's sign-off run, about 234 mA
-through each rail. The flat check applies 308 mW (about 285 mA) at 1.25 times
-the heavier load, which is an estimate.
+The block draws 255 mW at 1.08 V in the top's sign-off run of
+``runs/closing_run.rst``, about 236 mA through each rail. The flat check
+applies 315 mW (about 291 mA) at 1.25 times the heavier load, which is an
+estimate.
 
 The 2% static IR budget at 1.25 times the heavier of full-load adaptation and
 all-memory BIST is split as 1.25% for the top and 0.75% for a partition.
@@ -362,41 +365,38 @@ the shares divided by 1.25.
      - run
    * - partition
      - 0.6%
-     - 52.73 mW, ``test=workload``, slow corner
-     - 0.457%
-     - 0.422%
-     - partition sign-off on the database of ``runs/eca_port_eco.rst``
+     - 53.99 mW, ``test=workload``, slow corner
+     - 0.46%
+     - 0.43%
+     - partition sign-off, ``runs/closing_run.rst``
    * - top
      - 1.0%
-     - 252.98 mW, the same workload, each partition at 52.73 mW
-     - 0.706%
-     - 0.795%
-     - top sign-off, ``runs/eca_top_second.rst``
+     - 255.42 mW, the same workload, each partition at 53.99 mW
+     - 0.75%
+     - 0.81%
+     - top sign-off, same run
    * - flat, top's part
      - 1.25%
-     - 308.18 mW: 1.25 times four partitions at 52.73 mW and 35.64 mW of top
+     - 314.57 mW: 1.25 times four partitions at 53.99 mW and 35.70 mW of top
        cells (estimate)
-     - 0.915%
-     - 1.015%
-     - own flat IR check of ``runs/own_checks_top.rst``
+     - 0.956%
+     - 1.049%
+     - own flat IR check, same run
    * - flat, inside a partition
      - 0.75%
-     - 65.91 mW: 1.25 times 52.73 mW, above the BIST estimate of 48.31 mW
-     - 0.572%
-     - 0.528%
+     - 67.49 mW: 1.25 times 53.99 mW, above the BIST estimate of 49.58 mW
+     - 0.580%
+     - 0.542%
      - same
    * - flat, sum
      - 2%
      -
-     - 1.458%
-     - 1.516%
+     - 1.463%
+     - 1.527%
      - same
 
 The flat figures rest on an estimated power for the top's cells and are
-estimates. All figures are on the grid before commit 4769cfa. The new grid
-has been solved on its own only, with the project's harness at 0.229 W
-(VDD 0.58% to 0.62%, VSS 0.66% to 0.68%, ``runs/eca_grid_drc.rst``), and not
-yet on a routed top.
+estimates. All figures are on the grid of commit 4769cfa.
 
 Resets
 ------
@@ -467,7 +467,7 @@ The macros' enables are held low in test mode, so the macros are tested by
 BIST, not by scan. No ATPG patterns have been generated. The own scan shift
 check enters test mode through the TAP and shifts a flush and a 0011 pattern
 through all 16 chains of the stitched netlists of both levels, and it passes
-(``runs/own_checks_top.rst``). Capture is not simulated.
+(``runs/closing_run.rst``). Capture is not simulated.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -482,7 +482,7 @@ and every port then restarts and streams a clear of its coefficients.
 On the final netlists the run passes on all 16 macros through the TAP, and a
 stuck data bit in ``u_port2`` ref1 is reported at fail map bit 11. At the
 partition a stuck bit in each of the four macros is reported at its own bit
-(own BIST check of ``runs/own_checks_top.rst``). The bench's ``test=bist`` run
+(own BIST check of ``runs/closing_run.rst``). The bench's ``test=bist`` run
 covers the same sequence on the RTL, with a stuck bit in a random macro.
 
 ECO flow
@@ -658,10 +658,9 @@ chip's code there.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` or in the own checks with its figure.
-Items of the sign-off command come from ``runs/eca_fourth.rst`` for the top
-and ``runs/eca_port_third.rst`` for the partition, and those of the own
-checks from ``runs/eca_fourth.rst``.
+The closing run at commit 69aec4b (``runs/closing_run.rst``) leaves two
+items of the sign-off command open, both in ``signoff/pending``. Every own
+check passes.
 
 .. list-table::
    :header-rows: 1
@@ -670,34 +669,17 @@ checks from ``runs/eca_fourth.rst``.
      - figure
      - limit
      - run
-   * - top setup, slow corner, func and mbist
-     - -0.220 ns on 2 endpoints, ``rst_n`` to the test-mode reset gate under
-       its 7.3 ns bound; the sequencer stands in the middle of the strip
-     - 0 ns
-     - top sign-off
-   * - level rule
-     - the partition has no passing whole run, so the top can't rest on it
-     - pass
-     - top sign-off
    * - partition mutant draw
-     - 23 of 30 caught (``runs/eca_port_mutants.rst``)
+     - 23 of 30 caught, after three attempts (``runs/eca_port_mutants.rst``)
      - 26 of 30
      - partition sign-off
-   * - flat setup, slow corner, func and mbist
-     - -0.064 ns on 2 endpoints, the clk reset synchronizer to ``u_step``
-     - 0 ns
-     - own checks
-   * - scan hop
-     - 159.0 um on chain 14 (135 um at stitching)
-     - 150 um
-     - own checks
-   * - block Liberty at ``scan_in``
-     - 64 arcs disagree with the final timing: the view takes the entry
-       lockup latch as a falling-edge flop
-     - 1% or 0.5 ps
-     - ``make handoff``
-   * - stricter antenna deck
-     - 10 SRAM input gates in ``u_port0`` over a ratio of 200, the largest
-       257.5; sign-off's antenna check passes
+   * - level rule
+     - the partition's run is open, so the top can't rest on it
+     - pass
+     - top sign-off
+   * - stricter antenna deck (not a sign-off check)
+     - 22 gate shapes inside the partitions over a ratio of 200, the largest
+       257.5 at coefficient SRAM inputs in ``u_port0``; sign-off's antenna
+       check and the kit's own deck pass; not repaired
      - 200
-     - ``runs/eca_fourth.rst``
+     - ``runs/closing_run.rst``

@@ -40,3 +40,5 @@ top_grt_c,eca,5_1_grt,-0.834,-31.56,0.206,0,,,"no overflow; worst clk path -0.00
 top_final_c,eca,6_final,-0.129,-0.257,-0.039,0,,410245,"whole sign-off with --record: open slack (rst_n max_delay -0.129 ns, shift hold -0.039 ns at an hclk synchronizer), clocks (port skew and slew of the entry latches), equiv and rtl (entry latches on the partitions' scan inputs), drc and levels; flat setup passes in every mode"
 top_final_d,eca,6_final,-0.220,-0.440,0.041,0,0,410969,"fourth top build (TAP region, exit latches at the pin depth, shift hold cut into hclk synchronizers): whole sign-off with --record: 27 pass, DRC deck clean (stale pending row), open slack (rst_n bound, 2 endpoints) and levels; own checks: flat skew 0.567 ns, insertion 4.02 ns, flat setup -0.064 ns, one scan hop 159 um"
 top_final_e,eca,6_final,-0.379,-0.756,0.042,0,0,411319,"fifth top build (reset synchronizers at the west pin, strip bridged): longest hop 135.1 um, flat skew 0.524 ns; sign-off rst_n bound -0.379 ns at the bypass mux input behind a shift-mode hold cell, 0 with the bound ending on register reset pins (69aec4b)"
+close_port,eca_port,6_final,0.193,0.000,0.032,0,0,469166,"closing run at 69aec4b from an empty build: identical to the third partition build; sign-off OPEN, 28 pass, open: mutants 23 of 30"
+close_top,eca,6_final,0.000,0.000,0.042,0,0,411319,"closing run at 69aec4b from an empty build: sign-off OPEN, 29 pass (slack 0 at a borrowing entry latch, +0.901 ns without latches), open: levels; every own check passes (flat skew 0.524 ns, longest hop 135.1 um); hand-off Liberty agrees at 3 corners"

@@ -18,48 +18,32 @@ their fixes) and `integration.rst` (what the chip team needs).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through a whole `signoff run` (every mode and check, `--record`); every
-open item stands in `signoff/pending` with its figure, and the figures of
-both runs are in `runs/signoff.csv`. `signoff` is the project's sign-off
-command and a tool the project needs; only SIGNOFF PASS counts as signed off.
+The design is **not signed off**. One `make signoff` from a clean checkout of
+commit 69aec4b (`runs/closing_run.rst`) built both levels to GDS and ran
+`signoff run --record` at both levels and every own check. `signoff` is the
+project's sign-off command and a tool the project needs, and only SIGNOFF
+PASS counts as signed off.
 
-- Partition (`runs/eca_port_third.rst`): scan pins on its south edge,
-  segments without lockup latches, a clock tree balanced to 0.30 ns, and
-  the scripted ECO stage; stages from commits 2b76b67 (to scan), a6ff9a5
-  (tree to route) and b519ae9 (ECO, final, views). 28 checks pass, among
-  them setup (+0.193 ns) and hold (+0.032 ns) in every mode and corner,
-  clocks, electrical, DRC, LVS, equivalence, gate-level simulation and IR
-  (0.46/0.43%). Open: the mutant draw, 23 of 30 (26 needed), after three
-  attempts (`runs/eca_port_mutants.rst`).
-- Top (`runs/eca_fourth.rst`, on those partition views): placed by data
-  flow, chains following the placement, lockup latches at the level
-  crossings at the top; stages to scan from 6bdaf52, tree to final from
-  cb1a181. Clocks, equivalence, RTL, LVS, electrical, crossings, gatesim,
-  IR, routing, grid and the bench pass. Open: setup -0.220 ns at the slow
-  corner on 2 endpoints (`rst_n` to the test-mode reset gate, now in the
-  middle of the strip) and the level rule (the partition's mutant draw).
-  The DRC deck is clean on the new supply grid through a routed top (862
-  rules, no marker, third and fourth builds); the fourth run's DRC check
-  failed only on an open-list row for the grid that nothing failed under,
-  since removed.
-- Own checks on the fourth top and its partition (`runs/eca_fourth.rst`):
-  flat hold in every mode, clk insertion 4.02 ns and skew 0.567 ns (limits
-  5.1 and 0.7), IR flat 1.47/1.53%, scan shift through the hand-off chain
-  definitions, four-state reset, netlist BIST, floorplan and area targets
-  pass. Open: flat setup -0.064 ns at the slow corner on 2 endpoints (the
-  clk reset synchronizer in the middle to `u_step`), and one scan hop of
-  159 um (chain 14, 135 um at stitching, moved by later stages).
-- `make handoff` writes the hand-off views and the scan chain definitions
-  from the final databases. On the fourth top it stops on its own Liberty
-  check: 64 `scan_in` arcs, where the block's view takes the entry lockup
-  latch as a falling-edge flop (`runs/eca_fourth.rst`). The TAP register map
-  is in the interface specification and the chip team's notes in
-  `doc/integration.rst`. Release 1.0 is not made, since closure is not
-  complete, and `make signoff` has not been run end to end from a clean
-  checkout: the builds above were made by make in scratch copies, with
-  earlier stages held by `make -o` where only later scripts changed, as
-  each run record says.
+- Partition: SIGNOFF OPEN, 28 checks pass, among them setup (+0.193 ns)
+  and hold (+0.032 ns) in every mode and corner, clocks, electrical, DRC,
+  LVS, equivalence, gate-level simulation and IR (0.46/0.43%). Open: the
+  mutant draw, 23 of 30 caught (26 needed), after three attempts
+  (`runs/eca_port_mutants.rst`).
+- Top: SIGNOFF OPEN, 29 checks pass, among them setup and hold in every
+  mode and corner, clocks, DRC (no marker, no waiver), LVS, equivalence,
+  RTL, gate-level simulation, crossings and IR (0.75/0.81%). Open: only the
+  level rule, since the partition's run is open.
+- Own checks: every one passes on the final layouts (flat timing in every
+  mode, clk skew 0.524 ns and insertion 3.99 ns, 16 chains with no hop over
+  135.1 um, scan shift through the hand-off definitions, flat IR, four-state
+  reset, BIST on the final netlists, floorplan and area). Their bad inputs
+  fail as they should. The broken top of the scan chain check needed
+  commit 3c43a8b for that, run on the closing databases.
+- Release 1.0 is made from commit 69aec4b without the release bars, since
+  the mutant draw stays open (`runs/release_1_0.rst`). `make handoff`
+  writes every hand-off view from the closing run's databases.
+
+`signoff/pending` holds exactly the two open items of the closing run.
 
 Weaknesses found and listed in `doc/design_review.rst`: the hold buffer's
 forwarding paths and fifth entry are reached by no legal traffic, and their
@@ -68,9 +52,10 @@ formal covers are undecided (F4, D8); the top's chains end away from their
 (C4); `scan_en` to the scan flops is timed in no mode (C6); capture must
 pulse one clock at a time, and no ATPG or capture simulation has been run
 (C7); a TAP capture right after the Update-DR that starts BIST shows the
-previous run's status (T1); the kit's stricter antenna deck flags SRAM input
-gates inside one partition up to a ratio of 257 (limit 200,
-`runs/eca_fourth.rst`).
+previous run's status (T1). The kit's stricter antenna deck flags 22 gate
+shapes inside the partitions over a ratio of 200, the largest 257.5 at
+coefficient SRAM inputs (`runs/closing_run.rst`); sign-off's antenna check
+passes and no repair has been made.
 
 RTL freeze is declared at commit 880df60; no RTL changed since.
 
@@ -79,41 +64,42 @@ RTL freeze is declared at commit 880df60; no RTL changed since.
 | specification, model, review table | closed | `doc/`, `model/eca_model.py --selftest` |
 | RTL of both levels, `LANES = 2` | frozen at 880df60 | `runs/synthesis.rst` |
 | bench (12 runs), coverage, mutants | top draw closed; partition draw 23 of 30 | `runs/eca_port_mutants.rst` |
-| placement | top by data flow | `runs/eca_third.rst` |
-| scan chains | 16 chains of 839 to 840, latches at the top; one hop of 159 um | `runs/eca_fourth.rst` |
-| partition routed to GDS | 28 checks pass; open: mutant draw | `runs/eca_port_third.rst` |
-| top routed to GDS | open: setup on 2 endpoints, level rule | `runs/eca_fourth.rst`, `signoff/pending` |
-| hand-off views | `make handoff` | `doc/integration.rst` |
+| placement | top by data flow, reset synchronizers at the west pin | `runs/eca_fifth.rst` |
+| scan chains | 16 chains of 839 to 840, latches at the top, hops within 135.1 um | `runs/closing_run.rst` |
+| partition routed to GDS | 28 checks pass; open: mutant draw | `runs/closing_run.rst` |
+| top routed to GDS | 29 checks pass; open: level rule | `runs/closing_run.rst` |
+| hand-off views, release 1.0 | written from the closing run | `runs/release_1_0.rst`, `doc/integration.rst` |
 
 ## Targets and results
 
-Figures from the run named in each row. "Estimate" marks a figure that
-rests on estimated power.
+Every figure comes from the closing run at commit 69aec4b
+(`runs/closing_run.rst`) unless the row says otherwise. "Estimate" marks a
+figure that rests on estimated power.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| port round, sustained workload (`update_cycles`) | 256 | 256 | partition, `runs/eca_port_third.rst` |
+| port round, sustained workload (`update_cycles`) | 256 | 256 | sign-off bench, both levels |
 | worst subband order (`worst_order_cycles`) | 320 | 256 | same |
 | idle latency (`latency_cycles`) | 20 | 17 | same |
-| mutants caught, all (partition draw) | 26 of 30 | 23 | `runs/eca_port_mutants.rst` |
-| mutants caught, all (top draw) | 26 of 30 | pass | top, `runs/eca_fourth.rst` |
-| routed setup / hold, partition, every mode and corner | 0 ns | +0.193 / +0.032 ns | `runs/eca_port_third.rst` |
-| routed setup, top, slow corner | 0 ns | -0.220 ns (2 endpoints, `rst_n` bound) | `runs/eca_fourth.rst` |
-| flat setup / hold across the hierarchy | 0 ns | setup -0.064 ns slow (2 endpoints); hold passes | `runs/eca_fourth.rst` |
-| clk insertion, flat | 5.1 ns | 4.021 ns slow, 2.009 ns fast | `runs/eca_fourth.rst` |
-| clk skew, flat (flops and macro pins) | 0.7 ns | 0.567 ns slow, 0.362 ns fast | `runs/eca_fourth.rst` |
-| partition utilization | 52% | 52.3% | `runs/eca_fourth.rst` |
-| channels between partitions | 30 um | 29.28 um | same |
-| hold buffers, partition / top | 8% / 10% of cell area | 0.58% / 0.25% | same |
-| IR drop, partition (sign-off) | 0.6% | VDD 0.46%, VSS 0.43% | `runs/eca_port_third.rst` |
-| IR drop, top (sign-off) | 1.0% | VDD 0.76%, VSS 0.82% | `runs/eca_fourth.rst` |
-| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.465%, VSS 1.531% | `runs/eca_fourth.rst` |
-| scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | same |
-| scan hops | 150 um | partition 134.4 um; top 159.0 um on one hop | same |
-| memory BIST on the final netlists | pass on 16 macros | pass | same |
-| four-state reset simulation | no unknown control output | pass | same |
-| DRC / LVS, partition | clean | clean / clean | `runs/eca_port_third.rst` |
-| DRC / LVS, top | clean | clean / clean (partitions as black boxes) | `runs/eca_fourth.rst` |
+| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
+| mutants caught, all (top draw) | 26 of 30 | pass | top sign-off |
+| routed setup / hold, partition, every mode and corner | 0 ns | +0.193 / +0.032 ns | partition sign-off |
+| routed setup / hold, top, every mode and corner | 0 ns | 0 (a borrowing lockup latch; +0.901 ns without latches) / +0.042 ns | top sign-off |
+| flat setup / hold across the hierarchy | 0 ns | pass in every mode; hold +0.005 ns fast | own checks |
+| clk insertion, flat | 5.1 ns | 3.993 ns slow, 1.978 ns fast | own checks |
+| clk skew, flat (flops and macro pins) | 0.7 ns | 0.524 ns slow, 0.303 ns fast | own checks |
+| partition utilization | 52% | 52.3% | own checks |
+| channels between partitions | 30 um | 29.28 um | own checks |
+| hold buffers, partition / top | 8% / 10% of cell area | 0.58% / 0.27% | own checks |
+| IR drop, partition (sign-off) | 0.6% | VDD 0.46%, VSS 0.43% | partition sign-off |
+| IR drop, top (sign-off) | 1.0% | VDD 0.75%, VSS 0.81% | top sign-off |
+| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.463%, VSS 1.527% | own checks |
+| scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | own checks |
+| scan hops | 150 um | partition 134.4 um, top 135.1 um | own checks |
+| memory BIST on the final netlists | pass on 16 macros | pass | own checks |
+| four-state reset simulation | no unknown control output | pass | own checks |
+| DRC / LVS, partition | clean | clean / clean | partition sign-off |
+| DRC / LVS, top | clean | clean / clean (partitions as black boxes) | top sign-off |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
@@ -127,6 +113,7 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 
 | command | what it does |
 |---|---|
+| `make signoff` | both levels from the RTL to GDS, sign-off at both levels and every own check with its bad inputs; `make -j3 signoff SIGNOFF_FLAGS=--record` is the closing run's command |
 | `make ci` | the test: sign-off of the sources (lock, design, bench), the partition through placement, early sign-off of both levels, the floorplan check and its bad inputs |
 | `make` | both levels through the flow as far as it goes, with the partition's views and pictures |
 | `make check-scan check-scan-bad` | the scan chain and shift checks, and their failure on a broken copy |
