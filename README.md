@@ -70,6 +70,14 @@ RTL freeze is declared at commit 880df60; no RTL changed since.
 | top routed to GDS | 29 checks pass; open: level rule | `runs/closing_run.rst` |
 | hand-off views, release 1.0 | written from the closing run | `runs/release_1_0.rst`, `doc/integration.rst` |
 
+## Release 1.0
+
+Release 1.0 is commit 69aec4b (tag `v1.0`) with the databases of its closing
+run and the hand-off that `make handoff` wrote from them
+(`runs/release_1_0.rst`: tools, verdicts, run times, manifest and what was
+not run). It goes out without the release bars, since the partition's mutant
+draw stays open, so the design is not signed off.
+
 ## Targets and results
 
 Every figure comes from the closing run at commit 69aec4b
