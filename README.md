@@ -29,7 +29,8 @@ PASS counts as signed off.
   LVS, equivalence, gate-level simulation and IR (0.46/0.43%). Open: the
   mutant draw, 23 of 30 caught (26 needed), after three attempts
   (`runs/eca_port_mutants.rst`).
-- Top: SIGNOFF OPEN, 29 checks pass, among them setup and hold in every
+- Top: SIGNOFF OPEN, 29 checks pass, among them setup (0 at a lockup
+  latch that borrows, +0.901 ns elsewhere) and hold (+0.042 ns) in every
   mode and corner, clocks, DRC (no marker, no waiver), LVS, equivalence,
   RTL, gate-level simulation, crossings and IR (0.75/0.81%). Open: only the
   level rule, since the partition's run is open.
@@ -43,7 +44,8 @@ PASS counts as signed off.
   the mutant draw stays open (`runs/release_1_0.rst`). `make handoff`
   writes every hand-off view from the closing run's databases.
 
-`signoff/pending` holds exactly the two open items of the closing run.
+`signoff/pending` holds exactly the two open items of the closing run. Since
+only SIGNOFF PASS counts, `make signoff` ends with an error in this state.
 
 Weaknesses found and listed in `doc/design_review.rst`: the hold buffer's
 forwarding paths and fifth entry are reached by no legal traffic, and their
