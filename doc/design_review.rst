@@ -274,10 +274,12 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - One top hop of 151.4 um (chain 14, coefficient band to bus-slave
        band) in a trial stitch, and hops of up to 147.8 um there, with the
        stitch carrying on.
-     - The corridor step is 112 um at the top and 135 um in the partition;
-       the chains are checked on the final databases, where a hop over
-       150 um fails.
-     - ``check-scan-chains``
+     - The corridor step is 135 um at both levels, and the top's strip
+       order is bridged before it is cut into runs, so a run holds no jump
+       between bands (the fourth build's 159 um hop was there at
+       stitching). The chains are checked on the final databases, where a
+       hop over 150 um fails; the closing run's longest is 135.1 um.
+     - ``check-scan-chains``, ``runs/closing_run.rst``
    * - C3
      - medium
      - The chain check read only the stitched databases, though the tree,
@@ -348,6 +350,25 @@ named by its make target is one of the project's own scripts in ``checks/``.
        the top.
      - None yet.
      - partition sign-off in ``scan_shift``
+   * - C12
+     - medium
+     - The broken top that the scan chain check must fail on never carried
+       its hclk-to-clk break, since the break was made after the database
+       was written, so the rule for a clk flop behind an hclk flop had not
+       been shown to fail.
+     - The break is written, with the scan output gate moved behind the
+       follower so that the trace reaches it (commit 3c43a8b).
+     - ``check-scan-bad`` on the closing run's databases
+   * - A1
+     - low
+     - The kit's stricter antenna deck flags 22 gate shapes inside the
+       partitions over a ratio of 200: coefficient SRAM inputs in
+       ``u_port0`` up to 257.5, and two gates in ``u_port2`` at 212.8 on a
+       net that enters from the top. Neither the SRAM view nor the
+       partition's abstract carries antenna areas, so repair does not see
+       them.
+     - None yet. Sign-off's antenna check and the kit's own deck pass.
+     - ``runs/closing_run.rst``
    * - T1
      - low
      - A Capture-DR reached by the shortest path after the Update-DR that
