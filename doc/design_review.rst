@@ -364,11 +364,11 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - The kit's stricter antenna deck flags 22 gate shapes inside the
        partitions over a ratio of 200: coefficient SRAM inputs in
        ``u_port0`` up to 257.5, and two gates in ``u_port2`` at 212.8 on a
-       net that enters from the top. The likely cause, not confirmed, is
-       that neither the SRAM's LEF nor the partition's abstract carries
-       antenna areas, so repair does not see these gates. Only ``u_port0``
-       of the four identical partitions shows the SRAM inputs, which is not
-       explained yet.
+       net that enters from the top. The SRAM's LEF carries its gate areas,
+       but the partition's abstract carries none, so the top's repair can't
+       see a gate behind a partition pin. Only ``u_port0`` of the four
+       identical partitions shows the SRAM inputs, which points at a top
+       net into that partition; this is not confirmed.
      - None yet. Sign-off's antenna check and the kit's own deck pass.
      - ``runs/closing_run.rst``
    * - T1
