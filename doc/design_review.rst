@@ -7,8 +7,9 @@ R12 come from that review and S1 to S6 from a second review of the corrected
 plan. D1 to D8 record changes of architecture and faults found later, in the
 specification, the bench and the runs, each with the case behind it. F1 to F4
 come from a reading of the first full pass's records, C1 to C11 from a review
-of the reworked scan plan, and T1 from a simulation of the TAP's status
-registers. A check
+of the reworked scan plan, T1 from a simulation of the TAP's status
+registers, A1 from the stricter antenna deck, and P1 to P6 from a reading of
+the planned production test. A check
 named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
@@ -381,3 +382,38 @@ named by its make target is one of the project's own scripts in ``checks/``.
        first capture (interface, section TAP); the bench never captures in
        that window.
      - not covered by a bench run
+   * - P1
+     - high
+     - Counting only capture detections leaves the scan path's own faults
+       undetected (scan data and enable pins, lockup latches, ``scan_out``
+       gates and scan-only buffers), a share that keeps the top under 95%,
+       and no pattern names a broken chain.
+     - The pattern set starts with a chain test of every chain, fault
+       simulated in shift, whose detections form a class of their own, and
+       a broken chain is named by the chain that unloads wrong.
+     - ATPG unit test with a broken chain (``make atpg-test``)
+   * - P4
+     - medium
+     - A change to the TAP's status capture needs a tck flop beside the TAP,
+       1.5 mm from any spare flop in the strip across channels without rows,
+       and the route's antenna repair inserts diodes, which is a front-end
+       change in a metal-only ECO.
+     - Spare groups at both levels, one with a resettable flop beside the
+       TAP in the north margin and one beside the test-mode sequencer. An
+       ECO's route repairs antennas by layer changes only.
+     - spare cell report of the flow; the ECO's own sign-off
+   * - P5
+     - medium
+     - Every pattern serially through the pins is about 0.84 million shift
+       cycles, over four hours of gate-level simulation.
+     - All patterns are simulated with the scan cells loaded and read in
+       parallel. The chain test and the first and last two patterns of each
+       procedure also run serially through the pins.
+     - pattern simulation (``make atpg-sim``)
+   * - P6
+     - low
+     - Under ``make -j3 signoff`` two bad-input targets wrote into one folder,
+       and one of them removed it while the other ran, so the four-state,
+       netlist BIST and flat IR bad inputs did not run in a clean build.
+     - Every check's bad inputs have a folder of their own.
+     - ``make -j2 check-own-bad check-own2-bad``

@@ -426,6 +426,113 @@ sequence given in the interface specification (section Test mode), reset by
   in reset until ``rst_n`` pulses, so the reference counter and the reference
   source restart together.
 
+Production test
+~~~~~~~~~~~~~~~
+
+The tester applies scan patterns from the pins, with test mode entered
+through the TAP as the interface specification describes (section Test mode).
+Once done reads 1, ``tck`` stays low, ``tms`` low and ``trst_n`` high, so the
+TAP holds test mode for the whole pattern set.
+
+==================  ========================================================
+procedure           tester action
+==================  ========================================================
+test setup          SCAN_CTRL request 1 through the TAP, at least 400 clk
+                    cycles, done read back as 1
+load and unload     ``scan_en`` 1, ``clk`` and ``hclk`` pulsed together from
+                    one 40 ns shift clock (25 MHz), one pulse per stage
+dead cycle          one shift period with no clock pulse, in which
+                    ``scan_en`` changes
+clk capture         one ``clk`` pulse, ``hclk`` held low
+hclk capture        one ``hclk`` pulse, ``clk`` held low
+clk transition      two ``clk`` pulses 7.3244 ns apart (launch on capture)
+==================  ========================================================
+
+Capture pulses one clock domain at a time, so no capture crosses between clk
+and hclk. Stuck-at patterns capture with one pulse. Transition patterns are
+launched on capture: the first pulse launches the functional response of the
+loaded state and the second captures it at the functional period, which is
+the ``scan_capture`` mode that sign-off times. The hclk domain gets transition
+patterns (two pulses 10 ns apart) only where time allows. ``rst_n`` and
+``hresetn`` are held high in capture. The reset pins of the scan flops are
+tested by a separate procedure at shift speed, which pulses ``rst_n`` between
+load and unload, or are listed as undetected.
+
+During capture every primary input but the clocks, the resets, ``scan_en``
+and the TAP pins is free, and is held at 0 through shift. Outputs are strobed
+before the capture pulse. ``scan_en`` changes only in the dead cycle, half a
+shift period after the last shift edge, so it has a whole shift period to
+settle before the next edge at every flop, and its hold is measured from the
+last shift edge.
+
+Fault models and counting. Faults sit on every pin of every logic cell in
+the final netlists, both levels flat, since the top's logic into a partition
+is observed only through the partition's flops. We use single stuck-at faults
+and, for the clk domain, transition faults (slow to rise and slow to fall) on
+the same pins. Faults are collapsed by equivalence, and counts are given both
+collapsed and uncollapsed, per level, per unit and for the whole block.
+
+====================  ======================================================
+class                 meaning
+====================  ======================================================
+detected, capture     a capture pattern shows the fault at an output or in
+                      the unload
+detected, chain test  the flush pattern shows it (scan data and enable pins
+                      of the scan flops, lockup latches, ``scan_out`` gates
+                      and scan-only buffers)
+untestable            proved so: tied, blocked by a test-mode constant, or
+                      redundant
+macro inputs          wiring and logic that feeds only the macros'
+                      functional ports, which neither scan nor BIST reaches
+spare                 tied inputs of spare cells
+tck domain            TAP logic, tested by its own patterns
+aborted, X-masked,    not detected
+undetected
+====================  ======================================================
+
+Fault coverage is the detected share of all faults. Test coverage leaves out
+of the count only the faults proved untestable. Aborted and X-masked faults
+count as undetected, as do the macro-input, spare and tck-domain classes,
+which are listed apart so that their size is seen.
+
+The pattern set begins with a chain test of every chain, a flush of 0011
+shifted through and out. It finds a broken chain and names it, and it is the
+only pattern that detects the faults of the scan path itself. Counting only
+capture detections would leave those undetected, and the top could not reach
+its target.
+
+X sources. The flops that are not scanned (synchronizers, the TAP and the
+test-mode sequencer) are X sources unless the protocol fixes their value,
+and every expected bit that an X reaches is masked. test_mode and done are
+held at 1 by the protocol. The macros' read outputs are 0 throughout test
+mode, since the zero pass ends with a read of a zeroed word while test mode
+is still 0. Without that read each macro would keep the last word read in
+functional operation, and the first capture and unload would shift
+coefficients and reference samples out through scan.
+
+Out of scope. The macros are tested by memory BIST through their BIST
+ports, and the TAP by its own IDCODE, BYPASS and BIST patterns.
+
+Targets:
+
+- stuck-at test coverage at least 95% over the whole block, and at least 95%
+  of each level's own faults (the partition's and the top's),
+- transition test coverage of the clk domain at least 80%,
+- fault coverage reported beside both.
+
+The figures come from our own ATPG and fault simulator (``atpg/``). Every
+pattern must pass fault-free in gate-level simulation of the final netlists
+with the scan cells loaded and read in parallel. The chain test and the first
+and last two patterns of each procedure also pass serially through the pins,
+with test-mode entry through the TAP. A serial pattern is 841 shift cycles,
+about 34 us at 25 MHz but some 15 s of simulation, so the whole set serially
+would take hours. A sample of faults that the tool calls detected is forced
+into the netlist, and each must make the pattern that the tool names fail.
+
+Spare cells and ECOs. Both levels carry spare groups for metal-only changes
+after release, and a change is made on the released routed database as
+the integration notes describe (section ECO flow).
+
 Budgets
 -------
 
