@@ -6,7 +6,7 @@
 # Included after flow/flow.mk, whose kit paths it reads.
 OWN_LEVEL ?= eca
 OWN_DIR = $(BUILD)/own_checks/$(OWN_LEVEL)
-OWN_BAD_DIR = $(BUILD)/own_checks/bad
+OWN_BAD_DIR = $(BUILD)/own_checks/bad_timing_area
 OWN_MODES := func scan_shift scan_capture mbist
 OWN_CORNERS := slow fast
 OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mode)_$(corner)))
@@ -72,6 +72,7 @@ check-area:
 OWN_BAD_ENV = CHECK_LEVEL=eca_port CHECK_SDC=constraints/eca_port.sdc PORT_SPEF=$(BUILD)/eca_port/6_final.spef
 
 check-own-bad:
+	rm -rf $(OWN_BAD_DIR)
 	mkdir -p $(OWN_BAD_DIR)
 	sed -E 's/^( *)sg13g2_dlygate4sd3_1 (hold[0-9]+ )/\1sg13g2_buf_1 \2/' $(BUILD)/eca_port/6_final.v \
 	  > $(OWN_BAD_DIR)/no_hold_buffers.v
