@@ -8,8 +8,10 @@ plan. D1 to D8 record changes of architecture and faults found later, in the
 specification, the bench and the runs, each with the case behind it. F1 to F4
 come from a reading of the first full pass's records, C1 to C11 from a review
 of the reworked scan plan, T1 from a simulation of the TAP's status
-registers, A1 from the stricter antenna deck, and P1 to P6 from a reading of
-the planned production test. A check
+registers, A1 from the stricter antenna deck, P1 to P6 from a reading of the
+planned production test, and V2 to V9 from a second reading of it against
+the requirements, the chain definitions and the netlists of release 1.0 (its
+first finding was P2 again). A check
 named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
@@ -417,3 +419,65 @@ named by its make target is one of the project's own scripts in ``checks/``.
        netlist BIST and flat IR bad inputs did not run in a clean build.
      - Every check's bad inputs have a folder of their own.
      - ``make -j2 check-own-bad check-own2-bad``
+   * - V3
+     - high
+     - The patterns drive the block's 221 functional inputs in capture and
+       strobe its 370 functional outputs, but inside the chip those ports
+       meet other logic, not tester pins, and the block has no wrapper cells.
+       About 14% of the top's pins lie in the cones of those ports.
+     - The patterns hold every functional input at X and observe no
+       functional output. Faults that only the ports could test form a class
+       of their own, and the figures with the ports driven and strobed are
+       reported beside.
+     - ATPG run of the release (``runs/atpg.rst``)
+   * - V4
+     - medium
+     - "Blocked by a test-mode constant" overlaps the TAP, the test-mode
+       sequencer and the logic that feeds only the macro inputs, so those
+       faults would leave the count as untestable, which moves the top's
+       figure by about 2.8 points.
+     - The listed classes are assigned before the untestable class and stay
+       in the count as undetected.
+     - ATPG unit tests
+   * - V5
+     - low
+     - Two first stages of synchronizers that are not scanned
+       (``u_ahb/u_acknowledge_sync`` and ``u_ahb/u_regs/u_request_sync``)
+       take a value that depends on timing in shift, and six second stages
+       are scanned, which the plan had denied.
+     - Every flop that is not scanned is an X source, and a scanned second
+       stage holds X after a capture in its domain, masked in the expected
+       unload. The plan's text is corrected.
+     - ATPG X model; pattern simulation
+   * - V6
+     - low
+     - The plan credited the chain test with scan-enable pins and lockup
+       latches, yet a flush can't show a scan enable stuck at 1 or a lockup
+       latch that is always transparent.
+     - The chain test is credited only with what its own fault simulation
+       detects.
+     - ATPG unit tests
+   * - V7
+     - low
+     - The hand-off chain definition of the top left out the 16 entry lockup
+       latches (17 latch lines against the 33 in the build's definition).
+     - The definition writes the cells ahead of a partition's segment, and
+       the hand-off stops if its latch count differs from the build's. It
+       stopped on release 1.0's definition (17 against 33).
+     - ``make handoff``
+   * - V8
+     - low
+     - The targets did not say whether counts are collapsed or uncollapsed,
+       nor whether the partition's target holds for each instance or for the
+       four together.
+     - Targets are judged on uncollapsed counts, for each partition instance
+       alone, for the top's own faults and for the block.
+     - ``runs/atpg.rst``
+   * - V9
+     - low
+     - The entry readback can't tell an entry that ran from one that never
+       started: with clk stopped, done stays 1 and the request reads back as
+       written, and the chain test then reports 16 broken chains.
+     - The entry reads SCAN_CTRL eight tck cycles after the request and
+       expects done at 0 (interface specification, section Test mode).
+     - test setup of the pattern simulation

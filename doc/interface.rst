@@ -765,10 +765,13 @@ tester changes test mode as follows:
 
 1. Shift 1001 into the instruction register.
 2. Scan SCAN_CTRL with bit 0 = 1 to enter or 0 to leave, and pass Update-DR.
-3. Give at least 400 clk cycles, then scan SCAN_CTRL again with the same
+3. Stay in Run-Test/Idle for eight tck cycles, then scan SCAN_CTRL with the
+   same bit 0. The capture must show done at 0, which tells a sequence that
+   started from one that never did (with clk stopped, done stays 1).
+4. Give at least 400 clk cycles, then scan SCAN_CTRL again with the same
    bit 0. The capture must show done (bit 1) at 1 and the request (bit 0) as
    written.
-4. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
+5. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
 
 A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
 the request. In Test-Logic-Reset the exit sequence runs as above. A

@@ -437,8 +437,9 @@ TAP holds test mode for the whole pattern set.
 ==================  ========================================================
 procedure           tester action
 ==================  ========================================================
-test setup          SCAN_CTRL request 1 through the TAP, at least 400 clk
-                    cycles, done read back as 1
+test setup          SCAN_CTRL request 1 through the TAP, a read about ten
+                    tck cycles later that shows done 0, at least 400 clk
+                    cycles, done read back as 1, one flush of the chains
 load and unload     ``scan_en`` 1, ``clk`` and ``hclk`` pulsed together from
                     one 40 ns shift clock (25 MHz), one pulse per stage
 dead cycle          one shift period with no clock pulse, in which
@@ -454,13 +455,23 @@ launched on capture: the first pulse launches the functional response of the
 loaded state and the second captures it at the functional period, which is
 the ``scan_capture`` mode that sign-off times. The hclk domain gets transition
 patterns (two pulses 10 ns apart) only where time allows. ``rst_n`` and
-``hresetn`` are held high in capture. The reset pins of the scan flops are
-tested by a separate procedure at shift speed, which pulses ``rst_n`` between
-load and unload, or are listed as undetected.
+``hresetn`` are held high in shift and capture, so faults that only a reset
+pulse would show are listed as undetected.
 
-During capture every primary input but the clocks, the resets, ``scan_en``
-and the TAP pins is free, and is held at 0 through shift. Outputs are strobed
-before the capture pulse. ``scan_en`` changes only in the dead cycle, half a
+The read of done at 0 early in the entry tells an entry that started from
+one that never did (with clk stopped, done stays 1 and the request reads
+back as written). ``scan_out`` stays 0 after entry until the chains have
+been shifted through once, so the first load of a pattern set is a flush
+with no expected unload.
+
+Inside the chip the block's functional inputs are driven by other logic and
+its functional outputs feed other logic, and the block has no wrapper cells.
+The patterns therefore hold every functional input at X and observe no
+functional output. Only the scan, clock, reset and TAP pins reach the tester.
+Faults that only the functional ports could test form a class of their own,
+listed for the chip's ATPG. A second set of figures with the functional
+inputs driven and the outputs strobed before the capture pulse, as on a
+tester that reaches them, is reported beside. ``scan_en`` changes only in the dead cycle, half a
 shift period after the last shift edge, so it has a whole shift period to
 settle before the next edge at every flop, and its hold is measured from the
 last shift edge.
@@ -477,23 +488,28 @@ class                 meaning
 ====================  ======================================================
 detected, capture     a capture pattern shows the fault at an output or in
                       the unload
-detected, chain test  the flush pattern shows it (scan data and enable pins
-                      of the scan flops, lockup latches, ``scan_out`` gates
-                      and scan-only buffers)
+detected, chain test  the flush pattern's own fault simulation shows it
+                      (faults of the scan path: scan data pins, lockup
+                      latches, ``scan_out`` gates, scan-only buffers)
 untestable            proved so: tied, blocked by a test-mode constant, or
                       redundant
 macro inputs          wiring and logic that feeds only the macros'
                       functional ports, which neither scan nor BIST reaches
 spare                 tied inputs of spare cells
 tck domain            TAP logic, tested by its own patterns
+functional ports      faults that only a functional input or output could
+                      test
 aborted, X-masked,    not detected
 undetected
 ====================  ======================================================
 
 Fault coverage is the detected share of all faults. Test coverage leaves out
-of the count only the faults proved untestable. Aborted and X-masked faults
-count as undetected, as do the macro-input, spare and tck-domain classes,
-which are listed apart so that their size is seen.
+of the count only the faults proved untestable. The macro-input, spare,
+tck-domain and functional-port classes are assigned before the untestable
+class, so that a fault in them stays in the count as undetected even where a
+test-mode constant blocks it. Aborted and X-masked faults count as
+undetected. The targets are judged on uncollapsed counts, for the whole
+block, for the top's own faults and for each of the four partitions alone.
 
 The pattern set begins with a chain test of every chain, a flush of 0011
 shifted through and out. It finds a broken chain and names it, and it is the
@@ -501,10 +517,12 @@ only pattern that detects the faults of the scan path itself. Counting only
 capture detections would leave those undetected, and the top could not reach
 its target.
 
-X sources. The flops that are not scanned (synchronizers, the TAP and the
-test-mode sequencer) are X sources unless the protocol fixes their value,
-and every expected bit that an X reaches is masked. test_mode and done are
-held at 1 by the protocol. The macros' read outputs are 0 throughout test
+X sources. The flops that are not scanned (the first stages of the
+synchronizers, the TAP and the test-mode sequencer) are X sources unless the
+protocol fixes their value, and every expected bit that an X reaches is
+masked. Several synchronizers have a scanned second stage, which holds X
+after a capture in its domain. test_mode and done are held at 1 by the
+protocol. The macros' read outputs are 0 throughout test
 mode, since the zero pass ends with a read of a zeroed word while test mode
 is still 0. Without that read each macro would keep the last word read in
 functional operation, and the first capture and unload would shift

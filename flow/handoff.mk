@@ -39,6 +39,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/6_final.odb $(if $(filte
 	CHECK_ODB=$$< SCAN_CHAINS=$($(1)_SCAN_CHAINS) MACRO_LEFS="$($(1)_MACRO_LEFS)" DEFINITION=$$@ \
 	  PARTITION_DEFINITION=$(HANDOFF_DIR)/eca_port/eca_port_scan_chains.txt \
 	  openroad -no_init -exit -threads 1 -log $(HANDOFF_LOGS)/scan_def_$(1).log $(FLOW_DIR)/scan_def.tcl > /dev/null
+	test $$$$(grep -c "^ *- lockup" $$@) -eq $$$$(grep -c "^ *- lockup" $(BUILD)/$(1)/scan_chains.txt) || \
+	  { echo "$$@: lockup latches differ from $(BUILD)/$(1)/scan_chains.txt"; rm -f $$@; exit 1; }
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(1),$(mode))))

@@ -253,9 +253,13 @@ if {$top eq "eca_port"} {
   puts $output "entry tap_reset"
   puts $output "entry ir 1001"
   puts $output "entry dr 2 01"
+  puts $output "entry wait tck 8"
+  puts $output "entry dr 2 01 expect 01"
   puts $output "entry wait clk 400"
   puts $output "entry dr 2 01 expect 11"
   puts $output "exit dr 2 00"
+  puts $output "exit wait tck 8"
+  puts $output "exit dr 2 00 expect 00"
   puts $output "exit wait clk 400"
   puts $output "exit dr 2 00 expect 10"
   puts $output "exit pulse rst_n 0 clk 8"
@@ -295,6 +299,9 @@ for {set chain 0} {$chain < $count} {incr chain} {
   set length 0
   lassign [lindex $elements end] kind name segment partition_net
   if {$kind eq "partition"} {
+    # The cells ahead of the segment (the entry lockup latch)
+    lassign [cell_lines [lrange $elements 0 end-1] 1 -] lines length
+
     # The segment's cells in the partition, with the partition's clock
     # ports followed on to the top's
     if {![dict exists $segments $segment]} {
@@ -313,10 +320,12 @@ for {set chain 0} {$chain < $count} {incr chain} {
       lassign $cell kind hierarchy cell_name clock edge
       list $kind $cell_name $clock $edge
     }]
-    lassign [cell_lines $partition_elements 1 [plain $name] $clock_map] lines length
-    if {$length != [dict get $segments $segment length]} {
-      error "$label: segment $segment has $length flops, its definition says [dict get $segments $segment length]"
+    lassign [cell_lines $partition_elements [expr {$length + 1}] [plain $name] $clock_map] segment_lines segment_length
+    if {$segment_length != [dict get $segments $segment length]} {
+      error "$label: segment $segment has $segment_length flops, its definition says [dict get $segments $segment length]"
     }
+    lappend lines {*}$segment_lines
+    incr length $segment_length
     set out_net [[$inst findITerm "scan_out\[$segment\]"] getNet]
     if {$out_net eq "NULL"} {
       error "$label: $name/scan_out\[$segment\] is open"
