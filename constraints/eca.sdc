@@ -52,10 +52,13 @@ if {$mode in {func mbist}} {
   set_case_analysis 0 [driver_of test_mode]
 }
 if {$mode eq "scan_shift"} {
-  # Shift: test mode takes the resets from the pins and the sequencer has
-  # finished its entry, so every scan flop and clock gate sees scan_en.
+  # Shift: test mode takes the resets from the pins and the sequencer's done
+  # is 1, so scan_en_int follows the scan_en pin. The pin stays free, so that
+  # its tree to every scan flop, clock gate and partition is timed at the
+  # shift period. The tester changes it only in a dead cycle at shift speed,
+  # so that timing also covers its change into and out of capture.
   set_case_analysis 1 [driver_of test_mode]
-  set_case_analysis 1 [driver_of scan_en_int]
+  set_case_analysis 1 [driver_of tm_done]
 }
 if {$mode eq "scan_capture"} {
   # Capture: test mode stays on and the scan flops take their functional data.

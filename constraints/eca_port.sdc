@@ -39,10 +39,11 @@ if {$mode eq "mbist"} {
   set_case_analysis 1 [get_ports {bist_cmd[12]}]
 }
 if {$mode eq "scan_shift"} {
-  # Shift: test mode holds the macro enables low and every scan flop takes its
-  # scan input.
+  # Shift: test mode holds the macro enables low. scan_en stays free, so that
+  # its paths to the scan enables are timed at the shift period. The tester
+  # changes it only in a dead cycle at shift speed, so that timing also covers
+  # its change into and out of capture.
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 if {$mode eq "scan_capture"} {
   # Capture: test mode stays on and the scan flops take their functional data.

@@ -196,7 +196,7 @@ edge first sees it.
 mode          test controls
 ============  ==============================================================
 func          test_mode 0, BIST idle
-scan_shift    test_mode 1, done 1, scan_en 1, shift periods
+scan_shift    test_mode 1, done 1, scan_en free, shift periods
 scan_capture  test_mode 1, scan_en 0, clocks at speed
 mbist         test_mode 0, BIST running, clocks at speed
 ============  ==============================================================
@@ -398,6 +398,13 @@ the corridors until both settle. The hclk flops end the chain whose run lies
 nearest them. Chain lengths are then equal within one flop. The TAP and the
 test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,
 transparent in shift.
+
+The tester drives ``scan_en`` as it drives ``scan_in``, valid 16 ns after the
+clock's mean arrival, and changes it only in a dead cycle at the shift period,
+between the last shift edge and the first capture edge and again between the
+last capture edge and the next shift edge. Mode scan_shift therefore leaves
+``scan_en`` free and times both changes at 40 ns to every scan flop, clock
+gate and partition, and scan_capture holds it at 0.
 
 Memory BIST
 ~~~~~~~~~~~
