@@ -290,6 +290,68 @@ proc compare_definition {label definition chain names length} {
   }
 }
 
+# LEVEL BOUNDARY
+# A point of the partition (database units) in the top, in um
+proc in_top {inst x y} {
+  lassign [$inst getOrigin] origin_x origin_y
+  switch [$inst getOrient] {
+    R0 { set point [list $x $y] }
+    R90 { set point [list [expr {-$y}] $x] }
+    R180 { set point [list [expr {-$x}] [expr {-$y}]] }
+    R270 { set point [list $y [expr {-$x}]] }
+    MY { set point [list [expr {-$x}] $y] }
+    MYR90 { set point [list [expr {-$y}] [expr {-$x}]] }
+    MX { set point [list $x [expr {-$y}]] }
+    MXR90 { set point [list $y $x] }
+  }
+  set dbu [[$inst getBlock] getDefUnits]
+  return [list [expr {([lindex $point 0] + $origin_x) / double($dbu)}] [expr {([lindex $point 1] + $origin_y) / double($dbu)}]]
+}
+
+# A partition cell's centre in the top, or "" if the partition has no such
+# cell
+proc partition_cell {inst name} {
+  set cell [$::partition_block findInst $name]
+  if {$cell eq "NULL"} {
+    return ""
+  }
+  return [in_top $inst {*}[center [$cell getBBox]]]
+}
+
+# The partition's pin, placed into the top, must lie where the top has it,
+# or the transform is wrong.
+proc check_transform {label inst pin} {
+  set bterm [$::partition_block findBTerm $pin]
+  set iterm [$inst findITerm $pin]
+  if {$bterm eq "NULL" || $iterm eq "NULL"} {
+    fail "$label: [$inst getName]/$pin is missing in one of the databases"
+    return
+  }
+  lassign [in_top $inst {*}[center [$bterm getBBox]]] x y
+  lassign [center [$iterm getBBox]] top_x top_y
+  set dbu [[$inst getBlock] getDefUnits]
+  set error [expr {abs($x - $top_x / $dbu) + abs($y - $top_y / $dbu)}]
+  if {$error > 0.01} {
+    fail "$label: [$inst getName]/$pin placed from the partition lies [format %.3f $error] um from the top's pin"
+  }
+}
+
+proc boundary_hop {label from_name from to_name to} {
+  set hop [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+  if {$hop > $::boundary_hop} {
+    set ::boundary_hop $hop
+    set ::boundary_hop_at "$label, $from_name to $to_name"
+  }
+  if {$hop > $::longest_hop} {
+    set ::longest_hop $hop
+    set ::longest_hop_at "$label at $to_name"
+  }
+  if {$hop > $::hop_limit} {
+    fail "$label: hop of [format %.1f $hop] um across the partition's edge, $from_name to $to_name"
+  }
+  return [format %.1f $hop]
+}
+
 # TRACE A LEVEL
 # Returns a dict of chain -> {flops elements}.
 proc trace_level {block prefix definition} {
@@ -372,6 +434,17 @@ if {$level eq "eca_port"} {
   set partition_definition [read_definition $::env(PARTITION_CHAINS)]
   read_db $::env(CHECK_ODB)
   set block [ord::get_db_block]
+
+  # The partition's final database gives the placed flops at each end of a
+  # segment, placed into the top by the partition instance's transform.
+  set partition_db [odb::dbDatabase_create]
+  odb::read_db $partition_db $::env(PARTITION_ODB)
+  set partition_block [[$partition_db getChip] getBlock]
+  if {[$partition_block getDefUnits] != [$block getDefUnits]} {
+    fail "the partition's database has [$partition_block getDefUnits] units a micron, the top's [$block getDefUnits]"
+  }
+  set boundary_hop 0.0
+  set boundary_hop_at ""
   set definition [read_definition $::env(CHECK_CHAINS)]
   set chains [trace_level $block eca {}]
   if {[dict size $chains] != $expected_chains} {
@@ -408,8 +481,26 @@ if {$level eq "eca_port"} {
       }
     }
 
-    # On from the partition's scan output of the same segment
+    # Across the partition's edge, from the entry latch to the segment's
+    # first flop and from its last flop to the exit latch
     set inst [$block findInst $partition]
+    check_transform $label $inst "scan_in\[$segment\]"
+    check_transform $label $inst "scan_out\[$segment\]"
+    set first_name [lindex $segment_cells 0]
+    set last_name [lindex $segment_cells end]
+    set first [partition_cell $inst $first_name]
+    set last [partition_cell $inst $last_name]
+    if {$first eq "" || $last eq ""} {
+      fail "$label: $first_name or $last_name of segment $segment is not in the partition's database"
+      set first ""
+    }
+    set entry_text "-"
+    set exit_text "-"
+    if {$first ne "" && [llength $entry_cells] == 1 && [lindex $entry_cells 0 0] eq "latch"} {
+      set entry_text [boundary_hop $label $latch_name [list $latch_x $latch_y] $partition/$first_name $first]
+    }
+
+    # On from the partition's scan output of the same segment
     set out_net [[$inst findITerm "scan_out\[$segment\]"] getNet]
     if {$out_net eq "NULL"} {
       fail "$label: $partition/scan_out\[$segment\] is open"
@@ -423,6 +514,9 @@ if {$level eq "eca_port"} {
     set cells [lsearch -all -inline -index 0 -regexp $top_elements {flop|latch}]
     if {[lindex $cells 0 0] ne "latch"} {
       fail "$label: no lockup latch after the partition's segment"
+    } elseif {$first ne ""} {
+      lassign [lindex $cells 0] exit_kind exit_name exit_clock exit_inversions exit_x exit_y
+      set exit_text [boundary_hop $label $partition/$last_name $last $exit_name [list $exit_x $exit_y]]
     }
     lassign [lindex $top_elements end] kind name clock inversions
     if {$kind ne "port" || $name ne "scan_out\[$chain\]"} {
@@ -441,7 +535,7 @@ if {$level eq "eca_port"} {
     set length [expr {$segment_length + $flops}]
     compare_definition $label $definition $chain [lmap cell [concat $entry_cells $cells] {lindex $cell 1}] $length
     lappend lengths $length
-    puts "chain $chain: $segment_length flops in $partition, $flops in the top, $length in all"
+    puts "chain $chain: $segment_length flops in $partition, $flops in the top, $length in all; hops across the edge $entry_text um in, $exit_text um out"
   }
   if {[llength $lengths] > 0} {
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -453,6 +547,9 @@ if {$level eq "eca_port"} {
   }
 }
 
+if {$level ne "eca_port"} {
+  puts "longest hop across a partition's edge [format %.1f $boundary_hop] um ($boundary_hop_at)"
+}
 puts "longest hop [format %.1f $longest_hop] um ($longest_hop_at), $lockups lockup latches"
 if {$failures > 0} {
   puts "SCAN CHAINS FAIL ($failures)"

@@ -34,7 +34,7 @@ SCAN_CHECK_DIR := $(BUILD)/scan_check
 SCAN_CHECK_OPENROAD = openroad -no_init -exit -threads 1
 SCAN_SIM_THREADS ?= 3
 scan_chain_check = CHECK_LEVEL=$(1) SCAN_CHAINS=$($(1)_SCAN_CHAINS) CHECK_ODB=$(2) CHECK_CHAINS=$(3) \
-  PARTITION_CHAINS=$(4) MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  PARTITION_CHAINS=$(4) PARTITION_ODB=$(BUILD)/eca_port/6_final.odb MACRO_LEFS="$($(1)_MACRO_LEFS)" \
   $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/$(5).log checks/scan_chains.tcl
 scan_shift_check = SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/$(1) LIB_SLOW=$(STD_LIB_slow) SRAM_LIBS="$(eca_port_SRAM_LIBS_slow)" \
   THREADS=$(SCAN_SIM_THREADS) checks/scan_shift.sh $(2) $(3) $(4) $(5)
@@ -95,7 +95,23 @@ $(SCAN_BAD_DEFINITION): $(SCAN_DEFINITION_eca)
 	    print line[i] } }' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 3
 
-check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION)
+# A copy of the top with u_port0 moved 30 um north: its flops and pins move
+# with it, the top's latches stay, so only the hops across the partition's
+# edge may fail (chain 2's exit, 131.5 um on the closing run's databases).
+SCAN_BAD_BOUNDARY_ODB := $(SCAN_CHECK_DIR)/bad_boundary/6_final.odb
+
+$(SCAN_BAD_BOUNDARY_ODB): $(BUILD)/eca/6_final.odb checks/move_partition.tcl
+	mkdir -p $(dir $@)
+	CHECK_ODB=$< BAD_ODB=$@ MOVE_INSTANCE=u_port0 MOVE_X=0 MOVE_Y=30 \
+	  $(SCAN_CHECK_OPENROAD) -log $(dir $@)/move.log checks/move_partition.tcl
+
+.PHONY: check-scan-boundary-bad
+check-scan-boundary-bad: $(SCAN_BAD_BOUNDARY_ODB)
+	! $(call scan_chain_check,eca,$<,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,bad_boundary/chains)
+	grep -q "^FAIL chain 2: hop of 161.5 um across the partition's edge" $(SCAN_CHECK_DIR)/bad_boundary/chains.log
+	test -z "$$(grep '^FAIL ' $(SCAN_CHECK_DIR)/bad_boundary/chains.log | grep -v 'across the partition.s edge')"
+
+check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION) check-scan-boundary-bad
 	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
 	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
 	grep -q "segment 1: lockup latch scan_lockup_bad_1 inside the partition" $(SCAN_CHECK_DIR)/chains_bad.log
