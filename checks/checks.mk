@@ -17,9 +17,9 @@ OWN_ENV = CHECK_LEVEL=$(OWN_LEVEL) CHECK_SDC=constraints/$(OWN_LEVEL).sdc \
   PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(BUILD)/eca_port/6_final.spef \
   TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(BUILD)/eca/6_final.spef
 
-.PHONY: check-own check-flat-timing check-clock-tree check-area check-own-bad
+.PHONY: check-own check-flat-timing check-clock-tree check-area check-scan-enable check-own-bad check-scan-enable-bad
 
-check-own: check-flat-timing check-clock-tree check-area
+check-own: check-flat-timing check-clock-tree check-area check-scan-enable
 
 # One session of one check. A session that fails still leaves its log, so
 # that the others run; the summary below fails on it, and on a log without
@@ -60,6 +60,56 @@ check-area:
 	  grep -q '^AREA TARGETS PASS' $$log || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "AREA TARGETS PASS"; else echo "AREA TARGETS FAIL"; false; fi
+
+# SCAN ENABLE
+# scan_en in scan_shift, from its pin to every scan enable, at both corners:
+# the partition alone, the top with the partitions' timing views as sign-off
+# reads it, and the top flat.
+SCAN_ENABLE_DIR = $(BUILD)/own_checks/scan_enable
+SCAN_ENABLE_BAD_DIR = $(BUILD)/own_checks/scan_enable_bad
+SCAN_ENABLE_LEVELS := eca_port eca_views eca
+SCAN_ENABLE_FILES = PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(BUILD)/eca_port/6_final.spef \
+  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(BUILD)/eca/6_final.spef
+scan_enable_level_eca_port = CHECK_LEVEL=eca_port
+scan_enable_level_eca_views = CHECK_LEVEL=eca PORT_VIEW=$(BUILD)/eca_port/eca_port_$(1).lib
+scan_enable_level_eca = CHECK_LEVEL=eca
+scan_enable_sdc = constraints/$(if $(filter eca_port,$(1)),eca_port,eca).sdc
+scan_enable_run = $(call scan_enable_level_$(1),$(2)) CHECK_SDC=$(3) $(SCAN_ENABLE_FILES) \
+  ECA_MODE=scan_shift CHECK_CORNER=$(2) CHECK_LIBS="$(call own_libs,$(2))" timeout 30m $(OWN_STA) checks/scan_enable.tcl
+
+define scan_enable_session
+$(SCAN_ENABLE_DIR)/$(1)_$(2).log: FORCE
+	mkdir -p $(SCAN_ENABLE_DIR)
+	-$$(call scan_enable_run,$(1),$(2),$$(call scan_enable_sdc,$(1))) > $$@ 2>&1
+endef
+$(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(OWN_CORNERS),\
+  $(eval $(call scan_enable_session,$(level),$(corner)))))
+
+check-scan-enable: $(foreach level,$(SCAN_ENABLE_LEVELS),$(foreach corner,$(OWN_CORNERS),$(SCAN_ENABLE_DIR)/$(level)_$(corner).log))
+	@$(call own_summary,SCAN ENABLE,$^)
+
+# Bad inputs: each level's constraints with scan_en held at 1 in shift, as
+# release 1.0 had them, must leave every enable pin unreported, and the
+# partition's with scan_en at the pin 39 ns late or 1 ns early must miss
+# setup and hold.
+check-scan-enable-bad:
+	mkdir -p $(SCAN_ENABLE_BAD_DIR)
+	{ cat constraints/eca_port.sdc; echo 'set_input_delay {*}$$outside -max 39.0 [get_ports scan_en]'; \
+	  echo 'set_input_delay {*}$$outside -min -1.0 [get_ports scan_en]'; } > $(SCAN_ENABLE_BAD_DIR)/eca_port_late.sdc
+	! $(call scan_enable_run,eca_port,fast,$(SCAN_ENABLE_BAD_DIR)/eca_port_late.sdc) > $(SCAN_ENABLE_BAD_DIR)/eca_port_late_fast.log 2>&1
+	grep -E '^pass  setup pins +2573 of 2573 ' $(SCAN_ENABLE_BAD_DIR)/eca_port_late_fast.log
+	grep -E '^FAIL  setup slack +worst -' $(SCAN_ENABLE_BAD_DIR)/eca_port_late_fast.log
+	grep -E '^FAIL  hold slack +worst -' $(SCAN_ENABLE_BAD_DIR)/eca_port_late_fast.log
+	{ cat constraints/eca_port.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(SCAN_ENABLE_BAD_DIR)/eca_port.sdc
+	! $(call scan_enable_run,eca_port,fast,$(SCAN_ENABLE_BAD_DIR)/eca_port.sdc) > $(SCAN_ENABLE_BAD_DIR)/eca_port_fast.log 2>&1
+	grep -E '^FAIL  setup pins +0 of [1-9][0-9]* enable pins' $(SCAN_ENABLE_BAD_DIR)/eca_port_fast.log
+	grep -E '^FAIL  hold pins +0 of [1-9][0-9]* enable pins' $(SCAN_ENABLE_BAD_DIR)/eca_port_fast.log
+	{ cat constraints/eca.sdc; echo 'set_case_analysis 1 [driver_of scan_en_int]'; } > $(SCAN_ENABLE_BAD_DIR)/eca.sdc
+	! $(call scan_enable_run,eca_views,fast,$(SCAN_ENABLE_BAD_DIR)/eca.sdc) > $(SCAN_ENABLE_BAD_DIR)/eca_views_fast.log 2>&1
+	grep -E '^FAIL  setup pins +0 of [1-9][0-9]* enable pins' $(SCAN_ENABLE_BAD_DIR)/eca_views_fast.log
+	grep -E '^FAIL  hold pins +0 of [1-9][0-9]* enable pins' $(SCAN_ENABLE_BAD_DIR)/eca_views_fast.log
+
+check-own-bad: check-scan-enable-bad
 
 # BAD INPUTS
 # Each check on a broken copy of the partition must fail on its own rule:

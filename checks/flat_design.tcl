@@ -7,6 +7,8 @@
 #   CHECK_SDC      the level's constraints; ECA_MODE selects the mode
 #   PORT_NETLIST   PORT_SPEF   the partition's final netlist and parasitics
 #   TOP_NETLIST    TOP_SPEF    the same of the top, for CHECK_LEVEL eca
+#   PORT_VIEW      optional at eca: the partition's Liberty view of the
+#                  corner, read in place of its netlist, as sign-off reads it
 
 proc stop {text} {
   puts [format "FAIL  %-14s %s" $::check_name $text]
@@ -51,13 +53,26 @@ foreach lib [setting CHECK_LIBS] {
 }
 
 # NETLISTS
-# The partition's netlist defines eca_port for all four instances at the top.
-set port_netlist [existing PORT_NETLIST]
-set port_spef [existing PORT_SPEF]
+# The partition's netlist defines eca_port for all four instances at the top,
+# unless its timing view does.
+set port_view ""
+if {$level eq "eca" && [info exists ::env(PORT_VIEW)] && $::env(PORT_VIEW) ne ""} {
+  set port_view [existing PORT_VIEW]
+  if {[catch {read_liberty $port_view} message]} {
+    stop "read_liberty $port_view: $message"
+  }
+}
+if {$port_view eq ""} {
+  set port_netlist [existing PORT_NETLIST]
+  set port_spef [existing PORT_SPEF]
+}
 if {$level eq "eca"} {
   set top_netlist [existing TOP_NETLIST]
   set top_spef [existing TOP_SPEF]
-  set netlists [list $top_netlist $port_netlist]
+  set netlists [list $top_netlist]
+  if {$port_view eq ""} {
+    lappend netlists $port_netlist
+  }
 } else {
   set netlists [list $port_netlist]
 }
@@ -71,7 +86,8 @@ if {[catch {link_design $level} message] || [current_design] eq ""} {
 }
 
 # PARASITICS
-# Each partition instance takes the partition's own extraction under its path.
+# Each partition instance takes the partition's own extraction under its path,
+# unless it is read as its view.
 if {$level eq "eca"} {
   set partitions [get_cells -quiet -filter "ref_name == eca_port" *]
   if {[llength $partitions] != 4} {
@@ -80,10 +96,12 @@ if {$level eq "eca"} {
   if {[catch {read_spef $top_spef} message]} {
     stop "read_spef $top_spef: $message"
   }
-  foreach partition $partitions {
-    set path [get_full_name $partition]
-    if {[catch {read_spef -path $path $port_spef} message]} {
-      stop "read_spef -path $path $port_spef: $message"
+  if {$port_view eq ""} {
+    foreach partition $partitions {
+      set path [get_full_name $partition]
+      if {[catch {read_spef -path $path $port_spef} message]} {
+        stop "read_spef -path $path $port_spef: $message"
+      }
     }
   }
 } elseif {[catch {read_spef $port_spef} message]} {
@@ -113,4 +131,5 @@ if {[catch {read_sdc $sdc} message]} {
   stop "read_sdc $sdc in mode $mode: $message"
 }
 set_propagated_clock [all_clocks]
-puts [format "loaded %s mode %s corner %s: %d nets, %d unannotated drivers" $level $mode $corner $nets $unannotated]
+puts [format "loaded %s%s mode %s corner %s: %d nets, %d unannotated drivers" $level \
+  [expr {$port_view eq "" ? "" : " with the partition's view"}] $mode $corner $nets $unannotated]
