@@ -117,13 +117,14 @@ reason = "in test mode the clk-domain reset is the rst_n pin itself, which the b
 
 # The chain that ends on bus-interface flops (hclk) drives its scan_out from
 # one of them. scan_out is read only in shift, where clk and hclk are one
-# tester clock; in capture the tester does not compare it.
+# tester clock; in capture the tester does not compare it. Shift leaves
+# scan_en free, so its mode is searched as well.
 [[crossing]]
 scheme = "other"
-modes = ["scan_capture"]
+modes = ["scan_shift", "scan_capture"]
 from = ["u_ahb.*"]
 to = ["scan_out"]
-reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock; in capture it is not read"
+reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock and scan_shift times this path as one clock's; in capture it is not read"
 
 # STRUCTURE
 [[allow]]
