@@ -290,9 +290,14 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - medium
      - The hop across the level boundary (partition flop to top latch) is
        checked only as pin to cell on each side, so up to 300 um would pass.
-     - None yet; today the largest is about 140 um (125 um inside plus the
-       latch 7.6 um below the edge and its legalization).
-     - not covered
+     - The chain check places each segment's first and last flop from the
+       partition's final database into the top, by the instance's origin
+       and orientation, and holds the hops from the entry latch and to the
+       exit latch to 150 um. Run on the closing run's databases, it gives
+       at most 103.1 um in (chain 5) and 131.5 um out (chains 2 and 6). A
+       copy of the top with ``u_port0`` 30 um further north fails on chain
+       2 alone (161.5 um).
+     - ``check-scan-chains``, ``check-scan-boundary-bad``
    * - C5
      - medium
      - The tap step moved the crossing latches onto the top's register
@@ -309,9 +314,12 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - The path from ``scan_en`` to the scan flops' SCE pins is timed in no
        mode: the scan modes hold the internal enable constant and flow
        mode cuts setup from the pin.
-     - None yet. ``scan_en`` changes only between shift and capture, at the
-       tester's pace.
-     - not covered
+     - scan_shift holds test mode and the sequencer's done at 1 and leaves
+       ``scan_en`` free, and the tester changes it only in a dead cycle at
+       the shift period (design plan, section Scan), so both of its changes
+       are timed at 40 ns (see P3). The flow still cuts its setup and keeps
+       its hold.
+     - sign-off timing in ``scan_shift``, ``check-scan-enable``
    * - C7
      - medium
      - In capture, clk and hclk run at their own periods and are timed as
@@ -381,3 +389,18 @@ named by its make target is one of the project's own scripts in ``checks/``.
        first capture (interface, section TAP); the bench never captures in
        that window.
      - not covered by a bench run
+   * - P3
+     - medium
+     - Both scan modes hold ``scan_en`` constant (scan_shift at 1 on the
+       top's ``scan_en_int`` driver and the partition's port, scan_capture
+       at 0), so a timing check of ``scan_en`` as first planned would
+       report no path and pass.
+     - scan_shift holds ``test_mode`` and done instead (C6). The own check
+       fails unless every scan flop's and clock gate's SCE, and at the top
+       with views each partition's ``scan_en``, has a setup and a hold
+       slack from the pin, all at least 0. Run on the closing run's
+       databases, it reports 2,573 pins in the partition, 3,154 at the top
+       with views and 13,442 flat, with worst setup 14.96 ns and hold
+       0.091 ns. The same check on constraints that hold ``scan_en``
+       reports 0 pins and fails.
+     - ``check-scan-enable``, ``check-scan-enable-bad``
