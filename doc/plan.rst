@@ -196,7 +196,7 @@ edge first sees it.
 mode          test controls
 ============  ==============================================================
 func          test_mode 0, BIST idle
-scan_shift    test_mode 1, done 1, scan_en 1, shift periods
+scan_shift    test_mode 1, done 1, scan_en free, shift periods
 scan_capture  test_mode 1, scan_en 0, clocks at speed
 mbist         test_mode 0, BIST running, clocks at speed
 ============  ==============================================================
@@ -399,6 +399,13 @@ nearest them. Chain lengths are then equal within one flop. The TAP and the
 test-mode sequencer are not scanned. Clock gates are ``sg13g2_slgcp_1``,
 transparent in shift.
 
+The tester drives ``scan_en`` as it drives ``scan_in``, valid 16 ns after the
+clock's mean arrival, and changes it only in a dead cycle at the shift period,
+between the last shift edge and the first capture edge and again between the
+last capture edge and the next shift edge. Mode scan_shift therefore leaves
+``scan_en`` free and times both changes at 40 ns to every scan flop, clock
+gate and partition, and scan_capture holds it at 0.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -442,8 +449,8 @@ test setup          SCAN_CTRL request 1 through the TAP, a read about ten
                     cycles, done read back as 1, one flush of the chains
 load and unload     ``scan_en`` 1, ``clk`` and ``hclk`` pulsed together from
                     one 40 ns shift clock (25 MHz), one pulse per stage
-dead cycle          one shift period with no clock pulse, in which
-                    ``scan_en`` changes
+dead cycle          one shift period with no clock pulse, before and after
+                    each capture, in which ``scan_en`` changes
 clk capture         one ``clk`` pulse, ``hclk`` held low
 hclk capture        one ``hclk`` pulse, ``clk`` held low
 clk transition      two ``clk`` pulses 7.3244 ns apart (launch on capture)
@@ -471,10 +478,11 @@ functional output. Only the scan, clock, reset and TAP pins reach the tester.
 Faults that only the functional ports could test form a class of their own,
 listed for the chip's ATPG. A second set of figures with the functional
 inputs driven and the outputs strobed before the capture pulse, as on a
-tester that reaches them, is reported beside. ``scan_en`` changes only in the dead cycle, half a
-shift period after the last shift edge, so it has a whole shift period to
-settle before the next edge at every flop, and its hold is measured from the
-last shift edge.
+tester that reaches them, is reported beside.
+
+``scan_en`` changes only in the dead cycles, valid 16 ns after the shift
+clock's edge as the section Scan gives, and scan_shift times it to every
+scan flop, clock gate and partition at 40 ns.
 
 Fault models and counting. Faults sit on every pin of every logic cell in
 the final netlists, both levels flat, since the top's logic into a partition
