@@ -437,8 +437,8 @@ same way, and then pulses ``rst_n`` with the reference source's reset. A
 well.
 
 In test mode every scanned flop takes its reset from the ``rst_n`` or
-``hresetn`` pin directly. The tester holds both high, and pulses them only at
-shift speed where a pattern needs it.
+``hresetn`` pin directly. The tester holds both high through shift and
+capture.
 
 Scan
 ~~~~
@@ -458,10 +458,17 @@ below, written from the final databases.
 3. Shift with ``scan_en`` at 1, clk and hclk from one tester clock at 40 ns in
    phase, for at least 840 cycles. ``scan_in`` must be valid 16 ns after the
    clock's mean arrival (the latency in Clocks after the edge at the pin),
-   and ``scan_out`` is valid 16 ns before the next one.
-4. Capture with ``scan_en`` at 0 and the clocks at their functional periods.
-   ``rst_n`` and ``hresetn`` stay high. ``scan_out`` is compared in shift only.
-5. Leave test mode as above and pulse ``rst_n``.
+   and ``scan_out`` is valid 16 ns before the next one. ``scan_out`` stays 0
+   until the chains have been shifted through once after the entry, so the
+   first load has no expected unload.
+4. Give one dead cycle of 40 ns with no clock pulse, in which ``scan_en``
+   falls (valid 16 ns after the clock's mean arrival, as ``scan_in``).
+5. Capture with ``scan_en`` at 0, pulsing one clock domain at a time: one
+   clk pulse, or one hclk pulse, or two clk pulses 7.3244 ns apart for
+   transition patterns. ``rst_n`` and ``hresetn`` stay high. ``scan_out``
+   is compared in shift only.
+6. Give a second dead cycle, in which ``scan_en`` rises, and shift again.
+7. Leave test mode as above and pulse ``rst_n``.
 
 The macros' enables are held low in test mode, so the macros are tested by
 BIST, not by scan. No ATPG patterns have been generated. The own scan shift
