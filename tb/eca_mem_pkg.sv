@@ -18,4 +18,16 @@ package eca_mem_pkg;
   int    test_mode_enables = 0;   // macro cycles with an enable high in the window
   int    test_mode_checked = 0;   // macro cycles checked in the window
 
+  // READ OUTPUTS
+  // A capture loads A_DOUT into the scanned register beside the macro, so
+  // A_DOUT must be 0 in the test-mode window. read_zero_window asks the same
+  // where the bench knows it must hold outside test mode. read_survey counts
+  // the macros whose A_DOUT is not 0 at one edge.
+  bit    read_zero_window = 1'b0;
+  int    read_zero_faults = 0;    // macro cycles with A_DOUT not 0 in either window
+  int    read_zero_checked = 0;
+  bit    read_survey = 1'b0;
+  int    read_nonzero = 0;
+  int    read_surveyed = 0;
+
 endpackage

@@ -190,6 +190,28 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   end
 
+  // READ OUTPUT IN TEST MODE
+  // B_DOUT is left open and B_REN tied low, so no register sees it.
+  bit read_reported = 1'b0;
+
+  always @(posedge A_CLK) begin
+    if (test_mode_window || read_zero_window) begin
+      read_zero_checked++;
+      if (A_DOUT !== 32'h0) begin
+        read_zero_faults++;
+        if (!read_reported)
+          $display("BENCH FAIL %0.1f ns: %s A_DOUT 0x%08h at a capture edge",
+                   $realtime, instance_name, A_DOUT);
+        read_reported = 1'b1;
+      end
+    end
+    if (read_survey) begin
+      read_surveyed++;
+      if (A_DOUT !== 32'h0)
+        read_nonzero++;
+    end
+  end
+
   assign A_DOUT = a_data;
   assign B_DOUT = b_data;
 

@@ -572,6 +572,11 @@ module eca_tb;
       bench_fail($sformatf("%0d macro cycles with an enable high in test mode", eca_mem_pkg::test_mode_enables));
     if (eca_mem_pkg::test_mode_checked > 0)
       $display("bench: %0d macro cycles checked for enables in test mode", eca_mem_pkg::test_mode_checked);
+    if (eca_mem_pkg::read_zero_faults > 0)
+      bench_fail($sformatf("%0d macro cycles with A_DOUT not 0 where a capture would load it",
+                           eca_mem_pkg::read_zero_faults));
+    if (eca_mem_pkg::read_zero_checked > 0)
+      $display("bench: %0d macro cycles checked for a zero read output", eca_mem_pkg::read_zero_checked);
     $display("bench: %0d idle stream cycles compared with the last pair", u_scoreboard.idle_cycles_checked);
     if (exact_run && u_scoreboard.unknown_words > 0)
       bench_fail($sformatf("%0d coefficient words were not compared bit-exactly", u_scoreboard.unknown_words));
@@ -1068,6 +1073,7 @@ module eca_tb;
       "tap": run_tap();
       "bist": run_bist();
       "test_mode": run_test_mode();
+      "scan_leak": run_scan_leak();
       default: bench_fail({"unknown test ", test});
     endcase
     finish_run();

@@ -982,6 +982,79 @@
     expect_ports_serve(256 + 200, {where, ", after rst_n"});
   endtask
 
+  // R4 the first capture after the entry must load 0 from every macro. scan_en
+  // is already 0 here, so the next clk edge is a capture, and the models check
+  // their read outputs at it. The registers beside the macros are all in clk.
+  task automatic scan_capture_check(input string where);
+    int unsigned checked_before;
+    int unsigned faults_before;
+
+    @(negedge clk);
+    if (scan_en !== 1'b0)
+      bench_fail($sformatf("%s: scan_en %b at the capture", where, scan_en));
+    checked_before = eca_mem_pkg::read_zero_checked;
+    faults_before = eca_mem_pkg::read_zero_faults;
+    @(negedge clk);
+    if (eca_mem_pkg::read_zero_checked - checked_before != 16)
+      bench_fail($sformatf("%s: %0d macro read outputs checked at the capture, expected 16", where,
+                           eca_mem_pkg::read_zero_checked - checked_before));
+    if (eca_mem_pkg::read_zero_faults != faults_before)
+      bench_fail($sformatf("%s: %0d macros show a functional word at the capture", where,
+                           eca_mem_pkg::read_zero_faults - faults_before));
+  endtask
+
+  // Counts the macros whose read output is not 0 at the next clk edge.
+  task automatic survey_read_outputs(output int nonzero);
+    eca_mem_pkg::read_nonzero = 0;
+    eca_mem_pkg::read_surveyed = 0;
+    @(negedge clk);
+    eca_mem_pkg::read_survey = 1'b1;
+    @(negedge clk);
+    eca_mem_pkg::read_survey = 1'b0;
+    nonzero = eca_mem_pkg::read_nonzero;
+    if (eca_mem_pkg::read_surveyed != 16)
+      bench_fail($sformatf("%0d macros surveyed, expected 16", eca_mem_pkg::read_surveyed));
+  endtask
+
+  // R4 coefficients and reference samples read in functional operation must
+  // not reach a capture. Test mode is entered after traffic, and a TAP reset
+  // then ends it without the zero pass, so the read outputs must stay 0 until
+  // rst_n restarts the block.
+  task automatic run_scan_leak();
+    int nonzero;
+
+    control_monitors();
+    start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
+    jtag_idle();
+    start_traffic();
+    wait_clk(1500);
+    survey_read_outputs(nonzero);
+    $display("bench: %0d of 16 macros hold a word that is not 0 before the request", nonzero);
+    if (nonzero < 8)
+      bench_fail($sformatf("only %0d macros hold a functional word before the request", nonzero));
+
+    test_mode_enter("scan leak");
+    scan_capture_check("scan leak");
+    wait_clk(50);
+
+    jtag_reset_to_idle(2);
+    eca_mem_pkg::read_zero_window = 1'b1;
+    scan_request = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b1;
+    wait_clk(18);
+    expect_scan_ctrl(1'b0, 1'b1, "scan leak: test mode ended by trst_n");
+    wait_clk(300);
+    eca_mem_pkg::read_zero_window = 1'b0;
+    test_mode_restart("scan leak: after trst_n in test mode");
+
+    stop_traffic();
+    drain(600);
+    scan_drive = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b0;
+  endtask
+
   // R4 functional state must not reach the scan chains. Test mode is entered
   // after traffic and left again, and adaptation must restart from zero.
   task automatic run_test_mode();
@@ -998,6 +1071,7 @@
 
     // exit by writing the request to 0
     test_mode_enter("test mode");
+    scan_capture_check("test mode");
     wait_clk(200);
     scan_ctrl_access(1'b0, request_seen, done);
     exit_cycle = jtag_update_cycle;
