@@ -148,8 +148,11 @@ module eca_bist (
             end
           end
 
+          // The zero pass reads word 0 once its writes are done. Test mode holds every macro enable
+          // low, so each read output keeps this 0 instead of the last functional word, which the
+          // first capture would load into a scanned register.
           DRAIN: begin
-            bist_cmd <= {2'b01, 12'b0};
+            bist_cmd <= {2'b01, 1'b0, !march_run && drain_count == 3'd0, 10'b0};
             drain_count <= drain_count + 3'd1;
             if (drain_count == 3'(DRAIN_CYCLES - 1)) begin
               state <= IDLE;
