@@ -21,8 +21,8 @@ package eca_mem_pkg;
   // READ OUTPUTS
   // A capture loads A_DOUT into the scanned register beside the macro, so
   // A_DOUT must be 0 in the test-mode window. read_zero_window asks the same
-  // where the bench knows it must hold outside test mode. read_survey counts
-  // the macros whose A_DOUT is not 0 at one edge.
+  // from a test-mode exit until rst_n, where no read may happen. read_survey
+  // counts the macros whose A_DOUT is not 0 at one edge.
   bit    read_zero_window = 1'b0;
   int    read_zero_faults = 0;    // macro cycles with A_DOUT not 0 in either window
   int    read_zero_checked = 0;

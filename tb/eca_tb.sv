@@ -139,6 +139,7 @@ module eca_tb;
   // RESETS
   task automatic reset_all();
     eca_mem_pkg::test_mode_window = 1'b0;
+    eca_mem_pkg::read_zero_window = 1'b0;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;

@@ -917,6 +917,7 @@
       end
     join
 
+    eca_mem_pkg::read_zero_window = 1'b0;
     clk_reset(8);
     wait_clk_ready();
     ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, {where, ", after rst_n: ID"});
@@ -1044,8 +1045,6 @@
     scan_zero_check = 1'b1;
     wait_clk(18);
     expect_scan_ctrl(1'b0, 1'b1, "scan leak: test mode ended by trst_n");
-    wait_clk(300);
-    eca_mem_pkg::read_zero_window = 1'b0;
     test_mode_restart("scan leak: after trst_n in test mode");
 
     stop_traffic();
@@ -1074,6 +1073,7 @@
     scan_capture_check("test mode");
     wait_clk(200);
     scan_ctrl_access(1'b0, request_seen, done);
+    eca_mem_pkg::read_zero_window = 1'b1;
     exit_cycle = jtag_update_cycle;
     fork
       begin
@@ -1095,6 +1095,7 @@
     test_mode_enter("second test mode");
     wait_clk(100);
     eca_mem_pkg::test_mode_window = 1'b0;
+    eca_mem_pkg::read_zero_window = 1'b1;
     repeat (5)
       jtag_step(1'b1, 1'b0, out);
     jtag_idle();
@@ -1261,6 +1262,7 @@
     test_mode_enter("test mode before trst_n");
     wait_clk(100);
     jtag_reset_to_idle(2);
+    eca_mem_pkg::read_zero_window = 1'b1;
     scan_request = 1'b0;
     wait_clk(2);
     scan_zero_check = 1'b1;
