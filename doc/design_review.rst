@@ -8,8 +8,8 @@ plan. D1 to D8 record changes of architecture and faults found later, in the
 specification, the bench and the runs, each with the case behind it. F1 to F4
 come from a reading of the first full pass's records, C1 to C11 from a review
 of the reworked scan plan, and T1 from a simulation of the TAP's status
-registers. A check
-named by its make target is one of the project's own scripts in ``checks/``.
+registers. P2 is a fault in release 1.0, fixed in the RTL after its freeze.
+A check named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +381,22 @@ named by its make target is one of the project's own scripts in ``checks/``.
        first capture (interface, section TAP); the bench never captures in
        that window.
      - not covered by a bench run
+   * - P2
+     - high
+     - The zero pass on test-mode entry only writes, and test mode then holds
+       the macro enables low, so each macro's ``A_DOUT`` keeps the last word
+       read in functional operation. The first capture loads it into the
+       read data register beside the macro and the first unload shifts it
+       out, so coefficients and reference samples leave through scan (R4).
+       On the release 1.0 RTL all 16 macros show a functional word at the
+       first capture after traffic.
+     - The zero pass ends with a read of word 0 in the first drain cycle,
+       while test mode is still 0, so every read output is 0 through test
+       mode. The exit's zero pass ends the same way. A ``trst_n`` pulse ends
+       test mode without a zero pass, and the read outputs then still hold
+       the zero read on entry, since the enables were low throughout and the
+       clk domain stays in reset until ``rst_n``. ``B_DOUT`` is left open and
+       never loaded.
+     - bench runs test=test_mode and test=resets (the SRAM model checks
+       ``A_DOUT`` at every clk edge in test mode and from an exit to
+       ``rst_n``); test=scan_leak, outside sign-off's twelve runs

@@ -746,7 +746,9 @@ On entry:
 1. done falls and adaptation stops. The clk and hclk domains are held in
    reset.
 2. All 16 macros are written with zeros through their BIST ports, one pass of
-   256 cycles, while test mode is still 0.
+   256 cycles, while test mode is still 0. The pass ends with a read of word 0
+   in every macro, so each macro's read output is 0 throughout test mode and
+   a capture never loads a word from functional operation.
 3. Test mode rises. Scan flops now take their resets from the pins.
 4. done rises, and only then is ``scan_en`` honoured.
 
@@ -773,9 +775,10 @@ tester changes test mode as follows:
 A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
 the request. In Test-Logic-Reset the exit sequence runs as above. A
 ``trst_n`` pulse ends test mode at once, without the zero pass. The macros
-still hold the zeros written on entry, because their enables are held low in
-test mode, and the clk and hclk domains stay in reset until ``rst_n`` is
-pulsed low, as after a normal exit.
+still hold the zeros written on entry, and their read outputs the zero read
+on entry, because their enables are held low in test mode. The clk and hclk
+domains stay in reset until ``rst_n`` is pulsed low, as after a normal exit,
+so no macro is read before then.
 
 While test mode is 1, macro enables (functional and BIST) are held low,
 ``scan_en`` is honoured only once done is 1, and ``scan_out`` is driven from

@@ -419,7 +419,9 @@ sequence given in the interface specification (section Test mode), reset by
 
 - On entry the domains are reset and the macros zeroed while test mode is
   still 0. The resets then reach their flops, and the macro enables are not
-  yet held low.
+  yet held low. The zero pass ends with a read of word 0, because test mode
+  freezes each macro's read output, which a capture loads into a scan flop
+  (design review, row P2).
 - ``scan_en`` is honoured only when test mode and done are both 1, so no shift
   can start before the zero pass ends.
 - On exit test mode falls before the reset and zero pass. The clk domain stays
