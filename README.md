@@ -59,12 +59,19 @@ shapes inside the partitions over a ratio of 200, the largest 257.5 at
 coefficient SRAM inputs (`runs/closing_run.rst`); sign-off's antenna check
 passes and no repair has been made.
 
-RTL freeze is declared at commit 880df60; no RTL changed since.
+RTL freeze is declared at commit 880df60. One RTL change followed release
+1.0, for design review row P2: the test-mode entry left each macro's last
+functional read word on its read output, which the first capture loads into
+scan, so the zero pass now ends with a read of word 0 (commit 4bcbe3f,
+`runs/zero_read.rst`). Only the bench, coverage, mutants, synthesis, the
+four-state check and the netlist BIST check on synthesized netlists have run
+on it. The layouts and the closing run's figures below are from the RTL
+before it.
 
 | area | state | evidence |
 |---|---|---|
 | specification, model, review table | closed | `doc/`, `model/eca_model.py --selftest` |
-| RTL of both levels, `LANES = 2` | frozen at 880df60 | `runs/synthesis.rst` |
+| RTL of both levels, `LANES = 2` | frozen at 880df60, then the zero read of P2 | `runs/synthesis.rst`, `runs/zero_read.rst` |
 | bench (12 runs), coverage, mutants | top draw closed; partition draw 23 of 30 | `runs/eca_port_mutants.rst` |
 | placement | top by data flow, reset synchronizers at the west pin | `runs/eca_fifth.rst` |
 | scan chains | 16 chains of 839 to 840, latches at the top, hops within 135.1 um | `runs/closing_run.rst` |
@@ -79,6 +86,9 @@ run and the hand-off that `make handoff` wrote from them
 (`runs/release_1_0.rst`: tools, verdicts, run times, manifest and what was
 not run). It goes out without the release bars, since the partition's mutant
 draw stays open, so the design is not signed off.
+Its RTL has fault P2 of the design review: after functional traffic, the
+first scan capture in test mode loads a coefficient or reference word from
+every macro.
 
 ## Targets and results
 
