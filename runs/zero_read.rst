@@ -50,9 +50,11 @@ On the release 1.0 RTL, with the bench of commit 590623e:
    ...
    BENCH FAIL 17886.5 ns cycle 2442: scan leak: 16 macros show a functional word at the capture
 
-``test=test_mode`` fails the same way on all 16 macros. With the change,
-``test=scan_leak`` ends with ``BENCH PASS`` after 10,976 macro cycles
-checked, and ``test=test_mode`` after 37,968.
+``test=test_mode`` fails the same way on all 16 macros. The bench of commit
+7f7701a, which keeps the check on from each exit to ``rst_n``, fails on the
+release 1.0 RTL in ``test=scan_leak``, ``test=test_mode`` and ``test=resets``,
+each with all 16 macros named. With the change all three end with
+``BENCH PASS``, after 10,976, 37,968 and 11,760 macro cycles checked.
 
 Sign-off of the sources
 -----------------------
