@@ -141,6 +141,37 @@ macro stubs low, which the real macros now match. Two of them ran on this RTL:
   scan insertion and the top's RTL, since no final netlist exists for this
   RTL: ``BIST_NETLIST PASS``, with every stuck bit found in its own macro.
 
+Open
+----
+
+The zero read clears only what comes from the macros. Registers without a
+reset that hold functional data keep it through the entry, because the
+domain reset stops their loads but does not clear them, and these are scan
+flops. A scratch copy of ``test=scan_leak`` that reads them inside the design
+(not committed, since the bench may not reach into the design) showed, in
+``u_port0`` after the first capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - after the capture
+   * - ``u_err_queue.entry_error_i``
+     - 0xe00, 0xebb (error samples)
+   * - ``hold[0].u_hold_buffer.entry_data``
+     - 0x...d3f7dc8bcc4021c275 (reference samples)
+   * - ``u_sched.current_error_i``
+     - 0x132
+   * - ``update[0].u_lane.scaled_i``
+     - 0xf6ee
+   * - ``u_bank_coef0.read_data``, ``u_bank_ref0.read_data``
+     - 0, 0
+   * - ``u_ahb.u_regs.read_data`` (top)
+     - 0x000000f (the last CTRL read)
+
+So the first unload still shifts out error and reference samples and a
+configuration word. No fix has been made.
+
 Not run
 -------
 
