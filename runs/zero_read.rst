@@ -169,8 +169,9 @@ flops. A scratch copy of ``test=scan_leak`` that reads them inside the design
    * - ``u_ahb.u_regs.read_data`` (top)
      - 0x000000f (the last CTRL read)
 
-So the first unload still shifts out error and reference samples and a
-configuration word. No fix has been made.
+Every one of these registers is in a chain of the closing run's scan chain
+definition, so the first unload still shifts out error and reference samples
+and a configuration word. No fix has been made.
 
 Not run
 -------
