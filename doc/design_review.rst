@@ -11,8 +11,9 @@ of the reworked scan plan, T1 from a simulation of the TAP's status
 registers, A1 from the stricter antenna deck, P1 to P6 from a reading of the
 planned production test, and V2 to V9 from a second reading of it against
 the requirements, the chain definitions and the netlists of release 1.0 (its
-first finding was P2 again). A check
-named by its make target is one of the project's own scripts in ``checks/``.
+first finding was P2 again). P2 and V2 are faults of release 1.0, fixed in
+the RTL after its freeze. A check named by its make target is one of the
+project's own scripts in ``checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +403,25 @@ named by its make target is one of the project's own scripts in ``checks/``.
        simulated in shift, whose detections form a class of their own, and
        a broken chain is named by the chain that unloads wrong.
      - ATPG unit test with a broken chain (``make atpg-test``)
+   * - P2
+     - high
+     - The zero pass on test-mode entry only writes, and test mode then holds
+       the macro enables low, so each macro's ``A_DOUT`` keeps the last word
+       read in functional operation. The first capture loads it into the
+       read data register beside the macro and the first unload shifts it
+       out, so coefficients and reference samples leave through scan (R4).
+       On the release 1.0 RTL all 16 macros show a functional word at the
+       first capture after traffic.
+     - The zero pass ends with a read of word 0 in the first drain cycle,
+       while test mode is still 0, so every read output is 0 through test
+       mode. The exit's zero pass ends the same way. A ``trst_n`` pulse ends
+       test mode without a zero pass, and the read outputs then still hold
+       the zero read on entry, since the enables were low throughout and the
+       clk domain stays in reset until ``rst_n``. ``B_DOUT`` is left open and
+       never loaded.
+     - bench runs test=test_mode and test=resets (the SRAM model checks
+       ``A_DOUT`` at every clk edge in test mode and from an exit to
+       ``rst_n``); test=scan_leak, outside sign-off's twelve runs
    * - P3
      - medium
      - Both scan modes hold ``scan_en`` constant (scan_shift at 1 on the
