@@ -48,14 +48,19 @@ proc driver_of {net} {
 if {$mode in {func mbist}} {
   # Functional and BIST modes: test mode is off, so the domain resets come
   # from their synchronizers, the macros are enabled and scan_en_int and
-  # scan_out are held at 0.
+  # scan_out are held at 0. The scan output gate is cleared whenever test mode
+  # is 0, and as a register it takes no constant from test_mode.
   set_case_analysis 0 [driver_of test_mode]
+  set_case_analysis 0 [get_pins u_test_ctrl/scan_open_reg/Q]
 }
 if {$mode eq "scan_shift"} {
   # Shift: test mode takes the resets from the pins and the sequencer has
   # finished its entry, so every scan flop and clock gate sees scan_en.
   set_case_analysis 1 [driver_of test_mode]
   set_case_analysis 1 [driver_of scan_en_int]
+  # The tester compares scan_out only after the first full load, which opens
+  # the scan output gate until test mode ends.
+  set_case_analysis 1 [get_pins u_test_ctrl/scan_open_reg/Q]
 }
 if {$mode eq "scan_capture"} {
   # Capture: test mode stays on and the scan flops take their functional data.
@@ -64,6 +69,8 @@ if {$mode eq "scan_capture"} {
   set_case_analysis 1 [driver_of test_mode]
   set_case_analysis 0 [driver_of scan_en_int]
   set_case_analysis 1 [get_ports {rst_n hresetn}]
+  # Every capture after the first load finds the scan output gate open.
+  set_case_analysis 1 [get_pins u_test_ctrl/scan_open_reg/Q]
 }
 
 # PARTITION OUTPUTS

@@ -19,6 +19,10 @@ module eca_test_ctrl (
   output logic [15:0] scan_out
 );
 
+  // The flush length must equal the longest chain of the stitched top. One
+  // cycle more and the tester's first unload of a pattern set reads 0.
+  localparam int FLUSH_CYCLES = 840;
+
   typedef enum logic [2:0] {
     IDLE,
     ENTER_CLEAR,
@@ -36,6 +40,8 @@ module eca_test_ctrl (
   logic       hclk_hold;
   logic       test_hold;
   logic [1:0] wait_count;
+  logic [9:0] flush_count;  // shift cycles in a row since done
+  logic       scan_open;
 
   // CONTROL RESET
   // This logic keeps its state through test mode, so its reset is never
@@ -165,7 +171,28 @@ module eca_test_ctrl (
   );
 
   // SCAN GATING
+  // Flops without a reset still hold functional data when test mode starts,
+  // so scan_out stays 0 until every chain has been shifted through once.
+  // A capture before that starts the count again.
   assign scan_en_int = scan_en & test_mode & tm_done;
-  assign scan_out = scan_tail & {16{test_mode}};
+
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      flush_count <= '0;
+      scan_open <= 1'b0;
+    end else if (!test_mode || !request_sync) begin
+      flush_count <= '0;
+      scan_open <= 1'b0;
+    end else if (!scan_open) begin
+      if (scan_en_int) begin
+        flush_count <= flush_count + 10'd1;
+        scan_open <= (flush_count == 10'(FLUSH_CYCLES - 1));
+      end else begin
+        flush_count <= '0;
+      end
+    end
+  end
+
+  assign scan_out = scan_tail & {16{scan_open}};
 
 endmodule
