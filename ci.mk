@@ -10,13 +10,42 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-flow ci-early ci-floorplan
+ci: ci-sources ci-test-ctrl ci-flow ci-early ci-floorplan
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources
+
+# TEST CONTROLLER BENCH
+# The RTL ties the chain tails to 0, so the scan output gate is tested at the
+# controller's own pins. The bad input gates scan_out with test mode alone,
+# as release 1.0 did, and must fail on the first shift after the entry.
+TEST_CTRL_DIR := $(CI_DIR)/test_ctrl
+test_ctrl_build = rm -rf $(2) && mkdir -p $(2) && env -u LIBS verilator --binary --timing -j $(CI_THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style --top-module eca_test_ctrl_tb -Mdir $(2)/obj -o bench \
+  rtl/eca_sync.sv rtl/eca_reset_sync.sv $(1) tb/eca_test_ctrl_tb.sv > $(2)/build.log 2>&1
+
+.PHONY: ci-test-ctrl check-test-ctrl check-test-ctrl-bad
+
+ci-test-ctrl: check-test-ctrl check-test-ctrl-bad
+
+check-test-ctrl:
+	$(call test_ctrl_build,rtl/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/good)
+	$(TEST_CTRL_DIR)/good/obj/bench > $(TEST_CTRL_DIR)/good/bench.log 2>&1
+	grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/good/bench.log
+	! grep -q "^BENCH FAIL" $(TEST_CTRL_DIR)/good/bench.log
+
+check-test-ctrl-bad:
+	rm -rf $(TEST_CTRL_DIR)/bad && mkdir -p $(TEST_CTRL_DIR)/bad
+	sed 's/{16{scan_open}}/{16{test_mode}}/' rtl/eca_test_ctrl.sv > $(TEST_CTRL_DIR)/bad/eca_test_ctrl.sv
+	! cmp -s rtl/eca_test_ctrl.sv $(TEST_CTRL_DIR)/bad/eca_test_ctrl.sv
+	$(call test_ctrl_build,$(TEST_CTRL_DIR)/bad/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/bad/run)
+	$(TEST_CTRL_DIR)/bad/run/obj/bench > $(TEST_CTRL_DIR)/bad/bench.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/bad/bench.log
+	grep "^BENCH FAIL .*first flush: shift 1 since the last load, scan_out = 0xffff, expected 0x0000" \
+	  $(TEST_CTRL_DIR)/bad/bench.log
 
 # The flow's own CI target takes the partition through global placement. Its
 # legalized placement follows, so that the floorplan check also sees where

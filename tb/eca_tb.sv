@@ -1068,6 +1068,7 @@ module eca_tb;
       "tap": run_tap();
       "bist": run_bist();
       "test_mode": run_test_mode();
+      "scan_flush": run_scan_flush();
       default: bench_fail({"unknown test ", test});
     endcase
     finish_run();

@@ -387,9 +387,10 @@
   // specification says it is ignored (outside test mode, and in test mode
   // before done); from done until the exit it stays 0, since the scanned
   // netlist then shifts, and shifting is the scan shift simulation's to
-  // check, not this bench's.
+  // check, not this bench's. The scan flush sequence drives the pins itself.
   bit scan_drive = 1'b0;
   bit scan_zero_check = 1'b0;
+  bit scan_by_test = 1'b0;
   int scan_faults = 0;
 
   task automatic scan_pin_process();
@@ -404,7 +405,7 @@
         scan_en = scan_en && scan_zero_check;
         scan_in = 16'($urandom);
       end
-      else begin
+      else if (!scan_by_test) begin
         scan_en = 1'b0;
         scan_in = '0;
       end
@@ -982,23 +983,63 @@
     expect_ports_serve(256 + 200, {where, ", after rst_n"});
   endtask
 
-  // R4 functional state must not reach the scan chains. Test mode is entered
-  // after traffic and left again, and adaptation must restart from zero.
-  task automatic run_test_mode();
+  // SCAN FLUSH
+  // Right after an entry the flops without a reset still hold functional
+  // data, so scan_out must stay 0 until the chains have shifted through once,
+  // and a capture before that starts the count again. The RTL ties the chain
+  // tails to 0, so here scan_out reads 0 whatever the gate does. The gate
+  // itself is tested at the controller's pins (eca_test_ctrl_tb) and in the
+  // stitched netlist by the scan shift simulation. After the flush scan_out
+  // carries chain data in a netlist, so it is not compared here. The
+  // scoreboard is off line in test mode.
+  localparam int SCAN_LONGEST = 840;
+
+  task automatic scan_shift_zero(input int cycles, input string where);
+    int faults;
+    faults = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      if (scan_out !== 16'h0 && faults < 4) begin
+        faults++;
+        bench_fail($sformatf("%s: scan_out = 0x%04h after %0d shifts, expected 0 until the flush ends (Test mode)",
+                             where, scan_out, cycle));
+      end
+      scan_en = 1'b1;
+      scan_in = 16'($urandom);
+    end
+    @(negedge clk);
+    if (scan_out !== 16'h0)
+      bench_fail($sformatf("%s: scan_out = 0x%04h after %0d shifts, expected 0 until the flush ends (Test mode)",
+                           where, scan_out, cycles));
+  endtask
+
+  task automatic scan_flush(input string where);
+    scan_drive = 1'b0;
+    scan_zero_check = 1'b0;
+    scan_by_test = 1'b1;
+
+    // part of a flush, a capture, then all but the last shift
+    scan_shift_zero(SCAN_LONGEST / 2, {where, ", first shifts"});
+    scan_en = 1'b0;
+    scan_shift_zero(SCAN_LONGEST - 1, {where, ", shifts after a capture"});
+
+    // the last flush shift, then a full load and a capture
+    repeat (SCAN_LONGEST + 1) begin
+      scan_en = 1'b1;
+      scan_in = 16'($urandom);
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge clk);
+    scan_by_test = 1'b0;
+  endtask
+
+  task automatic scan_mode_exit(input string where);
     bit request_seen;
     bit done;
-    bit out;
     int unsigned exit_cycle;
 
-    control_monitors();
-    start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
-    jtag_idle();
-    start_traffic();
-    wait_clk(1500);
-
-    // exit by writing the request to 0
-    test_mode_enter("test mode");
-    wait_clk(200);
     scan_ctrl_access(1'b0, request_seen, done);
     exit_cycle = jtag_update_cycle;
     fork
@@ -1008,11 +1049,51 @@
       end
       begin
         wait_clk(20);
-        expect_scan_ctrl(1'b0, 1'b0, "test mode exit in progress");
+        expect_scan_ctrl(1'b0, 1'b0, {where, " exit in progress"});
       end
     join
     wait_until_cycle(exit_cycle + MODE_CYCLES);
-    expect_scan_ctrl(1'b0, 1'b1, "test mode left");
+    expect_scan_ctrl(1'b0, 1'b1, {where, " left"});
+  endtask
+
+  // Traffic and a bus write leave functional data in flops without a reset
+  // (held samples and errors, the last AHB write) before the entry.
+  task automatic run_scan_flush();
+    control_monitors();
+    start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
+    jtag_idle();
+    start_traffic();
+    wait_clk(1500);
+    config_write(ADDR_MU, 32'h5A5);
+
+    test_mode_enter("scan flush");
+    scan_flush("scan flush");
+    scan_mode_exit("scan flush");
+    test_mode_restart("after the scan flush");
+
+    stop_traffic();
+    drain(600);
+    scan_drive = 1'b0;
+    wait_clk(2);
+    scan_zero_check = 1'b0;
+  endtask
+
+  // R4 functional state must not reach the scan chains. Test mode is entered
+  // after traffic and left again, and adaptation must restart from zero.
+  task automatic run_test_mode();
+    bit out;
+    int unsigned exit_cycle;
+
+    control_monitors();
+    start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
+    jtag_idle();
+    start_traffic();
+    wait_clk(1500);
+
+    // a flush, then exit by writing the request to 0
+    test_mode_enter("test mode");
+    scan_flush("test mode");
+    scan_mode_exit("test mode");
     test_mode_restart("after test mode");
 
     // exit through Test-Logic-Reset reached by TMS, which clears the request
