@@ -128,4 +128,47 @@ if {!$partition_level} {
   puts "[$follower getName] follows $last_hclk, and [[$gate_pin getInst] getName] follows [$follower getName]"
 }
 
+# SCAN OUTPUT GATE
+# In the top, scan_out[0]'s gate opens with test mode alone, as in release
+# 1.0, so the first shifts after the entry unload the chain's contents.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+if {!$partition_level} {
+  set open_net [[[$block findInst u_test_ctrl/scan_open_reg] findITerm Q] getNet]
+  set test_mode_net [[[$block findInst u_test_ctrl/test_mode_reg] findITerm Q] getNet]
+  set gate [driver_of [[$block findBTerm "scan_out\[0\]"] getNet]]
+  while {[string match sg13g2_buf_* [[$gate getMaster] getName]] || [string match sg13g2_inv_* [[$gate getMaster] getName]]} {
+    set gate [driver_of [[$gate findITerm A] getNet]]
+  }
+  set enable_pin ""
+  foreach pin [$gate getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 6 && $net ne $open_net} {incr depth} {
+      set source [driver_of $net]
+      if {$source eq "" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$net eq $open_net} {
+      set enable_pin $pin
+    }
+  }
+  if {$enable_pin eq ""} {
+    error "scan_out\[0\]: [$gate getName] has no input from u_test_ctrl/scan_open_reg"
+  }
+  $enable_pin disconnect
+  $enable_pin connect $test_mode_net
+  puts "[$gate getName] opens with test mode"
+}
+
 write_db $::env(BAD_ODB)

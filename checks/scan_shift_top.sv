@@ -29,6 +29,7 @@ module scan_shift_top;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
   int lengths [CHAINS];
+  int longest;
   logic clk;
   logic hclk;
   logic rst_n;
@@ -43,6 +44,7 @@ module scan_shift_top;
   logic [15:0] scan_out;
   logic [15:0] history [CYCLES];
   int errors;
+  int early_errors;
   int ones [CHAINS];
   int cells_checked;
   int cell_errors;
@@ -184,11 +186,14 @@ module scan_shift_top;
   endtask
 
   // TEST-MODE ENTRY AND SHIFT
-  // Each chain gets zeros until every flop is flushed, then the bits of a
-  // 16-bit LFSR. scan_out in cycle t must equal scan_in of cycle t - length,
-  // and once every chain is full each cell of the definition must hold the
-  // bit of its position, in eight cycles in a row, so that two swapped cells
-  // show with a chance of 255 in 256.
+  // Each chain gets ones in the first two cycles and zeros until every flop
+  // is flushed, then the bits of a 16-bit LFSR. scan_out must stay 0 until
+  // the longest chain has shifted through once, since the flops without a
+  // reset start from random values here. From then on scan_out in cycle t
+  // must equal scan_in of cycle t - length, so the ones show the gate opening
+  // in exactly that cycle. Once every chain is full each cell of the
+  // definition must hold the bit of its position, in eight cycles in a row,
+  // so that two swapped cells show with a chance of 255 in 256.
   initial begin
     logic [3:0] ir_captured;
     logic [1:0] captured;
@@ -196,6 +201,8 @@ module scan_shift_top;
     lengths = '{LENGTH0, LENGTH1, LENGTH2, LENGTH3, LENGTH4, LENGTH5, LENGTH6, LENGTH7,
                 LENGTH8, LENGTH9, LENGTH10, LENGTH11, LENGTH12, LENGTH13, LENGTH14, LENGTH15};
     errors = 0;
+    early_errors = 0;
+    longest = 0;
     cells_checked = 0;
     cell_errors = 0;
     lfsr = 16'hACE1;
@@ -212,6 +219,7 @@ module scan_shift_top;
         $display("SCAN SHIFT FAIL chain %0d length %0d outside the bench's range", chain, lengths[chain]);
         $finish;
       end
+      longest = (lengths[chain] > longest) ? lengths[chain] : longest;
     end
 
     // Resets, then the TAP from Test-Logic-Reset to Run-Test/Idle
@@ -238,9 +246,9 @@ module scan_shift_top;
       $finish;
     end
 
-    scan_en = 1'b1;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      scan_en = 1'b1;
       if (cycle >= CELL_CHECK && cycle < CELL_CHECK + SNAPSHOTS) begin
         #1ns;
         check_cells(cycle - 1);
@@ -248,12 +256,18 @@ module scan_shift_top;
       if (cycle >= FLUSH) begin
         lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
       end
-      scan_in = (cycle < FLUSH) ? 16'h0000 : lfsr;
+      scan_in = (cycle < 2) ? 16'hFFFF : (cycle < FLUSH) ? 16'h0000 : lfsr;
       history[cycle] = scan_in;
       // Strobe 1 ns before the rising edge, as a tester would
       #((cycle >= CELL_CHECK && cycle < CELL_CHECK + SNAPSHOTS) ? 18ns : 19ns);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= lengths[chain]) begin
+        if (cycle < longest && scan_out[chain] !== 1'b0) begin
+          if (early_errors < 16) begin
+            $display("chain %0d cycle %0d: scan_out %b before the flush ends", chain, cycle, scan_out[chain]);
+          end
+          early_errors++;
+        end
+        if (cycle >= longest) begin
           if (scan_out[chain] !== history[cycle - lengths[chain]][chain]) begin
             if (errors < 16) begin
               $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain],
@@ -273,6 +287,8 @@ module scan_shift_top;
         errors++;
       end
     end
+    $display("%0d scan_out bits at 1 before the flush ends", early_errors);
+    errors += early_errors;
     $display("%0d checks of cells of the definition", cells_checked);
     if (cells_checked == 0) begin
       errors++;

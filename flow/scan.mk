@@ -65,8 +65,8 @@ check-scan-shift: $(SCAN_DEFINITION_eca_port) $(SCAN_DEFINITION_eca)
 # The same checks on broken copies. In the partition, segment 0 skips its
 # 100th flop and segment 1 ends on a lockup latch. In the top, chain 5
 # skips its 10th top flop, chain 1 has lost the latch after its partition
-# segment and the chain that changes clock its lockup latch. Each check
-# must fail on its own fault.
+# segment, the chain that changes clock its lockup latch, and scan_out[0]'s
+# gate opens with test mode alone. Each check must fail on its own fault.
 SCAN_BAD_ODB := $(SCAN_CHECK_DIR)/bad/3_scan.odb
 SCAN_BAD_TOP_ODB := $(SCAN_CHECK_DIR)/bad_top/3_scan.odb
 
@@ -109,6 +109,7 @@ check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION)
 	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(SCAN_DEFINITION_eca),$(BUILD)/eca_port/3_scan.odb)
 	grep -Eq "^chain 5 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
 	grep -Eq "^chain 14 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
+	grep -Eq "^chain 0 cycle [0-9]+: scan_out 1 before the flush ends" $(SCAN_CHECK_DIR)/bad_top/shift.log
 	! $(call scan_shift_check,bad_definition,eca,$(BUILD)/eca/6_final.odb,$(SCAN_BAD_DEFINITION),$(BUILD)/eca_port/6_final.odb)
 	grep -q "^chain 3 position 700: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
 	grep -q "^chain 3 position 800: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log
