@@ -9,7 +9,8 @@ specification, the bench and the runs, each with the case behind it. F1 to F4
 come from a reading of the first full pass's records, C1 to C11 from a review
 of the reworked scan plan, T1 from a simulation of the TAP's status
 registers, A1 from the stricter antenna deck, and P1 to P6 from a reading of
-the planned production test. A check
+the planned production test. V2 comes from a trace of the release 1.0
+netlists. A check
 named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
@@ -417,3 +418,21 @@ named by its make target is one of the project's own scripts in ``checks/``.
        netlist BIST and flat IR bad inputs did not run in a clean build.
      - Every check's bad inputs have a folder of their own.
      - ``make -j2 check-own-bad check-own2-bad``
+   * - V2
+     - high
+     - Scan flops without a reset keep functional data through the entry
+       into test mode, and the first unload shifts it out. In the release
+       1.0 netlists 1,953 of the top's 3,134 scan flops and 1,772 of each
+       partition's 2,573 have RESET_B tied high, and neither the entry reset
+       nor the zero pass touches them. Held reference samples (the hold
+       buffers' ``entry_data``), queued error samples, lane registers and the
+       last AHB write keep their values. In ``u_port0``,
+       ``hold[0].u_hold_buffer/entry_data[7]`` stands at position 358 of
+       chain 1 and reaches ``scan_out[1]`` after 482 shifts of the first load.
+     - The test-mode sequencer counts shift cycles in a row from done, and
+       ``scan_out`` stays 0 until the count reaches the longest chain (840
+       flops). A capture before that starts the count again. The tester's
+       first load has no expected unload, so no pattern is lost.
+     - ``make ci-test-ctrl`` (the gate at the sequencer's pins, with the
+       release 1.0 gate as its bad input), bench runs test=scan_flush and
+       test=test_mode, shift simulation (``make check-scan-shift``)

@@ -186,7 +186,7 @@ the registers, except the TAP and scan ports, which count from the pin.
      - 16 each
      - clk
      - scan chain data, 16 ns each way at the pin in scan shift; ``scan_out``
-       is 0 outside test mode
+       is 0 outside test mode and until the first load after an entry
 
 Reference input
 ---------------
@@ -770,6 +770,12 @@ tester changes test mode as follows:
    written.
 4. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
 
+``scan_out`` stays 0 until the chains have been shifted through once after
+the entry, which takes 840 shift cycles in a row after done rises (the
+length of the longest chain). A capture cycle before that starts the count
+again. The first load of a pattern set therefore has no expected unload, and
+flops without a reset never show their functional contents at ``scan_out``.
+
 A TAP reset (``trst_n`` low, or Test-Logic-Reset reached through TMS) clears
 the request. In Test-Logic-Reset the exit sequence runs as above. A
 ``trst_n`` pulse ends test mode at once, without the zero pass. The macros
@@ -779,7 +785,8 @@ pulsed low, as after a normal exit.
 
 While test mode is 1, macro enables (functional and BIST) are held low,
 ``scan_en`` is honoured only once done is 1, and ``scan_out`` is driven from
-the chains. Outside test mode ``scan_out`` is 0 and ``scan_en`` is ignored.
+the chains once the first load has ended. Outside test mode ``scan_out`` is 0
+and ``scan_en`` is ignored.
 Scan loads the BIST sequencer, and every exit resets it, so after test mode
 the BIST register reads 0 until a new run completes.
 
