@@ -462,6 +462,24 @@ project's own scripts in ``checks/``.
        netlist BIST and flat IR bad inputs did not run in a clean build.
      - Every check's bad inputs have a folder of their own.
      - ``make -j2 check-own-bad check-own2-bad``
+   * - V2
+     - high
+     - Scan flops without a reset keep functional data through the entry
+       into test mode, and the first unload shifts it out. In the release
+       1.0 netlists 1,953 of the top's 3,134 scan flops and 1,772 of each
+       partition's 2,573 have RESET_B tied high, and neither the entry reset
+       nor the zero pass touches them. Held reference samples (the hold
+       buffers' ``entry_data``), queued error samples, lane registers and the
+       last AHB write keep their values. In ``u_port0``,
+       ``hold[0].u_hold_buffer/entry_data[7]`` stands at position 358 of
+       chain 1 and reaches ``scan_out[1]`` after 482 shifts of the first load.
+     - The test-mode sequencer counts shift cycles in a row from done, and
+       ``scan_out`` stays 0 until the count reaches the longest chain (840
+       flops). A capture before that starts the count again. The tester's
+       first load has no expected unload, so no pattern is lost.
+     - ``make ci-test-ctrl`` (the gate at the sequencer's pins, with the
+       release 1.0 gate as its bad input), bench runs test=scan_flush and
+       test=test_mode, shift simulation (``make check-scan-shift``)
    * - V3
      - high
      - The patterns drive the block's 221 functional inputs in capture and

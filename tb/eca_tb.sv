@@ -1075,6 +1075,7 @@ module eca_tb;
       "bist": run_bist();
       "test_mode": run_test_mode();
       "scan_leak": run_scan_leak();
+      "scan_flush": run_scan_flush();
       default: bench_fail({"unknown test ", test});
     endcase
     finish_run();
