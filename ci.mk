@@ -10,13 +10,37 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-test-ctrl ci-flow ci-early ci-floorplan
+ci: ci-sources ci-test-ctrl ci-bench-extra ci-flow ci-early ci-floorplan
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources
+
+# BENCH RUNS OUTSIDE SIGN-OFF'S LIST
+# Sign-off's bench list holds its limit of twelve runs, so the scan leak and
+# scan flush runs are built and run here. The bad input drops the read at the
+# end of the zero pass, so the macros keep a functional word through test mode.
+BENCH_EXTRA_TESTS := scan_leak scan_flush
+
+.PHONY: ci-bench-extra check-bench-extra check-bench-extra-bad
+
+ci-bench-extra: check-bench-extra check-bench-extra-bad
+
+check-bench-extra:
+	THREADS=$(CI_THREADS) checks/bench_extra.sh rtl $(CI_DIR)/bench_extra $(BENCH_EXTRA_TESTS)
+
+check-bench-extra-bad:
+	rm -rf $(CI_DIR)/bench_extra_bad && mkdir -p $(CI_DIR)/bench_extra_bad
+	cp -r rtl $(CI_DIR)/bench_extra_bad/rtl
+	sed -i "s/bist_cmd <= {2'b01, 1'b0, !march_run \&\& drain_count == 3'd0, 10'b0};/bist_cmd <= {2'b01, 12'b0};/" \
+	  $(CI_DIR)/bench_extra_bad/rtl/eca_bist.sv
+	! cmp -s rtl/eca_bist.sv $(CI_DIR)/bench_extra_bad/rtl/eca_bist.sv
+	! THREADS=$(CI_THREADS) checks/bench_extra.sh $(CI_DIR)/bench_extra_bad/rtl $(CI_DIR)/bench_extra_bad/run scan_leak \
+	  > $(CI_DIR)/bench_extra_bad/result.log 2>&1
+	grep -q "^BENCH_EXTRA FAIL scan_leak" $(CI_DIR)/bench_extra_bad/result.log
+	grep -q "scan leak: 16 macros show a functional word at the capture" $(CI_DIR)/bench_extra_bad/run/scan_leak.log
 
 # TEST CONTROLLER BENCH
 # The RTL ties the chain tails to 0, so the scan output gate is tested at the
