@@ -635,10 +635,12 @@ Steps are ``tap_reset`` (``trst_n`` pulsed low with TMS at 1, then one tck
 cycle with TMS at 0 to Run-Test/Idle), ``ir BITS`` and ``dr LENGTH BITS
 [expect BITS]`` (a Shift-IR or Shift-DR from Run-Test/Idle and back; values
 are written most significant bit first and bit 0 is shifted first),
-``wait clk N`` and ``pulse PORT VALUE clk N`` (the pin held at the value
-for N clk cycles). The block honours ``scan_en`` only after the entry has
-read done as 1. After the exit the domains stay in reset until ``rst_n``
-is pulsed.
+``wait clk N``, ``wait tck N`` (cycles in Run-Test/Idle), ``pulse PORT
+VALUE clk N`` (the pin held at the value for N clk cycles) and ``flush N``
+(N shift cycles in a row, during which ``scan_out`` reads 0, so the first
+load of a pattern set has no expected unload). The block honours
+``scan_en`` only after the entry has read done as 1. After the exit the
+domains stay in reset until ``rst_n`` is pulsed.
 
 Each chain follows the header:
 

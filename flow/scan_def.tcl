@@ -257,6 +257,7 @@ if {$top eq "eca_port"} {
   puts $output "entry dr 2 01 expect 01"
   puts $output "entry wait clk 400"
   puts $output "entry dr 2 01 expect 11"
+  puts $output "entry flush @LONGEST@"
   puts $output "exit dr 2 00"
   puts $output "exit wait tck 8"
   puts $output "exit dr 2 00 expect 00"
@@ -344,6 +345,14 @@ for {set chain 0} {$chain < $count} {incr chain} {
   puts $output "end"
   lappend lengths $length
 }
+close $output
+
+# The flush is as long as the longest chain, known once all are traced
+set channel [open $::env(DEFINITION).tmp]
+set text [read $channel]
+close $channel
+set output [open $::env(DEFINITION).tmp w]
+puts -nonewline $output [string map [list @LONGEST@ [tcl::mathfunc::max {*}$lengths]] $text]
 close $output
 file rename -force $::env(DEFINITION).tmp $::env(DEFINITION)
 puts "$top: $count chains, lengths $lengths"
