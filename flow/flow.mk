@@ -37,6 +37,10 @@ eca_port_IMAGE_WIDTH := 320
 eca_port_CTS := cts_port
 eca_port_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 eca_port_GDS := $(foreach m,$(eca_port_SRAMS),$(call SRAM_GDS,$(m)))
+# Spare groups of 112.5 um2 each: 0.5% of the partition's 469,166 um2 of
+# cells on the release 1.0 layout, and at the top 1% of 411,319 um2 with
+# the TAP's and the sequencer's groups besides these 35
+eca_port_SPARE_GROUPS := 21
 
 eca_port_lanes1_TOP := eca_port
 eca_port_lanes1_PARAMS := LANES=1
@@ -61,6 +65,7 @@ eca_ABSTRACT_LEFS := $(BUILD)/eca_port/eca_port.lef
 eca_ABSTRACT_LIBS_slow := $(BUILD)/eca_port/eca_port_slow.lib
 eca_ABSTRACT_LIBS_fast := $(BUILD)/eca_port/eca_port_fast.lib
 eca_ABSTRACT_LIBS_typ := $(BUILD)/eca_port/eca_port_typ.lib
+eca_SPARE_GROUPS := 35
 
 # The constraints of a level, or a scratch SDC until they exist
 level_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/flow/$(1).sdc)
@@ -120,11 +125,11 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_2_pdn.log $(FLOW_DIR)/$$($(1)_PDN).tcl
 
 $$($(1)_DIR)/3_1_place_gp.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_strip.tcl $(FLOW_DIR)/place_lower.tcl \
-	  $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS) $$($(1)_SPARE_GROUPS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_strip.tcl $(FLOW_DIR)/place_lower.tcl \
+	  $(FLOW_DIR)/place_spares.tcl $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
 
 $$($(1)_DIR)/3_1_place_gp.odb: $$($(1)_DIR)/3_1_place_gp.stamp
-	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_1_place_gp.log $(FLOW_DIR)/place_global.tcl
+	$$($(1)_ENV) SPARE_GROUPS=$$($(1)_SPARE_GROUPS) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_1_place_gp.log $(FLOW_DIR)/place_global.tcl
 
 $$($(1)_DIR)/3_place.stamp: $$($(1)_DIR)/3_1_place_gp.odb FORCE
 	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_detail.tcl \

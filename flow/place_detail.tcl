@@ -19,6 +19,10 @@ set tie_fanout 8
 foreach {master_name port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set loads [list]
   foreach inst [get_cells -filter "ref_name == $master_name" *] {
+    # Spare groups keep ties of their own (place_spares.tcl)
+    if {[string match spare_* [get_full_name $inst]]} {
+      continue
+    }
     set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y

@@ -51,6 +51,15 @@ foreach {name lower upper patterns} $fences {
   }
 }
 
+# At the top the strip's units get regions by data flow (place_strip.tcl).
+if {$::env(TOP) eq "eca"} {
+  source $::env(FLOW_DIR)/place_strip.tcl
+}
+
+# Spare groups are fixed among the keep-outs, beside the units that
+# place_strip.tcl gave regions (place_spares.tcl).
+source $::env(FLOW_DIR)/place_spares.tcl
+
 # The placer counts every keep-out as fixed area inside each fence and then
 # diverges, so the keep-outs are lifted for global placement and set again
 # for the legalizer.
@@ -59,11 +68,6 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
-}
-
-# At the top the strip's units get regions by data flow (place_strip.tcl).
-if {$::env(TOP) eq "eca"} {
-  source $::env(FLOW_DIR)/place_strip.tcl
 }
 
 # GLOBAL PLACEMENT
