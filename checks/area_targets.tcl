@@ -50,16 +50,24 @@ set utilization_target 52.0
 set utilization_tolerance 4.0
 set channel_limit 30.0
 set hold_share_limit [expr {$level eq "eca_port" ? 8.0 : 10.0}]
+set spare_target [expr {$level eq "eca_port" ? 0.5 : 1.0}]
+set spare_tolerance 0.1
+set spare_roles {tie0 nand2 nor2 inv mux2 tie1 a22oi flop}
 
 # CELL AREA
 # Standard cells without fill, decap and antenna diodes, and macros apart.
 # Hold buffers are the cells that the flow's hold repair inserted, which
 # repair_timing names hold<number>. The RTL's own reference hold buffers sit
-# under hold[<lane>].u_hold_buffer and never match.
+# under hold[<lane>].u_hold_buffer and never match. Spare cells
+# (spare_<group>_<role>) take room in the rows, so they count in
+# utilization, but the shares of hold buffers and spares are taken of the
+# cell area without them.
 set cell_area 0.0
 set macro_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spare_area 0.0
+set spare_groups [dict create]
 set partitions [list]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -77,6 +85,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_([a-z]+[0-9]*)_([a-z0-9]+)$} [$inst getName] match group role]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend spare_groups $group $role
+  }
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
@@ -119,8 +131,27 @@ if {$level eq "eca"} {
   }
 }
 
+# SPARE GROUPS
+# Every group holds each role once, and at the top the TAP's and the
+# test-mode sequencer's groups are there.
+set logic_area [expr {$cell_area - $spare_area}]
+set incomplete [list]
+dict for {group roles} $spare_groups {
+  if {[lsort $roles] ne [lsort $spare_roles]} {
+    lappend incomplete $group
+  }
+}
+set wanted_groups [expr {$level eq "eca" ? {tap seq} : {}}]
+set missing [lmap group $wanted_groups {expr {[dict exists $spare_groups $group] ? [continue] : $group}}]
+set spare_share [expr {100.0 * $spare_area / $logic_area}]
+rule spares [expr {abs($spare_share - $spare_target) <= $spare_tolerance && [llength $incomplete] == 0 && [llength $missing] == 0}] \
+  [format "%d groups, %.0f um2, %.2f%% of cell area (target %.1f%% within %.1f points); incomplete: %s; missing: %s" \
+    [dict size $spare_groups] $spare_area $spare_share $spare_target $spare_tolerance \
+    [expr {[llength $incomplete] ? [join [lrange $incomplete 0 3] ", "] : "none"}] \
+    [expr {[llength $missing] ? [join $missing ", "] : "none"}]]
+
 # HOLD BUFFERS
-set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set hold_share [expr {100.0 * $hold_area / $logic_area}]
 rule hold_buffers [expr {$hold_share < $hold_share_limit}] \
   [format "%s %d cells, %.0f um2, %.2f%% of cell area (limit %.0f%%)" $level $hold_cells $hold_area $hold_share $hold_share_limit]
 

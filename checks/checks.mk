@@ -46,8 +46,8 @@ check-flat-timing: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/flat_timing_$(se
 check-clock-tree: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/clock_tree_$(session).log)
 	@$(call own_summary,CLOCK TREE,$^)
 
-# Utilization and hold buffers of the partition, and at the top its channels
-# and hold buffers
+# Utilization, spare groups and hold buffers of the partition, and at the
+# top its channels, spare groups and hold buffers
 OWN_AREA_LEVELS = eca_port $(filter eca,$(OWN_LEVEL))
 
 check-area:
@@ -68,7 +68,9 @@ check-area:
 #   clock tree    the netlist with every buffer of the clock tree swapped
 #                 for sg13g2_buf_1, which must miss the insertion limit
 #   area          the database with 3,000 more delay cells named as hold
-#                 repair names them, which must miss the hold buffer share
+#                 repair names them, which must miss the hold buffer share,
+#                 and the database without its spare cells but group g0's
+#                 ties, which must miss the spare share with g0 incomplete
 OWN_BAD_ENV = CHECK_LEVEL=eca_port CHECK_SDC=constraints/eca_port.sdc PORT_SPEF=$(BUILD)/eca_port/6_final.spef
 
 check-own-bad:
@@ -88,3 +90,8 @@ check-own-bad:
 	! CHECK_ODB=$(OWN_BAD_DIR)/hold_cells.odb CHECK_LEVEL=eca_port \
 	  $(OWN_OPENROAD) checks/area_targets.tcl > $(OWN_BAD_DIR)/area.log 2>&1
 	grep '^FAIL  hold_buffers ' $(OWN_BAD_DIR)/area.log
+	CHECK_ODB=$(BUILD)/eca_port/6_final.odb BAD_ODB=$(OWN_BAD_DIR)/no_spares.odb \
+	  $(OWN_OPENROAD) checks/spares_bad.tcl > $(OWN_BAD_DIR)/no_spares_build.log 2>&1
+	! CHECK_ODB=$(OWN_BAD_DIR)/no_spares.odb CHECK_LEVEL=eca_port \
+	  $(OWN_OPENROAD) checks/area_targets.tcl > $(OWN_BAD_DIR)/area_spares.log 2>&1
+	grep '^FAIL  spares .* 0\.0.% of cell area .*incomplete: g0;' $(OWN_BAD_DIR)/area_spares.log
