@@ -290,6 +290,65 @@ north  AHB-Lite, TAP, scan        126   AHB-Lite over the middle channel,
                                         TAP pins next to the TAP
 =====  =========================  ====  ======================================
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only ECOs. A group is one row of
+eight abutted cells, 29.76 um long and 112.5 um2 in area. Outputs are open.
+
+=====  ===================  ===============================================
+role   cell                 inputs
+=====  ===================  ===============================================
+tie0   ``sg13g2_tielo``     none; drives the eight inputs of the next four
+nand2  ``sg13g2_nand2_1``   A, B on tie0
+nor2   ``sg13g2_nor2_1``    A, B on tie0
+inv    ``sg13g2_inv_1``     A on tie0
+mux2   ``sg13g2_mux2_1``    A0, A1, S on tie0
+tie1   ``sg13g2_tielo``     none; drives the seven inputs of the next two
+a22oi  ``sg13g2_a22oi_1``   A1, A2, B1, B2 on tie1
+flop   ``sg13g2_dfrbpq_1``  D, CLK, RESET_B on tie1
+=====  ===================  ===============================================
+
+Each tie stays within the Liberty's fanout limit of 8. The flop is held in
+reset with its clock tied, so it is no clock sink and stays off the scan
+chains, which take only ``sg13g2_sdfrbpq_1``. Sign-off's timing takes its
+tied clock pin as a constant.
+
+The groups make up about 0.5% of the partition's cell area and 1% of the
+top's, as measured on the final layouts of release 1.0:
+
+=========  ===========  ======  =========  ===========
+level      cells (1.0)  groups  area       share (1.0)
+=========  ===========  ======  =========  ===========
+partition  469,166 um2  21      2,362 um2  0.50%
+top        411,319 um2  37      4,162 um2  1.01%
+=========  ===========  ======  =========  ===========
+
+``flow/place_spares.tcl`` adds them before global placement, fixed and
+dont_touch, so that placement, legalization, repair and buffer removal
+leave them alone and no repair can take one. Their tie nets are dont_touch
+as well, and the tie step of detailed placement passes them by. A group
+takes rows of placed logic only, clear of every keep-out. The rows of a
+level are cut into slices about as tall as the groups' spacing along a row,
+and the middle row of each slice is taken. The groups stand at equal steps
+along those rows laid end to end, so each row continues where the last one
+stopped.
+
+- In the partition this gives six rows about 250 um apart, with groups
+  232 um apart: one row in the control band, two in the lane band, one in
+  the reference read band and a group in the east column beside ref1 and
+  beside ref0.
+- In the top strip it gives two rows at y = 166 um and 491 um, with groups
+  254 um apart and the second row offset by half a step.
+- The TAP's tck logic lies 1.5 mm from the strip across channels without
+  rows, so the top has two more groups. ``spare_tap`` stands in the middle
+  of the TAP's region in the north margin (x = 3,357 um, y = 2,215 um), and
+  ``spare_seq`` in the middle of the test-mode sequencer's region
+  (2,235 um, 355 um).
+
+The ECO flow finds the groups by name (integration notes, section Spare
+cells).
+
 Clock
 ~~~~~
 
