@@ -10,7 +10,8 @@ set core [$block getCoreArea]
 
 # Role, cell and the tie that holds each input. A tie low drives at most
 # eight inputs, the Liberty's default fanout limit. The flop's reset is held
-# low, so that its output is defined.
+# low, so that its output is defined. The ties' nets are spare_<group>_low0
+# and low1: a net named like its tie stops Yosys on the written netlist.
 set spare_roles {
   tie0  sg13g2_tielo    {}
   nand2 sg13g2_nand2_1  {A tie0 B tie0}
@@ -94,7 +95,7 @@ proc spare_group {name row x} {
     lappend ::spare_insts $inst
     incr x [[$inst getMaster] getWidth]
     if {[string match tie* $role]} {
-      set net [odb::dbNet_create $::block spare_${name}_$role]
+      set net [odb::dbNet_create $::block spare_${name}_low[string index $role end]]
       [$inst findITerm L_LO] connect $net
       dict set ties $role $net
     }
