@@ -539,6 +539,57 @@ it is made as follows:
    name with a reason. The check reports the cells added, removed, resized
    and moved and the nets routed again.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells for metal-only changes (design plan,
+section Spare cells): 21 groups in each partition and 37 in the top. Every
+spare cell is named ``spare_GROUP_ROLE``, so an ECO script finds them all by
+the pattern ``^spare_([a-z]+[0-9]*)_([a-z0-9]+)$`` on instance names and
+needs no list of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the name
+     - values
+   * - GROUP
+     - ``g0`` to ``g20`` in a partition and ``g0`` to ``g34`` in the top,
+       spread over the rows of placed logic; in the top also ``tap``, in the
+       north margin beside the TAP, and ``seq``, in the strip beside the
+       test-mode sequencer
+   * - ROLE
+     - ``tie0``, ``nand2``, ``nor2``, ``inv``, ``mux2``, ``tie1``,
+       ``a22oi``, ``flop``
+
+The ties drive the nets ``spare_GROUP_low0`` and ``spare_GROUP_low1``.
+Global placement also
+writes ``spare_cells.rpt`` into the level's build folder, with one line per
+spare cell: group, role, instance, cell, the x and y of its origin in um and
+its orientation. The cells are fixed, so the report holds for every later
+stage of that build.
+
+A spare is used as follows:
+
+1. Clear dont_touch on the cell and on its tie net. The final stage clears
+   it on every instance before it connects supplies, but the tie nets keep
+   it.
+2. Move the inputs that the change needs from the tie net to their signals,
+   and connect the output. Unused inputs stay on the tie.
+3. The flop's data, clock and reset are all on tie1. Used as a register,
+   it needs a clock net with a leaf of the tree nearby, and its active-low
+   reset on the domain's reset or on a tie high.
+4. Route only the touched nets: start an incremental global route, make the
+   edits, destroy the wires of every touched net, end the incremental
+   route and run the detailed router.
+
+The spare cells stand in the synthesized netlist of neither level. On the
+partition built with them, sign-off's equiv, rtl, structure and LVS pass
+with no entry that names them (``runs/spare_cells.rst``). The top with
+spares has been built only through global route, so its sign-off is still
+to be run. The own area check counts the spares in utilization, but not in
+the cell area that the hold and spare shares are taken of.
+
 Hand-off views
 --------------
 

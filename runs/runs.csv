@@ -42,3 +42,6 @@ top_final_d,eca,6_final,-0.220,-0.440,0.041,0,0,410969,"fourth top build (TAP re
 top_final_e,eca,6_final,-0.379,-0.756,0.042,0,0,411319,"fifth top build (reset synchronizers at the west pin, strip bridged): longest hop 135.1 um, flat skew 0.524 ns; sign-off rst_n bound -0.379 ns at the bypass mux input behind a shift-mode hold cell, 0 with the bound ending on register reset pins (69aec4b)"
 close_port,eca_port,6_final,0.193,0.000,0.032,0,0,469166,"closing run at 69aec4b from an empty build: identical to the third partition build; sign-off OPEN, 28 pass, open: mutants 23 of 30"
 close_top,eca,6_final,0.000,0.000,0.042,0,0,411319,"closing run at 69aec4b from an empty build: sign-off OPEN, 29 pass (slack 0 at a borrowing entry latch, +0.901 ns without latches), open: levels; every own check passes (flat skew 0.524 ns, longest hop 135.1 um); hand-off Liberty agrees at 3 corners"
+spare_port_grt,eca_port,5_1_grt,-0.561,-90.921,0.007,0,,,"21 spare groups fixed before global placement (2,362 um2); grt after repair, hold at fast"
+spare_port,eca_port,6_final,-0.000,-0.000,0.028,0,0,466486,"partition with 21 spare groups: sign-off equiv, rtl, structure, LVS pass; own area, scan chains, flat timing and clock tree pass"
+spare_top_grt,eca,5_1_grt,-0.403,-1.551,0.051,0,,408608,"top with 37 spare groups on the 1.0 partition views, global route only; worst path u_power to u_step 645 um"
