@@ -40,6 +40,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 # PARTITION ANTENNAS
 # The partition's abstract has no antenna values, so each of its inputs and
 # each gate that it drives gets a diode beside its pin before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set antenna_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "eca_port"} {
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
       }
     }
     foreach gate $gates {
-      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] partition_antenna_$antenna_count]
+      set diode [odb::dbInst_create $block $diode_master partition_antenna_$antenna_count]
       [$diode findITerm A] connect $net
       lassign [$gate getAvgXY] found x y
       $diode setLocation $x [expr {$gate eq $iterm ? $y - 4000 : $y}]
@@ -70,10 +71,55 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$antenna_count > 0} {
+
+# SRAM ANTENNAS
+# The SRAM's own wiring behind each input is in its LEF as
+# ANTENNAPARTIALMETALAREA (a ratio of up to 82 on Metal2 and 20 on Metal3
+# at the address pins), which check_antennas and repair_antennas leave out.
+# Routes that they passed reached 258 in the GDS against the deck's 200. So
+# every input that logic drives gets a diode in the first row past the pin
+# keep-out before routing. Tie nets each join dozens of gates and are left
+# out.
+set sram_antenna_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - 24000}]
+    } else {
+      set y [expr {[$box yMax] + 20000}]
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_antenna_$sram_antenna_count]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr sram_antenna_count
+  }
+}
+
+if {$antenna_count + $sram_antenna_count > 0} {
   global_connect
   detailed_placement
   puts "partition antennas: $antenna_count diodes"
+  puts "sram antennas: $sram_antenna_count diodes"
 }
 
 # COLUMN REPEATERS
