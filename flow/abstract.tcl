@@ -6,9 +6,14 @@ set corner $::env(CORNER)
 
 # LAYOUT VIEW
 # Every layer that the partition uses is blocked whole, so the top routes
-# nothing across it.
+# nothing across it. Each pin carries the gate and diffusion areas on its
+# net, so that the top's router, repair and antenna check count the gates
+# behind an input.
 if {$corner eq "slow"} {
+  source $::env(FLOW_DIR)/lef_antennas.tcl
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/$top.lef.tmp
+  write_lef_antennas $::env(RESULTS)/$top.lef.tmp \
+    [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef {*}$::env(MACRO_LEFS)]
   file rename -force $::env(RESULTS)/$top.lef.tmp $::env(RESULTS)/$top.lef
 }
 

@@ -252,7 +252,7 @@ $(1)_VIEW_LIBS_$(2) := $(STD_LIB_$(2)) $$(foreach m,$$($(1)_SRAMS),$$(call SRAM_
 
 $$($(1)_DIR)/$$($(1)_TOP)_$(2).stamp: $$($(1)_DIR)/$(ABSTRACT_SOURCE).odb FORCE
 	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $(ABSTRACT_SOURCE) $$($(1)_VIEW_LIBS_$(2))" $(FLOW_DIR)/common.tcl \
-	  $(FLOW_DIR)/abstract.tcl $$($(1)_SDC) $$<
+	  $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/lef_antennas.tcl $$($(1)_SDC) $$<
 
 $$($(1)_DIR)/$$($(1)_TOP)_$(2).lib: $$($(1)_DIR)/$$($(1)_TOP)_$(2).stamp
 	$$($(1)_ENV) ECA_MODE=abstract CORNER=$(2) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) LIBS="$$($(1)_VIEW_LIBS_$(2))" \
