@@ -46,4 +46,4 @@ signoff-own: signoff-flow signoff-eca_port
 	$(MAKE) -k check-own check-own2 check-scan check-floorplan
 
 .PHONY: check-own2
-check-own2: check-fourstate check-bist-netlist check-ir
+check-own2: check-fourstate check-bist-netlist check-ir check-antenna-strict
