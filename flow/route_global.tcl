@@ -115,11 +115,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$antenna_count + $sram_antenna_count > 0} {
+# PARTITION INPUTS
+# The top's check sees only its own wire in front of a partition pin, and
+# the partition's wire behind it reached a ratio of 129 on its own in 1.0.
+# A diode inside the partition beside each input protects those gates
+# whatever metal the top joins the pin on.
+set input_antenna_count 0
+if {$::env(TOP) eq "eca_port"} {
+  set core [$block getCoreArea]
+  set width [$diode_master getWidth]
+  set height [$diode_master getHeight]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - $height)}]
+    set diode [odb::dbInst_create $block $diode_master input_antenna_$input_antenna_count]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr input_antenna_count
+  }
+}
+
+if {$antenna_count + $sram_antenna_count + $input_antenna_count > 0} {
   global_connect
   detailed_placement
   puts "partition antennas: $antenna_count diodes"
   puts "sram antennas: $sram_antenna_count diodes"
+  puts "input antennas: $input_antenna_count diodes"
 }
 
 # COLUMN REPEATERS
