@@ -26,7 +26,7 @@ signoff:
 	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out
 	status=0; \
 	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
-	$(MAKE) -k check-own-bad check-own2-bad check-scan-bad check-floorplan-bad || status=1; \
+	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad || status=1; \
 	for level in eca_port eca; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \

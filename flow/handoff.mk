@@ -84,7 +84,8 @@ $(HANDOFF_DIR)/eca/eca.gds: $(BUILD)/eca/6_final.gds | $(HANDOFF_LOGS)
 	test $$(grep -a -c sg13g2_fill_ $<) -gt 0
 	cp $< $@
 
-$(HANDOFF_DIR)/eca/eca.lef: $(BUILD)/eca/6_final.odb $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/handoff_lef.tcl | $(HANDOFF_LOGS)
+$(HANDOFF_DIR)/eca/eca.lef: $(BUILD)/eca/6_final.odb $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/lef_antennas.tcl \
+  $(FLOW_DIR)/handoff_lef.tcl $(eca_ABSTRACT_LEFS) | $(HANDOFF_LOGS)
 	FLOW_DIR=$(FLOW_DIR) THREADS=4 LIBS="$(STD_LIB_slow)" MACRO_LEFS="$(eca_MACRO_LEFS)" LEVEL_DIR=$(BUILD)/eca \
 	  VIEW=lef OUTPUT=$@.new $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/lef_eca.log $(FLOW_DIR)/handoff_views.tcl > /dev/null
 	tclsh $(FLOW_DIR)/handoff_lef.tcl $@.new $(HANDOFF_DIR)/eca/eca_lef_pins.rpt
@@ -141,8 +142,8 @@ handoff-files: $(HANDOFF_DIR)/MANIFEST.txt
 
 # BROKEN INPUTS
 # The agreement check on a slow view with one arc scaled by 1.02, and the
-# pin check on an abstract without its VSS pin. Each must fail on its own
-# fault.
+# pin check on an abstract without its VSS pin and on one without antenna
+# areas. Each must fail on its own fault.
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)/bad
 
 handoff-bad:
@@ -166,4 +167,8 @@ handoff-bad-checks: $(HANDOFF_DIR)/eca/eca_slow.lib $(HANDOFF_DIR)/eca/eca.lef
 	! tclsh $(FLOW_DIR)/handoff_lef.tcl $(HANDOFF_BAD_DIR)/eca_no_vss.lef $(HANDOFF_BAD_DIR)/lef_pins.rpt \
 	  > $(HANDOFF_BAD_DIR)/lef_pins.log 2>&1
 	grep -q "no VSS pin" $(HANDOFF_BAD_DIR)/lef_pins.log
-	@echo "handoff-bad: both broken inputs failed as expected"
+	grep -v '^ *ANTENNA' $(HANDOFF_DIR)/eca/eca.lef > $(HANDOFF_BAD_DIR)/eca_no_antenna.lef
+	! tclsh $(FLOW_DIR)/handoff_lef.tcl $(HANDOFF_BAD_DIR)/eca_no_antenna.lef $(HANDOFF_BAD_DIR)/lef_antenna.rpt \
+	  > $(HANDOFF_BAD_DIR)/lef_antenna.log 2>&1
+	grep -q "^FAIL INPUT pin .* has no antenna gate area" $(HANDOFF_BAD_DIR)/lef_antenna.log
+	@echo "handoff-bad: every broken input failed as expected"

@@ -1,6 +1,7 @@
 # Usage: tclsh handoff_lef.tcl LEF REPORT
 # Counts the pins of a block's abstract by edge and layer and fails on a
-# signal pin off the edge, a missing supply pin or missing obstructions.
+# signal pin off the edge, a missing supply pin, missing obstructions or a
+# signal pin without its antenna area.
 lassign $argv lef report_path
 
 set channel [open $lef]
@@ -23,7 +24,25 @@ foreach line [split $text "\n"] {
     PIN {
       set pin [lindex $words 1]
       dict set pins $pin use SIGNAL
+      dict set pins $pin direction ""
       dict set pins $pin shapes {}
+      dict set pins $pin gate ""
+      dict set pins $pin diff ""
+    }
+    DIRECTION {
+      if {$pin ne ""} {
+        dict set pins $pin direction [string trimright [lindex $words 1] ";"]
+      }
+    }
+    ANTENNAGATEAREA {
+      if {$pin ne ""} {
+        dict set pins $pin gate [lindex $words 1]
+      }
+    }
+    ANTENNADIFFAREA {
+      if {$pin ne ""} {
+        dict set pins $pin diff [lindex $words 1]
+      }
     }
     USE {
       if {$pin ne ""} {
@@ -116,12 +135,44 @@ if {[llength $obstructions] == 0} {
   incr failures
 }
 
+# ANTENNA AREAS
+# An input needs the gate area behind it (0 where it reaches no cell) and an
+# output its driver's diffusion, or the chip's antenna check passes the pin
+# unread.
+set antenna_pins [dict create INPUT 0 OUTPUT 0]
+set unloaded 0
+dict for {name pin} $pins {
+  if {[dict get $pin use] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set direction [dict get $pin direction]
+  if {$direction ni {INPUT OUTPUT INOUT}} {
+    puts "FAIL pin $name has no direction"
+    incr failures
+    continue
+  }
+  set kind [dict get {INPUT gate OUTPUT diff INOUT diff} $direction]
+  set area [dict get $pin $kind]
+  if {$area eq "" || ![string is double -strict $area] || $area < 0 || ($kind eq "diff" && $area == 0)} {
+    puts "FAIL $direction pin $name has no antenna $kind area"
+    incr failures
+    continue
+  }
+  if {$area == 0} {
+    incr unloaded
+  }
+  if {[dict exists $antenna_pins $direction]} {
+    dict incr antenna_pins $direction
+  }
+}
+
 set report [open $report_path w]
 puts $report [format "%-8s %-6s %-10s %6s" use edge layer shapes]
 foreach key [lsort [dict keys $counts]] {
   puts $report [format "%-8s %-6s %-10s %6d" {*}$key [dict get $counts $key]]
 }
 puts $report "size $width x $height um, [dict size $pins] pins, obstructions on [join [lsort -unique $obstructions] { }]"
+puts $report "antenna areas on [dict get $antenna_pins INPUT] inputs ($unloaded reaching no cell) and [dict get $antenna_pins OUTPUT] outputs"
 close $report
 if {$failures > 0} {
   exit 1

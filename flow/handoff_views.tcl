@@ -6,9 +6,12 @@ set output $::env(OUTPUT)
 
 # LAYOUT VIEW
 # Every layer that the block uses is blocked whole, as in the partition's
-# own view, so the chip routes only above TopMetal1.
+# own view, so the chip routes only above TopMetal1. The pins carry their
+# antenna areas, as the partition's do.
 if {$::env(VIEW) eq "lef"} {
+  source $::env(FLOW_DIR)/lef_antennas.tcl
   write_abstract_lef -bloat_occupied_layers $output.tmp
+  write_lef_antennas $output.tmp [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef {*}$::env(MACRO_LEFS)]
   file rename -force $output.tmp $output
   exit
 }

@@ -58,6 +58,7 @@ proc block_pin_antennas {areas} {
     }
     set gate 0.0
     set diff 0.0
+    set cells [llength [$net getITerms]]
     foreach iterm [$net getITerms] {
       set cell [[[$iterm getInst] getMaster] getName]
       set pin [[$iterm getMTerm] getName]
@@ -68,14 +69,15 @@ proc block_pin_antennas {areas} {
         set diff [expr {$diff + [dict get $areas $cell $pin diff]}]
       }
     }
-    dict set pins [$bterm getName] [list [$bterm getIoType] $gate $diff]
+    dict set pins [$bterm getName] [list [$bterm getIoType] $gate $diff $cells]
   }
   return $pins
 }
 
 # Rewrites the LEF with the areas inside each signal pin, after its USE
-# line, on the layer of its first port shape. An input without gate area or
-# an output without diffusion is an error, since the level above would then
+# line, on the layer of its first port shape. An input that reaches no cell
+# gets a gate area of 0. An input whose cells give no gate area, or an
+# output without diffusion, is an error, since the level above would then
 # read the pin as unchecked.
 proc write_lef_antennas {lef lef_files} {
   set pins [block_pin_antennas [read_lef_antennas $lef_files]]
@@ -89,6 +91,7 @@ proc write_lef_antennas {lef lef_files} {
   set inputs 0
   set outputs 0
   set with_diodes 0
+  set unloaded 0
   set missing [list]
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
@@ -107,20 +110,22 @@ proc write_lef_antennas {lef lef_files} {
     }
 
     # One pin's block is complete
-    lassign [dict get $pins $pin] direction gate diff
+    lassign [dict get $pins $pin] direction gate diff cells
     set layer [lindex [regexp -inline {LAYER\s+(\S+)\s*;} [join $held "\n"]] 1]
     set values [list]
     if {$diff > 0} {
       lappend values [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
     }
-    if {$gate > 0} {
+    if {$gate > 0 || ($direction eq "INPUT" && $cells == 0)} {
       lappend values "    ANTENNAMODEL OXIDE1 ;"
       lappend values [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
     }
     switch -- $direction {
       INPUT {
         incr inputs
-        if {$gate == 0} {
+        if {$cells == 0} {
+          incr unloaded
+        } elseif {$gate == 0} {
           lappend missing "$pin (input without gate area)"
         }
         if {$diff > 0} {
@@ -153,5 +158,5 @@ proc write_lef_antennas {lef lef_files} {
   set channel [open $lef w]
   puts -nonewline $channel [join $output "\n"]
   close $channel
-  puts "antenna areas: $inputs inputs ($with_diodes with diffusion), $outputs outputs"
+  puts "antenna areas: $inputs inputs ($with_diodes with diffusion, $unloaded reaching no cell), $outputs outputs"
 }
