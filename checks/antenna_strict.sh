@@ -17,11 +17,15 @@ fail() {
   exit 1
 }
 
+# klayout reads a relative report path from the GDS's folder, and only
+# logs the failed write, so every path is made absolute.
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"
+out=$(realpath "$out")
 command -v "$klayout" >/dev/null || fail "$klayout not found"
 [ -f "$kit_deck" ] || fail "no kit deck at $kit_deck"
 [ -f "$gds" ] || fail "no GDS at $gds"
+gds=$(realpath "$gds")
 
 # STRICT DECK
 # The kit's deck marks a net as protected when any diffusion joins it, at
@@ -60,5 +64,8 @@ status=$?
 echo "klayout exit $status after $(( $(date +%s) - start )) s" >> "$out/klayout.log"
 [ $status = 0 ] || fail "klayout exit $status, see $out/klayout.log"
 grep -q "Executing rule Ant.i" "$out/klayout.log" || fail "the deck did not reach its last rule, see $out/klayout.log"
+if grep -q "^ERROR" "$out/klayout.log"; then
+  fail "klayout reported an error, see $out/klayout.log"
+fi
 
 python3 "$(dirname "$0")/antenna_strict.py" "$out/report.lyrdb" "$topcell" ${limit:+--limit "$limit"} | tee "$out/summary.txt"
