@@ -7,8 +7,8 @@ R12 come from that review and S1 to S6 from a second review of the corrected
 plan. D1 to D8 record changes of architecture and faults found later, in the
 specification, the bench and the runs, each with the case behind it. F1 to F4
 come from a reading of the first full pass's records, C1 to C11 from a review
-of the reworked scan plan, and T1 from a simulation of the TAP's status
-registers. A check
+of the reworked scan plan, T1 from a simulation of the TAP's status
+registers, and A1 from the kit's antenna deck read more strictly. A check
 named by its make target is one of the project's own scripts in ``checks/``.
 
 .. list-table::
@@ -361,16 +361,35 @@ named by its make target is one of the project's own scripts in ``checks/``.
      - ``check-scan-bad`` on the closing run's databases
    * - A1
      - low
-     - The kit's stricter antenna deck flags 22 gate shapes inside the
-       partitions over a ratio of 200: coefficient SRAM inputs in
-       ``u_port0`` up to 257.5, and two gates in ``u_port2`` at 212.8 on a
-       net that enters from the top. The SRAM's LEF carries its gate areas,
-       but the partition's abstract carries none, so the top's repair can't
-       see a gate behind a partition pin. Only ``u_port0`` of the four
-       identical partitions shows the SRAM inputs, which points at a top
-       net into that partition; this is not confirmed.
-     - None yet. Sign-off's antenna check and the kit's own deck pass.
-     - ``runs/closing_run.rst``
+     - The kit's antenna deck, with diffusion counted only from the metal
+       that joins it to the gate, flags gates over a ratio of 200 in the
+       1.0 layouts. In the partition's own GDS there are 20 gate shapes on
+       ten SRAM address inputs (nine on the reference banks, one on
+       ``lane1.u_bank_coef1``), up to 257.5. An SRAM address pin brings 44
+       to 82 of ratio in the macro's own Metal2. The LEF gives it as
+       ANTENNAPARTIALMETALAREA, but check_antennas leaves it out, so the
+       partition's repair passed these routes at 135 to 190. The top's
+       report holds the same 20 shapes once, in cell ``eca_port``, for all
+       four instances. Their coordinates are in the partition's frame, and
+       read as the top's they fall inside ``u_port0``, so every partition
+       has them, not ``u_port0`` alone. The other two gates (212.8) sit
+       behind ``u_port2/beat_step[11]``, with 152.8 of top Metal2 in front
+       of the pin and 55.3 of partition Metal2 behind it, and the top's
+       diode beside the pin joined only on Metal3. The partition's abstract
+       had no antenna values, so the top's repair and sign-off's antenna
+       check skipped all 576 partition inputs.
+     - Before global routing the partition puts a diode beside every SRAM
+       input that logic drives (408) and beside each of its inputs (144).
+       Its abstract and the top's hand-off LEF carry every pin's gate and
+       diffusion area, and check_antennas at the top then judges the
+       partition inputs (``u_port2/beat_step[11]`` reads 152.8 on the 1.0
+       top). On the rebuilt partition the deck still finds one net
+       (``lane1.u_bank_coef1`` A_BIST_ADDR[4] and B_BIST_ADDR[4], 248.9),
+       whose diodes were legalized 54 um from the pins and joined on
+       Metal4. The rebuilt top had not been through the deck when this
+       row was written (``runs/antenna_strict.rst``).
+     - ``check-antenna-strict``, ``check-antenna-strict-bad``,
+       ``runs/antenna_strict.rst``
    * - T1
      - low
      - A Capture-DR reached by the shortest path after the Update-DR that

@@ -1,0 +1,125 @@
+Stricter antenna deck on both levels
+====================================
+
+The kit's antenna deck marks a net as protected when any diffusion joins
+it, at whatever metal. We run it with each layer's ratio set to zero only
+where diffusion is joined through that layer or below (``make
+check-antenna-strict``, ``checks/antenna_strict.sh``). The limit is the
+kit's 200 for the cumulative metal ratio.
+
+Cause
+-----
+
+The deck works on the hierarchy. A net that stays inside ``eca_port`` is
+reported once, in cell ``eca_port``, for all four instances, with its
+coordinates in the partition's frame. On the 1.0 top the 20 SRAM gate shapes
+carry partition coordinates (x 333 to 385 um), which read as the top's lie
+inside ``u_port0``. The partition's own GDS gives the same 20 shapes with the
+same ratios, so all four partitions have them.
+
+The ten nets are SRAM address inputs, nine on the reference banks and
+``B_ADDR[5]`` of ``lane1.u_bank_coef1``. The deck counts the macro's own
+metal behind each pin, which the SRAM's LEF gives as
+ANTENNAPARTIALMETALAREA (at the address pins a ratio of 44 to 82 on Metal2
+and up to 20 on Metal3). check_antennas leaves it out. For
+``lane1.u_bank_ref1`` A_ADDR[5] it reads 0.95 on Metal2 and a cumulative
+190.2 on Metal4, where the deck reads 67.3 and 257.5. The partition's repair, at a margin of 30% on global routes and
+10% on the final wires, passed every one of them.
+
+The two shapes in cell ``eca`` are behind ``u_port2/beat_step[11]`` (pin at
+partition x 1027.2 um). check_antennas, given the partition's gate area,
+reads 152.8 of top Metal2 in front of the pin, with the top's diode joined
+only on Metal3. The partition's Metal2 behind the pin adds 55.3 (its own
+report), and the deck reads 212.8. Without antenna values in the abstract,
+check_antennas at the top judged none of the 576 partition inputs, and
+sign-off noted that.
+
+Changes
+-------
+
+- ``flow/route_global.tcl``: before global routing the partition puts a
+  diode beside every SRAM input that logic drives (408, tie nets left out)
+  and beside each of its inputs (144).
+- ``flow/lef_antennas.tcl``, called from ``flow/abstract.tcl`` and
+  ``flow/handoff_views.tcl``: every signal pin of the partition's abstract
+  and of the top's hand-off LEF carries the gate area and the diffusion on
+  its net, from the cells' LEFs. ``flow/handoff_lef.tcl`` fails on a pin
+  without them.
+- ``checks/antenna_strict.sh`` and ``.py``: the deck is written into the
+  run's folder from the kit's, each edit is checked, and the check fails on
+  any marker, a missing tool, deck or report, a line it cannot read, or an
+  error in klayout's log.
+
+With the new abstract, check_antennas on the 1.0 top DEF judges 576
+partition pins it skipped before (20,685 nets against 20,435). The highest
+ratio at a partition pin with no diffusion yet joined is 152.8, at
+``u_port2/beat_step[11]`` on Metal2.
+
+Runs
+----
+
+All in this worktree's build folder, on four threads for the flow, klayout
+on one or two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - run
+     - markers
+     - gate shapes
+     - worst ratio
+   * - 1.0 partition GDS
+     - ``strict_closing/eca_port``, 6 min
+     - 90
+     - 20
+     - 257.5
+   * - 1.0 top GDS
+     - ``strict_closing/eca``, 15 min
+     - 102
+     - 22 (20 in cell ``eca_port``)
+     - 257.5
+   * - rebuilt partition
+     - ``own_checks/antenna_strict/eca_port``, 9 min
+     - 20
+     - 4
+     - 248.9
+   * - rebuilt partition, limit lowered to 100
+     - ``own_checks/antenna_strict/bad/lowered``
+     - 2,086
+     - 462
+     - 248.9
+   * - rebuilt top
+     - ``own_checks/antenna_strict/eca``
+     - not finished
+     -
+     -
+
+The 1.0 runs used the deck exactly as the sign-off help gives it, so they
+list no gates under 200. On the rebuilt partition 146 gates lie between 150
+and 200. ``make check-antenna-strict-bad`` failed as it must on the lowered
+limit, on a klayout that does not exist, on a kit without the deck and on a
+report cut short. A first run of the check wrote no report at all: klayout
+took the relative report path from the GDS's folder, logged the failed
+write and exited 0. The summary failed on the missing report, and the
+script now passes absolute paths and fails on any error in klayout's log.
+
+What is still open
+------------------
+
+The rebuilt partition keeps one failing net, ``net12280`` into
+A_BIST_ADDR[4] and B_BIST_ADDR[4] of ``lane1.u_bank_coef1`` (248.9 and
+243.5, Metal3 167.4). Its two diodes were legalized 54 um from the pins,
+behind the 20 um keep-out and the rows in front of it, and the router joined
+them on Metal4. The rows in front of the pins were full, so diodes went
+where there was room, and 27 of the 408 ended on a net that later repair
+had split from the SRAM. Placing the diodes as fixed cells in the first row
+past the keep-out, and adding them again after repair, was not run.
+
+Repair on the rebuilt partition ended worse than in 1.0. Sign-off's slack
+check (``signoff_runs/eca_port``, antenna, routing, electrical and slack
+only) fails by 0.094 ns at the slow corner on one endpoint,
+``u_sched/sample_q[20]_reg`` to ``update[1].u_lane/high_iq[5]_reg``, whose
+path holds 26 ``rebuffer`` cells in series from setup repair on global
+routes. The antenna, routing and electrical checks pass. Sign-off's DRC and
+LVS were not run on the rebuilt layouts.
