@@ -386,8 +386,10 @@ named by its make target is one of the project's own scripts in ``checks/``.
        top). On the rebuilt partition the deck still finds one net
        (``lane1.u_bank_coef1`` A_BIST_ADDR[4] and B_BIST_ADDR[4], 248.9),
        whose diodes were legalized 54 um from the pins and joined on
-       Metal4. The rebuilt top had not been through the deck when this
-       row was written (``runs/antenna_strict.rst``).
+       Metal4. The rebuilt top shows only that net, in cell ``eca_port``,
+       and nothing behind the partitions' pins. Rebuilding also left the
+       partition 0.094 ns short of sign-off's setup slack
+       (``runs/antenna_strict.rst``).
      - ``check-antenna-strict``, ``check-antenna-strict-bad``,
        ``runs/antenna_strict.rst``
    * - T1

@@ -53,7 +53,9 @@ Changes
 With the new abstract, check_antennas on the 1.0 top DEF judges 576
 partition pins it skipped before (20,685 nets against 20,435). The highest
 ratio at a partition pin with no diffusion yet joined is 152.8, at
-``u_port2/beat_step[11]`` on Metal2.
+``u_port2/beat_step[11]`` on Metal2. Sign-off's antenna check on the rebuilt
+top (``signoff_runs/eca_antenna``) passes and no longer notes the partition's
+inputs as unchecked.
 
 Runs
 ----
@@ -90,10 +92,10 @@ on one or two.
      - 462
      - 248.9
    * - rebuilt top
-     - ``own_checks/antenna_strict/eca``
-     - not finished
-     -
-     -
+     - ``own_checks/antenna_strict/eca``, 16 min
+     - 20
+     - 4 (all in cell ``eca_port``)
+     - 248.9
 
 The 1.0 runs used the deck exactly as the sign-off help gives it, so they
 list no gates under 200. On the rebuilt partition 146 gates lie between 150
@@ -106,6 +108,11 @@ script now passes absolute paths and fails on any error in klayout's log.
 
 What is still open
 ------------------
+
+On the rebuilt top no marker is left in cell ``eca``, so the two gates
+behind ``u_port2/beat_step[11]`` are cleared. ``make check-antenna-strict``
+fails on both levels for the one partition net below, and 379 gates of the
+top lie between 150 and 200.
 
 The rebuilt partition keeps one failing net, ``net12280`` into
 A_BIST_ADDR[4] and B_BIST_ADDR[4] of ``lane1.u_bank_coef1`` (248.9 and
