@@ -82,7 +82,7 @@ on one or two.
      - 22 (20 in cell ``eca_port``)
      - 257.5
    * - rebuilt partition
-     - ``own_checks/antenna_strict/eca_port``, 9 min
+     - ``own_checks/antenna_strict/eca_port``, 7 min
      - 20
      - 4
      - 248.9
