@@ -373,16 +373,38 @@ project's own scripts in ``checks/``.
      - ``check-scan-bad`` on the closing run's databases
    * - A1
      - low
-     - The kit's stricter antenna deck flags 22 gate shapes inside the
-       partitions over a ratio of 200: coefficient SRAM inputs in
-       ``u_port0`` up to 257.5, and two gates in ``u_port2`` at 212.8 on a
-       net that enters from the top. The SRAM's LEF carries its gate areas,
-       but the partition's abstract carries none, so the top's repair can't
-       see a gate behind a partition pin. Only ``u_port0`` of the four
-       identical partitions shows the SRAM inputs, which points at a top
-       net into that partition; this is not confirmed.
-     - None yet. Sign-off's antenna check and the kit's own deck pass.
-     - ``runs/closing_run.rst``
+     - The kit's antenna deck, with diffusion counted only from the metal
+       that joins it to the gate, flags gates over a ratio of 200 in the
+       1.0 layouts. In the partition's own GDS there are 20 gate shapes on
+       ten SRAM address inputs (nine on the reference banks, one on
+       ``lane1.u_bank_coef1``), up to 257.5. An SRAM address pin brings 44
+       to 82 of ratio in the macro's own Metal2. The LEF gives it as
+       ANTENNAPARTIALMETALAREA, but check_antennas leaves it out, so the
+       partition's repair passed these routes at 135 to 190. The top's
+       report holds the same 20 shapes once, in cell ``eca_port``, for all
+       four instances. Their coordinates are in the partition's frame, and
+       read as the top's they fall inside ``u_port0``, so every partition
+       has them, not ``u_port0`` alone. The other two gates (212.8) sit
+       behind ``u_port2/beat_step[11]``, with 152.8 of top Metal2 in front
+       of the pin and 55.3 of partition Metal2 behind it, and the top's
+       diode beside the pin joined only on Metal3. The partition's abstract
+       had no antenna values, so the top's repair and sign-off's antenna
+       check skipped all 576 partition inputs.
+     - The partition's abstract and the top's hand-off LEF carry every
+       pin's gate and diffusion area, so check_antennas at the top judges
+       the partition inputs (``u_port2/beat_step[11]`` reads 152.8 on the
+       1.0 top). A first repair put a diode beside every SRAM input that
+       logic drives (408) and beside each partition input (144) before
+       global routing. It left one net at 248.9 (``lane1.u_bank_coef1``
+       A_BIST_ADDR[4], whose diodes were legalized 54 um from the pins
+       behind the keep-out and joined on Metal4) and the partition 0.094 ns
+       short of sign-off's setup slack, so release 1.1 does not carry it
+       (``runs/antenna_strict.rst``). Still open. The next repair lets the
+       flow count the macro's own metal (a run-time copy of the SRAM's LEF
+       whose gate areas are scaled down by the share that the partial metal
+       adds), so that the router's own repair fixes the same nets.
+     - ``check-antenna-strict``, ``check-antenna-strict-bad``,
+       ``runs/antenna_strict.rst``
    * - T1
      - low
      - A Capture-DR reached by the shortest path after the Update-DR that
