@@ -3,7 +3,8 @@ OUT ?= ../build/formal
 prove:
 	./run_proofs.sh $(OUT)
 
-# History lemmas of the slot tracker and the site of mutant 2; these must pass.
+# History lemmas of the slot tracker, the site of mutant 2 and where its slot goes; these must
+# pass.
 lemmas:
 	./run_lemmas.sh $(OUT)/lemmas lemmas
 
@@ -16,4 +17,8 @@ lemmas-bad:
 sites:
 	./run_lemmas.sh $(OUT)/sites sites
 
-.PHONY: prove lemmas lemmas-bad sites
+# Random traffic at the pins, counting hold-buffer sites and how long released entries wait.
+hunt:
+	./hunt.sh $(OUT)/hunt
+
+.PHONY: prove lemmas lemmas-bad sites hunt

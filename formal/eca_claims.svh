@@ -13,8 +13,16 @@
 
 `ifdef SLOT_SITE_ASSERT
   `define SLOT_SITE(x) assert (x)
+`elsif SLOT_SITE_ASSUME
+  `define SLOT_SITE(x) assume (x)
 `else
   `define SLOT_SITE(x) if (1'b0) begin end
+`endif
+
+`ifdef SLOT_TAINT_ASSERT
+  `define SLOT_TAINT(x) assert (x)
+`else
+  `define SLOT_TAINT(x) if (1'b0) begin end
 `endif
 
 `endif

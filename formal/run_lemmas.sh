@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: run_lemmas.sh OUT GROUP [bad]
-#   GROUP lemmas: the slot tracker's history lemmas and the site of mutant 2 (must pass)
+#   GROUP lemmas: the slot tracker's history lemmas, the site of mutant 2 and the spread of its
+#                 slot (must pass)
 #   GROUP sites:  the mutant 2 miter and the hold-buffer sites with the history lemmas assumed
 #   bad: the lemma group once with a wrong history lemma and once with a wrong site claim; neither
 #        may pass
@@ -48,7 +49,7 @@ status=0
 case $group/$mode in
   lemmas/good)
     prepare proof
-    prove proof pass history slot_site
+    prove proof pass history slot_site slot_taint
     ;;
   lemmas/bad)
     # Pair p's newest slot claimed for p < last pair only.
