@@ -8,8 +8,8 @@ prove:
 lemmas:
 	./run_lemmas.sh $(OUT)/lemmas lemmas
 
-# The same proofs on a wrong invariant and on a tracker whose restart keeps pair 13's depth:
-# both must fail, so this target passes only when they do.
+# The history proof with a wrong newest-slot lemma and the site proof with a wrong ghost of
+# mutant 2: neither may pass, so this target succeeds only when both fail.
 lemmas-bad:
 	./run_lemmas.sh $(OUT)/lemmas-bad lemmas bad
 

@@ -23,14 +23,19 @@ prepare() {
   python3 "$here/mutant2.py" "$ECA_FORMAL_GEN" || exit 1
 }
 
-# Proves the tasks and prints one line each. A proof passes only with DONE (PASS). A time-out, an
-# error or a missing log is undecided, and FAIL (a counterexample) and UNKNOWN (a failed induction
-# step) are failures. In a bad run a task must end in FAIL or UNKNOWN: a pass means the wrong input
-# went unnoticed, and an error or time-out means it was not tested.
+# Proves the tasks and prints one line each. Each task is its own SBY run, three at a time, so
+# that every one gets its whole time limit, and the outer time-out only catches a run that hangs
+# after its own. A proof passes only with DONE (PASS). A time-out, an error or a missing log is
+# undecided, and FAIL (a counterexample) and UNKNOWN (a failed induction step) are failures. In a
+# bad run a task must end in FAIL or UNKNOWN: a pass means the wrong input went unnoticed, and an
+# error or time-out means it was not tested.
 prove() {
   local name=$1 expect=$2
   shift 2
-  (cd "$here" && sby -j 3 -f --prefix "$out/$name" eca_lemmas.sby "$@" > "$out/$name.log" 2>&1)
+  for task in "$@"; do
+    rm -rf "$out/${name}_$task" "$out/${name}_$task.log"
+  done
+  printf '%s\n' "$@" | (cd "$here" && xargs -P 3 -I TASK sh -c "timeout 900 sby -f -d '$out/${name}_TASK' eca_lemmas.sby TASK > '$out/${name}_TASK.log' 2>&1")
   for task in "$@"; do
     log=$out/${name}_$task/logfile.txt
     result=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$log" 2>/dev/null | tail -1)
