@@ -258,8 +258,12 @@ named by its make target is one of the project's own scripts in ``checks/``.
        no bench run, and six of the eight surviving partition mutants sit
        there.
      - Formal covers of each site under the partition's pin rules (see the
-       rows above); the design is not changed to remove a mutant.
-     - ``make -C formal``, the partition's mutant draw
+       rows above), then invariants of the slot tracker proved by
+       k-induction and assumed in the site proofs. Mutant 2 is settled, the
+       hold-buffer sites are still undecided. The design is not changed to
+       remove a mutant.
+     - ``make -C formal prove``, ``lemmas`` and ``sites``, the partition's
+       mutant draw
    * - C1
      - high
      - The top's chain plan fixes no chain end: chains 0 to 12 end among

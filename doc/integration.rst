@@ -670,7 +670,7 @@ check passes.
      - limit
      - run
    * - partition mutant draw
-     - 23 of 30 caught, after three attempts (``runs/eca_port_mutants.rst``)
+     - 23 of 30 caught, after four attempts (``runs/eca_port_mutants.rst``)
      - 26 of 30
      - partition sign-off
    * - level rule

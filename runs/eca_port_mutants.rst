@@ -153,6 +153,210 @@ these undecided results say nothing in either direction. ``any_write``
 shows that the pin rules let beats through and that a reached site fails
 the run.
 
+Lemmas and assume-guarantee
+---------------------------
+
+The fourth attempt proves invariants on the smallest unit that holds them by
+k-induction and assumes them in the proofs that follow, instead of searching
+the whole partition from reset. ``make -C formal lemmas`` runs the proofs
+that close and ``make -C formal sites`` those that do not yet. Both fail on
+a counterexample, a failed induction step, a time-out or an error.
+
+Every assumption is one of two kinds. The pin rules are the interface
+specification's, written at the partition's pins as in the earlier proofs:
+one reset, no beat before the fifth cycle after its release, at most three
+beats in four cycles, pair and slot counted from the reset (section Reference
+input), and an error sample held with its valid until accepted (section
+Error input and the reference window). Test mode is 0, and ``adapt_en``,
+``clear_req``, ``bist_hold`` and ``bist_cmd`` are free in every cycle. The
+other assumptions are lemmas proved in the same run, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - unit
+     - claim
+     - assumes
+     - k, time
+   * - ``history``
+     - slot tracker with the partition's reset release and restart register
+     - Input and write stages hold the beats just before the pins' count.
+       With w writes since the last reset or restart (counted up to 256),
+       the last of them beat L, pair p has depth
+       min(16, (w + 15 - (L.pair - p mod 16)) / 16),
+       and its newest slot is L.slot for p up to L.pair and L.slot - 1
+       above.
+     - pin rules
+     - 4, 3 s
+   * - ``slot_site``
+     - same
+     - Mutant 2's site is never reached (below).
+     - pin rules, ``history``
+     - 4, under 1 s
+   * - ``slot_taint``
+     - partition
+     - Every copy of mutant 2's slot (lookup, stamp, both queue entries,
+       update in progress) carries depth 0, so no window protects with it
+       and no issue looks up a read with it.
+     - pin rules, ``history``, ``slot_site``
+     - 4, 1 s
+
+The tracker's inputs in the partition are the beat pins, the registered
+``bist_hold`` and the synchronized reset, and the unit's rules drive them
+in the same way, so its lemmas hold in the partition. The engine is
+``smtbmc yices`` throughout. ``make -C formal lemmas-bad`` runs ``history``
+with the newest slot claimed for p below L.pair only, and ``slot_site`` with
+mutant 2's ghost cleared by pair 12's writes. Neither passes (both end with
+a failed induction step, as they should), and the target succeeds only
+then.
+
+Reachability questions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A mutant can differ at an output only if the condition of its site holds
+in some cycle. Bank 0 holds subbands s and slots n with s[0] = n[0], bank 1
+the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - site
+     - condition
+   * - 2
+     - ``slot_site``
+     - A restart cycle has passed since pair 13's last write, so the
+       mutant's newest slot of pair 13 differs, and the pair's depth is not
+       zero.
+   * - 1
+     - ``written_forward``, ``written_victim``
+     - A looked-up read of bank 0 meets the write the bank has just taken,
+       with equal subband and slot bits 3:0, and the written slot has bit 4
+       set.
+   * - 18
+     - ``written_forward``
+     - A looked-up read of bank 0 meets the write the bank has just taken,
+       with equal slot and equal subband bits 4:1, and the written subband
+       has bit 0 clear.
+   * - 27
+     - ``stage_forward``, ``written_forward``
+     - A looked-up read of bank 0 meets a drained write in the stage, or the
+       write the bank has just taken after a drain, with equal subband and
+       slot.
+   * - 29
+     - ``stage_forward``, ``stage_direct``
+     - A looked-up read of bank 1 meets a write in the stage with equal
+       subband and slot.
+   * - 20
+     - ``fifth_entry``
+     - Entry 4 of bank 1 is valid.
+   * - 10, 103
+     - ``write_hold_mutant``
+     - With every write of bank 0 held (mutant 10, in the proof's netlist
+       only), a held request finds no free entry.
+
+``entry_forward`` (a read served from a held entry) is no mutant's site, but
+a write read that way has not reached the stage yet, so it goes with the
+forwarding sites.
+
+Results
+~~~~~~~
+
+For mutant 2 the proofs close. The corrupted slot is never seen with a non-zero depth,
+and every copy taken from it carries depth 0. Every tap of an update that
+uses it therefore reads zero, none of its reads is looked up in a hold
+buffer, and it protects no write. What the mutant still changes is the
+macro address of those reads, whose data no output uses. The direct miter
+(``slot_miter``: the partition beside a copy with mutant 2 written in by
+``formal/mutant2.py``, on the same pins and macro data, every pin and lane
+input compared) did not finish, so the equivalence rests on the three
+proofs above. The draw is unchanged, and mutant 2 stays a survivor there.
+
+``make -C formal sites`` ran the miter and the hold-buffer sites with the
+history lemmas assumed, three at a time with 480 s each (24 min in all).
+Every one timed out, and the target fails on that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - mutants
+     - assumes
+     - engine
+     - result
+   * - ``slot_miter``
+     - 2
+     - pin rules, ``history``
+     - ``smtbmc yices``, k = 1
+     - undecided, time-out at 480 s in the induction step
+   * - ``entry_forward``
+     - 
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (11 frames)
+   * - ``stage_forward``
+     - 27, 29
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (10 frames)
+   * - ``stage_direct``
+     - 29
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (26 frames)
+   * - ``written_forward``
+     - 1, 18, 27
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (12 frames)
+   * - ``written_victim``
+     - 1
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (10 frames)
+   * - ``fifth_entry``
+     - 20
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (27 frames)
+   * - ``write_hold_mutant``
+     - 10, 103
+     - pin rules, ``history``
+     - ``abc pdr``
+     - undecided, time-out at 480 s (15 frames)
+
+Scratch runs of ``entry_forward`` and ``written_victim`` with the same
+lemmas and 1,200 s, and of the miter with ``abc pdr`` and 1,200 s, timed out
+as well. No site was reached either, so no bench case follows and the draw
+was not run again: it stays at 23 of 30, the closing run's figure.
+
+Every hold-buffer site is still undecided. The invariants that would close
+them are about time, not about present state alone: how many writes of its
+own pair a window can see while it waits, and how long a released entry
+waits for a cycle without a direct write, set against the seven cycles
+between an update's first issue and its read of taps 0 and 1. Both need
+cycle counters per window and per entry and bounds on the scheduler's
+progress, which this attempt did not finish.
+
+The survivors' argument below has a gap that this work found. A held write
+is released not only at its updater's first issue but also when its window
+is a sample that arrives and is discarded (``adapt_en`` low, or a software
+clear). The next sample can then start at once, and read the released
+sample as tap 0 seven cycles after the release. ``formal/hunt.sh`` drives
+the partition with random traffic under the pin rules (18 runs of two
+million cycles: beats at random, errors aimed at the pair just written,
+``adapt_en`` changed freely or at least eight cycles apart). No site was
+reached, at most three entries of a bank were valid and two drainable, and
+a released entry waited up to 8 cycles for its drain (counting the drain
+cycle). A wait of 7 cycles or more after such a release, with the next
+sample started at once, would reach ``written_forward`` or
+``stage_forward``. By hand, that needs the write to be held in the
+discarded sample's only cycle, because a sample waits for ready only while
+the queue is busy, and then the beat rule leaves free cycles that only a
+third drainable entry in the bank could take. The runs never showed more
+than two, but no proof bounds it.
+
 Survivors
 ---------
 
@@ -179,7 +383,7 @@ Survivors
   depth 0 every tap reads zero and no write is protected, and the pair's
   next beat rewrites slot and depth together.
 
-These reasons are argued from the RTL and the probe, and no proof backs them:
-every proof above is undecided. The forwarding paths and the fifth entry are
-logic that legal traffic does not reach, which is a question for the RTL
-after freeze.
+These reasons are argued from the RTL and the probe. Only mutant 2's is
+backed by proofs (section Lemmas and assume-guarantee), and the forwarding
+argument has the gap described there. Whether legal traffic reaches the
+forwarding paths and the fifth entry is still open.

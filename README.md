@@ -27,8 +27,11 @@ PASS counts as signed off.
 - Partition: SIGNOFF OPEN, 28 checks pass, among them setup (+0.193 ns)
   and hold (+0.032 ns) in every mode and corner, clocks, electrical, DRC,
   LVS, equivalence, gate-level simulation and IR (0.46/0.43%). Open: the
-  mutant draw, 23 of 30 caught (26 needed), after three attempts
-  (`runs/eca_port_mutants.rst`).
+  mutant draw, 23 of 30 caught (26 needed), after four attempts
+  (`runs/eca_port_mutants.rst`). The fourth proved with lemmas that
+  mutant 2 reaches no output but the address of unused reads, and left the
+  hold-buffer sites undecided (`make -C formal lemmas`, `make -C formal
+  sites`).
 - Top: SIGNOFF OPEN, 29 checks pass, among them setup (0 at a lockup
   latch that borrows, +0.901 ns elsewhere) and hold (+0.042 ns) in every
   mode and corner, clocks, DRC (no marker, no waiver), LVS, equivalence,
