@@ -1,0 +1,123 @@
+# PATTERN SIMULATION ON THE FINAL NETLISTS
+# Included after flow/flow.mk, whose kit paths it reads. The generator's
+# pattern files and fault lists are read from ATPG_SIM_PATTERNS.
+ATPG_SIM_NETLISTS ?= $(BUILD)
+ATPG_SIM_TOP_NETLIST ?= $(ATPG_SIM_NETLISTS)/eca/6_final.v
+ATPG_SIM_PORT_NETLIST ?= $(ATPG_SIM_NETLISTS)/eca_port/6_final.v
+ATPG_SIM_PATTERNS ?= $(BUILD)/atpg
+ATPG_SIM_STIL ?= $(sort $(wildcard $(ATPG_SIM_PATTERNS)/*.stil))
+ATPG_SIM_FAULT_LISTS ?= $(sort $(wildcard $(ATPG_SIM_PATTERNS)/faults_*.txt))
+ATPG_SIM_DIR ?= $(BUILD)/atpg_sim
+ATPG_SIM_SEED ?= 1450
+ATPG_SIM_TAP := $(sort $(wildcard atpg/sim/tap/*.stil))
+ATPG_SIM = python3 atpg/sim/patsim.py
+ATPG_SIM_SOURCES := atpg/sim/bench.sv atpg/sim/netlist.py checks/scan_models.py tb/eca_sram_model.sv tb/eca_mem_pkg.sv
+
+.PHONY: atpg-sim atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-bad \
+  atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-write atpg-sim-try
+
+atpg-sim: atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults
+
+# BENCHES
+# One bench on the netlists as they are, one with a fault site on each pin
+# of the fault sample.
+$(ATPG_SIM_DIR)/bench/obj/bench: $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(ATPG_SIM_SOURCES)
+	rm -rf $(ATPG_SIM_DIR)/bench
+	$(ATPG_SIM) build $(ATPG_SIM_DIR)/bench $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(STD_LIB_typ)
+
+$(ATPG_SIM_DIR)/faults/sample.txt: $(ATPG_SIM_FAULT_LISTS) atpg/sim/patsim.py $(ATPG_SIM_DIR)/bench/obj/bench
+	mkdir -p $(ATPG_SIM_DIR)/faults
+	$(ATPG_SIM) sample $@ $(ATPG_SIM_SEED) $(ATPG_SIM_DIR)/bench/cells.txt $(ATPG_SIM_FAULT_LISTS)
+
+$(ATPG_SIM_DIR)/fault_bench/obj/bench: $(ATPG_SIM_DIR)/faults/sample.txt $(ATPG_SIM_TOP_NETLIST) \
+  $(ATPG_SIM_PORT_NETLIST) $(ATPG_SIM_SOURCES)
+	rm -rf $(ATPG_SIM_DIR)/fault_bench
+	$(ATPG_SIM) build $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(STD_LIB_typ) \
+	  $(ATPG_SIM_DIR)/faults/sample.txt.sites
+
+# CHECKS
+atpg-sim-parallel: $(ATPG_SIM_DIR)/bench/obj/bench
+	$(ATPG_SIM) parallel $(ATPG_SIM_DIR)/bench $(ATPG_SIM_DIR)/parallel $(ATPG_SIM_STIL)
+
+atpg-sim-serial: $(ATPG_SIM_DIR)/bench/obj/bench
+	$(ATPG_SIM) serial $(ATPG_SIM_DIR)/bench $(ATPG_SIM_DIR)/serial $(ATPG_SIM_STIL)
+
+atpg-sim-tap: $(ATPG_SIM_DIR)/bench/obj/bench
+	$(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_DIR)/tap $(ATPG_SIM_TAP)
+
+atpg-sim-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
+	$(ATPG_SIM) faults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_DIR)/faults $(ATPG_SIM_DIR)/faults/sample.txt \
+	  $(ATPG_SIM_STIL)
+
+# BAD INPUTS
+# 1. A pattern file with one expected unload bit of its first capture
+#    pattern flipped: the parallel run must name that pattern and cell, the
+#    serial run that pattern at that scan output.
+# 2. A fault sample whose last entry names the chain test for a fault on
+#    the functional data pin of a scan flop, which the chain test never
+#    selects: the injection check must report that fault alone.
+# 3. The failing BIST run with the stuck bit left out of the simulation:
+#    the expected fail map must not match.
+ATPG_SIM_BAD = $(ATPG_SIM_DIR)/bad
+ATPG_SIM_FLIPPED = $(firstword $(foreach f,$(ATPG_SIM_STIL),$(if $(findstring chain,$(notdir $(f))),,$(f))))
+
+atpg-sim-bad: atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad
+
+$(ATPG_SIM_BAD)/flipped.stil: $(ATPG_SIM_FLIPPED) atpg/sim/patsim.py
+	mkdir -p $(ATPG_SIM_BAD)
+	$(ATPG_SIM) flip $(ATPG_SIM_FLIPPED) $@ > $(ATPG_SIM_BAD)/flipped.txt
+	cat $(ATPG_SIM_BAD)/flipped.txt
+
+atpg-sim-parallel-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
+	rm -rf $(ATPG_SIM_BAD)/parallel
+	! $(ATPG_SIM) parallel $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/parallel $(ATPG_SIM_BAD)/flipped.stil \
+	  > $(ATPG_SIM_BAD)/parallel.out 2>&1
+	grep "^PATSIM FAIL parallel" $(ATPG_SIM_BAD)/parallel.out
+	grep -F "$$(sed -n 's/^parallel: //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/parallel/bench.log
+	grep -q "mismatches 1," $(ATPG_SIM_BAD)/parallel/bench.log
+
+atpg-sim-serial-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
+	rm -rf $(ATPG_SIM_BAD)/serial
+	! $(ATPG_SIM) serial $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/serial $(ATPG_SIM_BAD)/flipped.stil \
+	  > $(ATPG_SIM_BAD)/serial.out 2>&1
+	grep "^PATSIM FAIL serial" $(ATPG_SIM_BAD)/serial.out
+	grep -F "$$(sed -n 's/^serial: //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/serial/flipped.log
+	grep -q "mismatches 1," $(ATPG_SIM_BAD)/serial/flipped.log
+
+atpg-sim-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
+	rm -rf $(ATPG_SIM_BAD)/faults
+	! $(ATPG_SIM) faults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_BAD)/faults $(ATPG_SIM_DIR)/faults/sample.txt.bad \
+	  $(ATPG_SIM_STIL) > $(ATPG_SIM_BAD)/faults.out 2>&1
+	grep "^PATSIM FAIL faults: 1 of 5 not detected" $(ATPG_SIM_BAD)/faults.out
+	grep -F "not detected: $$(tail -1 $(ATPG_SIM_DIR)/faults/sample.txt.bad | awk '{print $$5, $$1, $$2, $$3}')" \
+	  $(ATPG_SIM_BAD)/faults.out
+
+atpg-sim-tap-bad: $(ATPG_SIM_DIR)/bench/obj/bench
+	rm -rf $(ATPG_SIM_BAD)/tap
+	mkdir -p $(ATPG_SIM_BAD)/tap
+	sed '/Ann {\* sram stuck-at/d' atpg/sim/tap/bist_fail.stil > $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil
+	! cmp -s atpg/sim/tap/bist_fail.stil $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil
+	! $(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/tap $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil \
+	  > $(ATPG_SIM_BAD)/tap.out 2>&1
+	grep "^PATSIM FAIL tap" $(ATPG_SIM_BAD)/tap.out
+	grep "mismatches 2," $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.log
+
+# TAP PATTERNS
+# Written by atpg/sim/write_stil.py from the block's pins, and committed.
+atpg-sim-tap-write: $(ATPG_SIM_DIR)/bench/obj/bench
+	for kind in idcode bypass bist_pass bist_fail; do \
+	  python3 atpg/sim/write_stil.py tap $$kind $(ATPG_SIM_DIR)/bench/signals.txt atpg/sim/tap/$$kind.stil || exit 1; \
+	done
+
+# TRIAL SET
+# A chain test and three capture patterns with random loads, whose
+# expectations are recorded from this bench, to try the simulation
+# without the generator's files: make atpg-sim-try, then the checks with
+# ATPG_SIM_PATTERNS=$(ATPG_SIM_DIR)/try.
+atpg-sim-try: $(ATPG_SIM_DIR)/bench/obj/bench
+	mkdir -p $(ATPG_SIM_DIR)/try $(ATPG_SIM_DIR)/try_record
+	python3 atpg/sim/write_stil.py scan $(ATPG_SIM_DIR)/bench/signals.txt $(dir $(ATPG_SIM_TOP_NETLIST))scan_chains.txt \
+	  $(dir $(ATPG_SIM_PORT_NETLIST))scan_chains.txt $(ATPG_SIM_DIR)/try_record/skeleton.stil
+	$(ATPG_SIM) record $(ATPG_SIM_DIR)/bench $(ATPG_SIM_DIR)/try_record $(ATPG_SIM_DIR)/try_record/skeleton.stil
+	python3 atpg/sim/write_stil.py scan $(ATPG_SIM_DIR)/bench/signals.txt $(dir $(ATPG_SIM_TOP_NETLIST))scan_chains.txt \
+	  $(dir $(ATPG_SIM_PORT_NETLIST))scan_chains.txt $(ATPG_SIM_DIR)/try/scan.stil $(ATPG_SIM_DIR)/try_record/record.txt
