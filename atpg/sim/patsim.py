@@ -109,7 +109,8 @@ def load(path, bench):
 
 
 def open_program(path, bench, stils):
-    """A program begins with the map of scan cells, over every file."""
+    """A program begins with the map of scan cells over every file and the
+    scan order of the first."""
     handle = open(path, "w")
     scanned = set()
     for _, mapping in stils:
@@ -118,7 +119,14 @@ def open_program(path, bench, stils):
     for number in scanned:
         line[number] = "s"
     handle.write("C %s\n" % "".join(line))
+    if stils:
+        write_order(handle, *stils[0])
     return handle
+
+
+def write_order(handle, stil, mapping):
+    order = [mapping[cell] for chain in stil.chains.values() for cell in chain["cells"]]
+    handle.write("O %d\n%s\n" % (len(order), " ".join(str(n) for n in order)))
 
 
 def verdict(text, what, log):
@@ -185,12 +193,12 @@ def check_parallel(bench, out, files):
     with open_program(program, bench, stils) as handle:
         for (stil, mapping), path in zip(stils, files):
             handle.write("M file %s\n" % os.path.basename(path))
+            write_order(handle, stil, mapping)
             setup_and_patterns(stil, mapping, bench, handle, parallel=True)
-            handle.write("Z\n")
         handle.write("Q\n")
     compiled = time.time() - started
     text, seconds = bench.run(program, os.path.join(out, "bench.log"))
-    summary = [line for line in text.splitlines() if line.startswith(("patterns ", "macro outputs"))]
+    summary = [line for line in text.splitlines() if line.startswith(("patterns ", "macros reading"))]
     for line in summary:
         say(line, log)
     say("compiled in %.0f s, simulated in %.0f s" % (compiled, seconds), log)
@@ -348,26 +356,33 @@ def check_faults(bench, out, sample_path, files):
         stil, mapping = stils[0]
         writer = stil_reader.Writer(stil, bench.signals, mapping, handle, len(bench.cells))
         stil_reader.Runner(stil, writer, True, snapshot=False).run(stil_reader.Blocks(stil).setup)
-        handle.write("N\n")
+        handle.write("Z\nN\n")
+        order_stil = stil
         for number, (pin, model, pattern, status, level) in enumerate(faults):
             if pin not in bench.sites:
                 raise Failure("fault pin %s has no site in the bench" % pin)
             if pattern not in located:
                 raise Failure("fault %s %s names pattern %s, which no file holds" % (pin, model, pattern))
             fault_stil, fault_mapping, block = located[pattern]
-            handle.write("M fault %d %s %s %s\n" % (number, pin, model, pattern))
-            handle.write("F %d %s\n" % (MODELS[model], bench.sites[pin]))
-            handle.write("R\n")
-            # The chain test's faults are on the shift path, so it is shifted
-            parallel = any(n.head() == "Call" for n in block["items"])
-            writer = stil_reader.Writer(fault_stil, bench.signals, fault_mapping, handle, len(bench.cells))
-            runner = stil_reader.Runner(fault_stil, writer, parallel, snapshot=False)
-            runner.pattern = pattern
-            runner.run([stil_reader.Node(block["call"].words, list(block["load"]), block["call"].line)])
-            runner.run(block["items"])
-            runner.run([stil_reader.Node(block["call"].words, list(block["unload"]), block["call"].line)])
-            handle.write("M end %d\n" % number)
-            handle.write("F 0 -\n")
+            if fault_stil is not order_stil:
+                write_order(handle, fault_stil, fault_mapping)
+                order_stil = fault_stil
+            # The pattern first runs without the fault, from the same state,
+            # and must pass there.
+            for run, site in (("control", "-"), ("fault", bench.sites[pin])):
+                handle.write("M %s %d %s %s %s\n" % (run, number, pin, model, pattern))
+                handle.write("F %d %s\n" % (MODELS[model] if run == "fault" else 0, site))
+                handle.write("R\n")
+                # The chain test's faults are on the shift path, so it is shifted
+                parallel = any(n.head() == "Call" for n in block["items"])
+                writer = stil_reader.Writer(fault_stil, bench.signals, fault_mapping, handle, len(bench.cells))
+                runner = stil_reader.Runner(fault_stil, writer, parallel, snapshot=False)
+                runner.pattern = pattern
+                runner.run([stil_reader.Node(block["call"].words, list(block["load"]), block["call"].line)])
+                runner.run(block["items"])
+                runner.run([stil_reader.Node(block["call"].words, list(block["unload"]), block["call"].line)])
+                handle.write("M end %d\n" % number)
+                handle.write("F 0 -\n")
         handle.write("Q\n")
     text, seconds = bench.run(program, os.path.join(out, "bench.log"), ["+messages=0"])
     if "PATTERN SIM" not in text:
@@ -377,27 +392,35 @@ def check_faults(bench, out, sample_path, files):
     failed = {}
     for line in text.splitlines():
         words = line.split()
-        if words[:1] == ["fault"]:
-            current = int(words[1])
+        if words[:1] in (["fault"], ["control"]):
+            current = (words[0], int(words[1]))
             failed[current] = set()
         elif words[:1] == ["pattern"] and current is not None and words[2:3] == ["FAIL"]:
             failed[current].add(words[1])
         elif words[:1] == ["end"]:
             current = None
     missed = []
+    controls = []
     for number, (pin, model, pattern, status, level) in enumerate(faults):
-        if number not in failed:
+        if ("fault", number) not in failed or ("control", number) not in failed:
             raise Failure("no result for fault %d" % number)
-        if not any(name == pattern or name.startswith(pattern + "#") for name in failed[number]):
+        if failed[("control", number)]:
+            controls.append("%s %s %s %s" % (level, pin, model, pattern))
+        elif not any(name == pattern or name.startswith(pattern + "#") for name in failed[("fault", number)]):
             missed.append("%s %s %s %s" % (level, pin, model, pattern))
     kinds = {}
     for pin, model, pattern, status, level in faults:
         kinds[model] = kinds.get(model, 0) + 1
     say("%d faults injected (%s) in %.0f s; %d made their pattern fail"
         % (len(faults), ", ".join("%s %d" % item for item in sorted(kinds.items())), seconds,
-           len(faults) - len(missed)), log)
+           len(faults) - len(missed) - len(controls)), log)
     for line in missed:
         say("  not detected: " + line, log)
+    for line in controls:
+        say("  fails without the fault: " + line, log)
+    if controls:
+        say("PATSIM FAIL faults: %d patterns fail without their fault" % len(controls), log)
+        return False
     if missed:
         say("PATSIM FAIL faults: %d of %d not detected by their pattern" % (len(missed), len(faults)), log)
         return False
@@ -414,14 +437,15 @@ def record(bench, out, path):
         setup_and_patterns(stil, mapping, bench, handle, parallel=True)
         handle.write("Q\n")
     text, _ = bench.run(program, os.path.join(out, "record.log"), ["+record"])
-    numbers = {cell: number for cell, number in mapping.items()}
     with open(os.path.join(out, "record.txt"), "w") as handle:
         for line in text.splitlines():
             words = line.split()
             if words[:1] == ["record-state"]:
                 bits = words[2]
+                offset = 0
                 for name, chain in stil.chains.items():
-                    values = "".join(bits[numbers[c]] for c in chain["cells"])
+                    values = bits[offset:offset + chain["length"]]
+                    offset += chain["length"]
                     handle.write("record-chain %s %s %s\n" % (words[1], re.sub(r"\D", "", name), values))
             elif words[:1] == ["record-output"]:
                 handle.write(line + "\n")

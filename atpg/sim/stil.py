@@ -10,8 +10,8 @@ TOKEN = re.compile(r"""
   | (?P<ann>Ann\s*\{\*.*?\*\})
   | (?P<string>"[^"]*")
   | (?P<quoted>'[^']*')
-  | (?P<punct>[{};=])
-  | (?P<word>[^\s{};="']+)
+  | (?P<punct>[{};=,])
+  | (?P<word>[^\s{};=,"']+)
 """, re.S | re.X)
 
 UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
@@ -90,6 +90,8 @@ def parse(tokens):
                     break
                 if kind == "punct" and value == "}":
                     raise StilError("line %d: unexpected }" % line)
+                if kind == "punct" and value == ",":
+                    continue
                 words.append((kind, value))
         return nodes
 
@@ -107,23 +109,16 @@ def time_ps(text):
     return int(round(total))
 
 
+REPEAT = re.compile(r"\\r(\d+)\s*([^\s\\]+)")
+
+
 def expand(value):
-    """A WFC string with \\rN repeats expanded."""
-    value = value.replace(" ", "")
-    result = []
-    position = 0
-    while position < len(value):
-        match = re.match(r"\\r(\d+)", value[position:])
-        if match:
-            position += match.end()
-            if position >= len(value):
-                raise StilError("repeat without data in %r" % value[:40])
-            result.append(value[position] * int(match.group(1)))
-            position += 1
-        else:
-            result.append(value[position])
-            position += 1
-    return "".join(result)
+    """A WFC string with \\rN repeats of the characters that follow expanded."""
+    if "\\" in value:
+        value = REPEAT.sub(lambda m: m.group(2) * int(m.group(1)), value)
+        if "\\" in value:
+            raise StilError("unreadable escape in %r" % value[:40])
+    return "".join(value.split())
 
 
 # STIL FILE
@@ -305,6 +300,7 @@ class Writer:
         self.output = output
         self.cells = cells
         self.count = count
+        self.cache = {}
         self.driven = {}
         self.vectors = 0
         self.launch_pending = False
@@ -312,38 +308,50 @@ class Writer:
     def line(self, text):
         self.output.write(text + "\n")
 
+    def waveform(self, table_name, signal, character):
+        """Events of one waveform as (time, rank, signal number, action)."""
+        key = (table_name, signal, character)
+        if key not in self.cache:
+            table = self.stil.tables.get(table_name)
+            if table is None:
+                raise StilError("vector with no waveform table in force")
+            waves = table["waves"].get(signal)
+            if waves is None or character not in waves:
+                raise StilError("table %s has no waveform %s for %s" % (table_name, character, signal))
+            events = []
+            for at, event in waves[character]:
+                if at >= table["period"]:
+                    raise StilError("event at %d ps beyond the period of %s" % (at, table_name))
+                action = self.action(signal, self.stil.signals[signal], event)
+                if action is not None:
+                    events.append((at, 1 if action < EXPECT_0 else 2, self.index[signal], action))
+            self.cache[key] = events
+        return self.cache[key]
+
     def vector(self, table_name, state):
         table = self.stil.tables.get(table_name)
         if table is None:
             raise StilError("vector with no waveform table in force")
         events = []
         for signal, character in state.items():
-            if character is None:
-                continue
-            waves = table["waves"].get(signal)
-            if waves is None or character not in waves:
-                raise StilError("table %s has no waveform %s for %s" % (table_name, character, signal))
-            direction = self.stil.signals[signal]
-            for at, event in waves[character]:
-                if at >= table["period"]:
-                    raise StilError("event at %d ps beyond the period of %s" % (at, table_name))
-                action = self.action(signal, direction, event)
-                if action is None:
-                    continue
-                if action in (DRIVE_0, DRIVE_1):
-                    if self.launch_pending and signal == "clk" and action == DRIVE_1:
-                        events.append((at, 0, -1, LAUNCH))
-                        self.launch_pending = False
-                events.append((at, 1 if action < EXPECT_0 else 2, self.index[signal], action))
+            if character is not None:
+                events.extend(self.waveform(table_name, signal, character))
+        if self.launch_pending:
+            clock = self.index["clk"]
+            rises = [e[0] for e in events if e[2] == clock and e[3] == DRIVE_1]
+            if rises:
+                events.append((min(rises), 0, -1, LAUNCH))
+                self.launch_pending = False
         events.sort()
         lines = []
+        driven = self.driven
         for at, _, signal, action in events:
-            if action in (DRIVE_0, DRIVE_1):
-                if self.driven.get(signal) == action:
+            if action <= DRIVE_1:
+                if driven.get(signal) == action:
                     continue
-                self.driven[signal] = action
+                driven[signal] = action
             elif action == DRIVE_UNKNOWN:
-                self.driven[signal] = None
+                driven[signal] = None
             lines.append("%d %d %d" % (at, signal, action))
         self.line("V %d %d" % (table["period"], len(lines)))
         if lines:
@@ -382,6 +390,8 @@ class Runner:
         self.writer = writer
         self.parallel = parallel
         self.snapshot = snapshot
+        self.macros_cleared = not snapshot
+        self.translations = {}
         self.table = None
         self.state = {name: None for name in stil.order}
         self.pattern = "setup"
@@ -401,6 +411,9 @@ class Runner:
                 match = re.match(r"pattern\s+(\S+)", node.words[0][1])
                 if match:
                     self.pattern = match.group(1)
+                    # Without chains no Shift marks where a pattern begins
+                    if not self.stil.chains:
+                        self.writer.line("P %s" % self.new_pattern_name())
             elif head in ("W", "WaveformTable"):
                 self.table = node.words[1][1]
                 if self.table not in self.stil.tables:
@@ -445,7 +458,8 @@ class Runner:
 
     def assign(self, node, parameters, shifting=None):
         for _, names, value in assignments(node, self.stil):
-            if value in ("#", "%"):
+            # One character for a whole group is taken for every member
+            if len(value) == 1 and len(names) > 1:
                 value = value * len(names)
             if len(value) != len(names):
                 raise StilError("line %d: %d characters for %d signals" % (node.line, len(value), len(names)))
@@ -462,6 +476,10 @@ class Runner:
 
     def shift(self, node, parameters):
         parameters = parameters if parameters is not None else {}
+        # Test mode is entered before the first shift
+        if not self.macros_cleared:
+            self.writer.line("Z")
+            self.macros_cleared = True
         used = set()
         for child in node.children:
             for _, names, value in assignments(child, self.stil) if child.children else []:
@@ -496,39 +514,50 @@ class Runner:
         self.writer.line("P %s" % self.new_pattern_name())
 
     def parallel_shift(self, parameters, used):
-        cells = self.writer.cells
-        unload = ["."] * self.writer.count
-        load = ["."] * self.writer.count
-        loaded = False
-        for signal in used:
-            data = parameters.get(signal) or []
-            if signal in self.stil.scan_in:
-                chain = self.stil.chains[self.stil.scan_in[signal]]
-                target = load
-                loaded = loaded or bool(data)
-            else:
-                chain = self.stil.chains[self.stil.scan_out[signal]]
-                target = unload
-            if not data:
-                continue
-            if len(data) != chain["length"]:
-                raise StilError("%d scan characters for %s, whose chain has %d cells"
-                                % (len(data), signal, chain["length"]))
-            waves = self.stil.tables[self.table]["waves"][signal]
-            for position, cell in enumerate(chain["cells"]):
-                character = data[chain["length"] - 1 - position]
-                value = self.value(signal, waves, character)
-                target[cells[cell]] = value
-            parameters[signal] = []
         # The non-scan flops as test_setup left them, to compare after each pattern
         if self.snapshot:
             self.writer.line("N")
             self.snapshot = False
-        self.writer.line("U %s" % "".join(unload))
+        load = {}
+        unload = {}
+        for signal in used:
+            data = parameters.get(signal) or []
+            if signal in self.stil.scan_in:
+                name = self.stil.scan_in[signal]
+                target = load
+            else:
+                name = self.stil.scan_out[signal]
+                target = unload
+            if not data:
+                continue
+            chain = self.stil.chains[name]
+            if len(data) != chain["length"]:
+                raise StilError("%d scan characters for %s, whose chain has %d cells"
+                                % (len(data), signal, chain["length"]))
+            values = "".join(reversed(data)).translate(self.values(signal))
+            if set(values) - set("01x"):
+                raise StilError("scan data of %s has a character without a value" % signal)
+            target[name] = values
+            parameters[signal] = []
+        self.writer.line("U %s" % "".join(unload.get(n, "." * c["length"]) for n, c in self.stil.chains.items()))
         self.writer.line("K")
-        if loaded:
+        if load:
             self.writer.line("P %s" % self.new_pattern_name())
-            self.writer.line("L %s" % "".join(load))
+            self.writer.line("L %s" % "".join(load.get(n, "." * c["length"]) for n, c in self.stil.chains.items()))
+
+    def values(self, signal):
+        """Translation of a scan pin's waveform characters to 0, 1 and x."""
+        key = (self.table, signal)
+        if key not in self.translations:
+            waves = self.stil.tables[self.table]["waves"].get(signal, {})
+            mapping = {}
+            for character in waves:
+                try:
+                    mapping[character] = self.value(signal, waves, character)
+                except StilError:
+                    pass
+            self.translations[key] = str.maketrans(mapping)
+        return self.translations[key]
 
     def value(self, signal, waves, character):
         events = [e for _, e in waves.get(character, [])]
