@@ -183,6 +183,38 @@ def add_sites(modules, partitions, sites):
 
 
 OUTPUT_PINS = {}
+PASSING = re.compile(r"sg13g2_(buf|dlygate)\w*$")
+
+
+def write_followers(modules, partitions, kinds, path):
+    """Scan flops whose D comes from a flop outside the chains, directly or
+    through buffers. Shift clocks that flop, so a parallel load does not
+    give it the value it has on the tester."""
+    lines = []
+    for name in (PARTITION, TOP):
+        drivers = {}
+        data = {}
+        for match in INSTANCE.finditer(modules[name]):
+            cell, instance = match.group(1), bare(match.group(2))
+            pins = dict(PIN.findall(match.group(3)))
+            if PASSING.match(cell):
+                drivers[pins.get("X")] = ("buffer", pins.get("A"))
+            elif kinds.get(cell) == "ff":
+                if cell.startswith("sg13g2_sdf"):
+                    data[instance] = pins.get("D")
+                else:
+                    drivers[pins.get("Q")] = ("flop", instance)
+        for instance, net in sorted(data.items()):
+            for _ in range(20):
+                kind, source = drivers.get(net, (None, None))
+                if kind != "buffer":
+                    break
+                net = source
+            if kind == "flop":
+                prefixes = ["%s." % p for p in partitions] if name == PARTITION else [""]
+                lines.extend("%s%s %s%s" % (prefix, instance, prefix, source) for prefix in prefixes)
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
 
 
 def main():
@@ -237,6 +269,7 @@ def main():
                 handle.write("    %s.a_data = '0;\n    %s.b_data = '0;\n" % (reference, reference))
         handle.write("  endtask\n")
     write_pins(modules[TOP], directory)
+    write_followers(modules, partitions, kinds, os.path.join(directory, "followers.txt"))
 
     # FAULT SITES
     if site_file:

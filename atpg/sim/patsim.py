@@ -312,7 +312,7 @@ def sample(out, seed, cells_path, lists):
         raise Failure("no fault list header in %s" % " ".join(lists))
     generator = random.Random(seed)
     chosen = []
-    for model in ("sa0", "sa1", "str", "stf"):
+    for model in os.environ.get("ATPG_SIM_MODELS", "sa0 sa1 str stf").split():
         for level in ("eca_port", "eca"):
             pool = sorted(detected.get((model, level), []))
             if len(pool) < 25:
@@ -437,6 +437,12 @@ def record(bench, out, path):
         setup_and_patterns(stil, mapping, bench, handle, parallel=True)
         handle.write("Q\n")
     text, _ = bench.run(program, os.path.join(out, "record.log"), ["+record"])
+    # A follower of a flop outside the chains captures what that flop took
+    # on the last shift, which a parallel load does not give, so it is masked.
+    with open(os.path.join(bench.directory, "followers.txt")) as handle:
+        followers = {re.sub(r"^(u_port\d)\.", r"\1/", line.split()[0]) for line in handle}
+    masks = {name: [i for i, cell in enumerate(chain["cells"]) if cell in followers]
+             for name, chain in stil.chains.items()}
     with open(os.path.join(out, "record.txt"), "w") as handle:
         for line in text.splitlines():
             words = line.split()
@@ -444,8 +450,11 @@ def record(bench, out, path):
                 bits = words[2]
                 offset = 0
                 for name, chain in stil.chains.items():
-                    values = bits[offset:offset + chain["length"]]
+                    values = list(bits[offset:offset + chain["length"]])
                     offset += chain["length"]
+                    for position in masks[name]:
+                        values[position] = "x"
+                    values = "".join(values)
                     handle.write("record-chain %s %s %s\n" % (words[1], re.sub(r"\D", "", name), values))
             elif words[:1] == ["record-output"]:
                 handle.write(line + "\n")
