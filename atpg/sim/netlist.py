@@ -156,6 +156,8 @@ def add_sites(modules, partitions, sites):
                 found.add((name, pin))
                 if not net:
                     sys.exit("netlist.py: pin %s of %s is not connected" % (pin, name))
+                if net.startswith("\\"):
+                    net += " "
                 if pin in OUTPUT_PINS.get(cell, ()):
                     additions.append(" wire %s;\n atpg_fault_site %s (.in(%s), .out(%s));\n" % (wire, site_name, wire, net))
                 else:

@@ -26,7 +26,7 @@ $(ATPG_SIM_DIR)/bench/obj/bench: $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST
 	rm -rf $(ATPG_SIM_DIR)/bench
 	$(ATPG_SIM) build $(ATPG_SIM_DIR)/bench $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(STD_LIB_typ)
 
-$(ATPG_SIM_DIR)/faults/sample.txt: $(ATPG_SIM_FAULT_LISTS) atpg/sim/patsim.py $(ATPG_SIM_DIR)/bench/obj/bench
+$(ATPG_SIM_DIR)/faults/sample.txt: $(ATPG_SIM_FAULT_LISTS) | $(ATPG_SIM_DIR)/bench/obj/bench
 	mkdir -p $(ATPG_SIM_DIR)/faults
 	$(ATPG_SIM) sample $@ $(ATPG_SIM_SEED) $(ATPG_SIM_DIR)/bench/cells.txt $(ATPG_SIM_FAULT_LISTS)
 

@@ -498,6 +498,7 @@ class Runner:
             return
         # Scan-in data is padded at its start and scan-out data at its end,
         # so that every chain's load ends on the last shift.
+        loaded = any(parameters.get(s) for s in used if s in self.stil.scan_in)
         for signal in used:
             data = parameters.get(signal) or []
             pad = count - len(data)
@@ -511,7 +512,8 @@ class Runner:
                     raise StilError("line %d: only vectors in a Shift block" % child.line)
                 self.assign(child, parameters, shifting=True)
                 self.writer.vector(self.table, self.state)
-        self.writer.line("P %s" % self.new_pattern_name())
+        if loaded:
+            self.writer.line("P %s" % self.new_pattern_name())
 
     def parallel_shift(self, parameters, used):
         # The non-scan flops as test_setup left them, to compare after each pattern
