@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist, cell models and pin map of the pattern simulation bench.
-
-Usage: netlist.py TOP_NETLIST PORT_NETLIST LIBERTY OUT_DIR [FAULT_SITES]
-
-Writes into OUT_DIR: netlist.v (partition and top, without fill and antenna
-cells), models.v (the cell models of checks/scan_models.py with state access
-for the bench), cells.txt (every flip-flop by flat path), signals.txt and
-dut.svh (the block's pins). With FAULT_SITES (one flat pin path a line), a
-fault site is put on each of those pins in netlist.v."""
-
 import os
 import re
 import sys
@@ -219,7 +209,12 @@ def write_followers(modules, partitions, kinds, path):
         handle.write("".join(line + "\n" for line in lines))
 
 
+USAGE = "usage: netlist.py TOP_NETLIST PORT_NETLIST LIBERTY OUT_DIR [FAULT_SITES]"
+
+
 def main():
+    if len(sys.argv) not in (5, 6):
+        sys.exit(USAGE)
     top_path, port_path, liberty_path, directory = sys.argv[1:5]
     site_file = sys.argv[5] if len(sys.argv) > 5 else None
     os.makedirs(directory, exist_ok=True)

@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Pattern simulation on the final netlists.
-
-  patsim.py build DIR TOP_NETLIST PORT_NETLIST LIBERTY [FAULT_SITES]
-  patsim.py parallel BENCH OUT STIL...
-  patsim.py serial BENCH OUT STIL...
-  patsim.py tap BENCH OUT STIL...
-  patsim.py sample OUT SEED CELLS FAULT_LIST...
-  patsim.py flip STIL OUT
-  patsim.py faults BENCH OUT SAMPLE STIL...
-  patsim.py record BENCH OUT STIL
-
-Each check prints one line that begins with PATSIM PASS or PATSIM FAIL and
-exits non-zero on a failure."""
-
-import glob
 import os
 import random
 import re
@@ -495,9 +480,18 @@ def flip(path, out):
     raise Failure("no expected unload bit to flip in %s" % path)
 
 
+USAGE = """usage:
+  patsim.py build DIR TOP_NETLIST PORT_NETLIST LIBERTY [FAULT_SITES]
+  patsim.py parallel|serial|tap BENCH OUT STIL...
+  patsim.py sample OUT SEED CELLS FAULT_LIST...
+  patsim.py faults BENCH OUT SAMPLE STIL...
+  patsim.py record BENCH OUT STIL
+  patsim.py flip STIL OUT"""
+
+
 def main():
     if len(sys.argv) < 2:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     command, arguments = sys.argv[1], sys.argv[2:]
     try:
         if command == "build":

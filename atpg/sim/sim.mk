@@ -11,7 +11,8 @@ ATPG_SIM_FAULT_LISTS ?= $(sort $(filter-out %_untestable.txt %_chains.txt %_coll
 ATPG_SIM_DIR ?= $(BUILD)/atpg_sim
 ATPG_SIM_SEED ?= 1450
 ATPG_SIM_TAP := $(sort $(wildcard atpg/sim/tap/*.stil))
-ATPG_SIM = python3 atpg/sim/patsim.py
+ATPG_SIM_THREADS ?= 3
+ATPG_SIM = THREADS=$(ATPG_SIM_THREADS) python3 atpg/sim/patsim.py
 ATPG_SIM_SOURCES := atpg/sim/bench.sv atpg/sim/netlist.py checks/scan_models.py tb/eca_sram_model.sv tb/eca_mem_pkg.sv
 
 .PHONY: atpg-sim atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-bad \

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the STIL subset of the pattern files and compiles it into the
-program that atpg/sim/bench.sv replays."""
-
 import re
-import sys
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -15,6 +11,10 @@ TOKEN = re.compile(r"""
 """, re.S | re.X)
 
 UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
+
+# Clock pulses of each capture procedure, and the launch-to-capture time
+CAPTURES = {"capture_clk": ["clk"], "capture_hclk": ["hclk"], "launch_capture_clk": ["clk", "clk"]}
+LAUNCH_CAPTURE_PS = 7324
 
 # Bench actions
 DRIVE_0, DRIVE_1, DRIVE_UNKNOWN, EXPECT_0, EXPECT_1, LAUNCH = 0, 1, 2, 3, 4, 5
@@ -304,6 +304,10 @@ class Writer:
         self.driven = {}
         self.vectors = 0
         self.launch_pending = False
+        self.time = 0
+        self.clocks = {self.index[name]: name for name in ("clk", "hclk") if name in self.index}
+        self.rises = []
+        self.strobes = []
 
     def line(self, text):
         self.output.write(text + "\n")
@@ -349,7 +353,11 @@ class Writer:
             if action <= DRIVE_1:
                 if driven.get(signal) == action:
                     continue
+                if action == DRIVE_1 and signal in self.clocks:
+                    self.rises.append((self.time + at, self.clocks[signal]))
                 driven[signal] = action
+            elif action >= EXPECT_0 and action != LAUNCH:
+                self.strobes.append(self.time + at)
             elif action == DRIVE_UNKNOWN:
                 driven[signal] = None
             lines.append("%d %d %d" % (at, signal, action))
@@ -357,6 +365,7 @@ class Writer:
         if lines:
             self.output.write("\n".join(lines) + "\n")
         self.vectors += 1
+        self.time += table["period"]
 
     @staticmethod
     def action(signal, direction, event):
@@ -449,12 +458,31 @@ class Runner:
         saved_table = self.table
         if name.startswith("launch"):
             self.writer.launch_pending = True
+        self.writer.rises = []
+        self.writer.strobes = []
         self.run(body, parameters, name)
         self.writer.launch_pending = False
+        self.check_capture(name, node.line)
         self.table = saved_table if node.head() == "Call" else self.table
         left = [signal for signal, data in parameters.items() if data]
         if left:
             raise StilError("line %d: %s leaves data of %s unused" % (node.line, name, left[0]))
+
+    def check_capture(self, name, line):
+        """The clock pulses of a capture procedure, as the protocol has them."""
+        expected = CAPTURES.get(name)
+        if expected is None:
+            return
+        pulses = [clock for _, clock in self.writer.rises]
+        if pulses != expected:
+            raise StilError("line %d: %s pulses %s, expected %s" % (line, name, " ".join(pulses) or "nothing",
+                                                                   " ".join(expected)))
+        times = [at for at, _ in self.writer.rises]
+        if self.writer.strobes and max(self.writer.strobes) >= times[0]:
+            raise StilError("line %d: %s strobes an output after its clock pulse" % (line, name))
+        if len(times) == 2 and abs(times[1] - times[0] - LAUNCH_CAPTURE_PS) > 1:
+            raise StilError("line %d: %s pulses %d ps apart, expected %d" % (line, name, times[1] - times[0],
+                                                                         LAUNCH_CAPTURE_PS))
 
     def assign(self, node, parameters, shifting=None):
         for _, names, value in assignments(node, self.stil):

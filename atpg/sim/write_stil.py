@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Writes STIL files of the pattern subset that the simulation itself needs:
-the TAP patterns and a small scan set to try the simulation on.
-
-Usage:
-  write_stil.py tap KIND SIGNALS OUT.stil
-  write_stil.py scan SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil [RECORD_LOG]
-
-KIND is idcode, bypass, bist_pass or bist_fail. The scan set holds a chain
-test and two capture patterns with random loads; without RECORD_LOG every
-capture expectation is X, and with it the expectations are those that the
-simulation recorded for the same loads."""
-
 import random
 import re
 import sys
@@ -376,6 +364,11 @@ def unload_strings(state, chains, cells_order):
     return result
 
 
+USAGE = """usage:
+  write_stil.py tap idcode|bypass|bist_pass|bist_fail SIGNALS OUT.stil
+  write_stil.py scan SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil [RECORD]"""
+
+
 def main():
     if len(sys.argv) >= 5 and sys.argv[1] == "tap":
         write_tap(sys.argv[2], read_signals(sys.argv[3]), sys.argv[4])
@@ -383,7 +376,7 @@ def main():
         record = sys.argv[6] if len(sys.argv) > 6 else None
         write_scan(read_signals(sys.argv[2]), read_chains(sys.argv[3], sys.argv[4]), sys.argv[5], record)
     else:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
 
 
 if __name__ == "__main__":
