@@ -349,6 +349,9 @@ def check_faults(bench, out, sample_path, files):
             if pattern not in located:
                 raise Failure("fault %s %s names pattern %s, which no file holds" % (pin, model, pattern))
             fault_stil, fault_mapping, block = located[pattern]
+            captures = any(n.head() == "Call" for n in block["items"])
+            if model in ("str", "stf") and not captures:
+                raise Failure("transition fault %s %s names %s, which has no launch" % (pin, model, pattern))
             if fault_stil is not order_stil:
                 write_order(handle, fault_stil, fault_mapping)
                 order_stil = fault_stil
@@ -359,7 +362,7 @@ def check_faults(bench, out, sample_path, files):
                 handle.write("F %d %s\n" % (MODELS[model] if run == "fault" else 0, site))
                 handle.write("R\n")
                 # The chain test's faults are on the shift path, so it is shifted
-                parallel = any(n.head() == "Call" for n in block["items"])
+                parallel = captures
                 writer = stil_reader.Writer(fault_stil, bench.signals, fault_mapping, handle, len(bench.cells))
                 runner = stil_reader.Runner(fault_stil, writer, parallel, snapshot=False)
                 runner.pattern = pattern
