@@ -262,10 +262,11 @@ def annotations(path):
 def sample(out, seed, cells_path, lists):
     """100 stuck-at and 100 transition faults that the lists call detected,
     25 of each value and level, drawn with a fixed seed. The bad sample
-    holds four of them and a stuck-at fault on the D pin of a scan flop,
-    which names the chain test: with scan_en high the flop never selects D."""
+    holds four of them and a stuck-at fault on the D pin of a scan flop that
+    an sa_clk pattern detects, named for an hclk capture pattern instead:
+    clk does not pulse in that capture, so the flop never takes D."""
     detected = {}
-    chain_patterns = {}
+    hclk_patterns = {}
     scan_flops = set()
     with open(cells_path) as handle:
         for line in handle:
@@ -291,8 +292,8 @@ def sample(out, seed, cells_path, lists):
                     if pattern == "-":
                         raise Failure("%s line %d: detected fault without a pattern" % (path, number))
                     detected.setdefault((model, level), []).append((pin, model, pattern, status, level))
-                if status == "DS":
-                    chain_patterns[pattern] = chain_patterns.get(pattern, 0) + 1
+                if status == "DT" and pattern.startswith("sa_hclk_"):
+                    hclk_patterns[pattern] = hclk_patterns.get(pattern, 0) + 1
     if not header_seen:
         raise Failure("no fault list header in %s" % " ".join(lists))
     generator = random.Random(seed)
@@ -306,15 +307,16 @@ def sample(out, seed, cells_path, lists):
     with open(out, "w") as handle:
         for pin, model, pattern, status, level in chosen:
             handle.write("%s %s %s %s %s\n" % (pin, model, pattern, status, level))
-    if not chain_patterns:
-        raise Failure("no fault of the lists names the chain test")
-    chain_test = max(sorted(chain_patterns), key=lambda name: chain_patterns[name])
+    if not hclk_patterns:
+        raise Failure("no fault of the lists names an hclk capture pattern")
+    hclk_pattern = max(sorted(hclk_patterns), key=lambda name: hclk_patterns[name])
     data_pins = sorted(f for f in detected.get(("sa0", "eca_port"), []) + detected.get(("sa0", "eca"), [])
-                       if f[3] == "DT" and f[0].endswith("/D") and f[0][:-2] in scan_flops)
+                       if f[3] == "DT" and f[2].startswith("sa_clk_") and f[0].endswith("/D")
+                       and f[0][:-2] in scan_flops)
     if not data_pins:
-        raise Failure("no detected fault on the D pin of a scan flop")
+        raise Failure("no fault on the D pin of a scan flop that an sa_clk pattern detects")
     pin, model, _, status, level = generator.choice(data_pins)
-    bad = chosen[:4] + [(pin, model, chain_test, status, level)]
+    bad = chosen[:4] + [(pin, model, hclk_pattern, status, level)]
     with open(out + ".bad", "w") as handle:
         for entry in bad:
             handle.write("%s %s %s %s %s\n" % entry)

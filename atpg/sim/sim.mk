@@ -53,11 +53,12 @@ atpg-sim-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 
 # BAD INPUTS
 # 1. A pattern file with one expected unload bit of its first capture
-#    pattern flipped: the parallel run must name that pattern and cell, the
-#    serial run that pattern at that scan output.
-# 2. A fault sample whose last entry names the chain test for a fault on
-#    the functional data pin of a scan flop, which the chain test never
-#    selects: the injection check must report that fault alone.
+#    pattern flipped: against a run of the file as written, the parallel run
+#    must add one mismatch, at that pattern and cell, and the serial run one
+#    at that pattern and scan output.
+# 2. A fault sample whose last entry names an hclk capture pattern for a
+#    fault on the D pin of a clk scan flop, which that capture never clocks:
+#    the injection check must report that fault alone.
 # 3. The failing BIST run with the stuck bit left out of the simulation:
 #    the expected fail map must not match.
 ATPG_SIM_BAD = $(ATPG_SIM_DIR)/bad
@@ -70,21 +71,28 @@ $(ATPG_SIM_BAD)/flipped.stil: $(ATPG_SIM_FLIPPED) atpg/sim/patsim.py
 	$(ATPG_SIM) flip $(ATPG_SIM_FLIPPED) $@ > $(ATPG_SIM_BAD)/flipped.txt
 	cat $(ATPG_SIM_BAD)/flipped.txt
 
+# One bad run against one of the file as written: exactly one new mismatch,
+# the expected one
+define atpg_sim_flip_check
+	rm -rf $(ATPG_SIM_BAD)/$(1) $(ATPG_SIM_BAD)/$(1)_clean
+	-$(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1)_clean $(ATPG_SIM_FLIPPED) \
+	  > $(ATPG_SIM_BAD)/$(1)_clean.out 2>&1
+	! $(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1) $(ATPG_SIM_BAD)/flipped.stil \
+	  > $(ATPG_SIM_BAD)/$(1).out 2>&1
+	grep "^PATSIM FAIL $(1)" $(ATPG_SIM_BAD)/$(1).out
+	cat $(ATPG_SIM_BAD)/$(1)_clean/*.log | grep "^mismatch" | LC_ALL=C sort > $(ATPG_SIM_BAD)/$(1)_clean.mismatches || true
+	cat $(ATPG_SIM_BAD)/$(1)/*.log | grep "^mismatch" | LC_ALL=C sort | LC_ALL=C comm -13 $(ATPG_SIM_BAD)/$(1)_clean.mismatches - \
+	  > $(ATPG_SIM_BAD)/$(1).new
+	cat $(ATPG_SIM_BAD)/$(1).new
+	test $$(wc -l < $(ATPG_SIM_BAD)/$(1).new) -eq 1
+	grep -F "$$(sed -n 's/^$(1): //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/$(1).new
+endef
+
 atpg-sim-parallel-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
-	rm -rf $(ATPG_SIM_BAD)/parallel
-	! $(ATPG_SIM) parallel $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/parallel $(ATPG_SIM_BAD)/flipped.stil \
-	  > $(ATPG_SIM_BAD)/parallel.out 2>&1
-	grep "^PATSIM FAIL parallel" $(ATPG_SIM_BAD)/parallel.out
-	grep -F "$$(sed -n 's/^parallel: //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/parallel/bench.log
-	grep -q "mismatches 1," $(ATPG_SIM_BAD)/parallel/bench.log
+	$(call atpg_sim_flip_check,parallel)
 
 atpg-sim-serial-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
-	rm -rf $(ATPG_SIM_BAD)/serial
-	! $(ATPG_SIM) serial $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/serial $(ATPG_SIM_BAD)/flipped.stil \
-	  > $(ATPG_SIM_BAD)/serial.out 2>&1
-	grep "^PATSIM FAIL serial" $(ATPG_SIM_BAD)/serial.out
-	grep -F "$$(sed -n 's/^serial: //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/serial/flipped.log
-	grep -q "mismatches 1," $(ATPG_SIM_BAD)/serial/flipped.log
+	$(call atpg_sim_flip_check,serial)
 
 atpg-sim-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 	rm -rf $(ATPG_SIM_BAD)/faults
