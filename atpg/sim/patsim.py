@@ -127,11 +127,13 @@ def verdict(text, what, log):
 
 
 # PROGRAMS
-def setup_and_patterns(stil, mapping, bench, handle, parallel, selection=None):
+def setup_and_patterns(stil, mapping, bench, handle, parallel, selection=None, violations=None):
     """Writes a file's setup and its patterns, or the selected blocks, in
     order. Returns the names of the patterns written."""
     writer = stil_reader.Writer(stil, bench.signals, mapping, handle, len(bench.cells))
     runner = stil_reader.Runner(stil, writer, parallel)
+    if violations is not None:
+        runner.violations = violations
     if selection is None:
         runner.run(stil.items())
         return None
@@ -175,11 +177,12 @@ def check_parallel(bench, out, files):
     stils = [load(path, bench) for path in files]
     program = os.path.join(out, "parallel.program")
     started = time.time()
+    violations = []
     with open_program(program, bench, stils) as handle:
         for (stil, mapping), path in zip(stils, files):
             handle.write("M file %s\n" % os.path.basename(path))
             write_order(handle, stil, mapping)
-            setup_and_patterns(stil, mapping, bench, handle, parallel=True)
+            setup_and_patterns(stil, mapping, bench, handle, parallel=True, violations=violations)
         handle.write("Q\n")
     compiled = time.time() - started
     text, seconds = bench.run(program, os.path.join(out, "bench.log"))
@@ -187,7 +190,8 @@ def check_parallel(bench, out, files):
     for line in summary:
         say(line, log)
     say("compiled in %.0f s, simulated in %.0f s" % (compiled, seconds), log)
-    if verdict(text, "parallel", log):
+    broken = protocol(violations, log)
+    if verdict(text, "parallel", log) and not broken:
         say("PATSIM PASS parallel %s" % " ".join(os.path.basename(f) for f in files), log)
         return True
     say("PATSIM FAIL parallel (see %s/bench.log)" % out, log)
@@ -203,8 +207,10 @@ def check_serial(bench, out, files):
         name = os.path.splitext(os.path.basename(path))[0]
         selection = serial_selection(stil)
         program = os.path.join(out, name + ".program")
+        violations = []
         with open_program(program, bench, [(stil, mapping)]) as handle:
-            chosen = setup_and_patterns(stil, mapping, bench, handle, parallel=False, selection=selection)
+            chosen = setup_and_patterns(stil, mapping, bench, handle, parallel=False, selection=selection,
+                                        violations=violations)
             handle.write("Q\n")
         if not chosen:
             say("  %s: no pattern to shift" % name, log)
@@ -213,7 +219,8 @@ def check_serial(bench, out, files):
         text, seconds = bench.run(program, os.path.join(out, name + ".log"))
         summary = [line for line in text.splitlines() if line.startswith("patterns ")]
         say("%s: %s in %.0f s; %s" % (name, " ".join(chosen), seconds, " ".join(summary)), log)
-        passed = verdict(text, name, log) and passed
+        broken = protocol(violations, log)
+        passed = verdict(text, name, log) and not broken and passed
     if passed:
         say("PATSIM PASS serial %s" % " ".join(os.path.basename(f) for f in files), log)
         return True
@@ -251,6 +258,15 @@ def check_tap(bench, out, files):
         return True
     say("PATSIM FAIL tap (see %s)" % out, log)
     return False
+
+
+def protocol(violations, log):
+    """Reports capture procedures that break the protocol; true if any did."""
+    for line in violations[:4]:
+        say("  " + line, log)
+    if len(violations) > 4:
+        say("  and %d more" % (len(violations) - 4), log)
+    return bool(violations)
 
 
 def annotations(path):

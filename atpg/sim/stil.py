@@ -401,6 +401,7 @@ class Runner:
         self.snapshot = snapshot
         self.macros_cleared = not snapshot
         self.translations = {}
+        self.violations = []
         self.table = None
         self.state = {name: None for name in stil.order}
         self.pattern = "setup"
@@ -479,7 +480,7 @@ class Runner:
                                                                    " ".join(expected)))
         times = [at for at, _ in self.writer.rises]
         if self.writer.strobes and max(self.writer.strobes) >= times[0]:
-            raise StilError("line %d: %s strobes an output after its clock pulse" % (line, name))
+            self.violations.append("%s strobes an output after its clock pulse (pattern %s)" % (name, self.pattern))
         if len(times) == 2 and abs(times[1] - times[0] - LAUNCH_CAPTURE_PS) > 1:
             raise StilError("line %d: %s pulses %d ps apart, expected %d" % (line, name, times[1] - times[0],
                                                                          LAUNCH_CAPTURE_PS))
