@@ -16,7 +16,7 @@ ATPG_SIM = THREADS=$(ATPG_SIM_THREADS) python3 atpg/sim/patsim.py
 ATPG_SIM_SOURCES := atpg/sim/bench.sv atpg/sim/netlist.py checks/scan_models.py tb/eca_sram_model.sv tb/eca_mem_pkg.sv
 
 .PHONY: atpg-sim atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-bad \
-  atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-write atpg-sim-try
+  atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad atpg-sim-tap-write atpg-sim-try
 
 atpg-sim: atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults
 
