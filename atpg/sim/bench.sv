@@ -228,19 +228,17 @@ module atpg_bench;
   endtask
 
   // MACROS
-  // The protocol takes the macros' read data as 0 in test mode, but the
-  // entry's zero pass only writes, so the model still holds the last word
-  // read before the entry. The bench reports those words and then clears
-  // the model's read registers.
+  // The zero pass ends with a read of a zeroed word, so every macro's A_DOUT
+  // must be 0 after test_setup, as the patterns expect. B_DOUT is never read.
   int macros_zero;
   int macros_checked;
 
   task automatic check_macro(input string name, input logic [31:0] a_data, input logic [31:0] b_data);
     macros_checked++;
-    if (a_data === '0 && b_data === '0) begin
+    if (a_data === '0) begin
       macros_zero++;
     end else if (macros_checked - macros_zero <= 4) begin
-      $display("macro %s reads A %h B %h after test_setup", name, a_data, b_data);
+      $display("macro %s reads A %h after test_setup", name, a_data);
     end
   endtask
 
@@ -332,10 +330,11 @@ module atpg_bench;
           macros_checked = 0;
           macros_zero = 0;
           check_macros();
-          $display("macros reading 0 after test_setup: %0d of %0d, read data then set to 0", macros_zero,
-                   macros_checked);
-          clear_macros();
-          #1;
+          $display("macros reading 0 after test_setup: %0d of %0d", macros_zero, macros_checked);
+          if (macros_checked == 0 || macros_zero != macros_checked) begin
+            $fatal(1, "PATTERN SIM FAIL %0d of %0d macros read a word that is not 0 after test_setup",
+                   macros_checked - macros_zero, macros_checked);
+          end
         end
         "K": check_nonscan();
         "A": begin

@@ -259,11 +259,6 @@ def main():
             for macro in macros:
                 reference = "dut.%s.%s" % (partition, escaped(macro))
                 handle.write('    check_macro("%s/%s", %s.A_DOUT, %s.B_DOUT);\n' % (partition, macro, reference, reference))
-        handle.write("  endtask\n\n  task automatic clear_macros;\n")
-        for partition in partitions:
-            for macro in macros:
-                reference = "dut.%s.%s" % (partition, escaped(macro))
-                handle.write("    %s.a_data = '0;\n    %s.b_data = '0;\n" % (reference, reference))
         handle.write("  endtask\n")
     write_pins(modules[TOP], directory)
     write_followers(modules, partitions, kinds, os.path.join(directory, "followers.txt"))
