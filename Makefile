@@ -9,6 +9,7 @@ include ci.mk
 include checks/checks.mk
 include checks/own2.mk
 include flow/handoff.mk
+include atpg/atpg.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if

@@ -10,7 +10,7 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-flow ci-early ci-floorplan
+ci: ci-sources ci-flow ci-early ci-floorplan atpg-test
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage

@@ -1,0 +1,178 @@
+"""Fault and test coverage from the fault lists of atpg/engine, by level, unit and class."""
+import argparse
+import collections
+import re
+import sys
+
+DETECTED = {'DT', 'DS'}
+
+CAUSES = {
+    'macro': 'feeds only the SRAM functional ports, a black box in test mode',
+    'tck': 'TAP logic in the tck domain, tck held at 0 in capture',
+    'clock': 'clock tree pin that the chain test does not show',
+    'nonscan': 'non-scanned storage (synchronizer or test-mode sequencer), an X source',
+    'hclk': 'hclk domain, no hclk launch-on-capture procedure',
+    'AU': 'aborted at the backtrack limit',
+    'UX': 'reached only through X from non-scanned storage',
+    'UD': 'not targeted or no test found',
+}
+
+
+def unit_of(level, pin):
+    path = pin.rsplit('/', 2)[0] if pin.count('/') >= 2 else ''
+    parts = pin.split('/')[:-1]  # instance path without the pin
+    if level == 'eca_port' and parts and re.match(r'u_port\d+$', parts[0]):
+        parts = parts[1:]
+        prefix = 'u_port*/'
+    else:
+        prefix = ''
+    unit = parts[0] if len(parts) > 1 else '(own cells)'
+    del path
+    return prefix + unit
+
+
+class Count:
+    def __init__(self):
+        self.total = 0
+        self.detected = 0
+        self.untestable = 0
+
+    def add(self, status):
+        self.total += 1
+        if status in DETECTED:
+            self.detected += 1
+        elif status == 'UT':
+            self.untestable += 1
+
+    def fault_coverage(self):
+        return 100.0 * self.detected / self.total if self.total else 0.0
+
+    def test_coverage(self):
+        testable = self.total - self.untestable
+        return 100.0 * self.detected / testable if testable else 0.0
+
+
+def read(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('#'):
+                continue
+            words = line.split()
+            if len(words) != 6:
+                raise ValueError(f'{path}: cannot read {line.strip()!r}')
+            rows.append(words)
+    return rows
+
+
+def read_reasons(path):
+    reasons = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('#'):
+                continue
+            words = line.split(None, 2)
+            reasons[(words[0], words[1])] = words[2].strip()
+    return reasons
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--folder', required=True)
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--patterns', nargs='*', default=[])
+    parser.add_argument('--output', required=True)
+    parser.add_argument('--groups', type=int, default=25)
+    parser.add_argument('--run-time')
+    args = parser.parse_args()
+
+    lines = [f'# ATPG coverage of {args.netlist}, from the fault lists in {args.folder}',
+             '# coverage MODEL SCOPE NAME VIEW faults N detected N untestable N fault_coverage % test_coverage %',
+             '# VIEW is uncollapsed or collapsed; test coverage leaves out the proved untestable faults.']
+    results = {}
+    failed = []
+    for model in ('stuck', 'transition'):
+        try:
+            uncollapsed = read(f'{args.folder}/faults_{model}.txt')
+            collapsed = read(f'{args.folder}/faults_{model}_collapsed.txt')
+        except FileNotFoundError as error:
+            sys.exit(f'coverage: {error}')
+        for view, rows in (('uncollapsed', uncollapsed), ('collapsed', collapsed)):
+            scopes = collections.defaultdict(Count)
+            for status, fault_class, level, pin, kind, pattern in rows:
+                scopes[('block', 'all')].add(status)
+                scopes[('level', level)].add(status)
+                scopes[('unit', unit_of(level, pin))].add(status)
+                scopes[('class', fault_class)].add(status)
+                if model == 'transition' and fault_class not in ('hclk', 'tck'):
+                    scopes[('domain', 'clk')].add(status)
+            for (scope, name), count in sorted(scopes.items(), key=lambda item: (
+                    ['block', 'level', 'domain', 'class', 'unit'].index(item[0][0]), item[0][1])):
+                lines.append(f'coverage {model} {scope} {name} {view} faults {count.total} detected {count.detected} '
+                             f'untestable {count.untestable} fault_coverage {count.fault_coverage():.2f} '
+                             f'test_coverage {count.test_coverage():.2f}')
+                results[(model, scope, name, view)] = count
+
+    # TARGETS
+    # Stuck-at test coverage 95% of the block and of each level's own faults,
+    # transition test coverage 80% of the clk domain, all uncollapsed.
+    checks = [('stuck', 'block', 'all', 95.0)]
+    for (model, scope, name, view) in results:
+        if model == 'stuck' and scope == 'level' and view == 'uncollapsed':
+            checks.append(('stuck', 'level', name, 95.0))
+    checks.append(('transition', 'domain', 'clk', 80.0))
+    for model, scope, name, target in checks:
+        count = results.get((model, scope, name, 'uncollapsed'))
+        if count is None:
+            failed.append(f'{model} {scope} {name}: no faults counted')
+            lines.append(f'target {model} {scope} {name} test_coverage >= {target:.0f} MISSING')
+            continue
+        verdict = 'PASS' if count.test_coverage() >= target else 'FAIL'
+        if verdict == 'FAIL':
+            failed.append(f'{model} {scope} {name} test coverage {count.test_coverage():.2f} < {target:.0f}')
+        lines.append(f'target {model} {scope} {name} test_coverage >= {target:.0f} {verdict} '
+                     f'{count.test_coverage():.2f} fault_coverage {count.fault_coverage():.2f}')
+
+    if args.run_time:
+        with open(args.run_time) as handle:
+            lines.append(handle.read().strip().replace('run ', 'run_time ', 1))
+    for path in args.patterns:
+        count = 0
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith('pattern '):
+                    count += 1
+        name = re.sub(r'^patterns_|\.txt$', '', path.rsplit('/', 1)[-1])
+        lines.append(f'patterns {name} {count}')
+
+    # LARGEST UNDETECTED GROUPS
+    reasons = read_reasons(f'{args.folder}/faults_stuck_untestable.txt')
+    groups = collections.Counter()
+    for status, fault_class, level, pin, kind, pattern in read(f'{args.folder}/faults_stuck.txt'):
+        if status in DETECTED:
+            continue
+        if status == 'UT':
+            cause = 'untestable: ' + reasons.get((pin, kind), 'no reason listed')
+        elif fault_class in CAUSES:
+            cause = CAUSES[fault_class]
+        else:
+            cause = CAUSES.get(status, status)
+        groups[(unit_of(level, pin), status, cause)] += 1
+    lines.append('# undetected stuck-at faults by unit, status and likely cause, largest first')
+    for (unit, status, cause), count in groups.most_common(args.groups):
+        lines.append(f'undetected {count} {unit} {status}: {cause}')
+
+    with open(args.output, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    for line in lines:
+        if line.startswith('target') or line.startswith('coverage stuck block') or \
+                line.startswith('coverage transition domain') or line.startswith('coverage stuck level'):
+            print(line)
+    if failed:
+        for item in failed:
+            print(f'coverage target missed: {item}')
+        sys.exit(1)
+
+
+if __name__ == '__main__':
+    main()

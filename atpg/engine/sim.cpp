@@ -1,0 +1,241 @@
+#include <algorithm>
+
+#include "engine.h"
+
+Site resolve_site(const Circuit &circuit, const Fault &fault) {
+  Site site;
+  const Model &model = circuit.model;
+  const Instance &cell = model.instances[fault.instance];
+  int inputs = model.input_count(fault.instance);
+  int net = cell.pins[fault.pin];
+  if (net < 0 || circuit.structure.clock_net[net]) return site;
+  int last = circuit.frames - 1;
+  if (fault.pin >= inputs) {
+    site.stem = circuit.net_map[last][net];
+  } else {
+    for (int g : circuit.instance_gates[fault.instance]) {
+      const Gate &gate = circuit.gates[g];
+      for (int i = 0; i < gate.count; i++)
+        if (circuit.input_pins[gate.first + i] == fault.pin) site.pins.push_back({g, i});
+    }
+  }
+  if (circuit.frames > 1) site.condition = circuit.net_map[0][net];
+  return site;
+}
+
+void simulate_good(const Circuit &circuit, std::vector<Word> &values) {
+  for (int g : circuit.order) {
+    const Gate &gate = circuit.gates[g];
+    switch (gate.kind) {
+      case G_LOGIC: values[gate.out] = evaluate(circuit, gate, values.data()); break;
+      case G_CONST0: values[gate.out] = word_const(0); break;
+      case G_CONST1: values[gate.out] = word_const(1); break;
+      case G_X: values[gate.out] = Word(); break;
+      default: break;  // sources are set by the caller
+    }
+  }
+}
+
+Propagator::Propagator(const Circuit &circuit) : circuit(circuit) {
+  faulty.assign(circuit.net_count, Word());
+  stamp.assign(circuit.net_count, 0);
+  queued.assign(circuit.gates.size(), 0);
+  buckets.assign(circuit.max_level + 1, {});
+}
+
+uint64_t Propagator::run(const Site &site, int value, const std::vector<Word> &good, bool stop_early, uint64_t lanes) {
+  current++;
+  touched.clear();
+  uint64_t detected = 0;
+  if (site.condition >= 0) {
+    Word condition = good[site.condition];
+    lanes &= value ? condition.one : condition.zero;
+  }
+  if (!lanes) return 0;
+  const Word stuck = word_const(value);
+  int low = circuit.max_level + 1, high = -1;
+  auto schedule = [&](int gate) {
+    if (queued[gate] == current) return;
+    queued[gate] = current;
+    int level = circuit.gates[gate].level;
+    buckets[level].push_back(gate);
+    low = std::min(low, level);
+    high = std::max(high, level);
+  };
+  auto set = [&](int net, Word word) {
+    faulty[net] = word;
+    stamp[net] = current;
+    touched.push_back(net);
+    if (circuit.observed[net]) detected |= word_differs(word, good[net]) & lanes;
+    for (auto [reader, position] : circuit.fanout[net]) schedule(reader);
+  };
+  if (site.stem >= 0) {
+    if (!(word_differs(stuck, good[site.stem]) & lanes)) return 0;
+    set(site.stem, stuck);
+  }
+  for (auto [gate, position] : site.pins) {
+    int net = circuit.inputs[circuit.gates[gate].first + position];
+    if (word_differs(stuck, good[net]) & lanes) schedule(gate);
+  }
+  Word local[24];
+  for (int level = low; level <= high; level++) {
+    std::vector<int> &bucket = buckets[level];
+    for (size_t b = 0; b < bucket.size(); b++) {
+      int g = bucket[b];
+      const Gate &gate = circuit.gates[g];
+      if (gate.kind != G_LOGIC || gate.out == site.stem) continue;
+      const int *nets = &circuit.inputs[gate.first];
+      for (int i = 0; i < gate.count; i++) local[i] = stamp[nets[i]] == current ? faulty[nets[i]] : good[nets[i]];
+      for (auto [pin_gate, position] : site.pins)
+        if (pin_gate == g) local[position] = stuck;
+      Word out = run_program(circuit.programs[gate.program], local);
+      if (out != good[gate.out]) set(gate.out, out);
+    }
+    bucket.clear();
+    if (stop_early && detected) {
+      for (int rest = level + 1; rest <= high; rest++) buckets[rest].clear();
+      break;
+    }
+  }
+  return detected;
+}
+
+uint64_t table_mask(int input_count, int input, int value, int word) {
+  static const uint64_t patterns[6] = {0xAAAAAAAAAAAAAAAAull, 0xCCCCCCCCCCCCCCCCull, 0xF0F0F0F0F0F0F0F0ull,
+                                       0xFF00FF00FF00FF00ull, 0xFFFF0000FFFF0000ull, 0xFFFFFFFF00000000ull};
+  uint64_t valid = input_count >= 6 ? ~0ull : ((1ull << (1 << input_count)) - 1);
+  uint64_t mask;
+  if (input < 6) mask = patterns[input];
+  else mask = ((word >> (input - 6)) & 1) ? ~0ull : 0;
+  return (value ? mask : ~mask) & valid;
+}
+
+bool Analysis::sensitive(const Circuit &circuit, int g, int position) const {
+  const Gate &gate = circuit.gates[g];
+  if (gate.kind != G_LOGIC) return false;
+  const std::vector<uint64_t> &table = circuit.tables[gate.program];
+  if (table.empty()) return true;
+  int n = gate.count;
+  int words = (int)table.size() / 2;
+  for (int w = 0; w < words; w++) {
+    uint64_t consistent = table_mask(n, 0, 0, w) | table_mask(n, 0, 1, w);
+    for (int i = 0; i < n; i++) {
+      if (i == position) continue;
+      Word value = constants[circuit.inputs[gate.first + i]];
+      if (value.one & 1) consistent &= table_mask(n, i, 1, w);
+      else if (value.zero & 1) consistent &= table_mask(n, i, 0, w);
+    }
+    // Pair each minterm with position 0 with its partner at position 1.
+    for (int lane = 0; lane < 64; lane++) {
+      if (!((consistent >> lane) & 1)) continue;
+      int minterm = w * 64 + lane;
+      if ((minterm >> position) & 1) continue;
+      int partner = minterm | (1 << position);
+      int pw = partner / 64, pl = partner % 64;
+      bool one_a = (table[w] >> lane) & 1, zero_a = (table[words + w] >> lane) & 1;
+      bool one_b = (table[pw] >> pl) & 1, zero_b = (table[words + pw] >> pl) & 1;
+      if ((one_a && zero_b) || (zero_a && one_b)) return true;
+    }
+  }
+  return false;
+}
+
+void Analysis::run(const Circuit &circuit) {
+  const int nets = circuit.net_count;
+  constants.assign(nets, Word());
+  simulate_good(circuit, constants);
+  // Test-mode holds and clock levels as X: what stays constant is tied.
+  tie_constants.assign(nets, Word());
+  for (int g : circuit.order) {
+    const Gate &gate = circuit.gates[g];
+    bool tie_source = (gate.kind == G_CONST0 || gate.kind == G_CONST1) && gate.instance >= 0 &&
+                      circuit.model.types[circuit.model.instances[gate.instance].type].kind == "macro";
+    if (gate.kind == G_LOGIC) tie_constants[gate.out] = evaluate(circuit, gate, tie_constants.data());
+    else if (tie_source) tie_constants[gate.out] = word_const(gate.kind == G_CONST1);
+  }
+
+  // OBSERVABILITY PAST CONSTANTS
+  observable.assign(nets, 0);
+  for (int n : circuit.observed_nets) observable[n] = 1;
+  for (int i = (int)circuit.order.size() - 1; i >= 0; i--) {
+    const Gate &gate = circuit.gates[circuit.order[i]];
+    if (gate.kind != G_LOGIC || !observable[gate.out]) continue;
+    for (int p = 0; p < gate.count; p++) {
+      int net = circuit.inputs[gate.first + p];
+      if (!observable[net] && sensitive(circuit, circuit.order[i], p)) observable[net] = 1;
+    }
+  }
+
+  // CONTROLLABILITY
+  cc0.assign(nets, COST_LIMIT);
+  cc1.assign(nets, COST_LIMIT);
+  for (int g : circuit.order) {
+    const Gate &gate = circuit.gates[g];
+    int out = gate.out;
+    switch (gate.kind) {
+      case G_INPUT: cc0[out] = cc1[out] = 1; break;
+      case G_STATE:
+        if (circuit.structure.storage[gate.source].kind == STORAGE_SCAN) cc0[out] = cc1[out] = 1;
+        break;
+      case G_CONST0: cc0[out] = 0; break;
+      case G_CONST1: cc1[out] = 0; break;
+      case G_X: break;
+      case G_LOGIC: {
+        const std::vector<uint64_t> &table = circuit.tables[gate.program];
+        if (table.empty()) break;
+        int n = gate.count;
+        int words = (int)table.size() / 2;
+        int minterms = 1 << n;
+        for (int m = 0; m < minterms; m++) {
+          int w = m / 64, lane = m % 64;
+          bool one = (table[w] >> lane) & 1, zero = (table[words + w] >> lane) & 1;
+          if (!one && !zero) continue;
+          long cost = 1;
+          for (int i = 0; i < n && cost < COST_LIMIT; i++) {
+            int net = circuit.inputs[gate.first + i];
+            cost += ((m >> i) & 1) ? cc1[net] : cc0[net];
+          }
+          if (cost >= COST_LIMIT) continue;
+          if (one) cc1[out] = std::min(cc1[out], (int)cost);
+          else cc0[out] = std::min(cc0[out], (int)cost);
+        }
+        break;
+      }
+    }
+  }
+
+  // OBSERVABILITY COST
+  co.assign(nets, COST_LIMIT);
+  for (int n : circuit.observed_nets) co[n] = 0;
+  for (int i = (int)circuit.order.size() - 1; i >= 0; i--) {
+    const Gate &gate = circuit.gates[circuit.order[i]];
+    if (gate.kind != G_LOGIC || co[gate.out] >= COST_LIMIT) continue;
+    const std::vector<uint64_t> &table = circuit.tables[gate.program];
+    int n = gate.count;
+    for (int p = 0; p < n; p++) {
+      int net = circuit.inputs[gate.first + p];
+      long best = COST_LIMIT;
+      if (table.empty()) {
+        best = co[gate.out] + 1;
+      } else {
+        int words = (int)table.size() / 2;
+        for (int m = 0; m < (1 << n); m++) {
+          if ((m >> p) & 1) continue;
+          int partner = m | (1 << p);
+          bool one_a = (table[m / 64] >> (m % 64)) & 1, zero_a = (table[words + m / 64] >> (m % 64)) & 1;
+          bool one_b = (table[partner / 64] >> (partner % 64)) & 1,
+               zero_b = (table[words + partner / 64] >> (partner % 64)) & 1;
+          if (!((one_a && zero_b) || (zero_a && one_b))) continue;
+          long cost = co[gate.out] + 1;
+          for (int i = 0; i < n && cost < COST_LIMIT; i++) {
+            if (i == p) continue;
+            int side = circuit.inputs[gate.first + i];
+            cost += ((m >> i) & 1) ? cc1[side] : cc0[side];
+          }
+          best = std::min(best, cost);
+        }
+      }
+      if (best < co[net]) co[net] = (int)best;
+    }
+  }
+}
