@@ -12,9 +12,15 @@ ATPG_SOURCES := $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
 ATPG_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 ATPG_LIBERTY := --liberty $(STD_LIB_typ) --macro-liberty $(call SRAM_LIB_typ,$(ATPG_SRAM))
 
-# Budgets in seconds for the deterministic stuck-at and transition phases
+# Budgets in seconds: the stuck-at run from the start, the transition run
+# from its own start, and within them the z3 passes over what PODEM aborted
+# (SAT) and over what it left blocked by X (proof), per fault model
 ATPG_BUDGET ?= 1800
-ATPG_TRANSITION_BUDGET ?= 1200
+ATPG_TRANSITION_BUDGET ?= 1500
+ATPG_SAT_BUDGET ?= 900
+ATPG_PROOF_BUDGET ?= 300
+ATPG_BUDGETS = --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) \
+  --sat-budget $(ATPG_SAT_BUDGET) --proof-budget $(ATPG_PROOF_BUDGET)
 
 # TEST-MODE SETTINGS
 # As in the TEST CONTROL sections of the constraints: the partition's own
@@ -47,7 +53,7 @@ atpg: $(ATPG_ENGINE)
 	  --top eca --chains $(ATPG_INPUT)/eca/scan_chains.txt --partition-chains $(ATPG_INPUT)/eca_port/scan_chains.txt \
 	  --output $(ATPG_DIR)/eca.model && \
 	$(ATPG_ENGINE) --model $(ATPG_DIR)/eca.model --out $(ATPG_DIR) --threads $(THREADS) $(ATPG_TOP_SETTINGS) \
-	  --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) > $(ATPG_DIR)/engine.log 2>&1; \
+	  $(ATPG_BUDGETS) > $(ATPG_DIR)/engine.log 2>&1; \
 	status=$$?; cat $(ATPG_DIR)/engine.log; test $$status -eq 0 && \
 	python3 atpg/stil.py --model $(ATPG_DIR)/eca.model --title "eca scan patterns" $(call ATPG_STIL_FILES,$(ATPG_DIR),hclk) && \
 	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(ATPG_DIR)/run_time.txt && \
@@ -60,7 +66,7 @@ atpg-port: $(ATPG_ENGINE)
 	python3 atpg/netlist.py $(ATPG_LIBERTY) --verilog $(ATPG_INPUT)/eca_port/6_final.v \
 	  --top eca_port --chains $(ATPG_INPUT)/eca_port/scan_chains.txt --output $(ATPG_PORT_DIR)/eca_port.model && \
 	$(ATPG_ENGINE) --model $(ATPG_PORT_DIR)/eca_port.model --out $(ATPG_PORT_DIR) --threads $(THREADS) $(ATPG_PORT_SETTINGS) \
-	  --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) > $(ATPG_PORT_DIR)/engine.log 2>&1; \
+	  $(ATPG_BUDGETS) > $(ATPG_PORT_DIR)/engine.log 2>&1; \
 	status=$$?; cat $(ATPG_PORT_DIR)/engine.log; test $$status -eq 0 && \
 	python3 atpg/stil.py --model $(ATPG_PORT_DIR)/eca_port.model --title "eca_port scan patterns" $(call ATPG_STIL_FILES,$(ATPG_PORT_DIR),) && \
 	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(ATPG_PORT_DIR)/run_time.txt && \

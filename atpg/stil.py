@@ -168,7 +168,7 @@ def write(path, model_path, pattern_path, title):
         out += table('tap', '100ns', ('50ns', '90ns'), '40ns')
     out.append('}')
     out.append('')
-    name = os.path.splitext(os.path.basename(path))[0]
+    name = 'chain_test' if procedure == 'chain_test' else os.path.splitext(os.path.basename(path))[0]
     out.append(f'PatternBurst "burst" {{ PatList {{ "{name}"; }} }}')
     out.append('PatternExec { PatternBurst "burst"; }')
     out.append('')

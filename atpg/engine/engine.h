@@ -306,3 +306,13 @@ struct FaultSet {
   std::vector<uint8_t> clock_domain_reach;  // per fault: bit d when its cell feeds storage of clock d
 };
 FaultSet build_faults(const Model &model, const Structure &structure, const Settings &settings, bool transition);
+
+// Proof of untestability with the z3 command line: good and faulty copies of
+// the fault's cone, every source free (X sources too), asked for a difference
+// at an observed net. unsat proves that no pattern of the circuit's procedure
+// detects the fault.
+enum ProofResult { PROOF_UNTESTABLE, PROOF_TESTABLE, PROOF_UNKNOWN };
+// With a model asked for, a sat answer also gives the sources' values: (gate, value).
+ProofResult prove_untestable(const Circuit &circuit, const Site &site, int value, const std::string &scratch,
+                             int timeout_seconds, size_t cone_limit,
+                             std::vector<std::pair<int, int>> *model = nullptr);

@@ -26,6 +26,10 @@ struct Options {
   double budget = 3000;  // seconds for stuck-at generation
   double transition_budget = 1500;
   int transition_limit = 16;
+  int transition_retry = 128;
+  double proof_budget = 600;
+  double sat_budget = 600;
+  int proof_timeout = 10;
 };
 
 struct Random {
@@ -198,6 +202,7 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
     std::vector<int> first = generator.simulate(circuit, pointers, sites, values_of, remaining, propagators);
     drop(first, batch, remaining);
     size_t found = before - remaining.size();
+    // Random patterns stop once two words in a row find less than 0.1% of what is left.
     if (found * 1000 < before || found < 8) quiet++;
     else quiet = 0;
     if (quiet >= 2) break;
@@ -342,6 +347,61 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
     for (size_t i = 0; i < aborted.size(); i++)
       if (results[i] == R_DETECTED && faults[aborted[i]].status != S_DT) run.result[aborted[i]] = R_ABORTED;
   }
+  // What PODEM aborted goes to z3: a model is a test when it survives
+  // simulation with the X sources at X, and unsat proves the fault untestable.
+  if (options.sat_budget > 0) {
+    std::vector<int> aborted;
+    for (int f : targets)
+      if (faults[f].status != S_DT && run.result[f] == R_ABORTED) aborted.push_back(f);
+    double sat_deadline = std::min(deadline, now() + options.sat_budget);
+    long sat_tests = 0, sat_proofs = 0, sat_calls = 0;
+    size_t position = 0;
+    const size_t batch = (size_t)options.threads * 8;
+    while (position < aborted.size() && now() < sat_deadline) {
+      std::vector<int> chunk;
+      while (position < aborted.size() && chunk.size() < batch) {
+        int f = aborted[position++];
+        if (faults[f].status != S_DT) chunk.push_back(f);
+      }
+      std::vector<std::vector<std::pair<int, int>>> models(chunk.size());
+      std::vector<int> answers(chunk.size(), PROOF_UNKNOWN);
+      parallel_for((int)chunk.size(), options.threads, [&](int item, int thread) {
+        std::string scratch = options.out + "/sat_" + std::to_string(thread) + ".smt2";
+        answers[item] = prove_untestable(circuit, sites[chunk[item]], values_of[chunk[item]], scratch,
+                                         options.proof_timeout, 400000, &models[item]);
+      });
+      sat_calls += chunk.size();
+      std::vector<Pattern> made;
+      for (size_t i = 0; i < chunk.size(); i++) {
+        if (answers[i] == PROOF_UNTESTABLE) {
+          run.result[chunk[i]] = R_UNTESTABLE;
+          run.touched_x[chunk[i]] = 0;
+          sat_proofs++;
+        } else if (answers[i] == PROOF_TESTABLE && !models[i].empty()) {
+          Pattern pattern = generator.random_pattern(circuit);
+          for (auto [g, v] : models[i]) {
+            const Gate &gate = circuit.gates[g];
+            (gate.kind == G_INPUT ? pattern.inputs[gate.source] : pattern.loads[gate.source]) = (uint8_t)v;
+          }
+          made.push_back(pattern);
+        }
+      }
+      std::vector<int> live;
+      for (int f : targets)
+        if (faults[f].status != S_DT) live.push_back(f);
+      size_t before = live.size();
+      for (size_t start = 0; start < made.size(); start += 64) {
+        std::vector<Pattern> part(made.begin() + start, made.begin() + std::min(made.size(), start + 64));
+        std::vector<const Pattern *> pointers;
+        for (auto &pattern : part) pointers.push_back(&pattern);
+        std::vector<int> first = generator.simulate(circuit, pointers, sites, values_of, live, propagators);
+        drop(first, part, live);
+      }
+      sat_tests += before - live.size();
+    }
+    say(prefix + ": z3 on " + std::to_string(sat_calls) + " aborted faults: " + std::to_string(sat_tests) +
+        " faults detected by its models, " + std::to_string(sat_proofs) + " proved untestable");
+  }
   say(prefix + ": " + std::to_string(podem_calls) + " PODEM calls, " + std::to_string(run.patterns.size()) +
       " patterns");
 
@@ -422,6 +482,56 @@ void expected(const Circuit &circuit, const std::vector<Pattern> &patterns, std:
           outputs[start + p][o] = code(values[circuit.net_map[0][model.outputs[o].second]], (int)p);
     }
   }
+}
+
+// PROOFS
+// Faults that PODEM left aborted or blocked by X are handed to z3 in every
+// capture circuit in which they have a site; unsat in all of them proves them
+// untestable.
+void prove(const Options &options, std::vector<Fault> &faults, const std::vector<int> &targets,
+           const std::vector<const Circuit *> &circuits, const std::string &model_name) {
+  std::vector<int> open;
+  for (int f : targets)
+    if ((faults[f].status == S_UX || faults[f].status == S_AU) && faults[f].fault_class == C_LOGIC) open.push_back(f);
+  if (open.empty() || options.proof_budget <= 0) return;
+  if (std::system("z3 -version > /dev/null 2>&1") != 0)
+    throw std::runtime_error("z3 is not on PATH, and the proofs of untestability need it");
+  double deadline = now() + options.proof_budget;
+  std::vector<int> results(open.size(), PROOF_UNKNOWN);
+  parallel_for((int)open.size(), options.threads, [&](int item, int thread) {
+    if (now() > deadline) return;
+    const Fault &fault = faults[open[item]];
+    std::string scratch = options.out + "/proof_" + std::to_string(thread) + ".smt2";
+    int result = PROOF_UNTESTABLE;
+    bool any = false;
+    for (const Circuit *circuit : circuits) {
+      Site site = resolve_site(*circuit, fault);
+      if (!site.valid()) continue;
+      any = true;
+      int answer = prove_untestable(*circuit, site, fault.value, scratch, options.proof_timeout, 400000);
+      if (answer != PROOF_UNTESTABLE) {
+        result = answer;
+        break;
+      }
+    }
+    results[item] = any ? result : PROOF_UNKNOWN;
+  });
+  long proved = 0, testable = 0, unknown = 0;
+  for (size_t i = 0; i < open.size(); i++) {
+    Fault &fault = faults[open[i]];
+    if (results[i] == PROOF_UNTESTABLE) {
+      fault.status = S_UT;
+      fault.reason = "redundant, proved by z3";
+      proved++;
+    } else if (results[i] == PROOF_TESTABLE) {
+      testable++;
+    } else {
+      unknown++;
+    }
+  }
+  say(model_name + " proofs: " + std::to_string(open.size()) + " faults, " + std::to_string(proved) +
+      " proved untestable, " + std::to_string(testable) + " with a difference z3 finds, " + std::to_string(unknown) +
+      " undecided or not tried");
 }
 
 // OUTPUT FILES
@@ -578,7 +688,12 @@ int main(int argc, char **argv) {
     else if (arg == "--threads") options.threads = std::stoi(next());
     else if (arg == "--limit") options.limit = std::stoi(next());
     else if (arg == "--transition-limit") options.transition_limit = std::stoi(next());
+    else if (arg == "--transition-retry") options.transition_retry = std::stoi(next());
+    else if (arg == "--proof-budget") options.proof_budget = std::stod(next());
+    else if (arg == "--sat-budget") options.sat_budget = std::stod(next());
+    else if (arg == "--proof-timeout") options.proof_timeout = std::stoi(next());
     else if (arg == "--random-words") options.random_words = std::stoi(next());
+    else if (arg == "--transition-words") options.transition_words = std::stoi(next());
     else if (arg == "--seed") options.seed = std::stoull(next());
     else if (arg == "--budget") options.budget = std::stod(next());
     else if (arg == "--transition-budget") options.transition_budget = std::stod(next());
@@ -727,14 +842,14 @@ int main(int argc, char **argv) {
     Generator generator(model, structure, options);
     double budget_end = start_time + options.budget;
     ProcedureRun clk_run = generate(generator, capture_clk, analysis_clk, faults, capture_targets, "sa_clk", 0,
-                                    options.random_words, budget_end, options.limit, options.limit * 16);
+                                    options.random_words, budget_end, options.limit, options.limit * 4);
     ProcedureRun hclk_run;
     if (capture_hclk) {
       std::vector<int> rest;
       for (int f : capture_targets)
         if (faults[f].status == S_UD) rest.push_back(f);
       hclk_run = generate(generator, *capture_hclk, analysis_hclk, faults, rest, "sa_hclk", 1, options.random_words,
-                          budget_end, options.limit, options.limit * 16);
+                          budget_end, options.limit, options.limit * 4);
     }
     // Final status of the capture targets
     for (int f : capture_targets) {
@@ -758,6 +873,9 @@ int main(int argc, char **argv) {
         fault.reason = "redundant, no test in an exhaustive search";
       } else if (tried && untestable) fault.status = S_UX;
     }
+    std::vector<const Circuit *> capture_circuits{&capture_clk};
+    if (capture_hclk) capture_circuits.push_back(capture_hclk.get());
+    prove(options, faults, capture_targets, capture_circuits, "stuck-at");
     Output output{options, model, structure, settings, chain_test};
     output.write_chain_patterns();
     output.write_patterns(capture_clk, clk_run.patterns, "sa_clk", "capture_clk");
@@ -832,8 +950,8 @@ int main(int argc, char **argv) {
       }
       say("transition targets: " + std::to_string(targets.size()));
       ProcedureRun launch_run = generate(generator, launch, analysis_launch, moves, targets, "tr_clk", 2,
-                                         options.random_words, now() + options.transition_budget,
-                                         options.transition_limit, 0);
+                                         options.transition_words, now() + options.transition_budget,
+                                         options.transition_limit, options.transition_retry);
       for (int f : targets) {
         Fault &fault = moves[f];
         if (fault.status == S_DT) continue;
@@ -844,6 +962,7 @@ int main(int argc, char **argv) {
           fault.reason = "redundant, no test in an exhaustive search";
         } else if (result == R_UNTESTABLE) fault.status = S_UX;
       }
+      prove(options, moves, targets, {&launch}, "transition");
       output.write_patterns(launch, launch_run.patterns, "tr_clk", "launch_capture_clk");
       output.write_faults(transition, {nullptr, nullptr, &launch_run.patterns}, "transition");
     }
