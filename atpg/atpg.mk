@@ -12,14 +12,22 @@ ATPG_SOURCES := $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
 ATPG_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 ATPG_LIBERTY := --liberty $(STD_LIB_typ) --macro-liberty $(call SRAM_LIB_typ,$(ATPG_SRAM))
 
-# Budgets in seconds: the stuck-at run from the start, the transition run
-# from its own start, and within them the z3 passes over what PODEM aborted
-# (SAT) and over what it left blocked by X (proof), per fault model
-ATPG_BUDGET ?= 1800
-ATPG_TRANSITION_BUDGET ?= 1500
-ATPG_SAT_BUDGET ?= 900
-ATPG_PROOF_BUDGET ?= 300
-ATPG_BUDGETS = --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) \
+# Work limits: z3 calls on what PODEM aborted (SAT) and on what it left
+# blocked by X (proof), per fault model, and z3's resource limit per call.
+# They make a run repeat. The time budgets in seconds only guard against a
+# run that does not converge, and the log says when one cuts.
+ATPG_SAT_CALLS ?= 4000
+ATPG_TRANSITION_SAT_CALLS ?= 12000
+ATPG_PROOF_CALLS ?= 3000
+ATPG_TRANSITION_PROOF_CALLS ?= 1000
+ATPG_Z3_LIMIT ?= 3000000
+ATPG_BUDGET ?= 2400
+ATPG_TRANSITION_BUDGET ?= 2400
+ATPG_SAT_BUDGET ?= 1800
+ATPG_PROOF_BUDGET ?= 600
+ATPG_BUDGETS = --sat-calls $(ATPG_SAT_CALLS) --transition-sat-calls $(ATPG_TRANSITION_SAT_CALLS) \
+  --proof-calls $(ATPG_PROOF_CALLS) --transition-proof-calls $(ATPG_TRANSITION_PROOF_CALLS) --z3-limit $(ATPG_Z3_LIMIT) \
+  --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) \
   --sat-budget $(ATPG_SAT_BUDGET) --proof-budget $(ATPG_PROOF_BUDGET)
 
 # TEST-MODE SETTINGS

@@ -8,6 +8,7 @@ DETECTED = {'DT', 'DS'}
 
 CAUSES = {
     'macro': 'feeds only the SRAM functional ports, a black box in test mode',
+    'bist': 'feeds only SRAM ports, some of them BIST ports, which memory BIST and not scan exercises',
     'tck': 'TAP logic in the tck domain, tck held at 0 in capture',
     'clock': 'clock tree pin that the chain test does not show',
     'nonscan': 'non-scanned storage (synchronizer or test-mode sequencer), an X source',

@@ -190,7 +190,7 @@ Word evaluate(const Circuit &circuit, const Gate &gate, const Word *values, int 
 Word run_program(const Program &program, const Word *inputs);
 
 // FAULTS
-enum FaultClass : uint8_t { C_LOGIC, C_SCAN, C_CLOCK, C_MACRO, C_TCK, C_NONSCAN, C_SPARE, C_HCLK, C_COUNT };
+enum FaultClass : uint8_t { C_LOGIC, C_SCAN, C_CLOCK, C_MACRO, C_TCK, C_NONSCAN, C_SPARE, C_HCLK, C_BIST, C_COUNT };
 enum FaultStatus : uint8_t { S_UD, S_DT, S_DS, S_UT, S_AU, S_UX };
 
 struct Fault {
@@ -314,5 +314,5 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
 enum ProofResult { PROOF_UNTESTABLE, PROOF_TESTABLE, PROOF_UNKNOWN };
 // With a model asked for, a sat answer also gives the sources' values: (gate, value).
 ProofResult prove_untestable(const Circuit &circuit, const Site &site, int value, const std::string &scratch,
-                             int timeout_seconds, size_t cone_limit,
+                             long resource_limit, int timeout_seconds, size_t cone_limit,
                              std::vector<std::pair<int, int>> *model = nullptr);

@@ -5,7 +5,7 @@
 
 namespace {
 
-enum Reach : uint8_t { OBSERVED = 1, SCAN_PATH = 2, MACRO = 4, TCK = 8, PLAIN = 16 };
+enum Reach : uint8_t { OBSERVED = 1, SCAN_PATH = 2, MACRO = 4, TCK = 8, PLAIN = 16, MACRO_BIST = 32 };
 
 int find(std::vector<int> &parent, int x) {
   while (parent[x] != x) {
@@ -46,7 +46,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
     const Instance &cell = model.instances[instance];
     const CellType &type = model.types[cell.type];
     if (type.kind == "macro") {
-      bits |= MACRO;
+      bits |= type.inputs[pin].find("BIST") != std::string::npos ? MACRO_BIST : MACRO;
       return;
     }
     if (type.kind == "clock_gate") {
@@ -95,6 +95,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
     if (bits & SCAN_PATH) return C_SCAN;
     if (bits & TCK) return C_TCK;
     if (bits & PLAIN) return C_NONSCAN;
+    if (bits & MACRO_BIST) return C_BIST;
     if (bits & MACRO) return C_MACRO;
     return C_LOGIC;
   };

@@ -2,6 +2,7 @@
 #include <chrono>
 #include <cstdio>
 #include <cstring>
+#include <atomic>
 #include <cstdlib>
 #include <fstream>
 #include <iostream>
@@ -26,10 +27,15 @@ struct Options {
   double budget = 3000;  // seconds for stuck-at generation
   double transition_budget = 1500;
   int transition_limit = 16;
-  int transition_retry = 128;
+  int transition_retry = 0;
   double proof_budget = 600;
   double sat_budget = 600;
-  int proof_timeout = 10;
+  int proof_timeout = 30;
+  long sat_calls = 4000;        // z3 calls on aborted faults, per stuck-at procedure
+  long transition_sat_calls = 12000;
+  long proof_calls = 3000;      // z3 calls on faults blocked by X, per fault model
+  long transition_proof_calls = 1000;
+  long z3_limit = 3000000;      // z3's resource limit per call, which repeats where time does not
 };
 
 struct Random {
@@ -129,7 +135,7 @@ const char *status_name(int status) {
 }
 
 const char *class_name(int value) {
-  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk"};
+  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk", "bist"};
   return names[value];
 }
 
@@ -224,7 +230,8 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
   long podem_calls = 0;
   while (cursor < remaining.size()) {
     if (now() > deadline) {
-      say(prefix + ": time budget reached with " + std::to_string(remaining.size() - cursor) + " faults untried");
+      say(prefix + ": time budget reached with " + std::to_string(remaining.size() - cursor) +
+          " faults untried, so this run does not repeat exactly");
       break;
     }
     std::vector<std::vector<int>> groups;
@@ -357,7 +364,13 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
     long sat_tests = 0, sat_proofs = 0, sat_calls = 0;
     size_t position = 0;
     const size_t batch = (size_t)options.threads * 8;
-    while (position < aborted.size() && now() < sat_deadline) {
+    long calls = set == 2 ? options.transition_sat_calls : options.sat_calls;
+    if (aborted.size() > (size_t)calls) aborted.resize(calls);
+    while (position < aborted.size()) {
+      if (now() > sat_deadline) {
+        say(prefix + ": z3 cut by its time budget, so this run does not repeat exactly");
+        break;
+      }
       std::vector<int> chunk;
       while (position < aborted.size() && chunk.size() < batch) {
         int f = aborted[position++];
@@ -368,7 +381,7 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
       parallel_for((int)chunk.size(), options.threads, [&](int item, int thread) {
         std::string scratch = options.out + "/sat_" + std::to_string(thread) + ".smt2";
         answers[item] = prove_untestable(circuit, sites[chunk[item]], values_of[chunk[item]], scratch,
-                                         options.proof_timeout, 400000, &models[item]);
+                                         options.z3_limit, options.proof_timeout, 400000, &models[item]);
       });
       sat_calls += chunk.size();
       std::vector<Pattern> made;
@@ -489,7 +502,7 @@ void expected(const Circuit &circuit, const std::vector<Pattern> &patterns, std:
 // capture circuit in which they have a site; unsat in all of them proves them
 // untestable.
 void prove(const Options &options, std::vector<Fault> &faults, const std::vector<int> &targets,
-           const std::vector<const Circuit *> &circuits, const std::string &model_name) {
+           const std::vector<const Circuit *> &circuits, const std::string &model_name, long calls) {
   std::vector<int> open;
   for (int f : targets)
     if ((faults[f].status == S_UX || faults[f].status == S_AU) && faults[f].fault_class == C_LOGIC) open.push_back(f);
@@ -497,9 +510,14 @@ void prove(const Options &options, std::vector<Fault> &faults, const std::vector
   if (std::system("z3 -version > /dev/null 2>&1") != 0)
     throw std::runtime_error("z3 is not on PATH, and the proofs of untestability need it");
   double deadline = now() + options.proof_budget;
+  if (open.size() > (size_t)calls) open.resize(calls);
   std::vector<int> results(open.size(), PROOF_UNKNOWN);
+  std::atomic<bool> cut(false);
   parallel_for((int)open.size(), options.threads, [&](int item, int thread) {
-    if (now() > deadline) return;
+    if (now() > deadline) {
+      cut = true;
+      return;
+    }
     const Fault &fault = faults[open[item]];
     std::string scratch = options.out + "/proof_" + std::to_string(thread) + ".smt2";
     int result = PROOF_UNTESTABLE;
@@ -508,7 +526,8 @@ void prove(const Options &options, std::vector<Fault> &faults, const std::vector
       Site site = resolve_site(*circuit, fault);
       if (!site.valid()) continue;
       any = true;
-      int answer = prove_untestable(*circuit, site, fault.value, scratch, options.proof_timeout, 400000);
+      int answer = prove_untestable(*circuit, site, fault.value, scratch, options.z3_limit, options.proof_timeout,
+                                    400000);
       if (answer != PROOF_UNTESTABLE) {
         result = answer;
         break;
@@ -516,6 +535,7 @@ void prove(const Options &options, std::vector<Fault> &faults, const std::vector
     }
     results[item] = any ? result : PROOF_UNKNOWN;
   });
+  if (cut) say(model_name + " proofs cut by their time budget, so this run does not repeat exactly");
   long proved = 0, testable = 0, unknown = 0;
   for (size_t i = 0; i < open.size(); i++) {
     Fault &fault = faults[open[i]];
@@ -692,6 +712,11 @@ int main(int argc, char **argv) {
     else if (arg == "--proof-budget") options.proof_budget = std::stod(next());
     else if (arg == "--sat-budget") options.sat_budget = std::stod(next());
     else if (arg == "--proof-timeout") options.proof_timeout = std::stoi(next());
+    else if (arg == "--sat-calls") options.sat_calls = std::stol(next());
+    else if (arg == "--proof-calls") options.proof_calls = std::stol(next());
+    else if (arg == "--transition-sat-calls") options.transition_sat_calls = std::stol(next());
+    else if (arg == "--transition-proof-calls") options.transition_proof_calls = std::stol(next());
+    else if (arg == "--z3-limit") options.z3_limit = std::stol(next());
     else if (arg == "--random-words") options.random_words = std::stoi(next());
     else if (arg == "--transition-words") options.transition_words = std::stoi(next());
     else if (arg == "--seed") options.seed = std::stoull(next());
@@ -817,7 +842,9 @@ int main(int argc, char **argv) {
     for (int f : live) {
       Fault &fault = faults[f];
       if (fault.status != S_UD) continue;
-      if (fault.fault_class == C_CLOCK || fault.fault_class == C_TCK || fault.fault_class == C_MACRO) continue;
+      if (fault.fault_class == C_CLOCK || fault.fault_class == C_TCK || fault.fault_class == C_MACRO ||
+          fault.fault_class == C_BIST)
+        continue;
       std::string reason = static_reason(capture_clk, analysis_clk, fault);
       if (!reason.empty() && capture_hclk) {
         std::string other = static_reason(*capture_hclk, analysis_hclk, fault);
@@ -875,7 +902,7 @@ int main(int argc, char **argv) {
     }
     std::vector<const Circuit *> capture_circuits{&capture_clk};
     if (capture_hclk) capture_circuits.push_back(capture_hclk.get());
-    prove(options, faults, capture_targets, capture_circuits, "stuck-at");
+    prove(options, faults, capture_targets, capture_circuits, "stuck-at", options.proof_calls);
     Output output{options, model, structure, settings, chain_test};
     output.write_chain_patterns();
     output.write_patterns(capture_clk, clk_run.patterns, "sa_clk", "capture_clk");
@@ -962,7 +989,7 @@ int main(int argc, char **argv) {
           fault.reason = "redundant, no test in an exhaustive search";
         } else if (result == R_UNTESTABLE) fault.status = S_UX;
       }
-      prove(options, moves, targets, {&launch}, "transition");
+      prove(options, moves, targets, {&launch}, "transition", options.transition_proof_calls);
       output.write_patterns(launch, launch_run.patterns, "tr_clk", "launch_capture_clk");
       output.write_faults(transition, {nullptr, nullptr, &launch_run.patterns}, "transition");
     }

@@ -36,7 +36,8 @@ static std::string expression(const Program &program, const std::vector<std::str
 }
 
 ProofResult prove_untestable(const Circuit &circuit, const Site &site, int value, const std::string &scratch,
-                             int timeout_seconds, size_t cone_limit, std::vector<std::pair<int, int>> *model) {
+                             long resource_limit, int timeout_seconds, size_t cone_limit,
+                             std::vector<std::pair<int, int>> *model) {
   // Fault cone forward to the observed nets
   std::vector<char> in_fault_cone(circuit.net_count, 0);
   std::vector<int> work;
@@ -134,7 +135,9 @@ ProofResult prove_untestable(const Circuit &circuit, const Site &site, int value
     std::ofstream file(scratch);
     file << text.str();
   }
-  std::string command = "z3 -T:" + std::to_string(timeout_seconds) + " " + scratch + " 2>&1";
+  // The resource limit decides; the time limit only guards against a stuck call.
+  std::string command = "z3 rlimit=" + std::to_string(resource_limit) + " -T:" + std::to_string(timeout_seconds) +
+                        " " + scratch + " 2>&1";
   FILE *pipe = popen(command.c_str(), "r");
   if (!pipe) return PROOF_UNKNOWN;
   char buffer[256];
