@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <set>
 #include <stdexcept>
 
 #include "engine.h"
@@ -315,6 +316,7 @@ Circuit::Circuit(const Model &model, const Structure &structure, const Settings 
   for (int n = 0; n < net_count; n++)
     if (observed[n]) observed_nets.push_back(n);
   levelize();
+  find_implicants();
 }
 
 void Circuit::levelize() {
@@ -351,4 +353,56 @@ void Circuit::levelize() {
   }
   max_level = 0;
   for (auto &gate : gates) max_level = std::max(max_level, gate.level);
+}
+
+std::vector<std::pair<int, int>> prime_implicants(const std::vector<char> &on, int inputs) {
+  // Quine-McCluskey on a truth table of up to eight inputs
+  std::set<std::pair<int, int>> terms, primes;
+  for (int m = 0; m < (1 << inputs); m++)
+    if (on[m]) terms.insert({0, m});
+  while (!terms.empty()) {
+    std::set<std::pair<int, int>> merged, used;
+    for (auto first : terms) {
+      for (int bit = 0; bit < inputs; bit++) {
+        if ((first.first >> bit) & 1 || (first.second >> bit) & 1) continue;
+        std::pair<int, int> second{first.first, first.second | (1 << bit)};
+        if (!terms.count(second)) continue;
+        merged.insert({first.first | (1 << bit), first.second});
+        used.insert(first);
+        used.insert(second);
+      }
+    }
+    for (auto term : terms)
+      if (!used.count(term)) primes.insert(term);
+    terms.swap(merged);
+  }
+  return std::vector<std::pair<int, int>>(primes.begin(), primes.end());
+}
+
+void Circuit::find_implicants() {
+  implicant_cache.assign(programs.size(), Implicants());
+  for (size_t p = 0; p < programs.size(); p++) {
+    const std::vector<uint64_t> &table = tables[p];
+    int n = program_inputs[p];
+    if (table.empty()) continue;
+    Implicants &result = implicant_cache[p];
+    result.valid = true;
+    int words = (int)table.size() / 2;
+    std::vector<char> on(1 << n), off(1 << n);
+    for (int m = 0; m < (1 << n); m++) {
+      on[m] = (table[m / 64] >> (m % 64)) & 1;
+      off[m] = (table[words + m / 64] >> (m % 64)) & 1;
+    }
+    result.primes[1] = prime_implicants(on, n);
+    result.primes[0] = prime_implicants(off, n);
+    result.differences.resize(n);
+    for (int i = 0; i < n; i++) {
+      std::vector<char> difference(1 << n, 0);
+      for (int m = 0; m < (1 << n); m++) {
+        int partner = m ^ (1 << i);
+        if ((on[m] && off[partner]) || (off[m] && on[partner])) difference[m & ~(1 << i)] = 1;
+      }
+      result.differences[i] = prime_implicants(difference, n);
+    }
+  }
 }

@@ -151,6 +151,15 @@ struct Gate {
   int frame = 0;
 };
 
+// Prime implicants of a program's one and zero sets, and of its difference in
+// each input, as (free inputs, values) pairs
+struct Implicants {
+  bool valid = false;
+  std::vector<std::pair<int, int>> primes[2];
+  std::vector<std::vector<std::pair<int, int>>> differences;
+};
+std::vector<std::pair<int, int>> prime_implicants(const std::vector<char> &on, int inputs);
+
 struct Circuit {
   const Model &model;
   const Structure &structure;
@@ -181,6 +190,9 @@ struct Circuit {
   Circuit(const Model &model, const Structure &structure, const Settings &settings, Procedure procedure);
   int add_net() { return net_count++; }
   int add_program(const Program &program, int inputs);
+  std::vector<Implicants> implicant_cache;
+  const Implicants &implicants(int program) const { return implicant_cache[program]; }
+  void find_implicants();
   void levelize();
 };
 

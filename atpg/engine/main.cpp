@@ -28,6 +28,7 @@ struct Options {
   double transition_budget = 1500;
   int transition_limit = 16;
   int transition_retry = 0;
+  std::vector<std::string> explain;
   double proof_budget = 600;
   double sat_budget = 600;
   int proof_timeout = 30;
@@ -363,7 +364,7 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
     double sat_deadline = std::min(deadline, now() + options.sat_budget);
     long sat_tests = 0, sat_proofs = 0, sat_calls = 0;
     size_t position = 0;
-    const size_t batch = (size_t)options.threads * 8;
+    const size_t batch = 64;
     long calls = set == 2 ? options.transition_sat_calls : options.sat_calls;
     if (aborted.size() > (size_t)calls) aborted.resize(calls);
     while (position < aborted.size()) {
@@ -727,6 +728,7 @@ int main(int argc, char **argv) {
     else if (arg == "--tck-output") settings.tck_outputs.push_back(next());
     else if (arg == "--partition") settings.partition_prefix = next();
     else if (arg == "--stop-after") what = next();
+    else if (arg == "--explain-x") options.explain.push_back(next());
     else if (arg == "--capture" || arg == "--shift" || arg == "--hold-capture" || arg == "--hold-shift") {
       std::string name;
       std::string value = pair_of(next(), name);
@@ -815,6 +817,29 @@ int main(int argc, char **argv) {
     if (has_hclk && options.hclk) {
       capture_hclk.reset(new Circuit(model, structure, settings, P_CAPTURE_HCLK));
       analysis_hclk.run(*capture_hclk);
+    }
+    // Where an X on a net comes from: the path back through X inputs to its source
+    for (const std::string &name : options.explain) {
+      auto found = model.net_index.find(name);
+      if (found == model.net_index.end()) throw std::runtime_error("no net " + name);
+      int net = capture_clk.net_map[0][found->second];
+      for (int depth = 0; depth < 40; depth++) {
+        Word value = analysis_clk.constants[net];
+        const Gate &gate = capture_clk.gates[capture_clk.driver[net]];
+        std::string what = gate.instance >= 0 ? model.instances[gate.instance].name + " (" +
+                                                    model.types[model.instances[gate.instance].type].name + ")"
+                                              : "virtual";
+        const char *kinds[] = {"input", "state", "0", "1", "X source", "logic"};
+        std::cout << "explain " << name << " step " << depth << ": " << "01X"[(value.one & 1) ? 1 : (value.zero & 1) ? 0 : 2]
+                  << " from " << kinds[gate.kind] << " " << what << "\n";
+        int next = -1;
+        for (int i = 0; i < gate.count; i++) {
+          Word in = analysis_clk.constants[capture_clk.inputs[gate.first + i]];
+          if (!((in.one | in.zero) & 1)) next = capture_clk.inputs[gate.first + i];
+        }
+        if (next < 0 || ((value.one | value.zero) & 1)) break;
+        net = next;
+      }
     }
     say("capture circuits: " + std::to_string(capture_clk.gates.size()) + " gates, " +
         std::to_string(capture_clk.max_level) + " levels" +

@@ -167,11 +167,16 @@ void Analysis::run(const Circuit &circuit) {
   }
 
   // CONTROLLABILITY
+  // Costs are summed over the literals of the function's prime implicants, so
+  // an input that does not matter costs nothing. A net held constant costs
+  // nothing for its value and cannot take the other.
   cc0.assign(nets, COST_LIMIT);
   cc1.assign(nets, COST_LIMIT);
+  auto add = [](long cost, int part) { return part >= COST_LIMIT ? (long)COST_LIMIT : cost + part; };
   for (int g : circuit.order) {
     const Gate &gate = circuit.gates[g];
     int out = gate.out;
+    Word constant = constants[out];
     switch (gate.kind) {
       case G_INPUT: cc0[out] = cc1[out] = 1; break;
       case G_STATE:
@@ -181,60 +186,56 @@ void Analysis::run(const Circuit &circuit) {
       case G_CONST1: cc1[out] = 0; break;
       case G_X: break;
       case G_LOGIC: {
-        const std::vector<uint64_t> &table = circuit.tables[gate.program];
-        if (table.empty()) break;
-        int n = gate.count;
-        int words = (int)table.size() / 2;
-        int minterms = 1 << n;
-        for (int m = 0; m < minterms; m++) {
-          int w = m / 64, lane = m % 64;
-          bool one = (table[w] >> lane) & 1, zero = (table[words + w] >> lane) & 1;
-          if (!one && !zero) continue;
-          long cost = 1;
-          for (int i = 0; i < n && cost < COST_LIMIT; i++) {
-            int net = circuit.inputs[gate.first + i];
-            cost += ((m >> i) & 1) ? cc1[net] : cc0[net];
+        const Implicants &implicants = circuit.implicants(gate.program);
+        if (!implicants.valid) break;
+        for (int v = 0; v < 2; v++) {
+          long best = COST_LIMIT;
+          for (auto [free, value] : implicants.primes[v]) {
+            long cost = 1;
+            for (int i = 0; i < gate.count && cost < COST_LIMIT; i++) {
+              if ((free >> i) & 1) continue;
+              int net = circuit.inputs[gate.first + i];
+              cost = add(cost, ((value >> i) & 1) ? cc1[net] : cc0[net]);
+            }
+            best = std::min(best, cost);
           }
-          if (cost >= COST_LIMIT) continue;
-          if (one) cc1[out] = std::min(cc1[out], (int)cost);
-          else cc0[out] = std::min(cc0[out], (int)cost);
+          (v ? cc1 : cc0)[out] = (int)std::min(best, (long)COST_LIMIT);
         }
         break;
       }
     }
+    if (constant.one & 1) cc1[out] = 0, cc0[out] = COST_LIMIT;
+    if (constant.zero & 1) cc0[out] = 0, cc1[out] = COST_LIMIT;
+    if (cc0[out] < COST_LIMIT) cc0[out] = std::min(cc0[out], COST_LIMIT - 1);
+    if (cc1[out] < COST_LIMIT) cc1[out] = std::min(cc1[out], COST_LIMIT - 1);
   }
 
   // OBSERVABILITY COST
+  // An input's cost is its output's plus the cheapest way to sensitize it: the
+  // prime implicants of the function's difference in that input.
   co.assign(nets, COST_LIMIT);
   for (int n : circuit.observed_nets) co[n] = 0;
   for (int i = (int)circuit.order.size() - 1; i >= 0; i--) {
     const Gate &gate = circuit.gates[circuit.order[i]];
     if (gate.kind != G_LOGIC || co[gate.out] >= COST_LIMIT) continue;
-    const std::vector<uint64_t> &table = circuit.tables[gate.program];
-    int n = gate.count;
-    for (int p = 0; p < n; p++) {
+    const Implicants &implicants = circuit.implicants(gate.program);
+    for (int p = 0; p < gate.count; p++) {
       int net = circuit.inputs[gate.first + p];
       long best = COST_LIMIT;
-      if (table.empty()) {
-        best = co[gate.out] + 1;
+      if (!implicants.valid) {
+        best = co[gate.out] + 1L;
       } else {
-        int words = (int)table.size() / 2;
-        for (int m = 0; m < (1 << n); m++) {
-          if ((m >> p) & 1) continue;
-          int partner = m | (1 << p);
-          bool one_a = (table[m / 64] >> (m % 64)) & 1, zero_a = (table[words + m / 64] >> (m % 64)) & 1;
-          bool one_b = (table[partner / 64] >> (partner % 64)) & 1,
-               zero_b = (table[words + partner / 64] >> (partner % 64)) & 1;
-          if (!((one_a && zero_b) || (zero_a && one_b))) continue;
-          long cost = co[gate.out] + 1;
-          for (int i = 0; i < n && cost < COST_LIMIT; i++) {
-            if (i == p) continue;
-            int side = circuit.inputs[gate.first + i];
-            cost += ((m >> i) & 1) ? cc1[side] : cc0[side];
+        for (auto [free, value] : implicants.differences[p]) {
+          long cost = co[gate.out] + 1L;
+          for (int k = 0; k < gate.count && cost < COST_LIMIT; k++) {
+            if (k == p || ((free >> k) & 1)) continue;
+            int side = circuit.inputs[gate.first + k];
+            cost = add(cost, ((value >> k) & 1) ? cc1[side] : cc0[side]);
           }
           best = std::min(best, cost);
         }
       }
+      if (best < COST_LIMIT) best = std::min(best, (long)COST_LIMIT - 1);
       if (best < co[net]) co[net] = (int)best;
     }
   }
