@@ -146,22 +146,24 @@ def main():
         name = re.sub(r'^patterns_|\.txt$', '', path.rsplit('/', 1)[-1])
         lines.append(f'patterns {name} {count}')
 
-    # LARGEST UNDETECTED GROUPS
+    # LARGEST UNDETECTED AND UNTESTABLE GROUPS
     reasons = read_reasons(f'{args.folder}/faults_stuck_untestable.txt')
-    groups = collections.Counter()
+    undetected = collections.Counter()
+    untestable = collections.Counter()
     for status, fault_class, level, pin, kind, pattern in read(f'{args.folder}/faults_stuck.txt'):
         if status in DETECTED:
             continue
         if status == 'UT':
-            cause = 'untestable: ' + reasons.get((pin, kind), 'no reason listed')
-        elif fault_class in CAUSES:
-            cause = CAUSES[fault_class]
-        else:
-            cause = CAUSES.get(status, status)
-        groups[(unit_of(level, pin), status, cause)] += 1
-    lines.append('# undetected stuck-at faults by unit, status and likely cause, largest first')
-    for (unit, status, cause), count in groups.most_common(args.groups):
+            untestable[(unit_of(level, pin), status, reasons.get((pin, kind), 'no reason listed'))] += 1
+            continue
+        cause = CAUSES.get(fault_class) or CAUSES.get(status, status)
+        undetected[(unit_of(level, pin), status, cause)] += 1
+    lines.append('# stuck-at faults not detected (AU, UX, UD) by unit, status and likely cause, largest first')
+    for (unit, status, cause), count in undetected.most_common(args.groups):
         lines.append(f'undetected {count} {unit} {status}: {cause}')
+    lines.append('# stuck-at faults proved untestable by unit and reason, largest first')
+    for (unit, status, cause), count in untestable.most_common(args.groups):
+        lines.append(f'untestable {count} {unit}: {cause}')
 
     with open(args.output, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
