@@ -178,6 +178,10 @@ def write(path, model_path, pattern_path, title):
     out.append('Procedures {')
     out.append('  "load_unload" {')
     out.append('    W "shift";')
+    if shift_inputs:
+        # Free inputs go back to their shift levels, whatever the last capture applied.
+        levels = ''.join(level for name, level in zip(inputs, shift_inputs) if name not in clocks)
+        out.append(f'    C {{ data_inputs = {levels}; }}')
     out.append(f'    Shift {{ V {{ "scan_en" = 1; {shift_data} {pulsed} }} }}')
     out.append(f'    V {{ "scan_en" = 0; {held} }}')
     out.append('  }')

@@ -385,20 +385,49 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
                                          options.z3_limit, options.proof_timeout, 400000, &models[item]);
       });
       sat_calls += chunk.size();
+      // Models that agree on their common sources share a pattern.
       std::vector<Pattern> made;
       for (size_t i = 0; i < chunk.size(); i++) {
         if (answers[i] == PROOF_UNTESTABLE) {
           run.result[chunk[i]] = R_UNTESTABLE;
           run.touched_x[chunk[i]] = 0;
           sat_proofs++;
-        } else if (answers[i] == PROOF_TESTABLE && !models[i].empty()) {
-          Pattern pattern = generator.random_pattern(circuit);
-          for (auto [g, v] : models[i]) {
-            const Gate &gate = circuit.gates[g];
-            (gate.kind == G_INPUT ? pattern.inputs[gate.source] : pattern.loads[gate.source]) = (uint8_t)v;
-          }
-          made.push_back(pattern);
+          continue;
         }
+        if (answers[i] != PROOF_TESTABLE || models[i].empty()) continue;
+        auto slot = [&](Pattern &pattern, int g) -> uint8_t & {
+          const Gate &gate = circuit.gates[g];
+          return gate.kind == G_INPUT ? pattern.inputs[gate.source] : pattern.loads[gate.source];
+        };
+        Pattern *home = nullptr;
+        for (Pattern &pattern : made) {
+          bool fits = true;
+          for (auto [g, v] : models[i]) {
+            uint8_t have = slot(pattern, g);
+            if (have != 2 && have != v) {
+              fits = false;
+              break;
+            }
+          }
+          if (fits) {
+            home = &pattern;
+            break;
+          }
+        }
+        if (!home) {
+          made.emplace_back();
+          made.back().inputs.assign(generator.model.inputs.size(), 2);
+          made.back().loads.assign(generator.structure.storage.size(), 2);
+          home = &made.back();
+        }
+        for (auto [g, v] : models[i]) slot(*home, g) = (uint8_t)v;
+      }
+      for (Pattern &pattern : made) {
+        Pattern filler = generator.random_pattern(circuit);
+        for (size_t k = 0; k < pattern.inputs.size(); k++)
+          if (pattern.inputs[k] == 2) pattern.inputs[k] = filler.inputs[k];
+        for (size_t k = 0; k < pattern.loads.size(); k++)
+          if (pattern.loads[k] == 2) pattern.loads[k] = filler.loads[k];
       }
       std::vector<int> live;
       for (int f : targets)
