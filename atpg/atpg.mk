@@ -42,6 +42,13 @@ ATPG_TOP_SETTINGS := --clock clk --clock hclk --clock tck --tck-output tdo --par
   --capture scan_en=0 --capture rst_n=1 --capture hresetn=1 --capture tck=0 --capture tms=0 --capture trst_n=1 \
   --shift scan_en=1 --shift rst_n=1 --shift hresetn=1 --shift tck=0 --shift tms=0 --shift trst_n=1 \
   --hold-capture test_mode=1 --hold-capture scan_en_int=0 --hold-shift test_mode=1 --hold-shift scan_en_int=1
+# The contract takes the SRAM read outputs as 0 after test_setup. ATPG_MACRO_READ=x
+# masks them instead, for a pattern set that holds whatever the macros last read.
+ATPG_MACRO_READ ?= zero
+ifeq ($(ATPG_MACRO_READ),x)
+ATPG_TOP_SETTINGS += --macro-read-x
+ATPG_PORT_SETTINGS += --macro-read-x
+endif
 ATPG_STIL_FILES = $(1)/patterns_chain.txt $(1)/chain.stil $(1)/patterns_sa_clk.txt $(1)/sa_clk.stil \
   $(if $(2),$(1)/patterns_sa_hclk.txt $(1)/sa_hclk.stil) $(1)/patterns_tr_clk.txt $(1)/tr_clk.stil
 

@@ -183,7 +183,7 @@ def write(path, model_path, pattern_path, title):
         levels = ''.join(level for name, level in zip(inputs, shift_inputs) if name not in clocks)
         out.append(f'    C {{ data_inputs = {levels}; }}')
     out.append(f'    Shift {{ V {{ "scan_en" = 1; {shift_data} {pulsed} }} }}')
-    out.append(f'    V {{ "scan_en" = 0; {held} }}')
+    out.append(f'    V {{ "scan_en" = 0; {held} all_outputs = X; }}')
     out.append('  }')
     for procedure_name, (waveform, clock) in [(key, value) for key, value in PROCEDURES.items() if value]:
         if clock not in clocks:
@@ -191,7 +191,7 @@ def write(path, model_path, pattern_path, title):
         out.append(f'  "{procedure_name}" {{')
         out.append(f'    W "{waveform}";')
         if waveform == 'launch_capture':
-            out.append('    V { all_inputs = #; }')
+            out.append('    V { all_inputs = #; all_outputs = X; }')
             out.append(f'    V {{ "{clock}" = P; }}')
             out.append(f'    V {{ "{clock}" = P; }}')
         else:
@@ -225,7 +225,10 @@ def write(path, model_path, pattern_path, title):
         if procedure == 'chain_test':
             previous = dict(pattern['unload'])
             continue
-        capture = f'all_inputs = {pattern["inputs"]};'
+        # The procedure pulses the clock, so the call holds every clock at 0.
+        levels = ''.join('0' if name in clocks and level == 'N' else level
+                         for name, level in zip(inputs, pattern['inputs']))
+        capture = f'all_inputs = {levels};'
         if procedure != 'launch_capture_clk':
             capture += f' all_outputs = {pattern["outputs"]};'
         out.append(f'  Call "{procedure}" {{ {capture} }}')

@@ -171,9 +171,10 @@ Circuit::Circuit(const Model &model, const Structure &structure, const Settings 
         for (size_t o = n_in; o < cell.pins.size(); o++)
           if (cell.pins[o] >= 0) add_gate(G_X, map[cell.pins[o]], {}, {}, -1, (int)i, f);
       } else if (type.kind == "macro") {
-        // Read outputs are 0 in test mode.
+        // Read outputs are 0 in test mode, or X where the protocol does not make them 0.
         for (size_t o = n_in; o < cell.pins.size(); o++)
-          if (cell.pins[o] >= 0) add_gate(G_CONST0, map[cell.pins[o]], {}, {}, -1, (int)i, f);
+          if (cell.pins[o] >= 0)
+            add_gate(settings.macro_read_x ? G_X : G_CONST0, map[cell.pins[o]], {}, {}, -1, (int)i, f);
       } else if (type.kind == "latch") {
         Program program;
         append(program, type.storage.at("enable"));

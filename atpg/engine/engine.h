@@ -86,6 +86,7 @@ struct Settings {
   std::vector<std::string> clocks;             // clock ports: clk first, then hclk, then tck
   std::string partition_prefix;                // instances of the partition level start with it
   std::vector<std::string> tck_outputs;        // outputs driven from the TAP
+  bool macro_read_x = false;                   // SRAM read outputs X instead of 0
 };
 
 // STRUCTURE

@@ -670,7 +670,7 @@ struct Output {
         bool clock = std::find(settings.clocks.begin(), settings.clocks.end(), name) != settings.clocks.end();
         if (pattern.inputs[i] != 2) inputs += (char)('0' + pattern.inputs[i]);
         else if (fixed.count(name)) inputs += (char)('0' + fixed.at(name));
-        else if (clock) inputs += 'N';
+        else if (clock) inputs += '0';
         else inputs += '0';
       }
       std::string seen_outputs;
@@ -756,6 +756,7 @@ int main(int argc, char **argv) {
     else if (arg == "--clock") settings.clocks.push_back(next());
     else if (arg == "--tck-output") settings.tck_outputs.push_back(next());
     else if (arg == "--partition") settings.partition_prefix = next();
+    else if (arg == "--macro-read-x") settings.macro_read_x = true;
     else if (arg == "--stop-after") what = next();
     else if (arg == "--explain-x") options.explain.push_back(next());
     else if (arg == "--capture" || arg == "--shift" || arg == "--hold-capture" || arg == "--hold-shift") {
