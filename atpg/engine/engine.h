@@ -255,7 +255,14 @@ struct Analysis {
   std::vector<char> observable;      // reaches an observed net past the constants
   std::vector<int> cc0, cc1, co;     // controllability and observability costs
   void run(const Circuit &circuit);
-  bool sensitive(const Circuit &circuit, int gate, int position) const;
+  std::vector<Word> pure_tie_constants;  // tie cells alone
+  std::vector<char> observable_ties;       // the same with only ties and SRAM read outputs constant
+  std::vector<char> observable_pure_ties;  // and with tie cells alone
+  // level 0: every constant, 1: ties and SRAM read outputs, 2: tie cells alone
+  bool sensitive(const Circuit &circuit, int gate, int position, int level = 0) const;
+  // Why a site is constant at value, or unobservable: tie cells, SRAM read outputs or test mode
+  std::string constant_reason(int net, int value) const;
+  std::string blocked_reason(const Circuit &circuit, const Site &site) const;
 };
 const int COST_LIMIT = 1 << 24;
 

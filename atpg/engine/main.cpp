@@ -881,17 +881,8 @@ int main(int argc, char **argv) {
       int net = site.stem >= 0 ? site.stem : circuit.inputs[circuit.gates[site.pins[0].first].first + site.pins[0].second];
       Word constant = analysis.constants[net];
       int known = (constant.one & 1) ? 1 : (constant.zero & 1) ? 0 : 2;
-      if (known == fault.value) {
-        Word tie = analysis.tie_constants[net];
-        bool tied = ((tie.one & 1) ? 1 : (tie.zero & 1) ? 0 : 2) == known;
-        return std::string(tied ? "tied to " : "held at ") + std::to_string(known) + (tied ? "" : " by the test-mode constants");
-      }
-      bool observable = false;
-      if (site.stem >= 0) observable = analysis.observable[site.stem];
-      for (auto [g, position] : site.pins)
-        if (analysis.sensitive(circuit, g, position) && analysis.observable[circuit.gates[g].out]) observable = true;
-      if (!observable) return "blocked by the test-mode constants";
-      return "";
+      if (known == fault.value) return analysis.constant_reason(net, known);
+      return analysis.blocked_reason(circuit, site);
     };
     std::vector<int> capture_targets;
     for (int f : live) {
@@ -1012,20 +1003,17 @@ int main(int argc, char **argv) {
         bool judged = fault.fault_class == C_LOGIC || fault.fault_class == C_SCAN;
         if (!judged && (known != 2 || (start_known != 2 && start_known != fault.value))) continue;
         if (known != 2 || (start_known != 2 && start_known != fault.value)) {
-          Word tie = analysis_launch.tie_constants[known != 2 ? site_net : site.condition];
-          bool tied = (tie.one | tie.zero) & 1;
+          int held = known != 2 ? site_net : site.condition;
+          Word value = analysis_launch.constants[held];
           fault.status = S_UT;
-          fault.reason = tied ? "tied" : "held by the test-mode constants";
+          fault.reason = analysis_launch.constant_reason(held, (value.one & 1) ? 1 : 0);
           continue;
         }
-        bool observable = site.stem >= 0 && analysis_launch.observable[site.stem];
-        for (auto [g, position] : site.pins)
-          if (analysis_launch.sensitive(launch, g, position) && analysis_launch.observable[launch.gates[g].out])
-            observable = true;
-        if (!observable && !judged) continue;
-        if (!observable) {
+        std::string blocked = analysis_launch.blocked_reason(launch, site);
+        if (!blocked.empty() && !judged) continue;
+        if (!blocked.empty()) {
           fault.status = S_UT;
-          fault.reason = "blocked by the test-mode constants";
+          fault.reason = blocked;
           continue;
         }
         targets.push_back(f);

@@ -110,7 +110,8 @@ uint64_t table_mask(int input_count, int input, int value, int word) {
   return (value ? mask : ~mask) & valid;
 }
 
-bool Analysis::sensitive(const Circuit &circuit, int g, int position) const {
+bool Analysis::sensitive(const Circuit &circuit, int g, int position, int level) const {
+  const std::vector<Word> &constants = level == 2 ? pure_tie_constants : level == 1 ? tie_constants : this->constants;
   const Gate &gate = circuit.gates[g];
   if (gate.kind != G_LOGIC) return false;
   const std::vector<uint64_t> &table = circuit.tables[gate.program];
@@ -144,25 +145,33 @@ void Analysis::run(const Circuit &circuit) {
   const int nets = circuit.net_count;
   constants.assign(nets, Word());
   simulate_good(circuit, constants);
-  // Test-mode holds and clock levels as X: what stays constant is tied.
-  tie_constants.assign(nets, Word());
-  for (int g : circuit.order) {
-    const Gate &gate = circuit.gates[g];
-    bool tie_source = (gate.kind == G_CONST0 || gate.kind == G_CONST1) && gate.instance >= 0 &&
-                      circuit.model.types[circuit.model.instances[gate.instance].type].kind == "macro";
-    if (gate.kind == G_LOGIC) tie_constants[gate.out] = evaluate(circuit, gate, tie_constants.data());
-    else if (tie_source) tie_constants[gate.out] = word_const(gate.kind == G_CONST1);
+  // Test-mode holds and clock levels as X: what stays constant is tied, by
+  // tie cells alone or with the SRAM read outputs at 0.
+  for (int level = 0; level < 2; level++) {
+    std::vector<Word> &values = level ? pure_tie_constants : tie_constants;
+    values.assign(nets, Word());
+    for (int g : circuit.order) {
+      const Gate &gate = circuit.gates[g];
+      bool macro = (gate.kind == G_CONST0 || gate.kind == G_CONST1) && gate.instance >= 0 &&
+                   circuit.model.types[circuit.model.instances[gate.instance].type].kind == "macro";
+      if (gate.kind == G_LOGIC) values[gate.out] = evaluate(circuit, gate, values.data());
+      else if (macro && level == 0) values[gate.out] = word_const(gate.kind == G_CONST1);
+    }
   }
 
   // OBSERVABILITY PAST CONSTANTS
-  observable.assign(nets, 0);
-  for (int n : circuit.observed_nets) observable[n] = 1;
-  for (int i = (int)circuit.order.size() - 1; i >= 0; i--) {
-    const Gate &gate = circuit.gates[circuit.order[i]];
-    if (gate.kind != G_LOGIC || !observable[gate.out]) continue;
-    for (int p = 0; p < gate.count; p++) {
-      int net = circuit.inputs[gate.first + p];
-      if (!observable[net] && sensitive(circuit, circuit.order[i], p)) observable[net] = 1;
+  // and past the ties alone, to tell a tie's blocking from the test mode's
+  for (int pass = 0; pass < 3; pass++) {
+    std::vector<char> &reach = pass == 2 ? observable_pure_ties : pass ? observable_ties : observable;
+    reach.assign(nets, 0);
+    for (int n : circuit.observed_nets) reach[n] = 1;
+    for (int i = (int)circuit.order.size() - 1; i >= 0; i--) {
+      const Gate &gate = circuit.gates[circuit.order[i]];
+      if (gate.kind != G_LOGIC || !reach[gate.out]) continue;
+      for (int p = 0; p < gate.count; p++) {
+        int net = circuit.inputs[gate.first + p];
+        if (!reach[net] && sensitive(circuit, circuit.order[i], p, pass)) reach[net] = 1;
+      }
     }
   }
 
@@ -239,4 +248,26 @@ void Analysis::run(const Circuit &circuit) {
       if (best < co[net]) co[net] = (int)best;
     }
   }
+}
+
+std::string Analysis::constant_reason(int net, int value) const {
+  auto holds = [&](const std::vector<Word> &values) { return (value ? values[net].one : values[net].zero) & 1; };
+  std::string level = std::to_string(value);
+  if (holds(pure_tie_constants)) return "tied to " + level;
+  if (holds(tie_constants)) return "held at " + level + " by the SRAM read outputs at 0";
+  return "held at " + level + " by the test-mode constants";
+}
+
+std::string Analysis::blocked_reason(const Circuit &circuit, const Site &site) const {
+  bool seen[3] = {false, false, false};
+  for (int level = 0; level < 3; level++) {
+    const std::vector<char> &reach = level == 2 ? observable_pure_ties : level ? observable_ties : observable;
+    if (site.stem >= 0 && reach[site.stem]) seen[level] = true;
+    for (auto [g, position] : site.pins)
+      if (sensitive(circuit, g, position, level) && reach[circuit.gates[g].out]) seen[level] = true;
+  }
+  if (seen[0]) return "";
+  if (seen[1]) return "blocked by the test-mode constants";
+  if (seen[2]) return "blocked by the SRAM read outputs at 0";
+  return "blocked by tied values";
 }
