@@ -9,11 +9,8 @@ include ci.mk
 include checks/checks.mk
 include checks/own2.mk
 include flow/handoff.mk
-<<<<<<< HEAD
 include atpg/sim/sim.mk
-=======
 include atpg/atpg.mk
->>>>>>> heads/atpg
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if
