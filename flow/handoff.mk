@@ -123,6 +123,23 @@ handoff_agreement = FLOW_DIR=$(FLOW_DIR) THREADS=4 LIBS="$(call handoff_libs,eca
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# TEST PATTERNS
+# The scan patterns in STIL, their fault lists and coverage from the ATPG run
+# on the final netlists, and the TAP's own patterns. make handoff never runs
+# the ATPG: it fails when a file is missing.
+HANDOFF_ATPG_DIR ?= $(BUILD)/atpg
+HANDOFF_ATPG_FILES := chain.stil sa_clk.stil sa_hclk.stil tr_clk.stil faults_stuck.txt faults_transition.txt coverage.txt
+HANDOFF_TAP_FILES := $(notdir $(wildcard atpg/sim/tap/*.stil))
+HANDOFF_FINALS += $(addprefix $(HANDOFF_ATPG_DIR)/,$(HANDOFF_ATPG_FILES))
+
+$(HANDOFF_DIR)/test/%: $(HANDOFF_ATPG_DIR)/% | $(HANDOFF_LOGS)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/test/tap/%.stil: atpg/sim/tap/%.stil | $(HANDOFF_LOGS)
+	mkdir -p $(dir $@)
+	cp $< $@
+
 # NOTES AND MANIFEST
 # Every file with its level, corner or mode, the commit, the run and its
 # sha256
@@ -130,7 +147,8 @@ HANDOFF_FILES := eca/eca.gds eca/eca.lef eca/eca_lef_pins.rpt eca/eca_views.sdc 
   $(foreach corner,$(HANDOFF_CORNERS),eca/eca_$(corner).lib eca/eca_$(corner)_agreement.rpt eca/eca_$(corner)_latency.txt) \
   $(foreach level,$(HANDOFF_LEVELS),$(level)/$(level).v $(level)/$(level)_scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc))
+    $(foreach mode,$(HANDOFF_MODES),$(level)/$(level)_$(mode).sdc)) \
+  $(addprefix test/,$(HANDOFF_ATPG_FILES)) $(addprefix test/tap/,$(HANDOFF_TAP_FILES))
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(FLOW_DIR)/handoff_manifest.tcl
 	tclsh $(FLOW_DIR)/handoff_manifest.tcl $(HANDOFF_DIR) $(BUILD) "$(HANDOFF_FILES)"

@@ -31,6 +31,17 @@ foreach level {eca_port eca} {
 set lines [list]
 foreach file $files {
   set level [file dirname $file]
+  if {[string match test/* $file]} {
+    switch -glob -- $file {
+      *.stil { set kind stil }
+      */coverage.txt { set kind coverage }
+      default { set kind fault_list }
+    }
+    set detail [file rootname [file tail $file]]
+    set run "[dict get $runs eca]+[dict get $runs eca_port]"
+    lappend lines [format "%-36s %-9s %-14s %-13s %-33s %s" $file eca $kind $detail $run [sha256 $handoff/$file]]
+    continue
+  }
   set name [file rootname [file tail $file]]
   set extension [string trimleft [file extension $file] .]
   set suffix [string range $name [string length $level] end]
@@ -85,6 +96,14 @@ foreach corner {slow typ fast} {
 puts $channel ""
 puts $channel "Pins of the LEF abstract by use, edge and layer:"
 puts $channel [read_text $handoff/eca/eca_lef_pins.rpt]
+puts $channel ""
+puts $channel "Scan test coverage of the patterns in test/, from the ATPG run on the final"
+puts $channel "netlists (uncollapsed targets; the whole report is test/coverage.txt):"
+foreach line [split [read_text $handoff/test/coverage.txt] "\n"] {
+  if {[string match "target *" $line] || [string match "patterns *" $line]} {
+    puts $channel $line
+  }
+}
 close $channel
 
 file rename -force $handoff/MANIFEST.txt.tmp $handoff/MANIFEST.txt
