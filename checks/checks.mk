@@ -13,9 +13,14 @@ OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(mo
 OWN_STA = sta -no_init -exit -threads 1
 OWN_OPENROAD = openroad -no_init -exit -threads 1
 own_libs = $(STD_LIB_$(1)) $(foreach m,$(eca_port_SRAMS),$(call SRAM_LIB_$(1),$(m)))
+
+# Each corner is timed on the final stage's parasitics with sign-off's
+# capacitance scaling for that corner (1.12 slow, 0.88 fast), written by
+# flow/extract.tcl beside the nominal 6_final.spef.
+own_spef = $(BUILD)/$(1)/$($(1)_FINAL_INPUT)_$(2).spef
 OWN_ENV = CHECK_LEVEL=$(OWN_LEVEL) CHECK_SDC=constraints/$(OWN_LEVEL).sdc \
-  PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(BUILD)/eca_port/6_final.spef \
-  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(BUILD)/eca/6_final.spef
+  PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(call own_spef,eca_port,$(3)) \
+  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(call own_spef,eca,$(3))
 
 .PHONY: check-own check-flat-timing check-clock-tree check-area check-scan-enable check-own-bad check-scan-enable-bad
 
@@ -68,8 +73,8 @@ check-area:
 SCAN_ENABLE_DIR = $(BUILD)/own_checks/scan_enable
 SCAN_ENABLE_BAD_DIR = $(BUILD)/own_checks/scan_enable_bad
 SCAN_ENABLE_LEVELS := eca_port eca_views eca
-SCAN_ENABLE_FILES = PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(BUILD)/eca_port/6_final.spef \
-  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(BUILD)/eca/6_final.spef
+SCAN_ENABLE_FILES = PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(call own_spef,eca_port,$(2)) \
+  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(call own_spef,eca,$(2))
 scan_enable_level_eca_port = CHECK_LEVEL=eca_port
 scan_enable_level_eca_views = CHECK_LEVEL=eca PORT_VIEW=$(BUILD)/eca_port/eca_port_$(1).lib
 scan_enable_level_eca = CHECK_LEVEL=eca
