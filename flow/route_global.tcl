@@ -7,6 +7,94 @@ read_constraints $::env(SDC)
 set_parasitics_estimate
 set block [ord::get_db_block]
 
+# SRAM ANTENNA VIEWS
+# check_antennas leaves out the SRAM's own wiring behind each input, which
+# its LEF gives as ANTENNAPARTIALMETALAREA and ANTENNAMAXAREACAR and the
+# kit's deck counts, up to 85 of the limit of 200 at the address pins. The
+# SRAMs are therefore routed on a copy of their LEF, written here into the
+# build folder, whose input gate areas are cut by the share of the limit
+# that the macro's own wiring takes. A cumulative ratio of 200 on the copy
+# is then one of 200 in the deck, on a net with several SRAM gates as well.
+# route_hold.tcl puts the kit's views back.
+set antenna_limit 200.0
+set channel [open $::env(RESULTS)/5_1_grt_sram_antennas.rpt w]
+puts $channel [format "%-32s %-16s %8s %8s %8s" macro pin gate_um2 macro_ratio scaled_um2]
+foreach macro $::env(SRAMS) {
+  set kit_lef [lsearch -inline $::env(MACRO_LEFS) */$macro.lef]
+  set input [open $kit_lef]
+  set lines [split [read $input] \n]
+  close $input
+  set copy [list]
+  set pin ""
+  foreach line $lines {
+    if {$pin eq ""} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line match pin]} {
+        set pin_lines [list]
+      } else {
+        lappend copy $line
+        continue
+      }
+    }
+    lappend pin_lines $line
+    if {!([regexp {^\s*END\s+(\S+)\s*$} $line match name] && $name eq $pin)} {
+      continue
+    }
+
+    # Macro's own ratio at the pin
+    set block_text [join $pin_lines \n]
+    set gate 0.0
+    set partial 0.0
+    set ratio 0.0
+    foreach {match area} [regexp -all -inline {ANTENNAGATEAREA\s+([0-9.eE+-]+)} $block_text] {
+      set gate [expr {$gate + $area}]
+    }
+    foreach {match area} [regexp -all -inline {ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)} $block_text] {
+      set partial [expr {$partial + $area}]
+    }
+    foreach {match value} [regexp -all -inline {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $block_text] {
+      set ratio [expr {max($ratio, $value)}]
+    }
+    if {$gate > 0.0 && [regexp {DIRECTION\s+INPUT} $block_text]} {
+      set ratio [expr {max($ratio, $partial / $gate)}]
+      set scale [expr {1.0 - $ratio / $antenna_limit}]
+      # A pin whose own wiring takes three quarters of the limit stops the
+      # stage, since no route could reach it.
+      if {$scale < 0.25} {
+        error "$macro/$pin: the macro's own antenna ratio $ratio leaves no room for routing"
+      }
+      set pin_lines [lmap pin_line $pin_lines {
+        if {[regexp {^(\s*ANTENNAGATEAREA\s+)([0-9.eE+-]+)(.*)$} $pin_line match head area tail]} {
+          set pin_line $head[format %.6f [expr {$area * $scale}]]$tail
+        }
+        set pin_line
+      }]
+      puts $channel [format "%-32s %-16s %8.4f %8.1f %8.4f" $macro $pin $gate $ratio [expr {$gate * $scale}]]
+    }
+    lappend copy {*}$pin_lines
+    set pin ""
+  }
+  set copy_lef $::env(RESULTS)/${macro}_antenna.lef
+  set output [open $copy_lef w]
+  puts -nonewline $output [join $copy \n]
+  close $output
+
+  # Instances onto the copy
+  read_lef $copy_lef
+  set copy_master [[[ord::get_db] findLib ${macro}_antenna] findMaster $macro]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro} {
+      if {![$inst swapMaster $copy_master]} {
+        error "[$inst getName] cannot take the antenna view of $macro"
+      }
+      incr swapped
+    }
+  }
+  puts $channel "$macro: $swapped instances on $copy_lef"
+  puts "sram antenna views: $swapped instances of $macro"
+}
+close $channel
+
 # The platform's estimates stop at Metal5. TopMetal1, which the top may
 # route, is taken from the technology LEF: 0.021 ohm per square at 1.64 um,
 # and 5.64e-6 pF per um2 plus 5.08e-5 pF per um of edge.

@@ -159,4 +159,23 @@ puts $channel "router violations [drt::detailed_route_num_drvs]"
 puts $channel "antenna violations [ant::antenna_violation_count]"
 close $channel
 
+# KIT VIEWS
+# The SRAMs go back from the antenna copy of their LEF, which route_global.tcl
+# wrote, to the kit's, and the copy leaves the database.
+foreach macro $::env(SRAMS) {
+  set copy_lib [[ord::get_db] findLib ${macro}_antenna]
+  if {$copy_lib eq "NULL"} {
+    continue
+  }
+  set kit_master [[[ord::get_db] findLib $macro] findMaster $macro]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $kit_master && [[$inst getMaster] getName] eq $macro} {
+      if {![$inst swapMaster $kit_master]} {
+        error "[$inst getName] cannot go back to the kit's view of $macro"
+      }
+    }
+  }
+  odb::dbLib_destroy $copy_lib
+}
+
 save_stage 5_2_hold
