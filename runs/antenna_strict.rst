@@ -131,6 +131,111 @@ path holds 26 ``rebuffer`` cells in series from setup repair on global
 routes. The antenna, routing and electrical checks pass. Sign-off's DRC and
 LVS were not run on the rebuilt layouts.
 
+Second repair: SRAM antenna views
+---------------------------------
+
+We let the router's own repair count the macro's wiring instead of placing
+diodes ahead of it. ``flow/route_global.tcl`` writes a copy of the SRAM's
+LEF into the build folder and routes the four SRAMs on it. In the copy each
+input's gate area G becomes G (1 - m / 200), where m is the macro's own
+ratio at the pin, the larger of its summed ANTENNAPARTIALMETALAREA over G
+and its ANTENNAMAXAREACAR. A cumulative ratio of 200 in check_antennas is
+then one of 200 in the deck, and since the cut is an area it adds up on a
+net with several SRAM gates. m runs from 4.4 (B_BM) to 84.8 (A_ADDR[3],
+with 3.9 um2 of Metal3), and the copy changes 310 gate areas on 308 pins
+(``5_1_grt_sram_antennas.rpt``). The hold stage returns the instances to the
+kit's views and drops the copy, so the final database, the GDS and the
+abstract know only the kit's LEF. The copy changes antenna areas only, so
+placement, the tree and the timing repairs do not see it.
+
+The repair's margins stay as they were (30% on global routes, 10% on the
+final wires), so a net repaired on the final wires ends at most near 188
+in the deck. From the logs::
+
+  5_1_grt  [INFO GRT-0012] Found 66 antenna violations.
+  5_1_grt  [INFO GRT-0302] Inserted 26 jumpers for 24 nets.
+  5_1_grt  [INFO GRT-0015] Inserted 75 diodes.
+  5_route  [INFO ANT-0002] Found 6 net violations.
+  5_route  [INFO GRT-0015] Inserted 15 diodes.
+  5_route  [INFO ANT-0002] Found 0 net violations.
+
+Results
+~~~~~~~
+
+All on the partition alone, in this worktree's build folder
+(``make THREADS=4 gds-eca_port``, about 33 min of running from synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 partition
+     - first repair
+     - SRAM antenna views
+   * - strict deck markers / gate shapes
+     - 90 / 20
+     - 20 / 4
+     - 0 / 0
+   * - worst ratio, SRAM gate
+     - 257.5
+     - 248.9
+     - 184.9
+   * - worst ratio, any gate
+     - 257.5
+     - 248.9
+     - 199.0
+   * - gates over 150 (SRAM)
+     - not listed
+     - 146
+     - 113 (12)
+   * - sign-off setup, slow
+     - +0.2
+     - -0.094
+     - +0.222
+   * - router DRC, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The deck's run is ``own_checks/antenna_strict/eca_port`` (``make
+check-antenna-strict STRICT_LEVELS=eca_port``, 6 min), sign-off's is
+``trial_signoff`` (antenna, routing, electrical and slack only). Sign-off's
+worst slack at each corner, over all four modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - slow
+     - +0.222
+     - +0.060
+   * - typical
+     - +1.335
+     - +0.083
+   * - fast
+     - +1.696
+     - +0.032
+
+The flow's own final report reads setup +0.033 and hold +0.047 at the slow
+corner and hold +0.023 at the fast one, against -0.000, +0.039 and +0.028
+for release 1.0. The layout holds 93 diodes (78 from global routes, 15 from
+the final wires), 26 of them on SRAM nets, and 13 rebuffer cells. It has
+32,972 cells, 466,626 um2 of cell area and a utilization of 52.1%.
+
+The worst gate, at 199.0, is the input of a column repeater in
+``u_bist_collar`` (``net11020``), not an SRAM. check_antennas reads the
+standard cells as the deck does, and repairs only over 200, so such a gate
+can stand just under the limit; the next at 196.3 is a hold buffer on
+``ref_read_address[12]``. With the kit's 200 cut to 100, the copy is
+refused at A_ADDR[3], whose own ratio leaves no room, as it must be.
+
+Not run: sign-off's DRC and LVS on this layout, the bad inputs of the
+strict check, and the top on this partition. The swap back to the kit's
+views was seen to work on the good path only. The diode count of release
+1.0 was not taken here, so the table gives no diodes for it.
+
 What release 1.1 takes
 ----------------------
 
