@@ -228,12 +228,16 @@ The worst gate, at 199.0, is the input of a column repeater in
 ``u_bist_collar`` (``net11020``), not an SRAM. check_antennas reads the
 standard cells as the deck does, and repairs only over 200, so such a gate
 can stand just under the limit; the next at 196.3 is a hold buffer on
-``ref_read_address[12]``. With the kit's 200 cut to 100, the copy is
-refused at A_ADDR[3], whose own ratio leaves no room, as it must be.
+``ref_read_address[12]``.
+
+Both guards were seen to fail, each in a session of its own on the
+partition's floorplan database. With the limit cut to 100, the copy is
+refused at A_ADDR[3], whose own ratio then leaves no room. Given a buffer
+in place of the kit's SRAM, the swap back stops at
+``lane1.u_bank_coef1/macro.u_sram``.
 
 Not run: sign-off's DRC and LVS on this layout, the bad inputs of the
-strict check, and the top on this partition. The swap back to the kit's
-views was seen to work on the good path only. The diode count of release
+strict check, and the top on this partition. The diode count of release
 1.0 was not taken here, so the table gives no diodes for it.
 
 What release 1.1 takes
