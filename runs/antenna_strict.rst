@@ -149,8 +149,9 @@ abstract know only the kit's LEF. The copy changes antenna areas only, so
 placement, the tree and the timing repairs do not see it.
 
 The repair's margins stay as they were (30% on global routes, 10% on the
-final wires), so a net repaired on the final wires ends at most near 188
-in the deck. From the logs::
+final wires). An SRAM net that check_antennas passes reads at most 200 in
+the deck, and one that it repaired on the final wires about 188. From the
+logs::
 
   5_1_grt  [INFO GRT-0012] Found 66 antenna violations.
   5_1_grt  [INFO GRT-0302] Inserted 26 jumpers for 24 nets.
