@@ -169,9 +169,10 @@ CTS_INPUT ?= 3_place
 # stopped.
 ABSTRACT_SOURCE ?= 6_final
 # Each level's last misses are mended by a scripted ECO on its routed
-# database (5_2_hold: long clock-sink wires and hold on extracted wires).
+# database (5_2_hold: long clock-sink wires and hold on extracted wires). The
+# top has a second one (5_3_eco: slew, setup and hold with buffers).
 eca_port_FINAL_INPUT ?= 5_2_hold
-eca_FINAL_INPUT ?= 5_2_hold
+eca_FINAL_INPUT ?= 5_3_eco
 DETAIL_ROUTE_LIMIT ?= 150m
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
@@ -211,6 +212,15 @@ $$($(1)_DIR)/5_2_hold.odb: $$($(1)_DIR)/5_2_hold.stamp
 	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_2_hold.log \
 	  $(FLOW_DIR)/route_hold.tcl
 
+$$($(1)_DIR)/5_3_eco.stamp: $$($(1)_DIR)/5_2_hold.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_eco.tcl \
+	  $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.stamp
+	$$($(1)_BACK_ENV) EXTRACT_INPUT=5_2_hold $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_3_extract.log $(FLOW_DIR)/extract.tcl
+	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_3_eco.log \
+	  $(FLOW_DIR)/route_eco.tcl
+
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_FINAL_INPUT)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl \
 	  $$($(1)_BACK_INPUTS) $$<
@@ -238,11 +248,12 @@ runs/$(1)_final.png: $$($(1)_DIR)/final_image.stamp
 	IMAGE_ODB=$$($(1)_DIR)/6_final.odb IMAGE_PNG=$$@ IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/final_image.log $(FLOW_DIR)/image.tcl
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) hold-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) hold-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): $$($(1)_DIR)/4_cts.odb
 grt-$(1): $$($(1)_DIR)/5_1_grt.odb
 route-$(1): $$($(1)_DIR)/5_route.odb
 hold-$(1): $$($(1)_DIR)/5_2_hold.odb
+eco-$(1): $$($(1)_DIR)/5_3_eco.odb
 final-$(1): $$($(1)_DIR)/6_final.odb
 gds-$(1): $$($(1)_DIR)/6_final.gds runs/$(1)_final.png
 endef

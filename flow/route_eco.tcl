@@ -1,0 +1,172 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(RESULTS)/5_2_hold.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+set top_layer [lindex $::env(ROUTING_LAYERS) end]
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set block [ord::get_db_block]
+set_parasitics_estimate
+
+# New nets are estimated with the extracted layer values, each corner
+# scaled as sign-off scales extracted capacitance.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} {Metal2 2.5e-3 1.40e-4 Metal3 1.55e-3 1.63e-4 Metal4 0.77e-3 1.56e-4 Metal5 0.85e-3 1.95e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 0.81e-3 -capacitance [expr {1.75e-4 * $scale}]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS)/5_2_hold_$corner.spef
+}
+read_constraints $::env(SDC)
+set report $::env(RESULTS)/5_3_eco_timing.rpt
+file delete $report
+report_corners $report
+
+# ECO
+# The scan output gates sit beside the test-mode sequencer, which drives all
+# sixteen, so each drives a long wire to its scan_out pin, and the hold
+# stage mends only by sizing. Slew and capacitance are repaired with
+# buffers here, then setup, then hold again, on the extracted wires. Every
+# net of a new, moved or resized cell is routed again.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+
+# Register outputs on failing paths whose loads lie across the strip (the
+# power estimates' top bits drive the step units 330 um away through 0.1 pF,
+# which the weak scan flop drives slowly) get a strong buffer beside the
+# register for their far loads. repair_timing failed to rebuffer these nets,
+# and the next gates in the path exist only in drive strength 1.
+set split_buffers 0
+foreach pin [get_pins -hierarchical */Q] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0} {
+    continue
+  }
+  set driver [sta::sta_to_db_inst [$pin instance]]
+  lassign [$driver getLocation] driver_x driver_y
+  set far [list]
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * [$block getDefUnits]} {
+      lappend far [get_full_name $load]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $far \
+    -location [list [expr {$driver_x / double([$block getDefUnits])}] [expr {$driver_y / double([$block getDefUnits])}]] \
+    -buffer_name split_buffer_$split_buffers -net_name split_net_$split_buffers
+  puts "split [get_full_name $pin] (slack [format %.3f $slack] ns): [llength $far] far loads on split_buffer_$split_buffers"
+  incr split_buffers
+}
+
+# USEFUL SKEW
+# A register that still misses setup takes its clock through two buffers of
+# its own (about 0.2 ns at the slow corner) when the paths it launches and
+# its hold both have room for that. The step units' divisor bits are such
+# registers: their next-cycle compare has 0.3 ns to spare.
+set skew_buffers 0
+foreach pin [get_pins -hierarchical */D] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0} {
+    continue
+  }
+  set register [$pin instance]
+  set output [get_pins -of_objects $register -filter "direction == output"]
+  set launch [get_property $output slack_max]
+  set hold [get_property $pin slack_min]
+  if {$launch < 0.3 || $hold < 0.3} {
+    puts "no skew for [get_full_name $register]: launch slack $launch, hold slack $hold"
+    continue
+  }
+  set clock_pin [get_full_name $register]/CLK
+  if {[llength [get_pins -quiet $clock_pin]] == 0} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $register] getLocation] x y
+  set location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+  foreach stage {0 1} {
+    set net [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [list $clock_pin] -location $location \
+      -buffer_name skew_buffer_$skew_buffers -net_name skew_net_$skew_buffers
+    incr skew_buffers
+  }
+  puts "skew [get_full_name $register]: setup slack [format %.3f $slack], launch [format %.3f $launch], hold [format %.3f $hold]"
+}
+
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+repair_timing -hold -hold_margin 0.06
+
+# Only new and resized cells move in legalization, as in the hold stage.
+set locked [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed [dict create]
+set new_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $places $name]} {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+for {set round 0} {$round < 3} {incr round} {
+  check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
+  if {[ant::antenna_violation_count] == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
+}
+
+set channel [open $report a]
+puts $channel "\nAFTER REPAIR, WIRES OF THE REPAIRED NETS ESTIMATED"
+close $channel
+report_corners $report
+
+set channel [open $::env(RESULTS)/5_3_eco.rpt w]
+puts $channel "split buffers $split_buffers"
+puts $channel "skew buffers $skew_buffers"
+puts $channel "new cells $new_cells"
+puts $channel "nets routed again [dict size $changed]"
+puts $channel "router violations [drt::detailed_route_num_drvs]"
+puts $channel "antenna violations [ant::antenna_violation_count]"
+close $channel
+
+save_stage 5_3_eco
