@@ -11,7 +11,8 @@ of the reworked scan plan, T1 from a simulation of the TAP's status
 registers, A1 from the stricter antenna deck, P1 to P6 from a reading of the
 planned production test, and V2 to V9 from a second reading of it against
 the requirements, the chain definitions and the netlists of release 1.0 (its
-first finding was P2 again). P2 and V2 are faults of release 1.0, fixed in
+first finding was P2 again). E1 to E3 come from the first build of release
+1.1. P2 and V2 are faults of release 1.0, fixed in
 the RTL after its freeze. A check named by its make target is one of the
 project's own scripts in ``checks/``.
 
@@ -572,3 +573,38 @@ project's own scripts in ``checks/``.
      - The entry reads SCAN_CTRL eight tck cycles after the request and
        expects done at 0 (interface specification, section Test mode).
      - test setup of the pattern simulation
+   * - E1
+     - high
+     - The own flat timing and scan_en checks timed the slow and fast corners
+       on the nominal extracted capacitance (``6_final.spef``), where
+       sign-off scales it by 1.12 and 0.88. On the first build of release 1.1
+       the top then passed func slow setup at 0.000 ns, and with the scaled
+       parasitics it missed by 0.106 ns (``u_power/out_power[28]`` to the
+       step units' divisor bits).
+     - Each corner reads the final stage's scaled copy, which
+       ``flow/extract.tcl`` writes beside the nominal file.
+     - ``check-flat-timing``, ``check-scan-enable``
+   * - E2
+     - medium
+     - Sign-off times IHP SG13G2 with its own copy of the standard-cell
+       Liberty, revision 0.1.3, while the kit in ``$PDK_ROOT``, which the flow
+       and the own checks read, holds revision 0.1.4. The path of E1 reads
+       +0.17 ns on the first and -0.11 ns on the second, so a chip team on
+       the kit's current views would see a miss that sign-off passes.
+     - The flow closes on the kit's current Liberty: the top's second
+       scripted ECO (``5_3_eco``) mends the path with a buffer for the
+       register's far loads and a later clock on the three divisor bits,
+       whose launched paths and hold have 0.3 ns to spare. Sign-off keeps
+       its own views, and the own flat timing check holds the kit's.
+     - ``check-flat-timing``; sign-off slack
+   * - E3
+     - low
+     - The scan output gates added for V2 sit beside the test-mode sequencer,
+       which drives all sixteen, so each drives a long wire to its
+       ``scan_out`` pin. The slew reached 1.18 ns there against the flow's
+       0.75 ns target (the kit's limit of 2.5 ns held). It was 2.38 ns after
+       the clock tree and 2.28 ns at global route, and sizing in the hold
+       stage left 1.18 ns.
+     - The top's second scripted ECO repairs slew with buffers on the
+       extracted wires.
+     - flow report ``5_3_eco_timing.rpt``
