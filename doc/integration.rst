@@ -510,12 +510,19 @@ scaled per corner as sign-off scales them, and then:
    cells,
 4. repairs antennas in up to three rounds.
 
-The partition's final stage starts from this database. The top's final stage
-starts from its detailed route, so the top has no such stage. On the partition
+The partition's final stage starts from this database. On the partition
 it added 8 clock-sink buffers and routed 84 nets again, with 0 router and 0
 antenna violations. Hold on the scaled parasitics went to +0.070 ns slow and
-+0.042 ns fast (``runs/eca_port_eco.rst``). make rebuilds this stage with the
-rest of the flow, so it changes no frozen file.
++0.042 ns fast (``runs/eca_port_eco.rst``). The top runs the same stage with
+0.06 ns of hold margin, and a second one, ``flow/route_eco.tcl`` (stage
+``5_3_eco``, ``make eco-eca``), from which its final stage starts. On the
+extracted wires with the kit's Liberty it repairs slew to the flow's
+0.75 ns target with buffers, gives a register output on a failing path a
+buffer for its loads more than 150 um away, gives a register that still
+fails two clock buffers of its own where the paths it launches and its hold
+have 0.3 ns to spare, and then repairs setup and hold and routes again as
+above (``runs/eca_eco.rst``). make rebuilds both stages with the rest of the
+flow, so they change no frozen file.
 
 Changes asked for as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
