@@ -2,9 +2,16 @@
 # make atpg reads the final netlists of ATPG_INPUT and writes the patterns,
 # fault lists and coverage of the whole block to ATPG_DIR. make atpg-port does
 # the partition alone, with its own ports as the primary inputs and outputs.
-# make atpg-test runs the unit tests on the small circuits in atpg/tests.
+# make atpg-ports-driven writes the figures with the functional ports driven
+# and strobed, reported beside, to ATPG_DRIVEN_DIR. make atpg-test runs the
+# unit tests on the small circuits in atpg/tests.
+# ATPG_PORTS=x (the default) holds the functional inputs at X and observes no
+# functional output, since only the scan, clock, reset and TAP pins reach the
+# tester; ATPG_PORTS=driven drives and strobes them.
 ATPG_INPUT ?= $(BUILD)
-ATPG_DIR ?= $(BUILD)/atpg
+ATPG_PORTS ?= x
+ATPG_DIR ?= $(BUILD)/atpg$(if $(filter driven,$(ATPG_PORTS)),_ports_driven)
+ATPG_DRIVEN_DIR ?= $(BUILD)/atpg_ports_driven
 ATPG_PORT_DIR ?= $(ATPG_DIR)/eca_port
 ATPG_TEST_DIR ?= $(BUILD)/atpg_test
 ATPG_ENGINE := $(BUILD)/atpg_bin/atpg_engine
@@ -34,14 +41,24 @@ ATPG_BUDGETS = --sat-calls $(ATPG_SAT_CALLS) --transition-sat-calls $(ATPG_TRANS
 # As in the TEST CONTROL sections of the constraints: the partition's own
 # test_mode, scan_en and resets at its ports, and at the top test_mode and
 # scan_en_int held at the output of the sequencer's driver. The TAP's inputs
-# stay as test_setup leaves them.
-ATPG_PORT_SETTINGS := --clock clk \
+# stay as test_setup leaves them. The tester pins are the scan, clock, reset
+# and TAP pins; every other port is functional.
+# The scan output gate's register (u_test_ctrl/scan_open_reg) is not scanned
+# and would be an X source at every scan_out. The test setup ends with a
+# flush of the longest chain, which opens it until test mode ends, and the
+# sign-off constraints hold its Q at 1 in both scan modes, so it is held at 1
+# in shift and capture here too.
+ATPG_PORT_TESTER := clk rst_n test_rst_n test_mode scan_en 'scan_in*' 'scan_out*'
+ATPG_TOP_TESTER := clk hclk rst_n hresetn tck tms tdi trst_n tdo scan_en 'scan_in*' 'scan_out*'
+ATPG_PORT_SETTINGS := --clock clk $(foreach pin,$(ATPG_PORT_TESTER),--tester-pin $(pin)) \
   --capture test_mode=1 --capture scan_en=0 --capture rst_n=1 --capture test_rst_n=1 \
   --shift test_mode=1 --shift scan_en=1 --shift rst_n=1 --shift test_rst_n=1
 ATPG_TOP_SETTINGS := --clock clk --clock hclk --clock tck --tck-output tdo --partition u_port \
+  $(foreach pin,$(ATPG_TOP_TESTER),--tester-pin $(pin)) \
   --capture scan_en=0 --capture rst_n=1 --capture hresetn=1 --capture tck=0 --capture tms=0 --capture trst_n=1 \
   --shift scan_en=1 --shift rst_n=1 --shift hresetn=1 --shift tck=0 --shift tms=0 --shift trst_n=1 \
-  --hold-capture test_mode=1 --hold-capture scan_en_int=0 --hold-shift test_mode=1 --hold-shift scan_en_int=1
+  --hold-capture test_mode=1 --hold-capture scan_en_int=0 --hold-shift test_mode=1 --hold-shift scan_en_int=1 \
+  --hold-capture u_test_ctrl/scan_open_reg/Q=1 --hold-shift u_test_ctrl/scan_open_reg/Q=1
 # The contract takes the SRAM read outputs as 0 after test_setup. ATPG_MACRO_READ=x
 # masks them instead, for a pattern set that holds whatever the macros last read.
 ATPG_MACRO_READ ?= zero
@@ -52,7 +69,7 @@ endif
 ATPG_STIL_FILES = $(1)/patterns_chain.txt $(1)/chain.stil $(1)/patterns_sa_clk.txt $(1)/sa_clk.stil \
   $(if $(2),$(1)/patterns_sa_hclk.txt $(1)/sa_hclk.stil) $(1)/patterns_tr_clk.txt $(1)/tr_clk.stil
 
-.PHONY: atpg atpg-port atpg-engine atpg-test
+.PHONY: atpg atpg-port atpg-ports-driven atpg-engine atpg-test
 
 atpg-engine: $(ATPG_ENGINE)
 
@@ -60,20 +77,29 @@ $(ATPG_ENGINE): $(ATPG_SOURCES)
 	mkdir -p $(dir $@)
 	g++ -O2 -std=c++17 -Wall -pthread -o $@ atpg/engine/*.cpp
 
-# The run time of the whole target is written beside the coverage.
-atpg: $(ATPG_ENGINE)
-	mkdir -p $(ATPG_DIR)
+# The run time of the whole target is written beside the coverage. $(1) is
+# the output folder, $(2) the port mode (x or driven). The figures with the
+# ports driven are reported beside the primary ones and carry no target.
+define atpg_block
+	mkdir -p $(1)
 	start=$$(date +%s); \
 	python3 atpg/netlist.py $(ATPG_LIBERTY) --verilog $(ATPG_INPUT)/eca/6_final.v --verilog $(ATPG_INPUT)/eca_port/6_final.v \
 	  --top eca --chains $(ATPG_INPUT)/eca/scan_chains.txt --partition-chains $(ATPG_INPUT)/eca_port/scan_chains.txt \
-	  --output $(ATPG_DIR)/eca.model && \
-	$(ATPG_ENGINE) --model $(ATPG_DIR)/eca.model --out $(ATPG_DIR) --threads $(THREADS) $(ATPG_TOP_SETTINGS) \
-	  $(ATPG_BUDGETS) > $(ATPG_DIR)/engine.log 2>&1; \
-	status=$$?; cat $(ATPG_DIR)/engine.log; test $$status -eq 0 && \
-	python3 atpg/stil.py --model $(ATPG_DIR)/eca.model --title "eca scan patterns" $(call ATPG_STIL_FILES,$(ATPG_DIR),hclk) && \
-	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(ATPG_DIR)/run_time.txt && \
-	python3 atpg/coverage.py --folder $(ATPG_DIR) --netlist $(ATPG_INPUT)/eca/6_final.v --run-time $(ATPG_DIR)/run_time.txt \
-	  --patterns $(ATPG_DIR)/patterns_*.txt --output $(ATPG_DIR)/coverage.txt
+	  --output $(1)/eca.model && \
+	$(ATPG_ENGINE) --model $(1)/eca.model --out $(1) --threads $(THREADS) $(ATPG_TOP_SETTINGS) --ports $(2) \
+	  $(ATPG_BUDGETS) > $(1)/engine.log 2>&1; \
+	status=$$?; cat $(1)/engine.log; test $$status -eq 0 && \
+	python3 atpg/stil.py --model $(1)/eca.model --title "eca scan patterns" $(call ATPG_STIL_FILES,$(1),hclk) && \
+	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(1)/run_time.txt && \
+	python3 atpg/coverage.py --folder $(1) --netlist $(ATPG_INPUT)/eca/6_final.v --run-time $(1)/run_time.txt \
+	  --ports $(2) --patterns $(1)/patterns_*.txt --output $(1)/coverage.txt
+endef
+
+atpg: $(ATPG_ENGINE)
+	$(call atpg_block,$(ATPG_DIR),$(ATPG_PORTS))
+
+atpg-ports-driven: $(ATPG_ENGINE)
+	$(call atpg_block,$(ATPG_DRIVEN_DIR),driven)
 
 atpg-port: $(ATPG_ENGINE)
 	mkdir -p $(ATPG_PORT_DIR)
@@ -81,50 +107,94 @@ atpg-port: $(ATPG_ENGINE)
 	python3 atpg/netlist.py $(ATPG_LIBERTY) --verilog $(ATPG_INPUT)/eca_port/6_final.v \
 	  --top eca_port --chains $(ATPG_INPUT)/eca_port/scan_chains.txt --output $(ATPG_PORT_DIR)/eca_port.model && \
 	$(ATPG_ENGINE) --model $(ATPG_PORT_DIR)/eca_port.model --out $(ATPG_PORT_DIR) --threads $(THREADS) $(ATPG_PORT_SETTINGS) \
-	  $(ATPG_BUDGETS) > $(ATPG_PORT_DIR)/engine.log 2>&1; \
+	  --ports $(ATPG_PORTS) $(ATPG_BUDGETS) > $(ATPG_PORT_DIR)/engine.log 2>&1; \
 	status=$$?; cat $(ATPG_PORT_DIR)/engine.log; test $$status -eq 0 && \
 	python3 atpg/stil.py --model $(ATPG_PORT_DIR)/eca_port.model --title "eca_port scan patterns" $(call ATPG_STIL_FILES,$(ATPG_PORT_DIR),) && \
 	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(ATPG_PORT_DIR)/run_time.txt && \
 	python3 atpg/coverage.py --folder $(ATPG_PORT_DIR) --netlist $(ATPG_INPUT)/eca_port/6_final.v --run-time $(ATPG_PORT_DIR)/run_time.txt \
-	  --patterns $(ATPG_PORT_DIR)/patterns_*.txt --output $(ATPG_PORT_DIR)/coverage.txt
+	  --ports $(ATPG_PORTS) --patterns $(ATPG_PORT_DIR)/patterns_*.txt --output $(ATPG_PORT_DIR)/coverage.txt
 
 # UNIT TESTS
-# The small circuit's faults, statuses and responses are checked against an
-# independent enumeration and reference model. Each check is then shown to
-# fail on a bad input: a Liberty copy in which nand2 has lost its inversion,
-# a fault list with one fault dropped, and a netlist with chain 0 cut.
-ATPG_TEST_SETTINGS := --clock clk --capture scan_en=0 --capture rst_n=1 --shift scan_en=1 --shift rst_n=1
-ATPG_TEST_CHECK := python3 atpg/tests/check.py --verilog atpg/tests/small.v --expected atpg/tests/small_expected.txt \
-  --capture scan_en=0 --capture rst_n=1
+# The small circuit's faults, classes, statuses and responses are checked
+# against an independent enumeration and reference model, with the ports at X
+# (small_expected.txt) and driven (small_expected_driven.txt). Each check is
+# then shown to fail on a bad input, each in a folder of its own:
+# - function: a Liberty copy in which nand2 has lost its inversion
+# - dropped: a fault list with one fault dropped
+# - chain: a netlist with chain 0 cut
+# - input: a capture pattern that drives the functional input a
+# - output: a capture pattern that strobes the functional output y
+# - class: b, y and z taken as tester pins, so the ports' faults become
+#   logic, and u18's, blocked by scan_en in capture, untestable
+# - spare: the spare cell renamed, so its tied faults are made untestable
+# - hold: the scan output gate's register not held, so scan_out[2] is X
+ATPG_TEST_TESTER := --tester-pin clk --tester-pin rst_n --tester-pin scan_en --tester-pin 'scan_in*' --tester-pin 'scan_out*'
+ATPG_TEST_HOLD := --hold-capture open_reg/Q=1 --hold-shift open_reg/Q=1
+ATPG_TEST_SETTINGS := --clock clk --capture scan_en=0 --capture rst_n=1 --shift scan_en=1 --shift rst_n=1 $(ATPG_TEST_TESTER)
+ATPG_TEST_CHECK := python3 atpg/tests/check.py --verilog atpg/tests/small.v --capture scan_en=0 --capture rst_n=1 --hold open_reg/Q=1 \
+  --tester-pin clk --tester-pin rst_n --tester-pin scan_en --tester-pin 'scan_in*' --tester-pin 'scan_out*'
+ATPG_TEST_X := $(ATPG_TEST_CHECK) --ports x --expected atpg/tests/small_expected.txt
+ATPG_TEST_DRIVEN := $(ATPG_TEST_CHECK) --ports driven --expected atpg/tests/small_expected_driven.txt
+# $(1) folder, $(2) Liberty, $(3) netlist, $(4) further engine options
 atpg_test_run = python3 atpg/netlist.py --liberty $(2) --verilog $(3) --top small --chains atpg/tests/small_chains.txt \
   --output $(1)/small.model && \
-  $(ATPG_ENGINE) --model $(1)/small.model --out $(1) --threads $(CI_THREADS) $(ATPG_TEST_SETTINGS) > $(1)/engine.log 2>&1
+  $(ATPG_ENGINE) --model $(1)/small.model --out $(1) --threads $(CI_THREADS) $(ATPG_TEST_SETTINGS) $(4) > $(1)/engine.log 2>&1
 
 .PHONY: atpg-test-good atpg-test-bad
 atpg-test: atpg-test-good atpg-test-bad
 
 atpg-test-good: $(ATPG_ENGINE)
-	mkdir -p $(ATPG_TEST_DIR)/good
-	$(call atpg_test_run,$(ATPG_TEST_DIR)/good,$(STD_LIB_typ),atpg/tests/small.v) || { cat $(ATPG_TEST_DIR)/good/engine.log; exit 1; }
-	$(ATPG_TEST_CHECK) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/good
+	rm -rf $(ATPG_TEST_DIR)/good $(ATPG_TEST_DIR)/good_driven
+	mkdir -p $(ATPG_TEST_DIR)/good $(ATPG_TEST_DIR)/good_driven
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/good,$(STD_LIB_typ),atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports x) \
+	  || { cat $(ATPG_TEST_DIR)/good/engine.log; exit 1; }
+	$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/good
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/good_driven,$(STD_LIB_typ),atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports driven) \
+	  || { cat $(ATPG_TEST_DIR)/good_driven/engine.log; exit 1; }
+	$(ATPG_TEST_DRIVEN) --model $(ATPG_TEST_DIR)/good_driven/small.model --folder $(ATPG_TEST_DIR)/good_driven
 	python3 atpg/stil.py --model $(ATPG_TEST_DIR)/good/small.model --title "small" \
 	  $(ATPG_TEST_DIR)/good/patterns_chain.txt $(ATPG_TEST_DIR)/good/chain.stil \
 	  $(ATPG_TEST_DIR)/good/patterns_sa_clk.txt $(ATPG_TEST_DIR)/good/sa_clk.stil
 	grep -q '^  Ann {\* pattern sa_clk_000000 \*}' $(ATPG_TEST_DIR)/good/sa_clk.stil
 	grep -q '"scan_in\[0\]" = 001100;' $(ATPG_TEST_DIR)/good/chain.stil
 
+ATPG_COMMA := ,
+# A bad input's command must fail, and its log ($(4), else its output $(2))
+# must hold the line that names the cause.
+atpg_test_fails = ! ( $(1) ) > $(2) 2>&1 && grep -q $(3) $(or $(4),$(2)) \
+  || { echo "atpg-test-bad: $(2) does not fail as it should"; cat $(2) $(4); exit 1; }
+
 atpg-test-bad: atpg-test-good
-	mkdir -p $(ATPG_TEST_DIR)/function $(ATPG_TEST_DIR)/chain
-	python3 atpg/tests/bad_liberty.py $(STD_LIB_typ) $(ATPG_TEST_DIR)/function/nand_as_and.lib sg13g2_nand2_1 '(A*B)'
-	$(call atpg_test_run,$(ATPG_TEST_DIR)/function,$(ATPG_TEST_DIR)/function/nand_as_and.lib,atpg/tests/small.v)
-	! $(ATPG_TEST_CHECK) --model $(ATPG_TEST_DIR)/function/small.model --folder $(ATPG_TEST_DIR)/function \
-	  > $(ATPG_TEST_DIR)/function/check.log
-	grep -q "differs from the reference model" $(ATPG_TEST_DIR)/function/check.log
-	grep -v ' u2/B sa1 ' $(ATPG_TEST_DIR)/good/faults_stuck.txt > $(ATPG_TEST_DIR)/dropped.txt
-	! $(ATPG_TEST_CHECK) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/good \
-	  --fault-list $(ATPG_TEST_DIR)/dropped.txt > $(ATPG_TEST_DIR)/dropped.log
-	grep -q "^FAIL stuck: fault missing from the list: u2/B sa1" $(ATPG_TEST_DIR)/dropped.log
-	sed 's/\.SCD(qa1)/.SCD(low)/' atpg/tests/small.v > $(ATPG_TEST_DIR)/chain/cut.v
-	! ( $(call atpg_test_run,$(ATPG_TEST_DIR)/chain,$(STD_LIB_typ),$(ATPG_TEST_DIR)/chain/cut.v) )
-	grep -q "^ERROR chain 0 broken between cell 2 (a1) and cell 3 (a2)" $(ATPG_TEST_DIR)/chain/engine.log
-	@echo "atpg-test: the good circuit passes and each bad input fails as it should"
+	rm -rf $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare hold)
+	mkdir -p $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare hold)
+	python3 atpg/tests/bad_liberty.py $(STD_LIB_typ) $(ATPG_TEST_DIR)/bad_function/nand_as_and.lib sg13g2_nand2_1 '(A*B)'
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_function,$(ATPG_TEST_DIR)/bad_function/nand_as_and.lib,atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports x)
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/bad_function/small.model --folder $(ATPG_TEST_DIR)/bad_function,\
+	  $(ATPG_TEST_DIR)/bad_function/check.log,"differs from the reference model")
+	grep -v ' u2/B sa1 ' $(ATPG_TEST_DIR)/good/faults_stuck.txt > $(ATPG_TEST_DIR)/bad_dropped/faults_stuck.txt
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/good \
+	  --fault-list $(ATPG_TEST_DIR)/bad_dropped/faults_stuck.txt,$(ATPG_TEST_DIR)/bad_dropped/check.log,\
+	  "^FAIL stuck: fault missing from the list: u2/B sa1")
+	sed 's/\.SCD(qa1)/.SCD(low)/' atpg/tests/small.v > $(ATPG_TEST_DIR)/bad_chain/cut.v
+	$(call atpg_test_fails,$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_chain,$(STD_LIB_typ),$(ATPG_TEST_DIR)/bad_chain/cut.v,$(ATPG_TEST_HOLD) --ports x),\
+	  $(ATPG_TEST_DIR)/bad_chain/run.log,"^ERROR chain 0 broken between cell 2 (a1) and cell 3 (a2)",$(ATPG_TEST_DIR)/bad_chain/engine.log)
+	cp $(ATPG_TEST_DIR)/good/faults_* $(ATPG_TEST_DIR)/good/patterns_* $(ATPG_TEST_DIR)/bad_input/
+	python3 atpg/tests/bad_patterns.py $(ATPG_TEST_DIR)/good/small.model $(ATPG_TEST_DIR)/bad_input/patterns_sa_clk.txt input a 1
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/bad_input,\
+	  $(ATPG_TEST_DIR)/bad_input/check.log,"^FAIL sa_clk_000000: functional input a is driven in capture")
+	cp $(ATPG_TEST_DIR)/good/faults_* $(ATPG_TEST_DIR)/good/patterns_* $(ATPG_TEST_DIR)/bad_output/
+	python3 atpg/tests/bad_patterns.py $(ATPG_TEST_DIR)/good/small.model $(ATPG_TEST_DIR)/bad_output/patterns_sa_clk.txt output y H
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/bad_output,\
+	  $(ATPG_TEST_DIR)/bad_output/check.log,"^FAIL sa_clk_000000: functional output y is strobed")
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_class,$(STD_LIB_typ),atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports x --tester-pin b --tester-pin y --tester-pin z)
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/bad_class/small.model --folder $(ATPG_TEST_DIR)/bad_class,\
+	  $(ATPG_TEST_DIR)/bad_class/check.log,"^FAIL stuck: u6/A sa0 should be class ports$(ATPG_COMMA) is logic")
+	grep -q "^FAIL stuck: u18/A sa1 should be UD, is UT" $(ATPG_TEST_DIR)/bad_class/check.log
+	sed 's/spare_nand/u_nand/' atpg/tests/small.v > $(ATPG_TEST_DIR)/bad_spare/renamed.v
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_spare,$(STD_LIB_typ),$(ATPG_TEST_DIR)/bad_spare/renamed.v,$(ATPG_TEST_HOLD) --ports x)
+	$(call atpg_test_fails,$(ATPG_TEST_X) --verilog $(ATPG_TEST_DIR)/bad_spare/renamed.v --rename u_nand=spare_nand \
+	  --model $(ATPG_TEST_DIR)/bad_spare/small.model --folder $(ATPG_TEST_DIR)/bad_spare,\
+	  $(ATPG_TEST_DIR)/bad_spare/check.log,"^FAIL stuck: spare_nand/A sa1 should be UD$(ATPG_COMMA) is UT")
+	$(call atpg_test_fails,$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_hold,$(STD_LIB_typ),atpg/tests/small.v,--ports x),\
+	  $(ATPG_TEST_DIR)/bad_hold/run.log,"^ERROR chain 2: the flush unloads X at shift",$(ATPG_TEST_DIR)/bad_hold/engine.log)
+	@echo "atpg-test: the good circuit passes in both port modes and each bad input fails as it should"

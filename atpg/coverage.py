@@ -8,6 +8,8 @@ DETECTED = {'DT', 'DS'}
 
 CAUSES = {
     'macro': 'feeds only the SRAM functional ports, a black box in test mode',
+    'ports': 'only a functional input or output could test it, and neither reaches the tester',
+    'spare': 'spare cell, inputs tied, a class of its own',
     'bist': 'feeds only SRAM ports, some of them BIST ports, which memory BIST and not scan exercises',
     'tck': 'TAP logic in the tck domain, tck held at 0 in capture',
     'clock': 'clock tree pin that the chain test does not show',
@@ -17,6 +19,14 @@ CAUSES = {
     'UX': 'reached only through X from non-scanned storage',
     'UD': 'not targeted or no test found',
 }
+
+
+def instance_of(level, pin):
+    """The partition instance (u_portN) that holds a partition fault, else None."""
+    if level != 'eca_port':
+        return None
+    match = re.match(r'(u_port\d+)/', pin)
+    return match.group(1) if match else None
 
 
 def unit_of(level, pin):
@@ -85,11 +95,19 @@ def main():
     parser.add_argument('--output', required=True)
     parser.add_argument('--groups', type=int, default=25)
     parser.add_argument('--run-time')
+    parser.add_argument('--ports', choices=('x', 'driven'), default='x',
+                        help='x: the primary figures, judged on the targets; driven: figures with the '
+                             'functional ports driven and strobed, reported beside with no target')
     args = parser.parse_args()
 
+    ports = ('functional inputs at X, functional outputs not observed' if args.ports == 'x'
+             else 'functional inputs driven, functional outputs strobed before the capture pulse')
     lines = [f'# ATPG coverage of {args.netlist}, from the fault lists in {args.folder}',
+             f'# ports: {args.ports} ({ports})',
              '# coverage MODEL SCOPE NAME VIEW faults N detected N untestable N fault_coverage % test_coverage %',
-             '# VIEW is uncollapsed or collapsed; test coverage leaves out the proved untestable faults.']
+             '# VIEW is uncollapsed or collapsed; test coverage leaves out the proved untestable faults.',
+             '# SCOPE block, level (the top\'s own faults, the partition\'s over its four instances), instance',
+             '# (one partition instance alone), domain, class (with the status counts) or unit.']
     results = {}
     failed = []
     for model in ('stuck', 'transition'):
@@ -100,27 +118,41 @@ def main():
             sys.exit(f'coverage: {error}')
         for view, rows in (('uncollapsed', uncollapsed), ('collapsed', collapsed)):
             scopes = collections.defaultdict(Count)
+            statuses = collections.defaultdict(collections.Counter)
             for status, fault_class, level, pin, kind, pattern in rows:
                 scopes[('block', 'all')].add(status)
                 scopes[('level', level)].add(status)
+                instance = instance_of(level, pin)
+                if instance:
+                    scopes[('instance', instance)].add(status)
+                statuses[fault_class][status] += 1
                 scopes[('unit', unit_of(level, pin))].add(status)
                 scopes[('class', fault_class)].add(status)
                 if model == 'transition' and fault_class not in ('hclk', 'tck'):
                     scopes[('domain', 'clk')].add(status)
             for (scope, name), count in sorted(scopes.items(), key=lambda item: (
-                    ['block', 'level', 'domain', 'class', 'unit'].index(item[0][0]), item[0][1])):
-                lines.append(f'coverage {model} {scope} {name} {view} faults {count.total} detected {count.detected} '
-                             f'untestable {count.untestable} fault_coverage {count.fault_coverage():.2f} '
-                             f'test_coverage {count.test_coverage():.2f}')
+                    ['block', 'level', 'instance', 'domain', 'class', 'unit'].index(item[0][0]), item[0][1])):
+                line = (f'coverage {model} {scope} {name} {view} faults {count.total} detected {count.detected} '
+                        f'untestable {count.untestable} fault_coverage {count.fault_coverage():.2f} '
+                        f'test_coverage {count.test_coverage():.2f}')
+                if scope == 'class':
+                    line += ' statuses ' + ' '.join(f'{s} {n}' for s, n in sorted(statuses[name].items()))
+                lines.append(line)
                 results[(model, scope, name, view)] = count
 
     # TARGETS
-    # Stuck-at test coverage 95% of the block and of each level's own faults,
-    # transition test coverage 80% of the clk domain, all uncollapsed.
+    # Judged on uncollapsed counts: stuck-at test coverage 95% of the block, of
+    # the top's own faults and of each partition instance alone (of the
+    # partition's own faults when it is the block), transition test coverage
+    # 80% of the clk domain. Fault coverage is written beside. With the ports
+    # driven the same lines are reported with no verdict.
     checks = [('stuck', 'block', 'all', 95.0)]
-    for (model, scope, name, view) in results:
-        if model == 'stuck' and scope == 'level' and view == 'uncollapsed':
-            checks.append(('stuck', 'level', name, 95.0))
+    names = sorted({(scope, name) for (model, scope, name, view) in results if model == 'stuck'})
+    instances = [name for scope, name in names if scope == 'instance']
+    levels = [name for scope, name in names if scope == 'level' and (name != 'eca_port' or not instances)]
+    checks += [('stuck', 'level', name, 95.0) for name in levels]
+    checks += [('stuck', 'instance', name, 95.0)
+               for name in sorted(instances, key=lambda n: int(re.sub(r'\D', '', n) or 0))]
     checks.append(('transition', 'domain', 'clk', 80.0))
     for model, scope, name, target in checks:
         count = results.get((model, scope, name, 'uncollapsed'))
@@ -129,7 +161,9 @@ def main():
             lines.append(f'target {model} {scope} {name} test_coverage >= {target:.0f} MISSING')
             continue
         verdict = 'PASS' if count.test_coverage() >= target else 'FAIL'
-        if verdict == 'FAIL':
+        if args.ports == 'driven':
+            verdict = 'REPORTED'
+        elif verdict == 'FAIL':
             failed.append(f'{model} {scope} {name} test coverage {count.test_coverage():.2f} < {target:.0f}')
         lines.append(f'target {model} {scope} {name} test_coverage >= {target:.0f} {verdict} '
                      f'{count.test_coverage():.2f} fault_coverage {count.fault_coverage():.2f}')
@@ -168,8 +202,8 @@ def main():
     with open(args.output, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     for line in lines:
-        if line.startswith('target') or line.startswith('coverage stuck block') or \
-                line.startswith('coverage transition domain') or line.startswith('coverage stuck level'):
+        if line.startswith(('target', 'coverage stuck block', 'coverage transition domain', 'coverage stuck level',
+                            'coverage stuck instance', 'coverage transition block')):
             print(line)
     if failed:
         for item in failed:

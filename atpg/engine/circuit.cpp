@@ -63,9 +63,11 @@ int Circuit::add_program(const Program &program, int input_count) {
 
 static void append(Program &to, const Program &from) { to.insert(to.end(), from.begin(), from.end()); }
 
-Circuit::Circuit(const Model &model, const Structure &structure, const Settings &settings, Procedure procedure)
+Circuit::Circuit(const Model &model, const Structure &structure, const Settings &settings, Procedure procedure,
+                 bool ports_driven)
     : model(model), structure(structure), procedure(procedure) {
   frames = procedure == P_LAUNCH_CLK ? 2 : 1;
+  ports_x = settings.ports_x && !ports_driven;
   const int nets = (int)model.net_names.size();
   net_map.assign(frames, std::vector<int>(nets));
   state_net.assign(frames, std::vector<int>(structure.storage.size(), -1));
@@ -124,6 +126,11 @@ Circuit::Circuit(const Model &model, const Structure &structure, const Settings 
         gate = add_gate(G_CONST0, map[net], {}, {}, -1, -1, f);
       } else if (fixed.count(name)) {
         gate = add_gate(fixed.at(name) ? G_CONST1 : G_CONST0, map[net], {}, {}, -1, -1, f);
+      } else if (ports_x && settings.functional(name)) {
+        // Inside the chip other logic drives a functional input, in shift and
+        // in every capture frame, so it is an X source.
+        gate = add_gate(G_X, map[net], {}, {}, -1, -1, f);
+        gates[gate].source = (int)i;
       } else if (procedure == P_SHIFT && !scan_in_port[i]) {
         gate = add_gate(G_CONST0, map[net], {}, {}, -1, -1, f);
       } else {
@@ -279,9 +286,9 @@ Circuit::Circuit(const Model &model, const Structure &structure, const Settings 
   // The driving gate keeps a net of its own, so its inputs are unobserved there.
   for (int f = 0; f < frames; f++) {
     for (auto &[name, value] : forced) {
-      auto found = model.net_index.find(name);
-      if (found == model.net_index.end()) throw std::runtime_error("no net " + name + " to hold");
-      int net = net_map[f][found->second];
+      int found = model.find_net(name);
+      if (found < 0) throw std::runtime_error("no net or cell pin " + name + " to hold");
+      int net = net_map[f][found];
       for (auto &gate : gates)
         if (gate.out == net) gate.out = add_net();
       add_gate(value ? G_CONST1 : G_CONST0, net, {}, {}, -1, -1, f);
@@ -308,7 +315,9 @@ Circuit::Circuit(const Model &model, const Structure &structure, const Settings 
   // OBSERVATION
   observed.assign(net_count, 0);
   if (procedure == P_CAPTURE_CLK || procedure == P_CAPTURE_HCLK) {
-    for (auto &output : model.outputs) observed[net_map[0][output.second]] = 1;
+    // Functional outputs meet other logic inside the chip, not the tester.
+    for (auto &output : model.outputs)
+      if (!(ports_x && settings.functional(output.first))) observed[net_map[0][output.second]] = 1;
   }
   if (procedure != P_SHIFT) {
     for (size_t s = 0; s < structure.storage.size(); s++)

@@ -75,6 +75,8 @@ struct Model {
   void load(const std::string &path);
   int input_count(int instance) const { return (int)types[instances[instance].type].inputs.size(); }
   std::string pin_name(int instance, int pin) const;
+  // A net by its name, or by a cell pin as instance/PIN; -1 if neither
+  int find_net(const std::string &name) const;
 };
 
 // SETTINGS
@@ -87,6 +89,11 @@ struct Settings {
   std::string partition_prefix;                // instances of the partition level start with it
   std::vector<std::string> tck_outputs;        // outputs driven from the TAP
   bool macro_read_x = false;                   // SRAM read outputs X instead of 0
+  // Ports that reach the tester, as names or as prefixes ending in *. When
+  // they are given, every other port is functional.
+  std::vector<std::string> tester_pins;
+  bool ports_x = false;                        // functional inputs X and outputs unobserved
+  bool functional(const std::string &port) const;
 };
 
 // STRUCTURE
@@ -188,7 +195,11 @@ struct Circuit {
   std::vector<int> scan_state_gates;           // G_STATE gates of scan cells (frame 0)
   std::vector<std::vector<int>> instance_gates;  // instance -> gates of the last frame
   std::vector<std::vector<int>> instance_gates_first;  // instance -> gates of frame 0
-  Circuit(const Model &model, const Structure &structure, const Settings &settings, Procedure procedure);
+  // ports_driven builds the circuit with the functional inputs free and the
+  // functional outputs observed, whatever Settings::ports_x says.
+  bool ports_x = false;                        // functional inputs are X sources here
+  Circuit(const Model &model, const Structure &structure, const Settings &settings, Procedure procedure,
+          bool ports_driven = false);
   int add_net() { return net_count++; }
   int add_program(const Program &program, int inputs);
   std::vector<Implicants> implicant_cache;
@@ -203,7 +214,8 @@ Word evaluate(const Circuit &circuit, const Gate &gate, const Word *values, int 
 Word run_program(const Program &program, const Word *inputs);
 
 // FAULTS
-enum FaultClass : uint8_t { C_LOGIC, C_SCAN, C_CLOCK, C_MACRO, C_TCK, C_NONSCAN, C_SPARE, C_HCLK, C_BIST, C_COUNT };
+enum FaultClass : uint8_t { C_LOGIC, C_SCAN, C_CLOCK, C_MACRO, C_TCK, C_NONSCAN, C_SPARE, C_HCLK, C_BIST, C_PORTS,
+                            C_COUNT };
 enum FaultStatus : uint8_t { S_UD, S_DT, S_DS, S_UT, S_AU, S_UX };
 
 struct Fault {

@@ -5,7 +5,7 @@
 
 namespace {
 
-enum Reach : uint8_t { OBSERVED = 1, SCAN_PATH = 2, MACRO = 4, TCK = 8, PLAIN = 16, MACRO_BIST = 32 };
+enum Reach : uint8_t { OBSERVED = 1, SCAN_PATH = 2, MACRO = 4, TCK = 8, PLAIN = 16, MACRO_BIST = 32, PORT_OUT = 64 };
 
 int find(std::vector<int> &parent, int x) {
   while (parent[x] != x) {
@@ -39,7 +39,8 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
       if (chain.scan_out == output.first) scan_out = true;
     bool tck_port = std::find(settings.tck_outputs.begin(), settings.tck_outputs.end(), output.first) !=
                     settings.tck_outputs.end();
-    reach[output.second] |= scan_out ? SCAN_PATH : tck_port ? TCK : OBSERVED;
+    bool functional = settings.functional(output.first);
+    reach[output.second] |= scan_out ? SCAN_PATH : tck_port ? TCK : functional ? PORT_OUT : OBSERVED;
   }
   // Pin sinks of storage, clock gates and macros
   auto pin_reach = [&](int instance, int pin, uint8_t &bits, uint8_t &domain_bits) {
@@ -90,15 +91,59 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
       if (reach[in] != before || domains[in] != before_domains) work.push_back(in);
     }
   }
+  // A functional output is the only way out of a cone that reaches no scan
+  // cell, so such faults are the functional ports' class ahead of the TAP,
+  // non-scanned storage and macro inputs it may also reach.
   auto class_of = [&](uint8_t bits) -> uint8_t {
     if (bits & OBSERVED) return C_LOGIC;
     if (bits & SCAN_PATH) return C_SCAN;
+    if (bits & PORT_OUT) return C_PORTS;
     if (bits & TCK) return C_TCK;
     if (bits & PLAIN) return C_NONSCAN;
     if (bits & MACRO_BIST) return C_BIST;
     if (bits & MACRO) return C_MACRO;
     return C_LOGIC;
   };
+
+  // NETS SET BY FUNCTIONAL INPUTS ALONE
+  // A net driven by a functional input, or by logic whose inputs are such
+  // nets or tie cells, takes no value that scan can set.
+  std::vector<char> port_only(nets, 0), tied(nets, 0);
+  for (auto &input : model.inputs)
+    if (settings.functional(input.first) && !structure.clock_net[input.second]) port_only[input.second] = 1;
+  {
+    std::vector<int> order_work;
+    for (int n = 0; n < nets; n++)
+      if (port_only[n]) order_work.push_back(n);
+    for (size_t i = 0; i < model.instances.size(); i++) {
+      const CellType &type = model.types[model.instances[i].type];
+      if (type.kind == "comb" && type.inputs.empty())
+        for (int out : model.instances[i].pins)
+          if (out >= 0) tied[out] = 1;
+    }
+    while (!order_work.empty()) {
+      int n = order_work.back();
+      order_work.pop_back();
+      for (auto [instance, pin] : model.readers[n]) {
+        const Instance &cell = model.instances[instance];
+        const CellType &type = model.types[cell.type];
+        if (type.kind != "comb" || structure.clock_cell[instance]) continue;
+        bool all = true;
+        for (size_t p = 0; p < type.inputs.size() && all; p++) {
+          int in = cell.pins[p];
+          if (in < 0 || !(port_only[in] || tied[in])) all = false;
+        }
+        if (!all) continue;
+        for (size_t p = type.inputs.size(); p < cell.pins.size(); p++) {
+          int out = cell.pins[p];
+          if (out >= 0 && !port_only[out]) {
+            port_only[out] = 1;
+            order_work.push_back(out);
+          }
+        }
+      }
+    }
+  }
 
   // FAULTS
   FaultSet set;
@@ -147,6 +192,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
       } else {
         fault_class = class_of(out_reach);
       }
+      if (fault_class == C_LOGIC && net >= 0 && port_only[net]) fault_class = C_PORTS;
       first_fault[i][p] = (int)set.faults.size();
       for (int v = 0; v < 2; v++) {
         Fault fault;
@@ -207,5 +253,13 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
     set.faults[f].representative = find(parent, (int)f);
     if (set.faults[f].representative == (int)f) set.representatives.push_back((int)f);
   }
+  // Equivalent faults have the same tests, so a logic fault equivalent to a
+  // functional port's fault is one too (an AND gate's output stuck at 0 is
+  // its functional input stuck at 0).
+  std::vector<char> group_ports(set.faults.size(), 0);
+  for (const Fault &fault : set.faults)
+    if (fault.fault_class == C_PORTS) group_ports[fault.representative] = 1;
+  for (Fault &fault : set.faults)
+    if (fault.fault_class == C_LOGIC && group_ports[fault.representative]) fault.fault_class = C_PORTS;
   return set;
 }

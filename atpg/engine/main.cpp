@@ -135,8 +135,14 @@ const char *status_name(int status) {
   return names[status];
 }
 
+// Classes assigned before the untestable class: their faults stay in the
+// count as undetected even where a constant blocks them.
+bool ahead_of_untestable(int value) {
+  return value == C_MACRO || value == C_BIST || value == C_SPARE || value == C_TCK || value == C_PORTS;
+}
+
 const char *class_name(int value) {
-  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk", "bist"};
+  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk", "bist", "ports"};
   return names[value];
 }
 
@@ -520,9 +526,12 @@ void expected(const Circuit &circuit, const std::vector<Pattern> &patterns, std:
       for (size_t s = 0; s < structure.storage.size(); s++)
         if (structure.storage[s].kind == STORAGE_SCAN)
           unload[start + p][s] = code(values[circuit.next_net[circuit.frames - 1][s]], (int)p);
+      // Only the outputs that the procedure observes are strobed.
       if (circuit.procedure == P_CAPTURE_CLK || circuit.procedure == P_CAPTURE_HCLK)
-        for (size_t o = 0; o < model.outputs.size(); o++)
-          outputs[start + p][o] = code(values[circuit.net_map[0][model.outputs[o].second]], (int)p);
+        for (size_t o = 0; o < model.outputs.size(); o++) {
+          int net = circuit.net_map[0][model.outputs[o].second];
+          if (circuit.observed[net]) outputs[start + p][o] = code(values[net], (int)p);
+        }
     }
   }
 }
@@ -584,6 +593,63 @@ void prove(const Options &options, std::vector<Fault> &faults, const std::vector
       " undecided or not tried");
 }
 
+// FAULTS WITHOUT A TEST WHILE THE PORTS ARE X
+// Each is targeted once more on the same procedures with the functional
+// inputs driven and the functional outputs observed. A test there puts its
+// equivalence class in the functional ports' class, as undetected. No test
+// there and no X on the way makes a logic fault redundant. Anything else
+// stays blocked by X.
+void rejudge(const Options &options, FaultSet &set, const std::vector<int> &open,
+             const std::vector<std::pair<const Circuit *, const Analysis *>> &driven, int limit,
+             const std::string &model_name) {
+  std::vector<Fault> &faults = set.faults;
+  enum { J_PORTS, J_REDUNDANT, J_OPEN };
+  std::vector<int> verdict(open.size(), J_OPEN);
+  std::vector<std::vector<std::unique_ptr<Podem>>> engines(driven.size());
+  for (size_t c = 0; c < driven.size(); c++)
+    for (int t = 0; t < options.threads; t++) engines[c].emplace_back(new Podem(*driven[c].first, *driven[c].second));
+  parallel_for((int)open.size(), options.threads, [&](int item, int thread) {
+    const Fault &fault = faults[open[item]];
+    bool any = false, clean = true;
+    for (size_t c = 0; c < driven.size(); c++) {
+      Site site = resolve_site(*driven[c].first, fault);
+      if (!site.valid()) continue;
+      any = true;
+      std::vector<std::pair<int, int>> cube;
+      Podem &engine = *engines[c][thread];
+      int result = engine.run(site, fault.value, limit, cube);
+      if (result == R_DETECTED) {
+        verdict[item] = J_PORTS;
+        return;
+      }
+      if (result != R_UNTESTABLE || engine.touched_x) clean = false;
+    }
+    verdict[item] = any && clean ? J_REDUNDANT : J_OPEN;
+  });
+  std::vector<char> to_ports(faults.size(), 0);
+  long ports = 0, redundant = 0, blocked = 0;
+  for (size_t i = 0; i < open.size(); i++) {
+    Fault &fault = faults[open[i]];
+    if (verdict[i] == J_PORTS) {
+      fault.status = S_UD;
+      to_ports[open[i]] = 1;
+      ports++;
+    } else if (verdict[i] == J_REDUNDANT && fault.fault_class == C_LOGIC) {
+      fault.status = S_UT;
+      fault.reason = "redundant, no test in an exhaustive search with the ports driven";
+      redundant++;
+    } else {
+      fault.status = S_UX;
+      blocked++;
+    }
+  }
+  for (Fault &fault : faults)
+    if (to_ports[fault.representative]) fault.fault_class = C_PORTS;
+  say(model_name + " faults without a test at X ports, judged with the ports driven: " + std::to_string(ports) +
+      " testable only through them, " + std::to_string(redundant) + " redundant, " + std::to_string(blocked) +
+      " blocked by X");
+}
+
 // OUTPUT FILES
 struct Output {
   const Options &options;
@@ -615,10 +681,13 @@ struct Output {
 
   void write_header(std::ofstream &file, const std::string &procedure) const {
     file << "procedure " << procedure << "\n";
-    // Input levels through shift: the fixed ones as set, every other input at 0
+    // Input levels through shift: the fixed ones as set, the functional inputs
+    // unknown (N) when they are X, every other input at 0
     std::string levels;
     for (auto &input : model.inputs)
-      levels += settings.shift_inputs.count(input.first) ? (char)('0' + settings.shift_inputs.at(input.first)) : '0';
+      levels += settings.shift_inputs.count(input.first)           ? (char)('0' + settings.shift_inputs.at(input.first))
+                : settings.ports_x && settings.functional(input.first) ? 'N'
+                                                                       : '0';
     file << "shift_inputs " << levels << "\n";
     for (size_t c = 0; c < structure.chains.size(); c++) {
       const Chain &chain = structure.chains[c];
@@ -671,6 +740,7 @@ struct Output {
         if (pattern.inputs[i] != 2) inputs += (char)('0' + pattern.inputs[i]);
         else if (fixed.count(name)) inputs += (char)('0' + fixed.at(name));
         else if (clock) inputs += '0';
+        else if (circuit.ports_x && settings.functional(name)) inputs += 'N';
         else inputs += '0';
       }
       std::string seen_outputs;
@@ -757,6 +827,12 @@ int main(int argc, char **argv) {
     else if (arg == "--tck-output") settings.tck_outputs.push_back(next());
     else if (arg == "--partition") settings.partition_prefix = next();
     else if (arg == "--macro-read-x") settings.macro_read_x = true;
+    else if (arg == "--tester-pin") settings.tester_pins.push_back(next());
+    else if (arg == "--ports") {
+      std::string mode = next();
+      if (mode != "x" && mode != "driven") throw std::runtime_error("--ports takes x or driven, not " + mode);
+      settings.ports_x = mode == "x";
+    }
     else if (arg == "--stop-after") what = next();
     else if (arg == "--explain-x") options.explain.push_back(next());
     else if (arg == "--capture" || arg == "--shift" || arg == "--hold-capture" || arg == "--hold-shift") {
@@ -823,9 +899,9 @@ int main(int argc, char **argv) {
       }
       if (!drives && model.types[cell.type].kind == "comb") dangling = true;
       if (fault.fault_class == C_SPARE) {
-        fault.status = S_UT;
-        fault.reason = "spare cell, inputs tied";
-      } else if (dangling) {
+        // Spare cells are a class of their own and stay undetected.
+        continue;
+      } else if (dangling && !ahead_of_untestable(fault.fault_class)) {
         fault.status = S_UT;
         fault.reason = "unconnected pin";
       } else {
@@ -848,6 +924,23 @@ int main(int argc, char **argv) {
       capture_hclk.reset(new Circuit(model, structure, settings, P_CAPTURE_HCLK));
       analysis_hclk.run(*capture_hclk);
     }
+    // With the functional ports at X, untestability is judged on the same
+    // procedures with the ports driven and observed, so that a fault that
+    // only a functional port could test is never called untestable.
+    std::unique_ptr<Circuit> driven_clk, driven_hclk;
+    Analysis analysis_driven_clk, analysis_driven_hclk;
+    if (settings.ports_x) {
+      driven_clk.reset(new Circuit(model, structure, settings, P_CAPTURE_CLK, true));
+      analysis_driven_clk.run(*driven_clk);
+      if (capture_hclk) {
+        driven_hclk.reset(new Circuit(model, structure, settings, P_CAPTURE_HCLK, true));
+        analysis_driven_hclk.run(*driven_hclk);
+      }
+    }
+    const Circuit &judge_clk = driven_clk ? *driven_clk : capture_clk;
+    const Analysis &judge_analysis_clk = driven_clk ? analysis_driven_clk : analysis_clk;
+    const Circuit *judge_hclk = driven_hclk ? driven_hclk.get() : capture_hclk.get();
+    const Analysis &judge_analysis_hclk = driven_hclk ? analysis_driven_hclk : analysis_hclk;
     // Where an X on a net comes from: the path back through X inputs to its source
     for (const std::string &name : options.explain) {
       auto found = model.net_index.find(name);
@@ -891,17 +984,21 @@ int main(int argc, char **argv) {
       if (fault.fault_class == C_CLOCK || fault.fault_class == C_TCK || fault.fault_class == C_MACRO ||
           fault.fault_class == C_BIST)
         continue;
-      std::string reason = static_reason(capture_clk, analysis_clk, fault);
-      if (!reason.empty() && capture_hclk) {
-        std::string other = static_reason(*capture_hclk, analysis_hclk, fault);
+      // The functional ports' faults have no test with the ports at X.
+      if (fault.fault_class == C_PORTS && settings.ports_x) continue;
+      std::string reason = static_reason(judge_clk, judge_analysis_clk, fault);
+      if (!reason.empty() && judge_hclk) {
+        std::string other = static_reason(*judge_hclk, judge_analysis_hclk, fault);
         if (other.empty()) reason = "";
         else if (other != "no site" && reason == "no site") reason = other;
       }
       if (reason == "no site") continue;
       // Only logic faults are judged untestable here, except ties: a scan path
       // fault may still show in shift, and a non-scanned cell's fault is
-      // unobserved, not untestable.
+      // unobserved, not untestable. The classes ahead of the untestable class
+      // stay undetected.
       bool tied = reason.compare(0, 4, "tied") == 0;
+      if (!reason.empty() && ahead_of_untestable(fault.fault_class)) continue;
       if (!reason.empty() && fault.fault_class != C_LOGIC && !(tied && fault.fault_class != C_CLOCK)) continue;
       if (!reason.empty()) {
         fault.status = S_UT;
@@ -924,7 +1021,9 @@ int main(int argc, char **argv) {
       hclk_run = generate(generator, *capture_hclk, analysis_hclk, faults, rest, "sa_hclk", 1, options.random_words,
                           budget_end, options.limit, options.limit * 4);
     }
-    // Final status of the capture targets
+    // Final status of the capture targets. With the ports at X, what PODEM
+    // leaves without a test is judged again with the ports driven.
+    std::vector<int> rejudged;
     for (int f : capture_targets) {
       Fault &fault = faults[f];
       if (fault.status == S_DT) continue;
@@ -941,13 +1040,19 @@ int main(int argc, char **argv) {
         if (result != -1) tried = true;
       }
       if (aborted) fault.status = S_AU;
+      else if (tried && untestable && settings.ports_x) rejudged.push_back(f);
       else if (tried && untestable && !x_seen && fault.fault_class == C_LOGIC) {
         fault.status = S_UT;
         fault.reason = "redundant, no test in an exhaustive search";
       } else if (tried && untestable) fault.status = S_UX;
     }
-    std::vector<const Circuit *> capture_circuits{&capture_clk};
-    if (capture_hclk) capture_circuits.push_back(capture_hclk.get());
+    if (settings.ports_x) {
+      std::vector<std::pair<const Circuit *, const Analysis *>> driven{{driven_clk.get(), &analysis_driven_clk}};
+      if (driven_hclk) driven.push_back({driven_hclk.get(), &analysis_driven_hclk});
+      rejudge(options, stuck, rejudged, driven, options.limit * 4, "stuck-at");
+    }
+    std::vector<const Circuit *> capture_circuits{&judge_clk};
+    if (judge_hclk) capture_circuits.push_back(judge_hclk);
     prove(options, faults, capture_targets, capture_circuits, "stuck-at", options.proof_calls);
     Output output{options, model, structure, settings, chain_test};
     output.write_chain_patterns();
@@ -960,6 +1065,14 @@ int main(int argc, char **argv) {
       Circuit launch(model, structure, settings, P_LAUNCH_CLK);
       Analysis analysis_launch;
       analysis_launch.run(launch);
+      std::unique_ptr<Circuit> driven_launch;
+      Analysis analysis_driven_launch;
+      if (settings.ports_x) {
+        driven_launch.reset(new Circuit(model, structure, settings, P_LAUNCH_CLK, true));
+        analysis_driven_launch.run(*driven_launch);
+      }
+      const Circuit &judge = driven_launch ? *driven_launch : launch;
+      const Analysis &judge_analysis = driven_launch ? analysis_driven_launch : analysis_launch;
       FaultSet transition = build_faults(model, structure, settings, true);
       std::vector<Fault> &moves = transition.faults;
       say("transition faults: " + std::to_string(moves.size()) + " uncollapsed, " +
@@ -967,7 +1080,8 @@ int main(int argc, char **argv) {
       const int tck_domain = (int)(std::find(settings.clocks.begin(), settings.clocks.end(), "tck") - settings.clocks.begin());
       for (size_t f = 0; f < moves.size(); f++) {
         uint8_t reach = transition.clock_domain_reach[f];
-        if (moves[f].fault_class == C_LOGIC && !(reach & 1) && (reach & ~(1 << tck_domain))) moves[f].fault_class = C_HCLK;
+        bool logic = moves[f].fault_class == C_LOGIC || moves[f].fault_class == C_PORTS;
+        if (logic && !(reach & 1) && (reach & ~(1 << tck_domain))) moves[f].fault_class = C_HCLK;
       }
       std::vector<int> targets;
       for (int f : transition.representatives) {
@@ -979,37 +1093,38 @@ int main(int argc, char **argv) {
           int out = cell.pins[p];
           if (out >= 0 && (!model.readers[out].empty() || model.output_port_of[out])) drives = true;
         }
-        if (fault.fault_class == C_SPARE) {
-          fault.status = S_UT;
-          fault.reason = "spare cell, inputs tied";
-          continue;
-        }
+        // Spare cells and the other classes ahead of the untestable class stay undetected.
+        if (ahead_of_untestable(fault.fault_class) && !(fault.fault_class == C_PORTS && !settings.ports_x)) continue;
         if (net < 0 || (!drives && model.types[cell.type].kind == "comb") ||
             (fault.pin >= model.input_count(fault.instance) && model.readers[net].empty() && !model.output_port_of[net])) {
+          if (fault.fault_class == C_PORTS) continue;
           fault.status = S_UT;
           fault.reason = "unconnected pin";
           continue;
         }
-        if (fault.fault_class != C_LOGIC && fault.fault_class != C_SCAN && fault.fault_class != C_NONSCAN) continue;
-        Site site = resolve_site(launch, fault);
+        if (fault.fault_class != C_LOGIC && fault.fault_class != C_SCAN && fault.fault_class != C_NONSCAN &&
+            fault.fault_class != C_PORTS)
+          continue;
+        Site site = resolve_site(judge, fault);
         if (!site.valid()) continue;
-        int site_net = site.stem >= 0 ? site.stem : launch.inputs[launch.gates[site.pins[0].first].first + site.pins[0].second];
-        Word constant = analysis_launch.constants[site_net];
+        int site_net = site.stem >= 0 ? site.stem : judge.inputs[judge.gates[site.pins[0].first].first + site.pins[0].second];
+        Word constant = judge_analysis.constants[site_net];
         int known = (constant.one & 1) ? 1 : (constant.zero & 1) ? 0 : 2;
-        Word start = analysis_launch.constants[site.condition];
+        Word start = judge_analysis.constants[site.condition];
         int start_known = (start.one & 1) ? 1 : (start.zero & 1) ? 0 : 2;
         // The scan paths never launch in this procedure, so their transitions are untestable
-        // here as well; a non-scanned cell's fault is unobserved.
+        // here as well; a non-scanned cell's fault is unobserved, and a functional port's
+        // fault stays undetected.
         bool judged = fault.fault_class == C_LOGIC || fault.fault_class == C_SCAN;
         if (!judged && (known != 2 || (start_known != 2 && start_known != fault.value))) continue;
         if (known != 2 || (start_known != 2 && start_known != fault.value)) {
           int held = known != 2 ? site_net : site.condition;
-          Word value = analysis_launch.constants[held];
+          Word value = judge_analysis.constants[held];
           fault.status = S_UT;
-          fault.reason = analysis_launch.constant_reason(held, (value.one & 1) ? 1 : 0);
+          fault.reason = judge_analysis.constant_reason(held, (value.one & 1) ? 1 : 0);
           continue;
         }
-        std::string blocked = analysis_launch.blocked_reason(launch, site);
+        std::string blocked = judge_analysis.blocked_reason(judge, site);
         if (!blocked.empty() && !judged) continue;
         if (!blocked.empty()) {
           fault.status = S_UT;
@@ -1022,17 +1137,22 @@ int main(int argc, char **argv) {
       ProcedureRun launch_run = generate(generator, launch, analysis_launch, moves, targets, "tr_clk", 2,
                                          options.transition_words, now() + options.transition_budget,
                                          options.transition_limit, options.transition_retry);
+      std::vector<int> rejudged_moves;
       for (int f : targets) {
         Fault &fault = moves[f];
         if (fault.status == S_DT) continue;
         int result = launch_run.result[f];
         if (result == R_ABORTED) fault.status = S_AU;
+        else if (result == R_UNTESTABLE && settings.ports_x) rejudged_moves.push_back(f);
         else if (result == R_UNTESTABLE && !launch_run.touched_x[f] && fault.fault_class == C_LOGIC) {
           fault.status = S_UT;
           fault.reason = "redundant, no test in an exhaustive search";
         } else if (result == R_UNTESTABLE) fault.status = S_UX;
       }
-      prove(options, moves, targets, {&launch}, "transition", options.transition_proof_calls);
+      if (settings.ports_x)
+        rejudge(options, transition, rejudged_moves, {{driven_launch.get(), &analysis_driven_launch}},
+                std::max(options.transition_limit, options.limit), "transition");
+      prove(options, moves, targets, {&judge}, "transition", options.transition_proof_calls);
       output.write_patterns(launch, launch_run.patterns, "tr_clk", "launch_capture_clk");
       output.write_faults(transition, {nullptr, nullptr, &launch_run.patterns}, "transition");
     }

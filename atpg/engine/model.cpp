@@ -43,6 +43,34 @@ std::string Model::pin_name(int instance, int pin) const {
   return instances[instance].name + "/" + (pin < inputs ? type.inputs[pin] : type.outputs[pin - inputs]);
 }
 
+int Model::find_net(const std::string &name) const {
+  auto found = net_index.find(name);
+  if (found != net_index.end()) return found->second;
+  size_t slash = name.rfind('/');
+  if (slash == std::string::npos) return -1;
+  auto cell = instance_index.find(name.substr(0, slash));
+  if (cell == instance_index.end()) return -1;
+  const CellType &type = types[instances[cell->second].type];
+  std::string pin = name.substr(slash + 1);
+  for (size_t p = 0; p < type.inputs.size() + type.outputs.size(); p++) {
+    const std::string &candidate = p < type.inputs.size() ? type.inputs[p] : type.outputs[p - type.inputs.size()];
+    if (candidate == pin) return instances[cell->second].pins[p];
+  }
+  return -1;
+}
+
+bool Settings::functional(const std::string &port) const {
+  if (tester_pins.empty()) return false;
+  for (const std::string &pin : tester_pins) {
+    if (!pin.empty() && pin.back() == '*') {
+      if (port.compare(0, pin.size() - 1, pin, 0, pin.size() - 1) == 0) return false;
+    } else if (port == pin) {
+      return false;
+    }
+  }
+  return true;
+}
+
 void Model::load(const std::string &path) {
   std::ifstream file(path);
   if (!file) throw std::runtime_error("model: cannot open " + path);

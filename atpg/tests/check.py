@@ -76,10 +76,13 @@ def read_ports(model_path):
 
 def read_patterns(path):
     chains, patterns = [], []
+    shift_inputs = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if words[0] == 'chain':
+            if words[0] == 'shift_inputs':
+                shift_inputs = words[1]
+            elif words[0] == 'chain':
                 chains.append((int(words[1]), words[5:5 + int(words[4])]))
             elif words[0] == 'pattern':
                 patterns.append({'name': words[1], 'load': {}, 'unload': {}})
@@ -87,7 +90,17 @@ def read_patterns(path):
                 patterns[-1][words[0]][int(words[1])] = words[2]
             elif words[0] in ('inputs', 'outputs'):
                 patterns[-1][words[0]] = words[1]
-    return chains, patterns
+    return chains, patterns, shift_inputs
+
+
+def functional(name, tester_pins):
+    """A port that does not reach the tester; none when no tester pins are given."""
+    if not tester_pins:
+        return False
+    for pin in tester_pins:
+        if pin.endswith('*') and name.startswith(pin[:-1]) or name == pin:
+            return False
+    return True
 
 
 class Reference:
@@ -95,8 +108,15 @@ class Reference:
     the clock gate's enable from its GATE pin, the lockup latch transparent, plain
     flops X until clocked."""
 
-    def __init__(self, instances):
+    def __init__(self, instances, held=None):
         self.instances = instances
+        # Cell outputs held at a level in capture, as instance/PIN: value
+        self.held = {}
+        for key, value in (held or {}).items():
+            instance, _, pin = key.rpartition('/')
+            for cell_type, name, pins in instances:
+                if name == instance:
+                    self.held[pins[pin]] = value
 
     def settle(self, values):
         for _ in range(len(self.instances) + 2):
@@ -129,6 +149,7 @@ class Reference:
         for cell_type, name, pins in self.instances:
             if cell_type.startswith('sg13g2_sdfrbpq') or cell_type.startswith('sg13g2_dfrbpq'):
                 values[pins['Q']] = state.get(name)
+        values.update(self.held)
         values = self.settle(values)
         gate_of = {}
         for cell_type, name, pins in self.instances:
@@ -156,7 +177,14 @@ def main():
     parser.add_argument('--expected', required=True)
     parser.add_argument('--fault-list', help='stuck-at fault list to check, if not the folder\'s')
     parser.add_argument('--capture', action='append', default=[], help='fixed input in capture, name=value')
+    parser.add_argument('--tester-pin', action='append', default=[], help='port that reaches the tester; * ends a prefix')
+    parser.add_argument('--ports', choices=('x', 'driven'), default='driven',
+                        help='x: the functional inputs must be X in capture and no functional output strobed')
+    parser.add_argument('--hold', action='append', default=[], help='cell output held in capture, instance/PIN=value')
+    parser.add_argument('--rename', action='append', default=[],
+                        help='OLD=NEW, an instance of the netlist checked under the name the expected statuses use')
     args = parser.parse_args()
+    renames = dict(item.split('=') for item in args.rename)
     errors = []
     instances = read_netlist(args.verilog)
 
@@ -172,6 +200,7 @@ def main():
     lists = {'stuck': args.fault_list or f'{args.folder}/faults_stuck.txt',
              'transition': f'{args.folder}/faults_transition.txt'}
     statuses = {}
+    classes = {}
     for model, path in lists.items():
         seen = set()
         with open(path) as handle:
@@ -179,42 +208,68 @@ def main():
                 if line.startswith('#'):
                     continue
                 status, fault_class, level, pin, kind, pattern = line.split()
+                instance, _, pin_name = pin.rpartition('/')
+                if instance in renames:
+                    pin = f'{renames[instance]}/{pin_name}'
                 value = 1 if kind in ('sa1', 'stf') else 0
                 if (pin, value) in seen:
                     errors.append(f'{model}: fault listed twice: {pin} {kind}')
                 seen.add((pin, value))
                 if model == 'stuck':
                     statuses[(pin, kind)] = status
-        for pin, value in sorted(expected - seen):
+                    classes[(pin, kind)] = fault_class
+        expected_here = {(f'{renames.get(p.rpartition("/")[0], p.rpartition("/")[0])}/{p.rpartition("/")[2]}', v)
+                         for p, v in expected}
+        for pin, value in sorted(expected_here - seen):
             kind = ('sa1' if value else 'sa0') if model == 'stuck' else ('stf' if value else 'str')
             errors.append(f'{model}: fault missing from the list: {pin} {kind}')
-        for pin, value in sorted(seen - expected):
+        for pin, value in sorted(seen - expected_here):
             errors.append(f'{model}: fault on no pin of the netlist: {pin} {value}')
 
-    # STATUSES
+    # STATUSES AND CLASSES
+    # Lines of STATUS PIN KIND, and the fault class where it is checked
     undetected = {}
+    wanted_class = {}
     with open(args.expected) as handle:
         for line in handle:
             if line.startswith('#') or not line.strip():
                 continue
-            status, pin, kind = line.split()
+            words = line.split()
+            status, pin, kind = words[:3]
             undetected[(pin, kind)] = status
+            if len(words) > 3:
+                wanted_class[(pin, kind)] = words[3]
     for key, status in sorted(statuses.items()):
         wanted = undetected.get(key)
         if wanted is None and status not in ('DT', 'DS'):
             errors.append(f'stuck: {key[0]} {key[1]} should be detected, is {status}')
         elif wanted is not None and status != wanted:
             errors.append(f'stuck: {key[0]} {key[1]} should be {wanted}, is {status}')
+        if key in wanted_class and classes[key] != wanted_class[key]:
+            errors.append(f'stuck: {key[0]} {key[1]} should be class {wanted_class[key]}, is {classes[key]}')
 
     # RESPONSES
-    reference = Reference(instances)
+    reference = Reference(instances, {key: int(value) for key, value in (item.split('=') for item in args.hold)})
     inputs, outputs = read_ports(args.model)
     fixed = dict(item.split('=') for item in args.capture)
+    ports_x = args.ports == 'x'
     for procedure in ('sa_clk', 'tr_clk'):
-        chains, patterns = read_patterns(f'{args.folder}/patterns_{procedure}.txt')
+        chains, patterns, shift_inputs = read_patterns(f'{args.folder}/patterns_{procedure}.txt')
         if not patterns:
             errors.append(f'{procedure}: no patterns')
+        # With the ports at X no functional input is driven and no functional output strobed.
+        for name, level in zip(inputs, shift_inputs or ''):
+            if ports_x and functional(name, args.tester_pin) and level != 'N':
+                errors.append(f'{procedure}: functional input {name} is driven in shift')
         for pattern in patterns:
+            for name, level in zip(inputs, pattern['inputs']):
+                if ports_x and functional(name, args.tester_pin) and level != 'N':
+                    errors.append(f'{pattern["name"]}: functional input {name} is driven in capture')
+                if not ports_x and level == 'N':
+                    errors.append(f'{pattern["name"]}: input {name} is not driven with the ports driven')
+            for name, seen in zip(outputs, pattern['outputs']):
+                if ports_x and functional(name, args.tester_pin) and seen != 'X':
+                    errors.append(f'{pattern["name"]}: functional output {name} is strobed')
             state = {}
             for index, cells in chains:
                 load = pattern['load'][index]
@@ -222,7 +277,7 @@ def main():
                     state[cell] = int(load[len(cells) - 1 - position])
             levels = {}
             for name, level in zip(inputs, pattern['inputs']):
-                levels[name] = int(level) if level in '01' else 0
+                levels[name] = int(level) if level in '01' else None
             for name, level in fixed.items():
                 levels[name] = int(level)
             following, values = reference.capture(state, levels)
@@ -246,7 +301,7 @@ def main():
                         errors.append(f'{pattern["name"]} chain {index} cell {cell}: the engine expects {seen}, '
                                       f'the reference model {want}; its response differs from the reference model')
 
-    for error in errors[:40]:
+    for error in errors:
         print(f'FAIL {error}')
     if errors:
         print(f'FAIL {len(errors)} errors')

@@ -1,5 +1,7 @@
-// Three-chain test circuit with a clock gate, a lockup latch, ties, an X source and a redundant gate.
-module small (clk, rst_n, scan_en, a, b, c, y, scan_in, scan_out);
+// Three-chain test circuit with a clock gate, a lockup latch, ties, an X source, a redundant gate,
+// functional ports (a, b, c, y, z), a spare cell and a scan output gate whose register the
+// test-mode settings hold at 1.
+module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
  input clk;
  input rst_n;
  input scan_en;
@@ -7,11 +9,13 @@ module small (clk, rst_n, scan_en, a, b, c, y, scan_in, scan_out);
  input b;
  input c;
  output y;
+ output z;
  input [2:0] scan_in;
  output [2:0] scan_out;
 
  wire qa0, qa1, qa2, qa3, qa4, qa5, qb0, qb1, qb2, qb3, qb4, qb5, qc0, qc1, qc2, qc3, qc4, held;
  wire n1, n2, n3, n4, n5, n7, n8, n9, n10, n12, n13, n16, n17, low, high, gate, gated_clk, enable, latch_q;
+ wire open_q, spare_y;
 
  // LOGIC
  sg13g2_buf_1 enable_buffer (.A(scan_en), .X(enable));
@@ -32,6 +36,8 @@ module small (clk, rst_n, scan_en, a, b, c, y, scan_in, scan_out);
  sg13g2_tiehi u15 (.L_HI(high));
  sg13g2_o21ai_1 u16 (.A1(qa3), .A2(qa4), .B1(qb3), .Y(n16));
  sg13g2_nand3_1 u17 (.A(qa5), .B(qb4), .C(qc2), .Y(n17));
+ // u18 is open only in shift, so in capture b and z meet a test-mode constant
+ sg13g2_and2_1 u18 (.A(b), .B(enable), .X(z));
  sg13g2_slgcp_1 clock_gate (.CLK(clk), .GATE(gate), .SCE(enable), .GCLK(gated_clk));
  sg13g2_antennanp diode (.A(n3));
  sg13g2_fill_1 filler ();
@@ -62,8 +68,15 @@ module small (clk, rst_n, scan_en, a, b, c, y, scan_in, scan_out);
  sg13g2_sdfrbpq_1 c2 (.CLK(clk), .D(n3), .RESET_B(rst_n), .SCD(qc1), .SCE(enable), .Q(qc2));
  sg13g2_sdfrbpq_1 c3 (.CLK(clk), .D(n17), .RESET_B(rst_n), .SCD(qc2), .SCE(enable), .Q(qc3));
  sg13g2_sdfrbpq_1 c4 (.CLK(clk), .D(n7), .RESET_B(rst_n), .SCD(qc3), .SCE(enable), .Q(qc4));
- sg13g2_buf_1 out2 (.A(qc4), .X(scan_out[2]));
+ sg13g2_and2_1 out2 (.A(qc4), .B(open_q), .X(scan_out[2]));
 
  // X SOURCE
  sg13g2_dfrbpq_1 n0 (.CLK(clk), .D(n3), .RESET_B(rst_n), .Q(held));
+
+ // SCAN OUTPUT GATE: not scanned and never set in shift here (the design opens it after a
+ // flush of the longest chain), so the test-mode settings hold its output at 1
+ sg13g2_dfrbpq_1 open_reg (.CLK(clk), .D(open_q), .RESET_B(rst_n), .Q(open_q));
+
+ // SPARE CELL
+ sg13g2_nand2_1 spare_nand (.A(low), .B(low), .Y(spare_y));
 endmodule
