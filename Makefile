@@ -19,16 +19,19 @@ include atpg/atpg.mk
 # partition's power figures from its sign-off run, so they follow it. Each
 # sign-off run leaves its output beside its folder, and only a SIGNOFF PASS
 # line counts: an OPEN verdict also exits with 0.
+# The own checks include the ATPG of the final netlists and the pattern
+# simulation of its files (atpg-signoff).
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-eca_port signoff-eca signoff-own
+.PHONY: signoff signoff-eca_port signoff-eca signoff-own atpg-signoff
 signoff:
 	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out
 	status=0; \
 	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
-	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad || status=1; \
+	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad \
+	  atpg-test-bad atpg-sim-bad || status=1; \
 	for level in eca_port eca; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
@@ -45,7 +48,18 @@ signoff-eca: signoff-flow
 	  > $(BUILD)/signoff/eca.out 2>&1; cat $(BUILD)/signoff/eca.out
 
 signoff-own: signoff-flow signoff-eca_port
-	$(MAKE) -k check-own check-own2 check-scan check-floorplan
+	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff
+
+# The ATPG of the build's final netlists into $(BUILD)/atpg, then the pattern
+# simulation of its files on the same netlists (parallel, serial, TAP and
+# fault injection). The simulation runs even when a coverage target is
+# missed, since every file is written by then, and the target fails if
+# either step did.
+atpg-signoff:
+	status=0; \
+	$(MAKE) atpg ATPG_INPUT=$(BUILD) ATPG_DIR=$(BUILD)/atpg || status=1; \
+	$(MAKE) atpg-sim ATPG_SIM_NETLISTS=$(BUILD) ATPG_SIM_PATTERNS=$(BUILD)/atpg || status=1; \
+	exit $$status
 
 .PHONY: check-own2
 check-own2: check-fourstate check-bist-netlist check-ir check-antenna-strict

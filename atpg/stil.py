@@ -59,20 +59,42 @@ def group(names):
     return " + ".join(quoted(name) for name in names)
 
 
-def tap_setup(inputs):
-    # TAP entry to test mode: trst_n pulse, IR = 1001 (SCAN_CTRL), DR bit 0 = 1,
-    # Update-DR, 400 clk cycles, then SCAN_CTRL read back with request and done at 1.
+# Shift cycles in a row after done before the scan output gate opens, the
+# length of the longest chain (interface specification, section Test mode)
+FLUSH_CYCLES = 840
+
+
+def tap_setup(inputs, unknown, chains):
+    """Test-mode entry through the TAP, as the interface specification's
+    section Test mode gives it: trst_n pulse, IR = 1001 (SCAN_CTRL), request 1
+    written and Update-DR, eight tck cycles in Run-Test/Idle, SCAN_CTRL read
+    with request 1 and done 0, 400 clk cycles, SCAN_CTRL read with request
+    and done at 1. It ends with its own flush of the chains, FLUSH_CYCLES
+    shifts in a row with no capture since done, during which scan_out must
+    stay 0; after it the scan output gate is open until test mode ends. The
+    inputs in unknown are functional and never driven."""
     lines = []
 
     def tap(tms, tdi=0, tdo='X', trst=1):
         lines.append(f'    V {{ "tck" = P; "tms" = {tms}; "tdi" = {tdi}; "trst_n" = {trst}; "tdo" = {tdo}; '
                      f'"clk" = P; "hclk" = P; }}')
 
+    def scan_ctrl(done):
+        # Capture-DR shows request (bit 0) then done (bit 1); the same request
+        # is shifted in and updated.
+        tap(1)   # Select-DR-Scan
+        tap(0)   # Capture-DR
+        tap(0)   # Shift-DR
+        tap(0, 1, 'H')   # request
+        tap(1, 0, done)   # done
+        tap(1)   # Update-DR
+        tap(0)   # Run-Test/Idle
+
     lines.append('    W "tap";')
     fixed = []
     for name in inputs:
-        if name in ('rst_n', 'hresetn'):
-            fixed.append(f'"{name}" = 0;')
+        if name in unknown:
+            fixed.append(f'"{name}" = N;')
         elif name not in ('tck', 'tms', 'tdi', 'trst_n', 'clk', 'hclk'):
             fixed.append(f'"{name}" = 0;')
     lines.append('    V { ' + ' '.join(fixed) + ' "tck" = 0; "tms" = 1; "tdi" = 0; "trst_n" = 0; "clk" = P; "hclk" = P; }')
@@ -89,19 +111,24 @@ def tap_setup(inputs):
         tap(1 if position == 3 else 0, bit)
     tap(1)   # Update-IR
     tap(0)   # Run-Test/Idle
+    # Request 1, then Update-DR and back to Run-Test/Idle
     for tms, tdi in ((1, 0), (0, 0), (0, 0), (0, 1), (1, 0), (1, 0), (0, 0)):
         tap(tms, tdi)
+    lines.append('    Loop 8 { V { "tck" = P; "tms" = 0; "tdi" = 0; "tdo" = X; "clk" = P; "hclk" = P; } }')
+    # done reads 0 once the sequence has started; with clk stopped it would stay 1
+    scan_ctrl('L')
     lines.append('    W "shift";')
     lines.append('    Loop 400 { V { "tck" = 0; "clk" = P; "hclk" = P; } }')
     lines.append('    W "tap";')
-    tap(1)   # Select-DR-Scan
-    tap(0)   # Capture-DR
-    tap(0)   # Shift-DR
-    tap(0, 1, 'H')   # request
-    tap(1, 0, 'H')   # done
-    tap(1)   # Update-DR, writing the same request
-    tap(0)   # Run-Test/Idle
-    lines.append('    V { "tck" = 0; "tms" = 0; "trst_n" = 1; "tdo" = X; }')
+    scan_ctrl('H')
+    # Flush: scan_en 1, both clocks from the shift clock, scan_out 0 throughout
+    length = max([FLUSH_CYCLES] + [len(chain['cells']) for chain in chains])
+    scan_in = ' '.join(f'{quoted(chain["in"])} = 0;' for chain in chains)
+    scan_out = ' '.join(f'{quoted(chain["out"])} = L;' for chain in chains)
+    lines.append('    W "shift";')
+    lines.append(f'    C {{ "tck" = 0; "tms" = 0; "tdi" = 0; "trst_n" = 1; "tdo" = X; "scan_en" = 1; {scan_in} {scan_out} }}')
+    lines.append(f'    Loop {length} {{ V {{ "clk" = P; "hclk" = P; }} }}')
+    lines.append('    V { "scan_en" = 0; "clk" = 0; "hclk" = 0; all_outputs = X; }')
     return lines
 
 
@@ -203,7 +230,8 @@ def write(path, model_path, pattern_path, title):
     if has_tap:
         out.append('MacroDefs {')
         out.append('  "test_setup" {')
-        out += tap_setup(inputs)
+        unknown = {name for name, level in zip(inputs, shift_inputs or '') if level == 'N'}
+        out += tap_setup(inputs, unknown, chains)
         out.append('  }')
         out.append('}')
         out.append('')

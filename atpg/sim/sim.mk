@@ -64,53 +64,57 @@ atpg-sim-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 ATPG_SIM_BAD = $(ATPG_SIM_DIR)/bad
 ATPG_SIM_FLIPPED = $(firstword $(foreach f,$(ATPG_SIM_STIL),$(if $(findstring chain,$(notdir $(f))),,$(f))))
 
+# Each bad input writes only into a folder of its own under ATPG_SIM_BAD.
 atpg-sim-bad: atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad
 
-$(ATPG_SIM_BAD)/flipped.stil: $(ATPG_SIM_FLIPPED) atpg/sim/patsim.py
-	mkdir -p $(ATPG_SIM_BAD)
-	$(ATPG_SIM) flip $(ATPG_SIM_FLIPPED) $@ > $(ATPG_SIM_BAD)/flipped.txt
-	cat $(ATPG_SIM_BAD)/flipped.txt
+$(ATPG_SIM_BAD)/flipped/flipped.stil: $(ATPG_SIM_FLIPPED) atpg/sim/patsim.py
+	rm -rf $(ATPG_SIM_BAD)/flipped
+	mkdir -p $(ATPG_SIM_BAD)/flipped
+	$(ATPG_SIM) flip $(ATPG_SIM_FLIPPED) $@ > $(ATPG_SIM_BAD)/flipped/flipped.txt
+	cat $(ATPG_SIM_BAD)/flipped/flipped.txt
 
 # One bad run against one of the file as written: exactly one new mismatch,
 # the expected one
 define atpg_sim_flip_check
-	rm -rf $(ATPG_SIM_BAD)/$(1) $(ATPG_SIM_BAD)/$(1)_clean
-	-$(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1)_clean $(ATPG_SIM_FLIPPED) \
-	  > $(ATPG_SIM_BAD)/$(1)_clean.out 2>&1
-	! $(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1) $(ATPG_SIM_BAD)/flipped.stil \
-	  > $(ATPG_SIM_BAD)/$(1).out 2>&1
-	grep "^PATSIM FAIL $(1)" $(ATPG_SIM_BAD)/$(1).out
-	cat $(ATPG_SIM_BAD)/$(1)_clean/*.log | grep "^mismatch" | LC_ALL=C sort > $(ATPG_SIM_BAD)/$(1)_clean.mismatches || true
-	cat $(ATPG_SIM_BAD)/$(1)/*.log | grep "^mismatch" | LC_ALL=C sort | LC_ALL=C comm -13 $(ATPG_SIM_BAD)/$(1)_clean.mismatches - \
-	  > $(ATPG_SIM_BAD)/$(1).new
-	cat $(ATPG_SIM_BAD)/$(1).new
-	test $$(wc -l < $(ATPG_SIM_BAD)/$(1).new) -eq 1
-	grep -F "$$(sed -n 's/^$(1): //p' $(ATPG_SIM_BAD)/flipped.txt)" $(ATPG_SIM_BAD)/$(1).new
+	rm -rf $(ATPG_SIM_BAD)/$(1)
+	mkdir -p $(ATPG_SIM_BAD)/$(1)
+	-$(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1)/clean $(ATPG_SIM_FLIPPED) \
+	  > $(ATPG_SIM_BAD)/$(1)/clean.out 2>&1
+	! $(ATPG_SIM) $(1) $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/$(1)/run $(ATPG_SIM_BAD)/flipped/flipped.stil \
+	  > $(ATPG_SIM_BAD)/$(1)/run.out 2>&1
+	grep "^PATSIM FAIL $(1)" $(ATPG_SIM_BAD)/$(1)/run.out
+	cat $(ATPG_SIM_BAD)/$(1)/clean/*.log | grep "^mismatch" | LC_ALL=C sort > $(ATPG_SIM_BAD)/$(1)/clean.mismatches || true
+	cat $(ATPG_SIM_BAD)/$(1)/run/*.log | grep "^mismatch" | LC_ALL=C sort | LC_ALL=C comm -13 $(ATPG_SIM_BAD)/$(1)/clean.mismatches - \
+	  > $(ATPG_SIM_BAD)/$(1)/new.mismatches
+	cat $(ATPG_SIM_BAD)/$(1)/new.mismatches
+	test $$(wc -l < $(ATPG_SIM_BAD)/$(1)/new.mismatches) -eq 1
+	grep -F "$$(sed -n 's/^$(1): //p' $(ATPG_SIM_BAD)/flipped/flipped.txt)" $(ATPG_SIM_BAD)/$(1)/new.mismatches
 endef
 
-atpg-sim-parallel-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
+atpg-sim-parallel-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped/flipped.stil
 	$(call atpg_sim_flip_check,parallel)
 
-atpg-sim-serial-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped.stil
+atpg-sim-serial-bad: $(ATPG_SIM_DIR)/bench/obj/bench $(ATPG_SIM_BAD)/flipped/flipped.stil
 	$(call atpg_sim_flip_check,serial)
 
 atpg-sim-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 	rm -rf $(ATPG_SIM_BAD)/faults
-	! $(ATPG_SIM) faults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_BAD)/faults $(ATPG_SIM_DIR)/faults/sample.txt.bad \
-	  $(ATPG_SIM_STIL) > $(ATPG_SIM_BAD)/faults.out 2>&1
-	grep "^PATSIM FAIL faults: 1 of 5 not detected" $(ATPG_SIM_BAD)/faults.out
+	mkdir -p $(ATPG_SIM_BAD)/faults
+	! $(ATPG_SIM) faults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_BAD)/faults/run $(ATPG_SIM_DIR)/faults/sample.txt.bad \
+	  $(ATPG_SIM_STIL) > $(ATPG_SIM_BAD)/faults/run.out 2>&1
+	grep "^PATSIM FAIL faults: 1 of 5 not detected" $(ATPG_SIM_BAD)/faults/run.out
 	grep -F "not detected: $$(tail -1 $(ATPG_SIM_DIR)/faults/sample.txt.bad | awk '{print $$5, $$1, $$2, $$3}')" \
-	  $(ATPG_SIM_BAD)/faults.out
+	  $(ATPG_SIM_BAD)/faults/run.out
 
 atpg-sim-tap-bad: $(ATPG_SIM_DIR)/bench/obj/bench
 	rm -rf $(ATPG_SIM_BAD)/tap
 	mkdir -p $(ATPG_SIM_BAD)/tap
 	sed '/Ann {\* sram stuck-at/d' atpg/sim/tap/bist_fail.stil > $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil
 	! cmp -s atpg/sim/tap/bist_fail.stil $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil
-	! $(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/tap $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil \
-	  > $(ATPG_SIM_BAD)/tap.out 2>&1
-	grep "^PATSIM FAIL tap" $(ATPG_SIM_BAD)/tap.out
-	grep "mismatches 2," $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.log
+	! $(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/tap/run $(ATPG_SIM_BAD)/tap/bist_fail_unstuck.stil \
+	  > $(ATPG_SIM_BAD)/tap/run.out 2>&1
+	grep "^PATSIM FAIL tap" $(ATPG_SIM_BAD)/tap/run.out
+	grep "mismatches 2," $(ATPG_SIM_BAD)/tap/run/bist_fail_unstuck.log
 
 # TAP PATTERNS
 # Written by atpg/sim/write_stil.py from the block's pins, and committed.

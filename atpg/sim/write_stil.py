@@ -6,6 +6,7 @@ import sys
 CLOCK_NS = 7.3244
 TAP_PERIOD_NS = 7 * CLOCK_NS   # tck at 19.5 MHz, seven clk cycles to each
 TAP_CLOCKS = 7
+FLUSH_CYCLES = 840   # shift cycles in a row after done before scan_out opens
 IR_CAPTURE = "0101"
 IDCODE = 0x1ECA0001
 SEED = 20261225
@@ -140,9 +141,14 @@ class Tap:
 
 
 def test_mode_entry(tap):
+    """Interface specification, section Test mode: request 1, eight tck cycles
+    in Run-Test/Idle, SCAN_CTRL read with done (bit 1) at 0, at least 400 clk
+    cycles, SCAN_CTRL read with request and done at 1."""
     tap.reset()
     tap.ir("1001")
     tap.dr("10", "XX")
+    tap.idle(8)
+    tap.dr("10", "HL")
     tap.idle(-(-400 // TAP_CLOCKS))
     tap.dr("10", "HH")
 
@@ -319,7 +325,15 @@ def write_scan(signals, chains, path, record):
     tap = Tap(signals)
     test_mode_entry(tap)
     lines += ["  " + line for line in tap_lines(tap.vectors, signals)]
-    lines += ['    V { "tck" = 0; "clk" = 0; "tms" = 0; "tdo" = X; }', "  }", "}", ""]
+    # The setup ends with a flush of the longest chain with no capture since
+    # done, which opens the scan output gate; scan_out stays 0 throughout.
+    length = max([FLUSH_CYCLES] + [len(chains[n]["cells"]) for n in chains])
+    lines += ['    W "shift";',
+              '    C { "tck" = 0; "tms" = 0; "tdo" = X; "scan_en" = 1; %s %s }'
+              % (" ".join('"%s" = 0;' % s for s in scan_in), " ".join('"%s" = L;' % s for s in scan_out)),
+              '    Loop %d { V { "clk" = P; "hclk" = P; } }' % length,
+              '    V { "scan_en" = 0; "clk" = 0; "hclk" = 0; %s }' % " ".join('"%s" = X;' % s for s in scan_out),
+              "  }", "}", ""]
 
     unloads, strobes = read_record(record) if record else ({}, {})
     cells_order = [(n, len(chains[n]["cells"])) for n in sorted(chains)]
