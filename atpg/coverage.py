@@ -16,7 +16,7 @@ CAUSES = {
     'nonscan': 'non-scanned storage (synchronizer or test-mode sequencer), an X source',
     'hclk': 'hclk domain, no hclk launch-on-capture procedure',
     'AU': 'aborted at the backtrack limit',
-    'UX': 'reached only through X from non-scanned storage',
+    'UX': 'reached only through X, from non-scanned storage or past what PODEM tried with the ports driven',
     'UD': 'not targeted or no test found',
 }
 
