@@ -19,10 +19,14 @@ ATPG_SOURCES := $(wildcard atpg/engine/*.cpp atpg/engine/*.h)
 ATPG_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 ATPG_LIBERTY := --liberty $(STD_LIB_typ) --macro-liberty $(call SRAM_LIB_typ,$(ATPG_SRAM))
 
-# Work limits: z3 calls on what PODEM aborted (SAT) and on what it left
-# blocked by X (proof), per fault model, and z3's resource limit per call.
-# They make a run repeat. The time budgets in seconds only guard against a
-# run that does not converge, and the log says when one cuts.
+# Work limits: PODEM's backtrack limit for transitions and the larger one of
+# its retry of what it aborted (0: none), z3 calls on what PODEM aborted
+# (SAT) and on what it left blocked by X (proof), per fault model, and z3's
+# resource limit per call. They make a run repeat. The time budgets in
+# seconds only guard against a run that does not converge, and the log says
+# when one cuts.
+ATPG_TRANSITION_LIMIT ?= 16
+ATPG_TRANSITION_RETRY ?= 0
 ATPG_SAT_CALLS ?= 4000
 ATPG_TRANSITION_SAT_CALLS ?= 12000
 ATPG_PROOF_CALLS ?= 3000
@@ -32,7 +36,7 @@ ATPG_BUDGET ?= 2400
 ATPG_TRANSITION_BUDGET ?= 2400
 ATPG_SAT_BUDGET ?= 1800
 ATPG_PROOF_BUDGET ?= 600
-ATPG_BUDGETS = --sat-calls $(ATPG_SAT_CALLS) --transition-sat-calls $(ATPG_TRANSITION_SAT_CALLS) \
+ATPG_BUDGETS = --transition-limit $(ATPG_TRANSITION_LIMIT) --transition-retry $(ATPG_TRANSITION_RETRY) --sat-calls $(ATPG_SAT_CALLS) --transition-sat-calls $(ATPG_TRANSITION_SAT_CALLS) \
   --proof-calls $(ATPG_PROOF_CALLS) --transition-proof-calls $(ATPG_TRANSITION_PROOF_CALLS) --z3-limit $(ATPG_Z3_LIMIT) \
   --budget $(ATPG_BUDGET) --transition-budget $(ATPG_TRANSITION_BUDGET) \
   --sat-budget $(ATPG_SAT_BUDGET) --proof-budget $(ATPG_PROOF_BUDGET)
