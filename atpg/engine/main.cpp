@@ -372,6 +372,7 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
     size_t position = 0;
     const size_t batch = 64;
     long calls = set == 2 ? options.transition_sat_calls : options.sat_calls;
+    size_t aborted_total = aborted.size();
     if (aborted.size() > (size_t)calls) aborted.resize(calls);
     while (position < aborted.size()) {
       if (now() > sat_deadline) {
@@ -448,8 +449,9 @@ ProcedureRun generate(Generator &generator, const Circuit &circuit, const Analys
       }
       sat_tests += before - live.size();
     }
-    say(prefix + ": z3 on " + std::to_string(sat_calls) + " aborted faults: " + std::to_string(sat_tests) +
-        " faults detected by its models, " + std::to_string(sat_proofs) + " proved untestable");
+    say(prefix + ": z3 on " + std::to_string(sat_calls) + " aborted faults (of " + std::to_string(aborted_total) +
+        "): " + std::to_string(sat_tests) + " faults detected by its models, " + std::to_string(sat_proofs) +
+        " proved untestable");
   }
   say(prefix + ": " + std::to_string(podem_calls) + " PODEM calls, " + std::to_string(run.patterns.size()) +
       " patterns");
