@@ -25,10 +25,13 @@ ATPG_LIBERTY := --liberty $(STD_LIB_typ) --macro-liberty $(call SRAM_LIB_typ,$(A
 # resource limit per call. They make a run repeat. The time budgets in
 # seconds only guard against a run that does not converge, and the log says
 # when one cuts.
+# With the functional inputs at X many more transitions abort, so aborted
+# transitions are tried again at 64 backtracks and z3 takes up to 24,000 of
+# what is left.
 ATPG_TRANSITION_LIMIT ?= 16
-ATPG_TRANSITION_RETRY ?= 0
+ATPG_TRANSITION_RETRY ?= 64
 ATPG_SAT_CALLS ?= 4000
-ATPG_TRANSITION_SAT_CALLS ?= 12000
+ATPG_TRANSITION_SAT_CALLS ?= 24000
 ATPG_PROOF_CALLS ?= 3000
 ATPG_TRANSITION_PROOF_CALLS ?= 1000
 ATPG_Z3_LIMIT ?= 3000000
