@@ -52,13 +52,14 @@ signoff-own: signoff-flow signoff-eca_port
 
 # The ATPG of the build's final netlists into $(BUILD)/atpg, then the pattern
 # simulation of its files on the same netlists (parallel, serial, TAP and
-# fault injection). The simulation runs even when a coverage target is
-# missed, since every file is written by then, and the target fails if
-# either step did.
+# fault injection), then the figures with the functional ports driven. The
+# simulation runs even when a coverage target is missed, since every file is
+# written by then, and the target fails if either of the first two steps did.
 atpg-signoff:
 	status=0; \
 	$(MAKE) atpg ATPG_INPUT=$(BUILD) ATPG_DIR=$(BUILD)/atpg || status=1; \
 	$(MAKE) atpg-sim ATPG_SIM_NETLISTS=$(BUILD) ATPG_SIM_PATTERNS=$(BUILD)/atpg || status=1; \
+	$(MAKE) atpg-ports-driven ATPG_INPUT=$(BUILD) || status=1; \
 	exit $$status
 
 .PHONY: check-own2

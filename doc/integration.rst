@@ -471,10 +471,42 @@ below, written from the final databases.
 7. Leave test mode as above and pulse ``rst_n``.
 
 The macros' enables are held low in test mode, so the macros are tested by
-BIST, not by scan. No ATPG patterns have been generated. The own scan shift
-check enters test mode through the TAP and shifts a flush and a 0011 pattern
-through all 16 chains of the stitched netlists of both levels, and it passes
-(``runs/closing_run.rst``). Capture is not simulated.
+BIST, not by scan.
+
+Scan patterns
+~~~~~~~~~~~~~
+
+The hand-off's ``test/`` folder holds the scan patterns in STIL, written by
+the project's own ATPG from the final netlists of both levels
+(``atpg/README.rst``), and the TAP's own patterns. Every file begins with the
+test setup: the SCAN_CTRL request through the TAP, a capture eight tck cycles
+later that must show done at 0, at least 400 clk cycles, the read back of
+request and done at 1, and one flush of 840 shift cycles that opens the scan
+output gate. The patterns then follow the steps above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``chain.stil``
+     - the chain test, 0011 shifted through all 16 chains and out
+   * - ``sa_clk.stil``, ``sa_hclk.stil``
+     - stuck-at patterns, one capture pulse of clk or hclk
+   * - ``tr_clk.stil``
+     - transition patterns, two clk pulses 7.3244 ns apart
+   * - ``faults_stuck.txt``, ``faults_transition.txt``
+     - every fault with its class and status
+   * - ``coverage.txt``
+     - coverage by level, partition instance, unit and class
+   * - ``tap/*.stil``
+     - IDCODE, BYPASS and a memory BIST run with its pass and fail read back
+
+The patterns hold every functional input at X and observe no functional
+output, because inside the chip those ports meet other logic. The chip's
+own ATPG can add the faults that only the ports reach (class ``ports`` in
+the fault lists) once the block's neighbours are known. The coverage figures
+are in ``runs/atpg.rst``.
 
 Memory BIST
 ~~~~~~~~~~~
