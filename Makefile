@@ -54,7 +54,8 @@ signoff-own: signoff-flow signoff-eca_port
 # simulation of its files on the same netlists (parallel, serial, TAP and
 # fault injection), then the figures with the functional ports driven. The
 # simulation runs even when a coverage target is missed, since every file is
-# written by then, and the target fails if either of the first two steps did.
+# written by then. The target fails if any step did, and the driven figures
+# carry no coverage target.
 atpg-signoff:
 	status=0; \
 	$(MAKE) atpg ATPG_INPUT=$(BUILD) ATPG_DIR=$(BUILD)/atpg || status=1; \
