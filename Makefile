@@ -58,7 +58,7 @@ signoff-own: signoff-flow signoff-eca_port
 atpg-signoff:
 	status=0; \
 	$(MAKE) atpg ATPG_INPUT=$(BUILD) ATPG_DIR=$(BUILD)/atpg || status=1; \
-	$(MAKE) atpg-sim ATPG_SIM_NETLISTS=$(BUILD) ATPG_SIM_PATTERNS=$(BUILD)/atpg || status=1; \
+	$(MAKE) -k atpg-sim ATPG_SIM_NETLISTS=$(BUILD) ATPG_SIM_PATTERNS=$(BUILD)/atpg || status=1; \
 	exit $$status
 
 .PHONY: check-own2
