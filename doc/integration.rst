@@ -505,8 +505,14 @@ output gate. The patterns then follow the steps above.
 The patterns hold every functional input at X and observe no functional
 output, because inside the chip those ports meet other logic. The chip's
 own ATPG can add the faults that only the ports reach (class ``ports`` in
-the fault lists) once the block's neighbours are known. The coverage figures
-are in ``runs/atpg.rst``.
+the fault lists) once the block's neighbours are known. In release 1.1 the
+8,522 patterns (about 0.29 s a die at 25 MHz) give stuck-at test coverage of
+96.48% over the block, 97.90 to 97.91% in each partition instance and 87.77%
+over the top's own faults, and 80.35% transition test coverage in the clk
+domain (``runs/atpg.rst``). Every pattern passes in simulation of the final
+netlists with the scan cells loaded and read in parallel, and the chain test
+and the first and last two patterns of each procedure pass serially through
+the pins.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -631,9 +637,8 @@ A spare is used as follows:
 
 The spare cells stand in the synthesized netlist of neither level. On the
 partition built with them, sign-off's equiv, rtl, structure and LVS pass
-with no entry that names them (``runs/spare_cells.rst``). The top with
-spares has been built only through global route, so its sign-off is still
-to be run. The own area check counts the spares in utilization, but not in
+with no entry that names them (``runs/spare_cells.rst``), and the same
+holds for both levels of release 1.1 (``runs/release_1_1.rst``). The own area check counts the spares in utilization, but not in
 the cell area that the hold and spare shares are taken of.
 
 Hand-off views
@@ -757,9 +762,9 @@ chip's code there.
 Open items
 ----------
 
-The closing run at commit 69aec4b (``runs/closing_run.rst``) leaves two
-items of the sign-off command open, both in ``signoff/pending``. Every own
-check passes.
+The release 1.1 build at commit 907aec6 (``runs/release_1_1.rst``) leaves
+two items of the sign-off command open, both in ``signoff/pending``, and
+one target of the design plan missed.
 
 .. list-table::
    :header-rows: 1
@@ -776,9 +781,18 @@ check passes.
      - the partition's run is open, so the top can't rest on it
      - pass
      - top sign-off
-   * - stricter antenna deck (not a sign-off check)
-     - 22 gate shapes inside the partitions over a ratio of 200, the largest
-       257.5 at coefficient SRAM inputs in ``u_port0``; sign-off's antenna
-       check and the kit's own deck pass; not repaired
-     - 200
-     - ``runs/closing_run.rst``
+   * - stuck-at test coverage of the top's own faults (not a sign-off check)
+     - 87.77% with the functional ports at X, 94.36% with them driven; the
+       port buffers, the TAP, the spares and the test sequencers count as
+       undetected
+     - 95%
+     - ``runs/atpg.rst``
+   * - TAP status window (review row T1)
+     - a capture right after the Update-DR that starts BIST or a test-mode
+       change shows the previous status
+     - none
+     - interface specification, section TAP
+
+The kit's stricter antenna deck, which 1.0 failed at the SRAM address
+inputs of every partition, passes on both levels of 1.1 with no marker
+(worst ratio 199.0 in the partition and 199.7 at the top, limit 200).

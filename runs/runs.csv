@@ -45,3 +45,7 @@ close_top,eca,6_final,0.000,0.000,0.042,0,0,411319,"closing run at 69aec4b from 
 spare_port_grt,eca_port,5_1_grt,-0.561,-90.921,0.007,0,,,"21 spare groups fixed before global placement (2,362 um2); grt after repair, hold at fast"
 spare_port,eca_port,6_final,-0.000,-0.000,0.028,0,0,466486,"partition with 21 spare groups: sign-off equiv, rtl, structure, LVS pass; own area, scan chains, flat timing and clock tree pass"
 spare_top_grt,eca,5_1_grt,-0.403,-1.551,0.051,0,,408608,"top with 37 spare groups on the 1.0 partition views, global route only; worst path u_power to u_step 645 um"
+top_eco_trial1,eca,6_final,-0.158,-0.372,0.061,0,0,,"second ECO stage on the first 1.1 build's top: repair_design and repair_timing with buffering; rebuffering failed on u_power/out_power[28]"
+top_eco_trial3,eca,6_final,0.000,0.000,0.039,0,0,,"as trial 1 with a buffer for the far loads and two clock buffers on three u_step divisor bits; flat timing and clock tree pass"
+release_1_1_port,eca_port,6_final,0.033,0.000,0.023,0,0,466626,"release 1.1 partition with SRAM antenna views; sign-off setup +0.222, hold +0.032; strict antenna deck 0 markers"
+release_1_1_top,eca,6_final,0.000,0.000,0.036,0,0,,"release 1.1 top after 5_3_eco (39 cells, 120 nets routed again); setup 0 at the lockup latches"
