@@ -403,15 +403,16 @@ project's own scripts in ``checks/``.
        global routing. It left one net at 248.9 (``lane1.u_bank_coef1``
        A_BIST_ADDR[4], whose diodes were legalized 54 um from the pins
        behind the keep-out and joined on Metal4) and the partition 0.094 ns
-       short of sign-off's setup slack, so release 1.1 does not carry it
+       short of sign-off's setup slack, so it was not taken
        (``runs/antenna_strict.rst``). A second repair routes the SRAMs on
        a run-time copy of their LEF, whose input gate areas are cut by the
        share of the limit that the macro's own metal takes (up to 84.8),
        so that the router's own repair fixes the same nets. On the
        partition alone it leaves no marker (worst SRAM gate 184.9, worst
        gate 199.0 on a column repeater) with 93 diodes, router DRC 0 and
-       sign-off setup +0.222 and hold +0.032 ns at worst. Not yet in a
-       release build, and the top was not rebuilt on it.
+       sign-off setup +0.222 and hold +0.032 ns at worst. Release 1.1
+       carries it: the strict deck gives no marker on either level (worst
+       ratio 199.0 in the partition and 199.7 at the top).
      - ``check-antenna-strict``, ``check-antenna-strict-bad``,
        ``runs/antenna_strict.rst``
    * - T1

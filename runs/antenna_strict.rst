@@ -245,8 +245,10 @@ What release 1.1 takes
 ----------------------
 
 Release 1.1 takes the antenna areas in the partition's abstract and in the
-top's hand-off LEF, and the strict check with its bad inputs. It does not
-take the diodes of the first repair, since they left one net over the limit
-and cost 0.094 ns of setup at sign-off. Its partition is therefore routed as
-in 1.0, and the strict deck is expected to show the SRAM address inputs
-again. The release run's figures are in its own record.
+top's hand-off LEF, the strict check with its bad inputs, and the second
+repair (SRAM antenna views). It does not take the diodes of the first
+repair, which left one net over the limit and cost 0.094 ns of setup at
+sign-off. On the release build (``runs/release_1_1.rst``) the strict deck
+gives 0 markers on both levels, with a worst ratio of 199.0 in the
+partition (113 gates over 150) and 199.7 at the top (311 gates over 150),
+and sign-off's DRC, LVS and antenna checks pass at the partition.
