@@ -132,6 +132,10 @@ HANDOFF_ATPG_FILES := chain.stil sa_clk.stil sa_hclk.stil tr_clk.stil faults_stu
 HANDOFF_TAP_FILES := $(notdir $(wildcard atpg/sim/tap/*.stil))
 HANDOFF_FINALS += $(addprefix $(HANDOFF_ATPG_DIR)/,$(HANDOFF_ATPG_FILES))
 
+# Reached only through the pattern rules below, the ATPG's files would count
+# as intermediate, and make would delete them once the copies were made.
+.SECONDARY: $(addprefix $(HANDOFF_ATPG_DIR)/,$(HANDOFF_ATPG_FILES)) $(wildcard atpg/sim/tap/*.stil)
+
 $(HANDOFF_DIR)/test/%: $(HANDOFF_ATPG_DIR)/% | $(HANDOFF_LOGS)
 	mkdir -p $(dir $@)
 	cp $< $@
