@@ -97,7 +97,10 @@ $(SCAN_BAD_DEFINITION): $(SCAN_DEFINITION_eca)
 
 # A copy of the top with u_port0 moved 30 um north: its flops and pins move
 # with it, the top's latches stay, so only the hops across the partition's
-# edge may fail (chain 2's exit, 131.5 um on the closing run's databases).
+# edge may fail, and at least one of them must (chain 2's exit, 131.5 um
+# on release 1.0's databases, read 161.5 um moved; on release 1.1 three hops
+# of chains 1 and 2 fail). The figures follow the layout, so only the kind of
+# failure is checked.
 SCAN_BAD_BOUNDARY_ODB := $(SCAN_CHECK_DIR)/bad_boundary/6_final.odb
 
 $(SCAN_BAD_BOUNDARY_ODB): $(BUILD)/eca/6_final.odb checks/move_partition.tcl
@@ -108,7 +111,7 @@ $(SCAN_BAD_BOUNDARY_ODB): $(BUILD)/eca/6_final.odb checks/move_partition.tcl
 .PHONY: check-scan-boundary-bad
 check-scan-boundary-bad: $(SCAN_BAD_BOUNDARY_ODB)
 	! $(call scan_chain_check,eca,$<,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,bad_boundary/chains)
-	grep -q "^FAIL chain 2: hop of 161.5 um across the partition's edge" $(SCAN_CHECK_DIR)/bad_boundary/chains.log
+	grep -q "^FAIL chain [0-9]*: hop of [0-9.]* um across the partition's edge" $(SCAN_CHECK_DIR)/bad_boundary/chains.log
 	test -z "$$(grep '^FAIL ' $(SCAN_CHECK_DIR)/bad_boundary/chains.log | grep -v 'across the partition.s edge')"
 
 check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION) check-scan-boundary-bad

@@ -32,7 +32,13 @@ as signed off.
   draw, 23 of 30 caught (26 needed), after four attempts
   (`runs/eca_port_mutants.rst`).
 - Top: SIGNOFF @@TOPVERDICT@@
-- Own checks: @@OWN@@
+- Own checks: every one passes on the release databases: flat timing in
+  every mode on sign-off's capacitance scaling and the kit's Liberty, the
+  flat clock tree (skew 0.594 ns, insertion 4.153 ns), `scan_en` to all
+  13,442 enable pins in shift, 16 chains with no hop over 140.8 um, scan
+  shift through the hand-off definitions, flat IR, four-state reset, BIST on
+  the final netlists, floorplan, area and spares. Their bad inputs fail as
+  they should.
 - Production test: our own ATPG on the release netlists gives stuck-at test
   coverage of 96.48% for the block and 97.90 to 97.91% for each partition
   instance, and 80.35% transition test coverage in the clk domain, all over
@@ -41,7 +47,11 @@ as signed off.
   undetected; with the ports driven it reads 94.36% (`runs/atpg.rst`). Every
   pattern passes in simulation of the final netlists, and all 200 injected
   faults make their pattern fail.
-- The kit's stricter antenna deck: @@ANTENNA@@
+- The kit's stricter antenna deck, which release 1.0 failed at the SRAM
+  address inputs, gives no marker on either level (worst ratio 199.0 in the
+  partition, 199.7 at the top, limit 200), since the partition is routed on
+  SRAM views whose gate areas carry the macro's own metal
+  (`runs/antenna_strict.rst`).
 
 `signoff/pending` holds exactly the two open items of the sign-off runs.
 Since only SIGNOFF PASS counts, `make signoff` ends with an error in this
@@ -102,7 +112,38 @@ Every figure comes from the release 1.1 build at commit 907aec6
 (`runs/release_1_1.rst`) unless the row says otherwise. "Estimate" marks a
 figure that rests on estimated power.
 
-@@TABLE@@
+| target | limit | measured | run |
+|---|---|---|---|
+| port round, sustained workload (`update_cycles`) | 256 | 256 | sign-off bench, both levels |
+| worst subband order (`worst_order_cycles`) | 320 | 256 | same |
+| idle latency (`latency_cycles`) | 20 | 17 | same |
+| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
+| mutants caught, all (top draw) | 26 of 30 | pass | top sign-off |
+| routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off |
+| routed setup / hold, top, every mode and corner | 0 ns | @@TOPSLACK@@ | top sign-off |
+| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | setup 0 at the lockup latches; hold +0.016 ns fast | own checks |
+| clk insertion, flat | 5.1 ns | 4.153 ns slow, 1.894 ns fast | own checks |
+| clk skew, flat (flops and macro pins) | 0.7 ns | 0.594 ns slow, 0.312 ns fast | own checks |
+| partition utilization | 52% | 52.1% | own checks |
+| channels between partitions | 30 um | 29.28 um | own checks |
+| hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.21% | own checks |
+| spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 1.02% | own checks |
+| IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off |
+| IR drop, top (sign-off) | 1.0% | @@TOPIR@@ | top sign-off |
+| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.548%, VSS 1.545% | own checks |
+| scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | own checks |
+| scan hops | 150 um | partition 134.7 um, across a partition edge 140.8 um | own checks |
+| `scan_en` timed in shift | every enable pin | 13,442 of 13,442, setup 14.705 ns, hold 0.225 ns | own checks |
+| stuck-at test coverage, block | 95% | 96.48% (fault coverage 93.63%) | ATPG, `runs/atpg.rst` |
+| stuck-at test coverage, each partition instance | 95% | 97.90 to 97.91% | same |
+| stuck-at test coverage, top's own faults | 95% | **87.77%** (94.36% with the ports driven) | same |
+| transition test coverage, clk domain | 80% | 80.35% (fault coverage 69.73%) | same |
+| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | all 8,526 loads pass in parallel, the chain test and 12 patterns serially; 200 of 200 faults fail | pattern simulation |
+| memory BIST on the final netlists | pass on 16 macros | pass | own checks |
+| four-state reset simulation | no unknown control output | pass | own checks |
+| strict antenna deck (not a sign-off check) | 200 | 199.0 partition, 199.7 top, no marker | own checks |
+| DRC / LVS, partition | clean | clean / clean | partition sign-off |
+| DRC / LVS, top | clean | @@TOPDRC@@ | top sign-off |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
