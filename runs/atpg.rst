@@ -22,10 +22,10 @@ Runs
      - ``make atpg``
      - 8
      - 1,719 s
-   * - ports driven and strobed
+   * - ports driven and strobed, in ``make signoff``
      - ``make atpg-ports-driven``
-     - 4
-     - 2,090 s
+     - 8
+     - 1,017 s
    * - pattern simulation of the primary set
      - ``make atpg-sim``
      - 3
@@ -36,8 +36,8 @@ cut into items of fixed size and z3 is bounded by call counts, so the thread
 count sets only the speed. A second primary run on the same netlists in
 another folder (8 threads, 2,390 s on a busier machine) wrote the same
 ``coverage.txt`` and STIL files byte for byte. No time budget cut a run.
-The ports-driven figures come from a run on the same netlists outside
-``make signoff``.
+The ports-driven run in ``make signoff`` (8 threads, 1,017 s) gave the
+same figures as a first one on the same netlists (4 threads, 2,090 s).
 
 Targets
 -------

@@ -18,15 +18,15 @@ eca,wire_length_um,2.67116e+06
 eca_port,bench_latency_cycles,17
 eca_port,bench_update_cycles,256
 eca_port,bench_worst_order_cycles,256
-eca_port,cell_area_um2,469166
+eca_port,cell_area_um2,466626
 eca_port,core_area_um2,1.6334e+06
 eca_port,die_area_um2,1.67321e+06
 eca_port,excepted_endpoints,0
-eca_port,exceptions,9
-eca_port,hold_slack_ns,0.031991
+eca_port,exceptions,8
+eca_port,hold_slack_ns,0.031531
 eca_port,period_ns,7.3244
-eca_port,power_mw,53.9902
-eca_port,setup_slack_ns,0.192973
+eca_port,power_mw,53.4612
+eca_port,setup_slack_ns,0.221606
 eca_port,synth_cells,27823
-eca_port,timed_endpoints,24159
-eca_port,wire_length_um,1.92403e+06
+eca_port,timed_endpoints,26732
+eca_port,wire_length_um,1.87849e+06

@@ -31,7 +31,7 @@ as signed off.
   gate-level simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant
   draw, 23 of 30 caught (26 needed), after four attempts
   (`runs/eca_port_mutants.rst`).
-- Top: SIGNOFF @@TOPVERDICT@@
+- Top: Sign-off was still running its DRC deck when this was written (from 16:06): 26 checks had passed, among them slack (setup 0 at a borrowing lockup latch and +0.894 ns elsewhere, hold +0.058 ns), clocks, electrical, equivalence, RTL, gate-level simulation, crossings, mutants and IR (VDD 0.23%, VSS 0.19%); DRC and LVS had not reported, and the level rule can only follow the partition's open run. The top's verdict is therefore not recorded here.
 - Own checks: every one passes on the release databases: flat timing in
   every mode on sign-off's capacitance scaling and the kit's Liberty, the
   flat clock tree (skew 0.594 ns, insertion 4.153 ns), `scan_en` to all
@@ -53,7 +53,7 @@ as signed off.
   SRAM views whose gate areas carry the macro's own metal
   (`runs/antenna_strict.rst`).
 
-`signoff/pending` holds exactly the two open items of the sign-off runs.
+`runs/signoff.csv` holds the partition's figures of this build; its top rows are still release 1.0's, since the top's run had not ended. `signoff/pending` holds the two open items of the sign-off runs (the partition's mutant draw and the top's level rule).
 Since only SIGNOFF PASS counts, `make signoff` ends with an error in this
 state.
 
@@ -86,7 +86,7 @@ shifted through once after entry (V2). Both are in release 1.1.
 | scan, test mode, memory BIST | 16 chains of 839 to 840, flush gate, BIST on the final netlists | `runs/release_1_1.rst` |
 | production test patterns | block and partitions over target; top level 87.77% | `runs/atpg.rst` |
 | partition routed to GDS | 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
-| top routed to GDS | @@TOPROW@@ | `runs/release_1_1.rst` |
+| top routed to GDS | 26 checks pass; DRC and LVS not reported at this writing; level rule open | `runs/release_1_1.rst` |
 | hand-off views, release 1.1 | written from the release build | `runs/release_1_1.rst`, `doc/integration.rst` |
 
 ## Releases
@@ -94,7 +94,10 @@ shifted through once after entry (V2). Both are in release 1.1.
 Release 1.1 is commit 907aec6 with the databases of its build and the
 hand-off that `make handoff` wrote from them (`runs/release_1_1.rst`: tools,
 verdicts, run times, manifest, pattern counts and test time, and what was
-not run). The commits after it change only documents and records. It goes
+not run). The commits after it change documents and records, and three
+rules of the checks that the build showed wrong: the hand-off no longer lets
+make delete the ATPG's files, the scan boundary bad input accepts any hop
+over the limit, and the pattern simulation's checks run with -k. It goes
 out without the release bars, since the partition's mutant draw stays open.
 Against release 1.0 it adds the scan patterns and their coverage, the two
 RTL fixes above, `scan_en` timed in shift, spare cells at both levels, the
@@ -120,7 +123,7 @@ figure that rests on estimated power.
 | mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
 | mutants caught, all (top draw) | 26 of 30 | pass | top sign-off |
 | routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off |
-| routed setup / hold, top, every mode and corner | 0 ns | @@TOPSLACK@@ | top sign-off |
+| routed setup / hold, top, every mode and corner | 0 ns | 0 (a borrowing lockup latch; +0.894 ns without latches) / +0.058 ns | top sign-off |
 | flat setup / hold across the hierarchy, kit's Liberty | 0 ns | setup 0 at the lockup latches; hold +0.016 ns fast | own checks |
 | clk insertion, flat | 5.1 ns | 4.153 ns slow, 1.894 ns fast | own checks |
 | clk skew, flat (flops and macro pins) | 0.7 ns | 0.594 ns slow, 0.312 ns fast | own checks |
@@ -129,7 +132,7 @@ figure that rests on estimated power.
 | hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.21% | own checks |
 | spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 1.02% | own checks |
 | IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off |
-| IR drop, top (sign-off) | 1.0% | @@TOPIR@@ | top sign-off |
+| IR drop, top (sign-off) | 1.0% | VDD 0.23%, VSS 0.19% | top sign-off |
 | IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.548%, VSS 1.545% | own checks |
 | scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | own checks |
 | scan hops | 150 um | partition 134.7 um, across a partition edge 140.8 um | own checks |
@@ -143,7 +146,7 @@ figure that rests on estimated power.
 | four-state reset simulation | no unknown control output | pass | own checks |
 | strict antenna deck (not a sign-off check) | 200 | 199.0 partition, 199.7 top, no marker | own checks |
 | DRC / LVS, partition | clean | clean / clean | partition sign-off |
-| DRC / LVS, top | clean | @@TOPDRC@@ | top sign-off |
+| DRC / LVS, top | clean | not reported at this writing | top sign-off |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
