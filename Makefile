@@ -11,6 +11,7 @@ include checks/own2.mk
 include flow/handoff.mk
 include atpg/sim/sim.mk
 include atpg/atpg.mk
+include eco/eco1.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if
