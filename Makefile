@@ -28,12 +28,12 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-eca_port signoff-eca signoff-own atpg-signoff
 signoff:
-	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out
+	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out $(BUILD)/signoff/eca_eco1.out
 	status=0; \
-	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
+	$(MAKE) -k signoff-eca_port signoff-eca signoff-eca_eco1 signoff-own || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad \
 	  atpg-test-bad atpg-sim-bad || status=1; \
-	for level in eca_port eca; do \
+	for level in eca_port eca eca_eco1; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
 	exit $$status
@@ -43,10 +43,18 @@ signoff-eca_port: gds-eca_port abstract-eca_port
 	signoff run signoff/eca_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_port \
 	  > $(BUILD)/signoff/eca_port.out 2>&1; cat $(BUILD)/signoff/eca_port.out
 
-signoff-eca: signoff-flow
+# The top's LVS and level rule read the partition's sign-off report, so the
+# top starts once the partition's run has ended.
+signoff-eca: signoff-flow signoff-eca_port
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/eca.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca \
 	  > $(BUILD)/signoff/eca.out 2>&1; cat $(BUILD)/signoff/eca.out
+
+# Release 1.2: the metal-only ECO on the top of release 1.1
+signoff-eca_eco1: gds-eca_eco1 eco1-src signoff-eca_port
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/eca_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_eco1 \
+	  > $(BUILD)/signoff/eca_eco1.out 2>&1; cat $(BUILD)/signoff/eca_eco1.out
 
 signoff-own: signoff-flow signoff-eca_port
 	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff

@@ -421,10 +421,14 @@ project's own scripts in ``checks/``.
        starts a BIST run (Update-DR, Select-DR, Capture-DR) still shows the
        previous run's done, with pass already 0 and the old fail map. The
        SCAN_CTRL done bit has the same window after a new request.
-     - None in the RTL. The tester waits for the run's length before the
-       first capture (interface, section TAP); the bench never captures in
-       that window.
-     - not covered by a bench run
+     - Release 1.2, a metal-only ECO on the routed top of 1.1. The BIST
+       register reads done, pass and the fail map as 0 while a run is in
+       progress, and SCAN_CTRL reads done as 0 while the request differs
+       from the one the sequencer last took up, a tck register fed from the
+       TAP's spare group. A second request made before done returns to 1
+       can still read done at 1 in one capture between the two sequences.
+     - bench test ``tap_status`` (fails on 1.1, passes on 1.2),
+       ``runs/eco1.rst``
    * - P1
      - high
      - Counting only capture detections leaves the scan path's own faults
@@ -572,7 +576,9 @@ project's own scripts in ``checks/``.
        started: with clk stopped, done stays 1 and the request reads back as
        written, and the chain test then reports 16 broken chains.
      - The entry reads SCAN_CTRL eight tck cycles after the request and
-       expects done at 0 (interface specification, section Test mode).
+       expects done at 0 (interface specification, section Test mode). From
+       release 1.2 that capture reads 0 in either case, and an entry that
+       never started shows at the read back, where done stays 0.
      - test setup of the pattern simulation
    * - E1
      - high

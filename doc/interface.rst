@@ -551,7 +551,7 @@ BIST register
      - Update-DR
    * - 0
      - done
-     - 1 from the end of a run until the next start
+     - 1 from the end of a run until the Update-DR of the next start
      - 1 starts a run, unless one is in progress
    * - 1
      - pass
@@ -648,7 +648,8 @@ SCAN_CTRL register
      - the new request (1 enters test mode, 0 leaves it)
    * - 1
      - done
-     - 1 when no test-mode change is in progress
+     - 1 when no test-mode change is in progress, and 0 from the Update-DR
+       that changes the request until the sequence it starts has ended
      - ignored
 
 Every Update-DR with SCAN_CTRL selected writes bit 0 to the request. A scan
@@ -702,15 +703,24 @@ The BIST start, the request and both done bits cross between tck and clk
 through two-flop synchronizers. A start or a request reaches the clk
 sequencers within three clk cycles of the rising tck edge that ends
 Update-DR. A change of done reaches Capture-DR from the third rising tck edge
-after it. pass and the fail map are captured only while the synchronized done
-is 1, and they are held stable from the end of a run until the next start, so
-they are valid in the same capture that first shows done at 1.
+after it.
 
-Note that a Capture-DR reached straight from the Update-DR that starts a run
-(Update-DR, Select-DR-Scan, Capture-DR) can still show the previous run's
-done at 1, with pass already 0 and the old fail map. The same holds for done
-in SCAN_CTRL after a new request. The waits in the sequences below keep every
-capture clear of that window.
+Because the synchronized done bits lag a start or a request, the TAP masks
+them itself. The BIST register reads done, pass and the fail map as 0 while
+a run is in progress, from the Update-DR that starts it until done is seen
+rising. SCAN_CTRL reads done as 0 while the request held in the TAP differs
+from the one that the sequencer last took up, which the TAP records in tck
+whenever the synchronized done is 0. Every capture from the Update-DR of a
+start or of a changed request therefore shows done at 0 until that run or
+sequence has ended, including a capture reached by the shortest path
+(Update-DR, Select-DR-Scan, Capture-DR). pass and the fail map are held
+stable in clk from the end of a run until the next start, so they are valid
+in the same capture that first shows done at 1.
+
+A request that is changed again before done has returned to 1 is taken up
+only when the sequence in progress ends. Between the two sequences done can
+read 1 in one capture, so the tester changes the request only with done at
+1.
 
 Running memory BIST
 ~~~~~~~~~~~~~~~~~~~
@@ -721,11 +731,11 @@ With test mode off and clk running at its functional rate:
 2. Scan the BIST register with bit 0 = 1 and pass Update-DR. The status
    captured in this scan belongs to the run before. The run takes the 16
    macros at once, drops the work in progress and holds ``err<p>_ready`` low.
-3. Stay in Run-Test/Idle for at least 2,571 clk periods plus three tck
-   periods. done rises at most 2,571 clk periods after the rising tck edge
-   that ends Update-DR: two to synchronize the start, one to begin, 2,560
-   operations and eight to drain the last reads. At 136.53 MHz and a 20 MHz
-   tck this is 380 tck cycles (19.0 us).
+3. Wait in Run-Test/Idle. done rises at most 2,571 clk periods after the
+   rising tck edge that ends Update-DR: two to synchronize the start, one to
+   begin, 2,560 operations and eight to drain the last reads. At 136.53 MHz
+   and a 20 MHz tck this is 380 tck cycles (19.0 us). Polling may start
+   earlier, since every capture before the end reads done at 0.
 4. Scan the BIST register with bit 0 = 0. If done is 0, repeat this step.
 5. With done at 1, pass and the fail map of the same capture are the result.
    pass at 1 means all 16 macros passed. Otherwise each fail bit that is set
@@ -767,13 +777,12 @@ tester changes test mode as follows:
 
 1. Shift 1001 into the instruction register.
 2. Scan SCAN_CTRL with bit 0 = 1 to enter or 0 to leave, and pass Update-DR.
-3. Stay in Run-Test/Idle for eight tck cycles, then scan SCAN_CTRL with the
-   same bit 0. The capture must show done at 0, which tells a sequence that
-   started from one that never did (with clk stopped, done stays 1).
-4. Give at least 400 clk cycles, then scan SCAN_CTRL again with the same
+3. Give at least 400 clk cycles, then scan SCAN_CTRL again with the same
    bit 0. The capture must show done (bit 1) at 1 and the request (bit 0) as
-   written.
-5. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
+   written. done reads 0 from the Update-DR of step 2 until the sequence has
+   ended, and stays 0 if it never starts (with clk stopped), so repeat this
+   step while done is 0.
+4. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
 
 ``scan_out`` stays 0 until the chains have been shifted through once after
 the entry, which takes 840 shift cycles in a row after done rises (the

@@ -77,3 +77,25 @@ synth-eca_eco1: $(ECO1_DIR)/1_synth.v
 eco-eca_eco1: $(ECO1_DIR)/5_4_eco1.odb
 final-eca_eco1: $(ECO1_DIR)/6_final.odb
 gds-eca_eco1: $(ECO1_DIR)/6_final.gds runs/eca_eco1_final.png synth-eca_eco1
+
+# RELEASE 1.1 UNDER THE ECO
+# eco/release_1_1.sha256 holds the hashes of the release build's partition
+# views and top database, written by `make eco1-release-hashes
+# ECO1_RELEASE_BUILD=<release build>`. The check fails unless the partition
+# that the ECO's top instantiates and the ECO's start are exactly release
+# 1.1's, and its bad input flips one hash.
+ECO1_HASHED := eca_port/6_final.odb eca_port/6_final.gds eca_port/eca_port.lef eca_port/eca_port_slow.lib \
+  eca_port/eca_port_typ.lib eca_port/eca_port_fast.lib eca/6_final.odb
+
+.PHONY: eco1-release-hashes check-eco1-release check-eco1-release-bad
+eco1-release-hashes:
+	cd $(ECO1_RELEASE_BUILD) && sha256sum $(ECO1_HASHED) > $(abspath eco/release_1_1.sha256)
+
+check-eco1-release:
+	cd $(BUILD) && sha256sum --strict -c $(abspath eco/release_1_1.sha256)
+
+check-eco1-release-bad:
+	mkdir -p $(ECO1_DIR)
+	awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	  eco/release_1_1.sha256 > $(ECO1_DIR)/release_1_1_bad.sha256
+	! (cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO1_DIR))/release_1_1_bad.sha256)

@@ -113,13 +113,15 @@ rewire u_tap/u_ctrl/_52_ A u_tap/capture_ir eco1_tm_status_n
 rewire u_tap/u_ctrl/_52_ Y u_tap/u_ctrl/_24_ eco1_tm_status_done
 
 # Request taken up by the test-mode sequencer
+# Its reset comes from the TAP's trst_n buffer with the fewest loads (five),
+# since most of them already drive eight pins, the Liberty's fanout limit.
 rewire spare_tap_mux2 A0 spare_tap_low0 tm_request
 rewire spare_tap_mux2 A1 spare_tap_low0 eco1_tm_taken
 rewire spare_tap_mux2 S spare_tap_low0 u_tap/tm_done_sync
 rewire spare_tap_mux2 X "" eco1_tm_taken_next
 rewire spare_tap_flop D spare_tap_low1 eco1_tm_taken_next
 rewire spare_tap_flop CLK spare_tap_low1 $leaf
-rewire spare_tap_flop RESET_B spare_tap_low1 u_tap/net4870
+rewire spare_tap_flop RESET_B spare_tap_low1 u_tap/net4874
 rewire spare_tap_flop Q "" eco1_tm_taken
 
 # SCAN_CTRL done only while the request held matches the one taken up

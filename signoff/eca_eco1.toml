@@ -91,8 +91,8 @@ reason = "held from done until the next start, and captured in tck only behind t
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.*"]
-reason = "the TAP controller and its registers are reset straight from trst_n as IEEE 1149.1 asks, and TMS is held at 1 around its release so no TAP flop changes at that edge"
+to = ["u_tap.*", "spare_tap_flop"]
+reason = "the TAP controller and its registers are reset straight from trst_n as IEEE 1149.1 asks, and TMS is held at 1 around its release so no TAP flop changes at that edge; spare_tap_flop is the TAP's register that the ECO adds (the request taken up by the sequencer), reset and clocked as the others"
 
 [[crossing]]
 scheme = "reset"
