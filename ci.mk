@@ -10,13 +10,32 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-test-ctrl ci-bench-extra ci-flow ci-early ci-floorplan atpg-test
+ci: ci-sources ci-test-ctrl ci-bench-extra ci-eco1 ci-flow ci-early ci-floorplan atpg-test
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources
+
+# ECO 1 BENCH CASE
+# tap_status judges the end of a run or sequence from the sequencers' own
+# registers, which sign-off's bench may not reach, so it runs here with the
+# probe that reads them bound into the bench. It is built from the patched
+# copy of the bench, on the patched RTL where it must pass with the other
+# extra runs and on the frozen RTL of release 1.1 where it must fail on the
+# status window.
+ECO1_CI_DIR := $(CI_DIR)/eco1
+
+.PHONY: ci-eco1
+ci-eco1:
+	rm -rf $(ECO1_CI_DIR)
+	mkdir -p $(ECO1_CI_DIR)/src
+	cp -r rtl tb tests designs checks $(ECO1_CI_DIR)/src/
+	patch -d $(ECO1_CI_DIR)/src -p1 --no-backup-if-mismatch -s < eco/eco1.patch
+	cd $(ECO1_CI_DIR)/src && THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh rtl ../patched tap_status scan_leak scan_flush
+	cd $(ECO1_CI_DIR)/src && ! THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh $(CURDIR)/rtl ../frozen tap_status
+	grep -q "^BENCH FAIL .*before the \(run\|sequence\) ended" $(ECO1_CI_DIR)/frozen/tap_status.log
 
 # BENCH RUNS OUTSIDE SIGN-OFF'S LIST
 # Sign-off's bench list holds its limit of twelve runs, so the scan leak and

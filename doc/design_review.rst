@@ -425,8 +425,9 @@ project's own scripts in ``checks/``.
        register reads done, pass and the fail map as 0 while a run is in
        progress, and SCAN_CTRL reads done as 0 while the request differs
        from the one the sequencer last took up, a tck register fed from the
-       TAP's spare group. A second request made before done returns to 1
-       can still read done at 1 in one capture between the two sequences.
+       TAP's spare group. A second request made before done reads 1 can
+       still read done at 1 between the two sequences, so the protocol
+       changes the request only with done at 1.
      - bench test ``tap_status`` (fails on 1.1, passes on 1.2),
        ``runs/eco1.rst``
    * - P1

@@ -703,7 +703,8 @@ The BIST start, the request and both done bits cross between tck and clk
 through two-flop synchronizers. A start or a request reaches the clk
 sequencers within three clk cycles of the rising tck edge that ends
 Update-DR. A change of done reaches Capture-DR from the third rising tck edge
-after it.
+after it in SCAN_CTRL, and from the fourth in the BIST register, whose
+capture waits for the edge that ends the run in tck.
 
 Because the synchronized done bits lag a start or a request, the TAP masks
 them itself. The BIST register reads done, pass and the fail map as 0 while
@@ -717,10 +718,9 @@ sequence has ended, including a capture reached by the shortest path
 stable in clk from the end of a run until the next start, so they are valid
 in the same capture that first shows done at 1.
 
-A request that is changed again before done has returned to 1 is taken up
-only when the sequence in progress ends. Between the two sequences done can
-read 1 in one capture, so the tester changes the request only with done at
-1.
+A request that is changed again before done reads 1 can be taken for the
+one in progress, and between the two sequences done can then read 1 in some
+captures. The tester therefore changes the request only with done at 1.
 
 Running memory BIST
 ~~~~~~~~~~~~~~~~~~~
