@@ -565,31 +565,63 @@ flow, so they change no frozen file.
 Changes asked for as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No such ECO has been made yet. There is no ``eco/`` folder and no sign-off
-configuration with a ``[frozen]`` table. When a change is asked for as an ECO,
-it is made as follows:
+Once the layout is frozen, a functional change is made as a metal-only ECO
+on the frozen routed database, not by a rebuild:
 
-1. The frozen RTL, constraints and flow scripts stay as they are, so that
-   make still rebuilds the frozen database. Sign-off's lock check holds the
-   RTL.
-2. Any change of the RTL or the bench is a patch in ``eco/``. make applies it
-   to a copy of the sources in the ECO's build folder and synthesizes the copy,
-   which gives the netlist that sign-off compares the layout with.
-3. The ECO itself is a script on the frozen routed database, like the stage
-   above. It makes only the edits asked for and routes again only the nets
-   that they touch.
-4. The ECO has its own sign-off configuration, which includes the same
-   locked limits file as its level, and its own make targets. ``make
-   signoff`` builds and signs it off with the rest.
-5. Its ``[frozen]`` table names the start database and what must not change.
-   Sign-off's frozen check compares the final layout with that start and
-   fails on any difference in what the table keeps: ports, netlist, clock
-   tree, logic (only sizes, buffers, inverter pairs, cloned gates and swaps
-   of like pins may differ, and registers keep their names), placement,
-   base layers (a metal-only change), pin shapes, pin order and outline, and
-   the wires, vias and fill on the listed layers. Exceptions are listed by
-   name with a reason. The check reports the cells added, removed, resized
-   and moved and the nets routed again.
+1. The frozen RTL, constraints and flow scripts stay as they are, so make
+   still rebuilds the frozen release exactly.
+2. The RTL and bench change is a patch in ``eco/``. make copies the frozen
+   sources into the ECO's build folder, applies the patch there and
+   synthesizes the copy with the level's own script. That netlist is
+   ``files.synth`` of the ECO's sign-off, so equivalence and the RTL check
+   compare the layout with the new function.
+3. A script on the frozen routed database makes the edits on spare cells
+   only, routes again only the nets that they touch, and stops on any new,
+   removed or moved cell and on any router or antenna violation. Antennas
+   are repaired with jumpers only, since a diode is a new cell. Extraction,
+   the final stage and the GDS follow as in the flow.
+4. The ECO has its own sign-off configuration, which includes the level's
+   locked limits. Its ``[frozen]`` table names the start database and keeps
+   base layers, placement, pins, pin order, outline and the clock tree,
+   with every exception named and reasoned. ``make signoff`` builds and
+   signs it off with both levels.
+5. The own checks, the ATPG and the hand-off run on the ECO's database.
+
+ECO 1, the worked example (release 1.2, ``runs/eco1.rst``), masks the TAP's
+status captures from the start of a BIST run or a test-mode change until it
+has ended (review row T1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - file or target
+   * - RTL and bench patch
+     - ``eco/eco1.patch`` (``rtl/eca_tap.sv``, the bench test
+       ``tap_status`` and its probe)
+   * - patched copy and its synthesis
+     - ``make eco1-src synth-eca_eco1``, into ``build/eca_eco1/``
+   * - edits and incremental route on 1.1's ``build/eca/6_final.odb``
+     - ``eco/eco1.tcl``, ``make eco-eca_eco1`` (``5_4_eco1``)
+   * - final stage, GDS and picture
+     - ``make gds-eca_eco1``
+   * - sign-off
+     - ``signoff/eca_eco1.toml``, ``make signoff-eca_eco1``
+   * - own checks, ATPG and hand-off on the ECO's database
+     - ``make check-own-eca_eco1``
+   * - release 1.1 under the ECO
+     - ``make check-eco1-release`` (hashes of 1.1's partition and start)
+   * - bench case on both RTLs
+     - ``make ci-eco1``
+
+It used six cells of the TAP's spare group (inverter, NOR, mux, AOI, NAND
+and the flop) and two inverters of the TAP controller that duplicated two
+others on the same nets, whose loads moved to their twins. The flop joins
+the nearest tck leaf, the one exception to the frozen clock tree. 30 pins
+changed nets and 21 nets were routed again. Since every logic cell of the
+TAP's group is now in use, a further change near the TAP needs the
+spare groups of the strip (the nearest is 1.7 mm away) or more freed
+duplicates.
 
 Spare cells
 ~~~~~~~~~~~
