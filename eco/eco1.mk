@@ -80,16 +80,23 @@ gds-eca_eco1: $(ECO1_DIR)/6_final.gds runs/eca_eco1_final.png synth-eca_eco1
 
 # RELEASE 1.1 UNDER THE ECO
 # eco/release_1_1.sha256 holds the hashes of the release build's partition
-# views and top database, written by `make eco1-release-hashes
-# ECO1_RELEASE_BUILD=<release build>`. The check fails unless the partition
-# that the ECO's top instantiates and the ECO's start are exactly release
-# 1.1's, and its bad input flips one hash.
+# views and top database, and eco/release_1_1_gds.digest the digests of both
+# GDS without their dates, written by `make eco1-release-hashes
+# ECO1_RELEASE_BUILD=<release build>`. check-eco1-release fails unless the
+# partition that the ECO's top instantiates and the ECO's start are exactly
+# release 1.1's files. check-eco1-rebuild compares a build from the frozen
+# sources (ECO1_REBUILD) with release 1.1: every database and view byte for
+# byte, the GDS but for the dates that the streamer writes. The bad inputs
+# flip one hash and one byte of a GDS's geometry.
 ECO1_HASHED := eca_port/6_final.odb eca_port/6_final.gds eca_port/eca_port.lef eca_port/eca_port_slow.lib \
   eca_port/eca_port_typ.lib eca_port/eca_port_fast.lib eca/6_final.odb
+ECO1_GDS := eca_port/6_final.gds eca/6_final.gds
+ECO1_REBUILD ?= $(BUILD)
 
-.PHONY: eco1-release-hashes check-eco1-release check-eco1-release-bad
+.PHONY: eco1-release-hashes check-eco1-release check-eco1-release-bad check-eco1-rebuild check-eco1-rebuild-bad
 eco1-release-hashes:
 	cd $(ECO1_RELEASE_BUILD) && sha256sum $(ECO1_HASHED) > $(abspath eco/release_1_1.sha256)
+	cd $(ECO1_RELEASE_BUILD) && python3 $(abspath eco/gds_digest.py) $(ECO1_GDS) > $(abspath eco/release_1_1_gds.digest)
 
 check-eco1-release:
 	cd $(BUILD) && sha256sum --strict -c $(abspath eco/release_1_1.sha256)
@@ -99,3 +106,16 @@ check-eco1-release-bad:
 	awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
 	  eco/release_1_1.sha256 > $(ECO1_DIR)/release_1_1_bad.sha256
 	! (cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO1_DIR))/release_1_1_bad.sha256)
+
+check-eco1-rebuild:
+	cd $(ECO1_REBUILD) && grep -v ' eca_port/6_final.gds$$' $(abspath eco/release_1_1.sha256) | sha256sum --strict -c -
+	cd $(ECO1_REBUILD) && python3 $(abspath eco/gds_digest.py) $(ECO1_GDS) | cmp - $(abspath eco/release_1_1_gds.digest)
+
+check-eco1-rebuild-bad:
+	mkdir -p $(ECO1_DIR)/bad_gds/eca_port $(ECO1_DIR)/bad_gds/eca
+	cp $(BUILD)/eca/6_final.gds $(ECO1_DIR)/bad_gds/eca/6_final.gds
+	cp $(BUILD)/eca_port/6_final.gds $(ECO1_DIR)/bad_gds/eca_port/6_final.gds
+	python3 -c "import sys; f = open(sys.argv[1], 'r+b'); f.seek(20000000); byte = f.read(1); f.seek(20000000); \
+	  f.write(bytes([byte[0] ^ 1]))" $(ECO1_DIR)/bad_gds/eca_port/6_final.gds
+	cd $(ECO1_DIR)/bad_gds && python3 $(abspath eco/gds_digest.py) $(ECO1_GDS) > digest.txt
+	! cmp -s $(ECO1_DIR)/bad_gds/digest.txt eco/release_1_1_gds.digest
