@@ -616,3 +616,16 @@ project's own scripts in ``checks/``.
      - The top's second scripted ECO repairs slew with buffers on the
        extracted wires.
      - flow report ``5_3_eco_timing.rpt``
+   * - E4
+     - medium
+     - Under ``make -j3 signoff`` the top's sign-off started while the
+       partition's was still running. The top's LVS and level rule, and its
+       power and IR drop, read the partition's report, so in release 1.1
+       LVS reported an error and power and IR counted the partitions at
+       zero: IR drop VDD 0.23% and VSS 0.19%. With each partition at the
+       53.46 mW of its own run, the top of release 1.2, which draws the same
+       cells, reads VDD 0.74% and VSS 0.82% (limit 1%).
+     - The top's and the ECO's sign-off targets start after the
+       partition's.
+     - release 1.1's DRC and LVS run, the ECO's whole sign-off run
+       (``runs/release_1_1.rst``, ``runs/release_1_2.rst``)

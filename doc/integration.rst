@@ -11,6 +11,37 @@ east edge. The interface specification gives every port, register and
 ordering rule. These notes give what the chip must do around the block, and
 the figures of the layout it gets.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - content
+   * - 1.2
+     - 73cf843 (ECO sources)
+     - release 1.1 with ECO 1 on the routed top: the TAP's status captures
+       read done at 0 from the start of a memory BIST run or a test-mode
+       change until it has ended (``runs/release_1_2.rst``); the hand-off
+       views come from the ECO's database
+   * - 1.1
+     - 907aec6
+     - scan patterns and their coverage, the zero read and scan output gate,
+       spare cells, antenna repair at the SRAM inputs
+       (``runs/release_1_1.rst``)
+   * - 1.0
+     - 69aec4b
+     - first routed block with scan, memory BIST and the TAP
+       (``runs/release_1_0.rst``)
+
+The partitions of 1.2 are those of 1.1, byte for byte, so a chip that holds
+1.1's partition views needs only the top's new views. A tester program for
+1.1 keeps working on 1.2: it waits for done as the interface specification
+asks, and the captures it reads in that wait now show 0 where 1.1 could show
+the previous status.
+
 The block is not signed off. Every figure below names the run it comes from.
 The records are in ``runs/``, and the open items are listed at the end.
 
@@ -794,9 +825,10 @@ chip's code there.
 Open items
 ----------
 
-The release 1.1 build at commit 907aec6 (``runs/release_1_1.rst``) leaves
-two items of the sign-off command open, both in ``signoff/pending``, and
-one target of the design plan missed.
+Release 1.2 (``runs/release_1_2.rst``) leaves two items of the sign-off
+command open, both in ``signoff/pending``, and one target of the design plan
+missed. Release 1.1 leaves the same, and the TAP status window that 1.2
+closes.
 
 .. list-table::
    :header-rows: 1
@@ -819,11 +851,11 @@ one target of the design plan missed.
        undetected
      - 95%
      - ``runs/atpg.rst``
-   * - TAP status window (review row T1)
-     - a capture right after the Update-DR that starts BIST or a test-mode
-       change shows the previous status
+   * - TAP status window (review row T1), release 1.2
+     - closed for every single start; a SCAN_CTRL request changed again
+       before done reads 1 can read done at 1 between the two sequences
      - none
-     - interface specification, section TAP
+     - interface specification, section TAP; ``runs/eco1.rst``
 
 The kit's stricter antenna deck, which 1.0 failed at the SRAM address
 inputs of every partition, passes on both levels of 1.1 with no marker

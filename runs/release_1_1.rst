@@ -4,9 +4,14 @@ Release 1.1
 Release 1.1 is the build of commit 907aec6 from an empty ``build/`` folder
 and the hand-off that ``make handoff`` wrote from its databases. The design
 is **not signed off**: the partition's sign-off is OPEN on its mutant draw
-(23 of 30 caught, 26 needed), and the top's sign-off was still running its DRC deck when this was written (from 16:06): 26 checks had passed, among them slack (setup 0 at a borrowing lockup latch and +0.894 ns elsewhere, hold +0.058 ns), clocks, electrical, equivalence, RTL, gate-level simulation, crossings, mutants and IR (VDD 0.23%, VSS 0.19%); DRC and LVS had not reported, and the level rule can only follow the partition's open run. The release
-therefore goes out without the release bars, and ``signoff run --release``
-was not run, since it fails on any open item.
+(23 of 30 caught, 26 needed). Every check of the top passes on the release
+databases, over two runs (below): 26 checks in the whole run, among them
+slack (setup 0 at a borrowing lockup latch and +0.894 ns elsewhere, hold
++0.058 ns), clocks, electrical, equivalence, RTL, gate-level simulation,
+crossings, mutants and IR (VDD 0.23%, VSS 0.19%), then DRC and LVS in a run of
+their own. Only the level rule is open, since it follows the partition's open
+run. The release therefore goes out without the release bars, and
+``signoff run --release`` was not run, since it fails on any open item.
 
 Against release 1.0 it adds the scan patterns with their coverage and
 pattern simulation (``runs/atpg.rst``), the zero read and the scan output
@@ -41,9 +46,12 @@ SIGNOFF_FLAGS=--record`` started at 15:55.
    * - partition sign-off
      - 16:26
      - 31 min
-   * - top sign-off
-     - not ended at this writing (18:30)
-     - DRC deck still running
+   * - top sign-off, whole run from 16:06
+     - stopped at 19:00 in its DRC deck
+     - 26 checks passed, LVS errored (below)
+   * - top DRC and LVS, run of their own from 19:17
+     - 20:56
+     - DRC 4,934 s, LVS 444 s
    * - own checks, the strict antenna deck included
      - 17:10
      -
@@ -53,6 +61,14 @@ SIGNOFF_FLAGS=--record`` started at 15:55.
    * - pattern simulation, ports-driven ATPG and bad inputs
      - 18:22 (the make's end, 2 h 15 min from 15:55)
      -
+
+The top's whole run reported LVS as ERROR at 16:24 ("nothing shows that
+this macro is clean: give its SPICE as netlist, or give its gds and sign that
+off first"), because the partition's run, whose report the top's LVS and
+level rule read, ended only at 16:26. ``make signoff`` now starts the top's
+run after the partition's. The whole run was stopped at 19:00 while its DRC
+deck was still running. ``signoff run signoff/eca.toml --only drc,lvs`` then
+ran on the same databases with an output folder of its own and passed both.
 
 The top's sign-off did not start inside that make: its output folder held
 two files (``report.json`` and ``drc.traceback``) that a sign-off run of an
@@ -115,14 +131,35 @@ Verdicts
 
 .. code-block:: text
 
-   eca (still running at 18:30): 26 checks PASS, DRC and LVS not reported
+   eca, whole run from 16:06 (stopped in its DRC deck at 19:00, no verdict line):
    PASS  slack        84 of 84 items passed
    PASS  clocks       44 of 44 items passed
    PASS  mutants      2 of 2 items passed
+   ERROR lvs          10 of 11 items passed, 1099 s
+           error inside/eca_port: nothing shows that this macro is clean: give its SPICE
+           as netlist, or give its gds and sign that off first
+   (26 checks PASS in all: lock, design, size, structure, antenna, placement,
+   equiv, grid, crossings, routing, macros, parasitics, bench, electrical, slack,
+   corners, coverage, gatesim, exceptions, clocks, constrained, sdc, rtl, power,
+   ir, mutants; frozen and rebuilt not applicable)
+
+   eca, --only drc,lvs from 19:17:
+   PASS  lvs          10 of 10 items passed, 444 s
+           note: black boxes, not checked inside: eca_port (passed in build/signoff/eca_port/report.json)
+   PASS  drc          3 of 3 items passed, 4934 s
+           note: density was not checked
+   SIGNOFF PARTIAL eca (not signed off): 2 passed
 
 Top: setup 0 at a borrowing lockup latch and +0.894 ns elsewhere, hold
 +0.058 ns at worst (from the sign-off run's timing reports), IR drop VDD
-0.23% and VSS 0.19% (from its IR logs), all before its verdict.
+0.23% and VSS 0.19% (from its IR logs). That drop is too low: the run started
+before the partition's report existed and counted the partitions' power as
+zero (review row E4). The whole sign-off of release 1.2's top, whose cells
+and supplies are those of this one, counts each partition at the 53.46 mW of
+its own run and reads VDD 0.74% and VSS 0.82% (``runs/release_1_2.rst``). The
+level rule stays open behind the partition's run. Neither run wrote ``runs/signoff.csv``, since the whole run
+has no verdict, so the top's rows there are still release 1.0's. Density is
+not judged by sign-off at either level; the hand-off's GDS has no metal fill.
 
 Partition: setup +0.222 ns and hold +0.032 ns at worst over every mode and
 corner, IR drop VDD 0.535% and VSS 0.448% (limit 0.6%), 32,972 placed cells,

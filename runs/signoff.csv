@@ -15,6 +15,22 @@ eca,setup_slack_ns,0
 eca,synth_cells,14637
 eca,timed_endpoints,33249
 eca,wire_length_um,2.67116e+06
+eca_eco1,bench_latency_cycles,17
+eca_eco1,bench_update_cycles,256
+eca_eco1,bench_worst_order_cycles,256
+eca_eco1,cell_area_um2,416508
+eca_eco1,core_area_um2,1.00186e+07
+eca_eco1,die_area_um2,1.0121e+07
+eca_eco1,excepted_endpoints,1543
+eca_eco1,exceptions,24
+eca_eco1,hold_slack_ns,0.057551
+eca_eco1,max_delays_ns,7.3
+eca_eco1,period_ns,7.3244
+eca_eco1,power_mw,253.93
+eca_eco1,setup_slack_ns,0
+eca_eco1,synth_cells,14696
+eca_eco1,timed_endpoints,36478
+eca_eco1,wire_length_um,2.682e+06
 eca_port,bench_latency_cycles,17
 eca_port,bench_update_cycles,256
 eca_port,bench_worst_order_cycles,256

@@ -18,44 +18,37 @@ their fixes) and `integration.rst` (what the chip team needs).
 
 ## Status
 
-The design is **not signed off**. Release 1.1 was built from an empty
-`build/` folder at commit 907aec6 (`runs/release_1_1.rst`): both levels to
-GDS with `make -j3 signoff-flow`, then `make -j3 signoff
-SIGNOFF_FLAGS=--record` for sign-off at both levels, every own check, the
-ATPG, the pattern simulation and every bad input. `signoff` is the project's
-sign-off command and a tool the project needs, and only SIGNOFF PASS counts
-as signed off.
+The design is **not signed off**. Release 1.2 is release 1.1 with one
+metal-only ECO on its routed top (review row T1, `runs/eco1.rst`,
+`runs/release_1_2.rst`): the TAP's status captures read done at 0 from the
+start of a memory BIST run or a test-mode change until it has ended. The
+partitions are those of release 1.1, byte for byte. `signoff` is the
+project's sign-off command and a tool the project needs, and only SIGNOFF
+PASS counts as signed off.
 
-- Partition: SIGNOFF OPEN, 28 checks pass, among them setup (+0.222 ns)
-  and hold (+0.032 ns) in every mode and corner, DRC, LVS, equivalence,
-  gate-level simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant
-  draw, 23 of 30 caught (26 needed), after four attempts
-  (`runs/eca_port_mutants.rst`).
-- Top: Sign-off was still running its DRC deck when this was written (from 16:06): 26 checks had passed, among them slack (setup 0 at a borrowing lockup latch and +0.894 ns elsewhere, hold +0.058 ns), clocks, electrical, equivalence, RTL, gate-level simulation, crossings, mutants and IR (VDD 0.23%, VSS 0.19%); DRC and LVS had not reported, and the level rule can only follow the partition's open run. The top's verdict is therefore not recorded here.
-- Own checks: every one passes on the release databases: flat timing in
-  every mode on sign-off's capacitance scaling and the kit's Liberty, the
-  flat clock tree (skew 0.594 ns, insertion 4.153 ns), `scan_en` to all
-  13,442 enable pins in shift, 16 chains with no hop over 140.8 um, scan
-  shift through the hand-off definitions, flat IR, four-state reset, BIST on
-  the final netlists, floorplan, area and spares. Their bad inputs fail as
-  they should.
-- Production test: our own ATPG on the release netlists gives stuck-at test
-  coverage of 96.48% for the block and 97.90 to 97.91% for each partition
-  instance, and 80.35% transition test coverage in the clk domain, all over
-  their targets. The top's own faults read **87.77%** against 95%, because
-  the plan counts its port buffers, TAP, spare cells and test sequencers as
-  undetected; with the ports driven it reads 94.36% (`runs/atpg.rst`). Every
-  pattern passes in simulation of the final netlists, and all 200 injected
-  faults make their pattern fail.
-- The kit's stricter antenna deck, which release 1.0 failed at the SRAM
-  address inputs, gives no marker on either level (worst ratio 199.0 in the
-  partition, 199.7 at the top, limit 200), since the partition is routed on
-  SRAM views whose gate areas carry the macro's own metal
-  (`runs/antenna_strict.rst`).
+- Partition (release 1.1 build of commit 907aec6, `runs/release_1_1.rst`):
+  SIGNOFF OPEN, 28 checks pass, among them setup (+0.222 ns) and hold
+  (+0.032 ns) in every mode and corner, DRC, LVS, equivalence, gate-level
+  simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant draw, 23 of 30
+  caught (26 needed), after four attempts (`runs/eca_port_mutants.rst`).
+- Top of release 1.2 (the ECO, `signoff/eca_eco1.toml`, whole run with
+  `--record`): ECO_VERDICT
+- Top of release 1.1: every check passes over two runs on the release
+  databases (26 in the whole run, then DRC and LVS in a run of their own,
+  since the whole run's LVS started before the partition's report existed);
+  only the level rule is open.
+- Own checks on release 1.2: OWN_CHECKS
+- Production test on the release 1.2 netlists: ATPG_SUMMARY
+- The kit's stricter antenna deck gives no marker on either level (worst
+  ratio 199.0 in the partition, 199.7 at the top, limit 200;
+  `runs/antenna_strict.rst`).
 
-`runs/signoff.csv` holds the partition's figures of this build; its top rows are still release 1.0's, since the top's run had not ended. `signoff/pending` holds the two open items of the sign-off runs (the partition's mutant draw and the top's level rule).
-Since only SIGNOFF PASS counts, `make signoff` ends with an error in this
-state.
+`runs/signoff.csv` holds the partition's figures of release 1.1 and the
+ECO's top (`eca_eco1`) of release 1.2; its `eca` rows are still release
+1.0's, since no whole run of the 1.1 top ended with a verdict.
+`signoff/pending` holds the open items of the sign-off runs (the partition's
+mutant draw and the level rule of both tops). Since only SIGNOFF PASS
+counts, `make signoff` ends with an error in this state.
 
 Open items and weaknesses, each in `doc/design_review.rst`:
 
@@ -64,9 +57,11 @@ Open items and weaknesses, each in `doc/design_review.rst`:
   covers are undecided (F4, D8), after lemmas proved one survivor harmless
   (`make -C formal lemmas`);
 - the top level's stuck-at test coverage, 87.77% against 95% (V3, V8);
-- a TAP capture right after the Update-DR that starts BIST or a test-mode
-  change shows the previous status (T1), to be mended by a metal-only ECO on
-  this release;
+- a SCAN_CTRL request changed again before done reads 1 can read done at 1
+  between the two sequences; the protocol changes the request only with
+  done at 1 (T1, `runs/eco1.rst`);
+- every logic cell of the TAP's spare group is used by ECO 1, so a further
+  change at the TAP needs the strip's groups, 1.7 mm away;
 - sign-off times with its own copy of the standard-cell Liberty (revision
   0.1.3), the flow and the own checks with the kit's (0.1.4); the top's
   second ECO stage closes the one path where they disagree (E1, E2,
@@ -76,33 +71,38 @@ RTL freeze is declared at commit 880df60. Two RTL changes followed release
 1.0, each for a fault of the design review: the zero pass on test-mode entry
 ends with a read of word 0, so no functional word reaches a capture (P2,
 `runs/zero_read.rst`), and `scan_out` stays 0 until the chains have been
-shifted through once after entry (V2). Both are in release 1.1.
+shifted through once after entry (V2). Both are in release 1.1. The change
+of release 1.2 is a patch on the frozen RTL (`eco/eco1.patch`), which stays
+as it is, so `make` still rebuilds release 1.1.
 
 | area | state | evidence |
 |---|---|---|
 | specification, model, review table | closed | `doc/`, `model/eca_model.py --selftest` |
-| RTL of both levels, `LANES = 2` | frozen at 880df60, then P2 and V2 | `runs/synthesis.rst`, `runs/zero_read.rst` |
-| bench, coverage, mutants | top draw closed; partition draw 23 of 30 | `runs/eca_port_mutants.rst` |
-| scan, test mode, memory BIST | 16 chains of 839 to 840, flush gate, BIST on the final netlists | `runs/release_1_1.rst` |
-| production test patterns | block and partitions over target; top level 87.77% | `runs/atpg.rst` |
+| RTL of both levels, `LANES = 2` | frozen at 880df60, then P2 and V2; T1 as the patch of release 1.2 | `runs/synthesis.rst`, `runs/zero_read.rst`, `runs/eco1.rst` |
+| bench, coverage, mutants | top draw closed (1.1 and 1.2); partition draw 23 of 30 | `runs/eca_port_mutants.rst` |
+| scan, test mode, memory BIST | 16 chains of 839 to 840, flush gate, BIST on the final netlists | `runs/release_1_1.rst`, `runs/release_1_2.rst` |
+| production test patterns | block and partitions over target; top level 87.77% | `runs/atpg.rst`, `runs/release_1_2.rst` |
 | partition routed to GDS | 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
-| top routed to GDS | 26 checks pass; DRC and LVS not reported at this writing; level rule open | `runs/release_1_1.rst` |
-| hand-off views, release 1.1 | written from the release build | `runs/release_1_1.rst`, `doc/integration.rst` |
+| top routed to GDS, release 1.1 | every check passes; level rule open | `runs/release_1_1.rst` |
+| top after ECO 1, release 1.2 | TOP12_STATE | `runs/eco1.rst`, `runs/release_1_2.rst` |
+| hand-off views | release 1.2, from the ECO's database | `runs/release_1_2.rst`, `doc/integration.rst` |
 
 ## Releases
+
+Release 1.2 is commit RELEASE12 (`runs/release_1_2.rst`): release 1.1's
+databases with ECO 1 on the top, built by `make gds-eca_eco1` from 1.1's
+routed top, and the hand-off written from the ECO's database. It fixes review
+row T1: a capture right after the Update-DR that starts a BIST run or a
+test-mode change no longer shows the previous status. It goes out without
+the release bars, since the partition's mutant draw stays open.
 
 Release 1.1 is commit 907aec6 with the databases of its build and the
 hand-off that `make handoff` wrote from them (`runs/release_1_1.rst`: tools,
 verdicts, run times, manifest, pattern counts and test time, and what was
-not run). The commits after it change documents and records, and three
-rules of the checks that the build showed wrong: the hand-off no longer lets
-make delete the ATPG's files, the scan boundary bad input accepts any hop
-over the limit, and the pattern simulation's checks run with -k. It goes
-out without the release bars, since the partition's mutant draw stays open.
-Against release 1.0 it adds the scan patterns and their coverage, the two
-RTL fixes above, `scan_en` timed in shift, spare cells at both levels, the
-partition's antenna repair at the SRAM inputs, the antenna areas in the
-abstracts and the top's second ECO stage.
+not run). Against release 1.0 it adds the scan patterns and their coverage,
+the two RTL fixes above, `scan_en` timed in shift, spare cells at both
+levels, the partition's antenna repair at the SRAM inputs, the antenna areas
+in the abstracts and the top's second ECO stage.
 
 Release 1.0 is commit 69aec4b (tag `v1.0`, `runs/release_1_0.rst`). Its RTL
 has faults P2 and V2 of the design review: after functional traffic, the
@@ -161,7 +161,7 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 | command | what it does |
 |---|---|
 | `make signoff` | both levels from the RTL to GDS, sign-off at both levels, every own check (the ATPG and the pattern simulation among them) and every bad input; `make -j3 signoff SIGNOFF_FLAGS=--record` is the release build's command |
-| `make ci` | the test: sign-off of the sources (lock, design, bench, mutants, coverage), the test-mode sequencer's bench and the extra bench runs with their bad inputs, the partition through placement, early sign-off of both levels, the floorplan check and the ATPG unit tests |
+| `make ci` | the test: sign-off of the sources (lock, design, bench, mutants, coverage), the test-mode sequencer's bench and the extra bench runs with their bad inputs, the ECO's bench case on both RTLs, the partition through placement, early sign-off of both levels, the floorplan check and the ATPG unit tests |
 | `make` | both levels through the flow as far as it goes, with the partition's views and pictures |
 | `make atpg`, `make atpg-ports-driven` | scan patterns in STIL, fault lists and coverage of the final netlists, with the functional ports at X or driven (`atpg/README.rst`) |
 | `make atpg-sim atpg-sim-bad` | the patterns on the final netlists, in parallel and serially, the TAP patterns and 200 injected faults, and the failure of each check on a bad input |
@@ -169,7 +169,10 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 | `make check-antenna-strict` | the kit's antenna deck with diffusion counted from the joining metal, on both GDS |
 | `make handoff` | the hand-off views of both final layouts and the scan patterns, with a manifest; `make handoff-bad` shows its checks fail |
 | `make -C formal lemmas` | the lemmas on the hold buffer, proved by k-induction; `make -C formal prove` tries the hold-buffer sites (undecided: the target fails) |
-| `signoff run signoff/eca.toml` | the whole sign-off of the top (likewise `signoff/eca_port.toml`) |
+| `make gds-eca_eco1`, `make signoff-eca_eco1` | release 1.2: the patched sources and their synthesis, ECO 1 on release 1.1's routed top, its GDS, and its sign-off |
+| `make check-own-eca_eco1` | the own checks, the ATPG, the pattern simulation and the hand-off on the ECO's database, into `build/eca_eco1/` |
+| `make check-eco1-release check-eco1-release-bad` | the partition and the ECO's start are exactly release 1.1's files, and the check's failure on a wrong hash |
+| `signoff run signoff/eca.toml` | the whole sign-off of the top (likewise `signoff/eca_port.toml` and `signoff/eca_eco1.toml`) |
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -187,4 +190,5 @@ the content of its inputs changes.
 | `atpg/` | the ATPG (C++ engine, netlist and Liberty readers, STIL writer, coverage), its unit tests and the pattern simulation (`atpg/sim/`) |
 | `formal/` | formal lemmas and covers on the hold buffer |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
+| `eco/` | ECO 1 of release 1.2: the RTL and bench patch, the script on the routed top, its make rules and release 1.1's hashes |
 | `runs/` | run records, the run table and layout pictures |
