@@ -7,13 +7,14 @@ OWN2_TOP_NETLIST ?= $(BUILD)/eca/6_final.v
 OWN2_PORT_ODB ?= $(BUILD)/eca_port/6_final.odb
 OWN2_TOP_ODB ?= $(BUILD)/eca/6_final.odb
 OWN2_PORT_POWER ?= $(BUILD)/signoff/eca_port/power/instances.tsv
+OWN2_RTL ?= rtl
 
 .PHONY: check-fourstate check-bist-netlist check-ir check-own2-bad
 
 # Once with the kit's SRAM model (unknown contents), once with the project's.
 check-fourstate:
-	checks/fourstate.sh rtl $(OWN2_DIR)/fourstate_kit kit
-	checks/fourstate.sh rtl $(OWN2_DIR)/fourstate_project project
+	checks/fourstate.sh $(OWN2_RTL) $(OWN2_DIR)/fourstate_kit kit
+	checks/fourstate.sh $(OWN2_RTL) $(OWN2_DIR)/fourstate_project project
 
 check-bist-netlist:
 	checks/bist_netlist.sh $(OWN2_PORT_NETLIST) $(OWN2_DIR)/bist_netlist $(OWN2_TOP_NETLIST)
