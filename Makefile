@@ -12,6 +12,7 @@ include flow/handoff.mk
 include atpg/sim/sim.mk
 include atpg/atpg.mk
 include eco/eco1.mk
+include eco/eco1_checks.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if

@@ -1,0 +1,100 @@
+# ECO 1: OWN CHECKS ON THE ECO'S TOP
+# The project's own checks read the top from $(BUILD)/eca. Here they run in a
+# make of their own whose BUILD is a view: eca_port links to the partition
+# of release 1.1, eca is a folder of links to the ECO's final files under the
+# names the checks read. Included after eco/eco1.mk.
+ECO1_VIEW ?= $(ECO1_DIR)/view
+ECO1_TOP ?= $(ECO1_DIR)
+ECO1_STAGE ?= 5_4_eco1
+ECO1_PORT ?= $(BUILD)/eca_port
+ECO1_CHECK_RTL ?= $(ECO1_SRC)/rtl
+ECO1_PORT_POWER ?= $(BUILD)/signoff/eca_port/power/instances.tsv
+ECO1_HANDOFF ?= $(ECO1_DIR)/handoff
+ECO1_TOP_FILES = 6_final.odb 6_final.v 6_final.def 6_final.gds 6_final.spef \
+  $(ECO1_STAGE).spef $(ECO1_STAGE)_slow.spef $(ECO1_STAGE)_fast.spef scan_chains.txt
+
+.PHONY: eco1-view eco1-run check-own-eca_eco1 check-own-eca_eco1-bad
+
+# VIEW
+# The hand-off takes the final stage's name from the last word of the
+# stamp's first line, and the ECO's stamp does not give it, so the view holds
+# a copy of the stamp with the stage added rather than a link. Only links are
+# ever removed here: a real folder of the build is never written through.
+eco1-view:
+	@test ! -L $(ECO1_VIEW)/eca || { echo "eco1 view: $(ECO1_VIEW)/eca is a link, not a folder of links"; exit 1; }
+	@test ! -e $(ECO1_VIEW)/eca_port -o -L $(ECO1_VIEW)/eca_port || \
+	  { echo "eco1 view: $(ECO1_VIEW)/eca_port is not a link"; exit 1; }
+	@test -d $(ECO1_PORT) || { echo "eco1 view: no partition folder $(ECO1_PORT)"; exit 1; }
+	@test -f $(ECO1_CHECK_RTL)/eca_tap.sv || { echo "eco1 view: no RTL at $(ECO1_CHECK_RTL)"; exit 1; }
+	@for file in $(ECO1_TOP_FILES) 6_final.stamp; do \
+	  test -s $(ECO1_TOP)/$$file || { echo "eco1 view: no $(ECO1_TOP)/$$file"; exit 1; }; \
+	done
+	mkdir -p $(ECO1_VIEW)/eca
+	find $(ECO1_VIEW)/eca -maxdepth 1 -type l -delete
+	for file in $(ECO1_TOP_FILES); do ln -s $(abspath $(ECO1_TOP))/$$file $(ECO1_VIEW)/eca/$$file || exit 1; done
+	rm -f $(ECO1_VIEW)/eca/6_final.stamp
+	awk -v stage=$(ECO1_STAGE) 'NR == 1 && $$NF != stage { $$0 = $$0 " " stage } { print }' \
+	  $(ECO1_TOP)/6_final.stamp > $(ECO1_VIEW)/eca/6_final.stamp
+	ln -sfn $(abspath $(ECO1_PORT)) $(ECO1_VIEW)/eca_port
+
+# MAKE ON THE VIEW
+# Every file of both levels in the view is held with -o, so make never looks
+# behind it at a stage stamp, whose FORCE would run the flow's stamp script
+# inside the build. -o does not reach the makes that atpg-signoff and
+# handoff start; those reach no stage rule (handoff holds its own inputs).
+eco1_make = $(MAKE) --no-print-directory BUILD=$(abspath $(ECO1_VIEW)) eca_FINAL_INPUT=$(ECO1_STAGE) \
+  OWN2_RTL=$(ECO1_CHECK_RTL) OWN2_PORT_POWER=$(ECO1_PORT_POWER) HANDOFF_DIR=$(abspath $(ECO1_HANDOFF)) \
+  $$(for file in $(abspath $(ECO1_VIEW))/eca/* $(abspath $(ECO1_VIEW))/eca_port/*; do printf -- ' -o %s' $$file; done)
+
+# Any of the project's targets on the view: make eco1-run ECO1_TARGETS="check-area"
+ECO1_TARGETS ?=
+
+eco1-run: eco1-view
+	@test -n "$(ECO1_TARGETS)" || { echo "eco1-run: no ECO1_TARGETS"; exit 1; }
+	$(eco1_make) $(ECO1_TARGETS)
+
+# ALL CHECKS
+# Three runs one after the other, so that no more than eight threads run at
+# once: the timing, layout and scan checks two at a time, then the ATPG on
+# eight threads with its pattern simulation, then the hand-off, which needs
+# the ATPG's files. Each runs even when an earlier one fails.
+# Not run here: the floorplan check, which reads only the placed partition,
+# and the bad inputs of each check, which stay with the release's run.
+ECO1_ATPG_THREADS := 8
+
+check-own-eca_eco1: eco1-view
+	status=0; \
+	$(eco1_make) -k -j2 -Otarget check-own check-own2 check-scan || { status=1; echo "eco1: check-own, check-own2 or check-scan failed"; }; \
+	$(eco1_make) -j2 THREADS=$(ECO1_ATPG_THREADS) atpg-signoff || { status=1; echo "eco1: atpg-signoff failed"; }; \
+	$(eco1_make) -j2 handoff || { status=1; echo "eco1: handoff failed"; }; \
+	exit $$status
+
+# BAD INPUTS
+# 1. A top folder without its netlist: the whole target must fail at the
+#    view.
+# 2. A view whose database and netlist links point at nothing, as when the
+#    ECO's files are rebuilt away after the view was made: the scan chain
+#    check must fail, and make must never consider a stage stamp of either
+#    level, which it would do if it looked for a rule to rebuild them.
+ECO1_BAD_DIR = $(ECO1_DIR)/bad_view
+
+check-own-eca_eco1-bad: ECO1_VIEW = $(ECO1_BAD_DIR)/view
+check-own-eca_eco1-bad: ECO1_HANDOFF = $(ECO1_BAD_DIR)/handoff
+check-own-eca_eco1-bad:
+	rm -rf $(ECO1_BAD_DIR)
+	mkdir -p $(ECO1_BAD_DIR)/top
+	for file in $(ECO1_TOP_FILES) 6_final.stamp; do ln -s $(abspath $(ECO1_TOP))/$$file $(ECO1_BAD_DIR)/top/$$file || exit 1; done
+	rm $(ECO1_BAD_DIR)/top/6_final.v
+	! $(MAKE) --no-print-directory check-own-eca_eco1 ECO1_TOP=$(ECO1_BAD_DIR)/top ECO1_VIEW=$(ECO1_VIEW) ECO1_HANDOFF=$(ECO1_HANDOFF) \
+	  > $(ECO1_BAD_DIR)/no_netlist.log 2>&1
+	grep "^eco1 view: no $(ECO1_BAD_DIR)/top/6_final.v$$" $(ECO1_BAD_DIR)/no_netlist.log
+	test ! -e $(ECO1_VIEW)/eca
+	ln -s $(abspath $(ECO1_TOP))/6_final.v $(ECO1_BAD_DIR)/top/6_final.v
+	$(MAKE) --no-print-directory eco1-view ECO1_TOP=$(ECO1_BAD_DIR)/top ECO1_VIEW=$(ECO1_VIEW)
+	rm $(ECO1_BAD_DIR)/top/6_final.odb $(ECO1_BAD_DIR)/top/6_final.v
+	! $(eco1_make) -d check-scan-chains > $(ECO1_BAD_DIR)/dangling.log 2>&1
+	grep "File '$(abspath $(ECO1_VIEW))/eca/6_final.odb' was considered already" $(ECO1_BAD_DIR)/dangling.log
+	! grep "Considering target file '.*\.stamp'" $(ECO1_BAD_DIR)/dangling.log
+	! grep "Must remake target '$(abspath $(ECO1_VIEW))/eca" $(ECO1_BAD_DIR)/dangling.log
+	grep "^\[ERROR ORD-0007\] $(abspath $(ECO1_VIEW))/eca/6_final.odb does not exist" $(ECO1_VIEW)/scan_check/chains_eca.log
+	@echo "check-own-eca_eco1-bad: every broken view failed as expected"
