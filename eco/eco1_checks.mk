@@ -20,7 +20,15 @@ ECO1_TOP_FILES = 6_final.odb 6_final.v 6_final.def 6_final.gds 6_final.spef \
 # stamp's first line, and the ECO's stamp does not give it, so the view holds
 # a copy of the stamp with the stage added rather than a link. Only links are
 # ever removed here: a real folder of the build is never written through.
+# The links follow whatever the ECO's rules write next, so the view also
+# keeps the hashes of what it showed when it was made, and a run fails if
+# its inputs changed before it ended.
+ECO1_PORT_FILES = 6_final.odb 6_final.v 6_final.gds 6_final.spef $(eca_port_FINAL_INPUT)_slow.spef \
+  $(eca_port_FINAL_INPUT)_fast.spef eca_port.lef eca_port_slow.lib eca_port_typ.lib eca_port_fast.lib scan_chains.txt
+eco1_inputs_check = (cd $(ECO1_VIEW) && sha256sum --quiet --strict -c inputs.sha256)
+
 eco1-view:
+	@test $(abspath $(ECO1_VIEW)) != $(abspath $(BUILD)) || { echo "eco1 view: the view is the build itself"; exit 1; }
 	@test ! -L $(ECO1_VIEW)/eca || { echo "eco1 view: $(ECO1_VIEW)/eca is a link, not a folder of links"; exit 1; }
 	@test ! -e $(ECO1_VIEW)/eca_port -o -L $(ECO1_VIEW)/eca_port || \
 	  { echo "eco1 view: $(ECO1_VIEW)/eca_port is not a link"; exit 1; }
@@ -36,6 +44,7 @@ eco1-view:
 	awk -v stage=$(ECO1_STAGE) 'NR == 1 && $$NF != stage { $$0 = $$0 " " stage } { print }' \
 	  $(ECO1_TOP)/6_final.stamp > $(ECO1_VIEW)/eca/6_final.stamp
 	ln -sfn $(abspath $(ECO1_PORT)) $(ECO1_VIEW)/eca_port
+	cd $(ECO1_VIEW) && sha256sum eca/* $(addprefix eca_port/,$(ECO1_PORT_FILES)) > inputs.sha256
 
 # MAKE ON THE VIEW
 # Every file of both levels in the view is held with -o, so make never looks
@@ -46,12 +55,14 @@ eco1_make = $(MAKE) --no-print-directory BUILD=$(abspath $(ECO1_VIEW)) eca_FINAL
   OWN2_RTL=$(ECO1_CHECK_RTL) OWN2_PORT_POWER=$(ECO1_PORT_POWER) HANDOFF_DIR=$(abspath $(ECO1_HANDOFF)) \
   $$(for file in $(abspath $(ECO1_VIEW))/eca/* $(abspath $(ECO1_VIEW))/eca_port/*; do printf -- ' -o %s' $$file; done)
 
-# Any of the project's targets on the view: make eco1-run ECO1_TARGETS="check-area"
+# Any of the project's targets on the view: make eco1-run ECO1_TARGETS="check-area".
+# Outputs of earlier runs in the view are kept.
 ECO1_TARGETS ?=
 
 eco1-run: eco1-view
 	@test -n "$(ECO1_TARGETS)" || { echo "eco1-run: no ECO1_TARGETS"; exit 1; }
 	$(eco1_make) $(ECO1_TARGETS)
+	@$(eco1_inputs_check) || { echo "eco1: the view's inputs changed during the run"; exit 1; }
 
 # ALL CHECKS
 # Three runs one after the other, so that no more than eight threads run at
@@ -60,22 +71,30 @@ eco1-run: eco1-view
 # the ATPG's files. Each runs even when an earlier one fails.
 # Not run here: the floorplan check, which reads only the placed partition,
 # and the bad inputs of each check, which stay with the release's run.
+# Outputs of an earlier run are removed first, since with its inputs held
+# by -o make would take an earlier hand-off file or chain definition as up
+# to date whatever the ECO's files are now.
 ECO1_ATPG_THREADS := 8
+ECO1_OUTPUTS = $(ECO1_HANDOFF) $(addprefix $(ECO1_VIEW)/,own_checks scan_check atpg atpg_sim atpg_ports_driven)
 
 check-own-eca_eco1: eco1-view
+	rm -rf $(ECO1_OUTPUTS)
 	status=0; \
 	$(eco1_make) -k -j2 -Otarget check-own check-own2 check-scan || { status=1; echo "eco1: check-own, check-own2 or check-scan failed"; }; \
 	$(eco1_make) -j2 THREADS=$(ECO1_ATPG_THREADS) atpg-signoff || { status=1; echo "eco1: atpg-signoff failed"; }; \
 	$(eco1_make) -j2 handoff || { status=1; echo "eco1: handoff failed"; }; \
+	$(eco1_inputs_check) || { status=1; echo "eco1: the view's inputs changed during the run"; }; \
 	exit $$status
 
 # BAD INPUTS
 # 1. A top folder without its netlist: the whole target must fail at the
 #    view.
-# 2. A view whose database and netlist links point at nothing, as when the
-#    ECO's files are rebuilt away after the view was made: the scan chain
-#    check must fail, and make must never consider a stage stamp of either
-#    level, which it would do if it looked for a rule to rebuild them.
+# 2. A view whose DEF link is turned to another file after the view was
+#    made: the hash check must name it.
+# 3. A view whose database and netlist links point at nothing, as when the
+#    ECO's files are removed after the view was made: the scan chain check
+#    must fail, and make must never consider a stage stamp of either level,
+#    which it would do if it looked for a rule to rebuild them.
 ECO1_BAD_DIR = $(ECO1_DIR)/bad_view
 
 check-own-eca_eco1-bad: ECO1_VIEW = $(ECO1_BAD_DIR)/view
@@ -91,6 +110,11 @@ check-own-eca_eco1-bad:
 	test ! -e $(ECO1_VIEW)/eca
 	ln -s $(abspath $(ECO1_TOP))/6_final.v $(ECO1_BAD_DIR)/top/6_final.v
 	$(MAKE) --no-print-directory eco1-view ECO1_TOP=$(ECO1_BAD_DIR)/top ECO1_VIEW=$(ECO1_VIEW)
+	$(eco1_inputs_check)
+	ln -sfn $(abspath $(ECO1_TOP))/6_final.v $(ECO1_BAD_DIR)/top/6_final.def
+	! $(eco1_inputs_check) > $(ECO1_BAD_DIR)/changed.log 2>&1
+	grep "^eca/6_final.def: FAILED$$" $(ECO1_BAD_DIR)/changed.log
+	test $$(grep -c FAILED $(ECO1_BAD_DIR)/changed.log) -eq 1
 	rm $(ECO1_BAD_DIR)/top/6_final.odb $(ECO1_BAD_DIR)/top/6_final.v
 	! $(eco1_make) -d check-scan-chains > $(ECO1_BAD_DIR)/dangling.log 2>&1
 	grep "File '$(abspath $(ECO1_VIEW))/eca/6_final.odb' was considered already" $(ECO1_BAD_DIR)/dangling.log
