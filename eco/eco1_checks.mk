@@ -86,6 +86,33 @@ check-own-eca_eco1: eco1-view
 	$(eco1_inputs_check) || { status=1; echo "eco1: the view's inputs changed during the run"; }; \
 	exit $$status
 
+# RELEASE PATTERNS ON THE ECO
+# Release 1.1's scan patterns simulated on the ECO's netlists, on the bench
+# that check-own-eca_eco1 built: any mismatch is an expected value of the
+# release's patterns that the ECO changed. The ECO's own ATPG run writes a
+# new set, which says nothing about the old one.
+ECO1_RELEASE_ATPG ?= $(BUILD)/atpg
+ECO1_RELEASE_STIL = $(addprefix $(ECO1_RELEASE_ATPG)/,chain.stil sa_clk.stil sa_hclk.stil tr_clk.stil)
+ECO1_RELEASE_SIM = $(ECO1_VIEW)/atpg_sim_release
+
+.PHONY: check-eca_eco1-release-patterns check-eca_eco1-release-patterns-bad
+check-eca_eco1-release-patterns:
+	rm -rf $(ECO1_RELEASE_SIM)/parallel
+	$(ATPG_SIM) parallel $(ECO1_VIEW)/atpg_sim/bench $(ECO1_RELEASE_SIM)/parallel $(ECO1_RELEASE_STIL)
+
+# Bad input: the release's sa_clk file with one expected bit flipped must
+# fail on that pattern and cell alone.
+check-eca_eco1-release-patterns-bad:
+	rm -rf $(ECO1_RELEASE_SIM)/bad
+	mkdir -p $(ECO1_RELEASE_SIM)/bad
+	$(ATPG_SIM) flip $(ECO1_RELEASE_ATPG)/sa_clk.stil $(ECO1_RELEASE_SIM)/bad/sa_clk.stil > $(ECO1_RELEASE_SIM)/bad/flipped.txt
+	! $(ATPG_SIM) parallel $(ECO1_VIEW)/atpg_sim/bench $(ECO1_RELEASE_SIM)/bad/run $(ECO1_RELEASE_SIM)/bad/sa_clk.stil \
+	  > $(ECO1_RELEASE_SIM)/bad/run.out 2>&1
+	grep "^PATSIM FAIL parallel" $(ECO1_RELEASE_SIM)/bad/run.out
+	cat $(ECO1_RELEASE_SIM)/bad/run/*.log | grep "^mismatch" > $(ECO1_RELEASE_SIM)/bad/mismatches
+	test $$(wc -l < $(ECO1_RELEASE_SIM)/bad/mismatches) -eq 1
+	grep -F "$$(sed -n 's/^parallel: //p' $(ECO1_RELEASE_SIM)/bad/flipped.txt)" $(ECO1_RELEASE_SIM)/bad/mismatches
+
 # BAD INPUTS
 # 1. A top folder without its netlist: the whole target must fail at the
 #    view.
