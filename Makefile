@@ -27,13 +27,15 @@ include eco/eco1_checks.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-eca_port signoff-eca signoff-own atpg-signoff
+.PHONY: signoff signoff-eca_port signoff-eca signoff-eca_eco1 signoff-own signoff-own-eco1 atpg-signoff
 signoff:
 	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out $(BUILD)/signoff/eca_eco1.out
 	status=0; \
 	$(MAKE) -k signoff-eca_port signoff-eca signoff-eca_eco1 signoff-own || status=1; \
+	$(MAKE) -k signoff-own-eco1 || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad \
-	  atpg-test-bad atpg-sim-bad || status=1; \
+	  atpg-test-bad atpg-sim-bad check-own-eca_eco1-bad check-eca_eco1-release-patterns-bad \
+	  check-eco1-release-bad check-eco1-rebuild-bad || status=1; \
 	for level in eca_port eca eca_eco1; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
@@ -59,6 +61,13 @@ signoff-eca_eco1: gds-eca_eco1 eco1-src signoff-eca_port
 
 signoff-own: signoff-flow signoff-eca_port
 	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff
+
+# Release 1.2: the own checks on the ECO's top, after release 1.1's, whose
+# ATPG gives the release patterns that must still pass on the ECO. The
+# rebuild check holds the build to release 1.1's files, its GDS but for the
+# streamer's dates.
+signoff-own-eco1: gds-eca_eco1 eco1-src signoff-eca_port
+	$(MAKE) -k check-own-eca_eco1 check-eca_eco1-release-patterns check-eco1-rebuild
 
 # The ATPG of the build's final netlists into $(BUILD)/atpg, then the pattern
 # simulation of its files on the same netlists (parallel, serial, TAP and

@@ -295,3 +295,44 @@ Not run or left open
 - The partition alone (``make atpg-port``) reads 97.05% stuck-at and 71.99%
   transition test coverage with its own ports at X; the targets are judged
   on the instances inside the block.
+
+Release 1.2
+-----------
+
+The ATPG ran again on the netlists of release 1.2 (the ECO's top and 1.1's
+partition), inside ``make check-own-eca_eco1`` at commit edd5a3b, on 8
+threads in 1,236 s. The ECO changes only the TAP, whose faults the plan
+counts as undetected, so the figures stay where they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - release 1.2
+     - release 1.1
+   * - block, stuck-at test coverage (fault coverage)
+     - 96.48% (93.63%)
+     - 96.48% (93.63%)
+   * - each partition instance
+     - 97.90 to 97.91%
+     - 97.90 to 97.91%
+   * - the top's own faults
+     - **87.77%** (target 95%)
+     - **87.77%**
+   * - clk-domain transitions
+     - 80.36%
+     - 80.35%
+   * - patterns: chain, sa_clk, sa_hclk, tr_clk
+     - 1, 3,037, 24, 5,495
+     - 1, 3,047, 24, 5,450
+
+The run takes another course on the changed netlist, so most patterns are
+new: the chain test is identical, and 39 clk and 5 hclk stuck-at patterns
+and 1 transition pattern keep 1.1's inputs and expected values. Every
+pattern of the new set passes in the pattern simulation of the final
+netlists, and 200 of 200 injected faults fail theirs. Release 1.1's set,
+simulated on the ECO's netlists (``make check-eca_eco1-release-patterns``),
+passes all 8,526 loads with no mismatch, so the expected values of 1.1's
+patterns hold on 1.2. That check loads the scan cells in parallel; the test
+setup through the TAP ran serially with 1.2's own files only. The six spare cells that the ECO put into
+service still count in the class of spares, undetected.

@@ -40,7 +40,7 @@ again. The ECO's targets then ran there:
      - 20:01 to 21:17, DRC 4,565 s of it
    * - own checks, ATPG, pattern simulation, hand-off
      - ``make check-own-eca_eco1``
-     - OWN_TIME
+     - 20:12 to 21:55 at commit edd5a3b (103 min, at most 8 threads)
    * - release 1.1 under the ECO
      - ``make check-eco1-release``
      - seconds
@@ -53,7 +53,15 @@ since sign-off's bench may not reach inside the design. A DRC process of the
 first run outlived it and was stopped by hand at 20:35, before the recorded
 run's own DRC ended.
 
-REBUILD_PARAGRAPH
+``make`` still rebuilds release 1.1: a fresh clone of commit 5c46e5b built
+both levels from an empty build folder with ``make -j3 signoff-flow`` (8
+threads a stage) from 20:57 to 22:00, and ``make check-eco1-rebuild
+ECO1_REBUILD=<that build>`` found the partition's database, LEF and three
+Liberty views and the top's database byte for byte those of release 1.1.
+Both GDS equal 1.1's but for the dates that the streamer writes into the
+BGNLIB and BGNSTR records (1,458 bytes of the partition's 40 MB), which
+``eco/gds_digest.py`` leaves out. The ECO's own build used release 1.1's
+files themselves, which ``make check-eco1-release`` confirms hash by hash.
 
 Verdict
 -------
@@ -116,12 +124,90 @@ partition's RTL is unchanged, so its draw is release 1.1's (23 of 30).
 Own checks
 ----------
 
-OWN_CHECKS_TABLE
+``make check-own-eca_eco1`` runs the own checks in a make of their own on
+a view of the build, in which the top is the ECO's and the partition 1.1's,
+with every file of both levels held by ``-o`` so that no flow stage can run.
+The view keeps the hashes of its inputs, and the run fails if any changed
+before it ended. The four-state check reads the patched RTL. All ran from
+20:12 to 21:55; every check passes but the ATPG target that release 1.1
+already misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2 (1.1 where it differs)
+   * - flat timing, every mode, slow and fast, sign-off's scaling
+     - setup 0 (lockup latches) in func, mbist and scan_capture, +0.864 ns
+       slow in scan_shift (+0.873); hold +0.016 ns fast, +0.047 ns slow
+   * - clock tree, flat
+     - insertion 4.153 ns slow, 1.894 ns fast; skew 0.594 ns slow, 0.312 ns
+       fast
+   * - ``scan_en`` in scan_shift
+     - all 13,442 enable pins, worst slacks as in 1.1
+   * - scan chains and shift
+     - 16 chains of 839 to 840, as in 1.1; shift passes at both levels
+   * - area
+     - partition utilization 52.1%; top spares 1.02%, hold buffers 0.21%;
+       channels 29.28 um
+   * - flat IR at 1.25 times the heavier load (estimate)
+     - VDD 1.548%, VSS 1.545%
+   * - four-state reset (patched RTL), BIST on the final netlists
+     - pass; BIST also through the TAP, clean and with a stuck bit in port 2's
+       ref1 (fail map 0x0800)
+   * - strict antenna deck
+     - 0 markers on both GDS; worst ratio 199.0 partition, 199.7 top
+   * - ATPG (8 threads, 1,236 s)
+     - block stuck-at test coverage 96.48% (fault 93.63%), each partition
+       instance 97.90 to 97.91%, clk transitions 80.36% (80.35): pass; the
+       top's own faults 87.77%: **miss**, as in 1.1
+   * - pattern simulation
+     - parallel, 8,561 patterns with no mismatch; serial; TAP patterns
+       (IDCODE, BYPASS, BIST pass and fail); 200 of 200 injected faults
+       fail their pattern
+   * - release 1.1's patterns on the ECO's netlists
+     - all 8,526 with no mismatch: the ECO changes no expected value of the
+       1.1 set
+
+The ECO's own ATPG run writes a new set on the changed netlist: 1 chain
+test (identical to 1.1's), 3,037 clk and 24 hclk stuck-at and 5,495 clk
+transition patterns (1.1: 3,047, 24 and 5,450). Only 39, 5 and 1 of them
+have 1.1's inputs, with the same expected values. With the functional ports
+driven (no target) the block reads 97.58%, the top's own faults 94.36% and
+clk transitions 91.08%.
+
+Weaknesses of the checks on the ECO, found in this run and not mended:
+
+- the area check and the ATPG's fault classes still take the six spare
+  cells that the ECO put into service for spares (98 um2, so the unused
+  share is about 1.00%, from a one-off count);
+- the netlist BIST check falls back to the frozen RTL when the top's
+  netlist is missing (the view refuses a missing netlist first);
+- the bad inputs of the single checks were not run on the ECO; those of
+  the view, of the release patterns and of the hash checks were.
 
 Hand-off
 --------
 
-HANDOFF_PARAGRAPH
+``make handoff`` ran inside ``check-own-eca_eco1`` from the view and wrote
+``build/eca_eco1/handoff`` (47 files). Its manifest names commit edd5a3b,
+the partition run 82dd414f (1.1's database) and the top run db8b36d8 (the
+ECO's ``6_final.odb``). The block's Liberty views agree with the final
+timing with no failing arc (largest difference 1.75 ps); the tck latency
+reads 0.539 ns slow (1.1: 0.534). Against 1.1's hand-off, the top's LEF and
+the partition's views are unchanged, and the top's GDS, netlist, Liberty,
+SPEF and the scan patterns are new. sha256, shortened to 16 digits:
+
+.. code-block:: text
+
+   eca/eca.gds                ca1ba1e6445332bb   (1.1: 21a2bfef430511e3)
+   eca/eca.lef                2be8d423edbb17ed   (as 1.1)
+   eca/eca.v                  af1c7d99d5df79e8
+   eca/eca_slow.lib           69f272af7efb09d2   (1.1: e401fdc9642be4a2)
+   test/chain.stil            4106669f5e976fe7   (as 1.1)
+   test/sa_clk.stil           aa9212354ec42cb3
+   test/sa_hclk.stil          28a95c066cbdcfeb
+   test/tr_clk.stil           9c9d9f6a970f853b
 
 Not run
 -------

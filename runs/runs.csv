@@ -49,3 +49,4 @@ top_eco_trial1,eca,6_final,-0.158,-0.372,0.061,0,0,,"second ECO stage on the fir
 top_eco_trial3,eca,6_final,0.000,0.000,0.039,0,0,,"as trial 1 with a buffer for the far loads and two clock buffers on three u_step divisor bits; flat timing and clock tree pass"
 release_1_1_port,eca_port,6_final,0.033,0.000,0.023,0,0,466626,"release 1.1 partition with SRAM antenna views; sign-off setup +0.222, hold +0.032; strict antenna deck 0 markers"
 release_1_1_top,eca,6_final,0.000,0.000,0.036,0,0,,"release 1.1 top after 5_3_eco (39 cells, 120 nets routed again); setup 0 at the lockup latches"
+release_1_2_top,eca,6_final,0.000,0.000,0.036,0,0,416508,"ECO 1 on the release 1.1 top (5_4_eco1): 30 pins rewired on the TAP's spare group and two duplicate inverters, 21 nets routed again, no cell added or moved; sign-off 30 pass, open levels"

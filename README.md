@@ -32,13 +32,37 @@ PASS counts as signed off.
   simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant draw, 23 of 30
   caught (26 needed), after four attempts (`runs/eca_port_mutants.rst`).
 - Top of release 1.2 (the ECO, `signoff/eca_eco1.toml`, whole run with
-  `--record`): ECO_VERDICT
+  `--record`): SIGNOFF OPEN, 30 checks pass, among them the frozen check
+  against 1.1's routed top (0 cells added, removed, resized or moved, 26
+  nets routed again, one listed clock-tree exception), equivalence and RTL
+  against the patched sources, setup (0 at a borrowing lockup latch,
+  +0.885 ns elsewhere) and hold (+0.058 ns), crossings, mutants, DRC, LVS and
+  IR (VDD 0.74%, VSS 0.82%, with each partition at the 53.46 mW of its own
+  run). Open: the level rule, behind the partition's run.
 - Top of release 1.1: every check passes over two runs on the release
   databases (26 in the whole run, then DRC and LVS in a run of their own,
   since the whole run's LVS started before the partition's report existed);
-  only the level rule is open.
-- Own checks on release 1.2: OWN_CHECKS
-- Production test on the release 1.2 netlists: ATPG_SUMMARY
+  only the level rule is open. That run also counted the partitions' power
+  as zero, so its IR drop (VDD 0.23%, VSS 0.19%) is too low (review row E4).
+- Own checks on release 1.2 (`make check-own-eca_eco1`): every one passes:
+  flat timing in every mode on sign-off's capacitance scaling and the kit's
+  Liberty, the flat clock tree (skew 0.594 ns, insertion 4.153 ns),
+  `scan_en` to all 13,442 enable pins, 16 chains with no hop over 140.8 um
+  and scan shift, flat IR, four-state reset on the patched RTL, BIST on the
+  final netlists and through the TAP, area and spares, and the strict
+  antenna deck.
+- Production test on the release 1.2 netlists: our own ATPG gives stuck-at
+  test coverage of 96.48% for the block and 97.90 to 97.91% for each
+  partition instance, and 80.36% transition test coverage in the clk domain,
+  all over their targets. The top's own faults read **87.77%** against 95%,
+  as in release 1.1, because the plan counts its port buffers, TAP, spare
+  cells and test sequencers as undetected; with the ports driven it reads
+  94.36% (`runs/atpg.rst`). Every pattern passes in simulation of the final
+  netlists, all 200 injected faults make their pattern fail, and release
+  1.1's patterns still pass unchanged on the ECO's netlists.
+- `make` still rebuilds release 1.1: a fresh build of both levels gave its
+  databases and views byte for byte, and its GDS but for the streamer's
+  dates (`runs/release_1_2.rst`).
 - The kit's stricter antenna deck gives no marker on either level (worst
   ratio 199.0 in the partition, 199.7 at the top, limit 200;
   `runs/antenna_strict.rst`).
@@ -84,12 +108,13 @@ as it is, so `make` still rebuilds release 1.1.
 | production test patterns | block and partitions over target; top level 87.77% | `runs/atpg.rst`, `runs/release_1_2.rst` |
 | partition routed to GDS | 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
 | top routed to GDS, release 1.1 | every check passes; level rule open | `runs/release_1_1.rst` |
-| top after ECO 1, release 1.2 | TOP12_STATE | `runs/eco1.rst`, `runs/release_1_2.rst` |
+| top after ECO 1, release 1.2 | 30 checks pass; level rule open | `runs/eco1.rst`, `runs/release_1_2.rst` |
 | hand-off views | release 1.2, from the ECO's database | `runs/release_1_2.rst`, `doc/integration.rst` |
 
 ## Releases
 
-Release 1.2 is commit RELEASE12 (`runs/release_1_2.rst`): release 1.1's
+Release 1.2 is the ECO built at commit 73cf843, with its own checks and hand-off
+at edd5a3b (`runs/release_1_2.rst`): release 1.1's
 databases with ECO 1 on the top, built by `make gds-eca_eco1` from 1.1's
 routed top, and the hand-off written from the ECO's database. It fixes review
 row T1: a capture right after the Update-DR that starts a BIST run or a
@@ -111,8 +136,10 @@ samples out through scan.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 build at commit 907aec6
-(`runs/release_1_1.rst`) unless the row says otherwise. "Estimate" marks a
+Partition figures come from the release 1.1 build at commit 907aec6
+(`runs/release_1_1.rst`), whose partition release 1.2 keeps byte for byte.
+Top, flat and test figures come from release 1.2: the ECO's sign-off run and
+`make check-own-eca_eco1` (`runs/release_1_2.rst`). "Estimate" marks a
 figure that rests on estimated power.
 
 | target | limit | measured | run |
@@ -121,32 +148,32 @@ figure that rests on estimated power.
 | worst subband order (`worst_order_cycles`) | 320 | 256 | same |
 | idle latency (`latency_cycles`) | 20 | 17 | same |
 | mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
-| mutants caught, all (top draw) | 26 of 30 | pass | top sign-off |
+| mutants caught, all (top draw) | 26 of 30 | pass | ECO's sign-off |
 | routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off |
-| routed setup / hold, top, every mode and corner | 0 ns | 0 (a borrowing lockup latch; +0.894 ns without latches) / +0.058 ns | top sign-off |
-| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | setup 0 at the lockup latches; hold +0.016 ns fast | own checks |
-| clk insertion, flat | 5.1 ns | 4.153 ns slow, 1.894 ns fast | own checks |
-| clk skew, flat (flops and macro pins) | 0.7 ns | 0.594 ns slow, 0.312 ns fast | own checks |
+| routed setup / hold, top, every mode and corner | 0 ns | 0 (a borrowing lockup latch; +0.885 ns without latches) / +0.058 ns | ECO's sign-off |
+| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | setup 0 at the lockup latches; hold +0.016 ns fast | own checks, 1.2 |
+| clk insertion, flat | 5.1 ns | 4.153 ns slow, 1.894 ns fast | own checks, 1.2 |
+| clk skew, flat (flops and macro pins) | 0.7 ns | 0.594 ns slow, 0.312 ns fast | own checks, 1.2 |
 | partition utilization | 52% | 52.1% | own checks |
 | channels between partitions | 30 um | 29.28 um | own checks |
 | hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.21% | own checks |
 | spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 1.02% | own checks |
 | IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off |
-| IR drop, top (sign-off) | 1.0% | VDD 0.23%, VSS 0.19% | top sign-off |
-| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.548%, VSS 1.545% | own checks |
+| IR drop, top (sign-off) | 1.0% | VDD 0.74%, VSS 0.82% | ECO's sign-off (1.1's run read 0.23% and 0.19% with the partitions at zero) |
+| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.548%, VSS 1.545% | own checks, 1.2 |
 | scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | own checks |
 | scan hops | 150 um | partition 134.7 um, across a partition edge 140.8 um | own checks |
 | `scan_en` timed in shift | every enable pin | 13,442 of 13,442, setup 14.705 ns, hold 0.225 ns | own checks |
 | stuck-at test coverage, block | 95% | 96.48% (fault coverage 93.63%) | ATPG, `runs/atpg.rst` |
 | stuck-at test coverage, each partition instance | 95% | 97.90 to 97.91% | same |
 | stuck-at test coverage, top's own faults | 95% | **87.77%** (94.36% with the ports driven) | same |
-| transition test coverage, clk domain | 80% | 80.35% (fault coverage 69.73%) | same |
-| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | all 8,526 loads pass in parallel, the chain test and 12 patterns serially; 200 of 200 faults fail | pattern simulation |
+| transition test coverage, clk domain | 80% | 80.36% (80.35% on 1.1) | same |
+| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | all 8,561 loads pass in parallel, the chain test and 12 patterns serially; 200 of 200 faults fail; 1.1's 8,526 pass on 1.2 | pattern simulation, 1.2 |
 | memory BIST on the final netlists | pass on 16 macros | pass | own checks |
 | four-state reset simulation | no unknown control output | pass | own checks |
 | strict antenna deck (not a sign-off check) | 200 | 199.0 partition, 199.7 top, no marker | own checks |
 | DRC / LVS, partition | clean | clean / clean | partition sign-off |
-| DRC / LVS, top | clean | not reported at this writing | top sign-off |
+| DRC / LVS, top | clean | clean / clean (1.1 and 1.2) | DRC and LVS run of 1.1, ECO's sign-off |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
