@@ -60,8 +60,8 @@ Only k = 0 shows the window on 1.1. Bad copies of the test and of the RTL
 were seen to fail: pass not masked by done, ``tm_taken`` stuck at 0, the
 request bit read from ``tm_taken``, two values of k dropped from the sweep.
 Sign-off's twelve bench runs, coverage and the mutant draw of the top pass on
-the patched copy (below); the partition's RTL is unchanged, so its draw is
-that of release 1.1.
+the patched copy in the ECO's whole sign-off run (``runs/release_1_2.rst``);
+the partition's RTL is unchanged, so its draw is that of release 1.1.
 
 Weaknesses found by the bench and not closed:
 
@@ -148,8 +148,40 @@ jumpers only, since a diode is a new cell.
    antenna violations 0
 
 The stage took about three minutes on 8 threads, extraction, the final
-stage, the GDS and the picture about one more. The final database has the
+stage, the GDS and the picture about one more. Sign-off's frozen check
+counts 26 nets routed again, since the router also moved a few neighbours'
+wires, and no cell added, removed, resized or moved. The final database has the
 same 22,009 cells and 416,508 um2 of cell area as release 1.1.
 ``eco/release_1_1.sha256`` holds the hashes of release 1.1's partition
 database, GDS, LEF and Liberty views and of the top's start database, and
 ``make check-eco1-release`` finds the ECO's build on exactly those files.
+
+Sign-off
+--------
+
+The whole run of ``signoff/eca_eco1.toml`` with ``--record`` (20:01 to
+21:17) reads SIGNOFF OPEN, 30 checks passed, open only the level rule. Timing
+and IR before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup, worst
+     - 0 at a lockup latch, +0.894 ns elsewhere
+     - 0 at the same latches, +0.885 ns in scan_shift
+   * - hold, worst
+     - +0.058 ns
+     - +0.058 ns
+   * - IR drop VDD / VSS
+     - 0.23% / 0.19% (partitions counted at zero, review row E4)
+     - 0.74% / 0.82%
+
+In sign-off's func timing the new register's data input has 47.4 ns of
+setup slack slow and 0.17 ns of hold slack fast (0.50 ns slow) at a tck
+period of 50 ns. The capture inputs of the BIST and SCAN_CTRL bits keep the
+slack that their other sources set (worst setup 4.56 ns slow, from the
+BIST fail map across the qualified crossing; worst hold 0.14 ns fast). Not run on the ECO: a sign-off of the partition (its files
+are 1.1's, byte for byte), and the bench test at other clock periods.
