@@ -641,7 +641,9 @@ has ended (review row T1):
    * - own checks, ATPG and hand-off on the ECO's database
      - ``make check-own-eca_eco1``
    * - release 1.1 under the ECO
-     - ``make check-eco1-release`` (hashes of 1.1's partition and start)
+     - ``make check-eco1-release`` (hashes of 1.1's partition and start);
+       ``make check-eco1-rebuild`` (a build from the frozen sources equals
+       1.1, its GDS but for dates)
    * - bench case on both RTLs
      - ``make ci-eco1``
 
