@@ -209,12 +209,21 @@ SPEF and the scan patterns are new. sha256, shortened to 16 digits:
    test/sa_hclk.stil          28a95c066cbdcfeb
    test/tr_clk.stil           9c9d9f6a970f853b
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit c898621 with an empty HOME passed in
+19 min 35 s, the ECO's bench case on both RTLs included (``make ci-eco1``).
+
 Not run
 -------
 
 - ``signoff run --release``, which fails on any open item.
 - A whole sign-off run of the partition: its files are release 1.1's,
   byte for byte, and its run of 1.1 stands.
+- ``make signoff`` end to end in one make with the new ECO targets: each of
+  its steps for the ECO ran on its own (the ECO's build and sign-off, the
+  own checks, the release-pattern check and every bad input of the ECO).
 - The bench test ``tap_status`` at clk and tck periods other than the
   nominal ones, and a second request made during a sequence (a listed
   weakness, ``runs/eco1.rst``).
