@@ -1,12 +1,12 @@
 # MODE
-# ECA_MODE is func, scan_shift, scan_capture or mbist. The flow sets flow,
+# ECA_MODE is func, scan_shift, scan_capture, mbist or extest. The flow sets flow,
 # which keeps the functional clocks and leaves the test controls free, so that
 # repair also sees the shift paths.
 set mode func
 if {[info exists ::env(ECA_MODE)]} {
   set mode $::env(ECA_MODE)
 }
-if {$mode ni {func scan_shift scan_capture mbist flow}} {
+if {$mode ni {func scan_shift scan_capture mbist extest flow}} {
   error "ECA_MODE $mode is no mode of eca"
 }
 
@@ -48,10 +48,13 @@ proc driver_of {net} {
 if {$mode in {func mbist}} {
   # Functional and BIST modes: test mode is off, so the domain resets come
   # from their synchronizers, the macros are enabled and scan_en_int and
-  # scan_out are held at 0. The scan output gate is cleared whenever test mode
-  # is 0, and as a register it takes no constant from test_mode.
+  # scan_out are held at 0. The scan output gate and the wrapper mode are
+  # cleared whenever test mode is 0, and as registers they take no constant
+  # from test_mode.
   set_case_analysis 0 [driver_of test_mode]
   set_case_analysis 0 [get_pins u_test_ctrl/scan_open_reg/Q]
+  set_case_analysis 0 [driver_of intest]
+  set_case_analysis 0 [driver_of extest]
 }
 if {$mode eq "scan_shift"} {
   # Shift: test mode takes the resets from the pins and the sequencer's done
@@ -64,6 +67,9 @@ if {$mode eq "scan_shift"} {
   # The tester compares scan_out only after the first full load, which opens
   # the scan output gate until test mode ends.
   set_case_analysis 1 [get_pins u_test_ctrl/scan_open_reg/Q]
+  # The block's own patterns shift in INTEST.
+  set_case_analysis 1 [driver_of intest]
+  set_case_analysis 0 [driver_of extest]
 }
 if {$mode eq "scan_capture"} {
   # Capture: test mode stays on and the scan flops take their functional data.
@@ -74,6 +80,22 @@ if {$mode eq "scan_capture"} {
   set_case_analysis 1 [get_ports {rst_n hresetn}]
   # Every capture after the first load finds the scan output gate open.
   set_case_analysis 1 [get_pins u_test_ctrl/scan_open_reg/Q]
+  # The block's own patterns capture in INTEST, so the core runs from the
+  # input cells and the output pins follow the output cells.
+  set_case_analysis 1 [driver_of intest]
+  set_case_analysis 0 [driver_of extest]
+}
+if {$mode eq "extest"} {
+  # EXTEST capture for the chip's interconnect test: test mode on, the
+  # output pins driven from the output cells and the input pins captured by
+  # the input cells, at the functional clocks and with the functional port
+  # budgets below. Resets are held as in scan capture.
+  set_case_analysis 1 [driver_of test_mode]
+  set_case_analysis 0 [driver_of scan_en_int]
+  set_case_analysis 1 [get_ports {rst_n hresetn}]
+  set_case_analysis 1 [get_pins u_test_ctrl/scan_open_reg/Q]
+  set_case_analysis 0 [driver_of intest]
+  set_case_analysis 1 [driver_of extest]
 }
 
 # PARTITION OUTPUTS

@@ -15,6 +15,8 @@
     "rtl/eca_step.sv",
     "rtl/eca_bcast.sv",
     "rtl/eca_coef_pipe.sv",
+    "rtl/eca_wrap_in.sv",
+    "rtl/eca_wrap_out.sv",
     "rtl/eca_slot_track.sv",
     "rtl/eca_err_queue.sv",
     "rtl/eca_hold_buffer.sv",

@@ -501,9 +501,9 @@ Test-Logic-Reset until the first rising edge of ``tck`` that samples TMS at 0.
    * - 1001
      - SCAN_CTRL
      - SCAN_CTRL
-     - 2
-     - request and done
-     - bit 0 becomes the test-mode request
+     - 4
+     - request, done and wrapper mode
+     - bit 0 becomes the test-mode request, bits 2 and 3 the wrapper mode
    * - 1111
      - BYPASS
      - BYPASS
@@ -648,12 +648,23 @@ SCAN_CTRL register
      - the new request (1 enters test mode, 0 leaves it)
    * - 1
      - done
-     - 1 when no test-mode change is in progress, and 0 from the Update-DR
-       that changes the request until the sequence it starts has ended
+     - 1 when the sequence for the request held in the TAP has ended, and 0
+       from the Update-DR that changes the request until then
      - ignored
+   * - 2
+     - INTEST
+     - the bit held in the TAP
+     - 1 selects INTEST while test mode is 1
+   * - 3
+     - EXTEST
+     - the bit held in the TAP
+     - 1 selects EXTEST while test mode is 1; it wins over bit 2
 
-Every Update-DR with SCAN_CTRL selected writes bit 0 to the request. A scan
-that only reads done must therefore shift in the request that is to stay.
+Every Update-DR with SCAN_CTRL selected writes bits 0, 2 and 3. A scan that
+only reads done must therefore shift in the request and the wrapper mode
+that are to stay. A change of bits 2 or 3 alone starts no sequence and
+leaves done at 1. It reaches the wrapper within four clk cycles of the
+rising tck edge that ends Update-DR, and ``clk`` must run for that time.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -677,7 +688,7 @@ Reset behaviour
      - 0, and a run in progress stops
      - unchanged, a run goes on
      - 0
-   * - SCAN_CTRL request
+   * - SCAN_CTRL request and wrapper mode
      - 0
      - 0, so test mode is left
      - unchanged
@@ -709,18 +720,20 @@ capture waits for the edge that ends the run in tck.
 Because the synchronized done bits lag a start or a request, the TAP masks
 them itself. The BIST register reads done, pass and the fail map as 0 while
 a run is in progress, from the Update-DR that starts it until done is seen
-rising. SCAN_CTRL reads done as 0 while the request held in the TAP differs
-from the one that the sequencer last took up, which the TAP records in tck
-whenever the synchronized done is 0. Every capture from the Update-DR of a
-start or of a changed request therefore shows done at 0 until that run or
-sequence has ended, including a capture reached by the shortest path
-(Update-DR, Select-DR-Scan, Capture-DR). pass and the fail map are held
-stable in clk from the end of a run until the next start, so they are valid
-in the same capture that first shows done at 1.
+rising. pass and the fail map are held stable in clk from the end of a run
+until the next start, so they are valid in the same capture that first shows
+done at 1.
 
-A request that is changed again before done reads 1 can be taken for the
-one in progress, and between the two sequences done can then read 1 in some
-captures. The tester therefore changes the request only with done at 1.
+For SCAN_CTRL the sequencer returns, beside done, an acknowledge that names
+the mode its last finished sequence left (1 in test mode). It changes only
+on the clk edge where done rises, and both cross through the same
+synchronizer. SCAN_CTRL reads done as 1 only when the synchronized done is 1
+and the synchronized acknowledge equals the request held in the TAP. Every
+capture from the Update-DR of a changed request therefore shows done at 0
+until the sequence for that request has ended, including a capture reached
+by the shortest path (Update-DR, Select-DR-Scan, Capture-DR). A request that
+is changed again before done reads 1 reads done 0 through both sequences,
+and between them, until the second has ended.
 
 Running memory BIST
 ~~~~~~~~~~~~~~~~~~~
@@ -785,8 +798,8 @@ tester changes test mode as follows:
 4. After an entry, shift with ``scan_en``. After an exit, pulse ``rst_n``.
 
 ``scan_out`` stays 0 until the chains have been shifted through once after
-the entry, which takes 840 shift cycles in a row after done rises (the
-length of the longest chain). A capture cycle before that starts the count
+the entry, which takes 853 shift cycles in a row after done rises (the
+length of the longest chain, wrapper cells included). A capture cycle before that starts the count
 again. The first load of a pattern set therefore has no expected unload, and
 flops without a reset never show their functional contents at ``scan_out``.
 
@@ -804,6 +817,103 @@ the chains once the first load has ended. Outside test mode ``scan_out`` is 0
 and ``scan_en`` is ignored.
 Scan loads the BIST sequencer, and every exit resets it, so after test mode
 the BIST register reads 0 until a new run completes.
+
+Core wrapper
+------------
+
+Every functional port but the clocks and resets has a wrapper cell, a scan
+flop of the port's own clock domain in the top's scan chains. The reference
+pin registers and the last stage of each coefficient pipeline stand at their
+pins and are the cells of those ports. The other ports have cells of their
+own, with a mux in each input path and a mux in each output path.
+
+.. list-table:: Wrapper cells
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - cells
+     - clock
+     - cell
+   * - ``ref_valid``, ``ref_data``
+     - in
+     - 49
+     - clk
+     - reference pin registers (``u_ref_in``)
+   * - ``err<p>_valid``, ``err<p>_i``, ``err<p>_q``, ``err<p>_subband``
+     - in
+     - 30 a port
+     - clk
+     - ``u_wrap_err<p>``
+   * - AHB-Lite inputs (``ahb_hsel`` to ``ahb_hwdata``)
+     - in
+     - 52
+     - hclk
+     - ``u_wrap_ahb_in``
+   * - ``err<p>_ready``
+     - out
+     - 1 a port
+     - clk
+     - ``u_wrap_ready<p>``
+   * - ``coef<p>_valid``, ``coef<p>_data``, ``coef<p>_addr``
+     - out
+     - 83 a port
+     - clk
+     - last pipeline stage (``u_coef_pipe<p>``)
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 34
+     - hclk
+     - ``u_wrap_ahb_out``
+
+That is 221 input and 370 output cells. An input cell captures its pin at
+every edge of its clock and an output cell captures the core's output. The
+own cells are cleared by their domain's reset, so every test-mode entry and
+exit clears them. The shared cells keep their functional behaviour.
+
+SCAN_CTRL bits 2 and 3 select the wrapper mode. Both act only while test
+mode is 1 and fall with test mode at the start of an exit.
+
+.. list-table:: Wrapper modes
+   :header-rows: 1
+
+   * - mode
+     - SCAN_CTRL bits 3 and 2
+     - core inputs
+     - control outputs
+     - data outputs
+   * - functional
+     - 00, or test mode 0
+     - input pins
+     - core
+     - core
+   * - INTEST
+     - 01
+     - input cells
+     - ``coef<p>_valid`` 0, ``err<p>_ready`` 0, ``ahb_hreadyout`` 1,
+       ``ahb_hresp`` 0
+     - output cells
+   * - EXTEST
+     - 10 or 11
+     - input cells
+     - output cells
+     - output cells
+
+The data outputs are ``coef<p>_data``, ``coef<p>_addr`` and ``ahb_hrdata``.
+In INTEST and EXTEST the core runs from its input cells, so a pin changes no
+core state, and the output pins follow the output cells.
+
+INTEST is the mode of the block's own scan patterns. The tester enters test
+mode with SCAN_CTRL 0101 (request and INTEST), waits for done as in Test
+mode, then shifts and captures. The functional inputs may take any value and
+the functional outputs are not compared.
+
+EXTEST is the mode of the chip's interconnect test. With SCAN_CTRL 1001 the
+output pins show the output cells from the last shift edge on. A capture
+pulse of clk and of hclk, each at its functional period, loads every input
+pin into its cell, and the next unload shows them. A change of the wrapper
+mode within test mode needs four clk and four hclk cycles after Update-DR
+before the next shift or capture.
 
 Resets
 ------

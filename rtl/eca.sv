@@ -72,6 +72,12 @@ module eca (
   logic        scan_en_int;
   logic        tm_request;
   logic        tm_done;
+  logic        tm_ack;
+  logic        intest_request;
+  logic        extest_request;
+  logic        intest;
+  logic        extest;
+  logic        wrap_select;
   logic        clear_start;
   logic        clear_done;
   logic        bist_start_toggle;
@@ -111,6 +117,21 @@ module eca (
   logic [3:0][29:0] port_beat_step;
   logic [3:0]       port_bist_hold;
   logic [3:0][13:0] port_bist_cmd;
+  logic [3:0]       port_err_valid;
+  logic [3:0][11:0] port_err_i;
+  logic [3:0][11:0] port_err_q;
+  logic [3:0][4:0]  port_err_subband;
+  logic [3:0]       port_err_ready;
+  logic             core_hsel;
+  logic             core_hwrite;
+  logic             core_hready;
+  logic [11:0]      core_haddr;
+  logic [1:0]       core_htrans;
+  logic [2:0]       core_hsize;
+  logic [31:0]      core_hwdata;
+  logic             core_hreadyout;
+  logic             core_hresp;
+  logic [31:0]      core_hrdata;
   logic [3:0]       port_coef_valid;
   logic [3:0][63:0] port_coef_data;
   logic [3:0][17:0] port_coef_addr;
@@ -125,6 +146,8 @@ module eca (
     .hresetn     (hresetn),
     .trst_n      (trst_n),
     .tm_request  (tm_request),
+    .intest_request (intest_request),
+    .extest_request (extest_request),
     .clear_done  (clear_done),
     .scan_en     (scan_en),
     .scan_tail   (16'd0),
@@ -133,9 +156,135 @@ module eca (
     .hclk_rst_n  (hclk_rst_n),
     .test_rst_n  (test_rst_n),
     .test_mode   (test_mode),
+    .intest      (intest),
+    .extest      (extest),
     .tm_done     (tm_done),
+    .tm_ack      (tm_ack),
     .scan_en_int (scan_en_int),
     .scan_out    (scan_out)
+  );
+
+  // CORE WRAPPER
+  // Error inputs and ready outputs take cells of their own, and so do the
+  // AHB-Lite ports. The reference pin registers and the coefficient
+  // pipelines' last stage are the wrapper cells of their ports.
+  assign wrap_select = intest | extest;
+
+  eca_wrap_in #(
+    .WIDTH (52)
+  ) u_wrap_ahb_in (
+    .clk    (hclk),
+    .rst_n  (hclk_rst_n),
+    .select (wrap_select),
+    .pin    ({ahb_hsel, ahb_hwrite, ahb_hready, ahb_haddr, ahb_htrans, ahb_hsize, ahb_hwdata}),
+    .core   ({core_hsel, core_hwrite, core_hready, core_haddr, core_htrans, core_hsize, core_hwdata})
+  );
+
+  // hreadyout is held at 1 and hresp at 0 in INTEST
+  eca_wrap_out #(
+    .WIDTH   (34),
+    .CONTROL ({1'b1, 1'b1, 32'b0}),
+    .SAFE    ({1'b1, 1'b0, 32'b0})
+  ) u_wrap_ahb_out (
+    .clk    (hclk),
+    .rst_n  (hclk_rst_n),
+    .intest (intest),
+    .extest (extest),
+    .core   ({core_hreadyout, core_hresp, core_hrdata}),
+    .pin    ({ahb_hreadyout, ahb_hresp, ahb_hrdata})
+  );
+
+  eca_wrap_in #(
+    .WIDTH (30)
+  ) u_wrap_err0 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .select (wrap_select),
+    .pin    ({err0_valid, err0_i, err0_q, err0_subband}),
+    .core   ({port_err_valid[0], port_err_i[0], port_err_q[0], port_err_subband[0]})
+  );
+
+  eca_wrap_in #(
+    .WIDTH (30)
+  ) u_wrap_err1 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .select (wrap_select),
+    .pin    ({err1_valid, err1_i, err1_q, err1_subband}),
+    .core   ({port_err_valid[1], port_err_i[1], port_err_q[1], port_err_subband[1]})
+  );
+
+  eca_wrap_in #(
+    .WIDTH (30)
+  ) u_wrap_err2 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .select (wrap_select),
+    .pin    ({err2_valid, err2_i, err2_q, err2_subband}),
+    .core   ({port_err_valid[2], port_err_i[2], port_err_q[2], port_err_subband[2]})
+  );
+
+  eca_wrap_in #(
+    .WIDTH (30)
+  ) u_wrap_err3 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .select (wrap_select),
+    .pin    ({err3_valid, err3_i, err3_q, err3_subband}),
+    .core   ({port_err_valid[3], port_err_i[3], port_err_q[3], port_err_subband[3]})
+  );
+
+  // err_ready is held at 0 in INTEST
+  eca_wrap_out #(
+    .WIDTH   (1),
+    .CONTROL (1'b1),
+    .SAFE    (1'b0)
+  ) u_wrap_ready0 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .intest (intest),
+    .extest (extest),
+    .core   (port_err_ready[0]),
+    .pin    (err0_ready)
+  );
+
+  eca_wrap_out #(
+    .WIDTH   (1),
+    .CONTROL (1'b1),
+    .SAFE    (1'b0)
+  ) u_wrap_ready1 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .intest (intest),
+    .extest (extest),
+    .core   (port_err_ready[1]),
+    .pin    (err1_ready)
+  );
+
+  eca_wrap_out #(
+    .WIDTH   (1),
+    .CONTROL (1'b1),
+    .SAFE    (1'b0)
+  ) u_wrap_ready2 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .intest (intest),
+    .extest (extest),
+    .core   (port_err_ready[2]),
+    .pin    (err2_ready)
+  );
+
+  eca_wrap_out #(
+    .WIDTH   (1),
+    .CONTROL (1'b1),
+    .SAFE    (1'b0)
+  ) u_wrap_ready3 (
+    .clk    (clk),
+    .rst_n  (clk_rst_n),
+    .intest (intest),
+    .extest (extest),
+    .core   (port_err_ready[3]),
+    .pin    (err3_ready)
   );
 
   // REGISTERS
@@ -144,16 +293,16 @@ module eca (
     .hclk_rst_n    (hclk_rst_n),
     .clk           (clk),
     .clk_rst_n     (clk_rst_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hsel      (core_hsel),
+    .ahb_haddr     (core_haddr),
+    .ahb_htrans    (core_htrans),
+    .ahb_hwrite    (core_hwrite),
+    .ahb_hsize     (core_hsize),
+    .ahb_hwdata    (core_hwdata),
+    .ahb_hready    (core_hready),
+    .ahb_hreadyout (core_hreadyout),
+    .ahb_hresp     (core_hresp),
+    .ahb_hrdata    (core_hrdata),
     .clear_busy    (clear_busy),
     .adapt_en      (adapt_en),
     .clear_req     (clear_req),
@@ -173,8 +322,11 @@ module eca (
     .bist_pass         (bist_pass),
     .bist_fail_map     (bist_fail_map),
     .tm_done           (tm_done),
+    .tm_ack            (tm_ack),
     .bist_start_toggle (bist_start_toggle),
-    .tm_request        (tm_request)
+    .tm_request        (tm_request),
+    .intest_request    (intest_request),
+    .extest_request    (extest_request)
   );
 
   eca_bist u_bist (
@@ -268,11 +420,11 @@ module eca (
     .beat_slot   (port_beat_slot[0]),
     .beat_data   (port_beat_data[0]),
     .beat_step   (port_beat_step[0]),
-    .err_valid   (err0_valid),
-    .err_i       (err0_i),
-    .err_q       (err0_q),
-    .err_subband (err0_subband),
-    .err_ready   (err0_ready),
+    .err_valid   (port_err_valid[0]),
+    .err_i       (port_err_i[0]),
+    .err_q       (port_err_q[0]),
+    .err_subband (port_err_subband[0]),
+    .err_ready   (port_err_ready[0]),
     .coef_valid  (port_coef_valid[0]),
     .coef_data   (port_coef_data[0]),
     .coef_addr   (port_coef_addr[0]),
@@ -297,11 +449,11 @@ module eca (
     .beat_slot   (port_beat_slot[1]),
     .beat_data   (port_beat_data[1]),
     .beat_step   (port_beat_step[1]),
-    .err_valid   (err1_valid),
-    .err_i       (err1_i),
-    .err_q       (err1_q),
-    .err_subband (err1_subband),
-    .err_ready   (err1_ready),
+    .err_valid   (port_err_valid[1]),
+    .err_i       (port_err_i[1]),
+    .err_q       (port_err_q[1]),
+    .err_subband (port_err_subband[1]),
+    .err_ready   (port_err_ready[1]),
     .coef_valid  (port_coef_valid[1]),
     .coef_data   (port_coef_data[1]),
     .coef_addr   (port_coef_addr[1]),
@@ -326,11 +478,11 @@ module eca (
     .beat_slot   (port_beat_slot[2]),
     .beat_data   (port_beat_data[2]),
     .beat_step   (port_beat_step[2]),
-    .err_valid   (err2_valid),
-    .err_i       (err2_i),
-    .err_q       (err2_q),
-    .err_subband (err2_subband),
-    .err_ready   (err2_ready),
+    .err_valid   (port_err_valid[2]),
+    .err_i       (port_err_i[2]),
+    .err_q       (port_err_q[2]),
+    .err_subband (port_err_subband[2]),
+    .err_ready   (port_err_ready[2]),
     .coef_valid  (port_coef_valid[2]),
     .coef_data   (port_coef_data[2]),
     .coef_addr   (port_coef_addr[2]),
@@ -355,11 +507,11 @@ module eca (
     .beat_slot   (port_beat_slot[3]),
     .beat_data   (port_beat_data[3]),
     .beat_step   (port_beat_step[3]),
-    .err_valid   (err3_valid),
-    .err_i       (err3_i),
-    .err_q       (err3_q),
-    .err_subband (err3_subband),
-    .err_ready   (err3_ready),
+    .err_valid   (port_err_valid[3]),
+    .err_i       (port_err_i[3]),
+    .err_q       (port_err_q[3]),
+    .err_subband (port_err_subband[3]),
+    .err_ready   (port_err_ready[3]),
     .coef_valid  (port_coef_valid[3]),
     .coef_data   (port_coef_data[3]),
     .coef_addr   (port_coef_addr[3]),
@@ -378,6 +530,7 @@ module eca (
   eca_coef_pipe u_coef_pipe0 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .intest    (intest),
     .in_valid  (port_coef_valid[0]),
     .in_data   (port_coef_data[0]),
     .in_addr   (port_coef_addr[0]),
@@ -389,6 +542,7 @@ module eca (
   eca_coef_pipe u_coef_pipe1 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .intest    (intest),
     .in_valid  (port_coef_valid[1]),
     .in_data   (port_coef_data[1]),
     .in_addr   (port_coef_addr[1]),
@@ -400,6 +554,7 @@ module eca (
   eca_coef_pipe u_coef_pipe2 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .intest    (intest),
     .in_valid  (port_coef_valid[2]),
     .in_data   (port_coef_data[2]),
     .in_addr   (port_coef_addr[2]),
@@ -411,6 +566,7 @@ module eca (
   eca_coef_pipe u_coef_pipe3 (
     .clk       (clk),
     .rst_n     (clk_rst_n),
+    .intest    (intest),
     .in_valid  (port_coef_valid[3]),
     .in_data   (port_coef_data[3]),
     .in_addr   (port_coef_addr[3]),

@@ -9,8 +9,11 @@ module eca_tap (
   input  logic        bist_pass,
   input  logic [15:0] bist_fail_map,
   input  logic        tm_done,
+  input  logic        tm_ack,
   output logic        bist_start_toggle,
-  output logic        tm_request
+  output logic        tm_request,
+  output logic        intest_request,
+  output logic        extest_request
 );
 
   localparam logic [3:0] IDCODE = 4'b0001;
@@ -34,6 +37,9 @@ module eca_tap (
   logic        bist_done_seen;
   logic        bist_running;
   logic        tm_done_sync;
+  logic        tm_ack_sync;
+  logic        bist_status_valid;
+  logic        tm_status_done;
 
   eca_tap_ctrl u_ctrl (
     .tck              (tck),
@@ -50,12 +56,12 @@ module eca_tap (
 
   // STATUS FROM CLK
   eca_sync #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_status_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     ({bist_done, tm_done}),
-    .q     ({bist_done_sync, tm_done_sync})
+    .d     ({bist_done, tm_done, tm_ack}),
+    .q     ({bist_done_sync, tm_done_sync, tm_ack_sync})
   );
 
   // INSTRUCTION REGISTER
@@ -74,24 +80,36 @@ module eca_tap (
     end
   end
 
+  // STATUS SEEN BY CAPTURE-DR
+  // The synchronized done bits lag a start or a request by several clk and
+  // tck cycles. A BIST run counts from its start until done is seen rising,
+  // and its status reads 0 until then. The sequencer's acknowledge names
+  // the mode that its last finished sequence left, and changes only on the
+  // edge where done rises, so SCAN_CTRL reads done 1 only once the sequence
+  // for the request held here has ended. A request changed again during a
+  // sequence reads 0 until the sequence that follows it ends.
+  assign bist_status_valid = bist_done_sync & !bist_running;
+  assign tm_status_done = tm_done_sync & (tm_ack_sync == tm_request);
+
   // DATA REGISTERS
-  // Fail map and pass are taken only while the synchronized done is 1,
-  // because they are held stable in the clk domain from then on.
+  // Fail map and pass are taken only while the masked done is 1, because
+  // they are held stable in the clk domain from the end of a run on.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
     end else if (capture_dr) begin
       case (instruction)
         IDCODE:    dr_shift <= IDCODE_VALUE;
-        BIST:      dr_shift <= {14'b0, bist_done_sync ? bist_fail_map : 16'b0, bist_done_sync & bist_pass, bist_done_sync};
-        SCAN_CTRL: dr_shift <= {30'b0, tm_done_sync, tm_request};
+        BIST:      dr_shift <= {14'b0, bist_status_valid ? bist_fail_map : 16'b0, bist_status_valid & bist_pass,
+                                bist_status_valid};
+        SCAN_CTRL: dr_shift <= {28'b0, extest_request, intest_request, tm_status_done, tm_request};
         default:   dr_shift <= '0;
       endcase
     end else if (shift_dr) begin
       case (instruction)
         IDCODE:    dr_shift <= {tdi, dr_shift[31:1]};
         BIST:      dr_shift[17:0] <= {tdi, dr_shift[17:1]};
-        SCAN_CTRL: dr_shift[1:0] <= {tdi, dr_shift[1]};
+        SCAN_CTRL: dr_shift[3:0] <= {tdi, dr_shift[3:1]};
         default:   dr_shift[0] <= tdi;
       endcase
     end
@@ -116,15 +134,21 @@ module eca_tap (
     end
   end
 
-  // TEST-MODE REQUEST
+  // TEST-MODE AND WRAPPER REQUESTS
   // Test-Logic-Reset returns the block to functional operation, as trst_n does.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tm_request <= 1'b0;
+      intest_request <= 1'b0;
+      extest_request <= 1'b0;
     end else if (test_logic_reset) begin
       tm_request <= 1'b0;
+      intest_request <= 1'b0;
+      extest_request <= 1'b0;
     end else if (update_dr && instruction == SCAN_CTRL) begin
       tm_request <= dr_shift[0];
+      intest_request <= dr_shift[2];
+      extest_request <= dr_shift[3];
     end
   end
 

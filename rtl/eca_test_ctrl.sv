@@ -6,6 +6,8 @@ module eca_test_ctrl (
   input  logic        hresetn,
   input  logic        trst_n,
   input  logic        tm_request,
+  input  logic        intest_request,
+  input  logic        extest_request,
   input  logic        clear_done,
   input  logic        scan_en,
   input  logic [15:0] scan_tail,
@@ -14,14 +16,18 @@ module eca_test_ctrl (
   output logic        hclk_rst_n,
   output logic        test_rst_n,
   output logic        test_mode,
+  output logic        intest,
+  output logic        extest,
   output logic        tm_done,
+  output logic        tm_ack,     // mode left by the last finished sequence
   output logic        scan_en_int,
   output logic [15:0] scan_out
 );
 
-  // The flush length must equal the longest chain of the stitched top. One
-  // cycle more and the tester's first unload of a pattern set reads 0.
-  localparam int FLUSH_CYCLES = 840;
+  // The flush length must equal the longest chain of the stitched top, which
+  // the chain check compares with this value. One cycle fewer lets the state
+  // of every chain's first cell out, one more blanks the first real unload.
+  localparam int FLUSH_CYCLES = 853;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -34,6 +40,8 @@ module eca_test_ctrl (
   state_t     state;
   logic       control_rst_n;
   logic       request_sync;
+  logic       intest_sync;
+  logic       extest_sync;
   logic       pin_hold;
   logic       hclk_release;
   logic       clk_hold;
@@ -54,11 +62,13 @@ module eca_test_ctrl (
     .rst_n      (control_rst_n)
   );
 
-  eca_sync u_request_sync (
+  eca_sync #(
+    .WIDTH (3)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (control_rst_n),
-    .d     (tm_request),
-    .q     (request_sync)
+    .d     ({extest_request, intest_request, tm_request}),
+    .q     ({extest_sync, intest_sync, request_sync})
   );
 
   // TEST-MODE SEQUENCE
@@ -68,6 +78,7 @@ module eca_test_ctrl (
       state <= IDLE;
       test_mode <= 1'b0;
       tm_done <= 1'b1;
+      tm_ack <= 1'b0;
       clk_hold <= 1'b0;
       hclk_hold <= 1'b0;
       test_hold <= 1'b0;
@@ -103,6 +114,7 @@ module eca_test_ctrl (
         ENTER_DONE: begin
           state <= IDLE;
           tm_done <= 1'b1;
+          tm_ack <= 1'b1;
         end
 
         EXIT_RESET: begin
@@ -118,6 +130,7 @@ module eca_test_ctrl (
           if (clear_done) begin
             state <= IDLE;
             tm_done <= 1'b1;
+            tm_ack <= 1'b0;
             clk_hold <= 1'b0;
             hclk_hold <= 1'b0;
           end
@@ -125,6 +138,20 @@ module eca_test_ctrl (
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // WRAPPER MODE
+  // The wrapper acts only while test mode is 1, and EXTEST wins when both
+  // bits are set. Both fall with test mode at the start of the exit, since
+  // the exit starts on the same request.
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      intest <= 1'b0;
+      extest <= 1'b0;
+    end else begin
+      intest <= test_mode & request_sync & intest_sync & !extest_sync;
+      extest <= test_mode & request_sync & extest_sync;
     end
   end
 

@@ -24,7 +24,7 @@ uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = "clk"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 period_ns = 7.3244
 uncertainty_ns = [0.05, 0.22]
 
@@ -36,19 +36,19 @@ uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
 name = "hclk"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name = "tck"
-modes = ["func", "scan_shift", "scan_capture", "mbist"]
+modes = ["func", "scan_shift", "scan_capture", "mbist", "extest"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
 [[timing.port]]
 name = "*"
-modes = ["func", "scan_shift", "scan_capture", "mbist"]
+modes = ["func", "scan_shift", "scan_capture", "mbist", "extest"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 3.7]
 driver = "sg13g2_buf_4"
@@ -56,22 +56,22 @@ load_ff = 20
 
 [[timing.port]]
 name = "ref_*"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 input_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "err*"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 input_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = "coef*"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = "ahb_*"
-modes = ["func", "scan_capture", "mbist"]
+modes = ["func", "scan_capture", "mbist", "extest"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
@@ -83,19 +83,19 @@ output_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = "tms"
-modes = ["func", "scan_shift", "scan_capture", "mbist"]
+modes = ["func", "scan_shift", "scan_capture", "mbist", "extest"]
 input_pct = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]
 name = "tdi"
-modes = ["func", "scan_shift", "scan_capture", "mbist"]
+modes = ["func", "scan_shift", "scan_capture", "mbist", "extest"]
 input_pct = [0.0, 40.0]
 against = "pin"
 
 [[timing.port]]
 name = "tdo"
-modes = ["func", "scan_shift", "scan_capture", "mbist"]
+modes = ["func", "scan_shift", "scan_capture", "mbist", "extest"]
 output_pct = [0.0, 40.0]
 against = "pin"
 

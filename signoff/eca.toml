@@ -39,6 +39,11 @@ name = "mbist"
 sdc = ["constraints/eca.sdc"]
 vars = { ECA_MODE = "mbist" }
 
+[[mode]]
+name = "extest"
+sdc = ["constraints/eca.sdc"]
+vars = { ECA_MODE = "extest" }
+
 # CROSSINGS
 # Registers go by their instance names in the netlist.
 
@@ -66,13 +71,13 @@ reason = "loaded before the acknowledge rises and held until the next request, a
 # TAP requests and status between tck and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.tm_request_reg", "u_tap.bist_start_toggle_reg"]
-reason = "test-mode request level and BIST start toggle from the TAP"
+from = ["u_tap.tm_request_reg", "u_tap.intest_request_reg", "u_tap.extest_request_reg", "u_tap.bist_start_toggle_reg"]
+reason = "test-mode request and wrapper mode levels and the BIST start toggle from the TAP"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.bist_done_reg", "tm_done"]
-reason = "BIST done and test-mode done levels to the TAP"
+from = ["u_bist.bist_done_reg", "tm_done", "tm_ack"]
+reason = "BIST done, test-mode done and its acknowledge, levels to the TAP"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,7 +115,7 @@ from = ["rst_n", "u_test_ctrl.u_clk_reset.second_stage_reg"]
 reason = "the engine reset, and the clk-domain reset seen by the bus, asserted at once and released through two flops in the receiving clock; hresetn is released synchronously to hclk by the system, as AHB-Lite defines it, and is timed against hclk as a synchronous input"
 [[crossing]]
 scheme = "reset"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "extest"]
 from = ["rst_n"]
 to = ["u_ahb.u_clk_ready_sync.*"]
 reason = "in test mode the clk-domain reset is the rst_n pin itself, which the bus still sees through its two-flop CLK_READY synchronizer"
@@ -121,7 +126,7 @@ reason = "in test mode the clk-domain reset is the rst_n pin itself, which the b
 # scan_en free, so its mode is searched as well.
 [[crossing]]
 scheme = "other"
-modes = ["scan_shift", "scan_capture"]
+modes = ["scan_shift", "scan_capture", "extest"]
 from = ["u_ahb.*"]
 to = ["scan_out"]
 reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock and scan_shift times this path as one clock's; in capture it is not read"
