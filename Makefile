@@ -11,8 +11,7 @@ include checks/own2.mk
 include flow/handoff.mk
 include atpg/sim/sim.mk
 include atpg/atpg.mk
-include eco/eco1.mk
-include eco/eco1_checks.mk
+include checks/partition_release.mk
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, and the target fails if
@@ -22,21 +21,20 @@ include eco/eco1_checks.mk
 # sign-off run leaves its output beside its folder, and only a SIGNOFF PASS
 # line counts: an OPEN verdict also exits with 0.
 # The own checks include the ATPG of the final netlists and the pattern
-# simulation of its files (atpg-signoff).
+# simulation of its files (atpg-signoff), and the check that the partition
+# is release 1.1's.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-eca_port signoff-eca signoff-eca_eco1 signoff-own signoff-own-eco1 atpg-signoff
+.PHONY: signoff signoff-eca_port signoff-eca signoff-own atpg-signoff
 signoff:
-	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out $(BUILD)/signoff/eca_eco1.out
+	rm -f $(BUILD)/signoff/eca_port.out $(BUILD)/signoff/eca.out
 	status=0; \
-	$(MAKE) -k signoff-eca_port signoff-eca signoff-eca_eco1 signoff-own || status=1; \
-	$(MAKE) -k signoff-own-eco1 || status=1; \
+	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad \
-	  atpg-test-bad atpg-sim-bad check-own-eca_eco1-bad check-eca_eco1-release-patterns-bad \
-	  check-eco1-release-bad check-eco1-rebuild-bad || status=1; \
-	for level in eca_port eca eca_eco1; do \
+	  atpg-test-bad atpg-sim-bad check-partition-release-bad || status=1; \
+	for level in eca_port eca; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
 	exit $$status
@@ -53,21 +51,8 @@ signoff-eca: signoff-flow signoff-eca_port
 	signoff run signoff/eca.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca \
 	  > $(BUILD)/signoff/eca.out 2>&1; cat $(BUILD)/signoff/eca.out
 
-# Release 1.2: the metal-only ECO on the top of release 1.1
-signoff-eca_eco1: gds-eca_eco1 eco1-src signoff-eca_port
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/eca_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eca_eco1 \
-	  > $(BUILD)/signoff/eca_eco1.out 2>&1; cat $(BUILD)/signoff/eca_eco1.out
-
 signoff-own: signoff-flow signoff-eca_port
-	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff
-
-# Release 1.2: the own checks on the ECO's top, after release 1.1's, whose
-# ATPG gives the release patterns that must still pass on the ECO. The
-# rebuild check holds the build to release 1.1's files, its GDS but for the
-# streamer's dates.
-signoff-own-eco1: gds-eca_eco1 eco1-src signoff-eca_port
-	$(MAKE) -k check-own-eca_eco1 check-eca_eco1-release-patterns check-eco1-rebuild
+	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff check-partition-release
 
 # The ATPG of the build's final netlists into $(BUILD)/atpg, then the pattern
 # simulation of its files on the same netlists (parallel, serial, TAP and

@@ -544,6 +544,19 @@ if {$level eq "eca_port"} {
     if {$longest > (1.0 + $length_margin) * $shortest} {
       fail "longest chain $longest is more than 5% over the shortest $shortest"
     }
+
+    # The test-mode sequencer opens scan_out after FLUSH_CYCLES shifts, which
+    # must be the longest chain exactly.
+    set channel [open $::env(FLUSH_RTL)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {localparam\s+int\s+FLUSH_CYCLES\s*=\s*(\d+)\s*;} $text match flush]} {
+      fail "no FLUSH_CYCLES in $::env(FLUSH_RTL)"
+    } elseif {$flush != $longest} {
+      fail "FLUSH_CYCLES is $flush in $::env(FLUSH_RTL), the longest chain $longest"
+    } else {
+      puts "FLUSH_CYCLES $flush equals the longest chain"
+    }
   }
 }
 

@@ -545,6 +545,36 @@ netlists with the scan cells loaded and read in parallel, and the chain test
 and the first and last two patterns of each procedure pass serially through
 the pins.
 
+Core wrapper and interconnect test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 every functional port has a wrapper cell in the scan
+chains (interface specification, section Core wrapper). SCAN_CTRL bits 2
+and 3 select INTEST or EXTEST while test mode is 1. The block's own patterns
+run in INTEST, so the chip's tester needs only the TAP, scan, clock and
+reset pins, and the block's neighbours see its control outputs at their safe
+values (``coef<p>_valid`` and ``err<p>_ready`` low, ``ahb_hreadyout`` high,
+``ahb_hresp`` low) for the whole pattern set.
+
+The chip tests the wires between the block and its neighbours in EXTEST:
+
+1. Enter test mode with SCAN_CTRL 1001 (request and EXTEST) and wait for
+   done as for any entry.
+2. Shift the values for the output pins into the output cells (the scan
+   chain definition gives each cell's chain and position). The output pins
+   follow the output cells from the last shift edge on.
+3. Give a dead cycle, then one clk pulse and one hclk pulse at their
+   functional periods, which load every input pin into its cell, and a
+   second dead cycle.
+4. Unload and compare the input cells, while the next values shift in.
+5. Leave test mode and pulse ``rst_n``.
+
+Sign-off times EXTEST as its own mode (``extest``), with the functional port
+budgets, so the test can run at speed. The faults between each functional
+pin and its cell (the EXTEST class) are not counted as detected by the
+block's patterns, and the hand-off lists them for the chip's interconnect
+test.
+
 Memory BIST
 ~~~~~~~~~~~
 

@@ -494,6 +494,49 @@ sequence given in the interface specification (section Test mode), reset by
   in reset until ``rst_n`` pulses, so the reference counter and the reference
   source restart together.
 
+Core wrapper
+~~~~~~~~~~~~
+
+The block is tested as a core of its own, with its own TAP and scan ports,
+so every functional port has a wrapper cell (interface specification,
+section Core wrapper): 221 input and 370 output cells. Release 1.2 had none,
+and 8,682 of the top's faults could be reached only from the functional
+ports, which a tester of the chip does not drive. The cells are mux-D scan
+flops of the port's own clock and join the 16 chains in the top's segments.
+
+A port register serves as the cell only where it stands at its pin with
+nothing but buffers between. That holds for the reference pin registers,
+which stand in a column at the west edge beside their pins, and for the last
+stage of each coefficient pipeline, which moves from under its partition to
+the east edge, level with its pins. The middle stage stays spread under the
+partition, so the strip keeps scan flops within a hop everywhere, and the
+long run east is now between the two stages. Each ``coef<p>_valid`` passes
+one gate that holds it low in INTEST. The error, ready and AHB-Lite ports
+get cells of their own, with a mux in each input and output path.
+
+Placement follows the hop rule. Under ports 1 to 3 the strip's scan flops
+lie in its northern part, 430 to 610 um from the south pins, so each error
+port's cells stand at the north end of the strip beside the partition's
+error inputs, above the port's pins. The AHB-Lite pins stand over the middle
+channel, which has no rows, so their cells stand where the channel meets the
+strip. A wire from a pin to a cell that stands away from it is in the EXTEST
+class of faults below.
+
+The chains grow from 13,426 to 13,636 stages: 12 chains of 852 and 4 of 853.
+The test-mode sequencer opens ``scan_out`` after ``FLUSH_CYCLES`` shifts,
+which must equal the longest chain exactly: a shorter count lets the state of
+each chain's first cells out after the entry, a longer one blanks the first
+real unload. The chain check compares the constant with the traced chains.
+
+INTEST and EXTEST are set by SCAN_CTRL bits 2 and 3 through the TAP only,
+and act only while test mode is 1. INTEST is the mode of the block's own
+patterns (``scan_capture`` sets it by case analysis). EXTEST is for the
+chip's interconnect test, and sign-off times it as mode ``extest``: the
+launch from the output cells to the pins and the capture from the pins into
+the input cells, at the functional clocks and with the functional port
+budgets. The port budgets hold in every mode with the wrapper mux in each
+input path.
+
 Production test
 ~~~~~~~~~~~~~~~
 
@@ -505,9 +548,10 @@ TAP holds test mode for the whole pattern set.
 ==================  ========================================================
 procedure           tester action
 ==================  ========================================================
-test setup          SCAN_CTRL request 1 through the TAP, a read about ten
-                    tck cycles later that shows done 0, at least 400 clk
-                    cycles, done read back as 1, one flush of the chains
+test setup          SCAN_CTRL 0101 (request and INTEST) through the TAP, a
+                    read about ten tck cycles later that shows done 0, at
+                    least 400 clk cycles, done read back as 1, one flush of
+                    the chains
 load and unload     ``scan_en`` 1, ``clk`` and ``hclk`` pulsed together from
                     one 40 ns shift clock (25 MHz), one pulse per stage
 dead cycle          one shift period with no clock pulse, before and after
@@ -533,13 +577,10 @@ been shifted through once, so the first load of a pattern set is a flush
 with no expected unload.
 
 Inside the chip the block's functional inputs are driven by other logic and
-its functional outputs feed other logic, and the block has no wrapper cells.
-The patterns therefore hold every functional input at X and observe no
-functional output. Only the scan, clock, reset and TAP pins reach the tester.
-Faults that only the functional ports could test form a class of their own,
-listed for the chip's ATPG. A second set of figures with the functional
-inputs driven and the outputs strobed before the capture pulse, as on a
-tester that reaches them, is reported beside.
+its functional outputs feed other logic. The patterns run in INTEST, so the
+core takes its inputs from the input cells and the output cells capture its
+outputs. Every functional input is X and no functional output is observed.
+Only the scan, clock, reset and TAP pins reach the tester.
 
 ``scan_en`` changes only in the dead cycles, valid 16 ns after the shift
 clock's edge as the section Scan gives, and scan_shift times it to every
@@ -564,19 +605,28 @@ untestable            proved so: tied, blocked by a test-mode constant, or
                       redundant
 macro inputs          wiring and logic that feeds only the macros'
                       functional ports, which neither scan nor BIST reaches
-spare                 tied inputs of spare cells
-tck domain            TAP logic, tested by its own patterns
-functional ports      faults that only a functional input or output could
-                      test
+spare                 cells of a spare group that no ECO has taken into
+                      service: no path leads from them to any output in any
+                      mode, so they are untestable by structure. A spare
+                      that an ECO connected is logic
+TAP patterns          detected by the TAP patterns that a tester applies to
+                      a good die (IDCODE, BYPASS, test-mode entry and exit,
+                      wrapper mode changes, a memory BIST run that passes),
+                      graded by sequential fault simulation of the final
+                      netlist at ``tdo`` and ``scan_out``
+EXTEST                between a functional pin and its wrapper cell, which
+                      only the chip's interconnect test reaches
 aborted, X-masked,    not detected
 undetected
 ====================  ======================================================
 
 Fault coverage is the detected share of all faults. Test coverage leaves out
-of the count only the faults proved untestable. The macro-input, spare,
-tck-domain and functional-port classes are assigned before the untestable
-class, so that a fault in them stays in the count as undetected even where a
-test-mode constant blocks it. Aborted and X-masked faults count as
+of the count only the faults proved untestable and the spare cells still in
+reserve. The macro-input and EXTEST classes are assigned before the
+untestable class, so that a fault in them stays in the count as undetected
+even where a test-mode constant blocks it. A memory BIST run with a failing
+macro exists only in simulation, with a faulty memory model, so it is a
+bench check and faults that only it would detect stay undetected. Aborted and X-masked faults count as
 undetected. The targets are judged on uncollapsed counts, for the whole
 block, for the top's own faults and for each of the four partitions alone.
 
@@ -590,7 +640,7 @@ X sources. The flops that are not scanned (the first stages of the
 synchronizers, the TAP and the test-mode sequencer) are X sources unless the
 protocol fixes their value, and every expected bit that an X reaches is
 masked. Several synchronizers have a scanned second stage, which holds X
-after a capture in its domain. test_mode and done are held at 1 by the
+after a capture in its domain. test_mode, done and INTEST are held at 1 by the
 protocol. The macros' read outputs are 0 throughout test
 mode, since the zero pass ends with a read of a zeroed word while test mode
 is still 0. Without that read each macro would keep the last word read in
@@ -598,12 +648,15 @@ functional operation, and the first capture and unload would shift
 coefficients and reference samples out through scan.
 
 Out of scope. The macros are tested by memory BIST through their BIST
-ports, and the TAP by its own IDCODE, BYPASS and BIST patterns.
+ports. The wires between the functional pins and their wrapper cells are
+tested by the chip's interconnect test in EXTEST, and the hand-off lists
+their faults.
 
 Targets:
 
 - stuck-at test coverage at least 95% over the whole block, and at least 95%
-  of each level's own faults (the partition's and the top's),
+  of each level's own faults (each partition instance's, and the top's in
+  INTEST with the functional ports at X),
 - transition test coverage of the clk domain at least 80%,
 - fault coverage reported beside both.
 
@@ -611,7 +664,7 @@ The figures come from our own ATPG and fault simulator (``atpg/``). Every
 pattern must pass fault-free in gate-level simulation of the final netlists
 with the scan cells loaded and read in parallel. The chain test and the first
 and last two patterns of each procedure also pass serially through the pins,
-with test-mode entry through the TAP. A serial pattern is 841 shift cycles,
+with test-mode entry through the TAP. A serial pattern is 854 shift cycles,
 about 34 us at 25 MHz but some 15 s of simulation, so the whole set serially
 would take hours. A sample of faults that the tool calls detected is forced
 into the netlist, and each must make the pattern that the tool names fail.

@@ -66,6 +66,7 @@ eca_ABSTRACT_LIBS_slow := $(BUILD)/eca_port/eca_port_slow.lib
 eca_ABSTRACT_LIBS_fast := $(BUILD)/eca_port/eca_port_fast.lib
 eca_ABSTRACT_LIBS_typ := $(BUILD)/eca_port/eca_port_typ.lib
 eca_SPARE_GROUPS := 35
+eca_PLACE_SCRIPTS := place_strip.tcl place_lower.tcl
 
 # The constraints of a level, or a scratch SDC until they exist
 level_sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/flow/$(1).sdc)
@@ -125,8 +126,8 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.stamp
 	$$($(1)_ENV) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/2_2_pdn.log $(FLOW_DIR)/$$($(1)_PDN).tcl
 
 $$($(1)_DIR)/3_1_place_gp.stamp: $$($(1)_DIR)/2_floorplan.odb FORCE
-	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS) $$($(1)_SPARE_GROUPS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/place_strip.tcl $(FLOW_DIR)/place_lower.tcl \
-	  $(FLOW_DIR)/place_spares.tcl $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_ROUTING_LAYERS) $$($(1)_SPARE_GROUPS)" $(FLOW_DIR)/common.tcl $(FLOW_DIR)/place_global.tcl \
+	  $$(addprefix $(FLOW_DIR)/,$$($(1)_PLACE_SCRIPTS)) $(FLOW_DIR)/place_spares.tcl $(FLOW_DIR)/pins_$$($(1)_TOP).tcl $$($(1)_SDC) $$<
 
 $$($(1)_DIR)/3_1_place_gp.odb: $$($(1)_DIR)/3_1_place_gp.stamp
 	$$($(1)_ENV) SPARE_GROUPS=$$($(1)_SPARE_GROUPS) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/3_1_place_gp.log $(FLOW_DIR)/place_global.tcl

@@ -33,8 +33,9 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
 SCAN_CHECK_DIR := $(BUILD)/scan_check
 SCAN_CHECK_OPENROAD = openroad -no_init -exit -threads 1
 SCAN_SIM_THREADS ?= 3
+FLUSH_RTL ?= rtl/eca_test_ctrl.sv
 scan_chain_check = CHECK_LEVEL=$(1) SCAN_CHAINS=$($(1)_SCAN_CHAINS) CHECK_ODB=$(2) CHECK_CHAINS=$(3) \
-  PARTITION_CHAINS=$(4) PARTITION_ODB=$(BUILD)/eca_port/6_final.odb MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  PARTITION_CHAINS=$(4) PARTITION_ODB=$(BUILD)/eca_port/6_final.odb MACRO_LEFS="$($(1)_MACRO_LEFS)" FLUSH_RTL=$(FLUSH_RTL) \
   $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/$(5).log checks/scan_chains.tcl
 scan_shift_check = SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/$(1) LIB_SLOW=$(STD_LIB_slow) SRAM_LIBS="$(eca_port_SRAM_LIBS_slow)" \
   THREADS=$(SCAN_SIM_THREADS) checks/scan_shift.sh $(2) $(3) $(4) $(5)
@@ -114,7 +115,20 @@ check-scan-boundary-bad: $(SCAN_BAD_BOUNDARY_ODB)
 	grep -q "^FAIL chain [0-9]*: hop of [0-9.]* um across the partition's edge" $(SCAN_CHECK_DIR)/bad_boundary/chains.log
 	test -z "$$(grep '^FAIL ' $(SCAN_CHECK_DIR)/bad_boundary/chains.log | grep -v 'across the partition.s edge')"
 
-check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION) check-scan-boundary-bad
+# A copy of the sequencer whose flush is one shift short of the longest
+# chain: the chain check of the good top must fail on it alone.
+SCAN_BAD_FLUSH := $(SCAN_CHECK_DIR)/bad_flush/eca_test_ctrl.sv
+
+.PHONY: check-scan-flush-bad
+check-scan-flush-bad: $(BUILD)/eca/6_final.odb
+	mkdir -p $(dir $(SCAN_BAD_FLUSH))
+	awk '/localparam int FLUSH_CYCLES/ { sub(/[0-9]+;/, ($$NF + 0 - 1) ";") } { print }' rtl/eca_test_ctrl.sv > $(SCAN_BAD_FLUSH)
+	test $$(diff rtl/eca_test_ctrl.sv $(SCAN_BAD_FLUSH) | grep -c '^>') -eq 1
+	! $(MAKE) -s FLUSH_RTL=$(SCAN_BAD_FLUSH) SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/bad_flush check-scan-chains
+	grep -q "^FAIL FLUSH_CYCLES is [0-9]* in .*, the longest chain [0-9]*" $(SCAN_CHECK_DIR)/bad_flush/chains_eca.log
+	test -z "$$(grep '^FAIL ' $(SCAN_CHECK_DIR)/bad_flush/chains_eca.log | grep -v 'FLUSH_CYCLES')"
+
+check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION) check-scan-boundary-bad check-scan-flush-bad
 	! $(call scan_chain_check,eca_port,$(SCAN_BAD_ODB),$(BUILD)/eca_port/scan_chains.txt,,chains_bad)
 	grep -q "definition gives length" $(SCAN_CHECK_DIR)/chains_bad.log
 	grep -q "segment 1: lockup latch scan_lockup_bad_1 inside the partition" $(SCAN_CHECK_DIR)/chains_bad.log

@@ -496,20 +496,29 @@ def order_top(job, report):
         return min((abs(xs[i] - exit_point[0]) + abs(ys[i] - exit_point[1]) for i in runs[chain]), default=math.inf)
 
     # The flops of the second clock end the chain whose run lies nearest
-    # them, behind a lockup latch
+    # them, behind a lockup latch. The corridors move the runs, so the chain
+    # is chosen again in every round.
     other_chain = None
     corridors = {chain: [] for chain in range(chain_count)}
+    base_need = list(need)
     if other:
         centre = (sum(flop[1] for flop in other) / len(other), sum(flop[2] for flop in other) / len(other))
+
+    def pick_other(corridors):
+        need[:] = base_need
         runs = cut(corridors)
-        other_chain = min(range(chain_count), key=lambda chain: min(
+        chosen = min(range(chain_count), key=lambda chain: min(
             (abs(xs[i] - centre[0]) + abs(ys[i] - centre[1]) for i in runs[chain]), default=math.inf))
-        need[other_chain] -= len(other)
+        need[chosen] -= len(other)
+        return chosen
 
     # Runs and corridors until they settle
     rounds = 0
     while True:
         rounds += 1
+        previous_other = other_chain
+        if other:
+            other_chain = pick_other(corridors)
         runs = cut(corridors)
         taken = set()
         found = {}
@@ -524,7 +533,7 @@ def order_top(job, report):
                 path = []
             found[chain] = path
             taken.update(path)
-        if found == corridors or rounds >= 12:
+        if (found == corridors and other_chain == previous_other) or rounds >= 12:
             corridors = found
             break
         corridors = found
