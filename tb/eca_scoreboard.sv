@@ -246,7 +246,7 @@ module eca_scoreboard
     case (ir)
       4'b0001: return 32;
       4'b1000: return 18;
-      4'b1001: return 2;
+      4'b1001: return 4;
       default: return 1;
     endcase
   endfunction
@@ -282,8 +282,10 @@ module eca_scoreboard
         EX2_IR: tap_state <= tms ? UPD_IR : SH_IR;
         default: tap_state <= tms ? SEL_DR : RTI;
       endcase
-      if (tap_state == TLR)
+      if (tap_state == TLR) begin
         tap_ir <= 4'b0001;
+        scan_request <= 1'b0;
+      end
       if (tap_state == UPD_IR)
         tap_ir <= tap_ir_shift;
       if (tap_state == UPD_DR && tap_ir == 4'b1000 && tap_dr[0] && !bist_running)

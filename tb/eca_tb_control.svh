@@ -8,6 +8,7 @@
   localparam logic [31:0] ID_VALUE = 32'h0ECA0100;
   localparam int          BIST_CYCLES = 2560;
   localparam int          MODE_CYCLES = 400;
+  localparam int          SCAN_CTRL_LENGTH = 4;
   localparam real         TCK_NS = 50.0;
   localparam real         HCLK_NS = 10.0;
 
@@ -20,6 +21,7 @@
   int unsigned jtag_update_cycle = 0;    // clk cycle of the last Update-DR edge
   event        jtag_exit_event;          // edge into Exit1-DR
   bit          scan_request = 1'b0;      // SCAN_CTRL request last written
+  logic [1:0]  scan_wrapper = 2'b00;     // SCAN_CTRL EXTEST and INTEST last written
 
   // TMS and TDI change on the falling edge. TDO is read 40% of the period
   // before the rising edge that shifts it, as the pin budget allows.
@@ -45,6 +47,8 @@
     trst_n = 1'b1;
     #(TCK_NS / 5.0);
     tms = 1'b0;
+    scan_request = 1'b0;
+    scan_wrapper = 2'b00;
     @(posedge tck);
   endtask
 
@@ -166,24 +170,38 @@
     fail_map = captured[17:2];
   endtask
 
-  task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
-    logic [63:0] captured;
+  // SCAN_CTRL as {EXTEST, INTEST, done, request}
+  function automatic logic [63:0] scan_ctrl_word(input bit request, input logic [1:0] wrapper);
+    return 64'({wrapper, 1'b0, request});
+  endfunction
+
+  task automatic scan_ctrl_write(input bit request, input logic [1:0] wrapper, output logic [3:0] captured);
+    logic [63:0] shifted;
     if (!request)
       eca_mem_pkg::test_mode_window = 1'b0;
     jtag_load(IR_SCAN_CTRL, "SCAN_CTRL access");
-    jtag_dr(2, {62'h0, 1'b0, request}, captured);
+    jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(request, wrapper), shifted);
     scan_request = request;
+    scan_wrapper = wrapper;
+    captured = shifted[3:0];
+  endtask
+
+  // Every Update-DR writes the wrapper mode too, so it is written as last set.
+  task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
+    logic [3:0] captured;
+    scan_ctrl_write(request, scan_wrapper, captured);
     request_seen = captured[0];
     done = captured[1];
   endtask
 
   task automatic expect_scan_ctrl(input bit request, input bit done, input string where);
-    bit request_seen;
-    bit done_seen;
-    scan_ctrl_access(scan_request, request_seen, done_seen);
-    if (request_seen !== request || done_seen !== done)
-      bench_fail($sformatf("%s: SCAN_CTRL captured at cycle %0d request %b done %b, expected request %b done %b",
-                           where, jtag_capture_cycle, request_seen, done_seen, request, done));
+    logic [1:0] wrapper;
+    logic [3:0] captured;
+    wrapper = scan_wrapper;
+    scan_ctrl_write(scan_request, scan_wrapper, captured);
+    if (captured !== {wrapper, done, request})
+      bench_fail($sformatf("%s: SCAN_CTRL captured at cycle %0d %b (EXTEST, INTEST, done, request), expected %b",
+                           where, jtag_capture_cycle, captured, {wrapper, done, request}));
   endtask
 
   // TDO MONITOR
@@ -535,8 +553,14 @@
     jtag_load(IR_BYPASS, "BYPASS before IDCODE");
     jtag_check_idcode("IDCODE by instruction");
     check_dr_length(IR_IDCODE, 32, IDCODE_VALUE, 32'hFFFFFFFF, "IDCODE length");
-    check_dr_length(IR_SCAN_CTRL, 2, 32'h2, 32'h3, "SCAN_CTRL length");
+    check_dr_length(IR_SCAN_CTRL, SCAN_CTRL_LENGTH, 32'h2, 32'hF, "SCAN_CTRL length");
     check_dr_length(IR_BIST, 18, 32'h0, 32'h3, "BIST length");
+
+    // wrapper bits alone start no sequence and read back with done at 1
+    for (int wrapper = 1; wrapper <= 4; wrapper++) begin
+      scan_ctrl_write(1'b0, 2'(wrapper), captured_ir);
+      expect_scan_ctrl(1'b0, 1'b1, $sformatf("SCAN_CTRL wrapper bits %b alone", 2'(wrapper)));
+    end
 
     // BYPASS for 1111 and for every code without a register
     check_bypass(IR_BYPASS, "BYPASS 1111");
@@ -948,9 +972,9 @@
     where = $sformatf("test-mode request %0d tck after a BIST start", offset);
     bist_access(1'b1, done, pass, fail_map);
     jtag_load(IR_SCAN_CTRL, where);
-    repeat (offset - 17)
+    repeat (offset - 15 - SCAN_CTRL_LENGTH)
       jtag_idle();
-    jtag_dr(2, 64'h1, captured);
+    jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(1'b1, 2'b00), captured);
     scan_request = 1'b1;
     request_cycle = jtag_update_cycle;
 
@@ -1064,7 +1088,7 @@
   // stitched netlist by the scan shift simulation. After the flush scan_out
   // carries chain data in a netlist, so it is not compared here. The
   // scoreboard is off line in test mode.
-  localparam int SCAN_LONGEST = 840;
+  localparam int SCAN_LONGEST = 853;
 
   task automatic scan_shift_zero(input int cycles, input string where);
     int faults;
@@ -1181,6 +1205,7 @@
       jtag_step(1'b1, 1'b0, out);
     jtag_idle();
     scan_request = 1'b0;
+    scan_wrapper = 2'b00;
     exit_cycle = clk_cycle;
     fork
       begin
@@ -1613,7 +1638,7 @@
       scan_zero_check = 1'b0;
       jtag_load(IR_SCAN_CTRL, what);
       fork
-        jtag_dr(2, 64'h1, captured);
+        jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(1'b1, 2'b00), captured);
         begin
           @(jtag_exit_event);
           #(step * clk_period_ns + $urandom_range(0, 99) * clk_period_ns / 100.0);
