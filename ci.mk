@@ -63,16 +63,18 @@ check-bench-extra-bad:
 
 # TEST CONTROLLER BENCH
 # The RTL ties the chain tails to 0, so the scan output gate is tested at the
-# controller's own pins. The bad input gates scan_out with test mode alone,
-# as release 1.0 did, and must fail on the first shift after the entry.
+# controller's own pins. The first bad input gates scan_out with test mode
+# alone, as release 1.0 did, and must fail on the first shift after the
+# entry. The second lets EXTEST act without test mode, and must fail in the
+# zero pass of the entry.
 TEST_CTRL_DIR := $(CI_DIR)/test_ctrl
 test_ctrl_build = rm -rf $(2) && mkdir -p $(2) && env -u LIBS verilator --binary --timing -j $(CI_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style --top-module eca_test_ctrl_tb -Mdir $(2)/obj -o bench \
   rtl/eca_sync.sv rtl/eca_reset_sync.sv $(1) tb/eca_test_ctrl_tb.sv > $(2)/build.log 2>&1
 
-.PHONY: ci-test-ctrl check-test-ctrl check-test-ctrl-bad
+.PHONY: ci-test-ctrl check-test-ctrl check-test-ctrl-bad check-test-ctrl-bad-wrapper
 
-ci-test-ctrl: check-test-ctrl check-test-ctrl-bad
+ci-test-ctrl: check-test-ctrl check-test-ctrl-bad check-test-ctrl-bad-wrapper
 
 check-test-ctrl:
 	$(call test_ctrl_build,rtl/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/good)
@@ -89,6 +91,16 @@ check-test-ctrl-bad:
 	! grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/bad/bench.log
 	grep "^BENCH FAIL .*first flush: shift 1 since the last load, scan_out = 0xffff, expected 0x0000" \
 	  $(TEST_CTRL_DIR)/bad/bench.log
+
+check-test-ctrl-bad-wrapper:
+	rm -rf $(TEST_CTRL_DIR)/bad_wrapper && mkdir -p $(TEST_CTRL_DIR)/bad_wrapper
+	sed 's/extest <= test_mode & request_sync & extest_sync/extest <= request_sync \& extest_sync/' \
+	  rtl/eca_test_ctrl.sv > $(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv
+	! cmp -s rtl/eca_test_ctrl.sv $(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv
+	$(call test_ctrl_build,$(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/bad_wrapper/run)
+	$(TEST_CTRL_DIR)/bad_wrapper/run/obj/bench > $(TEST_CTRL_DIR)/bad_wrapper/bench.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/bad_wrapper/bench.log
+	grep -q "^BENCH FAIL .*intest 0 extest 1 with test mode 0" $(TEST_CTRL_DIR)/bad_wrapper/bench.log
 
 # The flow's own CI target takes the partition through global placement. Its
 # legalized placement follows, so that the floorplan check also sees where

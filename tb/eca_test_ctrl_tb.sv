@@ -3,7 +3,7 @@
 module eca_test_ctrl_tb;
 
   localparam int CHAINS = 16;
-  localparam int LENGTH = 840;
+  localparam int LENGTH = 853;
   localparam int ZERO_PASS = 264;
 
   logic        clk;
@@ -12,6 +12,8 @@ module eca_test_ctrl_tb;
   logic        hresetn;
   logic        trst_n;
   logic        tm_request;
+  logic        intest_request;
+  logic        extest_request;
   logic        clear_done;
   logic        scan_en;
   logic [15:0] scan_in;
@@ -21,7 +23,10 @@ module eca_test_ctrl_tb;
   logic        hclk_rst_n;
   logic        test_rst_n;
   logic        test_mode;
+  logic        intest;
+  logic        extest;
   logic        tm_done;
+  logic        tm_ack;
   logic        scan_en_int;
   logic [15:0] scan_out;
 
@@ -96,6 +101,59 @@ module eca_test_ctrl_tb;
       fail($sformatf("scan_out = 0x%04h outside test mode", scan_out));
   end
 
+  // WRAPPER MODE AND ACKNOWLEDGE
+  // The wrapper bits act only in test mode and fall with it. Once the
+  // requests have stood still for four cycles in test mode, INTEST and
+  // EXTEST follow them, with EXTEST winning. The acknowledge changes only on
+  // an edge where done rises, and then names the mode reached.
+  int         wrapper_stable = 0;
+  logic [1:0] last_wrapper_request = '0;
+  logic previous_done = 1'b1;
+  logic previous_ack = 1'b0;
+  int   wrapper_checked = 0;
+
+  always @(negedge clk) begin
+    if (!test_mode && (intest !== 1'b0 || extest !== 1'b0))
+      fail($sformatf("intest %b extest %b with test mode 0", intest, extest));
+    if (intest === 1'b1 && extest === 1'b1)
+      fail("intest and extest both 1");
+    // The requests change at this edge too, so the ones seen at the last rising edge are used.
+    if (test_mode && tm_done && tm_request && wrapper_stable >= 4
+        && {extest_request, intest_request} === last_wrapper_request) begin
+      wrapper_checked++;
+      if ({extest, intest} !== {last_wrapper_request[1], last_wrapper_request[0] & !last_wrapper_request[1]})
+        fail($sformatf("intest %b extest %b in test mode for requests INTEST %b EXTEST %b", intest, extest,
+                       last_wrapper_request[0], last_wrapper_request[1]));
+    end
+    // trst_n clears both at once
+    if (trst_n && tm_ack !== previous_ack && !(tm_done && !previous_done))
+      fail($sformatf("tm_ack changed to %b without a rise of done", tm_ack));
+    if (trst_n && tm_done && !previous_done && tm_ack !== test_mode)
+      fail($sformatf("tm_ack %b when done rose with test mode %b", tm_ack, test_mode));
+    previous_done = tm_done;
+    previous_ack = tm_ack;
+  end
+
+  always @(posedge clk) begin
+    if ({extest_request, intest_request} !== last_wrapper_request)
+      wrapper_stable <= 0;
+    else if (wrapper_stable < 100)
+      wrapper_stable <= wrapper_stable + 1;
+    last_wrapper_request <= {extest_request, intest_request};
+  end
+
+  task automatic wrapper_modes(input bit active, input string where);
+    logic [1:0] expected;
+    for (int mode = 1; mode <= 4; mode++) begin
+      {extest_request, intest_request} = 2'(mode);
+      repeat (8) @(negedge clk);
+      expected = (mode == 1) ? 2'b01 : (mode == 4) ? 2'b00 : 2'b10;
+      if ({extest, intest} !== (active ? expected : 2'b00))
+        fail($sformatf("%s: requests EXTEST %b INTEST %b give extest %b intest %b", where, extest_request,
+                       intest_request, extest, intest));
+    end
+  endtask
+
   // SEQUENCES
   task automatic enter(input string where);
     tm_request = 1'b1;
@@ -169,6 +227,8 @@ module eca_test_ctrl_tb;
     hresetn = 1'b0;
     trst_n = 1'b0;
     tm_request = 1'b0;
+    intest_request = 1'b0;
+    extest_request = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     repeat (10) @(negedge clk);
@@ -181,6 +241,20 @@ module eca_test_ctrl_tb;
     shift(LENGTH + 20, 1'b0, "before test mode");
     if (scan_en_int !== 1'b0)
       fail("scan_en_int at 1 outside test mode");
+
+    // Wrapper bits outside test mode, then through an entry and in test mode
+    wrapper_modes(1'b0, "outside test mode");
+    intest_request = 1'b1;
+    extest_request = 1'b1;
+    enter("entry with both wrapper bits");
+    wrapper_modes(1'b1, "in test mode");
+    intest_request = 1'b1;
+    extest_request = 1'b0;
+    repeat (8) @(negedge clk);
+
+    // An exit with the INTEST bit still set: it falls with test mode
+    leave("exit in INTEST");
+    repeat (20) @(negedge clk);
 
     // Entry, then a capture before the flush ends
     enter("entry");
@@ -210,14 +284,21 @@ module eca_test_ctrl_tb;
     shift(LENGTH, 1'b0, "second flush after a capture");
     load_and_unload("pattern after the second entry");
 
-    // A TAP reset ends test mode and closes the gate at once
+    // A TAP reset ends test mode, the wrapper mode and closes the gate at once
+    extest_request = 1'b1;
+    repeat (8) @(negedge clk);
+    if (extest !== 1'b1)
+      fail("extest not 1 before the TAP reset");
     scan_en = 1'b0;
     @(negedge clk);
     trst_n = 1'b0;
     #1;
     if (scan_out !== 16'h0)
       fail($sformatf("scan_out = 0x%04h in the TAP reset", scan_out));
+    if (test_mode !== 1'b0 || extest !== 1'b0 || intest !== 1'b0)
+      fail($sformatf("test mode %b extest %b intest %b in the TAP reset", test_mode, extest, intest));
     tm_request = 1'b0;
+    extest_request = 1'b0;
     repeat (4) @(negedge clk);
     trst_n = 1'b1;
     repeat (20) @(negedge clk);
@@ -225,6 +306,8 @@ module eca_test_ctrl_tb;
     shift(LENGTH, 1'b0, "flush after the TAP reset");
     leave("last exit");
 
+    if (wrapper_checked < 20)
+      fail($sformatf("the wrapper mode was checked in only %0d test-mode cycles", wrapper_checked));
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
