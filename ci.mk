@@ -10,7 +10,7 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-test-ctrl ci-bench-extra ci-eco1 ci-flow ci-early ci-floorplan atpg-test
+ci: ci-sources ci-test-ctrl ci-bench-extra ci-tap-status ci-flow ci-early ci-floorplan atpg-test
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
@@ -18,24 +18,34 @@ CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources
 
-# ECO 1 BENCH CASE
+# TAP STATUS BENCH CASE
 # tap_status judges the end of a run or sequence from the sequencers' own
 # registers, which sign-off's bench may not reach, so it runs here with the
-# probe that reads them bound into the bench. It is built from the patched
-# copy of the bench, on the patched RTL where it must pass with the other
-# extra runs and on the frozen RTL of release 1.1 where it must fail on the
-# status window.
-ECO1_CI_DIR := $(CI_DIR)/eco1
+# probe that reads them bound into the bench, together with the scan leak and
+# scan flush runs. It must pass on rtl/. The bad input is a copy of rtl/ with
+# the SCAN_CTRL done logic of release 1.2, which follows the request while
+# the synchronized done is 0, and must fail where a request is changed again
+# before done reads 1.
+TAP_STATUS_DIR := $(CI_DIR)/tap_status
 
-.PHONY: ci-eco1
-ci-eco1:
-	rm -rf $(ECO1_CI_DIR)
-	mkdir -p $(ECO1_CI_DIR)/src
-	cp -r rtl tb tests designs checks $(ECO1_CI_DIR)/src/
-	patch -d $(ECO1_CI_DIR)/src -p1 --no-backup-if-mismatch -s < eco/eco1.patch
-	cd $(ECO1_CI_DIR)/src && THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh rtl ../patched tap_status scan_leak scan_flush
-	cd $(ECO1_CI_DIR)/src && ! THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh $(CURDIR)/rtl ../frozen tap_status
-	grep -q "^BENCH FAIL .*before the \(run\|sequence\) ended" $(ECO1_CI_DIR)/frozen/tap_status.log
+.PHONY: ci-tap-status check-tap-status check-tap-status-bad
+
+ci-tap-status: check-tap-status check-tap-status-bad
+
+check-tap-status:
+	THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh rtl $(TAP_STATUS_DIR)/good \
+	  tap_status scan_leak scan_flush
+
+check-tap-status-bad:
+	rm -rf $(TAP_STATUS_DIR)/bad && mkdir -p $(TAP_STATUS_DIR)/bad
+	cp -r rtl $(TAP_STATUS_DIR)/bad/rtl
+	patch -d $(TAP_STATUS_DIR)/bad -p1 --no-backup-if-mismatch -s < tests/tap_status_release_1_2.patch
+	! cmp -s rtl/eca_tap.sv $(TAP_STATUS_DIR)/bad/rtl/eca_tap.sv
+	! THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh $(TAP_STATUS_DIR)/bad/rtl \
+	  $(TAP_STATUS_DIR)/bad/run tap_status > $(TAP_STATUS_DIR)/bad/result.log 2>&1
+	grep -q "^BENCH_EXTRA FAIL tap_status" $(TAP_STATUS_DIR)/bad/result.log
+	grep -q "^BENCH FAIL .*request changed again before done read 1, .* read done 1 .*before the sequence for the last request ended" \
+	  $(TAP_STATUS_DIR)/bad/run/tap_status.log
 
 # BENCH RUNS OUTSIDE SIGN-OFF'S LIST
 # Sign-off's bench list holds its limit of twelve runs, so the scan leak and

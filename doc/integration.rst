@@ -645,7 +645,8 @@ has ended (review row T1):
        ``make check-eco1-rebuild`` (a build from the frozen sources equals
        1.1, its GDS but for dates)
    * - bench case on both RTLs
-     - ``make ci-eco1``
+     - ``make ci-eco1`` in release 1.2. The case now lives in the bench
+       itself and runs as ``make ci-tap-status``
 
 It used six cells of the TAP's spare group (inverter, NOR, mux, AOI, NAND
 and the flop) and two inverters of the TAP controller that duplicated two

@@ -1072,6 +1072,7 @@ module eca_tb;
       "reset_min": run_reset_min();
       "ahb": run_ahb();
       "tap": run_tap();
+      "tap_status": run_tap_status();
       "bist": run_bist();
       "test_mode": run_test_mode();
       "scan_leak": run_scan_leak();

@@ -624,6 +624,378 @@
       bench_fail($sformatf("tdo changed only %0d times: the falling-edge check saw no traffic", tdo_changes));
   endtask
 
+  // TAP STATUS TEST
+  // Each capture loop takes the shifts plus Capture-DR, Exit1-DR, Update-DR
+  // and Select-DR-Scan.
+  localparam int BIST_LENGTH = 18;
+  localparam int BIST_LIMIT_CYCLES = 2571;
+  localparam int BIST_POLL_PERIOD = BIST_LENGTH + 4;
+  localparam int MODE_POLL_PERIOD = SCAN_CTRL_LENGTH + 4;
+  localparam int DOUBLE_LIMIT = 80;
+
+  bit      window_captures [3][1024];   // by kind (BIST, entry, exit) and tck cycle after Update-DR
+
+  // From Select-DR-Scan to Update-DR, with the time of the capture edge.
+  task automatic status_scan(input int length, input logic [63:0] data, output logic [63:0] captured,
+                             output realtime capture_time);
+    bit out;
+    captured = '0;
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    capture_time = $realtime;
+    jtag_capture_cycle = clk_cycle;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data[i], out);
+      captured[i] = out;
+    end
+    jtag_step(1'b1, 1'b0, out);
+  endtask
+
+  // The first capture falls k + 2 tck cycles after the edge that ends the
+  // starting Update-DR. done_edge and zero_edge count tck edges from the
+  // sequencer's end to the capture that read 1 and to the last that read 0.
+  task automatic status_window(input bit bist, input bit request, input int k, input logic [17:0] previous_status,
+                               input string where, output int done_edge, output int zero_edge);
+    logic [63:0] captured;
+    logic [63:0] start_data;
+    logic [63:0] poll_data;
+    logic [17:0] status;
+    realtime capture_time;
+    realtime update_time;
+    realtime limit_time;
+    realtime end_time;
+    int length;
+    int tck_offset;
+    int first_offset;
+    int captures;
+    int kind;
+    bit ended;
+    bit done;
+    bit finished;
+    bit out;
+
+    length = bist ? BIST_LENGTH : SCAN_CTRL_LENGTH;
+    start_data = bist ? 64'h1 : scan_ctrl_word(request, 2'b00);
+    poll_data = bist ? 64'h0 : scan_ctrl_word(request, 2'b00);
+    kind = bist ? 0 : (request ? 1 : 2);
+    done_edge = -1;
+    zero_edge = -1;
+    finished = 1'b0;
+
+    // start
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(length, start_data, captured, capture_time);
+    if (captured[17:0] !== previous_status)
+      bench_fail($sformatf("%s, k %0d: status before the start 0x%05h, expected 0x%05h", where, k, captured[17:0],
+                           previous_status));
+    jtag_step(k == 0, 1'b0, out);
+    update_time = $realtime;
+    jtag_update_cycle = clk_cycle;
+    if (!bist)
+      scan_request = request;
+
+    // wait in Run-Test/Idle
+    if (k > 0) begin
+      repeat (k - 1)
+        jtag_step(1'b0, 1'b0, out);
+      jtag_step(1'b1, 1'b0, out);
+    end
+
+    // done limits
+    if (bist)
+      limit_time = update_time + BIST_LIMIT_CYCLES * clk_period_ns + 3.0 * TCK_NS;
+    else
+      limit_time = update_time + MODE_CYCLES * clk_period_ns;
+
+    // CAPTURE LOOP
+    captures = 0;
+    first_offset = -1;
+    tck_offset = -1;
+    while (!finished) begin
+      status_scan(length, poll_data, captured, capture_time);
+      captures++;
+      status = captured[17:0];
+      tck_offset = int'((capture_time - update_time) / TCK_NS);
+      if (first_offset < 0)
+        first_offset = tck_offset;
+
+      if (bist) begin
+        end_time = bist_end_time;
+        ended = bist_begin_time > update_time && bist_end_time > bist_begin_time && bist_end_time <= capture_time;
+        done = status[0];
+        if (!ended && status !== 18'h0)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read 0x%05h (done %b pass %b fail map 0x%04h) before the run ended",
+                               where, k, tck_offset, status, status[0], status[1], status[17:2]));
+        else if (ended && !done && status !== 18'h0)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read pass %b fail map 0x%04h with done 0",
+                               where, k, tck_offset, status[1], status[17:2]));
+        else if (done && status !== 18'h3)
+          bench_fail($sformatf("%s, k %0d: result captured %0d tck after Update-DR pass %b fail map 0x%04h, expected pass 1 and map 0",
+                               where, k, tck_offset, status[1], status[17:2]));
+      end
+      else begin
+        end_time = mode_end_time;
+        ended = mode_begin_time > update_time && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+        done = status[1];
+        if (status[0] !== request)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read request %b, expected %b", where, k,
+                               tck_offset, status[0], request));
+        if (!ended && done)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read done 1 (SCAN_CTRL 0x%01h) before the sequence ended",
+                               where, k, tck_offset, status[1:0]));
+      end
+
+      finished = done && ended;
+      if (!ended && tck_offset < $size(window_captures, 2))
+        window_captures[kind][tck_offset] = 1'b1;
+      if (ended) begin
+        if (done)
+          done_edge = tck_offset - int'($floor((end_time - update_time) / TCK_NS));
+        else
+          zero_edge = tck_offset - int'($floor((end_time - update_time) / TCK_NS));
+      end
+      if (!finished && capture_time >= limit_time) begin
+        if (!done)
+          bench_fail($sformatf("%s, k %0d: done still 0 in the capture %0d tck after Update-DR, past the specified wait",
+                               where, k, tck_offset));
+        break;
+      end
+      if (!finished)
+        jtag_step(1'b1, 1'b0, out);
+    end
+    jtag_step(1'b0, 1'b0, out);
+    $display("bench: %s, k %0d: %0d captures from tck %0d, done read 1 at tck %0d, %0d tck edges after the sequencer's end",
+             where, k, captures, first_offset, tck_offset, done_edge);
+  endtask
+
+  // The captures before the sequencer's end, over all k, must leave no tck
+  // cycle out from the first that a capture can reach.
+  task automatic check_window_covered(input int kind, input string where);
+    int last;
+    int missing;
+    last = 0;
+    missing = 0;
+    for (int offset = 0; offset < $size(window_captures, 2); offset++)
+      if (window_captures[kind][offset])
+        last = offset;
+    for (int offset = 2; offset <= last; offset++)
+      if (!window_captures[kind][offset])
+        missing++;
+    if (last < 2 || missing > 0)
+      bench_fail($sformatf("%s: %0d tck cycles between 2 and %0d after Update-DR had no capture", where, missing,
+                           last));
+    else
+      $display("bench: %s: captures before the end cover every tck cycle from 2 to %0d after Update-DR", where, last);
+  endtask
+
+  // REQUEST CHANGED AGAIN BEFORE DONE READS 1
+  // The second request is written k tck cycles after the first one's
+  // Update-DR. Its own capture still belongs to the first request. From its
+  // Update-DR on, no capture may read done 1 until the sequence for the
+  // second request has ended, whatever the sequencer does between the two.
+  // closed tells that the second scan's capture already read done 1.
+  task automatic double_request(input bit first, input int k, input string where, output bit closed);
+    logic [63:0] captured;
+    realtime capture_time;
+    realtime first_update;
+    realtime update_time;
+    realtime limit_time;
+    bit second;
+    bit ended;
+    bit done;
+    bit finished;
+    int captures;
+    int tck_offset;
+    bit out;
+
+    second = !first;
+    closed = 1'b0;
+
+    // first request
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(first, 2'b00), captured, capture_time);
+    if (captured[3:0] !== {3'b001, second})
+      bench_fail($sformatf("%s, k %0d: SCAN_CTRL %b before the first request, expected %b", where, k, captured[3:0],
+                           {3'b001, second}));
+    jtag_step(1'b0, 1'b0, out);
+    first_update = $realtime;
+    scan_request = first;
+    repeat (k)
+      jtag_step(1'b0, 1'b0, out);
+
+    // second request
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(second, 2'b00), captured, capture_time);
+    ended = mode_begin_time > first_update && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+    if (captured[0] !== first)
+      bench_fail($sformatf("%s, k %0d: second scan captured request %b, expected %b", where, k, captured[0], first));
+    if (captured[1] && !ended)
+      bench_fail($sformatf("%s, k %0d: second scan captured done 1 before the first sequence ended", where, k));
+    closed = captured[1];
+    jtag_step(1'b1, 1'b0, out);
+    update_time = $realtime;
+    scan_request = second;
+    limit_time = update_time + 2 * MODE_CYCLES * clk_period_ns;
+
+    // CAPTURE LOOP
+    captures = 0;
+    finished = 1'b0;
+    tck_offset = -1;
+    while (!finished) begin
+      status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(second, 2'b00), captured, capture_time);
+      captures++;
+      tck_offset = int'((capture_time - update_time) / TCK_NS);
+      ended = mode_begin_time > update_time && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+      done = captured[1];
+      if (captured[0] !== second)
+        bench_fail($sformatf("%s, k %0d: capture %0d tck after the second Update-DR read request %b, expected %b",
+                             where, k, tck_offset, captured[0], second));
+      if (done && !ended)
+        bench_fail($sformatf("%s, k %0d: request changed again before done read 1, capture %0d tck after the second Update-DR read done 1 (SCAN_CTRL %b) before the sequence for the last request ended",
+                             where, k, tck_offset, captured[3:0]));
+      finished = done && ended;
+      if (!finished && capture_time >= limit_time) begin
+        bench_fail($sformatf("%s, k %0d: done %b in the capture %0d tck after the second Update-DR, past twice the specified wait",
+                             where, k, done, tck_offset));
+        break;
+      end
+      if (!finished)
+        jtag_step(1'b1, 1'b0, out);
+    end
+    jtag_step(1'b0, 1'b0, out);
+    expect_mode(second, $sformatf("%s, k %0d", where, k));
+    $display("bench: %s, k %0d: second request %0d tck after the first, %0d captures, done read 1 at tck %0d%s", where, k,
+             int'((update_time - first_update) / TCK_NS), captures, tck_offset,
+             choose(closed, ", the first had already read done 1", ""));
+  endtask
+
+  // Sweeps k from 0 until the second scan's capture reads done 1 for the
+  // first request. An entry that ends in functional operation is followed by
+  // the rst_n pulse that the tester gives.
+  task automatic double_request_sweep(input bit first, input string where);
+    bit closed;
+    int k;
+    closed = 1'b0;
+    for (k = 0; k < DOUBLE_LIMIT && !closed; k++) begin
+      double_request(first, k, where, closed);
+      if (first) begin
+        clk_reset(8);
+        wait_clear_done();
+      end
+    end
+    if (!closed)
+      bench_fail($sformatf("%s: done never read 1 for the first request in %0d tck cycles", where, DOUBLE_LIMIT));
+    else
+      $display("bench: %s: second request swept over %0d tck cycles, up to the first capture that read done 1", where,
+               k);
+  endtask
+
+  task automatic expect_mode(input bit mode, input string where);
+    if (probe_test_mode !== mode || probe_tm_done !== 1'b1 || probe_mode_state != 0)
+      bench_fail($sformatf("%s: test_mode %b tm_done %b sequencer state %0d, expected test_mode %b, done and idle",
+                           where, probe_test_mode, probe_tm_done, probe_mode_state, mode));
+  endtask
+
+  task automatic run_tap_status();
+    int done_edge;
+    int zero_edge;
+    int done_first;
+    int zero_last;
+    int entry_first;
+    int entry_last;
+    int exit_first;
+    int exit_last;
+    bit request_seen;
+    bit done;
+
+    control_monitors();
+    if (!tap_probe_bound) begin
+      bench_fail("tap_status reads the sequencers through the probe that the extra bench build binds");
+      return;
+    end
+    start_engine(4'hF, MU_RESET, DELTA_RESET, PAVG_RESET);
+    jtag_idle();
+
+    // BIST START AFTER A COMPLETED RUN
+    jtag_load(IR_BIST, "tap_status BIST");
+    status_window(1'b1, 1'b0, 0, 18'h0, "first BIST run", done_edge, zero_edge);
+    wait_clear_done();
+    window_captures[0] = '{default: 1'b0};
+    done_first = 1000;
+    zero_last = -1;
+    for (int k = 0; k <= BIST_POLL_PERIOD; k++) begin
+      status_window(1'b1, 1'b0, k, 18'h3, "BIST start", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < done_first)
+        done_first = done_edge;
+      if (zero_edge > zero_last)
+        zero_last = zero_edge;
+      expect_mode(1'b0, $sformatf("BIST start, k %0d", k));
+      wait_clear_done();
+    end
+    check_window_covered(0, "BIST start");
+    $display("bench: BIST start: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d", done_first,
+             zero_last);
+
+    // TEST-MODE ENTRY AND EXIT
+    // Each exit is followed by the rst_n pulse that the tester gives, so
+    // every entry starts from functional operation.
+    jtag_load(IR_SCAN_CTRL, "tap_status SCAN_CTRL");
+    entry_first = 1000;
+    entry_last = -1;
+    exit_first = 1000;
+    exit_last = -1;
+    for (int k = 0; k <= MODE_POLL_PERIOD; k++) begin
+      status_window(1'b0, 1'b1, k, 18'h2, "test-mode entry", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < entry_first)
+        entry_first = done_edge;
+      if (zero_edge > entry_last)
+        entry_last = zero_edge;
+      expect_mode(1'b1, $sformatf("test-mode entry, k %0d", k));
+      eca_mem_pkg::test_mode_window = 1'b1;
+      wait_clk(20);
+
+      eca_mem_pkg::test_mode_window = 1'b0;
+      eca_mem_pkg::read_zero_window = 1'b1;
+      status_window(1'b0, 1'b0, k, 18'h3, "test-mode exit", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < exit_first)
+        exit_first = done_edge;
+      if (zero_edge > exit_last)
+        exit_last = zero_edge;
+      expect_mode(1'b0, $sformatf("test-mode exit, k %0d", k));
+
+      if (k < MODE_POLL_PERIOD) begin
+        eca_mem_pkg::read_zero_window = 1'b0;
+        clk_reset(8);
+        wait_clear_done();
+      end
+    end
+    check_window_covered(1, "test-mode entry");
+    check_window_covered(2, "test-mode exit");
+    $display("bench: test-mode entry: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d",
+             entry_first, entry_last);
+    $display("bench: test-mode exit: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d",
+             exit_first, exit_last);
+
+    // REQUEST CHANGED AGAIN BEFORE DONE READS 1
+    clk_reset(8);
+    wait_clear_done();
+    double_request_sweep(1'b1, "entry then exit");
+    scan_ctrl_access(1'b1, request_seen, done);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b1, 1'b1, "entry before the exit then entry sweep");
+    double_request_sweep(1'b0, "exit then entry");
+    eca_mem_pkg::read_zero_window = 1'b1;
+    scan_ctrl_access(1'b0, request_seen, done);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, "exit after the sweeps");
+
+    // back to functional operation
+    start_traffic();
+    test_mode_restart("tap_status after the last exit");
+    stop_traffic();
+    drain(600);
+  endtask
+
   // AHB TEST
   task automatic run_ahb();
     logic [31:0] data;

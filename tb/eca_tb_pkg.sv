@@ -127,4 +127,16 @@ package eca_tb_pkg;
     return {wi[15:0], wq[15:0]};
   endfunction
 
+  // SEQUENCER PROBE
+  // Set only where the TAP status test's probe is bound, since the bench
+  // itself never reaches inside the design.
+  bit      tap_probe_bound = 1'b0;
+  realtime bist_begin_time = 0;
+  realtime bist_end_time = 0;
+  realtime mode_begin_time = 0;
+  realtime mode_end_time = 0;
+  bit      probe_test_mode = 1'b0;
+  bit      probe_tm_done = 1'b0;
+  int      probe_mode_state = 0;
+
 endpackage
