@@ -76,8 +76,11 @@ module eca_tb;
   assign err_ready_v = {err3_ready, err2_ready, err1_ready, err0_ready};
   assign coef_valid_v = {coef3_valid, coef2_valid, coef1_valid, coef0_valid};
 
-  // A single slave on the bus, so HREADY is its own HREADYOUT.
-  assign ahb_hready = ahb_hreadyout;
+  // A single slave on the bus, so HREADY is its own HREADYOUT. The wrapper
+  // cases pull it low to show that an address phase without it is ignored.
+  bit hready_low = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout & !hready_low;
 
   eca dut (.*);
 
@@ -100,10 +103,17 @@ module eca_tb;
   always @(posedge clk)
     clk_cycle <= clk_cycle + 1;
 
+  // hclk stops low while hclk_run is 0 and restarts in phase.
+  bit hclk_run = 1'b1;
+
   initial begin
     hclk = 1'b0;
     #(2.1);
-    forever #5.0 hclk = ~hclk;
+    forever begin
+      #5.0;
+      if (hclk || hclk_run)
+        hclk = ~hclk;
+    end
   end
 
   initial begin
@@ -377,22 +387,37 @@ module eca_tb;
   int          hold_lead = 11;
   bit          err_idle_random = 1'b0;   // sample pins change at random while valid is low
 
-  assign err0_valid = src_valid[0];
-  assign err0_subband = src_item[0].subband;
-  assign err0_i = src_item[0].i;
-  assign err0_q = src_item[0].q;
-  assign err1_valid = src_valid[1];
-  assign err1_subband = src_item[1].subband;
-  assign err1_i = src_item[1].i;
-  assign err1_q = src_item[1].q;
-  assign err2_valid = src_valid[2];
-  assign err2_subband = src_item[2].subband;
-  assign err2_i = src_item[2].i;
-  assign err2_q = src_item[2].q;
-  assign err3_valid = src_valid[3];
-  assign err3_subband = src_item[3].subband;
-  assign err3_i = src_item[3].i;
-  assign err3_q = src_item[3].q;
+  // The wrapper cases drive the pins themselves, since INTEST holds
+  // err_ready low and a source would wait for it forever.
+  bit          err_pins_direct = 1'b0;
+  logic [3:0]  direct_valid = '0;
+  err_item_t   direct_item [4];
+  logic [3:0]  pin_valid;
+  err_item_t   pin_item [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pin_valid[p] = err_pins_direct ? direct_valid[p] : src_valid[p];
+      pin_item[p] = err_pins_direct ? direct_item[p] : src_item[p];
+    end
+  end
+
+  assign err0_valid = pin_valid[0];
+  assign err0_subband = pin_item[0].subband;
+  assign err0_i = pin_item[0].i;
+  assign err0_q = pin_item[0].q;
+  assign err1_valid = pin_valid[1];
+  assign err1_subband = pin_item[1].subband;
+  assign err1_i = pin_item[1].i;
+  assign err1_q = pin_item[1].q;
+  assign err2_valid = pin_valid[2];
+  assign err2_subband = pin_item[2].subband;
+  assign err2_i = pin_item[2].i;
+  assign err2_q = pin_item[2].q;
+  assign err3_valid = pin_valid[3];
+  assign err3_subband = pin_item[3].subband;
+  assign err3_i = pin_item[3].i;
+  assign err3_q = pin_item[3].q;
 
   // The subband of the oldest beat sent at most hold_lead cycles ago. Its
   // sample is not in the stamp of an error presented now, so the window

@@ -1008,7 +1008,7 @@
     int unsigned coef_seen [4];
     bit done;
     bit pass;
-    bit request_seen;
+    logic [3:0] scan_captured;
     logic [15:0] fail_map;
 
     control_monitors();
@@ -1091,16 +1091,30 @@
       ahb_expect_ok(1'b0, 12'(address), 32'h0, 32'h0, 1'b1, "unmapped read");
     end
 
-    // no test-mode request and no BIST run
-    scan_ctrl_access(1'b0, request_seen, done);
-    if (request_seen !== 1'b0 || done !== 1'b1)
-      bench_fail($sformatf("SCAN_CTRL after all-ones AHB writes: request %b done %b, expected 0 and 1", request_seen,
-                           done));
+    // the same with zeros
+    for (int address = 0; address < 4096; address += 4) begin
+      ahb_access(1'b1, 12'(address), 32'h0, data, resp, cycles);
+      if (resp !== 1'b0)
+        bench_fail($sformatf("all-zeros write to 0x%03h ended with ERROR", address));
+    end
+    values = '{32'h0, 32'h0, 32'h0, 32'h0};
+    expect_config(values, "after all-zeros writes");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after all-zeros writes");
+
+    // no test-mode request, no wrapper mode and no BIST run
+    scan_ctrl_write(1'b0, 2'b00, scan_captured);
+    if (scan_captured !== 4'b0010)
+      bench_fail($sformatf("SCAN_CTRL after all-ones and all-zeros AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
+                           scan_captured));
     bist_access(1'b0, done, pass, fail_map);
     if (done !== 1'b0 || pass !== 1'b0)
       bench_fail($sformatf("BIST register after all-ones AHB writes: done %b pass %b, expected no run", done, pass));
 
-    // adaptation still runs on every port
+    // adaptation still runs on every port, with the all-ones settings
+    config_write(ADDR_MU, 32'hFFF);
+    config_write(ADDR_DELTA, 32'hFFFFFFF);
+    config_write(ADDR_PAVG, 32'hF);
+    config_write(ADDR_CTRL, 32'hF);
     start_traffic();
     words_before = u_scoreboard.words_checked;
     for (int p = 0; p < 4; p++) begin
@@ -1547,6 +1561,432 @@
     scan_zero_check = 1'b0;
   endtask
 
+  // CORE WRAPPER
+  // The wrapper is seen at the pins only. INTEST and EXTEST put an input cell
+  // in front of the core and an output cell behind it, so a read without
+  // wait states shows its word two hclk cycles later than in functional
+  // mode, and an error sample reaches the core one clk cycle late.
+  //
+  // At RTL the chains are not stitched, so no cell can be loaded or unloaded
+  // through scan. The cells are seen here only where the core carries a
+  // value from an input to an output in test mode. Left to the pattern
+  // simulation of the final netlist are:
+  // - ahb_haddr[1:0], ahb_htrans[0], ahb_hsize and ahb_hwdata[31:28], which
+  //   the core never reads,
+  // - err<p>_i and err<p>_q, and ref_valid and ref_data, which reach an
+  //   output only through the product with reference samples, and those read
+  //   as 0 in test mode because the macro enables are held low,
+  // - a one in coef<p>_data (every coefficient is 0 in test mode, for the
+  //   same reason), in coef<p>_addr bit 0 (always an even tap) and in
+  //   ahb_hrdata[31:28] (no register is that wide).
+  localparam int WRAP_CYCLES = 40;
+  localparam int WRAP_CLEAR_CYCLES = 400;
+  localparam int UPDATE_FIRST = 10;   // negedge after the sampling edge that shows taps 14 and 15
+
+  bit          wrap_hold_check = 1'b0;
+  int          wrap_hold_cycles = 0;
+  int          wrap_hold_faults = 0;
+  logic [31:0] wrap_rdata [WRAP_CYCLES];
+  logic        wrap_readyout [WRAP_CYCLES];
+  logic        wrap_resp [WRAP_CYCLES];
+
+  // INTEST holds the control outputs in every clk and hclk cycle.
+  task automatic wrap_hold_monitor();
+    fork
+      forever begin
+        @(negedge clk);
+        if (wrap_hold_check) begin
+          wrap_hold_cycles++;
+          if ((err_ready_v !== 4'h0 || coef_valid_v !== 4'h0) && wrap_hold_faults < 4) begin
+            wrap_hold_faults++;
+            bench_fail($sformatf("INTEST: err_ready %b coef_valid %b, expected both held at 0", err_ready_v,
+                                 coef_valid_v));
+          end
+        end
+      end
+      forever begin
+        @(negedge hclk);
+        if (wrap_hold_check && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && wrap_hold_faults < 4) begin
+          wrap_hold_faults++;
+          bench_fail($sformatf("INTEST: hreadyout %b hresp %b, expected held at 1 and 0", ahb_hreadyout, ahb_hresp));
+        end
+      end
+    join_none
+  endtask
+
+  // One address phase of one hclk cycle, then an idle bus with the write
+  // data held, without waiting for HREADYOUT, which the wrapper holds or
+  // delays. Cycle 0 is the address phase, and every cycle is sampled
+  // mid-cycle.
+  task automatic wrap_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit select,
+                               input bit active, input bit ready);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel = select;
+    ahb_htrans = active ? 2'b10 : 2'b00;
+    ahb_hwrite = write;
+    ahb_haddr = addr;
+    ahb_hsize = 3'd2;
+    hready_low = !ready;
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++) begin
+      @(negedge hclk);
+      wrap_rdata[cycle] = ahb_hrdata;
+      wrap_readyout[cycle] = ahb_hreadyout;
+      wrap_resp[cycle] = ahb_hresp;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      if (cycle == 0) begin
+        ahb_idle_bus();
+        hready_low = 1'b0;
+        ahb_hwdata = wdata;
+      end
+    end
+  endtask
+
+  // A read through the cells. A register without wait states must show the
+  // old word in cycle 2 and the new one from cycle 3.
+  task automatic wrap_read(input logic [11:0] addr, input logic [31:0] expected, input bit no_wait, input string where);
+    logic [31:0] previous;
+    previous = ahb_hrdata;
+    wrap_transfer(1'b0, addr, 32'h0, 1'b1, 1'b1, 1'b1);
+    if (no_wait && (wrap_rdata[2] !== previous || wrap_rdata[3] !== expected))
+      bench_fail($sformatf("%s: read 0x%03h through the wrapper cells showed 0x%08h, 0x%08h in cycles 2 and 3, expected 0x%08h, 0x%08h",
+                           where, addr, wrap_rdata[2], wrap_rdata[3], previous, expected));
+    if (wrap_rdata[WRAP_CYCLES - 1] !== expected)
+      bench_fail($sformatf("%s: read 0x%03h through the wrapper cells ended with 0x%08h, expected 0x%08h", where, addr,
+                           wrap_rdata[WRAP_CYCLES - 1], expected));
+  endtask
+
+  task automatic wrap_write(input logic [11:0] addr, input logic [31:0] data);
+    wrap_transfer(1'b1, addr, data, 1'b1, 1'b1, 1'b1);
+  endtask
+
+  // An address phase that the core must ignore leaves the read data alone.
+  task automatic wrap_ignored(input bit select, input bit active, input bit ready, input string where);
+    logic [31:0] previous;
+    previous = ahb_hrdata;
+    wrap_transfer(1'b0, 12'h100, 32'h0, select, active, ready);
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+      if (wrap_rdata[cycle] !== previous) begin
+        bench_fail($sformatf("%s: read of 0x100 with hsel %b htrans %b hready %b changed hrdata to 0x%08h in cycle %0d",
+                             where, select, {active, 1'b0}, ready, wrap_rdata[cycle], cycle));
+        break;
+      end
+  endtask
+
+  // Every input cell of the bus that the core reads, with each bit both ways,
+  // and every read data bit that a register drives both ways.
+  task automatic wrap_bus_cases(input string where);
+    wrap_read(12'h100, 32'h0, 1'b1, {where, ", unmapped"});
+    wrap_read(ADDR_ID, ID_VALUE, 1'b1, {where, ", ID"});
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      logic [11:0] addr;
+      logic [31:0] expected;
+      bit no_wait;
+      addr = 12'h1 << bit_index;
+      no_wait = (addr != ADDR_CTRL && addr != ADDR_PAVG);
+      expected = (addr == ADDR_SYS) ? 32'h1 : (addr == ADDR_PAVG) ? {28'h0, PAVG_RESET} : 32'h0;
+      wrap_read(addr, expected, no_wait, $sformatf("%s, haddr bit %0d", where, bit_index));
+      wrap_read(ADDR_ID, ID_VALUE, 1'b1, $sformatf("%s, ID after haddr bit %0d", where, bit_index));
+    end
+    wrap_ignored(1'b0, 1'b1, 1'b1, {where, ", hsel 0"});
+    wrap_ignored(1'b1, 1'b0, 1'b1, {where, ", htrans IDLE"});
+    wrap_ignored(1'b1, 1'b1, 1'b0, {where, ", hready 0"});
+    wrap_write(ADDR_DELTA, 32'hFFFFFFFF);
+    wrap_read(ADDR_DELTA, 32'h0FFFFFFF, 1'b0, {where, ", DELTA all ones"});
+    wrap_read(ADDR_ID, ID_VALUE, 1'b1, {where, ", ID after DELTA"});
+    wrap_write(ADDR_DELTA, 32'h0);
+    wrap_read(ADDR_DELTA, 32'h0, 1'b0, {where, ", DELTA all zeros"});
+    wrap_write(ADDR_DELTA, {4'h0, DELTA_RESET});
+    wrap_write(ADDR_CTRL, 32'hF);
+    wrap_read(ADDR_CTRL, 32'hF, 1'b0, {where, ", CTRL"});
+  endtask
+
+  // In EXTEST the pins show the core's response two cycles late. A wait
+  // state starts in cycle 3, and an ERROR is cycle 3 with HREADYOUT 0 and
+  // cycle 4 with both 1.
+  task automatic wrap_response(input bit error, input string where);
+    int first_low;
+    int lows;
+    int last_low;
+    wrap_transfer(1'b0, ADDR_MU, 32'h0, 1'b1, 1'b1, 1'b1);
+    first_low = -1;
+    last_low = -1;
+    lows = 0;
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+      if (wrap_readyout[cycle] === 1'b0) begin
+        if (first_low < 0)
+          first_low = cycle;
+        last_low = cycle;
+        lows++;
+      end
+    if (error) begin
+      for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+        if (wrap_readyout[cycle] !== (cycle != 3) || wrap_resp[cycle] !== (cycle == 3 || cycle == 4)) begin
+          bench_fail($sformatf("%s: ERROR through the wrapper cells: cycle %0d hreadyout %b hresp %b, expected %b %b", where,
+                               cycle, wrap_readyout[cycle], wrap_resp[cycle], cycle != 3, cycle == 3 || cycle == 4));
+          break;
+        end
+    end
+    else begin
+      if (first_low != 3 || lows < 3 || last_low != first_low + lows - 1 || last_low >= WRAP_CYCLES - 1)
+        bench_fail($sformatf("%s: wait states through the wrapper cells in cycles %0d to %0d (%0d low), expected a run from cycle 3",
+                             where, first_low, last_low, lows));
+      foreach (wrap_resp[cycle])
+        if (wrap_resp[cycle] !== 1'b0) begin
+          bench_fail($sformatf("%s: hresp 1 in cycle %0d of an OKAY read", where, cycle));
+          break;
+        end
+    end
+  endtask
+
+  // An error sample on the pins for one clk cycle. The core takes it from its
+  // cell one cycle later, so its pairs reach the pins a cycle later than the
+  // idle latency gives: taps 14 and 15 in the cycle that the eleventh edge
+  // after the pin's samples, taps 0 and 1 eight cycles on. valid 0 must leave
+  // the stream alone.
+  task automatic wrap_error(input int p, input logic [4:0] subband, input bit valid, input bit valid_shown,
+                            input string where);
+    logic [17:0] addr [WRAP_CYCLES];
+    logic [3:0]  shown [WRAP_CYCLES];
+    logic [17:0] previous;
+    logic [17:0] expected;
+    bit          failed;
+
+    @(negedge clk);
+    previous = (p == 0) ? coef0_addr : (p == 1) ? coef1_addr : (p == 2) ? coef2_addr : coef3_addr;
+    err_pins_direct = 1'b1;
+    direct_valid = '0;
+    direct_valid[p] = valid;
+    direct_item[p] = {subband, 12'($urandom), 12'($urandom)};
+    @(posedge clk);
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++) begin
+      @(negedge clk);
+      direct_valid = '0;
+      addr[cycle] = (p == 0) ? coef0_addr : (p == 1) ? coef1_addr : (p == 2) ? coef2_addr : coef3_addr;
+      shown[cycle] = coef_valid_v;
+    end
+
+    failed = 1'b0;
+    for (int cycle = 0; cycle < WRAP_CYCLES && !failed; cycle++) begin
+      int pair;
+      pair = 7 - (cycle - UPDATE_FIRST);
+      if (valid && pair >= 0 && pair <= 7)
+        expected = {subband, 4'(2 * pair + 1), subband, 4'(2 * pair)};
+      else if (valid && pair < 0)
+        expected = {subband, 4'd1, subband, 4'd0};
+      else
+        expected = previous;
+      if (addr[cycle] !== expected) begin
+        bench_fail($sformatf("%s: port %0d error valid %b subband %0d: coef_addr %05h in cycle %0d after the pin was sampled, expected %05h",
+                             where, p, valid, subband, addr[cycle], cycle, expected));
+        failed = 1'b1;
+      end
+      if (valid_shown && shown[cycle] !== ((valid && pair >= 0 && pair <= 7) ? 4'(1 << p) : 4'h0)) begin
+        bench_fail($sformatf("%s: port %0d error valid %b: coef_valid %b in cycle %0d after the pin was sampled", where,
+                             p, valid, shown[cycle], cycle));
+        failed = 1'b1;
+      end
+    end
+    err_pins_direct = 1'b0;
+  endtask
+
+  task automatic wrap_error_cases(input bit valid_shown, input string where);
+    for (int p = 0; p < 4; p++) begin
+      wrap_error(p, 5'b10101, 1'b1, valid_shown, where);
+      wrap_error(p, 5'b01010, 1'b1, valid_shown, where);
+      wrap_error(p, 5'b11111, 1'b0, valid_shown, where);
+    end
+  endtask
+
+  // Pulses rst_n, which in test mode resets the core at once, and follows
+  // the clear that each port then streams: the cycle from the release in
+  // which err_ready rises on every port, the one in which coef_valid falls,
+  // and the first pair of the clear. The addresses must run through the
+  // 256 bank addresses in order, with zero data.
+  task automatic wrap_clear(output int ready_rise, output int valid_fall, output int first_pair, input string where);
+    logic [17:0] addr [4];
+    logic [63:0] data [4];
+    bit          seen_valid;
+    int          faults;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ready_rise = -1;
+    valid_fall = -1;
+    first_pair = -1;
+    seen_valid = 1'b0;
+    faults = 0;
+    for (int cycle = 0; cycle < WRAP_CLEAR_CYCLES; cycle++) begin
+      @(negedge clk);
+      addr = '{coef0_addr, coef1_addr, coef2_addr, coef3_addr};
+      data = '{coef0_data, coef1_data, coef2_data, coef3_data};
+      if (ready_rise < 0 && err_ready_v === 4'hF)
+        ready_rise = cycle;
+      if (coef_valid_v === 4'hF)
+        seen_valid = 1'b1;
+      if (seen_valid && valid_fall < 0 && coef_valid_v === 4'h0)
+        valid_fall = cycle;
+      if (first_pair < 0 && addr[0] === 18'h00200)
+        first_pair = cycle;
+      for (int p = 0; p < 4; p++) begin
+        logic [17:0] expected;
+        expected = 18'h0;
+        if (first_pair >= 0 && cycle - first_pair < 256)
+          expected = {8'(cycle - first_pair), 1'b1, 8'(cycle - first_pair), 1'b0};
+        else if (first_pair >= 0)
+          expected = {8'd255, 1'b1, 8'd255, 1'b0};
+        if ((cycle >= 2 || first_pair >= 0) && (addr[p] !== expected || data[p] !== 64'h0) && faults < 4) begin
+          faults++;
+          bench_fail($sformatf("%s: port %0d clear in cycle %0d after rst_n: coef_addr %05h data %016h, expected %05h and 0",
+                               where, p, cycle, addr[p], data[p], expected));
+        end
+      end
+    end
+    if (first_pair < 0)
+      bench_fail($sformatf("%s: no clear on coef_addr within %0d cycles of rst_n", where, WRAP_CLEAR_CYCLES));
+    $display("bench: %s: after rst_n err_ready rose in cycle %0d, coef_valid fell in cycle %0d, first clear pair in cycle %0d",
+             where, ready_rise, valid_fall, first_pair);
+  endtask
+
+  // A config read with rst_n low ends in ERROR. hclk is stopped once the
+  // output cells hold its first cycle, EXTEST is selected through the TAP
+  // alone, and the pins must then show those cells: HREADYOUT 0 and HRESP 1.
+  // clk keeps running, since the wrapper mode is taken up in clk.
+  task automatic wrap_frozen_error(input string where);
+    logic [3:0] captured;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = ADDR_MU;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_idle_bus();
+    wait_hclk(2);
+    hclk_run = 1'b0;
+    @(negedge hclk);
+    #(2.0 * HCLK_NS);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench_fail($sformatf("%s: hclk stopped in INTEST: hreadyout %b hresp %b, expected held at 1 and 0", where,
+                           ahb_hreadyout, ahb_hresp));
+    wrap_hold_check = 1'b0;
+    scan_ctrl_write(1'b1, 2'b10, captured);
+    wait_clk(8);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+      bench_fail($sformatf("%s: hclk stopped, EXTEST: hreadyout %b hresp %b, expected the cells' 0 and 1", where,
+                           ahb_hreadyout, ahb_hresp));
+    hclk_run = 1'b1;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+      bench_fail($sformatf("%s: first hclk edge after the stop: hreadyout %b hresp %b, expected 1 and 1", where,
+                           ahb_hreadyout, ahb_hresp));
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench_fail($sformatf("%s: second hclk edge after the stop: hreadyout %b hresp %b, expected 1 and 0", where,
+                           ahb_hreadyout, ahb_hresp));
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Each exit keeps a wrapper bit in the TAP. It must not act in functional
+  // operation, so the scoreboard's run after rst_n passes.
+  task automatic wrap_exit(input logic [1:0] wrapper, input string where);
+    logic [3:0] captured;
+    wrap_hold_check = 1'b0;
+    eca_mem_pkg::read_zero_window = 1'b1;
+    scan_ctrl_write(1'b0, wrapper, captured);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, {where, ": left"});
+    start_traffic();
+    test_mode_restart(where);
+    stop_traffic();
+    drain(600);
+  endtask
+
+  task automatic run_wrapper_cases();
+    logic [31:0] ones [4] = '{32'hF, 32'hFFF, 32'hFFFFFFF, 32'hF};
+    logic [31:0] zeros [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+    logic [3:0] captured;
+    int ready_plain;
+    int valid_plain;
+    int first_plain;
+    int ready_cells;
+    int valid_cells;
+    int first_cells;
+
+    stop_traffic();
+    drain(600);
+
+    // TEST MODE WITHOUT A WRAPPER MODE
+    // Bus writes of ones and zeros to every word address reach no wrapper
+    // bit: SCAN_CTRL reads them 0, and the plain master still works.
+    scan_wrapper = 2'b00;
+    test_mode_enter("wrapper: test mode");
+    wait_clk(300);
+    for (int address = 0; address < 4096; address += 4)
+      ahb_expect_ok(1'b1, 12'(address), 32'hFFFFFFFF, 32'h0, 1'b0, "wrapper: all-ones bus write in test mode");
+    expect_config(ones, "wrapper: all-ones bus writes in test mode");
+    for (int address = 0; address < 4096; address += 4)
+      ahb_expect_ok(1'b1, 12'(address), 32'h0, 32'h0, 1'b0, "wrapper: all-zeros bus write in test mode");
+    expect_config(zeros, "wrapper: all-zeros bus writes in test mode");
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: test mode after the bus writes");
+    wrap_clear(ready_plain, valid_plain, first_plain, "wrapper: test mode");
+
+    // INTEST
+    scan_ctrl_write(1'b1, 2'b01, captured);
+    if (captured !== 4'b0011)
+      bench_fail($sformatf("wrapper: SCAN_CTRL %b before INTEST, expected 0011", captured));
+    wait_clk(4);
+    wrap_hold_check = 1'b1;
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: INTEST");
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: INTEST");
+    if (first_cells != first_plain)
+      bench_fail($sformatf("wrapper: INTEST clear's first pair in cycle %0d after rst_n, %0d without a wrapper mode",
+                           first_cells, first_plain));
+    wrap_bus_cases("wrapper: INTEST");
+    wrap_error_cases(1'b0, "wrapper: INTEST");
+    wrap_frozen_error("wrapper: INTEST to EXTEST with hclk stopped");
+
+    // EXTEST
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: EXTEST");
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: EXTEST");
+    if (ready_cells != ready_plain + 1 || valid_cells != valid_plain || first_cells != first_plain)
+      bench_fail($sformatf("wrapper: EXTEST after rst_n: err_ready rose in cycle %0d, coef_valid fell in %0d, first pair in %0d; expected %0d, %0d and %0d",
+                           ready_cells, valid_cells, first_cells, ready_plain + 1, valid_plain, first_plain));
+    wrap_bus_cases("wrapper: EXTEST");
+    wrap_response(1'b0, "wrapper: EXTEST");
+    wrap_error_cases(1'b1, "wrapper: EXTEST");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    wrap_response(1'b1, "wrapper: EXTEST with rst_n low");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wrap_exit(2'b10, "wrapper: after an exit from EXTEST");
+
+    // INTEST AGAIN
+    scan_wrapper = 2'b01;
+    test_mode_enter("wrapper: INTEST entered again");
+    wrap_hold_check = 1'b1;
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: INTEST entered again");
+    wrap_write(ADDR_CTRL, 32'hF);
+    wrap_error(0, 5'b10101, 1'b1, 1'b0, "wrapper: INTEST entered again");
+    wrap_exit(2'b01, "wrapper: after an exit from INTEST");
+    $display("bench: wrapper: %0d clk cycles checked with the control outputs held", wrap_hold_cycles);
+    if (wrap_hold_cycles < 1000)
+      bench_fail($sformatf("wrapper: only %0d clk cycles checked in INTEST", wrap_hold_cycles));
+    start_traffic();
+  endtask
+
   // R4 functional state must not reach the scan chains. Test mode is entered
   // after traffic and left again, and adaptation must restart from zero.
   task automatic run_test_mode();
@@ -1554,6 +1994,7 @@
     int unsigned exit_cycle;
 
     control_monitors();
+    wrap_hold_monitor();
     start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
     jtag_idle();
     start_traffic();
@@ -1565,12 +2006,16 @@
     scan_flush("test mode");
     scan_mode_exit("test mode");
     test_mode_restart("after test mode");
+    run_wrapper_cases();
 
-    // exit through Test-Logic-Reset reached by TMS, which clears the request
-    // and runs the exit sequence
+    // exit from INTEST through Test-Logic-Reset reached by TMS, which clears
+    // the request and the wrapper mode and runs the exit sequence
     wait_clk(300);
+    scan_wrapper = 2'b01;
     test_mode_enter("second test mode");
+    wrap_hold_check = 1'b1;
     wait_clk(100);
+    wrap_hold_check = 1'b0;
     eca_mem_pkg::test_mode_window = 1'b0;
     eca_mem_pkg::read_zero_window = 1'b1;
     repeat (5)
@@ -1735,8 +2180,10 @@
     wait_clk(800);
     expect_words_checked(words_before, "after trst_n during BIST");
 
-    // trst_n in test mode ends it at once without the zero pass, and both
-    // domains then stay in reset until rst_n is pulsed
+    // trst_n in EXTEST ends test mode at once without the zero pass, clears
+    // the wrapper mode, and both domains then stay in reset until rst_n is
+    // pulsed
+    scan_wrapper = 2'b10;
     test_mode_enter("test mode before trst_n");
     wait_clk(100);
     jtag_reset_to_idle(2);
