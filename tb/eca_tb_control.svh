@@ -1741,10 +1741,10 @@
   endtask
 
   // An error sample on the pins for one clk cycle. The core takes it from its
-  // cell one cycle later, so its pairs reach the pins a cycle later than the
-  // idle latency gives: taps 14 and 15 in the cycle that the eleventh edge
-  // after the pin's samples, taps 0 and 1 eight cycles on. valid 0 must leave
-  // the stream alone.
+  // cell one cycle later, so taps 0 and 1 are sampled at the east edge 18
+  // edges after the one that sampled the pin, one more than the idle
+  // latency, and taps 14 and 15 seven edges before. valid 0 must leave the
+  // stream alone.
   task automatic wrap_error(input int p, input logic [4:0] subband, input bit valid, input bit valid_shown,
                             input string where);
     logic [17:0] addr [WRAP_CYCLES];
