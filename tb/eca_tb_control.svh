@@ -1091,6 +1091,11 @@
       ahb_expect_ok(1'b0, 12'(address), 32'h0, 32'h0, 1'b1, "unmapped read");
     end
 
+    scan_ctrl_write(1'b0, 2'b00, scan_captured);
+    if (scan_captured !== 4'b0010)
+      bench_fail($sformatf("SCAN_CTRL after all-ones AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
+                           scan_captured));
+
     // the same with zeros
     for (int address = 0; address < 4096; address += 4) begin
       ahb_access(1'b1, 12'(address), 32'h0, data, resp, cycles);
@@ -1104,7 +1109,7 @@
     // no test-mode request, no wrapper mode and no BIST run
     scan_ctrl_write(1'b0, 2'b00, scan_captured);
     if (scan_captured !== 4'b0010)
-      bench_fail($sformatf("SCAN_CTRL after all-ones and all-zeros AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
+      bench_fail($sformatf("SCAN_CTRL after all-zeros AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
                            scan_captured));
     bist_access(1'b0, done, pass, fail_map);
     if (done !== 1'b0 || pass !== 1'b0)
