@@ -49,16 +49,17 @@ check-tap-status-bad:
 
 # BENCH RUNS OUTSIDE SIGN-OFF'S LIST
 # Sign-off's bench list holds its limit of twelve runs, so the scan leak and
-# scan flush runs are built and run here. The bad input drops the read at the
-# end of the zero pass, so the macros keep a functional word through test mode.
-BENCH_EXTRA_TESTS := scan_leak scan_flush
+# scan flush runs are built and run here, in the build of check-tap-status,
+# where the probe reads nothing that they judge. The first bad input drops
+# the read at the end of the zero pass, so the macros keep a functional word
+# through test mode. The second is the core wrapper with its select tied to
+# 0, on which sign-off's test_mode run must fail, since the sign-off bench
+# itself has no bad input.
+.PHONY: ci-bench-extra check-bench-extra check-bench-extra-bad check-wrapper-bad
 
-.PHONY: ci-bench-extra check-bench-extra check-bench-extra-bad
+ci-bench-extra: check-bench-extra check-bench-extra-bad check-wrapper-bad
 
-ci-bench-extra: check-bench-extra check-bench-extra-bad
-
-check-bench-extra:
-	THREADS=$(CI_THREADS) checks/bench_extra.sh rtl $(CI_DIR)/bench_extra $(BENCH_EXTRA_TESTS)
+check-bench-extra: check-tap-status
 
 check-bench-extra-bad:
 	rm -rf $(CI_DIR)/bench_extra_bad && mkdir -p $(CI_DIR)/bench_extra_bad
@@ -70,6 +71,17 @@ check-bench-extra-bad:
 	  > $(CI_DIR)/bench_extra_bad/result.log 2>&1
 	grep -q "^BENCH_EXTRA FAIL scan_leak" $(CI_DIR)/bench_extra_bad/result.log
 	grep -q "scan leak: 16 macros show a functional word at the capture" $(CI_DIR)/bench_extra_bad/run/scan_leak.log
+
+check-wrapper-bad:
+	rm -rf $(CI_DIR)/wrapper_bad && mkdir -p $(CI_DIR)/wrapper_bad
+	cp -r rtl $(CI_DIR)/wrapper_bad/rtl
+	sed -i "s/assign wrap_select = intest | extest;/assign wrap_select = 1'b0;/" $(CI_DIR)/wrapper_bad/rtl/eca.sv
+	! cmp -s rtl/eca.sv $(CI_DIR)/wrapper_bad/rtl/eca.sv
+	! THREADS=$(CI_THREADS) checks/bench_extra.sh $(CI_DIR)/wrapper_bad/rtl $(CI_DIR)/wrapper_bad/run test_mode \
+	  > $(CI_DIR)/wrapper_bad/result.log 2>&1
+	grep -q "^BENCH_EXTRA FAIL test_mode" $(CI_DIR)/wrapper_bad/result.log
+	grep -q "^BENCH FAIL .*wrapper: INTEST, ID: read 0x000 through the wrapper cells showed 0x0eca0100, 0x0eca0100 in cycles 2 and 3" \
+	  $(CI_DIR)/wrapper_bad/run/test_mode.log
 
 # TEST CONTROLLER BENCH
 # The RTL ties the chain tails to 0, so the scan output gate is tested at the
