@@ -936,6 +936,10 @@
     $display("bench: BIST start: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d", done_first,
              zero_last);
 
+    // done reaches the BIST register's capture from the fourth tck edge
+    if (zero_last > 3)
+      bench_fail($sformatf("BIST start: done read 0 in a capture %0d tck edges after the sequencer's done", zero_last));
+
     // TEST-MODE ENTRY AND EXIT
     // Each exit is followed by the rst_n pulse that the tester gives, so
     // every entry starts from functional operation.
@@ -975,6 +979,11 @@
              entry_first, entry_last);
     $display("bench: test-mode exit: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d",
              exit_first, exit_last);
+
+    // done and the acknowledge reach SCAN_CTRL's capture from the third tck edge
+    if (entry_last > 2 || exit_last > 2)
+      bench_fail($sformatf("test mode: done read 0 in a capture %0d tck edges (entry) or %0d (exit) after the sequencer's done",
+                           entry_last, exit_last));
 
     // REQUEST CHANGED AGAIN BEFORE DONE READS 1
     clk_reset(8);
