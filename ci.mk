@@ -10,7 +10,7 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
 .PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-test-ctrl ci-bench-extra ci-eco1 ci-flow ci-early ci-floorplan atpg-test
+ci: ci-sources ci-test-ctrl ci-bench-extra ci-tap-status ci-flow ci-early ci-floorplan atpg-test
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
@@ -18,37 +18,48 @@ CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 ci-sources:
 	signoff run signoff/eca.toml -j $(CI_THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI_DIR)/eca_sources
 
-# ECO 1 BENCH CASE
+# TAP STATUS BENCH CASE
 # tap_status judges the end of a run or sequence from the sequencers' own
 # registers, which sign-off's bench may not reach, so it runs here with the
-# probe that reads them bound into the bench. It is built from the patched
-# copy of the bench, on the patched RTL where it must pass with the other
-# extra runs and on the frozen RTL of release 1.1 where it must fail on the
-# status window.
-ECO1_CI_DIR := $(CI_DIR)/eco1
+# probe that reads them bound into the bench, together with the scan leak and
+# scan flush runs. It must pass on rtl/. The bad input is a copy of rtl/ with
+# the SCAN_CTRL done logic of release 1.2, which follows the request while
+# the synchronized done is 0, and must fail where a request is changed again
+# before done reads 1.
+TAP_STATUS_DIR := $(CI_DIR)/tap_status
 
-.PHONY: ci-eco1
-ci-eco1:
-	rm -rf $(ECO1_CI_DIR)
-	mkdir -p $(ECO1_CI_DIR)/src
-	cp -r rtl tb tests designs checks $(ECO1_CI_DIR)/src/
-	patch -d $(ECO1_CI_DIR)/src -p1 --no-backup-if-mismatch -s < eco/eco1.patch
-	cd $(ECO1_CI_DIR)/src && THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh rtl ../patched tap_status scan_leak scan_flush
-	cd $(ECO1_CI_DIR)/src && ! THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh $(CURDIR)/rtl ../frozen tap_status
-	grep -q "^BENCH FAIL .*before the \(run\|sequence\) ended" $(ECO1_CI_DIR)/frozen/tap_status.log
+.PHONY: ci-tap-status check-tap-status check-tap-status-bad
+
+ci-tap-status: check-tap-status check-tap-status-bad
+
+check-tap-status:
+	THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh rtl $(TAP_STATUS_DIR)/good \
+	  tap_status scan_leak scan_flush
+
+check-tap-status-bad:
+	rm -rf $(TAP_STATUS_DIR)/bad && mkdir -p $(TAP_STATUS_DIR)/bad
+	cp -r rtl $(TAP_STATUS_DIR)/bad/rtl
+	patch -d $(TAP_STATUS_DIR)/bad -p1 --no-backup-if-mismatch -s < tests/tap_status_release_1_2.patch
+	! cmp -s rtl/eca_tap.sv $(TAP_STATUS_DIR)/bad/rtl/eca_tap.sv
+	! THREADS=$(CI_THREADS) BENCH_EXTRA_FILES=tb/eca_tap_probe.sv checks/bench_extra.sh $(TAP_STATUS_DIR)/bad/rtl \
+	  $(TAP_STATUS_DIR)/bad/run tap_status > $(TAP_STATUS_DIR)/bad/result.log 2>&1
+	grep -q "^BENCH_EXTRA FAIL tap_status" $(TAP_STATUS_DIR)/bad/result.log
+	grep -q "^BENCH FAIL .*request changed again before done read 1, .* read done 1 .*before the sequence for the last request ended" \
+	  $(TAP_STATUS_DIR)/bad/run/tap_status.log
 
 # BENCH RUNS OUTSIDE SIGN-OFF'S LIST
 # Sign-off's bench list holds its limit of twelve runs, so the scan leak and
-# scan flush runs are built and run here. The bad input drops the read at the
-# end of the zero pass, so the macros keep a functional word through test mode.
-BENCH_EXTRA_TESTS := scan_leak scan_flush
+# scan flush runs are built and run here, in the build of check-tap-status,
+# where the probe reads nothing that they judge. The first bad input drops
+# the read at the end of the zero pass, so the macros keep a functional word
+# through test mode. The second is the core wrapper with its select tied to
+# 0, on which sign-off's test_mode run must fail, since the sign-off bench
+# itself has no bad input.
+.PHONY: ci-bench-extra check-bench-extra check-bench-extra-bad check-wrapper-bad
 
-.PHONY: ci-bench-extra check-bench-extra check-bench-extra-bad
+ci-bench-extra: check-bench-extra check-bench-extra-bad check-wrapper-bad
 
-ci-bench-extra: check-bench-extra check-bench-extra-bad
-
-check-bench-extra:
-	THREADS=$(CI_THREADS) checks/bench_extra.sh rtl $(CI_DIR)/bench_extra $(BENCH_EXTRA_TESTS)
+check-bench-extra: check-tap-status
 
 check-bench-extra-bad:
 	rm -rf $(CI_DIR)/bench_extra_bad && mkdir -p $(CI_DIR)/bench_extra_bad
@@ -61,18 +72,31 @@ check-bench-extra-bad:
 	grep -q "^BENCH_EXTRA FAIL scan_leak" $(CI_DIR)/bench_extra_bad/result.log
 	grep -q "scan leak: 16 macros show a functional word at the capture" $(CI_DIR)/bench_extra_bad/run/scan_leak.log
 
+check-wrapper-bad:
+	rm -rf $(CI_DIR)/wrapper_bad && mkdir -p $(CI_DIR)/wrapper_bad
+	cp -r rtl $(CI_DIR)/wrapper_bad/rtl
+	sed -i "s/assign wrap_select = intest | extest;/assign wrap_select = 1'b0;/" $(CI_DIR)/wrapper_bad/rtl/eca.sv
+	! cmp -s rtl/eca.sv $(CI_DIR)/wrapper_bad/rtl/eca.sv
+	! THREADS=$(CI_THREADS) checks/bench_extra.sh $(CI_DIR)/wrapper_bad/rtl $(CI_DIR)/wrapper_bad/run test_mode \
+	  > $(CI_DIR)/wrapper_bad/result.log 2>&1
+	grep -q "^BENCH_EXTRA FAIL test_mode" $(CI_DIR)/wrapper_bad/result.log
+	grep -q "^BENCH FAIL .*wrapper: INTEST, ID: read 0x000 through the wrapper cells showed 0x0eca0100, 0x0eca0100 in cycles 2 and 3" \
+	  $(CI_DIR)/wrapper_bad/run/test_mode.log
+
 # TEST CONTROLLER BENCH
 # The RTL ties the chain tails to 0, so the scan output gate is tested at the
-# controller's own pins. The bad input gates scan_out with test mode alone,
-# as release 1.0 did, and must fail on the first shift after the entry.
+# controller's own pins. The first bad input gates scan_out with test mode
+# alone, as release 1.0 did, and must fail on the first shift after the
+# entry. The second lets EXTEST act without test mode, and must fail in the
+# zero pass of the entry.
 TEST_CTRL_DIR := $(CI_DIR)/test_ctrl
 test_ctrl_build = rm -rf $(2) && mkdir -p $(2) && env -u LIBS verilator --binary --timing -j $(CI_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style --top-module eca_test_ctrl_tb -Mdir $(2)/obj -o bench \
   rtl/eca_sync.sv rtl/eca_reset_sync.sv $(1) tb/eca_test_ctrl_tb.sv > $(2)/build.log 2>&1
 
-.PHONY: ci-test-ctrl check-test-ctrl check-test-ctrl-bad
+.PHONY: ci-test-ctrl check-test-ctrl check-test-ctrl-bad check-test-ctrl-bad-wrapper
 
-ci-test-ctrl: check-test-ctrl check-test-ctrl-bad
+ci-test-ctrl: check-test-ctrl check-test-ctrl-bad check-test-ctrl-bad-wrapper
 
 check-test-ctrl:
 	$(call test_ctrl_build,rtl/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/good)
@@ -89,6 +113,16 @@ check-test-ctrl-bad:
 	! grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/bad/bench.log
 	grep "^BENCH FAIL .*first flush: shift 1 since the last load, scan_out = 0xffff, expected 0x0000" \
 	  $(TEST_CTRL_DIR)/bad/bench.log
+
+check-test-ctrl-bad-wrapper:
+	rm -rf $(TEST_CTRL_DIR)/bad_wrapper && mkdir -p $(TEST_CTRL_DIR)/bad_wrapper
+	sed 's/extest <= test_mode & request_sync & extest_sync/extest <= request_sync \& extest_sync/' \
+	  rtl/eca_test_ctrl.sv > $(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv
+	! cmp -s rtl/eca_test_ctrl.sv $(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv
+	$(call test_ctrl_build,$(TEST_CTRL_DIR)/bad_wrapper/eca_test_ctrl.sv,$(TEST_CTRL_DIR)/bad_wrapper/run)
+	$(TEST_CTRL_DIR)/bad_wrapper/run/obj/bench > $(TEST_CTRL_DIR)/bad_wrapper/bench.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(TEST_CTRL_DIR)/bad_wrapper/bench.log
+	grep -q "^BENCH FAIL .*intest 0 extest 1 with test mode 0" $(TEST_CTRL_DIR)/bad_wrapper/bench.log
 
 # The flow's own CI target takes the partition through global placement. Its
 # legalized placement follows, so that the floorplan check also sees where

@@ -8,6 +8,7 @@
   localparam logic [31:0] ID_VALUE = 32'h0ECA0100;
   localparam int          BIST_CYCLES = 2560;
   localparam int          MODE_CYCLES = 400;
+  localparam int          SCAN_CTRL_LENGTH = 4;
   localparam real         TCK_NS = 50.0;
   localparam real         HCLK_NS = 10.0;
 
@@ -20,6 +21,7 @@
   int unsigned jtag_update_cycle = 0;    // clk cycle of the last Update-DR edge
   event        jtag_exit_event;          // edge into Exit1-DR
   bit          scan_request = 1'b0;      // SCAN_CTRL request last written
+  logic [1:0]  scan_wrapper = 2'b00;     // SCAN_CTRL EXTEST and INTEST last written
 
   // TMS and TDI change on the falling edge. TDO is read 40% of the period
   // before the rising edge that shifts it, as the pin budget allows.
@@ -45,6 +47,8 @@
     trst_n = 1'b1;
     #(TCK_NS / 5.0);
     tms = 1'b0;
+    scan_request = 1'b0;
+    scan_wrapper = 2'b00;
     @(posedge tck);
   endtask
 
@@ -166,24 +170,38 @@
     fail_map = captured[17:2];
   endtask
 
-  task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
-    logic [63:0] captured;
+  // SCAN_CTRL as {EXTEST, INTEST, done, request}
+  function automatic logic [63:0] scan_ctrl_word(input bit request, input logic [1:0] wrapper);
+    return 64'({wrapper, 1'b0, request});
+  endfunction
+
+  task automatic scan_ctrl_write(input bit request, input logic [1:0] wrapper, output logic [3:0] captured);
+    logic [63:0] shifted;
     if (!request)
       eca_mem_pkg::test_mode_window = 1'b0;
     jtag_load(IR_SCAN_CTRL, "SCAN_CTRL access");
-    jtag_dr(2, {62'h0, 1'b0, request}, captured);
+    jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(request, wrapper), shifted);
     scan_request = request;
+    scan_wrapper = wrapper;
+    captured = shifted[3:0];
+  endtask
+
+  // Every Update-DR writes the wrapper mode too, so it is written as last set.
+  task automatic scan_ctrl_access(input bit request, output bit request_seen, output bit done);
+    logic [3:0] captured;
+    scan_ctrl_write(request, scan_wrapper, captured);
     request_seen = captured[0];
     done = captured[1];
   endtask
 
   task automatic expect_scan_ctrl(input bit request, input bit done, input string where);
-    bit request_seen;
-    bit done_seen;
-    scan_ctrl_access(scan_request, request_seen, done_seen);
-    if (request_seen !== request || done_seen !== done)
-      bench_fail($sformatf("%s: SCAN_CTRL captured at cycle %0d request %b done %b, expected request %b done %b",
-                           where, jtag_capture_cycle, request_seen, done_seen, request, done));
+    logic [1:0] wrapper;
+    logic [3:0] captured;
+    wrapper = scan_wrapper;
+    scan_ctrl_write(scan_request, scan_wrapper, captured);
+    if (captured !== {wrapper, done, request})
+      bench_fail($sformatf("%s: SCAN_CTRL captured at cycle %0d %b (EXTEST, INTEST, done, request), expected %b",
+                           where, jtag_capture_cycle, captured, {wrapper, done, request}));
   endtask
 
   // TDO MONITOR
@@ -535,8 +553,14 @@
     jtag_load(IR_BYPASS, "BYPASS before IDCODE");
     jtag_check_idcode("IDCODE by instruction");
     check_dr_length(IR_IDCODE, 32, IDCODE_VALUE, 32'hFFFFFFFF, "IDCODE length");
-    check_dr_length(IR_SCAN_CTRL, 2, 32'h2, 32'h3, "SCAN_CTRL length");
+    check_dr_length(IR_SCAN_CTRL, SCAN_CTRL_LENGTH, 32'h2, 32'hF, "SCAN_CTRL length");
     check_dr_length(IR_BIST, 18, 32'h0, 32'h3, "BIST length");
+
+    // wrapper bits alone start no sequence and read back with done at 1
+    for (int wrapper = 1; wrapper <= 4; wrapper++) begin
+      scan_ctrl_write(1'b0, 2'(wrapper), captured_ir);
+      expect_scan_ctrl(1'b0, 1'b1, $sformatf("SCAN_CTRL wrapper bits %b alone", 2'(wrapper)));
+    end
 
     // BYPASS for 1111 and for every code without a register
     check_bypass(IR_BYPASS, "BYPASS 1111");
@@ -600,6 +624,387 @@
       bench_fail($sformatf("tdo changed only %0d times: the falling-edge check saw no traffic", tdo_changes));
   endtask
 
+  // TAP STATUS TEST
+  // Each capture loop takes the shifts plus Capture-DR, Exit1-DR, Update-DR
+  // and Select-DR-Scan.
+  localparam int BIST_LENGTH = 18;
+  localparam int BIST_LIMIT_CYCLES = 2571;
+  localparam int BIST_POLL_PERIOD = BIST_LENGTH + 4;
+  localparam int MODE_POLL_PERIOD = SCAN_CTRL_LENGTH + 4;
+  localparam int DOUBLE_LIMIT = 80;
+
+  bit      window_captures [3][1024];   // by kind (BIST, entry, exit) and tck cycle after Update-DR
+
+  // From Select-DR-Scan to Update-DR, with the time of the capture edge.
+  task automatic status_scan(input int length, input logic [63:0] data, output logic [63:0] captured,
+                             output realtime capture_time);
+    bit out;
+    captured = '0;
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    capture_time = $realtime;
+    jtag_capture_cycle = clk_cycle;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data[i], out);
+      captured[i] = out;
+    end
+    jtag_step(1'b1, 1'b0, out);
+  endtask
+
+  // The first capture falls k + 2 tck cycles after the edge that ends the
+  // starting Update-DR. done_edge and zero_edge count tck edges from the
+  // sequencer's end to the capture that read 1 and to the last that read 0.
+  task automatic status_window(input bit bist, input bit request, input int k, input logic [17:0] previous_status,
+                               input string where, output int done_edge, output int zero_edge);
+    logic [63:0] captured;
+    logic [63:0] start_data;
+    logic [63:0] poll_data;
+    logic [17:0] status;
+    realtime capture_time;
+    realtime update_time;
+    realtime limit_time;
+    realtime end_time;
+    int length;
+    int tck_offset;
+    int first_offset;
+    int captures;
+    int kind;
+    bit ended;
+    bit done;
+    bit finished;
+    bit out;
+
+    length = bist ? BIST_LENGTH : SCAN_CTRL_LENGTH;
+    start_data = bist ? 64'h1 : scan_ctrl_word(request, 2'b00);
+    poll_data = bist ? 64'h0 : scan_ctrl_word(request, 2'b00);
+    kind = bist ? 0 : (request ? 1 : 2);
+    done_edge = -1;
+    zero_edge = -1;
+    finished = 1'b0;
+
+    // start
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(length, start_data, captured, capture_time);
+    if (captured[17:0] !== previous_status)
+      bench_fail($sformatf("%s, k %0d: status before the start 0x%05h, expected 0x%05h", where, k, captured[17:0],
+                           previous_status));
+    jtag_step(k == 0, 1'b0, out);
+    update_time = $realtime;
+    jtag_update_cycle = clk_cycle;
+    if (!bist)
+      scan_request = request;
+
+    // wait in Run-Test/Idle
+    if (k > 0) begin
+      repeat (k - 1)
+        jtag_step(1'b0, 1'b0, out);
+      jtag_step(1'b1, 1'b0, out);
+    end
+
+    // done limits
+    if (bist)
+      limit_time = update_time + BIST_LIMIT_CYCLES * clk_period_ns + 3.0 * TCK_NS;
+    else
+      limit_time = update_time + MODE_CYCLES * clk_period_ns;
+
+    // CAPTURE LOOP
+    captures = 0;
+    first_offset = -1;
+    tck_offset = -1;
+    while (!finished) begin
+      status_scan(length, poll_data, captured, capture_time);
+      captures++;
+      status = captured[17:0];
+      tck_offset = int'((capture_time - update_time) / TCK_NS);
+      if (first_offset < 0)
+        first_offset = tck_offset;
+
+      if (bist) begin
+        end_time = bist_end_time;
+        ended = bist_begin_time > update_time && bist_end_time > bist_begin_time && bist_end_time <= capture_time;
+        done = status[0];
+        if (!ended && status !== 18'h0)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read 0x%05h (done %b pass %b fail map 0x%04h) before the run ended",
+                               where, k, tck_offset, status, status[0], status[1], status[17:2]));
+        else if (ended && !done && status !== 18'h0)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read pass %b fail map 0x%04h with done 0",
+                               where, k, tck_offset, status[1], status[17:2]));
+        else if (done && status !== 18'h3)
+          bench_fail($sformatf("%s, k %0d: result captured %0d tck after Update-DR pass %b fail map 0x%04h, expected pass 1 and map 0",
+                               where, k, tck_offset, status[1], status[17:2]));
+      end
+      else begin
+        end_time = mode_end_time;
+        ended = mode_begin_time > update_time && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+        done = status[1];
+        if (status[0] !== request)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read request %b, expected %b", where, k,
+                               tck_offset, status[0], request));
+        if (!ended && done)
+          bench_fail($sformatf("%s, k %0d: capture %0d tck after Update-DR read done 1 (SCAN_CTRL 0x%01h) before the sequence ended",
+                               where, k, tck_offset, status[1:0]));
+      end
+
+      finished = done && ended;
+      if (!ended && tck_offset < $size(window_captures, 2))
+        window_captures[kind][tck_offset] = 1'b1;
+      if (ended) begin
+        if (done)
+          done_edge = tck_offset - int'($floor((end_time - update_time) / TCK_NS));
+        else
+          zero_edge = tck_offset - int'($floor((end_time - update_time) / TCK_NS));
+      end
+      if (!finished && capture_time >= limit_time) begin
+        if (!done)
+          bench_fail($sformatf("%s, k %0d: done still 0 in the capture %0d tck after Update-DR, past the specified wait",
+                               where, k, tck_offset));
+        break;
+      end
+      if (!finished)
+        jtag_step(1'b1, 1'b0, out);
+    end
+    jtag_step(1'b0, 1'b0, out);
+    $display("bench: %s, k %0d: %0d captures from tck %0d, done read 1 at tck %0d, %0d tck edges after the sequencer's end",
+             where, k, captures, first_offset, tck_offset, done_edge);
+  endtask
+
+  // The captures before the sequencer's end, over all k, must leave no tck
+  // cycle out from the first that a capture can reach.
+  task automatic check_window_covered(input int kind, input string where);
+    int last;
+    int missing;
+    last = 0;
+    missing = 0;
+    for (int offset = 0; offset < $size(window_captures, 2); offset++)
+      if (window_captures[kind][offset])
+        last = offset;
+    for (int offset = 2; offset <= last; offset++)
+      if (!window_captures[kind][offset])
+        missing++;
+    if (last < 2 || missing > 0)
+      bench_fail($sformatf("%s: %0d tck cycles between 2 and %0d after Update-DR had no capture", where, missing,
+                           last));
+    else
+      $display("bench: %s: captures before the end cover every tck cycle from 2 to %0d after Update-DR", where, last);
+  endtask
+
+  // REQUEST CHANGED AGAIN BEFORE DONE READS 1
+  // The second request is written k tck cycles after the first one's
+  // Update-DR. Its own capture still belongs to the first request. From its
+  // Update-DR on, no capture may read done 1 until the sequence for the
+  // second request has ended, whatever the sequencer does between the two.
+  // closed tells that the second scan's capture already read done 1.
+  task automatic double_request(input bit first, input int k, input string where, output bit closed);
+    logic [63:0] captured;
+    realtime capture_time;
+    realtime first_update;
+    realtime update_time;
+    realtime limit_time;
+    bit second;
+    bit ended;
+    bit done;
+    bit finished;
+    int captures;
+    int tck_offset;
+    bit out;
+
+    second = !first;
+    closed = 1'b0;
+
+    // first request
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(first, 2'b00), captured, capture_time);
+    if (captured[3:0] !== {3'b001, second})
+      bench_fail($sformatf("%s, k %0d: SCAN_CTRL %b before the first request, expected %b", where, k, captured[3:0],
+                           {3'b001, second}));
+    jtag_step(1'b0, 1'b0, out);
+    first_update = $realtime;
+    scan_request = first;
+    repeat (k)
+      jtag_step(1'b0, 1'b0, out);
+
+    // second request
+    jtag_step(1'b1, 1'b0, out);
+    status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(second, 2'b00), captured, capture_time);
+    ended = mode_begin_time > first_update && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+    if (captured[0] !== first)
+      bench_fail($sformatf("%s, k %0d: second scan captured request %b, expected %b", where, k, captured[0], first));
+    if (captured[1] && !ended)
+      bench_fail($sformatf("%s, k %0d: second scan captured done 1 before the first sequence ended", where, k));
+    closed = captured[1];
+    jtag_step(1'b1, 1'b0, out);
+    update_time = $realtime;
+    scan_request = second;
+    limit_time = update_time + 2 * MODE_CYCLES * clk_period_ns;
+
+    // CAPTURE LOOP
+    captures = 0;
+    finished = 1'b0;
+    tck_offset = -1;
+    while (!finished) begin
+      status_scan(SCAN_CTRL_LENGTH, scan_ctrl_word(second, 2'b00), captured, capture_time);
+      captures++;
+      tck_offset = int'((capture_time - update_time) / TCK_NS);
+      ended = mode_begin_time > update_time && mode_end_time > mode_begin_time && mode_end_time <= capture_time;
+      done = captured[1];
+      if (captured[0] !== second)
+        bench_fail($sformatf("%s, k %0d: capture %0d tck after the second Update-DR read request %b, expected %b",
+                             where, k, tck_offset, captured[0], second));
+      if (done && !ended)
+        bench_fail($sformatf("%s, k %0d: request changed again before done read 1, capture %0d tck after the second Update-DR read done 1 (SCAN_CTRL %b) before the sequence for the last request ended",
+                             where, k, tck_offset, captured[3:0]));
+      finished = done && ended;
+      if (!finished && capture_time >= limit_time) begin
+        bench_fail($sformatf("%s, k %0d: done %b in the capture %0d tck after the second Update-DR, past twice the specified wait",
+                             where, k, done, tck_offset));
+        break;
+      end
+      if (!finished)
+        jtag_step(1'b1, 1'b0, out);
+    end
+    jtag_step(1'b0, 1'b0, out);
+    expect_mode(second, $sformatf("%s, k %0d", where, k));
+    $display("bench: %s, k %0d: second request %0d tck after the first, %0d captures, done read 1 at tck %0d%s", where, k,
+             int'((update_time - first_update) / TCK_NS), captures, tck_offset,
+             choose(closed, ", the first had already read done 1", ""));
+  endtask
+
+  // Sweeps k from 0 until the second scan's capture reads done 1 for the
+  // first request. An entry that ends in functional operation is followed by
+  // the rst_n pulse that the tester gives.
+  task automatic double_request_sweep(input bit first, input string where);
+    bit closed;
+    int k;
+    closed = 1'b0;
+    for (k = 0; k < DOUBLE_LIMIT && !closed; k++) begin
+      double_request(first, k, where, closed);
+      if (first) begin
+        clk_reset(8);
+        wait_clear_done();
+      end
+    end
+    if (!closed)
+      bench_fail($sformatf("%s: done never read 1 for the first request in %0d tck cycles", where, DOUBLE_LIMIT));
+    else
+      $display("bench: %s: second request swept over %0d tck cycles, up to the first capture that read done 1", where,
+               k);
+  endtask
+
+  task automatic expect_mode(input bit mode, input string where);
+    if (probe_test_mode !== mode || probe_tm_done !== 1'b1 || probe_mode_state != 0)
+      bench_fail($sformatf("%s: test_mode %b tm_done %b sequencer state %0d, expected test_mode %b, done and idle",
+                           where, probe_test_mode, probe_tm_done, probe_mode_state, mode));
+  endtask
+
+  task automatic run_tap_status();
+    int done_edge;
+    int zero_edge;
+    int done_first;
+    int zero_last;
+    int entry_first;
+    int entry_last;
+    int exit_first;
+    int exit_last;
+    bit request_seen;
+    bit done;
+
+    control_monitors();
+    if (!tap_probe_bound) begin
+      bench_fail("tap_status reads the sequencers through the probe that the extra bench build binds");
+      return;
+    end
+    start_engine(4'hF, MU_RESET, DELTA_RESET, PAVG_RESET);
+    jtag_idle();
+
+    // BIST START AFTER A COMPLETED RUN
+    jtag_load(IR_BIST, "tap_status BIST");
+    status_window(1'b1, 1'b0, 0, 18'h0, "first BIST run", done_edge, zero_edge);
+    wait_clear_done();
+    window_captures[0] = '{default: 1'b0};
+    done_first = 1000;
+    zero_last = -1;
+    for (int k = 0; k <= BIST_POLL_PERIOD; k++) begin
+      status_window(1'b1, 1'b0, k, 18'h3, "BIST start", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < done_first)
+        done_first = done_edge;
+      if (zero_edge > zero_last)
+        zero_last = zero_edge;
+      expect_mode(1'b0, $sformatf("BIST start, k %0d", k));
+      wait_clear_done();
+    end
+    check_window_covered(0, "BIST start");
+    $display("bench: BIST start: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d", done_first,
+             zero_last);
+
+    // done reaches the BIST register's capture from the fourth tck edge
+    if (zero_last > 3)
+      bench_fail($sformatf("BIST start: done read 0 in a capture %0d tck edges after the sequencer's done", zero_last));
+
+    // TEST-MODE ENTRY AND EXIT
+    // Each exit is followed by the rst_n pulse that the tester gives, so
+    // every entry starts from functional operation.
+    jtag_load(IR_SCAN_CTRL, "tap_status SCAN_CTRL");
+    entry_first = 1000;
+    entry_last = -1;
+    exit_first = 1000;
+    exit_last = -1;
+    for (int k = 0; k <= MODE_POLL_PERIOD; k++) begin
+      status_window(1'b0, 1'b1, k, 18'h2, "test-mode entry", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < entry_first)
+        entry_first = done_edge;
+      if (zero_edge > entry_last)
+        entry_last = zero_edge;
+      expect_mode(1'b1, $sformatf("test-mode entry, k %0d", k));
+      eca_mem_pkg::test_mode_window = 1'b1;
+      wait_clk(20);
+
+      eca_mem_pkg::test_mode_window = 1'b0;
+      eca_mem_pkg::read_zero_window = 1'b1;
+      status_window(1'b0, 1'b0, k, 18'h3, "test-mode exit", done_edge, zero_edge);
+      if (done_edge >= 0 && done_edge < exit_first)
+        exit_first = done_edge;
+      if (zero_edge > exit_last)
+        exit_last = zero_edge;
+      expect_mode(1'b0, $sformatf("test-mode exit, k %0d", k));
+
+      if (k < MODE_POLL_PERIOD) begin
+        eca_mem_pkg::read_zero_window = 1'b0;
+        clk_reset(8);
+        wait_clear_done();
+      end
+    end
+    check_window_covered(1, "test-mode entry");
+    check_window_covered(2, "test-mode exit");
+    $display("bench: test-mode entry: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d",
+             entry_first, entry_last);
+    $display("bench: test-mode exit: done read 1 from %0d tck edges after the sequencer's done, 0 up to %0d",
+             exit_first, exit_last);
+
+    // done and the acknowledge reach SCAN_CTRL's capture from the third tck edge
+    if (entry_last > 2 || exit_last > 2)
+      bench_fail($sformatf("test mode: done read 0 in a capture %0d tck edges (entry) or %0d (exit) after the sequencer's done",
+                           entry_last, exit_last));
+
+    // REQUEST CHANGED AGAIN BEFORE DONE READS 1
+    clk_reset(8);
+    wait_clear_done();
+    double_request_sweep(1'b1, "entry then exit");
+    scan_ctrl_access(1'b1, request_seen, done);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b1, 1'b1, "entry before the exit then entry sweep");
+    double_request_sweep(1'b0, "exit then entry");
+    eca_mem_pkg::read_zero_window = 1'b1;
+    scan_ctrl_access(1'b0, request_seen, done);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, "exit after the sweeps");
+
+    // back to functional operation
+    start_traffic();
+    test_mode_restart("tap_status after the last exit");
+    stop_traffic();
+    drain(600);
+  endtask
+
   // AHB TEST
   task automatic run_ahb();
     logic [31:0] data;
@@ -612,7 +1017,7 @@
     int unsigned coef_seen [4];
     bit done;
     bit pass;
-    bit request_seen;
+    logic [3:0] scan_captured;
     logic [15:0] fail_map;
 
     control_monitors();
@@ -695,16 +1100,35 @@
       ahb_expect_ok(1'b0, 12'(address), 32'h0, 32'h0, 1'b1, "unmapped read");
     end
 
-    // no test-mode request and no BIST run
-    scan_ctrl_access(1'b0, request_seen, done);
-    if (request_seen !== 1'b0 || done !== 1'b1)
-      bench_fail($sformatf("SCAN_CTRL after all-ones AHB writes: request %b done %b, expected 0 and 1", request_seen,
-                           done));
+    scan_ctrl_write(1'b0, 2'b00, scan_captured);
+    if (scan_captured !== 4'b0010)
+      bench_fail($sformatf("SCAN_CTRL after all-ones AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
+                           scan_captured));
+
+    // the same with zeros
+    for (int address = 0; address < 4096; address += 4) begin
+      ahb_access(1'b1, 12'(address), 32'h0, data, resp, cycles);
+      if (resp !== 1'b0)
+        bench_fail($sformatf("all-zeros write to 0x%03h ended with ERROR", address));
+    end
+    values = '{32'h0, 32'h0, 32'h0, 32'h0};
+    expect_config(values, "after all-zeros writes");
+    ahb_expect_ok(1'b0, ADDR_ID, 32'h0, ID_VALUE, 1'b1, "ID after all-zeros writes");
+
+    // no test-mode request, no wrapper mode and no BIST run
+    scan_ctrl_write(1'b0, 2'b00, scan_captured);
+    if (scan_captured !== 4'b0010)
+      bench_fail($sformatf("SCAN_CTRL after all-zeros AHB writes: %b (EXTEST, INTEST, done, request), expected 0010",
+                           scan_captured));
     bist_access(1'b0, done, pass, fail_map);
     if (done !== 1'b0 || pass !== 1'b0)
       bench_fail($sformatf("BIST register after all-ones AHB writes: done %b pass %b, expected no run", done, pass));
 
-    // adaptation still runs on every port
+    // adaptation still runs on every port, with the all-ones settings
+    config_write(ADDR_MU, 32'hFFF);
+    config_write(ADDR_DELTA, 32'hFFFFFFF);
+    config_write(ADDR_PAVG, 32'hF);
+    config_write(ADDR_CTRL, 32'hF);
     start_traffic();
     words_before = u_scoreboard.words_checked;
     for (int p = 0; p < 4; p++) begin
@@ -948,9 +1372,9 @@
     where = $sformatf("test-mode request %0d tck after a BIST start", offset);
     bist_access(1'b1, done, pass, fail_map);
     jtag_load(IR_SCAN_CTRL, where);
-    repeat (offset - 17)
+    repeat (offset - 15 - SCAN_CTRL_LENGTH)
       jtag_idle();
-    jtag_dr(2, 64'h1, captured);
+    jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(1'b1, 2'b00), captured);
     scan_request = 1'b1;
     request_cycle = jtag_update_cycle;
 
@@ -1064,7 +1488,7 @@
   // stitched netlist by the scan shift simulation. After the flush scan_out
   // carries chain data in a netlist, so it is not compared here. The
   // scoreboard is off line in test mode.
-  localparam int SCAN_LONGEST = 840;
+  localparam int SCAN_LONGEST = 853;
 
   task automatic scan_shift_zero(input int cycles, input string where);
     int faults;
@@ -1151,6 +1575,432 @@
     scan_zero_check = 1'b0;
   endtask
 
+  // CORE WRAPPER
+  // The wrapper is seen at the pins only. INTEST and EXTEST put an input cell
+  // in front of the core and an output cell behind it, so a read without
+  // wait states shows its word two hclk cycles later than in functional
+  // mode, and an error sample reaches the core one clk cycle late.
+  //
+  // At RTL the chains are not stitched, so no cell can be loaded or unloaded
+  // through scan. The cells are seen here only where the core carries a
+  // value from an input to an output in test mode. Left to the pattern
+  // simulation of the final netlist are:
+  // - ahb_haddr[1:0], ahb_htrans[0], ahb_hsize and ahb_hwdata[31:28], which
+  //   the core never reads,
+  // - err<p>_i and err<p>_q, and ref_valid and ref_data, which reach an
+  //   output only through the product with reference samples, and those read
+  //   as 0 in test mode because the macro enables are held low,
+  // - a one in coef<p>_data (every coefficient is 0 in test mode, for the
+  //   same reason), in coef<p>_addr bit 0 (always an even tap) and in
+  //   ahb_hrdata[31:28] (no register is that wide).
+  localparam int WRAP_CYCLES = 40;
+  localparam int WRAP_CLEAR_CYCLES = 400;
+  localparam int UPDATE_FIRST = 10;   // negedge after the sampling edge that shows taps 14 and 15
+
+  bit          wrap_hold_check = 1'b0;
+  int          wrap_hold_cycles = 0;
+  int          wrap_hold_faults = 0;
+  logic [31:0] wrap_rdata [WRAP_CYCLES];
+  logic        wrap_readyout [WRAP_CYCLES];
+  logic        wrap_resp [WRAP_CYCLES];
+
+  // INTEST holds the control outputs in every clk and hclk cycle.
+  task automatic wrap_hold_monitor();
+    fork
+      forever begin
+        @(negedge clk);
+        if (wrap_hold_check) begin
+          wrap_hold_cycles++;
+          if ((err_ready_v !== 4'h0 || coef_valid_v !== 4'h0) && wrap_hold_faults < 4) begin
+            wrap_hold_faults++;
+            bench_fail($sformatf("INTEST: err_ready %b coef_valid %b, expected both held at 0", err_ready_v,
+                                 coef_valid_v));
+          end
+        end
+      end
+      forever begin
+        @(negedge hclk);
+        if (wrap_hold_check && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && wrap_hold_faults < 4) begin
+          wrap_hold_faults++;
+          bench_fail($sformatf("INTEST: hreadyout %b hresp %b, expected held at 1 and 0", ahb_hreadyout, ahb_hresp));
+        end
+      end
+    join_none
+  endtask
+
+  // One address phase of one hclk cycle, then an idle bus with the write
+  // data held, without waiting for HREADYOUT, which the wrapper holds or
+  // delays. Cycle 0 is the address phase, and every cycle is sampled
+  // mid-cycle.
+  task automatic wrap_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit select,
+                               input bit active, input bit ready);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel = select;
+    ahb_htrans = active ? 2'b10 : 2'b00;
+    ahb_hwrite = write;
+    ahb_haddr = addr;
+    ahb_hsize = 3'd2;
+    hready_low = !ready;
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++) begin
+      @(negedge hclk);
+      wrap_rdata[cycle] = ahb_hrdata;
+      wrap_readyout[cycle] = ahb_hreadyout;
+      wrap_resp[cycle] = ahb_hresp;
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      if (cycle == 0) begin
+        ahb_idle_bus();
+        hready_low = 1'b0;
+        ahb_hwdata = wdata;
+      end
+    end
+  endtask
+
+  // A read through the cells. A register without wait states must show the
+  // old word in cycle 2 and the new one from cycle 3.
+  task automatic wrap_read(input logic [11:0] addr, input logic [31:0] expected, input bit no_wait, input string where);
+    logic [31:0] previous;
+    previous = ahb_hrdata;
+    wrap_transfer(1'b0, addr, 32'h0, 1'b1, 1'b1, 1'b1);
+    if (no_wait && (wrap_rdata[2] !== previous || wrap_rdata[3] !== expected))
+      bench_fail($sformatf("%s: read 0x%03h through the wrapper cells showed 0x%08h, 0x%08h in cycles 2 and 3, expected 0x%08h, 0x%08h",
+                           where, addr, wrap_rdata[2], wrap_rdata[3], previous, expected));
+    if (wrap_rdata[WRAP_CYCLES - 1] !== expected)
+      bench_fail($sformatf("%s: read 0x%03h through the wrapper cells ended with 0x%08h, expected 0x%08h", where, addr,
+                           wrap_rdata[WRAP_CYCLES - 1], expected));
+  endtask
+
+  task automatic wrap_write(input logic [11:0] addr, input logic [31:0] data);
+    wrap_transfer(1'b1, addr, data, 1'b1, 1'b1, 1'b1);
+  endtask
+
+  // An address phase that the core must ignore leaves the read data alone.
+  task automatic wrap_ignored(input bit select, input bit active, input bit ready, input string where);
+    logic [31:0] previous;
+    previous = ahb_hrdata;
+    wrap_transfer(1'b0, 12'h100, 32'h0, select, active, ready);
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+      if (wrap_rdata[cycle] !== previous) begin
+        bench_fail($sformatf("%s: read of 0x100 with hsel %b htrans %b hready %b changed hrdata to 0x%08h in cycle %0d",
+                             where, select, {active, 1'b0}, ready, wrap_rdata[cycle], cycle));
+        break;
+      end
+  endtask
+
+  // Every input cell of the bus that the core reads, with each bit both ways,
+  // and every read data bit that a register drives both ways.
+  task automatic wrap_bus_cases(input string where);
+    wrap_read(12'h100, 32'h0, 1'b1, {where, ", unmapped"});
+    wrap_read(ADDR_ID, ID_VALUE, 1'b1, {where, ", ID"});
+    for (int bit_index = 2; bit_index < 12; bit_index++) begin
+      logic [11:0] addr;
+      logic [31:0] expected;
+      bit no_wait;
+      addr = 12'h1 << bit_index;
+      no_wait = (addr != ADDR_CTRL && addr != ADDR_PAVG);
+      expected = (addr == ADDR_SYS) ? 32'h1 : (addr == ADDR_PAVG) ? {28'h0, PAVG_RESET} : 32'h0;
+      wrap_read(addr, expected, no_wait, $sformatf("%s, haddr bit %0d", where, bit_index));
+      wrap_read(ADDR_ID, ID_VALUE, 1'b1, $sformatf("%s, ID after haddr bit %0d", where, bit_index));
+    end
+    wrap_ignored(1'b0, 1'b1, 1'b1, {where, ", hsel 0"});
+    wrap_ignored(1'b1, 1'b0, 1'b1, {where, ", htrans IDLE"});
+    wrap_ignored(1'b1, 1'b1, 1'b0, {where, ", hready 0"});
+    wrap_write(ADDR_DELTA, 32'hFFFFFFFF);
+    wrap_read(ADDR_DELTA, 32'h0FFFFFFF, 1'b0, {where, ", DELTA all ones"});
+    wrap_read(ADDR_ID, ID_VALUE, 1'b1, {where, ", ID after DELTA"});
+    wrap_write(ADDR_DELTA, 32'h0);
+    wrap_read(ADDR_DELTA, 32'h0, 1'b0, {where, ", DELTA all zeros"});
+    wrap_write(ADDR_DELTA, {4'h0, DELTA_RESET});
+    wrap_write(ADDR_CTRL, 32'hF);
+    wrap_read(ADDR_CTRL, 32'hF, 1'b0, {where, ", CTRL"});
+  endtask
+
+  // In EXTEST the pins show the core's response two cycles late. A wait
+  // state starts in cycle 3, and an ERROR is cycle 3 with HREADYOUT 0 and
+  // cycle 4 with both 1.
+  task automatic wrap_response(input bit error, input string where);
+    int first_low;
+    int lows;
+    int last_low;
+    wrap_transfer(1'b0, ADDR_MU, 32'h0, 1'b1, 1'b1, 1'b1);
+    first_low = -1;
+    last_low = -1;
+    lows = 0;
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+      if (wrap_readyout[cycle] === 1'b0) begin
+        if (first_low < 0)
+          first_low = cycle;
+        last_low = cycle;
+        lows++;
+      end
+    if (error) begin
+      for (int cycle = 0; cycle < WRAP_CYCLES; cycle++)
+        if (wrap_readyout[cycle] !== (cycle != 3) || wrap_resp[cycle] !== (cycle == 3 || cycle == 4)) begin
+          bench_fail($sformatf("%s: ERROR through the wrapper cells: cycle %0d hreadyout %b hresp %b, expected %b %b", where,
+                               cycle, wrap_readyout[cycle], wrap_resp[cycle], cycle != 3, cycle == 3 || cycle == 4));
+          break;
+        end
+    end
+    else begin
+      if (first_low != 3 || lows < 3 || last_low != first_low + lows - 1 || last_low >= WRAP_CYCLES - 1)
+        bench_fail($sformatf("%s: wait states through the wrapper cells in cycles %0d to %0d (%0d low), expected a run from cycle 3",
+                             where, first_low, last_low, lows));
+      foreach (wrap_resp[cycle])
+        if (wrap_resp[cycle] !== 1'b0) begin
+          bench_fail($sformatf("%s: hresp 1 in cycle %0d of an OKAY read", where, cycle));
+          break;
+        end
+    end
+  endtask
+
+  // An error sample on the pins for one clk cycle. The core takes it from its
+  // cell one cycle later, so taps 0 and 1 are sampled at the east edge 18
+  // edges after the one that sampled the pin, one more than the idle
+  // latency, and taps 14 and 15 seven edges before. valid 0 must leave the
+  // stream alone.
+  task automatic wrap_error(input int p, input logic [4:0] subband, input bit valid, input bit valid_shown,
+                            input string where);
+    logic [17:0] addr [WRAP_CYCLES];
+    logic [3:0]  shown [WRAP_CYCLES];
+    logic [17:0] previous;
+    logic [17:0] expected;
+    bit          failed;
+
+    @(negedge clk);
+    previous = (p == 0) ? coef0_addr : (p == 1) ? coef1_addr : (p == 2) ? coef2_addr : coef3_addr;
+    err_pins_direct = 1'b1;
+    direct_valid = '0;
+    direct_valid[p] = valid;
+    direct_item[p] = {subband, 12'($urandom), 12'($urandom)};
+    @(posedge clk);
+    for (int cycle = 0; cycle < WRAP_CYCLES; cycle++) begin
+      @(negedge clk);
+      direct_valid = '0;
+      addr[cycle] = (p == 0) ? coef0_addr : (p == 1) ? coef1_addr : (p == 2) ? coef2_addr : coef3_addr;
+      shown[cycle] = coef_valid_v;
+    end
+
+    failed = 1'b0;
+    for (int cycle = 0; cycle < WRAP_CYCLES && !failed; cycle++) begin
+      int pair;
+      pair = 7 - (cycle - UPDATE_FIRST);
+      if (valid && pair >= 0 && pair <= 7)
+        expected = {subband, 4'(2 * pair + 1), subband, 4'(2 * pair)};
+      else if (valid && pair < 0)
+        expected = {subband, 4'd1, subband, 4'd0};
+      else
+        expected = previous;
+      if (addr[cycle] !== expected) begin
+        bench_fail($sformatf("%s: port %0d error valid %b subband %0d: coef_addr %05h in cycle %0d after the pin was sampled, expected %05h",
+                             where, p, valid, subband, addr[cycle], cycle, expected));
+        failed = 1'b1;
+      end
+      if (valid_shown && shown[cycle] !== ((valid && pair >= 0 && pair <= 7) ? 4'(1 << p) : 4'h0)) begin
+        bench_fail($sformatf("%s: port %0d error valid %b: coef_valid %b in cycle %0d after the pin was sampled", where,
+                             p, valid, shown[cycle], cycle));
+        failed = 1'b1;
+      end
+    end
+    err_pins_direct = 1'b0;
+  endtask
+
+  task automatic wrap_error_cases(input bit valid_shown, input string where);
+    for (int p = 0; p < 4; p++) begin
+      wrap_error(p, 5'b10101, 1'b1, valid_shown, where);
+      wrap_error(p, 5'b01010, 1'b1, valid_shown, where);
+      wrap_error(p, 5'b11111, 1'b0, valid_shown, where);
+    end
+  endtask
+
+  // Pulses rst_n, which in test mode resets the core at once, and follows
+  // the clear that each port then streams: the cycle from the release in
+  // which err_ready rises on every port, the one in which coef_valid falls,
+  // and the first pair of the clear. The addresses must run through the
+  // 256 bank addresses in order, with zero data.
+  task automatic wrap_clear(output int ready_rise, output int valid_fall, output int first_pair, input string where);
+    logic [17:0] addr [4];
+    logic [63:0] data [4];
+    bit          seen_valid;
+    int          faults;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ready_rise = -1;
+    valid_fall = -1;
+    first_pair = -1;
+    seen_valid = 1'b0;
+    faults = 0;
+    for (int cycle = 0; cycle < WRAP_CLEAR_CYCLES; cycle++) begin
+      @(negedge clk);
+      addr = '{coef0_addr, coef1_addr, coef2_addr, coef3_addr};
+      data = '{coef0_data, coef1_data, coef2_data, coef3_data};
+      if (ready_rise < 0 && err_ready_v === 4'hF)
+        ready_rise = cycle;
+      if (coef_valid_v === 4'hF)
+        seen_valid = 1'b1;
+      if (seen_valid && valid_fall < 0 && coef_valid_v === 4'h0)
+        valid_fall = cycle;
+      if (first_pair < 0 && addr[0] === 18'h00200)
+        first_pair = cycle;
+      for (int p = 0; p < 4; p++) begin
+        logic [17:0] expected;
+        expected = 18'h0;
+        if (first_pair >= 0 && cycle - first_pair < 256)
+          expected = {8'(cycle - first_pair), 1'b1, 8'(cycle - first_pair), 1'b0};
+        else if (first_pair >= 0)
+          expected = {8'd255, 1'b1, 8'd255, 1'b0};
+        if ((cycle >= 2 || first_pair >= 0) && (addr[p] !== expected || data[p] !== 64'h0) && faults < 4) begin
+          faults++;
+          bench_fail($sformatf("%s: port %0d clear in cycle %0d after rst_n: coef_addr %05h data %016h, expected %05h and 0",
+                               where, p, cycle, addr[p], data[p], expected));
+        end
+      end
+    end
+    if (first_pair < 0)
+      bench_fail($sformatf("%s: no clear on coef_addr within %0d cycles of rst_n", where, WRAP_CLEAR_CYCLES));
+    $display("bench: %s: after rst_n err_ready rose in cycle %0d, coef_valid fell in cycle %0d, first clear pair in cycle %0d",
+             where, ready_rise, valid_fall, first_pair);
+  endtask
+
+  // A config read with rst_n low ends in ERROR. hclk is stopped once the
+  // output cells hold its first cycle, EXTEST is selected through the TAP
+  // alone, and the pins must then show those cells: HREADYOUT 0 and HRESP 1.
+  // clk keeps running, since the wrapper mode is taken up in clk.
+  task automatic wrap_frozen_error(input string where);
+    logic [3:0] captured;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = ADDR_MU;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_idle_bus();
+    wait_hclk(2);
+    hclk_run = 1'b0;
+    @(negedge hclk);
+    #(2.0 * HCLK_NS);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench_fail($sformatf("%s: hclk stopped in INTEST: hreadyout %b hresp %b, expected held at 1 and 0", where,
+                           ahb_hreadyout, ahb_hresp));
+    wrap_hold_check = 1'b0;
+    scan_ctrl_write(1'b1, 2'b10, captured);
+    wait_clk(8);
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)
+      bench_fail($sformatf("%s: hclk stopped, EXTEST: hreadyout %b hresp %b, expected the cells' 0 and 1", where,
+                           ahb_hreadyout, ahb_hresp));
+    hclk_run = 1'b1;
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+      bench_fail($sformatf("%s: first hclk edge after the stop: hreadyout %b hresp %b, expected 1 and 1", where,
+                           ahb_hreadyout, ahb_hresp));
+    @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      bench_fail($sformatf("%s: second hclk edge after the stop: hreadyout %b hresp %b, expected 1 and 0", where,
+                           ahb_hreadyout, ahb_hresp));
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Each exit keeps a wrapper bit in the TAP. It must not act in functional
+  // operation, so the scoreboard's run after rst_n passes.
+  task automatic wrap_exit(input logic [1:0] wrapper, input string where);
+    logic [3:0] captured;
+    wrap_hold_check = 1'b0;
+    eca_mem_pkg::read_zero_window = 1'b1;
+    scan_ctrl_write(1'b0, wrapper, captured);
+    wait_clk(MODE_CYCLES);
+    expect_scan_ctrl(1'b0, 1'b1, {where, ": left"});
+    start_traffic();
+    test_mode_restart(where);
+    stop_traffic();
+    drain(600);
+  endtask
+
+  task automatic run_wrapper_cases();
+    logic [31:0] ones [4] = '{32'hF, 32'hFFF, 32'hFFFFFFF, 32'hF};
+    logic [31:0] zeros [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+    logic [3:0] captured;
+    int ready_plain;
+    int valid_plain;
+    int first_plain;
+    int ready_cells;
+    int valid_cells;
+    int first_cells;
+
+    stop_traffic();
+    drain(600);
+
+    // TEST MODE WITHOUT A WRAPPER MODE
+    // Bus writes of ones and zeros to every word address reach no wrapper
+    // bit: SCAN_CTRL reads them 0, and the plain master still works.
+    scan_wrapper = 2'b00;
+    test_mode_enter("wrapper: test mode");
+    wait_clk(300);
+    for (int address = 0; address < 4096; address += 4)
+      ahb_expect_ok(1'b1, 12'(address), 32'hFFFFFFFF, 32'h0, 1'b0, "wrapper: all-ones bus write in test mode");
+    expect_config(ones, "wrapper: all-ones bus writes in test mode");
+    for (int address = 0; address < 4096; address += 4)
+      ahb_expect_ok(1'b1, 12'(address), 32'h0, 32'h0, 1'b0, "wrapper: all-zeros bus write in test mode");
+    expect_config(zeros, "wrapper: all-zeros bus writes in test mode");
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: test mode after the bus writes");
+    wrap_clear(ready_plain, valid_plain, first_plain, "wrapper: test mode");
+
+    // INTEST
+    scan_ctrl_write(1'b1, 2'b01, captured);
+    if (captured !== 4'b0011)
+      bench_fail($sformatf("wrapper: SCAN_CTRL %b before INTEST, expected 0011", captured));
+    wait_clk(4);
+    wrap_hold_check = 1'b1;
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: INTEST");
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: INTEST");
+    if (first_cells != first_plain)
+      bench_fail($sformatf("wrapper: INTEST clear's first pair in cycle %0d after rst_n, %0d without a wrapper mode",
+                           first_cells, first_plain));
+    wrap_bus_cases("wrapper: INTEST");
+    wrap_error_cases(1'b0, "wrapper: INTEST");
+    wrap_frozen_error("wrapper: INTEST to EXTEST with hclk stopped");
+
+    // EXTEST
+    expect_scan_ctrl(1'b1, 1'b1, "wrapper: EXTEST");
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: EXTEST");
+    if (ready_cells != ready_plain + 1 || valid_cells != valid_plain || first_cells != first_plain)
+      bench_fail($sformatf("wrapper: EXTEST after rst_n: err_ready rose in cycle %0d, coef_valid fell in %0d, first pair in %0d; expected %0d, %0d and %0d",
+                           ready_cells, valid_cells, first_cells, ready_plain + 1, valid_plain, first_plain));
+    wrap_bus_cases("wrapper: EXTEST");
+    wrap_response(1'b0, "wrapper: EXTEST");
+    wrap_error_cases(1'b1, "wrapper: EXTEST");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    wrap_response(1'b1, "wrapper: EXTEST with rst_n low");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wrap_exit(2'b10, "wrapper: after an exit from EXTEST");
+
+    // INTEST AGAIN
+    scan_wrapper = 2'b01;
+    test_mode_enter("wrapper: INTEST entered again");
+    wrap_hold_check = 1'b1;
+    wrap_clear(ready_cells, valid_cells, first_cells, "wrapper: INTEST entered again");
+    wrap_write(ADDR_CTRL, 32'hF);
+    wrap_error(0, 5'b10101, 1'b1, 1'b0, "wrapper: INTEST entered again");
+    wrap_exit(2'b01, "wrapper: after an exit from INTEST");
+    $display("bench: wrapper: %0d clk cycles checked with the control outputs held", wrap_hold_cycles);
+    if (wrap_hold_cycles < 1000)
+      bench_fail($sformatf("wrapper: only %0d clk cycles checked in INTEST", wrap_hold_cycles));
+    start_traffic();
+  endtask
+
   // R4 functional state must not reach the scan chains. Test mode is entered
   // after traffic and left again, and adaptation must restart from zero.
   task automatic run_test_mode();
@@ -1158,6 +2008,7 @@
     int unsigned exit_cycle;
 
     control_monitors();
+    wrap_hold_monitor();
     start_engine(4'hF, 12'h0A0, 28'h0000300, 4'd2);
     jtag_idle();
     start_traffic();
@@ -1169,18 +2020,23 @@
     scan_flush("test mode");
     scan_mode_exit("test mode");
     test_mode_restart("after test mode");
+    run_wrapper_cases();
 
-    // exit through Test-Logic-Reset reached by TMS, which clears the request
-    // and runs the exit sequence
+    // exit from INTEST through Test-Logic-Reset reached by TMS, which clears
+    // the request and the wrapper mode and runs the exit sequence
     wait_clk(300);
+    scan_wrapper = 2'b01;
     test_mode_enter("second test mode");
+    wrap_hold_check = 1'b1;
     wait_clk(100);
+    wrap_hold_check = 1'b0;
     eca_mem_pkg::test_mode_window = 1'b0;
     eca_mem_pkg::read_zero_window = 1'b1;
     repeat (5)
       jtag_step(1'b1, 1'b0, out);
     jtag_idle();
     scan_request = 1'b0;
+    scan_wrapper = 2'b00;
     exit_cycle = clk_cycle;
     fork
       begin
@@ -1338,8 +2194,10 @@
     wait_clk(800);
     expect_words_checked(words_before, "after trst_n during BIST");
 
-    // trst_n in test mode ends it at once without the zero pass, and both
-    // domains then stay in reset until rst_n is pulsed
+    // trst_n in EXTEST ends test mode at once without the zero pass, clears
+    // the wrapper mode, and both domains then stay in reset until rst_n is
+    // pulsed
+    scan_wrapper = 2'b10;
     test_mode_enter("test mode before trst_n");
     wait_clk(100);
     jtag_reset_to_idle(2);
@@ -1613,7 +2471,7 @@
       scan_zero_check = 1'b0;
       jtag_load(IR_SCAN_CTRL, what);
       fork
-        jtag_dr(2, 64'h1, captured);
+        jtag_dr(SCAN_CTRL_LENGTH, scan_ctrl_word(1'b1, 2'b00), captured);
         begin
           @(jtag_exit_event);
           #(step * clk_period_ns + $urandom_range(0, 99) * clk_period_ns / 100.0);
