@@ -38,6 +38,33 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# A buffer that repair puts over a channel, which has no rows, is legalized
+# to one end of it and then drives the whole channel wire. One such buf_1
+# drove 0.43 pF of an AHB-Lite net at 2.7 ns of slew (runs/eca_wrapper.rst),
+# so every buffer new in this stage that stands off the rows becomes an 8x
+# buffer.
+set rows [lmap row [$block getRows] {$row getBBox}]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set channel_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set on_row 0
+  foreach box $rows {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set on_row 1
+      break
+    }
+  }
+  if {!$on_row} {
+    $inst swapMaster $strong_buffer
+    incr channel_buffers
+  }
+}
+puts "new buffers off the rows made 8x: $channel_buffers"
+
 # Register outputs on failing paths whose loads lie across the strip (the
 # power estimates' top bits drive the step units 330 um away through 0.1 pF,
 # which the weak scan flop drives slowly) get a strong buffer beside the
@@ -102,7 +129,10 @@ foreach pin [get_pins -hierarchical */D] {
   puts "skew [get_full_name $register]: setup slack [format %.3f $slack], launch [format %.3f $launch], hold [format %.3f $hold]"
 }
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+# Sign-off read the slow corner 50 ps worse than this stage's estimate on
+# the rebuilt top, where eleven power-estimate registers missed by up to
+# 0.14 ns behind weak fanout buffers, so paths within 0.2 ns are repaired.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06
 
 # Only new and resized cells move in legalization, as in the hold stage.
@@ -146,13 +176,14 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
 
 # ANTENNAS
-for {set round 0} {$round < 3} {incr round} {
-  check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
-  if {[ant::antenna_violation_count] == 0} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+# Each round widens the margin, and the count is taken after the last
+# route: three rounds at a margin of 10 left a Metal2 ratio of 212 into a
+# channel buffer (runs/eca_wrapper.rst).
+check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
+for {set round 0} {$round < 5 && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 * ($round + 1)}]
   detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
 }
 
 set channel [open $report a]
@@ -161,6 +192,7 @@ close $channel
 report_corners $report
 
 set channel [open $::env(RESULTS)/5_3_eco.rpt w]
+puts $channel "channel buffers $channel_buffers"
 puts $channel "split buffers $split_buffers"
 puts $channel "skew buffers $skew_buffers"
 puts $channel "new cells $new_cells"

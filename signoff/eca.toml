@@ -120,27 +120,16 @@ from = ["rst_n"]
 to = ["u_ahb.u_clk_ready_sync.*"]
 reason = "in test mode the clk-domain reset is the rst_n pin itself, which the bus still sees through its two-flop CLK_READY synchronizer"
 
-# The chain that ends on bus-interface flops (hclk) drives its scan_out from
-# one of them. scan_out is read only in shift, where clk and hclk are one
-# tester clock; in capture the tester does not compare it. Shift leaves
-# scan_en free, so its mode is searched as well.
+# The chain that ends on the hclk flops (bus interface and its wrapper
+# cells) drives its scan_out from one of them. scan_out is read only in
+# shift, where clk and hclk are one tester clock; in capture the tester does
+# not compare it. Shift leaves scan_en free, so its mode is searched as well.
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift", "scan_capture", "extest"]
-from = ["u_ahb.*"]
+from = ["u_ahb.*", "u_wrap_ahb_in.*", "u_wrap_ahb_out.*"]
 to = ["scan_out"]
 reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock and scan_shift times this path as one clock's; in capture it is not read"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every access is a word access and HSIZE is ignored, only HTRANS[1] tells an active transfer, and the widest register has 28 bits"
-
-[[allow]]
-what = "constant_output"
-names = ["ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
-reason = "the widest register has 28 bits and ID has its top four bits at 0, so these read bits are always 0"
 
 # SCAN
 [[inserted]]
