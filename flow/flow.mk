@@ -171,9 +171,11 @@ CTS_INPUT ?= 3_place
 ABSTRACT_SOURCE ?= 6_final
 # Each level's last misses are mended by a scripted ECO on its routed
 # database (5_2_hold: long clock-sink wires and hold on extracted wires). The
-# top has a second one (5_3_eco: slew, setup and hold with buffers).
+# top has a second one (5_3_eco: slew, setup and hold with buffers), and a
+# last stage that routes any net left over an antenna limit again with
+# jumpers (5_4_antenna).
 eca_port_FINAL_INPUT ?= 5_2_hold
-eca_FINAL_INPUT ?= 5_3_eco
+eca_FINAL_INPUT ?= 5_4_antenna
 DETAIL_ROUTE_LIMIT ?= 150m
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 KLAYOUT_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
@@ -221,6 +223,13 @@ $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.stamp
 	$$($(1)_BACK_ENV) EXTRACT_INPUT=5_2_hold $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_3_extract.log $(FLOW_DIR)/extract.tcl
 	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_3_eco.log \
 	  $(FLOW_DIR)/route_eco.tcl
+
+$$($(1)_DIR)/5_4_antenna.stamp: $$($(1)_DIR)/5_3_eco.odb FORCE
+	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION)" $(FLOW_DIR)/route_antenna.tcl $$($(1)_BACK_INPUTS) $$<
+
+$$($(1)_DIR)/5_4_antenna.odb: $$($(1)_DIR)/5_4_antenna.stamp
+	$$($(1)_BACK_ENV) timeout $(DETAIL_ROUTE_LIMIT) $$($(1)_OPENROAD) -log $$($(1)_DIR)/logs/5_4_antenna.log \
+	  $(FLOW_DIR)/route_antenna.tcl
 
 $$($(1)_DIR)/6_final.stamp: $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb FORCE
 	@$(FLOW_DIR)/stamp.sh $$@ "$(OPENROAD_VERSION) $$($(1)_FINAL_INPUT)" $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl \

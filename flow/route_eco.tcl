@@ -176,11 +176,36 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
 
 # ANTENNAS
-# Each round widens the margin, and the count is taken after the last
-# route: three rounds at a margin of 10 left a Metal2 ratio of 212 into a
-# channel buffer (runs/eca_wrapper.rst).
+# The nets that violate are first routed again with jumpers. Two channel
+# nets of the rebuilt top kept a Metal2 ratio of 212 through five rounds of
+# diodes (five diodes each), since the kit's rule counts that ratio without
+# the diffusion, and a jumper to a higher layer cleared both
+# (runs/eca_wrapper.rst). Diodes then take what is left, with a widening
+# margin, and the count is taken after the last route.
+proc antenna_nets {report} {
+  set channel [open $report]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+  close $channel
+  set nets [list]
+  foreach {match name} $names {
+    lappend nets [$::block findNet $name]
+  }
+  return $nets
+}
+
 check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
-for {set round 0} {$round < 5 && [ant::antenna_violation_count] > 0} {incr round} {
+set jumper_nets [antenna_nets $::env(RESULTS)/5_3_eco_antenna.rpt]
+if {[llength $jumper_nets] > 0} {
+  global_route -start_incremental
+  foreach net $jumper_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+  repair_antennas sg13g2_antennanp -jumper_only
+  detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
+}
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 * ($round + 1)}]
   detailed_route -output_drc $::env(RESULTS)/5_3_eco_drc.rpt -verbose 1
   check_antennas -report_file $::env(RESULTS)/5_3_eco_antenna.rpt
@@ -197,6 +222,7 @@ puts $channel "split buffers $split_buffers"
 puts $channel "skew buffers $skew_buffers"
 puts $channel "new cells $new_cells"
 puts $channel "nets routed again [dict size $changed]"
+puts $channel "nets routed again with jumpers [llength $jumper_nets]"
 puts $channel "router violations [drt::detailed_route_num_drvs]"
 puts $channel "antenna violations [ant::antenna_violation_count]"
 close $channel

@@ -76,3 +76,49 @@ run). The third stitching gave every hop within 135 um:
 
 The partition's stitching stage ran again on the new ``scan_order.py`` and
 wrote a database identical to release 1.1's.
+
+Routing and the ECO stage
+-------------------------
+
+The first routed top failed sign-off's electrical check in every mode
+(``signoff run --only timing,logic`` on a copy of the database):
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 13 pins over; worst u_wrap_ahb_in/_269_/B 3.519 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_tap/wire6135/X 492.6 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -1.1608 ns (at least 0), ahb_haddr[5] to u_ahb/ahb_hrdata[25]_reg/D
+
+The top's second ECO stage (``flow/route_eco.tcl``) repairs slew on the
+extracted wires. It put ``sg13g2_buf_1`` buffers on the AHB-Lite and TAP
+nets where they cross the middle and eastern channels. The channels have no
+rows, so legalization moved each to one end of its channel, and a buf_1 then
+drove the whole channel wire (0.43 pF, 2.7 ns of slew). Every buffer new in
+that stage that stands off the rows is now an 8x buffer (nine in this
+build). Slew, capacitance and the AHB-Lite paths then passed; eleven power
+estimate registers behind ``u_ref_in/beat_pair`` still missed by up to
+0.143 ns, 50 ps worse than the stage's own estimate, so the stage now
+repairs setup within 0.2 ns instead of 0.05 ns.
+
+The stage's antenna loop left two channel nets at a Metal2 ratio of 212
+(limit 200) after five rounds, with five diodes on each: the kit's rule
+counts that ratio without the diffusion. Routed again with a jumper
+(``repair_antennas -jumper_only``, in a scratch session on the stage's
+database) both cleared, so the stage now routes every violating net again
+with jumpers first and adds diodes only for what remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - electrical
+     - worst setup, slow
+     - antenna violations
+   * - first route
+     - 13 slew and 8 capacitance misses a mode
+     - -1.161 ns (AHB-Lite inputs)
+     - 2
+   * - 8x channel buffers
+     - pass
+     - -0.143 ns (power estimates)
+     - 2
