@@ -8,8 +8,12 @@
 # ATPG_PORTS=x (the default) holds the functional inputs at X and observes no
 # functional output, since only the scan, clock, reset and TAP pins reach the
 # tester; ATPG_PORTS=driven drives and strobes them.
+# ATPG_WRAPPER=intest (the default) runs the top with its core wrapper in
+# INTEST; ATPG_WRAPPER=none reads a top without a wrapper (releases 1.1 and
+# 1.2).
 ATPG_INPUT ?= $(BUILD)
 ATPG_PORTS ?= x
+ATPG_WRAPPER ?= intest
 ATPG_DIR ?= $(BUILD)/atpg$(if $(filter driven,$(ATPG_PORTS)),_ports_driven)
 ATPG_DRIVEN_DIR ?= $(BUILD)/atpg_ports_driven
 ATPG_PORT_DIR ?= $(ATPG_DIR)/eca_port
@@ -66,6 +70,12 @@ ATPG_TOP_SETTINGS := --clock clk --clock hclk --clock tck --tck-output tdo --par
   --shift scan_en=1 --shift rst_n=1 --shift hresetn=1 --shift tck=0 --shift tms=0 --shift trst_n=1 \
   --hold-capture test_mode=1 --hold-capture scan_en_int=0 --hold-shift test_mode=1 --hold-shift scan_en_int=1 \
   --hold-capture u_test_ctrl/scan_open_reg/Q=1 --hold-shift u_test_ctrl/scan_open_reg/Q=1
+# INTEST: the wrapper mode registers of the sequencer are not scanned, and
+# test_setup leaves them at INTEST for as long as test mode lasts.
+ifeq ($(ATPG_WRAPPER),intest)
+ATPG_TOP_SETTINGS += --wrapper --hold-capture u_test_ctrl/intest_reg/Q=1 --hold-shift u_test_ctrl/intest_reg/Q=1 \
+  --hold-capture u_test_ctrl/extest_reg/Q=0 --hold-shift u_test_ctrl/extest_reg/Q=0
+endif
 # The contract takes the SRAM read outputs as 0 after test_setup. ATPG_MACRO_READ=x
 # masks them instead, for a pattern set that holds whatever the macros last read.
 ATPG_MACRO_READ ?= zero
@@ -75,6 +85,29 @@ ATPG_PORT_SETTINGS += --macro-read-x
 endif
 ATPG_STIL_FILES = $(1)/patterns_chain.txt $(1)/chain.stil $(1)/patterns_sa_clk.txt $(1)/sa_clk.stil \
   $(if $(2),$(1)/patterns_sa_hclk.txt $(1)/sa_hclk.stil) $(1)/patterns_tr_clk.txt $(1)/tr_clk.stil
+
+# TAP PATTERNS
+# Graded by sequential fault simulation of the flat netlist on the stuck-at
+# faults that scan leaves, with the functional inputs at X. A run with a
+# failing macro is not graded. $(1) is the folder, $(2) the model, $(3) the
+# engine settings, $(4) the STIL files and $(5) the thread count.
+# A top without a wrapper has a 2-bit SCAN_CTRL, so only the patterns that
+# leave it alone are graded there.
+ATPG_TAP_ALL := $(sort $(wildcard atpg/sim/tap/*.stil))
+ifeq ($(ATPG_WRAPPER),intest)
+ATPG_TAP ?= $(ATPG_TAP_ALL)
+else
+ATPG_TAP ?= $(filter-out %/tm_entry.stil %/tm_exit.stil %/wrapper_modes.stil,$(ATPG_TAP_ALL))
+endif
+define atpg_grade
+	mkdir -p $(1)/tap && \
+	for file in $(4); do \
+	  python3 atpg/tap_program.py --model $(1)/$(2) $$file $(1)/tap/$$(basename $$file .stil).program || exit 1; \
+	done && \
+	$(ATPG_ENGINE) --model $(1)/$(2) --out $(1) --threads $(5) $(3) --grade-tap $(1) \
+	  $(foreach file,$(4),--tap-program $(1)/tap/$(basename $(notdir $(file))).program) > $(1)/grade.log 2>&1; \
+	status=$$?; cat $(1)/grade.log; test $$status -eq 0
+endef
 
 .PHONY: atpg atpg-port atpg-ports-driven atpg-engine atpg-test
 
@@ -96,6 +129,7 @@ define atpg_block
 	$(ATPG_ENGINE) --model $(1)/eca.model --out $(1) --threads $(THREADS) $(ATPG_TOP_SETTINGS) --ports $(2) \
 	  $(ATPG_BUDGETS) > $(1)/engine.log 2>&1; \
 	status=$$?; cat $(1)/engine.log; test $$status -eq 0 && \
+	$(call atpg_grade,$(1),eca.model,$(ATPG_TOP_SETTINGS) --ports $(2),$(ATPG_TAP),$(THREADS)) && \
 	python3 atpg/stil.py --model $(1)/eca.model --title "eca scan patterns" $(call ATPG_STIL_FILES,$(1),hclk) && \
 	echo "run $$(( $$(date +%s) - start )) s on $(THREADS) threads" > $(1)/run_time.txt && \
 	python3 atpg/coverage.py --folder $(1) --netlist $(ATPG_INPUT)/eca/6_final.v --run-time $(1)/run_time.txt \
@@ -133,7 +167,10 @@ atpg-port: $(ATPG_ENGINE)
 # - output: a capture pattern that strobes the functional output y
 # - class: b, y and z taken as tester pins, so the ports' faults become
 #   logic, and u18's, blocked by scan_en in capture, untestable
-# - spare: the spare cell renamed, so its tied faults are made untestable
+# - spare: the unused spare cell's output connected to b5, so its faults stay
+#   in the count
+# - macro: the run with a failing macro without its annotation, so that it is
+#   graded and u18's faults, which only it detects, are counted detected
 # - hold: the scan output gate's register not held, so scan_out[2] is X
 ATPG_TEST_TESTER := --tester-pin clk --tester-pin rst_n --tester-pin scan_en --tester-pin 'scan_in*' --tester-pin 'scan_out*'
 ATPG_TEST_HOLD := --hold-capture open_reg/Q=1 --hold-shift open_reg/Q=1
@@ -143,6 +180,8 @@ ATPG_TEST_CHECK := python3 atpg/tests/check.py --verilog atpg/tests/small.v --ca
 ATPG_TEST_X := $(ATPG_TEST_CHECK) --ports x --expected atpg/tests/small_expected.txt
 ATPG_TEST_DRIVEN := $(ATPG_TEST_CHECK) --ports driven --expected atpg/tests/small_expected_driven.txt
 # $(1) folder, $(2) Liberty, $(3) netlist, $(4) further engine options
+ATPG_TEST_TAP := atpg/tests/small_tap.stil atpg/tests/small_tap_fail.stil
+atpg_test_grade = $(call atpg_grade,$(1),small.model,$(ATPG_TEST_SETTINGS) $(ATPG_TEST_HOLD) --ports x,$(2),$(CI_THREADS))
 atpg_test_run = python3 atpg/netlist.py --liberty $(2) --verilog $(3) --top small --chains atpg/tests/small_chains.txt \
   --output $(1)/small.model && \
   $(ATPG_ENGINE) --model $(1)/small.model --out $(1) --threads $(CI_THREADS) $(ATPG_TEST_SETTINGS) $(4) > $(1)/engine.log 2>&1
@@ -155,6 +194,8 @@ atpg-test-good: $(ATPG_ENGINE)
 	mkdir -p $(ATPG_TEST_DIR)/good $(ATPG_TEST_DIR)/good_driven
 	$(call atpg_test_run,$(ATPG_TEST_DIR)/good,$(STD_LIB_typ),atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports x) \
 	  || { cat $(ATPG_TEST_DIR)/good/engine.log; exit 1; }
+	$(call atpg_test_grade,$(ATPG_TEST_DIR)/good,$(ATPG_TEST_TAP))
+	grep -q "small_tap_fail.program: a run with a failing macro, not graded" $(ATPG_TEST_DIR)/good/grade.log
 	$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/good/small.model --folder $(ATPG_TEST_DIR)/good
 	$(call atpg_test_run,$(ATPG_TEST_DIR)/good_driven,$(STD_LIB_typ),atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports driven) \
 	  || { cat $(ATPG_TEST_DIR)/good_driven/engine.log; exit 1; }
@@ -172,8 +213,8 @@ atpg_test_fails = ! ( $(1) ) > $(2) 2>&1 && grep -q $(3) $(or $(4),$(2)) \
   || { echo "atpg-test-bad: $(2) does not fail as it should"; cat $(2) $(4); exit 1; }
 
 atpg-test-bad: atpg-test-good
-	rm -rf $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare hold)
-	mkdir -p $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare hold)
+	rm -rf $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare macro hold)
+	mkdir -p $(addprefix $(ATPG_TEST_DIR)/bad_,function dropped chain input output class spare macro hold)
 	python3 atpg/tests/bad_liberty.py $(STD_LIB_typ) $(ATPG_TEST_DIR)/bad_function/nand_as_and.lib sg13g2_nand2_1 '(A*B)'
 	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_function,$(ATPG_TEST_DIR)/bad_function/nand_as_and.lib,atpg/tests/small.v,$(ATPG_TEST_HOLD) --ports x)
 	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/bad_function/small.model --folder $(ATPG_TEST_DIR)/bad_function,\
@@ -197,11 +238,19 @@ atpg-test-bad: atpg-test-good
 	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/bad_class/small.model --folder $(ATPG_TEST_DIR)/bad_class,\
 	  $(ATPG_TEST_DIR)/bad_class/check.log,"^FAIL stuck: u6/A sa0 should be class ports$(ATPG_COMMA) is logic")
 	grep -q "^FAIL stuck: u18/A sa1 should be UD, is UT" $(ATPG_TEST_DIR)/bad_class/check.log
-	sed 's/spare_nand/u_nand/' atpg/tests/small.v > $(ATPG_TEST_DIR)/bad_spare/renamed.v
-	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_spare,$(STD_LIB_typ),$(ATPG_TEST_DIR)/bad_spare/renamed.v,$(ATPG_TEST_HOLD) --ports x)
-	$(call atpg_test_fails,$(ATPG_TEST_X) --verilog $(ATPG_TEST_DIR)/bad_spare/renamed.v --rename u_nand=spare_nand \
+	sed 's/\.CLK(gated_clk), \.D(n16)/.CLK(gated_clk), .D(spare_y)/' atpg/tests/small.v > $(ATPG_TEST_DIR)/bad_spare/connected.v
+	! cmp -s atpg/tests/small.v $(ATPG_TEST_DIR)/bad_spare/connected.v
+	$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_spare,$(STD_LIB_typ),$(ATPG_TEST_DIR)/bad_spare/connected.v,$(ATPG_TEST_HOLD) --ports x)
+	$(call atpg_test_fails,$(ATPG_TEST_X) --verilog $(ATPG_TEST_DIR)/bad_spare/connected.v \
 	  --model $(ATPG_TEST_DIR)/bad_spare/small.model --folder $(ATPG_TEST_DIR)/bad_spare,\
-	  $(ATPG_TEST_DIR)/bad_spare/check.log,"^FAIL stuck: spare_nand/A sa1 should be UD$(ATPG_COMMA) is UT")
+	  $(ATPG_TEST_DIR)/bad_spare/check.log,"^FAIL stuck: spare_nand/Y sa0 should be UT$(ATPG_COMMA) is DT")
+	cp $(ATPG_TEST_DIR)/good/small.model $(ATPG_TEST_DIR)/bad_macro/
+	cp $(ATPG_TEST_DIR)/good/faults_* $(ATPG_TEST_DIR)/good/patterns_* $(ATPG_TEST_DIR)/bad_macro/
+	sed '/Ann {\* sram stuck-at/d' atpg/tests/small_tap_fail.stil > $(ATPG_TEST_DIR)/bad_macro/small_tap_fail.stil
+	! cmp -s atpg/tests/small_tap_fail.stil $(ATPG_TEST_DIR)/bad_macro/small_tap_fail.stil
+	$(call atpg_test_grade,$(ATPG_TEST_DIR)/bad_macro,$(ATPG_TEST_DIR)/bad_macro/small_tap_fail.stil)
+	$(call atpg_test_fails,$(ATPG_TEST_X) --model $(ATPG_TEST_DIR)/bad_macro/small.model --folder $(ATPG_TEST_DIR)/bad_macro,\
+	  $(ATPG_TEST_DIR)/bad_macro/check.log,"^FAIL stuck: u18/A sa1 should be UD$(ATPG_COMMA) is DJ")
 	$(call atpg_test_fails,$(call atpg_test_run,$(ATPG_TEST_DIR)/bad_hold,$(STD_LIB_typ),atpg/tests/small.v,--ports x),\
 	  $(ATPG_TEST_DIR)/bad_hold/run.log,"^ERROR chain 2: the flush unloads X at shift",$(ATPG_TEST_DIR)/bad_hold/engine.log)
 	@echo "atpg-test: the good circuit passes in both port modes and each bad input fails as it should"

@@ -4,12 +4,13 @@ import collections
 import re
 import sys
 
-DETECTED = {'DT', 'DS'}
+DETECTED = {'DT', 'DS', 'DJ'}
 
 CAUSES = {
     'macro': 'feeds only the SRAM functional ports, a black box in test mode',
     'ports': 'only a functional input or output could test it, and neither reaches the tester',
     'spare': 'spare cell, inputs tied, a class of its own',
+    'extest': 'between a functional pin and its wrapper cell, left to the chip\'s interconnect test (EXTEST)',
     'bist': 'feeds only SRAM ports, some of them BIST ports, which memory BIST and not scan exercises',
     'tck': 'TAP logic in the tck domain, tck held at 0 in capture',
     'clock': 'clock tree pin that the chain test does not show',
@@ -107,7 +108,9 @@ def main():
              '# coverage MODEL SCOPE NAME VIEW faults N detected N untestable N fault_coverage % test_coverage %',
              '# VIEW is uncollapsed or collapsed; test coverage leaves out the proved untestable faults.',
              '# SCOPE block, level (the top\'s own faults, the partition\'s over its four instances), instance',
-             '# (one partition instance alone), domain, class (with the status counts) or unit.']
+             '# (one partition instance alone), domain, class (with the status counts) or unit.',
+             '# detected MODEL level NAME VIEW: detected in capture (DT), by the chain test (DS) and by the TAP',
+             '# patterns in sequential fault simulation (DJ).']
     results = {}
     failed = []
     for model in ('stuck', 'transition'):
@@ -119,7 +122,10 @@ def main():
         for view, rows in (('uncollapsed', uncollapsed), ('collapsed', collapsed)):
             scopes = collections.defaultdict(Count)
             statuses = collections.defaultdict(collections.Counter)
+            detection = collections.defaultdict(collections.Counter)
             for status, fault_class, level, pin, kind, pattern in rows:
+                if status in DETECTED:
+                    detection[level][status] += 1
                 scopes[('block', 'all')].add(status)
                 scopes[('level', level)].add(status)
                 instance = instance_of(level, pin)
@@ -139,6 +145,10 @@ def main():
                     line += ' statuses ' + ' '.join(f'{s} {n}' for s, n in sorted(statuses[name].items()))
                 lines.append(line)
                 results[(model, scope, name, view)] = count
+            # Detected in capture (DT), by the chain test (DS) and by the TAP patterns (DJ)
+            for level in sorted(detection):
+                lines.append(f'detected {model} level {level} {view} ' +
+                             ' '.join(f'{s} {detection[level][s]}' for s in ('DT', 'DS', 'DJ')))
 
     # TARGETS
     # Judged on uncollapsed counts: stuck-at test coverage 95% of the block, of
@@ -202,7 +212,7 @@ def main():
     with open(args.output, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
     for line in lines:
-        if line.startswith(('target', 'coverage stuck block', 'coverage transition domain', 'coverage stuck level',
+        if line.startswith(('target', 'detected stuck', 'coverage stuck block', 'coverage transition domain', 'coverage stuck level',
                             'coverage stuck instance', 'coverage transition block')):
             print(line)
     if failed:

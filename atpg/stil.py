@@ -61,15 +61,16 @@ def group(names):
 
 # Shift cycles in a row after done before the scan output gate opens, the
 # length of the longest chain (interface specification, section Test mode)
-FLUSH_CYCLES = 840
+FLUSH_CYCLES = 853
 
 
 def tap_setup(inputs, unknown, chains):
     """Test-mode entry through the TAP, as the interface specification's
-    section Test mode gives it: trst_n pulse, IR = 1001 (SCAN_CTRL), request 1
-    written and Update-DR, eight tck cycles in Run-Test/Idle, SCAN_CTRL read
-    with request 1 and done 0, 400 clk cycles, SCAN_CTRL read with request
-    and done at 1. It ends with its own flush of the chains, FLUSH_CYCLES
+    section Test mode gives it: trst_n pulse, IR = 1001 (SCAN_CTRL), 0101
+    written (request and INTEST) and Update-DR, eight tck cycles in
+    Run-Test/Idle, SCAN_CTRL read with request 1 and done 0, 400 clk cycles,
+    SCAN_CTRL read with request and done at 1. Both reads show INTEST at 1 and
+    EXTEST at 0. It ends with its own flush of the chains, FLUSH_CYCLES
     shifts in a row with no capture since done, during which scan_out must
     stay 0; after it the scan output gate is open until test mode ends. The
     inputs in unknown are functional and never driven."""
@@ -80,13 +81,15 @@ def tap_setup(inputs, unknown, chains):
                      f'"clk" = P; "hclk" = P; }}')
 
     def scan_ctrl(done):
-        # Capture-DR shows request (bit 0) then done (bit 1); the same request
-        # is shifted in and updated.
+        # Capture-DR shows request, done, INTEST and EXTEST from bit 0; the
+        # same request and wrapper mode are shifted in and updated.
         tap(1)   # Select-DR-Scan
         tap(0)   # Capture-DR
         tap(0)   # Shift-DR
         tap(0, 1, 'H')   # request
-        tap(1, 0, done)   # done
+        tap(0, 0, done)   # done
+        tap(0, 1, 'H')   # INTEST
+        tap(1, 0, 'L')   # EXTEST
         tap(1)   # Update-DR
         tap(0)   # Run-Test/Idle
 
@@ -111,8 +114,8 @@ def tap_setup(inputs, unknown, chains):
         tap(1 if position == 3 else 0, bit)
     tap(1)   # Update-IR
     tap(0)   # Run-Test/Idle
-    # Request 1, then Update-DR and back to Run-Test/Idle
-    for tms, tdi in ((1, 0), (0, 0), (0, 0), (0, 1), (1, 0), (1, 0), (0, 0)):
+    # 0101 (request and INTEST), then Update-DR and back to Run-Test/Idle
+    for tms, tdi in ((1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (0, 1), (1, 0), (1, 0), (0, 0)):
         tap(tms, tdi)
     lines.append('    Loop 8 { V { "tck" = P; "tms" = 0; "tdi" = 0; "tdo" = X; "clk" = P; "hclk" = P; } }')
     # done reads 0 once the sequence has started; with clk stopped it would stay 1

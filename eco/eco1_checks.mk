@@ -51,7 +51,8 @@ eco1-view:
 # behind it at a stage stamp, whose FORCE would run the flow's stamp script
 # inside the build. -o does not reach the makes that atpg-signoff and
 # handoff start; those reach no stage rule (handoff holds its own inputs).
-eco1_make = $(MAKE) --no-print-directory BUILD=$(abspath $(ECO1_VIEW)) eca_FINAL_INPUT=$(ECO1_STAGE) \
+# Release 1.2's top has no core wrapper.
+eco1_make = $(MAKE) --no-print-directory BUILD=$(abspath $(ECO1_VIEW)) eca_FINAL_INPUT=$(ECO1_STAGE) ATPG_WRAPPER=none \
   OWN2_RTL=$(ECO1_CHECK_RTL) OWN2_PORT_POWER=$(ECO1_PORT_POWER) HANDOFF_DIR=$(abspath $(ECO1_HANDOFF)) \
   $$(for file in $(abspath $(ECO1_VIEW))/eca/* $(abspath $(ECO1_VIEW))/eca_port/*; do printf -- ' -o %s' $$file; done)
 

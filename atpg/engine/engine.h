@@ -93,6 +93,7 @@ struct Settings {
   // they are given, every other port is functional.
   std::vector<std::string> tester_pins;
   bool ports_x = false;                        // functional inputs X and outputs unobserved
+  bool wrapper = false;                        // every functional port has a wrapper cell
   bool functional(const std::string &port) const;
 };
 
@@ -215,7 +216,7 @@ Word run_program(const Program &program, const Word *inputs);
 
 // FAULTS
 enum FaultClass : uint8_t { C_LOGIC, C_SCAN, C_CLOCK, C_MACRO, C_TCK, C_NONSCAN, C_SPARE, C_HCLK, C_BIST, C_PORTS,
-                            C_COUNT };
+                            C_EXTEST, C_COUNT };
 enum FaultStatus : uint8_t { S_UD, S_DT, S_DS, S_UT, S_AU, S_UX };
 
 struct Fault {
@@ -336,6 +337,7 @@ struct FaultSet {
   std::vector<Fault> faults;
   std::vector<int> representatives;
   std::vector<uint8_t> clock_domain_reach;  // per fault: bit d when its cell feeds storage of clock d
+  std::vector<std::string> port;            // per fault: the functional port of an extest fault
 };
 FaultSet build_faults(const Model &model, const Structure &structure, const Settings &settings, bool transition);
 
@@ -348,3 +350,103 @@ enum ProofResult { PROOF_UNTESTABLE, PROOF_TESTABLE, PROOF_UNKNOWN };
 ProofResult prove_untestable(const Circuit &circuit, const Site &site, int value, const std::string &scratch,
                              long resource_limit, int timeout_seconds, size_t cone_limit,
                              std::vector<std::pair<int, int>> *model = nullptr);
+
+// SEQUENTIAL SIMULATION
+// A tester program as atpg/tap_program.py writes it: the drives and strobes
+// of each point in time, in order.
+struct TapProgram {
+  struct Point {
+    long long time = 0;
+    int pattern = -1;
+    std::vector<std::pair<int, int>> drives;   // (input port, 0, 1 or 2 for X)
+    std::vector<std::pair<int, int>> strobes;  // (output port, expected value)
+  };
+  std::string path;
+  std::vector<std::string> patterns, annotations;
+  std::vector<Point> points;
+  long strobe_count = 0;
+};
+TapProgram read_tap_program(const std::string &path, const Model &model);
+
+struct FaultLane {
+  int instance, pin, value, lane;
+};
+
+struct Bits32 {
+  uint32_t one = 0, zero = 0;
+};
+
+struct SeqSim {
+  enum Kind : uint8_t { K_COMB, K_FF, K_LATCH, K_CLOCK_GATE };
+  struct Gate {
+    int instance;
+    Kind kind;
+    std::vector<int> inputs;  // pins whose change re-evaluates the cell
+    const Program *clear = nullptr, *preset = nullptr, *enable = nullptr, *data = nullptr;
+    const Program *next = nullptr, *clocked = nullptr;
+  };
+  struct PinFault {
+    int pin;
+    uint64_t mask, ones;
+  };
+  struct Macro {
+    struct Port {
+      int clock, bist_clock, bist;
+      int enable[2], write[2], read[2], address[2][8], data[2][32], mask[2][32];  // [0] functional, [1] BIST
+      int out[32];
+      Word previous;
+      Word held[32];
+    };
+    int instance;
+    Port ports[2];
+    bool lanes = false;            // contents per lane once an access differs between lanes
+    std::vector<Bits32> memory;    // 256 words, or 256 a lane
+  };
+  const Model &model;
+  std::vector<Gate> gates;
+  std::vector<int> gate_of, state_of, macro_of, flops, state_instances, level;
+  std::vector<std::vector<int>> fanout;
+  std::vector<char> clock_input;
+  std::vector<Macro> macros;
+  int max_level = 0, lowest = 0;
+  long loops = 0;
+  long evaluations = 0;
+  std::vector<std::vector<int>> buckets;
+  std::vector<char> queued;
+  std::vector<Word> values, state, previous_clock;
+  std::vector<uint64_t> stem_mask, stem_ones;
+  std::vector<std::vector<int>> clock_readers;  // net -> flops clocked from it
+  std::vector<std::vector<int>> data_readers;   // net -> flops whose next state reads it
+  std::vector<int> clock_pin_of, fallback_flops;                // flop -> its clock pin, -1 when clocked_on is no plain pin
+  std::vector<int> clock_dirty;                 // clock nets changed since the last edges
+  std::vector<char> clock_marked, next_valid;
+  std::vector<Word> previous_net, next_cached;
+  std::vector<int> pin_fault_of;
+  std::vector<std::vector<PinFault>> pin_faults;
+
+  SeqSim(const Model &model, const std::vector<std::string> &clocks);
+  // Every value X, the faults of the lanes in place
+  void reset(const std::vector<FaultLane> &faults);
+  void step(const TapProgram::Point &point);
+  // Lanes whose strobed outputs differ from the expected values at this point
+  uint64_t detected(const TapProgram::Point &point) const;
+  Word value(int net) const { return values[net]; }
+
+ private:
+  Word pin(int instance, int p) const;
+  void set(int net, Word value);
+  void enqueue(int gate);
+  Word run(const Program &program, int instance) const;
+  void drive_outputs(int instance, Word stored);
+  Word apply_async(int instance, Word stored) const;
+  void evaluate_gate(int gate);
+  void settle();
+  Word clock_value(int gate) const;
+  bool clock_edges();
+  bool clock_macro(Macro &macro);
+};
+
+// Grades the TAP programs on the faults that the scan run in folder left
+// undetected, and rewrites its stuck-at fault lists.
+int grade_tap(const Model &model, const Structure &structure, const Settings &settings,
+              const std::vector<std::string> &program_paths, const std::string &folder, int threads);

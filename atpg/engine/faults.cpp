@@ -32,6 +32,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
   // Each net collects what its loads reach: observed pins, scan path pins,
   // macro inputs, the TAP's storage or plain storage. Clock domains too.
   std::vector<uint8_t> reach(nets, 0), domains(nets, 0);
+  std::vector<int> output_port(nets, -1);  // a functional output that the net reaches
   std::vector<std::vector<int>> order_readers;
   for (auto &output : model.outputs) {
     bool scan_out = false;
@@ -41,6 +42,8 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
                     settings.tck_outputs.end();
     bool functional = settings.functional(output.first);
     reach[output.second] |= scan_out ? SCAN_PATH : tck_port ? TCK : functional ? PORT_OUT : OBSERVED;
+    if (functional && !scan_out && !tck_port && output_port[output.second] < 0)
+      output_port[output.second] = (int)(&output - &model.outputs[0]);
   }
   // Pin sinks of storage, clock gates and macros
   auto pin_reach = [&](int instance, int pin, uint8_t &bits, uint8_t &domain_bits) {
@@ -88,7 +91,9 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
       uint8_t before = reach[in], before_domains = domains[in];
       reach[in] |= reach[n];
       domains[in] |= domains[n];
-      if (reach[in] != before || domains[in] != before_domains) work.push_back(in);
+      bool port_new = output_port[in] < 0 && output_port[n] >= 0;
+      if (port_new) output_port[in] = output_port[n];
+      if (reach[in] != before || domains[in] != before_domains || port_new) work.push_back(in);
     }
   }
   // A functional output is the only way out of a cone that reaches no scan
@@ -109,8 +114,12 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
   // A net driven by a functional input, or by logic whose inputs are such
   // nets or tie cells, takes no value that scan can set.
   std::vector<char> port_only(nets, 0), tied(nets, 0);
-  for (auto &input : model.inputs)
-    if (settings.functional(input.first) && !structure.clock_net[input.second]) port_only[input.second] = 1;
+  std::vector<int> input_port(nets, -1);
+  for (size_t i = 0; i < model.inputs.size(); i++)
+    if (settings.functional(model.inputs[i].first) && !structure.clock_net[model.inputs[i].second]) {
+      port_only[model.inputs[i].second] = 1;
+      input_port[model.inputs[i].second] = (int)i;
+    }
   {
     std::vector<int> order_work;
     for (int n = 0; n < nets; n++)
@@ -138,8 +147,41 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
           int out = cell.pins[p];
           if (out >= 0 && !port_only[out]) {
             port_only[out] = 1;
+            input_port[out] = input_port[n];
             order_work.push_back(out);
           }
+        }
+      }
+    }
+  }
+
+  // NETS THAT REACH AN OUTPUT OR STORAGE
+  // A spare cell is taken as such only when no output of it reaches an
+  // output port, storage, a clock gate or a macro, in any mode.
+  std::vector<char> alive(nets, 0);
+  {
+    std::vector<int> alive_work;
+    for (int n = 0; n < nets; n++) {
+      bool sink = model.output_port_of[n] > 0;
+      for (auto [instance, pin] : model.readers[n])
+        if (model.types[model.instances[instance].type].kind != "comb") sink = true;
+      if (sink) {
+        alive[n] = 1;
+        alive_work.push_back(n);
+      }
+    }
+    while (!alive_work.empty()) {
+      int n = alive_work.back();
+      alive_work.pop_back();
+      auto [driver, driver_pin] = model.driver[n];
+      if (driver < 0) continue;
+      const CellType &type = model.types[model.instances[driver].type];
+      if (type.kind != "comb") continue;
+      for (size_t p = 0; p < type.inputs.size(); p++) {
+        int in = model.instances[driver].pins[p];
+        if (in >= 0 && !alive[in]) {
+          alive[in] = 1;
+          alive_work.push_back(in);
         }
       }
     }
@@ -155,6 +197,8 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
     const std::string &name = cell.name;
     size_t slash = name.rfind('/');
     bool spare = name.compare(slash == std::string::npos ? 0 : slash + 1, 6, "spare_") == 0;
+    for (size_t p = type.inputs.size(); p < cell.pins.size() && spare; p++)
+      if (cell.pins[p] >= 0 && alive[cell.pins[p]]) spare = false;
     int inputs = (int)type.inputs.size();
     int s = structure.storage_of[i];
     first_fault[i].assign(cell.pins.size(), -1);
@@ -193,6 +237,19 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
         fault_class = class_of(out_reach);
       }
       if (fault_class == C_LOGIC && net >= 0 && port_only[net]) fault_class = C_PORTS;
+      // With a wrapper, what lies between a functional pin and its cell is
+      // tested by the chip's interconnect test, in EXTEST.
+      std::string port;
+      if (settings.wrapper && fault_class == C_PORTS) {
+        fault_class = C_EXTEST;
+        int in_port = net >= 0 ? input_port[net] : -1;
+        int out_port = -1;
+        if (p >= inputs) out_port = net >= 0 ? output_port[net] : -1;
+        else
+          for (size_t o = inputs; o < cell.pins.size() && out_port < 0; o++)
+            if (cell.pins[o] >= 0) out_port = output_port[cell.pins[o]];
+        port = in_port >= 0 ? model.inputs[in_port].first : out_port >= 0 ? model.outputs[out_port].first : "-";
+      }
       first_fault[i][p] = (int)set.faults.size();
       for (int v = 0; v < 2; v++) {
         Fault fault;
@@ -202,6 +259,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
         fault.fault_class = fault_class;
         set.faults.push_back(fault);
         set.clock_domain_reach.push_back(domain_bits);
+        set.port.push_back(port);
       }
     }
   }
@@ -256,10 +314,15 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
   // Equivalent faults have the same tests, so a logic fault equivalent to a
   // functional port's fault is one too (an AND gate's output stuck at 0 is
   // its functional input stuck at 0).
-  std::vector<char> group_ports(set.faults.size(), 0);
-  for (const Fault &fault : set.faults)
-    if (fault.fault_class == C_PORTS) group_ports[fault.representative] = 1;
-  for (Fault &fault : set.faults)
-    if (fault.fault_class == C_LOGIC && group_ports[fault.representative]) fault.fault_class = C_PORTS;
+  std::vector<int> group_ports(set.faults.size(), -1);
+  for (size_t f = 0; f < set.faults.size(); f++)
+    if (set.faults[f].fault_class == C_PORTS || set.faults[f].fault_class == C_EXTEST)
+      group_ports[set.faults[f].representative] = (int)f;
+  for (Fault &fault : set.faults) {
+    int member = group_ports[fault.representative];
+    if (fault.fault_class != C_LOGIC || member < 0) continue;
+    fault.fault_class = set.faults[member].fault_class;
+    set.port[&fault - &set.faults[0]] = set.port[member];
+  }
   return set;
 }

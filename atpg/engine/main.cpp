@@ -29,6 +29,8 @@ struct Options {
   int transition_limit = 16;
   int transition_retry = 0;
   std::vector<std::string> explain;
+  std::vector<std::string> tap_programs;
+  std::string grade_folder;
   double proof_budget = 600;
   double sat_budget = 600;
   int proof_timeout = 30;
@@ -138,11 +140,15 @@ const char *status_name(int status) {
 // Classes assigned before the untestable class: their faults stay in the
 // count as undetected even where a constant blocks them.
 bool ahead_of_untestable(int value) {
-  return value == C_MACRO || value == C_BIST || value == C_SPARE || value == C_TCK || value == C_PORTS;
+  return value == C_MACRO || value == C_BIST || value == C_SPARE || value == C_TCK || value == C_PORTS ||
+         value == C_EXTEST;
 }
 
+const char *SPARE_REASON = "unused spare cell, no path from its output to an output or storage";
+
 const char *class_name(int value) {
-  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk", "bist", "ports"};
+  static const char *names[] = {"logic", "scan", "clock", "macro", "tck", "nonscan", "spare", "hclk", "bist", "ports",
+                                "extest"};
   return names[value];
 }
 
@@ -765,6 +771,12 @@ struct Output {
             "DT capture, DS chain test, UT untestable, AU aborted, UD undetected, UX X-masked)\n";
     untestable << "# pin fault reason\n";
     chains << "# pin fault chain: the chain whose flush unload shows the fault\n";
+    std::unique_ptr<std::ofstream> extest;
+    if (settings.wrapper && !transition) {
+      extest.reset(new std::ofstream(options.out + "/faults_extest.txt"));
+      *extest << "# pin fault port status: faults between a functional pin and its wrapper cell, for the chip's "
+                 "interconnect test in EXTEST\n";
+    }
     std::string buffer;
     for (size_t f = 0; f < set.faults.size(); f++) {
       const Fault &fault = set.faults[f];
@@ -783,6 +795,8 @@ struct Output {
                   << " " << pin << " " << kind << " " << pattern << "\n";
       if (status == S_UT) untestable << pin << " " << kind << " " << head.reason << "\n";
       if (status == S_DS) chains << pin << " " << kind << " chain " << head.chain << "\n";
+      if (extest && fault.fault_class == C_EXTEST)
+        *extest << pin << " " << kind << " " << set.port[f] << " " << status_name(status) << "\n";
     }
   }
 };
@@ -829,6 +843,7 @@ int main(int argc, char **argv) {
     else if (arg == "--tck-output") settings.tck_outputs.push_back(next());
     else if (arg == "--partition") settings.partition_prefix = next();
     else if (arg == "--macro-read-x") settings.macro_read_x = true;
+    else if (arg == "--wrapper") settings.wrapper = true;
     else if (arg == "--tester-pin") settings.tester_pins.push_back(next());
     else if (arg == "--ports") {
       std::string mode = next();
@@ -837,6 +852,8 @@ int main(int argc, char **argv) {
     }
     else if (arg == "--stop-after") what = next();
     else if (arg == "--explain-x") options.explain.push_back(next());
+    else if (arg == "--grade-tap") options.grade_folder = next();
+    else if (arg == "--tap-program") options.tap_programs.push_back(next());
     else if (arg == "--capture" || arg == "--shift" || arg == "--hold-capture" || arg == "--hold-shift") {
       std::string name;
       std::string value = pair_of(next(), name);
@@ -869,6 +886,8 @@ int main(int argc, char **argv) {
     }
     say("storage: " + std::to_string(scan) + " scan flops, " + std::to_string(lockups) + " lockup latches, " +
         std::to_string(plain) + " others");
+    if (!options.grade_folder.empty())
+      return grade_tap(model, structure, settings, options.tap_programs, options.grade_folder, options.threads);
 
     // CHAIN TEST
     Circuit shift(model, structure, settings, P_SHIFT);
@@ -901,8 +920,8 @@ int main(int argc, char **argv) {
       }
       if (!drives && model.types[cell.type].kind == "comb") dangling = true;
       if (fault.fault_class == C_SPARE) {
-        // Spare cells are a class of their own and stay undetected.
-        continue;
+        fault.status = S_UT;
+        fault.reason = SPARE_REASON;
       } else if (dangling && !ahead_of_untestable(fault.fault_class)) {
         fault.status = S_UT;
         fault.reason = "unconnected pin";
@@ -987,7 +1006,7 @@ int main(int argc, char **argv) {
           fault.fault_class == C_BIST)
         continue;
       // The functional ports' faults have no test with the ports at X.
-      if (fault.fault_class == C_PORTS && settings.ports_x) continue;
+      if ((fault.fault_class == C_PORTS || fault.fault_class == C_EXTEST) && settings.ports_x) continue;
       std::string reason = static_reason(judge_clk, judge_analysis_clk, fault);
       if (!reason.empty() && judge_hclk) {
         std::string other = static_reason(*judge_hclk, judge_analysis_hclk, fault);
@@ -1095,17 +1114,22 @@ int main(int argc, char **argv) {
           int out = cell.pins[p];
           if (out >= 0 && (!model.readers[out].empty() || model.output_port_of[out])) drives = true;
         }
-        // Spare cells and the other classes ahead of the untestable class stay undetected.
-        if (ahead_of_untestable(fault.fault_class) && !(fault.fault_class == C_PORTS && !settings.ports_x)) continue;
+        if (fault.fault_class == C_SPARE) {
+          fault.status = S_UT;
+          fault.reason = SPARE_REASON;
+          continue;
+        }
+        // The classes ahead of the untestable class stay undetected.
+        bool ports = fault.fault_class == C_PORTS || fault.fault_class == C_EXTEST;
+        if (ahead_of_untestable(fault.fault_class) && !(ports && !settings.ports_x)) continue;
         if (net < 0 || (!drives && model.types[cell.type].kind == "comb") ||
             (fault.pin >= model.input_count(fault.instance) && model.readers[net].empty() && !model.output_port_of[net])) {
-          if (fault.fault_class == C_PORTS) continue;
+          if (ports) continue;
           fault.status = S_UT;
           fault.reason = "unconnected pin";
           continue;
         }
-        if (fault.fault_class != C_LOGIC && fault.fault_class != C_SCAN && fault.fault_class != C_NONSCAN &&
-            fault.fault_class != C_PORTS)
+        if (fault.fault_class != C_LOGIC && fault.fault_class != C_SCAN && fault.fault_class != C_NONSCAN && !ports)
           continue;
         Site site = resolve_site(judge, fault);
         if (!site.valid()) continue;

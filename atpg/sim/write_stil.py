@@ -6,10 +6,17 @@ import sys
 CLOCK_NS = 7.3244
 TAP_PERIOD_NS = 7 * CLOCK_NS   # tck at 19.5 MHz, seven clk cycles to each
 TAP_CLOCKS = 7
-FLUSH_CYCLES = 840   # shift cycles in a row after done before scan_out opens
+FLUSH_CYCLES = 853   # shift cycles in a row after done before scan_out opens
 IR_CAPTURE = "0101"
 IDCODE = 0x1ECA0001
 SEED = 20261225
+TESTER_PINS = ("clk", "hclk", "tck", "tms", "tdi", "trst_n", "rst_n", "hresetn", "scan_en")
+
+# SCAN_CTRL bits 0 to 3: request, done, INTEST, EXTEST
+INTEST = "1010"
+EXTEST = "1001"
+TEST_MODE_OFF = "1000"
+FUNCTIONAL = "0000"
 
 
 def read_signals(path):
@@ -60,6 +67,7 @@ def timing(scan):
         '      "all_outputs" { LHX { \'0ns\' X; %s L/H/X; } }' % ns(TAP_PERIOD_NS / 2 - 4),
         '      "tck" { P { \'0ns\' D; %s U; } }' % ns(TAP_PERIOD_NS / 2),
         '      "clk" { P { %s } }' % clock_wave(TAP_CLOCKS, TAP_PERIOD_NS),
+        '      "hclk" { P { %s } }' % clock_wave(TAP_CLOCKS, TAP_PERIOD_NS),
         "    }",
         "  }",
     ]
@@ -102,7 +110,7 @@ def timing(scan):
 class Tap:
     def __init__(self, signals):
         self.vectors = []
-        self.free = {name: "0" for name, direction in signals if direction == "in"}
+        self.scan_ctrl = FUNCTIONAL
 
     def vector(self, tms, tdi="0", tdo="L", **pins):
         assignment = {"tms": tms, "tdi": tdi, "tdo": tdo}
@@ -140,17 +148,34 @@ class Tap:
         self.vector("0")
 
 
-def test_mode_entry(tap):
-    """Interface specification, section Test mode: request 1, eight tck cycles
-    in Run-Test/Idle, SCAN_CTRL read with done (bit 1) at 0, at least 400 clk
-    cycles, SCAN_CTRL read with request and done at 1."""
-    tap.reset()
-    tap.ir("1001")
-    tap.dr("10", "XX")
+def scan_ctrl(bits, done):
+    """The capture of SCAN_CTRL after bits were written: the request and the
+    wrapper mode as held in the TAP, and done."""
+    return "".join("H" if b == "1" else "L" for b in bits[0] + done + bits[2:])
+
+
+def change_mode(tap, bits, reset=True):
+    """Interface specification, section Test mode: the new SCAN_CTRL, eight tck
+    cycles in Run-Test/Idle, a read with done (bit 1) at 0, at least 400 clk
+    cycles, a read with done at 1. A change of the wrapper bits alone starts
+    no sequence, so its first read already shows done."""
+    if reset:
+        tap.reset()
+        tap.ir("1001")
+    previous = tap.scan_ctrl
+    tap.dr(bits, "XXXX")
+    tap.scan_ctrl = bits
     tap.idle(8)
-    tap.dr("10", "HL")
-    tap.idle(-(-400 // TAP_CLOCKS))
-    tap.dr("10", "HH")
+    sequence = bits[0] != previous[0]
+    tap.dr(bits, scan_ctrl(bits, "0" if sequence else "1"))
+    if sequence:
+        tap.idle(-(-400 // TAP_CLOCKS))
+        tap.dr(bits, scan_ctrl(bits, "1"))
+
+
+def test_mode_entry(tap):
+    """Entry for the block's own patterns, in INTEST."""
+    change_mode(tap, INTEST)
 
 
 def tap_lines(vectors, signals):
@@ -167,11 +192,17 @@ def tap_lines(vectors, signals):
                 state[name] = value
         changes.append('"tdo" = %s;' % vector["tdo"])
         lines.append("    V { %s }" % " ".join(changes))
+    # Functional inputs are not driven, as inside the chip
+    levels = "".join("1" if n in ("trst_n", "rst_n", "hresetn") else "0" if functional_level(n) else "N" for n in inputs)
     start = ['    W "tap";',
-             '    C { "all_inputs" = %s; "all_outputs" = %s; "tck" = P; "clk" = P; }'
-             % ("".join("1" if n in ("trst_n", "rst_n", "hresetn") else "0" for n in inputs),
-                "X" * sum(1 for _, d in signals if d == "out"))]
+             '    C { "all_inputs" = %s; "all_outputs" = %s; "tck" = P; "clk" = P; "hclk" = P; }'
+             % (levels, "X" * sum(1 for _, d in signals if d == "out"))]
     return start + compress(lines)
+
+
+def functional_level(name):
+    """True for a pin that reaches the tester."""
+    return name in TESTER_PINS or name.startswith("scan_in")
 
 
 def compress(lines):
@@ -199,7 +230,9 @@ def groups(signals):
 def write_tap(kind, signals, path):
     tap = Tap(signals)
     annotation = []
-    tap.reset()
+    flush = False
+    if not kind.startswith(("tm_", "wrapper")):
+        tap.reset()
     if kind == "idcode":
         # After the reset the instruction is already IDCODE; it is loaded again
         bits = "".join(str((IDCODE >> bit) & 1) for bit in range(32))
@@ -224,13 +257,33 @@ def write_tap(kind, signals, path):
             fail_map[4 * 2 + 3] = 1
         status = [1, 0 if any(fail_map) else 1] + fail_map
         tap.dr("0" * 18, "".join("H" if b else "L" for b in status))
+    elif kind == "tm_entry":
+        # The flush that test_setup ends with: scan_out 0 until the gate opens
+        test_mode_entry(tap)
+        flush = True
+    elif kind == "tm_exit":
+        test_mode_entry(tap)
+        change_mode(tap, FUNCTIONAL, reset=False)
+    elif kind == "wrapper_modes":
+        # INTEST, EXTEST, neither, and INTEST again, all within test mode
+        test_mode_entry(tap)
+        for bits in (EXTEST, TEST_MODE_OFF, INTEST):
+            change_mode(tap, bits, reset=False)
     else:
         sys.exit("write_stil.py: no TAP pattern %s" % kind)
-    lines = header("TAP %s" % kind, signals, groups(signals)) + timing(False)
+    lines = header("TAP %s" % kind, signals, groups(signals)) + timing(flush)
     lines += ['PatternBurst "burst" { PatList { "%s"; } }' % kind, "",
               'PatternExec { PatternBurst "burst"; }', "",
               'Pattern "%s" {' % kind, "  Ann {* pattern tap_%s *}" % kind] + annotation
     lines += tap_lines(tap.vectors, signals)
+    if flush:
+        scan_in = [n for n, d in signals if d == "in" and n.startswith("scan_in")]
+        scan_out = [n for n, d in signals if d == "out" and n.startswith("scan_out")]
+        lines += ['    W "shift";',
+                  '    C { "tck" = 0; "tdo" = X; "scan_en" = 1; %s %s }'
+                  % (" ".join('"%s" = 0;' % n for n in scan_in), " ".join('"%s" = L;' % n for n in scan_out)),
+                  '    Loop %d { V { "clk" = P; "hclk" = P; } }' % FLUSH_CYCLES,
+                  '    V { "scan_en" = 0; "clk" = 0; "hclk" = 0; %s }' % " ".join('"%s" = X;' % n for n in scan_out)]
     lines += ["}", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -379,7 +432,7 @@ def unload_strings(state, chains, cells_order):
 
 
 USAGE = """usage:
-  write_stil.py tap idcode|bypass|bist_pass|bist_fail SIGNALS OUT.stil
+  write_stil.py tap idcode|bypass|bist_pass|bist_fail|tm_entry|tm_exit|wrapper_modes SIGNALS OUT.stil
   write_stil.py scan SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil [RECORD]"""
 
 

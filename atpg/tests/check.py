@@ -241,7 +241,7 @@ def main():
                 wanted_class[(pin, kind)] = words[3]
     for key, status in sorted(statuses.items()):
         wanted = undetected.get(key)
-        if wanted is None and status not in ('DT', 'DS'):
+        if wanted is None and status not in ('DT', 'DS', 'DJ'):
             errors.append(f'stuck: {key[0]} {key[1]} should be detected, is {status}')
         elif wanted is not None and status != wanted:
             errors.append(f'stuck: {key[0]} {key[1]} should be {wanted}, is {status}')

@@ -1,6 +1,6 @@
 // Three-chain test circuit with a clock gate, a lockup latch, ties, an X source, a redundant gate,
-// functional ports (a, b, c, y, z), a spare cell and a scan output gate whose register the
-// test-mode settings hold at 1.
+// functional ports (a, b, c, y, z), an unused spare cell, a spare cell in use and a scan output
+// gate whose register the test-mode settings hold at 1.
 module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
  input clk;
  input rst_n;
@@ -15,7 +15,7 @@ module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
 
  wire qa0, qa1, qa2, qa3, qa4, qa5, qb0, qb1, qb2, qb3, qb4, qb5, qc0, qc1, qc2, qc3, qc4, held;
  wire n1, n2, n3, n4, n5, n7, n8, n9, n10, n12, n13, n16, n17, low, high, gate, gated_clk, enable, latch_q;
- wire open_q, spare_y;
+ wire open_q, spare_y, eco_y;
 
  // LOGIC
  sg13g2_buf_1 enable_buffer (.A(scan_en), .X(enable));
@@ -67,7 +67,7 @@ module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
  sg13g2_sdfrbpq_1 c1 (.CLK(clk), .D(n5), .RESET_B(rst_n), .SCD(latch_q), .SCE(enable), .Q(qc1));
  sg13g2_sdfrbpq_1 c2 (.CLK(clk), .D(n3), .RESET_B(rst_n), .SCD(qc1), .SCE(enable), .Q(qc2));
  sg13g2_sdfrbpq_1 c3 (.CLK(clk), .D(n17), .RESET_B(rst_n), .SCD(qc2), .SCE(enable), .Q(qc3));
- sg13g2_sdfrbpq_1 c4 (.CLK(clk), .D(n7), .RESET_B(rst_n), .SCD(qc3), .SCE(enable), .Q(qc4));
+ sg13g2_sdfrbpq_1 c4 (.CLK(clk), .D(eco_y), .RESET_B(rst_n), .SCD(qc3), .SCE(enable), .Q(qc4));
  sg13g2_and2_1 out2 (.A(qc4), .B(open_q), .X(scan_out[2]));
 
  // X SOURCE
@@ -77,6 +77,8 @@ module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
  // flush of the longest chain), so the test-mode settings hold its output at 1
  sg13g2_dfrbpq_1 open_reg (.CLK(clk), .D(open_q), .RESET_B(rst_n), .Q(open_q));
 
- // SPARE CELL
+ // SPARE CELLS
+ // spare_eco was taken into service and drives c4; spare_nand is still spare.
  sg13g2_nand2_1 spare_nand (.A(low), .B(low), .Y(spare_y));
+ sg13g2_nand2_1 spare_eco (.A(qc3), .B(qa3), .Y(eco_y));
 endmodule

@@ -654,6 +654,7 @@ Timing {
       "all_outputs" { LHX { '0ns' X; '21.6354ns' L/H/X; } }
       "tck" { P { '0ns' D; '25.6354ns' U; } }
       "clk" { P { '0ns' D; '3.6622ns' U; '7.3234ns' D; '10.9866ns' U; '14.6478ns' D; '18.311ns' U; '21.9722ns' D; '25.6354ns' U; '29.2966ns' D; '32.9598ns' U; '36.621ns' D; '40.2842ns' U; '43.9454ns' D; '47.6086ns' U; '51.2698ns' D; } }
+      "hclk" { P { '0ns' D; '3.6622ns' U; '7.3234ns' D; '10.9866ns' U; '14.6478ns' D; '18.311ns' U; '21.9722ns' D; '25.6354ns' U; '29.2966ns' D; '32.9598ns' U; '36.621ns' D; '40.2842ns' U; '43.9454ns' D; '47.6086ns' U; '51.2698ns' D; } }
     }
   }
 }
@@ -665,7 +666,7 @@ PatternExec { PatternBurst "burst"; }
 Pattern "bypass" {
   Ann {* pattern tap_bypass *}
     W "tap";
-    C { "all_inputs" = 000000000101000010000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000; "all_outputs" = XXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXX; "tck" = P; "clk" = P; }
+    C { "all_inputs" = NNN0NNNN01N100001NNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNNN0000000000000000; "all_outputs" = XXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXX; "tck" = P; "clk" = P; "hclk" = P; }
     V { "trst_n" = 0; "rst_n" = 0; "hresetn" = 0; "tms" = 1; "tdi" = 0; "tdo" = L; }
     V { "tdo" = L; }
     V { "tdo" = L; }
