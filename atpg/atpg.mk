@@ -93,7 +93,10 @@ ATPG_STIL_FILES = $(1)/patterns_chain.txt $(1)/chain.stil $(1)/patterns_sa_clk.t
 # engine settings, $(4) the STIL files and $(5) the thread count.
 # A top without a wrapper has a 2-bit SCAN_CTRL, so only the patterns that
 # leave it alone are graded there.
-ATPG_TAP_ALL := $(sort $(wildcard atpg/sim/tap/*.stil))
+# They are graded in this order, cheapest first, and a fault is named for the
+# first that detects it.
+ATPG_TAP_ALL := $(addprefix atpg/sim/tap/,idcode.stil bypass.stil tm_entry.stil tm_exit.stil wrapper_modes.stil \
+  bist_pass.stil bist_fail.stil)
 ifeq ($(ATPG_WRAPPER),intest)
 ATPG_TAP ?= $(ATPG_TAP_ALL)
 else

@@ -434,6 +434,101 @@ def check_faults(bench, out, sample_path, files):
     return True
 
 
+# TAP FAULT SAMPLE
+def tap_sample(out, seed, path, count=50):
+    """Faults that the sequential simulation of the TAP patterns detects (DJ),
+    drawn with a fixed seed from the stuck-at list."""
+    graded = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6:
+                raise Failure("%s line %d: %d fields, expected 6" % (path, number, len(words)))
+            status, kind, level, pin, model, pattern = words
+            if status == "DJ":
+                if not pattern.startswith("tap_"):
+                    raise Failure("%s line %d: DJ fault named for %s, no TAP pattern" % (path, number, pattern))
+                graded.append((pin, model, pattern, status, level))
+    if len(graded) < count:
+        raise Failure("only %d faults detected by the TAP patterns in %s" % (len(graded), path))
+    chosen = random.Random(seed).sample(sorted(graded), count)
+    with open(out, "w") as handle:
+        for entry in chosen:
+            handle.write("%s %s %s %s %s\n" % entry)
+    with open(out + ".sites", "w") as handle:
+        handle.write("\n".join(sorted({c[0] for c in chosen})) + "\n")
+    print("sample of %d TAP-graded faults written to %s" % (len(chosen), out))
+
+
+def check_tap_faults(bench, out, sample_path, files):
+    """Each sampled fault must make the TAP pattern named for it fail, and
+    the pattern must pass without it."""
+    os.makedirs(out, exist_ok=True)
+    log = open(os.path.join(out, "tap_faults.log"), "w")
+    with open(sample_path) as handle:
+        faults = [line.split() for line in handle if line.strip()]
+    located = {}
+    for path in files:
+        for text in annotations(path):
+            match = re.match(r"pattern\s+(\S+)$", text)
+            if match:
+                located[match.group(1)] = path
+    program = os.path.join(out, "tap_faults.program")
+    with open_program(program, bench, []) as handle:
+        for number, (pin, model, pattern, status, level) in enumerate(faults):
+            if pin not in bench.sites:
+                raise Failure("fault pin %s has no site in the bench" % pin)
+            if pattern not in located:
+                raise Failure("fault %s %s names pattern %s, which no file holds" % (pin, model, pattern))
+            if model not in ("sa0", "sa1"):
+                raise Failure("fault %s %s: only stuck-at faults are graded on the TAP patterns" % (pin, model))
+            stil, _ = load(located[pattern], bench)
+            for run, site in (("control", "-"), ("fault", bench.sites[pin])):
+                handle.write("M %s %d %s %s %s\n" % (run, number, pin, model, pattern))
+                handle.write("F %d %s\n" % (MODELS[model] if run == "fault" else 0, site))
+                writer = stil_reader.Writer(stil, bench.signals, {}, handle, len(bench.cells))
+                stil_reader.Runner(stil, writer, False, snapshot=False).run(stil.items())
+                handle.write("M end %d\n" % number)
+                handle.write("F 0 -\n")
+        handle.write("Q\n")
+    text, seconds = bench.run(program, os.path.join(out, "bench.log"), ["+messages=0"])
+    if "PATTERN SIM" not in text:
+        say("PATSIM FAIL tapfaults: the bench gave no verdict (see %s/bench.log)" % out, log)
+        return False
+    current = None
+    failed = {}
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] in (["fault"], ["control"]):
+            current = (words[0], int(words[1]))
+            failed[current] = set()
+        elif words[:1] == ["pattern"] and current is not None and words[2:3] == ["FAIL"]:
+            failed[current].add(words[1])
+        elif words[:1] == ["end"]:
+            current = None
+    missed, controls = [], []
+    for number, (pin, model, pattern, status, level) in enumerate(faults):
+        if ("fault", number) not in failed or ("control", number) not in failed:
+            raise Failure("no result for fault %d" % number)
+        if failed[("control", number)]:
+            controls.append("%s %s %s %s" % (level, pin, model, pattern))
+        elif pattern not in failed[("fault", number)]:
+            missed.append("%s %s %s %s" % (level, pin, model, pattern))
+    say("%d TAP-graded faults injected in %.0f s; %d made their pattern fail"
+        % (len(faults), seconds, len(faults) - len(missed) - len(controls)), log)
+    for line in missed:
+        say("  not detected: " + line, log)
+    for line in controls:
+        say("  fails without the fault: " + line, log)
+    if controls or missed:
+        say("PATSIM FAIL tapfaults: %d not detected, %d failing without the fault" % (len(missed), len(controls)), log)
+        return False
+    say("PATSIM PASS tapfaults: %d of %d detected by their pattern" % (len(faults), len(faults)), log)
+    return True
+
+
 def record(bench, out, path):
     """Runs a file's loads and writes what the netlist captured, by chain."""
     os.makedirs(out, exist_ok=True)
@@ -506,6 +601,8 @@ USAGE = """usage:
   patsim.py parallel|serial|tap BENCH OUT STIL...
   patsim.py sample OUT SEED CELLS FAULT_LIST...
   patsim.py faults BENCH OUT SAMPLE STIL...
+  patsim.py tapsample OUT SEED FAULT_LIST
+  patsim.py tapfaults BENCH OUT SAMPLE TAP_STIL...
   patsim.py record BENCH OUT STIL
   patsim.py flip STIL OUT"""
 
@@ -521,6 +618,9 @@ def main():
         if command == "sample":
             sample(arguments[0], int(arguments[1]), arguments[2], arguments[3:])
             return
+        if command == "tapsample":
+            tap_sample(arguments[0], int(arguments[1]), arguments[2])
+            return
         if command == "flip":
             flip(arguments[0], arguments[1])
             return
@@ -532,6 +632,8 @@ def main():
             return
         if command == "faults":
             passed = check_faults(bench, out, files[0], files[1:])
+        elif command == "tapfaults":
+            passed = check_tap_faults(bench, out, files[0], files[1:])
         else:
             if not files:
                 raise Failure("no pattern files")

@@ -10,15 +10,17 @@ ATPG_SIM_FAULT_LISTS ?= $(sort $(filter-out %_untestable.txt %_chains.txt %_coll
   $(wildcard $(ATPG_SIM_PATTERNS)/faults_*.txt)))
 ATPG_SIM_DIR ?= $(BUILD)/atpg_sim
 ATPG_SIM_SEED ?= 1450
-ATPG_SIM_TAP := $(sort $(wildcard atpg/sim/tap/*.stil))
+# The TAP patterns that the ATPG grades, and the failing BIST run
+ATPG_SIM_TAP = $(ATPG_TAP)
 ATPG_SIM_THREADS ?= 3
 ATPG_SIM = THREADS=$(ATPG_SIM_THREADS) python3 atpg/sim/patsim.py
 ATPG_SIM_SOURCES := atpg/sim/bench.sv atpg/sim/netlist.py checks/scan_models.py tb/eca_sram_model.sv tb/eca_mem_pkg.sv
 
-.PHONY: atpg-sim atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-bad \
-  atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad atpg-sim-tap-write atpg-sim-try
+.PHONY: atpg-sim atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-tap-faults atpg-sim-bad \
+  atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad atpg-sim-tap-faults-bad \
+  atpg-sim-extest atpg-sim-extest-bad atpg-sim-tap-write atpg-sim-try
 
-atpg-sim: atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults
+atpg-sim: atpg-sim-parallel atpg-sim-serial atpg-sim-tap atpg-sim-faults atpg-sim-tap-faults atpg-sim-extest
 
 # BENCHES
 # One bench on the netlists as they are, one with a fault site on each pin
@@ -31,11 +33,19 @@ $(ATPG_SIM_DIR)/faults/sample.txt: $(ATPG_SIM_FAULT_LISTS) | $(ATPG_SIM_DIR)/ben
 	mkdir -p $(ATPG_SIM_DIR)/faults
 	$(ATPG_SIM) sample $@ $(ATPG_SIM_SEED) $(ATPG_SIM_DIR)/bench/cells.txt $(ATPG_SIM_FAULT_LISTS)
 
-$(ATPG_SIM_DIR)/fault_bench/obj/bench: $(ATPG_SIM_DIR)/faults/sample.txt $(ATPG_SIM_TOP_NETLIST) \
-  $(ATPG_SIM_PORT_NETLIST) $(ATPG_SIM_SOURCES)
+# 50 faults that the TAP patterns detect in the engine's sequential
+# simulation, with their sites in the same bench
+$(ATPG_SIM_DIR)/faults/tap_sample.txt: $(ATPG_SIM_PATTERNS)/faults_stuck.txt
+	mkdir -p $(ATPG_SIM_DIR)/faults
+	$(ATPG_SIM) tapsample $@ $(ATPG_SIM_SEED) $<
+
+$(ATPG_SIM_DIR)/fault_bench/obj/bench: $(ATPG_SIM_DIR)/faults/sample.txt $(ATPG_SIM_DIR)/faults/tap_sample.txt \
+  $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(ATPG_SIM_SOURCES)
 	rm -rf $(ATPG_SIM_DIR)/fault_bench
+	sort -u $(ATPG_SIM_DIR)/faults/sample.txt.sites $(ATPG_SIM_DIR)/faults/tap_sample.txt.sites \
+	  > $(ATPG_SIM_DIR)/faults/all.sites
 	$(ATPG_SIM) build $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_TOP_NETLIST) $(ATPG_SIM_PORT_NETLIST) $(STD_LIB_typ) \
-	  $(ATPG_SIM_DIR)/faults/sample.txt.sites
+	  $(ATPG_SIM_DIR)/faults/all.sites
 
 # CHECKS
 atpg-sim-parallel: $(ATPG_SIM_DIR)/bench/obj/bench
@@ -51,6 +61,22 @@ atpg-sim-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 	$(ATPG_SIM) faults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_DIR)/faults $(ATPG_SIM_DIR)/faults/sample.txt \
 	  $(ATPG_SIM_STIL)
 
+atpg-sim-tap-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
+	$(ATPG_SIM) tapfaults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_DIR)/tap_faults $(ATPG_SIM_DIR)/faults/tap_sample.txt \
+	  $(ATPG_SIM_TAP)
+
+# The interconnect test's own pattern: test mode entered with SCAN_CTRL
+# 1001, the output cells loaded with a pattern and its complement and
+# strobed at the pins, the input pins driven and their cells unloaded.
+ATPG_SIM_EXTEST = $(ATPG_SIM_DIR)/extest/extest.stil
+$(ATPG_SIM_EXTEST): $(ATPG_SIM_DIR)/bench/obj/bench atpg/sim/write_stil.py
+	mkdir -p $(dir $@)
+	python3 atpg/sim/write_stil.py extest $(ATPG_SIM_DIR)/bench/signals.txt $(dir $(ATPG_SIM_TOP_NETLIST))scan_chains.txt \
+	  $(dir $(ATPG_SIM_PORT_NETLIST))scan_chains.txt $@
+
+atpg-sim-extest: $(ATPG_SIM_EXTEST)
+	$(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_DIR)/extest/run $(ATPG_SIM_EXTEST)
+
 # BAD INPUTS
 # 1. A pattern file with one expected unload bit of its first capture
 #    pattern flipped: against a run of the file as written, the parallel run
@@ -61,11 +87,17 @@ atpg-sim-faults: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 #    the injection check must report that fault alone.
 # 3. The failing BIST run with the stuck bit left out of the simulation:
 #    the expected fail map must not match.
+# 4. A TAP sample whose last fault, first detected by the BIST run, is named
+#    for the IDCODE pattern, which the grading ran before and which missed
+#    it: the injection check must report that fault alone.
+# 5. The EXTEST pattern with the first output strobe of its first capture
+#    turned over: the run must fail on that pattern.
 ATPG_SIM_BAD = $(ATPG_SIM_DIR)/bad
 ATPG_SIM_FLIPPED = $(firstword $(foreach f,$(ATPG_SIM_STIL),$(if $(findstring chain,$(notdir $(f))),,$(f))))
 
 # Each bad input writes only into a folder of its own under ATPG_SIM_BAD.
-atpg-sim-bad: atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad
+atpg-sim-bad: atpg-sim-parallel-bad atpg-sim-serial-bad atpg-sim-faults-bad atpg-sim-tap-bad atpg-sim-tap-faults-bad \
+  atpg-sim-extest-bad
 
 $(ATPG_SIM_BAD)/flipped/flipped.stil: $(ATPG_SIM_FLIPPED) atpg/sim/patsim.py
 	rm -rf $(ATPG_SIM_BAD)/flipped
@@ -106,6 +138,33 @@ atpg-sim-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 	grep -F "not detected: $$(tail -1 $(ATPG_SIM_DIR)/faults/sample.txt.bad | awk '{print $$5, $$1, $$2, $$3}')" \
 	  $(ATPG_SIM_BAD)/faults/run.out
 
+atpg-sim-tap-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
+	rm -rf $(ATPG_SIM_BAD)/tap_faults
+	mkdir -p $(ATPG_SIM_BAD)/tap_faults
+	grep -m1 " tap_bist_pass$$" $(ATPG_SIM_DIR)/faults/tap_sample.txt > $(ATPG_SIM_BAD)/tap_faults/bist.txt
+	head -3 $(ATPG_SIM_DIR)/faults/tap_sample.txt > $(ATPG_SIM_BAD)/tap_faults/sample.txt
+	sed 's/ tap_bist_pass$$/ tap_idcode/' $(ATPG_SIM_BAD)/tap_faults/bist.txt >> $(ATPG_SIM_BAD)/tap_faults/sample.txt
+	! $(ATPG_SIM) tapfaults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_BAD)/tap_faults/run $(ATPG_SIM_BAD)/tap_faults/sample.txt \
+	  $(ATPG_SIM_TAP) > $(ATPG_SIM_BAD)/tap_faults/run.out 2>&1
+	grep "^PATSIM FAIL tapfaults: 1 not detected, 0 failing without the fault" $(ATPG_SIM_BAD)/tap_faults/run.out
+	grep -F "not detected: $$(awk '{print $$5, $$1, $$2}' $(ATPG_SIM_BAD)/tap_faults/bist.txt) tap_idcode" \
+	  $(ATPG_SIM_BAD)/tap_faults/run.out
+
+atpg-sim-extest-bad: $(ATPG_SIM_EXTEST)
+	rm -rf $(ATPG_SIM_BAD)/extest
+	mkdir -p $(ATPG_SIM_BAD)/extest
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  call = re.search(r"(Call \"capture_extest\" \{ \"all_inputs\" = \S+; \"all_outputs\" = )([^;]*)", text); \
+	  head, strobes = call.group(1), call.group(2); at = re.search(r"[HL]", strobes).start(); \
+	  strobes = strobes[:at] + "LH"[strobes[at] == "L"] + strobes[at + 1:]; \
+	  open(sys.argv[2], "w").write(text[:call.start()] + head + strobes + text[call.end():])' \
+	  $(ATPG_SIM_EXTEST) $(ATPG_SIM_BAD)/extest/extest.stil
+	! cmp -s $(ATPG_SIM_EXTEST) $(ATPG_SIM_BAD)/extest/extest.stil
+	! $(ATPG_SIM) tap $(ATPG_SIM_DIR)/bench $(ATPG_SIM_BAD)/extest/run $(ATPG_SIM_BAD)/extest/extest.stil \
+	  > $(ATPG_SIM_BAD)/extest/run.out 2>&1
+	grep "^PATSIM FAIL tap" $(ATPG_SIM_BAD)/extest/run.out
+	grep "^pattern extest_0 FAIL 1$$" $(ATPG_SIM_BAD)/extest/run/extest.log
+
 atpg-sim-tap-bad: $(ATPG_SIM_DIR)/bench/obj/bench
 	rm -rf $(ATPG_SIM_BAD)/tap
 	mkdir -p $(ATPG_SIM_BAD)/tap
@@ -119,7 +178,7 @@ atpg-sim-tap-bad: $(ATPG_SIM_DIR)/bench/obj/bench
 # TAP PATTERNS
 # Written by atpg/sim/write_stil.py from the block's pins, and committed.
 atpg-sim-tap-write: $(ATPG_SIM_DIR)/bench/obj/bench
-	for kind in idcode bypass bist_pass bist_fail; do \
+	for kind in idcode bypass bist_pass bist_fail tm_entry tm_exit wrapper_modes; do \
 	  python3 atpg/sim/write_stil.py tap $$kind $(ATPG_SIM_DIR)/bench/signals.txt atpg/sim/tap/$$kind.stil || exit 1; \
 	done
 

@@ -6,6 +6,10 @@ import sys
 CLOCK_NS = 7.3244
 TAP_PERIOD_NS = 7 * CLOCK_NS   # tck at 19.5 MHz, seven clk cycles to each
 TAP_CLOCKS = 7
+# tck rises between two rising edges of clk and hclk rises between those of
+# clk, so that no two clocks rise at the same instant and the pattern does not
+# rest on the order of simultaneous edges across a synchronizer.
+TAP_RISE_NS = 4 * CLOCK_NS
 FLUSH_CYCLES = 853   # shift cycles in a row after done before scan_out opens
 IR_CAPTURE = "0101"
 IDCODE = 0x1ECA0001
@@ -48,12 +52,13 @@ def header(title, signals, groups):
     return lines
 
 
-def clock_wave(pulses, period):
-    """Waveform of clk with pulses evenly spaced in the period."""
+def clock_wave(pulses, period, rise=0.5, fall=1.0):
+    """Waveform of a clock with pulses evenly spaced in the period, rising and
+    falling at these fractions of each pulse's share."""
     events = ["'0ns' D;"]
     step = period / pulses
     for pulse in range(pulses):
-        events.append("%s U; %s D;" % (ns(pulse * step + step / 2), ns((pulse + 1) * step - 0.001)))
+        events.append("%s U; %s D;" % (ns((pulse + rise) * step), ns((pulse + fall) * step - 0.001)))
     return " ".join(events)
 
 
@@ -65,9 +70,9 @@ def timing(scan):
         "    Waveforms {",
         '      "all_inputs" { 01N { \'0ns\' D/U/N; } }',
         '      "all_outputs" { LHX { \'0ns\' X; %s L/H/X; } }' % ns(TAP_PERIOD_NS / 2 - 4),
-        '      "tck" { P { \'0ns\' D; %s U; } }' % ns(TAP_PERIOD_NS / 2),
+        '      "tck" { P { \'0ns\' D; %s U; } }' % ns(TAP_RISE_NS),
         '      "clk" { P { %s } }' % clock_wave(TAP_CLOCKS, TAP_PERIOD_NS),
-        '      "hclk" { P { %s } }' % clock_wave(TAP_CLOCKS, TAP_PERIOD_NS),
+        '      "hclk" { P { %s } }' % clock_wave(TAP_CLOCKS, TAP_PERIOD_NS, 0.25, 0.75),
         "    }",
         "  }",
     ]
@@ -419,6 +424,123 @@ def write_scan(signals, chains, path, record):
         handle.write("\n".join(lines))
 
 
+# EXTEST
+def wrapper_cells(chains):
+    """Each wrapper cell of the chains with its functional pin, as the RTL
+    concatenates the ports of each group."""
+    def bits(*fields):
+        names = []
+        for name, width in fields:
+            names += [name] if width == 0 else ["%s[%d]" % (name, b) for b in range(width - 1, -1, -1)]
+        return list(reversed(names))
+    groups = {"u_wrap_ahb_in/cells": bits(("ahb_hsel", 0), ("ahb_hwrite", 0), ("ahb_hready", 0), ("ahb_haddr", 12),
+                                          ("ahb_htrans", 2), ("ahb_hsize", 3), ("ahb_hwdata", 32)),
+              "u_wrap_ahb_out/cells": bits(("ahb_hreadyout", 0), ("ahb_hresp", 0), ("ahb_hrdata", 32))}
+    for port in range(4):
+        groups["u_wrap_err%d/cells" % port] = bits(("err%d_valid" % port, 0), ("err%d_i" % port, 12),
+                                                   ("err%d_q" % port, 12), ("err%d_subband" % port, 5))
+    pins = {}
+    for chain in chains.values():
+        for cell in chain["cells"]:
+            match = re.match(r"(u_wrap_\w+/cells)(?:\[(\d+)\])?_reg$", cell)
+            if match and match.group(1) in groups:
+                pins[cell] = groups[match.group(1)][int(match.group(2) or 0)]
+                continue
+            match = re.match(r"u_wrap_ready(\d)/cells_reg$", cell)
+            if match:
+                pins[cell] = "err%s_ready" % match.group(1)
+                continue
+            match = re.match(r"u_coef_pipe(\d)/(last_valid|out_data|out_addr)(?:\[(\d+)\])?_reg$", cell)
+            if match:
+                field = {"last_valid": "valid", "out_data": "data", "out_addr": "addr"}[match.group(2)]
+                pins[cell] = "coef%s_%s%s" % (match.group(1), field,
+                                              "" if match.group(3) is None else "[%s]" % match.group(3))
+                continue
+            match = re.match(r"u_ref_in/beat_(valid|data)(?:\[(\d+)\])?_reg$", cell)
+            if match:
+                pins[cell] = "ref_%s%s" % (match.group(1), "" if match.group(2) is None else "[%s]" % match.group(2))
+    return pins
+
+
+def write_extest(signals, chains, path):
+    """Two EXTEST loads: the output cells with a pattern and then its
+    complement, seen at the output pins, and the input pins driven with a
+    pattern and its complement, captured by the input cells and unloaded."""
+    inputs = [name for name, direction in signals if direction == "in"]
+    outputs = [name for name, direction in signals if direction == "out"]
+    functional_in = [n for n in inputs if not functional_level(n)]
+    functional_out = [n for n in outputs if n != "tdo" and not n.startswith("scan_out")]
+    pins = wrapper_cells(chains)
+    covered = set(pins.values())
+    missing = sorted(set(functional_in + functional_out) - covered)
+    if missing or len(covered) != len(pins):
+        sys.exit("write_stil.py: no wrapper cell for %s" % (missing[0] if missing else "a pin with two cells"))
+    scan_in = [chains[n]["in"] for n in sorted(chains)]
+    scan_out = [chains[n]["out"] for n in sorted(chains)]
+    cells_order = [(n, len(chains[n]["cells"])) for n in sorted(chains)]
+    length = max([FLUSH_CYCLES] + [c for _, c in cells_order])
+    fixed = {"clk": "0", "hclk": "0", "tck": "0", "trst_n": "1", "tms": "0", "rst_n": "1", "hresetn": "1",
+             "scan_en": "0"}
+    fixed.update((name, "0") for name in inputs if name.startswith("scan_in"))
+    lines = header("EXTEST", signals, groups(signals)) + ["ScanStructures {"]
+    for number in sorted(chains):
+        chain = chains[number]
+        lines += ['  ScanChain "chain%d" {' % number, "    ScanLength %d;" % len(chain["cells"]),
+                  '    ScanIn "%s";' % chain["in"], '    ScanOut "%s";' % chain["out"],
+                  "    ScanCells %s;" % " ".join(quote(c) for c in chain["cells"]), "  }"]
+    lines += ["}", ""] + timing(True)
+    lines += ['PatternBurst "burst" { PatList { "extest"; } }', "", 'PatternExec { PatternBurst "burst"; }', "",
+              "Procedures {",
+              '  "load_unload" {',
+              '    W "shift";',
+              '    C { "scan_en" = 1; "clk" = 0; "hclk" = 0; "all_outputs" = %s; }' % ("X" * len(outputs)),
+              "    Shift { V { %s %s \"clk\" = P; \"hclk\" = P; } }"
+              % (" ".join('"%s" = #;' % s for s in scan_in), " ".join('"%s" = #;' % s for s in scan_out)),
+              '    C { %s }' % " ".join('"%s" = X;' % s for s in scan_out),
+              '    V { "scan_en" = 0; "clk" = 0; "hclk" = 0; }',
+              "  }",
+              '  "capture_extest" {',
+              '    W "capture";',
+              '    V { "all_inputs" = #; "all_outputs" = #; "clk" = P; "hclk" = P; }',
+              '    C { "all_outputs" = %s; "clk" = 0; "hclk" = 0; }' % ("X" * len(outputs)),
+              "  }", "}", "", "MacroDefs {", '  "test_setup" {']
+    tap = Tap(signals)
+    change_mode(tap, EXTEST)
+    lines += ["  " + line for line in tap_lines(tap.vectors, signals)]
+    lines += ['    W "shift";',
+              '    C { "tck" = 0; "tms" = 0; "tdo" = X; "scan_en" = 1; %s %s }'
+              % (" ".join('"%s" = 0;' % s for s in scan_in), " ".join('"%s" = L;' % s for s in scan_out)),
+              '    Loop %d { V { "clk" = P; "hclk" = P; } }' % length,
+              '    V { "scan_en" = 0; "clk" = 0; "hclk" = 0; %s }' % " ".join('"%s" = X;' % s for s in scan_out),
+              "  }", "}", ""]
+    lines += ['Pattern "extest" {', '  W "shift";', '  Macro "test_setup";']
+    previous = None
+    for number in range(2):
+        level = {n: str((k + number) % 2) for k, n in enumerate(sorted(functional_out))}
+        drive = {n: str((k // 2 + number) % 2) for k, n in enumerate(sorted(functional_in))}
+        load, seen = {}, {}
+        for n, count in cells_order:
+            cells = chains[n]["cells"]
+            values = [level.get(pins.get(cell), "0") for cell in cells]
+            load[n] = "".join(values[count - 1 - i] for i in range(count))
+            expected = ["HL"[drive[pins[cell]] == "0"] if pins.get(cell) in drive else "X" for cell in cells]
+            seen[n] = "".join(expected[count - 1 - i] for i in range(count))
+        lines.append("  Ann {* pattern extest_%d *}" % number)
+        data = ['"%s" = %s;' % (chains[n]["in"], load[n]) for n, _ in cells_order]
+        if previous:
+            data += ['"%s" = %s;' % (chains[n]["out"], previous[n]) for n, _ in cells_order]
+        lines.append('  Call "load_unload" { %s }' % " ".join(data))
+        levels = "".join(fixed.get(p, drive.get(p, "0")) for p in inputs)
+        strobes = "".join({"0": "L", "1": "H"}[level[o]] if o in level else "X" for o in outputs)
+        lines.append('  Call "capture_extest" { "all_inputs" = %s; "all_outputs" = %s; }' % (levels, strobes))
+        previous = seen
+    lines.append('  Call "load_unload" { %s }' % " ".join('"%s" = %s;' % (chains[n]["out"], previous[n])
+                                                          for n, _ in cells_order))
+    lines += ["}", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def unload_strings(state, chains, cells_order):
     """Expected scan-out strings from a recorded state, given by chain and position."""
     result = {}
@@ -433,12 +555,15 @@ def unload_strings(state, chains, cells_order):
 
 USAGE = """usage:
   write_stil.py tap idcode|bypass|bist_pass|bist_fail|tm_entry|tm_exit|wrapper_modes SIGNALS OUT.stil
-  write_stil.py scan SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil [RECORD]"""
+  write_stil.py scan SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil [RECORD]
+  write_stil.py extest SIGNALS TOP_CHAINS PORT_CHAINS OUT.stil"""
 
 
 def main():
     if len(sys.argv) >= 5 and sys.argv[1] == "tap":
         write_tap(sys.argv[2], read_signals(sys.argv[3]), sys.argv[4])
+    elif len(sys.argv) >= 6 and sys.argv[1] == "extest":
+        write_extest(read_signals(sys.argv[2]), read_chains(sys.argv[3], sys.argv[4]), sys.argv[5])
     elif len(sys.argv) >= 6 and sys.argv[1] == "scan":
         record = sys.argv[6] if len(sys.argv) > 6 else None
         write_scan(read_signals(sys.argv[2]), read_chains(sys.argv[3], sys.argv[4]), sys.argv[5], record)

@@ -652,9 +652,9 @@ Timing {
     Waveforms {
       "all_inputs" { 01N { '0ns' D/U/N; } }
       "all_outputs" { LHX { '0ns' X; '21.6354ns' L/H/X; } }
-      "tck" { P { '0ns' D; '25.6354ns' U; } }
+      "tck" { P { '0ns' D; '29.2976ns' U; } }
       "clk" { P { '0ns' D; '3.6622ns' U; '7.3234ns' D; '10.9866ns' U; '14.6478ns' D; '18.311ns' U; '21.9722ns' D; '25.6354ns' U; '29.2966ns' D; '32.9598ns' U; '36.621ns' D; '40.2842ns' U; '43.9454ns' D; '47.6086ns' U; '51.2698ns' D; } }
-      "hclk" { P { '0ns' D; '3.6622ns' U; '7.3234ns' D; '10.9866ns' U; '14.6478ns' D; '18.311ns' U; '21.9722ns' D; '25.6354ns' U; '29.2966ns' D; '32.9598ns' U; '36.621ns' D; '40.2842ns' U; '43.9454ns' D; '47.6086ns' U; '51.2698ns' D; } }
+      "hclk" { P { '0ns' D; '1.8311ns' U; '5.4923ns' D; '9.1555ns' U; '12.8167ns' D; '16.4799ns' U; '20.1411ns' D; '23.8043ns' U; '27.4655ns' D; '31.1287ns' U; '34.7899ns' D; '38.4531ns' U; '42.1143ns' D; '45.7775ns' U; '49.4387ns' D; } }
     }
   }
   WaveformTable "shift" {
