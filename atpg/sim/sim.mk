@@ -141,9 +141,10 @@ atpg-sim-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 atpg-sim-tap-faults-bad: $(ATPG_SIM_DIR)/fault_bench/obj/bench
 	rm -rf $(ATPG_SIM_BAD)/tap_faults
 	mkdir -p $(ATPG_SIM_BAD)/tap_faults
-	grep -m1 " tap_bist_pass$$" $(ATPG_SIM_DIR)/faults/tap_sample.txt > $(ATPG_SIM_BAD)/tap_faults/bist.txt
-	head -3 $(ATPG_SIM_DIR)/faults/tap_sample.txt > $(ATPG_SIM_BAD)/tap_faults/sample.txt
-	sed 's/ tap_bist_pass$$/ tap_idcode/' $(ATPG_SIM_BAD)/tap_faults/bist.txt >> $(ATPG_SIM_BAD)/tap_faults/sample.txt
+	grep -m1 " tap_bist_pass " $(ATPG_SIM_DIR)/faults/tap_sample.txt > $(ATPG_SIM_BAD)/tap_faults/bist.txt
+	grep -v -x -F -f $(ATPG_SIM_BAD)/tap_faults/bist.txt $(ATPG_SIM_DIR)/faults/tap_sample.txt | head -3 \
+	  > $(ATPG_SIM_BAD)/tap_faults/sample.txt
+	sed 's/ tap_bist_pass / tap_idcode /' $(ATPG_SIM_BAD)/tap_faults/bist.txt >> $(ATPG_SIM_BAD)/tap_faults/sample.txt
 	! $(ATPG_SIM) tapfaults $(ATPG_SIM_DIR)/fault_bench $(ATPG_SIM_BAD)/tap_faults/run $(ATPG_SIM_BAD)/tap_faults/sample.txt \
 	  $(ATPG_SIM_TAP) > $(ATPG_SIM_BAD)/tap_faults/run.out 2>&1
 	grep "^PATSIM FAIL tapfaults: 1 not detected, 0 failing without the fault" $(ATPG_SIM_BAD)/tap_faults/run.out
