@@ -128,8 +128,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 # on the final netlists, and the TAP's own patterns. make handoff never runs
 # the ATPG: it fails when a file is missing.
 HANDOFF_ATPG_DIR ?= $(BUILD)/atpg
-HANDOFF_ATPG_FILES := chain.stil sa_clk.stil sa_hclk.stil tr_clk.stil faults_stuck.txt faults_transition.txt coverage.txt
-HANDOFF_TAP_FILES := $(notdir $(wildcard atpg/sim/tap/*.stil))
+# A top with its core wrapper also hands off the extest faults for the
+# chip's interconnect test, and the TAP patterns that write the wrapper bits.
+HANDOFF_ATPG_FILES := chain.stil sa_clk.stil sa_hclk.stil tr_clk.stil faults_stuck.txt faults_transition.txt coverage.txt \
+  $(if $(filter none,$(ATPG_WRAPPER)),,faults_extest.txt)
+HANDOFF_TAP_FILES := $(filter-out $(if $(filter none,$(ATPG_WRAPPER)),tm_entry.stil tm_exit.stil wrapper_modes.stil),\
+  $(notdir $(wildcard atpg/sim/tap/*.stil)))
 HANDOFF_FINALS += $(addprefix $(HANDOFF_ATPG_DIR)/,$(HANDOFF_ATPG_FILES))
 
 # Reached only through the pattern rules below, the ATPG's files would count
