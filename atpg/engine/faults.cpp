@@ -155,16 +155,19 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
     }
   }
 
-  // NETS THAT REACH AN OUTPUT OR STORAGE
-  // A spare cell is taken as such only when no output of it reaches an
-  // output port, storage, a clock gate or a macro, in any mode.
+  // NETS THAT REACH AN OUTPUT
+  // Back from the output ports and the macros' pins through every cell,
+  // storage and clock gates included, so a flop or clock gate counts only
+  // when its own output reaches one. A spare cell is taken as such only when
+  // none of its outputs does, in any mode: a spare flop and the tie cell in
+  // front of it are both still spares.
   std::vector<char> alive(nets, 0);
   {
     std::vector<int> alive_work;
     for (int n = 0; n < nets; n++) {
       bool sink = model.output_port_of[n] > 0;
       for (auto [instance, pin] : model.readers[n])
-        if (model.types[model.instances[instance].type].kind != "comb") sink = true;
+        if (model.types[model.instances[instance].type].kind == "macro") sink = true;
       if (sink) {
         alive[n] = 1;
         alive_work.push_back(n);
@@ -176,7 +179,7 @@ FaultSet build_faults(const Model &model, const Structure &structure, const Sett
       auto [driver, driver_pin] = model.driver[n];
       if (driver < 0) continue;
       const CellType &type = model.types[model.instances[driver].type];
-      if (type.kind != "comb") continue;
+      if (type.kind == "macro") continue;
       for (size_t p = 0; p < type.inputs.size(); p++) {
         int in = model.instances[driver].pins[p];
         if (in >= 0 && !alive[in]) {

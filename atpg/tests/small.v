@@ -15,7 +15,7 @@ module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
 
  wire qa0, qa1, qa2, qa3, qa4, qa5, qb0, qb1, qb2, qb3, qb4, qb5, qc0, qc1, qc2, qc3, qc4, held;
  wire n1, n2, n3, n4, n5, n7, n8, n9, n10, n12, n13, n16, n17, low, high, gate, gated_clk, enable, latch_q;
- wire open_q, spare_y, eco_y;
+ wire open_q, spare_y, eco_y, spare_low, spare_q;
 
  // LOGIC
  sg13g2_buf_1 enable_buffer (.A(scan_en), .X(enable));
@@ -78,7 +78,10 @@ module small (clk, rst_n, scan_en, a, b, c, y, z, scan_in, scan_out);
  sg13g2_dfrbpq_1 open_reg (.CLK(clk), .D(open_q), .RESET_B(rst_n), .Q(open_q));
 
  // SPARE CELLS
- // spare_eco was taken into service and drives c4; spare_nand is still spare.
+ // spare_eco was taken into service and drives c4; spare_nand, and the spare flop with
+ // its tie cell, are still spares.
  sg13g2_nand2_1 spare_nand (.A(low), .B(low), .Y(spare_y));
+ sg13g2_tielo spare_tie (.L_LO(spare_low));
+ sg13g2_dfrbpq_1 spare_flop (.CLK(spare_low), .D(spare_low), .RESET_B(spare_low), .Q(spare_q));
  sg13g2_nand2_1 spare_eco (.A(qc3), .B(qa3), .Y(eco_y));
 endmodule
