@@ -6,7 +6,7 @@ ATPG_SIM_TOP_NETLIST ?= $(ATPG_SIM_NETLISTS)/eca/6_final.v
 ATPG_SIM_PORT_NETLIST ?= $(ATPG_SIM_NETLISTS)/eca_port/6_final.v
 ATPG_SIM_PATTERNS ?= $(BUILD)/atpg
 ATPG_SIM_STIL ?= $(sort $(wildcard $(ATPG_SIM_PATTERNS)/*.stil))
-ATPG_SIM_FAULT_LISTS ?= $(sort $(filter-out %_untestable.txt %_chains.txt %_collapsed.txt,\
+ATPG_SIM_FAULT_LISTS ?= $(sort $(filter-out %_untestable.txt %_chains.txt %_collapsed.txt %_extest.txt,\
   $(wildcard $(ATPG_SIM_PATTERNS)/faults_*.txt)))
 ATPG_SIM_DIR ?= $(BUILD)/atpg_sim
 ATPG_SIM_SEED ?= 1450
