@@ -336,3 +336,282 @@ passes all 8,526 loads with no mismatch, so the expected values of 1.1's
 patterns hold on 1.2. That check loads the scan cells in parallel; the test
 setup through the TAP ran serially with 1.2's own files only. The six spare cells that the ECO put into
 service still count in the class of spares, undetected.
+
+Release 1.3
+-----------
+
+Release 1.3 puts a core wrapper around the top's functional ports. We ran
+``make atpg THREADS=12`` at commit 91bea68 on the final netlist of the new
+top (``6_final.v`` of 00:56, stamp 5_3_eco, sha256 e4e58f1e) with release
+1.1's partition, copied into a folder of our own. The chain definitions give
+a longest chain of 853 stages, which the flush of test_setup and the
+sequencer's ``FLUSH_CYCLES`` match. The counting changed in four ways since
+1.2:
+
+- The primary set runs in INTEST. test_setup writes SCAN_CTRL 0101 and reads
+  it back with 4-bit scans, and the ATPG holds the wrapper mode registers at
+  INTEST.
+- What lies between a functional pin and its wrapper cell is the extest
+  class. It stays in the count as undetected and is written to
+  ``faults_extest.txt`` for the chip's interconnect test.
+- A spare cell whose outputs reach no output port, storage or macro is
+  untestable. Release 1.3's top has none in service. On 1.2 the six spares
+  that ECO 1 took into service are now counted as logic.
+- The TAP patterns are graded by sequential fault simulation of the flat
+  netlist, and what they detect is DJ. The failing BIST run is not graded.
+
+.. list-table:: Targets on the release 1.3 netlist (uncollapsed counts)
+   :header-rows: 1
+
+   * - scope
+     - target
+     - test coverage
+     - fault coverage
+     - collapsed test coverage
+     - verdict
+   * - stuck-at, whole block
+     - 95%
+     - 97.86%
+     - 94.39%
+     - 98.49%
+     - pass
+   * - stuck-at, top's own faults (INTEST)
+     - 95%
+     - **92.26%**
+     - 87.77%
+     - 94.86%
+     - **miss**
+   * - stuck-at, ``u_port0``
+     - 95%
+     - 98.83%
+     - 95.55%
+     - 99.12%
+     - pass
+   * - stuck-at, ``u_port1`` to ``u_port3``
+     - 95%
+     - 98.84%
+     - 95.56%
+     - 99.14%
+     - pass
+   * - transition, clk domain
+     - 80%
+     - 89.67%
+     - 77.11%
+     - 90.68%
+     - pass
+
+The patterns are 1 chain test, 3,038 clk and 45 hclk stuck-at patterns and
+8,072 transition patterns. The input cells give the clk domain's
+transitions the control that the functional inputs at X took away, so their
+coverage rose from 80.36% to 89.67%.
+
+Cause of the top's miss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the top's 147,194 faults, 7,167 are untestable (1,628 of them unused
+spare cells) and 10,838 undetected. The extest class alone holds 7,262
+faults: the input and output buffers, the muxes and the repeaters on the
+long wires between the pins and their cells (1,308 on ``ahb_hrdata``, 832 on
+``ahb_hwdata``, 672 on ``ref_data``, and 4 to 52 a pin elsewhere). The plan counts them as undetected,
+so the top reads at most 94.81% even if every other fault were detected.
+The rest are 813 TAP faults that no TAP pattern shows, 752 in non-scanned
+storage (mostly the test-mode sequencer), 502 that only a functional port
+tests, 422 on scan paths, 797 logic faults left UD or UX, 210 in front of
+the SRAM's functional ports and 80 clock tree pins. Reaching 95% needs the
+interconnect test's detections counted for the extest class, or fewer
+faults on the pin side (for example repeaters that the wrapper cells drive
+from nearer the pins). Neither is in this release.
+
+.. list-table:: The top's own stuck-at faults by class
+   :header-rows: 1
+
+   * - class
+     - faults
+     - statuses
+   * - logic
+     - 103,695
+     - DT 86,376, DS 10,278, DJ 825, UT 5,419, UX 587, UD 210
+   * - scan path
+     - 17,767
+     - DS 12,941, DT 4,319, DJ 19, UD 415, UT 66, UX 7
+   * - clock tree
+     - 12,108
+     - DS 11,890, DJ 138, UD 80
+   * - extest
+     - 7,262
+     - all UD
+   * - tck domain
+     - 2,780
+     - DJ 1,967, UD 813
+   * - spare cells
+     - 1,628
+     - all UT
+   * - not scanned
+     - 1,242
+     - DJ 434, UD 745, UT 54, UX 7, DS 1, DT 1
+   * - functional ports
+     - 502
+     - all UD
+   * - macro inputs
+     - 210
+     - all UD
+
+.. list-table:: Detections by kind (uncollapsed)
+   :header-rows: 1
+
+   * - level
+     - DT (capture)
+     - DS (chain test)
+     - DJ (TAP patterns)
+   * - top
+     - 90,696
+     - 35,110
+     - 3,383
+   * - partition, four instances
+     - 690,169
+     - 101,605
+     - 2,732
+
+The TAP patterns were graded in this order, each on what the ones before
+left (38,000 collapsed faults to begin with):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - collapsed faults detected
+     - time
+   * - ``idcode``
+     - 727
+     - 131 s
+   * - ``bypass``
+     - 24
+     - 113 s
+   * - ``tm_entry``
+     - 417
+     - 681 s
+   * - ``tm_exit``
+     - 105
+     - 187 s
+   * - ``wrapper_modes``
+     - 19
+     - 165 s
+   * - ``bist_pass``
+     - 1,530
+     - 346 s
+
+In all, 6,115 faults (2,822 collapsed) are DJ. The good machine reproduced
+every strobe of every graded pattern with none at X.
+
+.. list-table:: Before and after, the top's own stuck-at faults
+   :header-rows: 1
+
+   * - netlist and run
+     - test coverage
+     - fault coverage
+   * - release 1.2, counted as in 1.2
+     - 87.77%
+     - 85.04%
+   * - release 1.2, counted as here (``ATPG_WRAPPER=none``, commit 9d13092)
+     - 90.85%
+     - 86.95%
+   * - release 1.3, our own netlist of ``3_scan.odb`` before clock tree
+       synthesis, stuck-at only
+     - 93.14%
+     - 88.36%
+   * - release 1.3, final netlist
+     - 92.26%
+     - 87.77%
+
+The final netlist has 7,936 more faults at the top than the one before
+clock tree synthesis, mostly clock buffers (detected) and the repeaters that
+timing repair put on the pin wires (extest).
+
+Checks
+~~~~~~
+
+On the final netlists, in a folder of our own:
+
+- ``atpg-sim-parallel``: every pattern passes (11,160 loads, 16 of 16 macros
+  reading 0 after the test setup).
+- ``atpg-sim-serial``: the chain test and the first and last two patterns of
+  each procedure pass serially, with test_setup's 4-bit SCAN_CTRL reads in
+  INTEST and the flush of 853 shifts at ``scan_out`` 0. The STIL files were
+  written from the run's pattern files before its grading ended and compare
+  equal to the run's own.
+- ``atpg-sim-tap``: all seven TAP patterns pass, the failing BIST run with its
+  fail map.
+- ``atpg-sim-extest``: the EXTEST pattern passes, 2 loads and 3,527 vectors,
+  with every output pin at its cell's value and every input pin captured.
+- ``atpg-sim-faults``: 200 of 200 faults drawn from the lists (50 each of
+  stuck-at 0 and 1, slow to rise and slow to fall) fail their pattern and
+  pass without the fault.
+- ``atpg-sim-tap-faults``: 50 of 50 faults drawn from the DJ faults (28 of
+  the top's, 22 of the partition's; 31 named for ``bist_pass``, 13 for
+  ``idcode``, 5 for ``tm_entry`` and 1 for ``tm_exit``), each put into the
+  fault bench on its pin, fail the TAP pattern named for them and pass
+  without the fault.
+- Bad inputs: the EXTEST pattern with one strobe turned over fails on
+  ``ahb_hreadyout`` alone, and the unstuck BIST run fails with 2 mismatches.
+  The flipped bit adds one mismatch in parallel and one serially. The fault
+  sample with a D-pin fault named for an hclk capture reports that fault
+  alone, and the TAP sample with ``u_tap/_393_/B`` stuck at 0, which only
+  ``bist_pass`` detects, named for ``idcode`` reports it alone as not
+  detected.
+- ``make atpg-test``: passes with every bad input failing as it should, in
+  32 s against 25 s before these changes (both with the engine's build, 4
+  threads, on a shared machine).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - time
+   * - ``make atpg`` on the final netlists: engine (stuck-at and transition)
+     - 12
+     - 1,011 s
+   * - the same: grading of the TAP patterns
+     - 12
+     - 1,651 s
+   * - the whole target with STIL and coverage
+     - 12
+     - 2,677 s (2,705 s wall for make)
+   * - release 1.2 with this counting, the whole target
+     - 12
+     - 1,397 s
+
+The machine was shared with the top's flow and sign-off throughout, so the
+times are upper bounds. Results do not depend on the thread count.
+
+Not run or left open
+~~~~~~~~~~~~~~~~~~~~
+
+- The top misses its 95% target, as above.
+- The checks of ``make atpg-sim`` and ``make atpg-sim-bad`` were run one by
+  one, the figures with the ports driven (``make atpg-ports-driven``) and the
+  partition alone (``make atpg-port``) were not run on release 1.3, and no
+  sign-off ran here.
+- The run on the final netlist used the first spare rule, which counted the
+  tie cells in front of spare flops as non-scanned logic. The engine of
+  commit d2c5cc7 fixes that. Its stuck-at run on the same netlist (no
+  grading) differs from the run above in exactly 242 faults, all on those
+  tie cells: 37 of the top's move from UD to UT and 37 stay UT, 84 of the
+  partition's move from UD to UT and 84 stay UT. The figures above were not
+  run again with it.
+- Transition faults are not graded on the TAP patterns, so the tck domain's
+  transitions stay undetected.
+- ``wrapper_modes`` is observed only at ``tdo``. The wrapper mode registers
+  themselves, held in the ATPG, are seen only through the SCAN_CTRL read back
+  and the TAP's own logic.
+- The release 1.2 checks (``make check-own-eca_eco1``) were not run again.
+  They now read release 1.2's top with ``ATPG_WRAPPER=none``, but its
+  test_setup writes the 4-bit SCAN_CTRL, which release 1.2's 2-bit register
+  does not hold, so its serial pattern simulation would fail.
+- The first TAP injection bad input, run on release 1.2's lists (graded with
+  ``bist_pass`` before ``idcode``), did not fail: IDCODE also detects the
+  fault that it renamed. The bad input now relies on the grading order, in
+  which IDCODE runs first.

@@ -60,6 +60,13 @@ PASS counts as signed off.
   94.36% (`runs/atpg.rst`). Every pattern passes in simulation of the final
   netlists, all 200 injected faults make their pattern fail, and release
   1.1's patterns still pass unchanged on the ECO's netlists.
+- Production test on the final netlist of the release 1.3 top, with its core
+  wrapper in INTEST and the TAP patterns graded by sequential fault
+  simulation: 97.86% for the block, 98.83 to 98.84% for each partition
+  instance and 89.67% for clk-domain transitions. The top's own faults read
+  **92.26%** against 95%, and at most 94.81% while the 7,262 faults between
+  the pins and their wrapper cells count as undetected (Scan patterns and
+  coverage, section Release 1.3).
 - `make` still rebuilds release 1.1: a fresh build of both levels gave its
   databases and views byte for byte, and its GDS but for the streamer's
   dates (`runs/release_1_2.rst`).
@@ -80,7 +87,8 @@ Open items and weaknesses, each in `doc/design_review.rst`:
   compares and fifth entry are reached by no legal traffic, and their formal
   covers are undecided (F4, D8), after lemmas proved one survivor harmless
   (`make -C formal lemmas`);
-- the top level's stuck-at test coverage, 87.77% against 95% (V3, V8);
+- the top level's stuck-at test coverage, 87.77% against 95% (V3, V8), and
+  92.26% on release 1.3's top with its wrapper;
 - a SCAN_CTRL request changed again before done reads 1 can read done at 1
   between the two sequences; the protocol changes the request only with
   done at 1 (T1, `runs/eco1.rst`);
@@ -191,7 +199,7 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 | `make ci` | the test: sign-off of the sources (lock, design, bench, mutants, coverage), the test-mode sequencer's bench and the extra bench runs with their bad inputs, the ECO's bench case on both RTLs, the partition through placement, early sign-off of both levels, the floorplan check and the ATPG unit tests |
 | `make` | both levels through the flow as far as it goes, with the partition's views and pictures |
 | `make atpg`, `make atpg-ports-driven` | scan patterns in STIL, fault lists and coverage of the final netlists, with the functional ports at X or driven (`atpg/README.rst`) |
-| `make atpg-sim atpg-sim-bad` | the patterns on the final netlists, in parallel and serially, the TAP patterns and 200 injected faults, and the failure of each check on a bad input |
+| `make atpg-sim atpg-sim-bad` | the patterns on the final netlists, in parallel and serially, the TAP patterns, 200 injected faults, 50 injected TAP-graded faults and the EXTEST pattern, and the failure of each check on a bad input |
 | `make check-scan check-scan-bad` | the scan chain and shift checks, and their failure on a broken copy |
 | `make check-antenna-strict` | the kit's antenna deck with diffusion counted from the joining metal, on both GDS |
 | `make handoff` | the hand-off views of both final layouts and the scan patterns, with a manifest; `make handoff-bad` shows its checks fail |
