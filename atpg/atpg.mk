@@ -87,14 +87,9 @@ ATPG_STIL_FILES = $(1)/patterns_chain.txt $(1)/chain.stil $(1)/patterns_sa_clk.t
   $(if $(2),$(1)/patterns_sa_hclk.txt $(1)/sa_hclk.stil) $(1)/patterns_tr_clk.txt $(1)/tr_clk.stil
 
 # TAP PATTERNS
-# Graded by sequential fault simulation of the flat netlist on the stuck-at
-# faults that scan leaves, with the functional inputs at X. A run with a
-# failing macro is not graded. $(1) is the folder, $(2) the model, $(3) the
-# engine settings, $(4) the STIL files and $(5) the thread count.
-# A top without a wrapper has a 2-bit SCAN_CTRL, so only the patterns that
-# leave it alone are graded there.
-# They are graded in this order, cheapest first, and a fault is named for the
-# first that detects it.
+# Graded in this order, cheapest first, and a fault is named for the first
+# that detects it. A top without a wrapper has a 2-bit SCAN_CTRL, so only the
+# patterns that leave it alone are graded there.
 ATPG_TAP_ALL := $(addprefix atpg/sim/tap/,idcode.stil bypass.stil tm_entry.stil tm_exit.stil wrapper_modes.stil \
   bist_pass.stil bist_fail.stil)
 ifeq ($(ATPG_WRAPPER),intest)
@@ -102,6 +97,10 @@ ATPG_TAP ?= $(ATPG_TAP_ALL)
 else
 ATPG_TAP ?= $(filter-out %/tm_entry.stil %/tm_exit.stil %/wrapper_modes.stil,$(ATPG_TAP_ALL))
 endif
+# Sequential fault simulation of the flat netlist on the stuck-at faults
+# that scan leaves, with the functional inputs at X. A run with a failing
+# macro is not graded. $(1) is the folder, $(2) the model, $(3) the engine
+# settings, $(4) the STIL files and $(5) the thread count.
 define atpg_grade
 	mkdir -p $(1)/tap && \
 	for file in $(4); do \
