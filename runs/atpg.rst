@@ -411,16 +411,16 @@ Cause of the top's miss
 Of the top's 147,194 faults, 7,167 are untestable (1,628 of them unused
 spare cells) and 10,838 undetected. The extest class alone holds 7,262
 faults: the input and output buffers, the muxes and the repeaters on the
-long wires between the pins and their cells (1,308 on ``ahb_hrdata``, 832 on
-``ahb_hwdata``, 672 on ``ref_data``, and 4 to 52 a pin elsewhere). The plan counts them as undetected,
-so the top reads at most 94.81% even if every other fault were detected.
+long wires between the pins and their cells (1,308 on ``ahb_hrdata``, 832
+on ``ahb_hwdata``, 672 on ``ref_data``, and 4 to 52 a pin elsewhere). The
+plan counts them as undetected, so the top reads at most 94.81% even if
+every other fault were detected.
 The rest are 813 TAP faults that no TAP pattern shows, 752 in non-scanned
 storage (mostly the test-mode sequencer), 502 that only a functional port
 tests, 422 on scan paths, 797 logic faults left UD or UX, 210 in front of
 the SRAM's functional ports and 80 clock tree pins. Reaching 95% needs the
 interconnect test's detections counted for the extest class, or fewer
-faults on the pin side (for example repeaters that the wrapper cells drive
-from nearer the pins). Neither is in this release.
+faults on the pin side of the wrapper cells. Neither is in this release.
 
 .. list-table:: The top's own stuck-at faults by class
    :header-rows: 1
