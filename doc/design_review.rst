@@ -12,7 +12,8 @@ registers, A1 from the stricter antenna deck, P1 to P6 from a reading of the
 planned production test, and V2 to V9 from a second reading of it against
 the requirements, the chain definitions and the netlists of release 1.0 (its
 first finding was P2 again). E1 to E3 come from the first build of release
-1.1. P2 and V2 are faults of release 1.0, fixed in
+1.1. W1 to W4 come from a reading of the core wrapper plan of release 1.3,
+and W5 to W7 from the first build of its top. P2 and V2 are faults of release 1.0, fixed in
 the RTL after its freeze. A check named by its make target is one of the
 project's own scripts in ``checks/``.
 
@@ -425,11 +426,14 @@ project's own scripts in ``checks/``.
        register reads done, pass and the fail map as 0 while a run is in
        progress, and SCAN_CTRL reads done as 0 while the request differs
        from the one the sequencer last took up, a tck register fed from the
-       TAP's spare group. A second request made before done reads 1 can
-       still read done at 1 between the two sequences, so the protocol
-       changes the request only with done at 1.
-     - bench test ``tap_status`` (fails on 1.1, passes on 1.2),
-       ``runs/eco1.rst``
+       TAP's spare group. A second request made before done reads 1 could
+       still read done at 1 between the two sequences. Release 1.3 takes the
+       change into the RTL and fixes that case at its cause: the sequencer
+       returns an acknowledge of the mode its last finished sequence left,
+       and SCAN_CTRL reads done 1 only when that equals the request.
+     - bench test ``tap_status`` (fails on 1.1, passes on 1.2; the double
+       request fails on 1.2's done logic and passes on 1.3,
+       ``make ci-tap-status``), ``runs/eco1.rst``, ``runs/wrapper_bench.rst``
    * - P1
      - high
      - Counting only capture detections leaves the scan path's own faults
@@ -629,3 +633,71 @@ project's own scripts in ``checks/``.
        partition's.
      - release 1.1's DRC and LVS run, the ECO's whole sign-off run
        (``runs/release_1_1.rst``, ``runs/release_1_2.rst``)
+   * - W1
+     - high
+     - Sharing each coefficient pipeline's last stage as the output cell,
+       with both stages spread under their partition, leaves 0.4 to 3.5 mm
+       of repeaters and a port buffer before each of the 332 east pins in
+       the EXTEST class, and the top then reaches about 94% at best.
+     - The last stage stands at the east edge level with its pins (placed
+       there after global placement), and the middle stage stays spread.
+       Only buffers and the INTEST gate of each valid stand between a cell
+       and its pin.
+     - ATPG by class on the rebuilt top (``runs/atpg.rst``, release 1.3):
+       ``coef`` pins are no longer among the largest EXTEST groups
+   * - W2
+     - high
+     - Error-port cells at the south pins stand 430 to 610 um from any scan
+       flop of the strip under ports 1 to 3, so the hops fail the 150 um
+       rule.
+     - The cells stand at the north end of the strip, spread with the
+       pipelines' middle stage over their partition's width. The wires up
+       from the pins are EXTEST class.
+     - chain plan of the rebuilt top (every hop within 135 um,
+       ``runs/eca_wrapper.rst``); ``make check-scan``
+   * - W3
+     - high
+     - The sequencer opened ``scan_out`` after a fixed 840 shifts, while the
+       wrapper lengthens the chains to 852 and 853, so the first unload
+       after entry would carry the state of every chain's first 13 cells.
+     - ``FLUSH_CYCLES`` is 853, the traced longest chain. The chain check
+       compares the constant with the traced chains and fails on a copy one
+       shift short (``check-scan-flush-bad``).
+     - ``make check-scan``; bench runs ``scan_flush`` and ``test_mode``
+   * - W4
+     - medium
+     - Grading a BIST run with a failing macro credits faults that no tester
+       can detect on a good die, and a forced-fault sample on that run
+       passes as well.
+     - Only the TAP patterns that a tester applies to a good die are graded;
+       the failing run stays a bench check, and a fault that only it
+       detects stays undetected (ATPG unit test with its bad input).
+     - ``make atpg-test``; TAP-graded forced faults in ``make atpg-sim``
+   * - W5
+     - high
+     - Placed in regions of their own, the 340 coefficient output cells
+       (an 80 um column) and the eight western scan output gates (a margin
+       region) made global placement diverge (``GPL-0305``).
+     - Both sets are set beside their pins after global placement.
+     - ``runs/eca_wrapper.rst``
+   * - W6
+     - high
+     - With the last stage at the east edge, the strip's north band held too
+       few flops for the corridors of the chains that reach the western two
+       thirds of the top's flops: no corridor for chains 9 to 11, hops up to
+       2,038 um.
+     - The error cells spread with the middle stage to the channel middles,
+       and the hclk chain end is chosen in every round of the chain plan.
+     - ``runs/eca_wrapper.rst``; ``make check-scan``
+   * - W7
+     - high
+     - The ECO stage's slew repair put buf_1 buffers over the channels,
+       which have no rows; legalized to a channel end, each drove the whole
+       channel wire (0.43 pF at 2.7 ns), and the AHB-Lite inputs missed
+       setup by 1.16 ns. Two channel nets kept a Metal2 antenna ratio of 212
+       through five rounds of diodes.
+     - New buffers off the rows become 8x; a last stage routes every
+       violating net again with jumpers and fails if any violation is left.
+     - sign-off timing and antenna checks of the rebuilt top
+       (``runs/eca_wrapper.rst``)
+
