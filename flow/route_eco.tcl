@@ -129,6 +129,29 @@ foreach pin [get_pins -hierarchical */D] {
   puts "skew [get_full_name $register]: setup slack [format %.3f $slack], launch [format %.3f $launch], hold [format %.3f $hold]"
 }
 
+# Weak fanout buffers on paths within 0.3 ns of failing become 4x. The
+# reference pair count selects a term of every power estimate through a
+# tree of buf_1 fanout buffers (0.5 to 0.7 ns each), which repair left
+# unsized, and sign-off read its worst endpoint 10 ps short while the kit's
+# current Liberty read 0.142 ns (runs/eca_wrapper.rst).
+set sized_buffers 0
+set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+    continue
+  }
+  set output [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/X]
+  if {[llength $output] == 0} {
+    continue
+  }
+  set slack [get_property $output slack_max]
+  if {$slack ne "INF" && $slack < 0.3} {
+    $inst swapMaster $fanout_buffer
+    incr sized_buffers
+  }
+}
+puts "weak buffers on near paths made 4x: $sized_buffers"
+
 # Sign-off read the slow corner 50 ps worse than this stage's estimate on
 # the rebuilt top, where eleven power-estimate registers missed by up to
 # 0.14 ns behind weak fanout buffers, so paths within 0.2 ns are repaired.
@@ -218,6 +241,7 @@ report_corners $report
 
 set channel [open $::env(RESULTS)/5_3_eco.rpt w]
 puts $channel "channel buffers $channel_buffers"
+puts $channel "weak buffers made 4x $sized_buffers"
 puts $channel "split buffers $split_buffers"
 puts $channel "skew buffers $skew_buffers"
 puts $channel "new cells $new_cells"

@@ -120,14 +120,15 @@ from = ["rst_n"]
 to = ["u_ahb.u_clk_ready_sync.*"]
 reason = "in test mode the clk-domain reset is the rst_n pin itself, which the bus still sees through its two-flop CLK_READY synchronizer"
 
-# The chain that ends on the hclk flops (bus interface and its wrapper
-# cells) drives its scan_out from one of them. scan_out is read only in
-# shift, where clk and hclk are one tester clock; in capture the tester does
-# not compare it. Shift leaves scan_en free, so its mode is searched as well.
+# The chain that ends on the hclk flops drives its scan_out from one of
+# them, in this build an output cell of the bus wrapper (the chain plan
+# orders the hclk flops by placement). scan_out is read only in shift, where
+# clk and hclk are one tester clock; in capture the tester does not compare
+# it. Shift leaves scan_en free, so its mode is searched as well.
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift", "scan_capture", "extest"]
-from = ["u_ahb.*", "u_wrap_ahb_in.*", "u_wrap_ahb_out.*"]
+from = ["u_wrap_ahb_out.*"]
 to = ["scan_out"]
 reason = "scan_out is compared only in shift, where clk and hclk come from one tester clock and scan_shift times this path as one clock's; in capture it is not read"
 
