@@ -62,7 +62,8 @@ proc clock_of {net} {
 # From a net, through buffers and inverters, to the scan input of a flop,
 # the data input of a lockup latch, an output port, a partition's scan input,
 # or a two-input gate whose output reaches an output port through buffers
-# and inverters (the test-mode gating of scan_out). Returns a list of
+# and inverters (the test-mode gating of scan_out). The gate may stand far
+# from its pin, behind up to a dozen repeaters. Returns a list of
 # {kind object inversions}.
 proc drives_port {net depth} {
   foreach bterm [$net getBTerms] {
@@ -125,7 +126,7 @@ proc successors {net inversions} {
       if {$output eq "NULL"} {
         set output [$inst findITerm Y]
       }
-      set port [drives_port [$output getNet] 4]
+      set port [drives_port [$output getNet] 12]
       if {$port ne ""} {
         lappend found [list gate $inst $inversions]
       }
@@ -190,7 +191,7 @@ proc walk {block net} {
           set output [$object findITerm Y]
           incr inversions
         }
-        lassign [drives_port [$output getNet] 4] port port_inversions
+        lassign [drives_port [$output getNet] 12] port port_inversions
         lappend chain [list port [$port getName] "" [expr {$inversions + $port_inversions}] 0 0]
         return $chain
       }

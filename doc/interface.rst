@@ -911,9 +911,10 @@ the functional outputs are not compared.
 EXTEST is the mode of the chip's interconnect test. With SCAN_CTRL 1001 the
 output pins show the output cells from the last shift edge on. A capture
 pulse of clk and of hclk, each at its functional period, loads every input
-pin into its cell, and the next unload shows them. A change of the wrapper
-mode within test mode needs four clk and four hclk cycles after Update-DR
-before the next shift or capture.
+pin into its cell, and the next unload shows them. The wrapper mode is held
+in clk, so a change of it within test mode needs four clk cycles after
+Update-DR before the next shift or capture, whichever domain that
+capture pulses.
 
 Resets
 ------

@@ -137,7 +137,8 @@ foreach pin [get_pins -hierarchical */D] {
 set sized_buffers 0
 set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+  if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2} || [$inst isDoNotTouch]
+      || [[[$inst findITerm X] getNet] getSigType] eq "CLOCK"} {
     continue
   }
   set output [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/X]
