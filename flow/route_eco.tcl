@@ -129,11 +129,13 @@ foreach pin [get_pins -hierarchical */D] {
   puts "skew [get_full_name $register]: setup slack [format %.3f $slack], launch [format %.3f $launch], hold [format %.3f $hold]"
 }
 
-# Weak fanout buffers on paths within 0.3 ns of failing become 4x. The
+# Weak fanout buffers on paths within 0.6 ns of failing become 4x. The
 # reference pair count selects a term of every power estimate through a
 # tree of buf_1 fanout buffers (0.5 to 0.7 ns each), which repair left
 # unsized, and sign-off read its worst endpoint 10 ps short while the kit's
-# current Liberty read 0.142 ns (runs/eca_wrapper.rst).
+# current Liberty read 0.142 ns. This stage reads the extracted wires
+# without sign-off's capacitance scaling, so at 0.3 ns the tree was left
+# out (runs/eca_wrapper.rst).
 set sized_buffers 0
 set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst [$block getInsts] {
@@ -146,12 +148,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set slack [get_property $output slack_max]
-  if {$slack ne "INF" && $slack < 0.3} {
+  if {$slack ne "INF" && $slack < 0.6} {
     $inst swapMaster $fanout_buffer
     incr sized_buffers
   }
 }
-puts "weak buffers on near paths made 4x: $sized_buffers"
+puts "weak buffers on paths within 0.6 ns made 4x: $sized_buffers"
 
 # Sign-off read the slow corner 50 ps worse than this stage's estimate on
 # the rebuilt top, where eleven power-estimate registers missed by up to

@@ -615,3 +615,24 @@ Not run or left open
   ``bist_pass`` before ``idcode``), did not fail: IDCODE also detects the
   fault that it renamed. The bad input now relies on the grading order, in
   which IDCODE runs first.
+
+Release 1.3, working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make atpg THREADS=5`` at commit 3b5a35a on the working build's final
+netlists (the top of commit dba3ee0, after the ECO and antenna stages, with
+release 1.1's partition) took 4,814 s, 3,517 s of it in the TAP grading.
+The figures move by at most 0.03 points from the table above:
+
+.. code-block:: text
+
+   coverage stuck block all uncollapsed ... fault_coverage 94.39 test_coverage 97.87
+   coverage stuck level eca uncollapsed ... fault_coverage 87.77 test_coverage 92.28
+   coverage stuck level eca_port uncollapsed ... fault_coverage 95.56 test_coverage 98.85
+   coverage stuck instance u_port0 uncollapsed ... fault_coverage 95.55 test_coverage 98.84
+   target transition domain clk test_coverage >= 80 PASS 89.70 fault_coverage 77.11
+   grade: 6115 faults (2822 collapsed) detected by the TAP patterns, 3517 s on 5 threads
+
+The top's own faults stay at **92.28%** against 95%, the miss listed above,
+with 7,262 extest faults handed off in ``faults_extest.txt``. The make
+target fails on that miss, as it should, after writing every file.

@@ -50,3 +50,7 @@ top_eco_trial3,eca,6_final,0.000,0.000,0.039,0,0,,"as trial 1 with a buffer for 
 release_1_1_port,eca_port,6_final,0.033,0.000,0.023,0,0,466626,"release 1.1 partition with SRAM antenna views; sign-off setup +0.222, hold +0.032; strict antenna deck 0 markers"
 release_1_1_top,eca,6_final,0.000,0.000,0.036,0,0,,"release 1.1 top after 5_3_eco (39 cells, 120 nets routed again); setup 0 at the lockup latches"
 release_1_2_top,eca,6_final,0.000,0.000,0.036,0,0,416508,"ECO 1 on the release 1.1 top (5_4_eco1): 30 pins rewired on the TAP's spare group and two duplicate inverters, 21 nets routed again, no cell added or moved; sign-off 30 pass, open levels"
+wrapper_top_v1,eca,6_final,-1.161,,0.069,0,,461681,"rebuilt top with the core wrapper, first route; sign-off electrical failed (buf_1 buffers at the channel ends, slew up to 3.5 ns), AHB-Lite setup -1.161 ns; 2 antenna violations"
+wrapper_top_v2,eca,6_final,-0.143,-0.551,,0,,,"new buffers off the rows made 8x: electrical passes, 11 power-estimate endpoints miss; 2 antenna violations"
+wrapper_top_a,eca,6_final,-0.0097,-0.0097,,0,,462770,"setup repair margin 0.2 ns and the jumper stage 5_4_antenna: 0 antenna violations; one endpoint 10 ps short; whole sign-off run A"
+wrapper_top_b,eca,6_final,-0.0095,-0.0095,,0,,,"44 weak fanout buffers within 0.3 ns made 4x: same endpoint, 9.5 ps short (sign-off timing, logic and layout groups)"
