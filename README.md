@@ -18,11 +18,16 @@ their fixes) and `integration.rst` (what the chip team needs).
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is release 1.1 with one
-metal-only ECO on its routed top (review row T1, `runs/eco1.rst`,
-`runs/release_1_2.rst`): the TAP's status captures read done at 0 from the
-start of a memory BIST run or a test-mode change until it has ended. The
-partitions are those of release 1.1, byte for byte. `signoff` is the
+The design is **not signed off**, and release 1.3 is not made yet. Release
+1.3 adds a core wrapper to the top (review rows W1 to W7, `runs/eca_wrapper.rst`,
+`runs/wrapper_bench.rst`): a scan cell on each of the 221 functional inputs
+and 370 outputs, INTEST and EXTEST through SCAN_CTRL, the sequencer's flush
+at the traced chain length (853), the TAP status change of release 1.2 in the
+RTL, and the SCAN_CTRL double request fixed at its cause. The top is rebuilt
+on release 1.1's partition, which `make check-partition-release` holds to
+1.1's files. Its clean release run (`make -j3 signoff` from an empty
+`build/`) has not been made; the figures below come from a working build of
+the top, built stage by stage, and name their run. `signoff` is the
 project's sign-off command and a tool the project needs, and only SIGNOFF
 PASS counts as signed off.
 
@@ -31,157 +36,149 @@ PASS counts as signed off.
   (+0.032 ns) in every mode and corner, DRC, LVS, equivalence, gate-level
   simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant draw, 23 of 30
   caught (26 needed), after four attempts (`runs/eca_port_mutants.rst`).
-- Top of release 1.2 (the ECO, `signoff/eca_eco1.toml`, whole run with
-  `--record`): SIGNOFF OPEN, 30 checks pass, among them the frozen check
-  against 1.1's routed top (0 cells added, removed, resized or moved, 26
-  nets routed again, one listed clock-tree exception), equivalence and RTL
-  against the patched sources, setup (0 at a borrowing lockup latch,
-  +0.885 ns elsewhere) and hold (+0.058 ns), crossings, mutants, DRC, LVS and
-  IR (VDD 0.74%, VSS 0.82%, with each partition at the 53.46 mW of its own
-  run). Open: the level rule, behind the partition's run.
-- Top of release 1.1: every check passes over two runs on the release
-  databases (26 in the whole run, then DRC and LVS in a run of their own,
-  since the whole run's LVS started before the partition's report existed);
-  only the level rule is open. That run also counted the partitions' power
-  as zero, so its IR drop (VDD 0.23%, VSS 0.19%) is too low (review row E4).
-- Own checks on release 1.2 (`make check-own-eca_eco1`): every one passes:
-  flat timing in every mode on sign-off's capacitance scaling and the kit's
-  Liberty, the flat clock tree (skew 0.594 ns, insertion 4.153 ns),
-  `scan_en` to all 13,442 enable pins, 16 chains with no hop over 140.8 um
-  and scan shift, flat IR, four-state reset on the patched RTL, BIST on the
-  final netlists and through the TAP, area and spares, and the strict
-  antenna deck.
-- Production test on the release 1.2 netlists: our own ATPG gives stuck-at
-  test coverage of 96.48% for the block and 97.90 to 97.91% for each
-  partition instance, and 80.36% transition test coverage in the clk domain,
-  all over their targets. The top's own faults read **87.77%** against 95%,
-  as in release 1.1, because the plan counts its port buffers, TAP, spare
-  cells and test sequencers as undetected; with the ports driven it reads
-  94.36% (`runs/atpg.rst`). Every pattern passes in simulation of the final
-  netlists, all 200 injected faults make their pattern fail, and release
-  1.1's patterns still pass unchanged on the ECO's netlists.
-- Production test on the final netlist of the release 1.3 top, with its core
-  wrapper in INTEST and the TAP patterns graded by sequential fault
-  simulation: 97.86% for the block, 98.83 to 98.84% for each partition
-  instance and 89.67% for clk-domain transitions. The top's own faults read
-  **92.26%** against 95%, and at most 94.81% while the 7,262 faults between
-  the pins and their wrapper cells count as undetected (Scan patterns and
-  coverage, section Release 1.3).
-- `make` still rebuilds release 1.1: a fresh build of both levels gave its
-  databases and views byte for byte, and its GDS but for the streamer's
-  dates (`runs/release_1_2.rst`).
-- The kit's stricter antenna deck gives no marker on either level (worst
-  ratio 199.0 in the partition, 199.7 at the top, limit 200;
-  `runs/antenna_strict.rst`).
+- Rebuilt top, run A (database of commit dba3ee0, whole run without
+  `--record`, `runs/eca_wrapper.rst`): SIGNOFF FAIL with 27 checks passing,
+  among them DRC (5,402 s), LVS, equivalence, RTL, gate-level simulation,
+  bench, mutants, coverage, electrical, antenna, IR (0.81%) and hold
+  (+0.069 ns). It failed setup by 9.7 ps at one power-estimate endpoint in
+  four modes, crossings on a configuration entry that named the wrong hclk
+  chain end, and the record check (`runs/signoff.csv` holds release 1.0's
+  top); the level rule stays open behind the partition.
+- Rebuilt top, run B (database of the flow at commit 511dd3c, whose ECO stage
+  sizes the weak fanout buffers; sign-off's timing, logic and layout groups
+  and LVS in runs of their own): every one of those 21 checks passes, setup
+  in all 105 items (0 at the borrowing lockup latches, as in every release),
+  hold +0.071 ns, crossings, electrical, antenna, IR 0.81%. Its DRC run was
+  still going at this commit (DRC_B).
+- Own checks: flat timing passes in every mode and corner on run B's
+  database (kit's Liberty, setup 0 at the latches, hold +0.023 ns fast);
+  on run A's it had failed by 0.142 ns on the same path. On run A's
+  database the area and spare targets (37 spare groups, all complete),
+  utilization, channels, floorplan, `scan_en` timing, four-state reset,
+  BIST on the netlists, flat IR at 1.25 times the heavier load (VDD 1.551%,
+  VSS 1.532%, an estimate), the flat clock tree (skew 0.637 ns, insertion
+  4.248 ns at the slow corner),
+  the chains (16 of 852 and 853, every hop within 150 um, `FLUSH_CYCLES`
+  equal to the longest chain), scan shift and the partition's identity with
+  release 1.1 pass. The stricter antenna deck found 32 markers on 6 shapes
+  (worst ratio 249.5), which stays open.
+- Production test on run A's netlists (`runs/atpg.rst`): stuck-at test
+  coverage 97.87% for the block and 98.84 to 98.85% for each partition
+  instance, 89.70% transition test coverage in the clk domain, all over
+  their targets. The top's own faults in INTEST read **92.28%** against
+  95%. The TAP patterns, graded by sequential fault simulation, detect
+  6,115 faults. Every scan pattern passes in simulation of the final
+  netlists in parallel and serially, and the seven TAP patterns pass.
+- Bench: all 12 sign-off runs pass, the top's mutant draws catch 27 of 30
+  and 17 of 20 (control), coverage 99.12% of lines and 98.08% of branches
+  (`runs/wrapper_bench.rst`). The TAP status test fails on release 1.2's
+  done logic in the double-request case and passes on the new RTL
+  (`make ci-tap-status`).
 
-`runs/signoff.csv` holds the partition's figures of release 1.1 and the
-ECO's top (`eca_eco1`) of release 1.2; its `eca` rows are still release
-1.0's, since no whole run of the 1.1 top ended with a verdict.
-`signoff/pending` holds the open items of the sign-off runs (the partition's
-mutant draw and the level rule of both tops). Since only SIGNOFF PASS
-counts, `make signoff` ends with an error in this state.
+`runs/signoff.csv` still holds the partition's figures of release 1.1, the
+ECO's top (`eca_eco1`) of release 1.2 and `eca` rows of release 1.0; no run
+of the rebuilt top was recorded, since the release run is to write them.
+`signoff/pending` holds the open items of the sign-off runs. Since only
+SIGNOFF PASS counts, `make signoff` ends with an error in this state.
 
 Open items and weaknesses, each in `doc/design_review.rst`:
 
+- the top's own stuck-at test coverage in INTEST misses 95% (92.28%):
+  the faults between the functional pins and their wrapper cells, about
+  7,300, are the EXTEST class and count as undetected. Most are repeaters on
+  the 1.5 mm AHB-Lite wires down the middle channel, whose cells stand
+  where the channel meets the strip, since the channel has no rows and a
+  cell at the pins would break the hop rule. Without that class the top
+  could reach 94.8% at best;
 - the partition's mutant draw, 23 of 30; the hold buffer's forwarding
   compares and fifth entry are reached by no legal traffic, and their formal
-  covers are undecided (F4, D8), after lemmas proved one survivor harmless
-  (`make -C formal lemmas`);
-- the top level's stuck-at test coverage, 87.77% against 95% (V3, V8), and
-  92.26% on release 1.3's top with its wrapper;
-- a SCAN_CTRL request changed again before done reads 1 can read done at 1
-  between the two sequences; the protocol changes the request only with
-  done at 1 (T1, `runs/eco1.rst`);
-- every logic cell of the TAP's spare group is used by ECO 1, so a further
-  change at the TAP needs the strip's groups, 1.7 mm away;
+  covers are undecided (F4, D8);
+- the western scan output gates: only the output inverter of each moved
+  beside its pin, and the gate itself stays beside the sequencer behind
+  repeaters, so E3 is not fixed at its cause;
+- the RTL bench cannot show every wrapper cell both ways through the pins
+  (`runs/wrapper_bench.rst`); the pattern simulation on the final netlist
+  covers them;
 - sign-off times with its own copy of the standard-cell Liberty (revision
-  0.1.3), the flow and the own checks with the kit's (0.1.4); the top's
-  second ECO stage closes the one path where they disagree (E1, E2,
-  `runs/eca_eco.rst`).
+  0.1.3), the flow and the own checks with the kit's (0.1.4) (E1, E2);
+- the clean release run, `signoff --release` and the hand-off of 1.3 were
+  not run.
 
-RTL freeze is declared at commit 880df60. Two RTL changes followed release
-1.0, each for a fault of the design review: the zero pass on test-mode entry
-ends with a read of word 0, so no functional word reaches a capture (P2,
-`runs/zero_read.rst`), and `scan_out` stays 0 until the chains have been
-shifted through once after entry (V2). Both are in release 1.1. The change
-of release 1.2 is a patch on the frozen RTL (`eco/eco1.patch`), which stays
-as it is, so `make` still rebuilds release 1.1.
+RTL freeze is declared at commit 880df60. The RTL changes after it are the
+zero read and the scan output gate of release 1.1 (P2, V2) and the core
+wrapper of release 1.3 (V3, W1 to W4), each for a fault of the design
+review.
 
 | area | state | evidence |
 |---|---|---|
-| specification, model, review table | closed | `doc/`, `model/eca_model.py --selftest` |
-| RTL of both levels, `LANES = 2` | frozen at 880df60, then P2 and V2; T1 as the patch of release 1.2 | `runs/synthesis.rst`, `runs/zero_read.rst`, `runs/eco1.rst` |
-| bench, coverage, mutants | top draw closed (1.1 and 1.2); partition draw 23 of 30 | `runs/eca_port_mutants.rst` |
-| scan, test mode, memory BIST | 16 chains of 839 to 840, flush gate, BIST on the final netlists | `runs/release_1_1.rst`, `runs/release_1_2.rst` |
-| production test patterns | block and partitions over target; top level 87.77% | `runs/atpg.rst`, `runs/release_1_2.rst` |
-| partition routed to GDS | 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
-| top routed to GDS, release 1.1 | every check passes; level rule open | `runs/release_1_1.rst` |
-| top after ECO 1, release 1.2 | 30 checks pass; level rule open | `runs/eco1.rst`, `runs/release_1_2.rst` |
-| hand-off views | release 1.2, from the ECO's database | `runs/release_1_2.rst`, `doc/integration.rst` |
+| specification, model, review table | closed; wrapper specified | `doc/`, `model/eca_model.py --selftest` |
+| RTL of both levels, `LANES = 2` | partition frozen; top with the wrapper (1.3) | `runs/eca_wrapper.rst` |
+| bench, coverage, mutants | top draws pass; partition draw 23 of 30 | `runs/wrapper_bench.rst`, `runs/eca_port_mutants.rst` |
+| scan, test mode, memory BIST | 16 chains of 852 and 853, flush 853, BIST on the final netlists | `runs/eca_wrapper.rst` |
+| production test patterns | block and partitions over target; top level under 95% | `runs/atpg.rst` |
+| partition routed to GDS | release 1.1's; 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
+| top with the wrapper routed to GDS | working build; see above | `runs/eca_wrapper.rst` |
+| release 1.3 run and hand-off | not made | |
 
 ## Releases
 
-Release 1.2 is the ECO built at commit 73cf843, with its own checks and hand-off
-at edd5a3b (`runs/release_1_2.rst`): release 1.1's
-databases with ECO 1 on the top, built by `make gds-eca_eco1` from 1.1's
-routed top, and the hand-off written from the ECO's database. It fixes review
-row T1: a capture right after the Update-DR that starts a BIST run or a
-test-mode change no longer shows the previous status. It goes out without
-the release bars, since the partition's mutant draw stays open.
+Release 1.3 is not made. Its release run is one `make -j3 signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty.
+
+Release 1.2 is the ECO built at commit 73cf843, with its own checks and
+hand-off at edd5a3b (`runs/release_1_2.rst`). It stays buildable at commit
+218642e, the last commit that holds the ECO: `git checkout 218642e && make
+gds-eca_eco1 signoff-eca_eco1`. `make signoff` at later commits no longer
+builds it.
 
 Release 1.1 is commit 907aec6 with the databases of its build and the
-hand-off that `make handoff` wrote from them (`runs/release_1_1.rst`: tools,
-verdicts, run times, manifest, pattern counts and test time, and what was
-not run). Against release 1.0 it adds the scan patterns and their coverage,
-the two RTL fixes above, `scan_en` timed in shift, spare cells at both
-levels, the partition's antenna repair at the SRAM inputs, the antenna areas
-in the abstracts and the top's second ECO stage.
+hand-off that `make handoff` wrote from them (`runs/release_1_1.rst`).
 
-Release 1.0 is commit 69aec4b (tag `v1.0`, `runs/release_1_0.rst`). Its RTL
-has faults P2 and V2 of the design review: after functional traffic, the
-first scan capture and unload in test mode carry coefficients and reference
-samples out through scan.
+Release 1.0 is commit 69aec4b (`runs/release_1_0.rst`). Its RTL has faults P2
+and V2 of the design review. Releases are named by commit only; the
+repository holds no tags.
 
 ## Targets and results
 
-Partition figures come from the release 1.1 build at commit 907aec6
-(`runs/release_1_1.rst`), whose partition release 1.2 keeps byte for byte.
-Top, flat and test figures come from release 1.2: the ECO's sign-off run and
-`make check-own-eca_eco1` (`runs/release_1_2.rst`). "Estimate" marks a
-figure that rests on estimated power.
+Figures of the rebuilt top come from run A or run B as named
+(`runs/eca_wrapper.rst`); partition figures from the release 1.1 build at
+commit 907aec6 (`runs/release_1_1.rst`), whose partition the rebuilt top
+keeps byte for byte. "Estimate" marks a figure that rests on estimated
+power.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| port round, sustained workload (`update_cycles`) | 256 | 256 | sign-off bench, both levels |
+| port round, sustained workload (`update_cycles`) | 256 | 256 | sign-off bench, run A |
 | worst subband order (`worst_order_cycles`) | 320 | 256 | same |
 | idle latency (`latency_cycles`) | 20 | 17 | same |
-| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
-| mutants caught, all (top draw) | 26 of 30 | pass | ECO's sign-off |
-| routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off |
-| routed setup / hold, top, every mode and corner | 0 ns | 0 (a borrowing lockup latch; +0.885 ns without latches) / +0.058 ns | ECO's sign-off |
-| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | setup 0 at the lockup latches; hold +0.016 ns fast | own checks, 1.2 |
-| clk insertion, flat | 5.1 ns | 4.153 ns slow, 1.894 ns fast | own checks, 1.2 |
-| clk skew, flat (flops and macro pins) | 0.7 ns | 0.594 ns slow, 0.312 ns fast | own checks, 1.2 |
-| partition utilization | 52% | 52.1% | own checks |
-| channels between partitions | 30 um | 29.28 um | own checks |
-| hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.21% | own checks |
-| spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 1.02% | own checks |
-| IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off |
-| IR drop, top (sign-off) | 1.0% | VDD 0.74%, VSS 0.82% | ECO's sign-off (1.1's run read 0.23% and 0.19% with the partitions at zero) |
-| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.548%, VSS 1.545% | own checks, 1.2 |
-| scan chains / balance | 16 / longest within 5% of shortest | 16 of 839 to 840 | own checks |
-| scan hops | 150 um | partition 134.7 um, across a partition edge 140.8 um | own checks |
-| `scan_en` timed in shift | every enable pin | 13,442 of 13,442, setup 14.705 ns, hold 0.225 ns | own checks |
-| stuck-at test coverage, block | 95% | 96.48% (fault coverage 93.63%) | ATPG, `runs/atpg.rst` |
-| stuck-at test coverage, each partition instance | 95% | 97.90 to 97.91% | same |
-| stuck-at test coverage, top's own faults | 95% | **87.77%** (94.36% with the ports driven) | same |
-| transition test coverage, clk domain | 80% | 80.36% (80.35% on 1.1) | same |
-| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | all 8,561 loads pass in parallel, the chain test and 12 patterns serially; 200 of 200 faults fail; 1.1's 8,526 pass on 1.2 | pattern simulation, 1.2 |
-| memory BIST on the final netlists | pass on 16 macros | pass | own checks |
-| four-state reset simulation | no unknown control output | pass | own checks |
-| strict antenna deck (not a sign-off check) | 200 | 199.0 partition, 199.7 top, no marker | own checks |
-| DRC / LVS, partition | clean | clean / clean | partition sign-off |
-| DRC / LVS, top | clean | clean / clean (1.1 and 1.2) | DRC and LVS run of 1.1, ECO's sign-off |
+| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off, 1.1 |
+| mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 27 / 17 | run A |
+| routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off, 1.1 |
+| routed setup / hold, top, every mode and corner | 0 ns | 0 (borrowing lockup latches) / +0.071 ns | run B (run A: -0.0097 ns at one endpoint) |
+| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | 0 at the latches / +0.023 ns fast | own checks, run B |
+| clk insertion, flat | 5.1 ns | 4.248 ns slow, 1.965 ns fast | own checks, run A |
+| clk skew, flat (flops and macro pins) | 0.7 ns | 0.637 ns slow, 0.338 ns fast | own checks, run A |
+| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.551%, VSS 1.532% | own checks, run A |
+| partition utilization | 52% | 52.1% | own checks, run A |
+| channels between partitions | 30 um | 29.28 um | own checks, run A |
+| hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.80% | own checks, run A |
+| spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 0.92% | own checks, run A |
+| IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off, 1.1 |
+| IR drop, top (sign-off) | 1.0% | 0.81% | runs A and B |
+| scan chains / balance | 16 / longest within 5% of shortest | 16 of 852 to 853 | own checks, run A |
+| scan hops | 150 um | every top hop within 135 um at stitching | chain plan and check, run A |
+| sequencer flush = longest chain | equal | 853 = 853 | chain check, run A |
+| wrapper cells | 221 inputs, 370 outputs | 221 / 370 (49 and 332 shared with port registers) | synthesis, `runs/eca_wrapper.rst` |
+| stuck-at test coverage, block | 95% | 97.87% (fault coverage 94.39%) | ATPG, run A |
+| stuck-at test coverage, each partition instance | 95% | 98.84 to 98.85% | same |
+| stuck-at test coverage, top's own faults in INTEST | 95% | **92.28%** (fault coverage 87.77%) | same |
+| transition test coverage, clk domain | 80% | 89.70% (fault coverage 77.11%) | same |
+| patterns in simulation of the final netlists | every pattern passes | parallel, serial and TAP pass | pattern simulation, run A |
+| memory BIST on the final netlists | pass on 16 macros | pass | own checks, run A |
+| four-state reset simulation | no unknown control output | pass | own checks, run A |
+| strict antenna deck (not a sign-off check) | 200 | 249.5 at the top, 199.0 partition | own checks, run A |
+| DRC / LVS, partition | clean | clean / clean | partition sign-off, 1.1 |
+| DRC / LVS, top | clean | clean / clean (run A); LVS clean (run B) | runs A and B |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
@@ -204,10 +201,8 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 | `make check-antenna-strict` | the kit's antenna deck with diffusion counted from the joining metal, on both GDS |
 | `make handoff` | the hand-off views of both final layouts and the scan patterns, with a manifest; `make handoff-bad` shows its checks fail |
 | `make -C formal lemmas` | the lemmas on the hold buffer, proved by k-induction; `make -C formal prove` tries the hold-buffer sites (undecided: the target fails) |
-| `make gds-eca_eco1`, `make signoff-eca_eco1` | release 1.2: the patched sources and their synthesis, ECO 1 on release 1.1's routed top, its GDS, and its sign-off |
-| `make check-own-eca_eco1` | the own checks, the ATPG, the pattern simulation and the hand-off on the ECO's database, into `build/eca_eco1/` |
-| `make check-eco1-release check-eco1-release-bad` | the partition and the ECO's start are exactly release 1.1's files, and the check's failure on a wrong hash |
-| `signoff run signoff/eca.toml` | the whole sign-off of the top (likewise `signoff/eca_port.toml` and `signoff/eca_eco1.toml`) |
+| `make check-partition-release check-partition-release-bad` | the partition is exactly release 1.1's database, views and GDS (but for dates), and the check's failure on a wrong hash and a changed GDS |
+| `signoff run signoff/eca.toml` | the whole sign-off of the top (likewise `signoff/eca_port.toml`) |
 
 `build/` holds every result and is never committed. Each stage is redone when
 the content of its inputs changes.
@@ -225,5 +220,4 @@ the content of its inputs changes.
 | `atpg/` | the ATPG (C++ engine, netlist and Liberty readers, STIL writer, coverage), its unit tests and the pattern simulation (`atpg/sim/`) |
 | `formal/` | formal lemmas and covers on the hold buffer |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `eco/` | ECO 1 of release 1.2: the RTL and bench patch, the script on the routed top, its make rules and release 1.1's hashes |
 | `runs/` | run records, the run table and layout pictures |
