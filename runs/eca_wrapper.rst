@@ -122,3 +122,79 @@ with jumpers first and adds diodes only for what remains.
      - pass
      - -0.143 ns (power estimates)
      - 2
+   * - setup margin 0.2 ns, jumper stage (run A)
+     - pass
+     - -0.0097 ns (one power estimate endpoint)
+     - 0
+   * - fanout buffers within 0.3 ns made 4x (44)
+     - pass
+     - -0.0095 ns (the same endpoint)
+     - 0
+   * - fanout buffers within 0.6 ns made 4x (149, run B)
+     - pass
+     - 0 (borrowing lockup latches only)
+     - 0
+
+The first jumper attempt inside the ECO stage rerouted all ten violating
+nets together and left the same two; routed again one stage later, on their
+own, both cleared, so that step is a stage of its own (``5_4_antenna``),
+which fails if any violation is left.
+
+The power estimate endpoint is fed by the reference pair count through a
+tree of buf_1 fanout buffers. The ECO stage reads the extracted wires
+without sign-off's capacitance scaling and saw the path with room, so a
+threshold of 0.3 ns left the tree out; at 0.6 ns it was sized.
+
+Sign-off
+--------
+
+Run A is the whole run on the database of commit dba3ee0 (started 02:12,
+DRC 5,402 s), without ``--record``. Run B is ``signoff run --only
+timing,logic,layout`` and a run of LVS alone on the database of the flow at
+commit 511dd3c, built from run A's routed stages in a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run A
+     - run B
+   * - slack (105 items)
+     - 101; setup -0.0097 ns at one endpoint in func, scan_capture, mbist
+       and extest
+     - 105; setup 0 at the lockup latches, hold +0.071 ns
+   * - crossings
+     - 23 of 24; the scan_out entry named the bus slave, while the hclk
+       chain ends on a bus wrapper cell
+     - pass, with the entry naming ``u_wrap_ahb_out``
+   * - electrical, antenna, clocks, sdc, constrained, exceptions, corners,
+       parasitics
+     - pass
+     - pass
+   * - equiv, rtl, structure, size
+     - pass
+     - pass
+   * - placement, macros, grid, routing, power, IR
+     - pass; IR 0.81%, 255.9 mW
+     - pass; IR 0.81%
+   * - bench, coverage, mutants, gatesim
+     - pass; mutants 27 of 30 and 17 of 20
+     - not run
+   * - DRC / LVS
+     - pass / pass
+     - not finished at this record / pass
+   * - record
+     - fails: ``runs/signoff.csv`` holds release 1.0's top
+     - not run
+   * - levels
+     - open: the partition's mutant draw
+     - not run
+
+Own checks on run A's database pass but for flat timing (-0.142 ns on the
+power estimate path, kit's Liberty) and the stricter antenna deck (32
+markers on 6 shapes, worst ratio 249.5). Flat timing passes on run B's
+database in every mode and corner. The strict deck was not run on run B's.
+
+Not run in this round: the clean release run, the ports-driven ATPG
+figures, the hand-off views of the rebuilt top, the strict antenna deck and
+the ATPG on run B's database.
