@@ -20,6 +20,11 @@ Releases
    * - release
      - commit
      - content
+   * - 1.3 (not made)
+     - working build only
+     - core wrapper with INTEST and EXTEST, the TAP status change in the
+       RTL, the top rebuilt on 1.1's partition (``runs/eca_wrapper.rst``);
+       the release run and its hand-off are still to be made
    * - 1.2
      - 73cf843 (ECO sources)
      - release 1.1 with ECO 1 on the routed top: the TAP's status captures
@@ -41,6 +46,10 @@ The partitions of 1.2 are those of 1.1, byte for byte, so a chip that holds
 1.1 keeps working on 1.2: it waits for done as the interface specification
 asks, and the captures it reads in that wait now show 0 where 1.1 could show
 the previous status.
+
+Release 1.2 stays buildable at commit 218642e, the last that holds its ECO
+(``make gds-eca_eco1 signoff-eca_eco1`` there). Later commits build the top
+with the wrapper.
 
 The block is not signed off. Every figure below names the run it comes from.
 The records are in ``runs/``, and the open items are listed at the end.
@@ -305,6 +314,51 @@ input of hclk. ``trst_n`` is bounded to 7.3 ns in every mode.
 Note that ``constraints/eca.sdc`` finds the mean arrival with the clock
 arrival procedure that the sign-off command installs. A chip session without
 it must set the same budgets against the arrivals in the table above.
+
+Port timing with the wrapper
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the wrapper each input passes a mux on its way into the core and each
+output a mux on its way to the pin, and in EXTEST the input cells capture
+the pins and the output cells drive them. The worst path of each interface
+on the rebuilt top (run B of ``runs/eca_wrapper.rst``), timed with our own
+OpenSTA session on the kit's slow Liberty and the extracted wires without
+sign-off's capacitance scaling, so an estimate; sign-off passed every port
+budget in every mode on the same database:
+
+.. list-table:: Worst slack against the port budget (ns, slow corner)
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - func
+     - extest
+   * - ``ref_valid``, ``ref_data`` in
+     - 2.9
+     - 1.93
+     - 1.93
+   * - ``err<p>_*`` in
+     - 3.3
+     - 0.68 (into ``u_port2``)
+     - 1.85 (into the input cells)
+   * - AHB-Lite in
+     - 4.5
+     - 0.79
+     - 3.19
+   * - ``err<p>_ready`` out
+     - 3.7
+     - 1.24
+     - 2.00
+   * - ``coef<p>_*`` out
+     - 3.7
+     - 2.49
+     - 2.49
+   * - AHB-Lite out
+     - 4.5
+     - 2.98
+     - 3.25
+
+The same figures before the wrapper were not taken in this form.
 
 Neighbours in operation
 -----------------------
