@@ -49,7 +49,7 @@ PASS counts as signed off.
   and LVS in runs of their own): every one of those 21 checks passes, setup
   in all 105 items (0 at the borrowing lockup latches, as in every release),
   hold +0.071 ns, crossings, electrical, antenna, IR 0.81%. Its DRC run was
-  still going at this commit (DRC_B).
+  still going when this README was written.
 - Own checks: flat timing passes in every mode and corner on run B's
   database (kit's Liberty, setup 0 at the latches, hold +0.023 ns fast);
   on run A's it had failed by 0.142 ns on the same path. On run A's
