@@ -35,7 +35,7 @@ SCAN_CHECK_OPENROAD = openroad -no_init -exit -threads 1
 SCAN_SIM_THREADS ?= 3
 FLUSH_RTL ?= rtl/eca_test_ctrl.sv
 scan_chain_check = CHECK_LEVEL=$(1) SCAN_CHAINS=$($(1)_SCAN_CHAINS) CHECK_ODB=$(2) CHECK_CHAINS=$(3) \
-  PARTITION_CHAINS=$(4) PARTITION_ODB=$(BUILD)/eca_port/6_final.odb MACRO_LEFS="$($(1)_MACRO_LEFS)" FLUSH_RTL=$(FLUSH_RTL) \
+  PARTITION_CHAINS=$(4) PARTITION_ODB=$(BUILD)/eca_port/6_final.odb MACRO_LEFS="$($(1)_MACRO_LEFS)" FLUSH_RTL=$(if $(6),$(6),$(FLUSH_RTL)) \
   $(SCAN_CHECK_OPENROAD) -log $(SCAN_CHECK_DIR)/$(5).log checks/scan_chains.tcl
 scan_shift_check = SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/$(1) LIB_SLOW=$(STD_LIB_slow) SRAM_LIBS="$(eca_port_SRAM_LIBS_slow)" \
   THREADS=$(SCAN_SIM_THREADS) checks/scan_shift.sh $(2) $(3) $(4) $(5)
@@ -124,7 +124,7 @@ check-scan-flush-bad: $(BUILD)/eca/6_final.odb
 	mkdir -p $(dir $(SCAN_BAD_FLUSH))
 	awk '/localparam int FLUSH_CYCLES/ { sub(/[0-9]+;/, ($$NF + 0 - 1) ";") } { print }' rtl/eca_test_ctrl.sv > $(SCAN_BAD_FLUSH)
 	test $$(diff rtl/eca_test_ctrl.sv $(SCAN_BAD_FLUSH) | grep -c '^>') -eq 1
-	! $(MAKE) -s FLUSH_RTL=$(SCAN_BAD_FLUSH) SCAN_CHECK_DIR=$(SCAN_CHECK_DIR)/bad_flush check-scan-chains
+	! $(call scan_chain_check,eca,$<,$(BUILD)/eca/scan_chains.txt,$(BUILD)/eca_port/scan_chains.txt,bad_flush/chains_eca,$(SCAN_BAD_FLUSH))
 	grep -q "^FAIL FLUSH_CYCLES is [0-9]* in .*, the longest chain [0-9]*" $(SCAN_CHECK_DIR)/bad_flush/chains_eca.log
 	test -z "$$(grep '^FAIL ' $(SCAN_CHECK_DIR)/bad_flush/chains_eca.log | grep -v 'FLUSH_CYCLES')"
 
