@@ -636,3 +636,8 @@ The figures move by at most 0.03 points from the table above:
 The top's own faults stay at **92.28%** against 95%, the miss listed above,
 with 7,262 extest faults handed off in ``faults_extest.txt``. The make
 target fails on that miss, as it should, after writing every file.
+
+``make atpg-sim`` on the same netlists and files passes every step: all
+patterns in parallel and serially, the seven TAP patterns, the EXTEST
+pattern at the pins, 200 of 200 injected faults and 50 of 50 faults from
+the TAP class each failing the pattern named for it.

@@ -68,7 +68,9 @@ PASS counts as signed off.
   their targets. The top's own faults in INTEST read **92.28%** against
   95%. The TAP patterns, graded by sequential fault simulation, detect
   6,115 faults. Every scan pattern passes in simulation of the final
-  netlists in parallel and serially, and the seven TAP patterns pass.
+  netlists in parallel and serially, the seven TAP patterns and the EXTEST
+  pattern pass, and 200 of 200 injected faults and 50 of 50 from the TAP
+  class make their pattern fail (`make atpg-sim`).
 - Bench: all 12 sign-off runs pass, the top's mutant draws catch 27 of 30
   and 17 of 20 (control), coverage 99.12% of lines and 98.08% of branches
   (`runs/wrapper_bench.rst`). The TAP status test fails on release 1.2's
@@ -173,7 +175,7 @@ power.
 | stuck-at test coverage, each partition instance | 95% | 98.84 to 98.85% | same |
 | stuck-at test coverage, top's own faults in INTEST | 95% | **92.28%** (fault coverage 87.77%) | same |
 | transition test coverage, clk domain | 80% | 89.70% (fault coverage 77.11%) | same |
-| patterns in simulation of the final netlists | every pattern passes | parallel, serial and TAP pass | pattern simulation, run A |
+| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | parallel, serial, TAP and EXTEST pass; 200 of 200 and 50 of 50 TAP-class faults fail | pattern simulation, run A |
 | memory BIST on the final netlists | pass on 16 macros | pass | own checks, run A |
 | four-state reset simulation | no unknown control output | pass | own checks, run A |
 | strict antenna deck (not a sign-off check) | 200 | 249.5 at the top, 199.0 partition | own checks, run A |
