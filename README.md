@@ -83,6 +83,13 @@ of the rebuilt top was recorded, since the release run is to write them.
 `signoff/pending` holds the open items of the sign-off runs. Since only
 SIGNOFF PASS counts, `make signoff` ends with an error in this state.
 
+`.ci/run` on a clean clone of commit 4a68c4f with an empty HOME passed in
+26 min 56 s, over the 20 minutes that CI aims at. The machine was running
+two sign-off runs and the pattern simulation beside it, and the bench's
+test-mode run grew with the wrapper cases; the time on an idle machine was
+not measured. Later commits change records, the README and a bad-input
+target outside CI.
+
 Open items and weaknesses, each in `doc/design_review.rst`:
 
 - the top's own stuck-at test coverage in INTEST misses 95% (92.28%):
