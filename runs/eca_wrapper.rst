@@ -193,8 +193,11 @@ commit 511dd3c, built from run A's routed stages in a folder of its own.
 Own checks on run A's database pass but for flat timing (-0.142 ns on the
 power estimate path, kit's Liberty) and the stricter antenna deck (32
 markers on 6 shapes, worst ratio 249.5). Flat timing passes on run B's
-database in every mode and corner. The strict deck was not run on run B's.
+database in every mode and corner. On run B's database the strict deck
+finds 20 markers on 4 shapes (worst ratio 251.6 at 562.1, 444.7 um, in the
+power-estimate region), so it stays open. Run B's DRC run had not ended
+when this record was written.
 
 Not run in this round: the clean release run, the ports-driven ATPG
-figures, the hand-off views of the rebuilt top, the strict antenna deck and
-the ATPG on run B's database.
+figures, the hand-off views of the rebuilt top and the ATPG on run B's
+database.

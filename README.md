@@ -61,7 +61,7 @@ PASS counts as signed off.
   the chains (16 of 852 and 853, every hop within 150 um, `FLUSH_CYCLES`
   equal to the longest chain), scan shift and the partition's identity with
   release 1.1 pass. The stricter antenna deck found 32 markers on 6 shapes
-  (worst ratio 249.5), which stays open.
+  (worst ratio 249.5), and 20 markers on run B's (251.6), which stays open.
 - Production test on run A's netlists (`runs/atpg.rst`): stuck-at test
   coverage 97.87% for the block and 98.84 to 98.85% for each partition
   instance, 89.70% transition test coverage in the clk domain, all over
@@ -185,7 +185,7 @@ power.
 | patterns in simulation of the final netlists | every pattern passes; every injected fault fails | parallel, serial, TAP and EXTEST pass; 200 of 200 and 50 of 50 TAP-class faults fail | pattern simulation, run A |
 | memory BIST on the final netlists | pass on 16 macros | pass | own checks, run A |
 | four-state reset simulation | no unknown control output | pass | own checks, run A |
-| strict antenna deck (not a sign-off check) | 200 | 249.5 at the top, 199.0 partition | own checks, run A |
+| strict antenna deck (not a sign-off check) | 200 | 249.5 (run A) and 251.6 (run B) at the top, 199.0 partition | own checks |
 | DRC / LVS, partition | clean | clean / clean | partition sign-off, 1.1 |
 | DRC / LVS, top | clean | clean / clean (run A); LVS clean (run B) | runs A and B |
 
