@@ -1,16 +1,24 @@
 # CONTINUOUS INTEGRATION
-# Each step stops make ci on its first failure. Sign-off of the sources comes
-# first, then the partition through global placement, then the early sign-off
-# of both levels and the floorplan and scan targets of the placed partition.
+# Two strands run side by side under make -j2 (as .ci/run calls it): the
+# sign-off of the sources (bench, mutants, coverage), and the rest in a fixed
+# order of their own (-j1): the test controller and extra bench runs, the
+# partition through global placement, the early sign-off of both levels, the
+# floorplan targets of the placed partition and the ATPG unit tests. The two
+# strands share no file. Each step stops its strand on its first failure, and
+# make ci fails if either strand did. Plain make ci runs the same steps one
+# after the other.
 CI_THREADS ?= 4
 CI_DIR := build/ci
 CI_PLACED := build/eca_port/3_place.odb
 CI_TOP_NETLIST := build/eca/1_synth.v
 CHECK_OPENROAD = openroad -no_init -exit -threads 1
 
-.PHONY: ci ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
+.PHONY: ci ci-rest ci-sources ci-flow ci-early ci-floorplan check-floorplan check-floorplan-bad
 
-ci: ci-sources ci-test-ctrl ci-bench-extra ci-tap-status ci-flow ci-early ci-floorplan atpg-test
+ci: ci-sources ci-rest
+
+ci-rest:
+	$(MAKE) -j1 ci-test-ctrl ci-bench-extra ci-tap-status ci-flow ci-early ci-floorplan atpg-test
 
 # The bench passes, so mutants and coverage run with it.
 CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage

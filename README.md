@@ -202,7 +202,7 @@ its RC settings at run time), and `signoff`, the project's sign-off command.
 | command | what it does |
 |---|---|
 | `make signoff` | both levels from the RTL to GDS, sign-off at both levels, every own check (the ATPG and the pattern simulation among them) and every bad input; `make -j3 signoff SIGNOFF_FLAGS=--record` is the release build's command |
-| `make ci` | the test: sign-off of the sources (lock, design, bench, mutants, coverage), the test-mode sequencer's bench and the extra bench runs with their bad inputs (the TAP status test on rtl/ and on release 1.2's done logic, the core wrapper with its select tied off), the partition through placement, early sign-off of both levels, the floorplan check and the ATPG unit tests |
+| `make ci` | the test (`.ci/run` calls `make -j2 ci`, which runs the sign-off of the sources beside the other steps): sign-off of the sources (lock, design, bench, mutants, coverage), the test-mode sequencer's bench and the extra bench runs with their bad inputs (the TAP status test on rtl/ and on release 1.2's done logic, the core wrapper with its select tied off), the partition through placement, early sign-off of both levels, the floorplan check and the ATPG unit tests |
 | `make` | both levels through the flow as far as it goes, with the partition's views and pictures |
 | `make atpg`, `make atpg-ports-driven` | scan patterns in STIL, fault lists and coverage of the final netlists, with the functional ports at X or driven (`atpg/README.rst`) |
 | `make atpg-sim atpg-sim-bad` | the patterns on the final netlists, in parallel and serially, the TAP patterns, 200 injected faults, 50 injected TAP-graded faults and the EXTEST pattern, and the failure of each check on a bad input |
