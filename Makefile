@@ -33,7 +33,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k signoff-eca_port signoff-eca signoff-own || status=1; \
 	$(MAKE) -k check-own-bad check-own2-bad check-antenna-strict-bad check-scan-bad check-floorplan-bad \
-	  atpg-test-bad atpg-sim-bad check-partition-release-bad || status=1; \
+	  check-port-timing-bad atpg-test-bad atpg-sim-bad check-partition-release-bad || status=1; \
 	for level in eca_port eca; do \
 	  grep -q "^SIGNOFF PASS " $(BUILD)/signoff/$$level.out 2>/dev/null || { echo "signoff $$level did not pass"; status=1; }; \
 	done; \
@@ -52,7 +52,7 @@ signoff-eca: signoff-flow signoff-eca_port
 	  > $(BUILD)/signoff/eca.out 2>&1; cat $(BUILD)/signoff/eca.out
 
 signoff-own: signoff-flow signoff-eca_port
-	$(MAKE) -k check-own check-own2 check-scan check-floorplan atpg-signoff check-partition-release
+	$(MAKE) -k check-own check-own2 check-scan check-floorplan check-port-timing atpg-signoff check-partition-release
 
 # The ATPG of the build's final netlists into $(BUILD)/atpg, then the pattern
 # simulation of its files on the same netlists (parallel, serial, TAP and

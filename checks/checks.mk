@@ -51,6 +51,33 @@ check-flat-timing: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/flat_timing_$(se
 check-clock-tree: $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/clock_tree_$(session).log)
 	@$(call own_summary,CLOCK TREE,$^)
 
+# PORT TIMING
+# The worst path of each functional interface of the top, flat, against its
+# port budget, in func and extest at both corners (setup slow, hold fast),
+# with the full path of each (checks/port_timing.tcl). The bad input raises
+# the AHB-Lite input budget from 4.5 to 8.0 ns, beyond what the hclk period
+# leaves, and must fail on that interface in extest.
+PORT_TIMING_SESSIONS := func_slow func_fast extest_slow extest_fast
+$(foreach mode,func extest,$(foreach corner,slow fast,$(eval $(call own_session,port_timing,$(mode),$(corner)))))
+PORT_TIMING_BAD_ENV = CHECK_LEVEL=eca CHECK_SDC=$(OWN_DIR)/port_timing_bad/eca.sdc \
+  PORT_NETLIST=$(BUILD)/eca_port/6_final.v PORT_SPEF=$(call own_spef,eca_port,slow) \
+  TOP_NETLIST=$(BUILD)/eca/6_final.v TOP_SPEF=$(call own_spef,eca,slow)
+
+.PHONY: check-port-timing check-port-timing-bad
+
+check-port-timing: $(foreach session,$(PORT_TIMING_SESSIONS),$(OWN_DIR)/port_timing_$(session).log)
+	@$(call own_summary,PORT TIMING,$^)
+
+check-port-timing-bad:
+	rm -rf $(OWN_DIR)/port_timing_bad && mkdir -p $(OWN_DIR)/port_timing_bad
+	sed 's/-max 4.5 $$ahb_inputs/-max 8.0 $$ahb_inputs/' constraints/eca.sdc > $(OWN_DIR)/port_timing_bad/eca.sdc
+	! cmp -s constraints/eca.sdc $(OWN_DIR)/port_timing_bad/eca.sdc
+	! $(PORT_TIMING_BAD_ENV) ECA_MODE=extest CHECK_CORNER=slow \
+	  CHECK_LIBS="$(call own_libs,slow)" timeout 30m $(OWN_STA) checks/port_timing.tcl \
+	  > $(OWN_DIR)/port_timing_bad/port_timing.log 2>&1
+	grep -q '^FAIL  eca extest slow ahb_in .* setup slack -' $(OWN_DIR)/port_timing_bad/port_timing.log
+	! grep -q '^FAIL  eca extest slow \(ref_in\|err_in\|ready_out\|coef_out\|ahb_out\) ' $(OWN_DIR)/port_timing_bad/port_timing.log
+
 # Utilization, spare groups and hold buffers of the partition, and at the
 # top its channels, spare groups and hold buffers
 OWN_AREA_LEVELS = eca_port $(filter eca,$(OWN_LEVEL))
