@@ -320,45 +320,83 @@ Port timing with the wrapper
 
 With the wrapper each input passes a mux on its way into the core and each
 output a mux on its way to the pin, and in EXTEST the input cells capture
-the pins and the output cells drive them. The worst path of each interface
-on the rebuilt top (run B of ``runs/eca_wrapper.rst``), timed with our own
-OpenSTA session on the kit's slow Liberty and the extracted wires without
-sign-off's capacitance scaling, so an estimate; sign-off passed every port
-budget in every mode on the same database:
+the pins and the output cells drive them. The table gives the worst path of
+each interface against its port budget, from ``make check-port-timing``
+(``checks/port_timing.tcl``): the top and its four partitions flat, in
+OpenSTA on the kit's Liberty and the extracted wires with sign-off's
+capacitance scaling (1.12 slow, 0.88 fast). "Before" is release 1.1's top
+without the wrapper (its own constraints, func only, since EXTEST did not
+exist); "func" and "extest" are release 1.3's top (``runs/release_1_3.rst``).
+Sign-off times the same budgets on the partitions' views and passed them in
+every mode. Setup at the slow corner, hold at the fast one, in ns:
 
-.. list-table:: Worst slack against the port budget (ns, slow corner)
+.. list-table:: Worst slack against the port budget (ns)
    :header-rows: 1
 
    * - interface
      - budget
-     - func
-     - extest
+     - setup before
+     - setup func
+     - setup extest
+     - hold before
+     - hold func
+     - hold extest
    * - ``ref_valid``, ``ref_data`` in
      - 2.9
-     - 1.93
-     - 1.93
+     - 2.176
+     - 1.941
+     - 1.941
+     - 0.149
+     - 0.345
+     - 0.345
    * - ``err<p>_*`` in
      - 3.3
-     - 0.68 (into ``u_port2``)
-     - 1.85 (into the input cells)
+     - 1.338
+     - 0.467
+     - 1.841
+     - 0.131
+     - 0.117
+     - 0.117
    * - AHB-Lite in
      - 4.5
-     - 0.79
-     - 3.19
+     - 0.899
+     - 0.636
+     - 3.123
+     - 0.267
+     - 0.195
+     - 0.195
    * - ``err<p>_ready`` out
      - 3.7
-     - 1.24
-     - 2.00
+     - 1.406
+     - 1.034
+     - 1.917
+     - 0.513
+     - 0.576
+     - 0.283
    * - ``coef<p>_*`` out
      - 3.7
-     - 2.49
-     - 2.49
+     - 0.458
+     - 2.454
+     - 2.454
+     - 0.163
+     - 0.149
+     - 0.149
    * - AHB-Lite out
      - 4.5
-     - 2.98
-     - 3.25
+     - 3.074
+     - 2.892
+     - 3.170
+     - 0.438
+     - 0.519
+     - 0.487
 
-The same figures before the wrapper were not taken in this form.
+The worst paths of 1.3 in func: ``err2_subband[4]`` into
+``u_port2/u_err_queue/window_subband[4]_reg`` through its wrapper mux (the
+error inputs lose 0.87 ns against 1.1), ``ahb_haddr[11]`` into the bus
+slave's read data register, and the coefficient outputs from the last
+pipeline stage, now beside the east pins (2.0 ns better than 1.1, where the
+stage stood under its partition). ``runs/port_timing.rst`` holds the path
+excerpts.
 
 Neighbours in operation
 -----------------------
