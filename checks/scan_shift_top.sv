@@ -172,13 +172,15 @@ module scan_shift_top;
     tap_step(1'b0, 1'b0, out);
   endtask
 
-  task automatic tap_dr2(input logic [1:0] data, output logic [1:0] captured);
+  // SCAN_CTRL is four bits (interface specification, section TAP): bit 0
+  // request, bit 1 done, bit 2 INTEST, bit 3 EXTEST, shifted in from bit 0.
+  task automatic tap_scan_ctrl(input logic [3:0] data, output logic [3:0] captured);
     logic out;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
-    for (int i = 0; i < 2; i++) begin
-      tap_step(i == 1, data[i], out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, data[i], out);
       captured[i] = out;
     end
     tap_step(1'b1, 1'b0, out);
@@ -196,7 +198,7 @@ module scan_shift_top;
   // so that two swapped cells show with a chance of 255 in 256.
   initial begin
     logic [3:0] ir_captured;
-    logic [1:0] captured;
+    logic [3:0] captured;
 
     lengths = '{LENGTH0, LENGTH1, LENGTH2, LENGTH3, LENGTH4, LENGTH5, LENGTH6, LENGTH7,
                 LENGTH8, LENGTH9, LENGTH10, LENGTH11, LENGTH12, LENGTH13, LENGTH14, LENGTH15};
@@ -237,11 +239,12 @@ module scan_shift_top;
       $display("Capture-IR shifted out %b, expected %b", ir_captured, IR_CAPTURE);
       errors++;
     end
-    tap_dr2(2'b01, captured);
+    tap_scan_ctrl(4'b0001, captured);
     repeat (REQUEST_WAIT) @(posedge clk);
-    tap_dr2(2'b01, captured);
-    $display("SCAN_CTRL after %0d clk cycles: request %b, done %b", REQUEST_WAIT, captured[0], captured[1]);
-    if (captured !== 2'b11) begin
+    tap_scan_ctrl(4'b0001, captured);
+    $display("SCAN_CTRL after %0d clk cycles: request %b, done %b, INTEST %b, EXTEST %b", REQUEST_WAIT,
+             captured[0], captured[1], captured[2], captured[3]);
+    if (captured !== 4'b0011) begin
       $display("SCAN SHIFT FAIL test mode not entered");
       $finish;
     end
