@@ -191,8 +191,13 @@ commit 511dd3c, built from run A's routed stages in a folder of its own.
      - not run
 
 Own checks on run A's database pass but for flat timing (-0.142 ns on the
-power estimate path, kit's Liberty) and the stricter antenna deck (32
-markers on 6 shapes, worst ratio 249.5). Flat timing passes on run B's
+power estimate path, kit's Liberty), the stricter antenna deck (32
+markers on 6 shapes, worst ratio 249.5) and the top's scan shift
+simulation. An earlier version of this record listed that simulation as
+passing; its log on run A's build reads "test mode not entered", since its
+bench still shifted a two-bit SCAN_CTRL into the four-bit register. The
+bench was corrected after the release build, where it failed the same way
+(``runs/release_1_3.rst``). Flat timing passes on run B's
 database in every mode and corner. On run B's database the strict deck
 finds 20 markers on 4 shapes (worst ratio 251.6 at 562.1, 444.7 um, in the
 power-estimate region), so it stays open. Run B's DRC run had not ended
