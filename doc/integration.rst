@@ -20,11 +20,12 @@ Releases
    * - release
      - commit
      - content
-   * - 1.3 (not made)
-     - working build only
+   * - 1.3
+     - b19abf5 (build); ea998c6 (top's second sign-off run)
      - core wrapper with INTEST and EXTEST, the TAP status change in the
-       RTL, the top rebuilt on 1.1's partition (``runs/eca_wrapper.rst``);
-       the release run and its hand-off are still to be made
+       RTL, the top rebuilt on 1.1's partition (``runs/release_1_3.rst``);
+       its hand-off has no manifest, since the top's fast view misses the
+       agreement rule on one arc
    * - 1.2
      - 73cf843 (ECO sources)
      - release 1.1 with ECO 1 on the routed top: the TAP's status captures
@@ -628,11 +629,14 @@ output gate. The patterns then follow the steps above.
 The patterns hold every functional input at X and observe no functional
 output, because inside the chip those ports meet other logic. The chip's
 own ATPG can add the faults that only the ports reach (class ``ports`` in
-the fault lists) once the block's neighbours are known. In release 1.1 the
-8,522 patterns (about 0.29 s a die at 25 MHz) give stuck-at test coverage of
-96.48% over the block, 97.90 to 97.91% in each partition instance and 87.77%
-over the top's own faults, and 80.35% transition test coverage in the clk
-domain (``runs/atpg.rst``). Every pattern passes in simulation of the final
+the fault lists) once the block's neighbours are known. In release 1.3 the
+11,156 patterns (about 0.38 s a die at 25 MHz, an estimate from the shift
+count) give stuck-at test coverage of 97.87% over the block, 98.84 to 98.85%
+in each partition instance and 92.28% over the top's own faults in INTEST,
+and 89.70% transition test coverage in the clk domain (``runs/atpg.rst``,
+``runs/release_1_3.rst``). The faults between the functional pins and their
+wrapper cells (7,262, the EXTEST class) are listed in
+``test/faults_extest.txt`` of the hand-off for the chip's interconnect test. Every pattern passes in simulation of the final
 netlists with the scan cells loaded and read in parallel, and the chain test
 and the first and last two patterns of each procedure pass serially through
 the pins.

@@ -67,7 +67,9 @@ check-scan-shift: $(SCAN_DEFINITION_eca_port) $(SCAN_DEFINITION_eca)
 # 100th flop and segment 1 ends on a lockup latch. In the top, chain 5
 # skips its 10th top flop, chain 1 has lost the latch after its partition
 # segment, the chain that changes clock its lockup latch, and scan_out[0]'s
-# gate opens with test mode alone. Each check must fail on its own fault.
+# gate opens with test mode alone. Each check must fail on its own fault;
+# the shift simulation must fail in the chain of the flop that now follows
+# the hclk chain's end, which the broken copy's log names.
 SCAN_BAD_ODB := $(SCAN_CHECK_DIR)/bad/3_scan.odb
 SCAN_BAD_TOP_ODB := $(SCAN_CHECK_DIR)/bad_top/3_scan.odb
 
@@ -141,7 +143,10 @@ check-scan-bad: $(SCAN_BAD_ODB) $(SCAN_BAD_TOP_ODB) $(SCAN_BAD_DEFINITION) check
 	grep -q "follows an hclk flop" $(SCAN_CHECK_DIR)/chains_bad_top.log
 	! $(call scan_shift_check,bad_top,eca,$(SCAN_BAD_TOP_ODB),$(SCAN_DEFINITION_eca),$(BUILD)/eca_port/3_scan.odb)
 	grep -Eq "^chain 5 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
-	grep -Eq "^chain 14 (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
+	follower=$$(sed -n 's/^\(\S*\) follows .*, and .*/\1/p' $(SCAN_CHECK_DIR)/bad_top/break.log); \
+	  chain=$$(F="$$follower" awk '$$1 == "chain" { c = $$2 } $$2 == "flop" && $$3 == ENVIRON["F"] { print c; exit }' \
+	    $(BUILD)/eca/scan_chains.txt); \
+	  test -n "$$follower" && test -n "$$chain" && grep -Eq "^chain $$chain (cycle|position)" $(SCAN_CHECK_DIR)/bad_top/shift.log
 	grep -Eq "^chain 0 cycle [0-9]+: scan_out 1 before the flush ends" $(SCAN_CHECK_DIR)/bad_top/shift.log
 	! $(call scan_shift_check,bad_definition,eca,$(BUILD)/eca/6_final.odb,$(SCAN_BAD_DEFINITION),$(BUILD)/eca_port/6_final.odb)
 	grep -q "^chain 3 position 700: cell - " $(SCAN_CHECK_DIR)/bad_definition/shift.log

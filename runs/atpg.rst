@@ -641,3 +641,21 @@ target fails on that miss, as it should, after writing every file.
 patterns in parallel and serially, the seven TAP patterns, the EXTEST
 pattern at the pins, 200 of 200 injected faults and 50 of 50 faults from
 the TAP class each failing the pattern named for it.
+
+Release 1.3 build
+~~~~~~~~~~~~~~~~~
+
+The release make (``runs/release_1_3.rst``) ran ``make atpg`` on its own
+final netlists, which are byte for byte those of the working build's run
+B, on 8 threads in 3,265 s (TAP grading included). Every figure equals the
+working build's above: block 97.87% (fault coverage 94.39%), the top's own
+faults **92.28%** in INTEST (87.77%), partition instances 98.84 to 98.85%,
+clk-domain transitions 89.70% (77.11%); 1 chain test, 3,038 clk and 45 hclk
+stuck-at patterns and 8,072 transition patterns; the TAP patterns detect
+6,115 faults (3,383 of the top's, 2,732 in the partitions). The pattern
+simulation passed every step in the make: 11,160 loads in parallel with no
+mismatch, the chain test and the first and last two patterns of each
+procedure serially, the seven TAP patterns, the EXTEST pattern, 200 of 200
+injected faults and 50 of 50 from the TAP class.
+
+PORTS_DRIVEN_1_3

@@ -2,19 +2,19 @@ name,figure,value
 eca,bench_latency_cycles,17
 eca,bench_update_cycles,256
 eca,bench_worst_order_cycles,256
-eca,cell_area_um2,411319
+eca,cell_area_um2,463550
 eca,core_area_um2,1.00186e+07
 eca,die_area_um2,1.0121e+07
-eca,excepted_endpoints,1537
-eca,exceptions,21
-eca,hold_slack_ns,0.04222
+eca,excepted_endpoints,2041
+eca,exceptions,36
+eca,hold_slack_ns,0.071227
 eca,max_delays_ns,7.3
 eca,period_ns,7.3244
-eca,power_mw,255.417
+eca,power_mw,255.924
 eca,setup_slack_ns,0
-eca,synth_cells,14637
-eca,timed_endpoints,33249
-eca,wire_length_um,2.67116e+06
+eca,synth_cells,15640
+eca,timed_endpoints,46943
+eca,wire_length_um,3.12672e+06
 eca_eco1,bench_latency_cycles,17
 eca_eco1,bench_update_cycles,256
 eca_eco1,bench_worst_order_cycles,256

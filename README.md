@@ -18,83 +18,89 @@ their fixes) and `integration.rst` (what the chip team needs).
 
 ## Status
 
-The design is **not signed off**, and release 1.3 is not made yet. Release
-1.3 adds a core wrapper to the top (review rows W1 to W7, `runs/eca_wrapper.rst`,
-`runs/wrapper_bench.rst`): a scan cell on each of the 221 functional inputs
-and 370 outputs, INTEST and EXTEST through SCAN_CTRL, the sequencer's flush
-at the traced chain length (853), the TAP status change of release 1.2 in the
-RTL, and the SCAN_CTRL double request fixed at its cause. The top is rebuilt
-on release 1.1's partition, which `make check-partition-release` holds to
-1.1's files. Its clean release run (`make -j3 signoff` from an empty
-`build/`) has not been made; the figures below come from a working build of
-the top, built stage by stage, and name their run. `signoff` is the
-project's sign-off command and a tool the project needs, and only SIGNOFF
-PASS counts as signed off.
+The design is **not signed off**. Release 1.3 is the build of commit
+b19abf5 from an empty `build/` by one `make -j3 signoff
+SIGNOFF_FLAGS=--record` (`runs/release_1_3.rst`); every figure below comes
+from it unless a line names another run. It adds a core wrapper to the top
+(review rows W1 to W7, `runs/eca_wrapper.rst`, `runs/wrapper_bench.rst`): a
+scan cell on each of the 221 functional inputs and 370 outputs, INTEST and
+EXTEST through SCAN_CTRL, the sequencer's flush at the traced chain length
+(853), the TAP status change of release 1.2 in the RTL, and the SCAN_CTRL
+double request fixed at its cause. The top is rebuilt on release 1.1's
+partition, which came out byte for byte as 1.1's. `signoff` is the project's
+sign-off command and a tool the project needs, and only SIGNOFF PASS counts
+as signed off.
 
-- Partition (release 1.1 build of commit 907aec6, `runs/release_1_1.rst`):
-  SIGNOFF OPEN, 28 checks pass, among them setup (+0.222 ns) and hold
-  (+0.032 ns) in every mode and corner, DRC, LVS, equivalence, gate-level
-  simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant draw, 23 of 30
-  caught (26 needed), after four attempts (`runs/eca_port_mutants.rst`).
-- Rebuilt top, run A (database of commit dba3ee0, whole run without
-  `--record`, `runs/eca_wrapper.rst`): SIGNOFF FAIL with 27 checks passing,
-  among them DRC (5,402 s), LVS, equivalence, RTL, gate-level simulation,
-  bench, mutants, coverage, electrical, antenna, IR (0.81%) and hold
-  (+0.069 ns). It failed setup by 9.7 ps at one power-estimate endpoint in
-  four modes, crossings on a configuration entry that named the wrong hclk
-  chain end, and the record check (`runs/signoff.csv` holds release 1.0's
-  top); the level rule stays open behind the partition.
-- Rebuilt top, run B (database of the flow at commit 511dd3c, whose ECO stage
-  sizes the weak fanout buffers; sign-off's timing, logic and layout groups
-  and LVS in runs of their own): every one of those 21 checks passes, setup
-  in all 105 items (0 at the borrowing lockup latches, as in every release),
-  hold +0.071 ns, crossings, electrical, antenna, IR 0.81%. Its DRC run was
-  still going when this README was written.
-- Own checks: flat timing passes in every mode and corner on run B's
-  database (kit's Liberty, setup 0 at the latches, hold +0.023 ns fast);
-  on run A's it had failed by 0.142 ns on the same path. On run A's
-  database the area and spare targets (37 spare groups, all complete),
-  utilization, channels, floorplan, `scan_en` timing, four-state reset,
-  BIST on the netlists, flat IR at 1.25 times the heavier load (VDD 1.551%,
-  VSS 1.532%, an estimate), the flat clock tree (skew 0.637 ns, insertion
-  4.248 ns at the slow corner),
-  the chains (16 of 852 and 853, every hop within 150 um, `FLUSH_CYCLES`
-  equal to the longest chain), scan shift and the partition's identity with
-  release 1.1 pass. The stricter antenna deck found 32 markers on 6 shapes
-  (worst ratio 249.5), and 20 markers on run B's (251.6), which stays open.
-- Production test on run A's netlists (`runs/atpg.rst`): stuck-at test
-  coverage 97.87% for the block and 98.84 to 98.85% for each partition
-  instance, 89.70% transition test coverage in the clk domain, all over
-  their targets. The top's own faults in INTEST read **92.28%** against
-  95%. The TAP patterns, graded by sequential fault simulation, detect
-  6,115 faults. Every scan pattern passes in simulation of the final
-  netlists in parallel and serially, the seven TAP patterns and the EXTEST
-  pattern pass, and 200 of 200 injected faults and 50 of 50 from the TAP
-  class make their pattern fail (`make atpg-sim`).
-- Bench: all 12 sign-off runs pass, the top's mutant draws catch 27 of 30
-  and 17 of 20 (control), coverage 99.12% of lines and 98.08% of branches
-  (`runs/wrapper_bench.rst`). The TAP status test fails on release 1.2's
-  done logic in the double-request case and passes on the new RTL
+- Partition: SIGNOFF OPEN, 28 checks pass, among them setup (+0.222 ns)
+  and hold (+0.032 ns) in every mode and corner, DRC, LVS, equivalence,
+  gate-level simulation and IR (VDD 0.53%, VSS 0.45%). Open: the mutant
+  draw, 23 of 30 caught (26 needed), after four attempts
+  (`runs/eca_port_mutants.rst`).
+- Top, whole run in the make: 29 checks pass, among them slack (105 of 105
+  items: setup 0 at the borrowing lockup latches, hold +0.071 ns), DRC
+  (4,832 s), LVS, equivalence, RTL, gate-level simulation, bench, mutants
+  (27 of 30, control 17 of 20), coverage, crossings, electrical, antenna and
+  IR (VDD 0.74%, VSS 0.81%). The level rule is open behind the partition,
+  and the record check failed: `signoff/pending` still held a row for the
+  top's record, which the run's own `--record` made stale. With that row
+  removed (commit ea998c6), the top's whole sign-off ran again on the same
+  databases: SIGNOFF OPEN, 29 checks pass (DRC 4,582 s), open only the
+  level rule.
+- Own checks on the release databases: flat timing in every mode and corner
+  (setup 0 at the latches, hold +0.023 ns fast), flat clock tree (skew
+  0.637 ns, insertion 4.247 ns slow), `scan_en` at all 13,652 enable pins,
+  area and spares (37 and 21 groups, all complete), flat IR at 1.25 times
+  the heavier load (VDD 1.550%, VSS 1.533%, an estimate), four-state reset,
+  BIST on the netlists, floorplan, scan chains (12 of 852 and 4 of 853,
+  hops within 150 um, flush equal to the longest chain) and the port timing
+  of every interface in func and extest (`runs/port_timing.rst`) pass. The
+  top's scan shift simulation failed in the make because its bench still
+  shifted a two-bit SCAN_CTRL; with the bench corrected (commit f44877c) it
+  passes on the same databases. The stricter antenna deck finds 20 markers
+  on 4 shapes at the top (worst ratio 251.6 against 200), which stays open.
+- Production test (`runs/atpg.rst`): stuck-at test coverage 97.87% for the
+  block and 98.84 to 98.85% for each partition instance, 89.70% transition
+  test coverage in the clk domain, all over their targets. The top's own
+  faults in INTEST read **92.28%** against 95%. 11,156 patterns (about 0.38
+  s a die at 25 MHz, an estimate); the TAP patterns, graded by sequential
+  fault simulation, detect 6,115 faults. Every pattern passes in simulation
+  of the final netlists in parallel and serially, the seven TAP patterns
+  and the EXTEST pattern pass, and 200 of 200 injected faults and 50 of 50
+  from the TAP class make their pattern fail.
+- Hand-off: incomplete. The fast timing view's `trst_n` recovery arc is
+  5.91 ps (1.003%) more pessimistic than the final timing, over the
+  agreement rule (1% or 0.5 ps), so `make handoff` stopped before its
+  manifest; every other file was written (`runs/release_1_3.rst`).
+- Bench: all 12 sign-off runs pass, coverage 99.12% of lines and 98.08% of
+  branches (`runs/wrapper_bench.rst`). The TAP status test fails on release
+  1.2's done logic in the double-request case and passes on the new RTL
   (`make ci-tap-status`).
 
-`runs/signoff.csv` still holds the partition's figures of release 1.1, the
-ECO's top (`eca_eco1`) of release 1.2 and `eca` rows of release 1.0; no run
-of the rebuilt top was recorded, since the release run is to write them.
-`signoff/pending` holds the open items of the sign-off runs. Since only
-SIGNOFF PASS counts, `make signoff` ends with an error in this state.
+Every own check's bad input failed as it should in the make, except the
+scan chain check's, whose broken top could not be built: its trace from a
+scan output back to the sequencer's gate stopped at six cells, and the
+wrapper's repeaters make it seven. With that fixed, and the shift rule
+reading the broken chain from the copy's log instead of a fixed chain
+number, `make check-scan-bad` ran again on the release databases
+(`runs/release_1_3.rst`).
 
-`.ci/run` on a clean clone of commit 4a68c4f with an empty HOME passed in
-26 min 56 s, over the 20 minutes that CI aims at. The machine was running
-two sign-off runs and the pattern simulation beside it, and the bench's
-test-mode run grew with the wrapper cases; the time on an idle machine was
-not measured. Later commits change records, the README and a bad-input
-target outside CI.
+`runs/signoff.csv` holds both levels' figures from the release run
+(the partition's whole run in the make, the top's runs in and after the
+make, which wrote the same 16 figures). `signoff/pending` holds the open items of the sign-off runs
+and of the own checks. Since only SIGNOFF PASS counts, `make signoff` ends
+with an error in this state.
 
-Open items and weaknesses, each in `doc/design_review.rst`:
+`.ci/run` on a clean clone with an empty HOME passed at commit 7f982d5 in
+11 min 31 s and at a4c4b9e in 14 min 33 s, both while the release build ran
+beside it; CI now runs the sign-off of the sources beside its other steps
+(`make -j2 ci`). CI_FINAL
+
+Open items and weaknesses, each in `doc/design_review.rst` or the release
+record:
 
 - the top's own stuck-at test coverage in INTEST misses 95% (92.28%):
-  the faults between the functional pins and their wrapper cells, about
-  7,300, are the EXTEST class and count as undetected. Most are repeaters on
+  the faults between the functional pins and their wrapper cells, 7,262,
+  are the EXTEST class and count as undetected. Most are repeaters on
   the 1.5 mm AHB-Lite wires down the middle channel, whose cells stand
   where the channel meets the strip, since the channel has no rows and a
   cell at the pins would break the hop rule. Without that class the top
@@ -102,6 +108,13 @@ Open items and weaknesses, each in `doc/design_review.rst`:
 - the partition's mutant draw, 23 of 30; the hold buffer's forwarding
   compares and fifth entry are reached by no legal traffic, and their formal
   covers are undecided (F4, D8);
+- the stricter antenna deck at the top: the inputs of two scan-enable
+  fanout buffers on nets that also enter a partition's `scan_en` pin, about
+  200 um from the diode beside that pin (worst ratio 251.6); the flow gives
+  no diode to a gate that shares a net with a partition input. Release 1.1's
+  top had none;
+- the hand-off's fast view misses its agreement rule on one arc by 0.003
+  points (above); the cause was not traced;
 - the western scan output gates: only the output inverter of each moved
   beside its pin, and the gate itself stays beside the sequencer behind
   repeaters, so E3 is not fixed at its cause;
@@ -110,8 +123,7 @@ Open items and weaknesses, each in `doc/design_review.rst`:
   covers them;
 - sign-off times with its own copy of the standard-cell Liberty (revision
   0.1.3), the flow and the own checks with the kit's (0.1.4) (E1, E2);
-- the clean release run, `signoff --release` and the hand-off of 1.3 were
-  not run.
+- `signoff run --release` was not run, since items are open.
 
 RTL freeze is declared at commit 880df60. The RTL changes after it are the
 zero read and the scan output gate of release 1.1 (P2, V2) and the core
@@ -123,16 +135,20 @@ review.
 | specification, model, review table | closed; wrapper specified | `doc/`, `model/eca_model.py --selftest` |
 | RTL of both levels, `LANES = 2` | partition frozen; top with the wrapper (1.3) | `runs/eca_wrapper.rst` |
 | bench, coverage, mutants | top draws pass; partition draw 23 of 30 | `runs/wrapper_bench.rst`, `runs/eca_port_mutants.rst` |
-| scan, test mode, memory BIST | 16 chains of 852 and 853, flush 853, BIST on the final netlists | `runs/eca_wrapper.rst` |
+| scan, test mode, memory BIST | 16 chains of 852 and 853, flush 853, BIST on the final netlists | `runs/release_1_3.rst` |
 | production test patterns | block and partitions over target; top level under 95% | `runs/atpg.rst` |
-| partition routed to GDS | release 1.1's; 28 checks pass; open: mutant draw | `runs/release_1_1.rst` |
-| top with the wrapper routed to GDS | working build; see above | `runs/eca_wrapper.rst` |
-| release 1.3 run and hand-off | not made | |
+| partition routed to GDS | release 1.1's, rebuilt byte for byte; 28 checks pass; open: mutant draw | `runs/release_1_3.rst` |
+| top with the wrapper routed to GDS | release 1.3; see above | `runs/release_1_3.rst` |
+| release 1.3 hand-off | incomplete: no manifest (fast view, one arc) | `runs/release_1_3.rst` |
 
 ## Releases
 
-Release 1.3 is not made. Its release run is one `make -j3 signoff
-SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty.
+Release 1.3 is the build of commit b19abf5 from an empty `build/` by `make
+-j3 signoff SIGNOFF_FLAGS=--record` (`runs/release_1_3.rst`), with the top's
+second whole sign-off at commit ea998c6 (one row less in `signoff/pending`)
+and the top's scan shift bench corrected at f44877c; no database changed
+after the make. Its hand-off is incomplete (above). Later commits change no
+flow script, so `make -j3 signoff` at HEAD rebuilds the same databases.
 
 Release 1.2 is the ECO built at commit 73cf843, with its own checks and
 hand-off at edd5a3b (`runs/release_1_2.rst`). It stays buildable at commit
@@ -149,45 +165,47 @@ repository holds no tags.
 
 ## Targets and results
 
-Figures of the rebuilt top come from run A or run B as named
-(`runs/eca_wrapper.rst`); partition figures from the release 1.1 build at
-commit 907aec6 (`runs/release_1_1.rst`), whose partition the rebuilt top
-keeps byte for byte. "Estimate" marks a figure that rests on estimated
-power.
+Every figure comes from the release 1.3 build (`runs/release_1_3.rst`):
+its sign-off runs, own checks, ATPG and pattern simulation. The partition
+is byte for byte release 1.1's, so its sign-off figures equal 1.1's.
+"Estimate" marks a figure that rests on estimated power.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| port round, sustained workload (`update_cycles`) | 256 | 256 | sign-off bench, run A |
+| port round, sustained workload (`update_cycles`) | 256 | 256 | top sign-off bench |
 | worst subband order (`worst_order_cycles`) | 320 | 256 | same |
 | idle latency (`latency_cycles`) | 20 | 17 | same |
-| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off, 1.1 |
-| mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 27 / 17 | run A |
-| routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off, 1.1 |
-| routed setup / hold, top, every mode and corner | 0 ns | 0 (borrowing lockup latches) / +0.071 ns | run B (run A: -0.0097 ns at one endpoint) |
-| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | 0 at the latches / +0.023 ns fast | own checks, run B |
-| clk insertion, flat | 5.1 ns | 4.248 ns slow, 1.965 ns fast | own checks, run A |
-| clk skew, flat (flops and macro pins) | 0.7 ns | 0.637 ns slow, 0.338 ns fast | own checks, run A |
-| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.551%, VSS 1.532% | own checks, run A |
-| partition utilization | 52% | 52.1% | own checks, run A |
-| channels between partitions | 30 um | 29.28 um | own checks, run A |
-| hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.80% | own checks, run A |
-| spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 0.92% | own checks, run A |
-| IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off, 1.1 |
-| IR drop, top (sign-off) | 1.0% | 0.81% | runs A and B |
-| scan chains / balance | 16 / longest within 5% of shortest | 16 of 852 to 853 | own checks, run A |
-| scan hops | 150 um | every top hop within 135 um at stitching | chain plan and check, run A |
-| sequencer flush = longest chain | equal | 853 = 853 | chain check, run A |
+| mutants caught, all (partition draw) | 26 of 30 | 23 | partition sign-off |
+| mutants caught, all / control (top draw) | 26 of 30 / 14 of 20 | 27 / 17 | top sign-off |
+| routed setup / hold, partition, every mode and corner | 0 ns | +0.222 / +0.032 ns | partition sign-off |
+| routed setup / hold, top, every mode and corner | 0 ns | 0 (borrowing lockup latches) / +0.071 ns | top sign-off |
+| flat setup / hold across the hierarchy, kit's Liberty | 0 ns | 0 at the latches / +0.023 ns fast | own checks |
+| port budgets with the wrapper, flat, func and extest | 0 ns | worst setup +0.467 ns (error inputs), hold +0.117 ns | port timing report |
+| clk insertion, flat | 5.1 ns | 4.247 ns slow, 1.964 ns fast | own checks |
+| clk skew, flat (flops and macro pins) | 0.7 ns | 0.637 ns slow, 0.338 ns fast | own checks |
+| IR drop, flat, at 1.25 x the heavier load (estimate) | 2% per rail | VDD 1.550%, VSS 1.533% | own checks |
+| partition utilization | 52% | 52.1% | own checks |
+| channels between partitions | 30 um | 29.28 um | own checks |
+| hold buffers, partition / top | 8% / 10% of cell area | 0.65% / 0.80% | own checks |
+| spare cells, partition / top | 0.5% / 1% of cell area | 0.51% / 0.92% | own checks |
+| IR drop, partition (sign-off) | 0.6% | VDD 0.53%, VSS 0.45% | partition sign-off |
+| IR drop, top (sign-off) | 1.0% | VDD 0.74%, VSS 0.81% | top sign-off |
+| scan chains / balance | 16 / longest within 5% of shortest | 16 of 852 to 853 | chain check |
+| scan hops | 150 um | 134.7 um in the partition, 140.8 um across its edge | chain check |
+| sequencer flush = longest chain | equal | 853 = 853 | chain check |
+| scan shift through the pins | every cell in its place, no bit before the flush | pass (partition; top with the corrected bench) | scan shift simulation |
 | wrapper cells | 221 inputs, 370 outputs | 221 / 370 (49 and 332 shared with port registers) | synthesis, `runs/eca_wrapper.rst` |
-| stuck-at test coverage, block | 95% | 97.87% (fault coverage 94.39%) | ATPG, run A |
+| stuck-at test coverage, block | 95% | 97.87% (fault coverage 94.39%) | ATPG |
 | stuck-at test coverage, each partition instance | 95% | 98.84 to 98.85% | same |
 | stuck-at test coverage, top's own faults in INTEST | 95% | **92.28%** (fault coverage 87.77%) | same |
 | transition test coverage, clk domain | 80% | 89.70% (fault coverage 77.11%) | same |
-| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | parallel, serial, TAP and EXTEST pass; 200 of 200 and 50 of 50 TAP-class faults fail | pattern simulation, run A |
-| memory BIST on the final netlists | pass on 16 macros | pass | own checks, run A |
-| four-state reset simulation | no unknown control output | pass | own checks, run A |
-| strict antenna deck (not a sign-off check) | 200 | 249.5 (run A) and 251.6 (run B) at the top, 199.0 partition | own checks |
-| DRC / LVS, partition | clean | clean / clean | partition sign-off, 1.1 |
-| DRC / LVS, top | clean | clean / clean (run A); LVS clean (run B) | runs A and B |
+| patterns in simulation of the final netlists | every pattern passes; every injected fault fails | parallel, serial, TAP and EXTEST pass; 200 of 200 and 50 of 50 TAP-class faults fail | pattern simulation |
+| memory BIST on the final netlists | pass on 16 macros | pass | own checks |
+| four-state reset simulation | no unknown control output | pass | own checks |
+| strict antenna deck (not a sign-off check) | 200 | **251.6** at the top (20 markers on 4 shapes), 199.0 partition | own checks |
+| hand-off views against the final timing | 1% or 0.5 ps an arc | slow and typical pass; fast **fails** on one arc (5.91 ps, 1.003%) | hand-off |
+| DRC / LVS, partition | clean | clean / clean | partition sign-off |
+| DRC / LVS, top | clean | clean / clean | top sign-off |
 
 The limits are those of the specification, as the locked files in
 `signoff/*.limits.toml` state them.
