@@ -658,4 +658,8 @@ mismatch, the chain test and the first and last two patterns of each
 procedure serially, the seven TAP patterns, the EXTEST pattern, 200 of 200
 injected faults and 50 of 50 from the TAP class.
 
-PORTS_DRIVEN_1_3
+With the functional ports driven and strobed (``make atpg-ports-driven`` in
+the make; TAP grading 1,812 s on 8 threads) the block reads 98.58% (fault
+coverage 95.07%), the top's own faults 97.05% (92.30%) and the clk-domain
+transitions 91.87% (78.44%): figures for the chip's own ATPG, not for the
+targets.

@@ -93,7 +93,8 @@ with an error in this state.
 `.ci/run` on a clean clone with an empty HOME passed at commit 7f982d5 in
 11 min 31 s and at a4c4b9e in 14 min 33 s, both while the release build ran
 beside it; CI now runs the sign-off of the sources beside its other steps
-(`make -j2 ci`). CI_FINAL
+(`make -j2 ci`). Later commits change records, the README, a bad-input
+target of the scan chain check and the scan shift bench.
 
 Open items and weaknesses, each in `doc/design_review.rst` or the release
 record:
