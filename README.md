@@ -90,11 +90,11 @@ make, which wrote the same 16 figures). `signoff/pending` holds the open items o
 and of the own checks. Since only SIGNOFF PASS counts, `make signoff` ends
 with an error in this state.
 
-`.ci/run` on a clean clone with an empty HOME passed at commit 7f982d5 in
-11 min 31 s and at a4c4b9e in 14 min 33 s, both while the release build ran
-beside it; CI now runs the sign-off of the sources beside its other steps
-(`make -j2 ci`). Later commits change records, the README, a bad-input
-target of the scan chain check and the scan shift bench.
+`.ci/run` on a clean clone with an empty HOME passed at commit d8ed2f5 in
+11 min 37 s with nothing else running, and at 7f982d5 (11 min 31 s) and
+a4c4b9e (14 min 33 s) while the release build ran beside it. CI now runs
+the sign-off of the sources beside its other steps (`make -j2 ci`). Later
+commits change records and the README only.
 
 Open items and weaknesses, each in `doc/design_review.rst` or the release
 record:
