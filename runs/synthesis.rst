@@ -30,9 +30,24 @@ Decision on LANES
 We keep ``LANES = 2``, the planned value. The mission's 16 macros and the
 256-cycle port round both need two lanes, and one lane can't take the
 reference rate: a single reference bank has one write port for 1.5 samples a
-cycle, so the second sample of each beat waits in the hold buffer, which
-overflows above one beat in two cycles. With one lane a port round also takes
-512 cycles, over the 320 allowed.
+cycle, so the second sample of each beat waits in the hold buffer. Already at
+one beat in two cycles that port is busy in every cycle, so a sample held for a
+protected window can't drain, and once updates protect windows the buffer loses
+samples: it overflows, or it still holds a sample when the next write of the
+same address arrives. At one beat in three cycles it keeps up. With one lane a
+port round also takes 512 cycles, over the 320 allowed.
+
+These rates come from a simulation of ``eca_port`` with ``LANES = 1`` (Verilator
+5.046, RTL of commit eb79b50, the bench's macro model widened to 512 words; the
+bench was written for this measurement and is not kept in the repository).
+After the restart clear, beats came at a fixed rate in sweep order, adapt_en
+was 1, and from cycle 500 an error sample was offered in every cycle, of which
+the error queue took one in 16; 100,000 cycles, 8 seeds per case. At one beat
+in two cycles with random subbands the hold buffer's checks failed on
+all 8 seeds, first between 1,800 and 6,300 cycles after reset: a held sample
+met the next write of its address on all 8, and the buffer overflowed on 3.
+With one subband throughout or subbands in turn no check failed in that run.
+At one beat in three cycles no check failed in any of the three orders.
 
 The plan estimated 18,000 cells for a partition and 12,000 for the top. The
 design with two lanes is about 26,000 and 13,000 without mapping buffers, so
