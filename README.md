@@ -70,11 +70,10 @@ still expected 2,573 enable pins, and the partition now has 2,574 (the new
 checks. Since only SIGNOFF PASS counts, `make signoff` ends with an error in
 this state.
 
-`.ci/run` on a clean clone with an empty HOME passed at commit e435eb8 in
-23 min 33 s and at faf4216 in 21 min 41 s, both while the release build ran
-beside it. Later commits change records, documents, the README and one
-bad-input rule of an own check (`check-scan-enable-bad`), which CI does not
-run.
+`.ci/run` on a clean clone with an empty HOME passed at commit bce062a in
+27 min 41 s, at e435eb8 in 23 min 33 s and at faf4216 in 21 min 41 s (the
+last two while the release build ran beside it). The commit after bce062a
+changes only this README.
 
 Open items and weaknesses, each in `doc/design_review.rst` or the release
 record:
